@@ -1,0 +1,478 @@
+Lubina-ROB model checking
+=========================
+
+The fabric contract and the retire unit that enforces it are checked with two
+small Murphi models in ``model/murphi``. The message model follows the
+messages between one die, the proxy, two unordered homes and a consumer. The
+pipeline model follows the retire unit cycle by cycle with its tables. Both are
+set at the smallest size at which requests collide. Rumur translates each model
+into a C verifier, which is compiled with ``gcc -O2 -mcx16`` and then visits
+every reachable state.
+
+Each model also runs in the variants that the contract replaced, or that an
+implementation could easily fall into. Every such variant must fail with a
+known counterexample, and each counterexample is a directed testbench case
+(see `Counterexamples and bench cases`_).
+
+Running the models
+------------------
+
+``make model`` at the top level, or ``make -C model/murphi``, builds and runs
+thirteen verifiers in ``build/murphi``. The make fails when a contract run finds
+an error or misses a cover property, when a variant run does not end with its
+expected error, when Rumur or gcc is missing, or when a run takes more than
+300 s. Each run writes its report and trace to ``build/murphi/RUN.log``.
+Variants are produced from the two model files by changing constants, and a
+constant that is not found stops the build. The fields of free slots, empty
+channel cells and unused window positions are kept undefined, so that idle
+state does not multiply the state count.
+
+The contract runs and ``no_reserve`` use four verifier threads. The other
+variants use one thread, which gives a shorter trace. Rumur's own deadlock
+check is off, because a finished message model has no enabled rule and an idle
+pipeline stays in the same state. Deadlock is checked with liveness properties
+instead, which require that from every reachable state a finished state can
+still be reached.
+
+Message model
+-------------
+
+The model (``messages.m``) holds one stream of one die, the proxy's tracker for
+that stream, two homes and a consumer. The data home holds line A and the flag
+home holds line F. The die sends three transactions, each chosen freely from a
+posted write of A, a posted write of F, a completion, and a read of A. A
+completion goes through the flag home to the consumer, which stands for its
+requester. Two slots serve the three transactions, so at least one tag is
+reused, and the proxy may allocate any free slot.
+
+Each fabric channel is one cell per tag (``fab_req``, ``fab_rsp``, ``fab_ack``
+and ``fab_done``), and the read results to the die are one cell per
+transaction. Any occupied cell may be delivered next, so the homes answer in
+any order and any message may overtake any other. The receiver of every message
+checks that its state expects it, and an unexpected message is an error.
+Messages carry the transaction number as a field that only the checks read.
+
+The proxy follows the contract:
+
+* The head of the P/C queue is issued whenever a slot is free.
+* A read is issued only when the P/C queue is empty and no P/C entry of its
+  stream is unconfirmed.
+* A home answers a posted write or completion with one response and holds it.
+  It takes effect when its acknowledgement arrives, and the home then sends
+  its confirmation.
+* A done P/C entry may be acknowledged once no older posted write of its stream
+  is unconfirmed.
+* A P/C slot is freed once the entry and every older P/C entry of the stream
+  are confirmed. A read's slot is freed when its result is sent to the die.
+
+A core reset may happen once, at any point. The proxy then voids every entry,
+drops the results not yet sent, raises ``fab_sync_req``, issues nothing, and
+discards every response and confirmation until ``fab_sync_ack`` rises. Until
+then the fabric may answer or drop each old request, and a home may perform or
+drop each old acknowledgement. The fabric raises ``fab_sync_ack`` only when no
+old message and no held write remains, and issue resumes when the handshake
+has closed.
+
+.. list-table:: Properties of the message model
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Check
+   * - Read data
+     - A read result is at least as new as the latest posted write of A ahead of
+       the read in its stream.
+   * - Flag data
+     - A consumer that has seen a flag or a completion, and then reads A, finds
+       at least the value of the latest posted write of A ahead of that flag or
+       completion.
+   * - Write order
+     - A posted write or completion takes effect at its home only after every
+       older posted write of its stream has taken effect.
+   * - Read order
+     - A read is performed at its home only after every older posted write and
+       completion of its stream has taken effect.
+   * - Ownership
+     - A slot is allocated only when no message and no held write carries its
+       tag. Every message and held write with the tag of a busy slot belongs to
+       that slot's transaction.
+   * - Protocol
+     - Every message is one that its receiver's state expects.
+   * - Deadlock
+     - From every reachable state, a state can be reached in which every
+       transaction has finished and the fabric is empty.
+
+Writes that a core reset voided are left out of both data checks, since the
+Lubina-ROB interface (section Resets at the ports) leaves their effect open.
+Cover properties show that the checks are not empty: a consumer holding a
+flag with data ahead of it, a read result behind a posted write to its line, a
+read returning the data of a younger posted write, a read held at issue with a slot free, two
+acknowledgements awaiting confirmation, and a stale response discarded before
+``fab_sync_ack``. A cover that is never reached fails the run.
+
+Retire pipeline model
+---------------------
+
+The model (``retire_pipeline.m``) holds the retire unit of one port with one
+stream, and one rule firing is one core cycle. Its tables are the tracker
+(kind, phase and a retired flag per slot), the free list, the head window, the
+link list with its head and tail, the ``fab_ack`` output register, the read
+return pipe and the return credit count. The fabric's side is one field per
+tag that says whether it owes a response or a confirmation.
+
+.. list-table:: Sizes of the pipeline model
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Table
+     - Model
+     - Design
+   * - Slots per port
+     - 4
+     - 64
+   * - Head window positions
+     - 2
+     - 8
+   * - Slots reserved for P/C
+     - 1
+     - 8
+   * - Return credits (beats)
+     - 2
+     - 8
+
+In each cycle the environment may offer one transaction at the partition's P/C
+or NP head, deliver one response for any tag that is owed one, deliver one
+confirmation for any tag that is owed one, drive ``fab_ack_ready`` and return
+one credit. The die may also stop returning credit for good. Every decision of
+a cycle is made on the registered state:
+
+#. The ``fab_ack`` register transfers when ready is high. When it is empty or
+   transferring, the oldest eligible window position is loaded into it. A
+   position is eligible when its entry is done and no older position holds a
+   posted write that is not confirmed.
+#. The read pipe reads the second beat of the read started in the previous
+   cycle and frees its slot. Otherwise, with at least two credits, any done
+   read is started and its first beat read.
+#. The head moves past the leading run of confirmed positions and frees their
+   slots, and one vacant position is refilled from the head of the link list.
+#. The issue stage allocates a free slot to the P/C head, or to the NP head
+   when more slots are free than the reserve and no P/C entry is unconfirmed.
+   A P/C entry is appended to the link list.
+
+A response or confirmation delivered in a cycle is seen by the scan in the next
+cycle, and a slot freed in a cycle can be allocated in the next.
+
+.. list-table:: Properties of the pipeline model
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Check
+   * - Retired once
+     - A P/C entry retires at its ``fab_ack`` transfer and a read when its first
+       beat is read, each exactly once. No slot is freed before its entry has
+       retired.
+   * - Slot release
+     - The free list matches the tracker. A free slot is in no window position,
+       link list, ``fab_ack`` register or read pipe, and the fabric owes it
+       nothing. A slot is allocated only under the same conditions.
+   * - Head
+     - The head passes only confirmed entries, and never an older entry of its
+       stream. The window is filled from its head and holds the oldest P/C
+       entries in age order. Every P/C entry is in the window or in the list,
+       and in only one of them.
+   * - Acknowledgement order
+     - No acknowledgement is loaded while an older posted write of the stream is
+       unconfirmed.
+   * - Protocol
+     - A response arrives only for an issued entry, and a confirmation only for
+       an acknowledged one.
+   * - Deadlock with credit withheld
+     - From every reachable state, including every state after the die has
+       stopped returning credit, a state can be reached with no P/C entry and
+       no P/C transaction waiting.
+   * - Deadlock with credit returned
+     - From every reachable state, a state can be reached with every slot free
+       and nothing waiting (run ``retire_pipeline_credit``).
+
+Cover properties show a full window with an entry waiting in the list, a posted
+write acknowledged ahead of an older unconfirmed completion, two
+acknowledgements awaiting confirmation, a read retiring while a posted write is
+unconfirmed, and reads holding every slot outside the reserve while credit is
+withheld.
+
+Results
+-------
+
+The times are wall-clock times of the verifier alone. The whole set, compilation
+included, takes 222 s. No model had to be cut down to stay within 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 12 12 6 10
+
+   * - Run
+     - Setting
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages``
+     - Three transactions, two slots, one core reset
+     - 30,473
+     - 87,040
+     - 1 s
+     - No error
+   * - ``messages_four``
+     - Four transactions, two slots, one core reset
+     - 329,857
+     - 1,043,701
+     - 4 s
+     - No error
+   * - ``retire_pipeline``
+     - Credit may stop for good
+     - 97,796
+     - 1,264,590
+     - 42 s
+     - No error
+   * - ``retire_pipeline_credit``
+     - Credit always returned
+     - 48,898
+     - 763,150
+     - 20 s
+     - No error
+   * - ``plan_flag_data``
+     - Acknowledgement retired on sending, hazard by line, fresh tags
+     - 6,147
+     - 15,344
+     - < 1 s
+     - Flag seen before its data
+   * - ``plan_read_data``
+     - As above, read data check only
+     - 3,158
+     - 7,388
+     - < 1 s
+     - Stale read
+   * - ``plan_tag_reuse``
+     - Acknowledgement retired on sending, ownership check only
+     - 769
+     - 1,459
+     - < 1 s
+     - Tag reused
+   * - ``address_hazard``
+     - Confirmations kept, hazard by line only
+     - 316
+     - 554
+     - < 1 s
+     - Read passes a posted write
+   * - ``reset_without_sync``
+     - Issue resumes at once after a core reset
+     - 616
+     - 864
+     - < 1 s
+     - Stale response
+   * - ``no_reserve``
+     - No slots reserved for P/C
+     - 98,004
+     - 1,266,820
+     - 43 s
+     - Deadlock
+   * - ``reads_in_window``
+     - Reads enter the head window
+     - 87,816
+     - 1,050,521
+     - 79 s
+     - Deadlock
+   * - ``free_at_confirm``
+     - Slot freed at its confirmation
+     - 4,968
+     - 8,996
+     - < 1 s
+     - Held slot freed
+   * - ``append_from_register``
+     - List append on the registered list head
+     - 29
+     - 34
+     - < 1 s
+     - Entry lost
+
+The plan's data failures are shown with fresh tags (a slot is never allocated
+twice), so that the tag-reuse failure of the same plan, which is shorter, does
+not hide them.
+
+Decisions
+---------
+
+The contract leaves the following points open. The models were written with
+these choices, and the specification must state them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Decision
+     - Reason
+   * - A read followed by a posted write to the same line in its stream may
+       return either value.
+     - The younger write reaches the P/C queue, which has priority, and the
+       read then waits for its confirmation. The cover shows that the newer
+       value is reached. PCIe lets a posted write pass a read.
+   * - A posted write may take effect ahead of an older completion of its
+       stream. A completion holds younger reads, and nothing else.
+     - Eligibility looks at older posted writes only, which PCIe allows.
+   * - A completion is ordered behind the older posted writes of its stream in
+       the same way as a posted write.
+     - The consumer that receives it must see their data (flag data property).
+   * - The fabric keeps state for a tag from its request to its confirmation,
+       and the proxy reuses a slot only after the head has passed it.
+     - An acknowledgement carries only the tag (``plan_tag_reuse``).
+   * - At a core reset, a P/C entry acknowledged but not confirmed may or may
+       not take effect, one not acknowledged never does, and outstanding reads
+       return nothing.
+     - A home may perform or drop an acknowledgement in flight. Data and flag
+       order still hold across the reset, because a flag is acknowledged only
+       after its data is confirmed.
+   * - Responses and confirmations are discarded until ``fab_sync_ack`` rises,
+       and issue resumes only once the handshake has closed.
+     - ``reset_without_sync``.
+   * - A P/C entry counts as unconfirmed from its allocation to its
+       confirmation. It is marked when loaded into the ``fab_ack`` register
+       and retires at the transfer.
+     - The register may wait for ``fab_ack_ready``, and the entry must keep
+       blocking younger entries and reads meanwhile.
+   * - The oldest eligible window position is acknowledged.
+     - Any eligible choice passes the checks. The oldest keeps the loop
+       short for the stream's posted writes.
+   * - A response or confirmation is seen by the scan one cycle after the edge
+       that writes it. A freed slot can be allocated from the next cycle.
+     - No bypass is stated in the contract, and none is needed.
+   * - One window position is refilled per cycle, in the cycle of the head
+       advance. An entry allocated in the cycle in which the last list entry
+       enters the window becomes the new list head.
+     - One link read per cycle. Appending to the registered tail loses the
+       entry (``append_from_register``).
+   * - A slot is freed only when the head passes it.
+     - ``free_at_confirm``.
+   * - A read starts at most every second cycle with two credits, and its slot
+       is freed at its second beat. Any done read may be chosen.
+     - Reads retire in any order, and the checks hold for every choice.
+   * - Slots are reserved for P/C, and reads stay outside the head windows.
+     - ``no_reserve`` and ``reads_in_window`` deadlock with credit withheld.
+   * - The free list may hand out any free slot.
+     - Free slots are alike, and the checks hold for every choice.
+   * - A read waits as long as its stream has unconfirmed P/C entries, younger
+       P/C entries issued ahead of it included, and no bound is given.
+     - The models show only that a read is issued once P/C traffic pauses.
+
+What the models leave out
+-------------------------
+
+The message model leaves out the second stream of the port and the hashed
+address filter between the two streams, the other ports, 64-byte data and its
+beats, valid and ready flow control, link and return credits, and the P/C
+reserve. Every P/C entry of the model fits in one head window. It allows one
+core reset, so a reset during the handshake is not covered, and it leaves out
+receive group resets. The die does not read F, and the consumer writes nothing.
+
+The pipeline model leaves out the second stream and the other ports, and with
+them the round-robin of acknowledgements and reads over streams and ports. It
+leaves out the issue stage's hazard filter and grant rules, the partition's NP
+queue shared by both streams (``ing_np_hold``), the result store and its write
+queues (a response is one event that makes its entry done, and
+``fab_rsp_ready`` is not modelled), the input register on ``fab_ack_ready``,
+and resets.
+
+Counterexamples and bench cases
+-------------------------------
+
+Each variant's trace is in ``build/murphi/RUN.log``. The table gives the trace
+in short, the stimulus that reproduces it on the RTL, and the result the
+testbench must check. The fabric model must apply a posted write or
+completion only at its acknowledgement, as the Lubina-ROB interface (section
+Fabric interface) requires, for these cases to be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Run
+     - Trace
+     - Bench case
+   * - ``plan_flag_data``
+     - Posted write of A, posted write of F. Both are answered and both
+       acknowledgements sent, and F's acknowledgement reaches its home first.
+       The consumer sees F and reads the old A.
+     - One stream sends a posted write of line A (home X), then a posted write
+       of line F (home Y). The fabric answers both at once and delays the
+       confirmation of A by 50 cycles. Check that F's ``fab_ack`` appears only
+       after A's ``fab_done``, and that a fabric-side read of A at the moment F
+       takes effect returns the new data. Repeat with a completion in place of
+       the write of F.
+   * - ``plan_read_data``
+     - Posted write of A, read of A. The write's acknowledgement is sent, the
+       read is issued and performed before that acknowledgement arrives.
+     - One stream sends a posted write of A, then a read of A. The fabric
+       answers the write at once, delays its confirmation by 50 cycles, and
+       answers every read as soon as it is taken. Check that the read's
+       ``fab_req`` appears only after the write's ``fab_done``, and that the
+       read returns the written data.
+   * - ``plan_tag_reuse``
+     - Two posted writes. The first is acknowledged and its slot is given to
+       the second while the acknowledgement is still in flight.
+     - One port sends a long run of posted writes to one home while the fabric
+       delays every confirmation by a random 20 to 200 cycles and holds
+       ``fab_ack_ready`` low at random. The fabric model keeps the tags it owes
+       a response or confirmation and fails on any ``fab_req`` that carries one
+       of them.
+   * - ``address_hazard``
+     - Posted write of F, read of A. The read is issued at once and performed
+       before the write of F takes effect.
+     - One stream sends a posted write of F (home Y), then a read of A
+       (home X). The fabric delays the confirmation of F by 50 cycles. Check
+       that the read's ``fab_req`` appears only after F's ``fab_done``, while a
+       read of the port's other stream to a third line is issued in the
+       meantime.
+   * - ``reset_without_sync``
+     - Posted write issued and answered at the home, core reset, the old
+       response reaches the proxy, which holds no entry for its tag.
+     - With a posted write and a read taken by the fabric and their responses
+       held back, ``core_rst_n`` is asserted for 20 cycles. After release the
+       fabric delivers both old responses and an old confirmation before it
+       raises ``fab_sync_ack``. Check that they are taken and discarded, that
+       no ``fab_req`` or ``fab_ack`` appears until ``fab_sync_ack`` has fallen,
+       and that the first read after the handshake, offered in its first
+       cycle, returns its own data with a tag that may equal an old one.
+   * - ``no_reserve``
+     - Reads take all four slots, credit is spent and then withheld, and a
+       posted write waits for a slot for good.
+     - Port N holds ``tx_ready`` low and sends reads of one stream until its
+       return credits are spent, then keeps sending reads and, after them,
+       posted writes and completions. The fabric answers everything. Check that
+       reads stop being allocated at eight free slots and that every posted
+       write and completion is acknowledged and confirmed while ``tx_ready``
+       stays low.
+   * - ``reads_in_window``
+     - A read done at the head of the window with one credit left, credit
+       withheld, a completion behind it confirmed, and a posted write and a
+       completion left in the list outside the window.
+     - Port N holds ``tx_ready`` low after one read has retired, then sends one
+       more read of the stream followed by ten posted writes and completions of
+       the same stream. Check that all ten are acknowledged and confirmed
+       while the read waits, and that the read retires once ``tx_ready`` rises.
+   * - ``free_at_confirm``
+     - A posted write is confirmed and its slot goes to the free list while the
+       window still holds it.
+     - One stream sends a posted write W, then a completion C. The fabric
+       confirms C at once and delays W's confirmation by 50 cycles, while the
+       port's other traffic leaves only a few slots free. Check that C's tag
+       does not appear on ``fab_req`` before W is confirmed, and that both are
+       acknowledged exactly once.
+   * - ``append_from_register``
+     - Posted write W0 allocated into an empty stream, W1 allocated in the
+       next cycle, in which W0 moves from the list into the window. W1 is
+       linked behind an entry that has left the list and is never acknowledged.
+     - An idle stream receives P/C transactions on consecutive issue cycles,
+       with the fabric answering at once. Repeat with the window full and one
+       entry in the list when the head advances in the cycle of an allocation.
+       Check that every P/C entry is acknowledged exactly once and in the order
+       the rules allow.
