@@ -17,12 +17,12 @@ module elastic_buffer (
   input  logic         pop,
   output logic         read_valid,
   output logic [127:0] read_data,
-  output logic [1:0]   read_start,
+  output logic         read_start,
   output logic         overflow_synced
 );
 
   localparam int DEPTH = 8;
-  localparam int ENTRY_W = 130;
+  localparam int ENTRY_W = 129;
 
   logic        write_active;
   logic [63:0] word_q;
@@ -30,21 +30,22 @@ module elastic_buffer (
   logic        start_q;
   logic        aligned;
   logic        second_word;
+  logic        opens_entry;
   logic        accept_word;
   logic        write_entry;
   logic        full;
   logic [63:0] first_word;
   logic        first_start;
   logic        first_clock;
-  logic [3:0]  write_bin;
-  logic [3:0]  write_bin_next;
+  logic [2:0]  write_index;
+  logic [3:0]  write_next;
   logic [3:0]  write_gray;
   logic [3:0]  read_gray_synced;
   logic        overflow;
   logic [ENTRY_W-1:0] entry_in;
   logic [ENTRY_W-1:0] entry_out [DEPTH];
-  logic [3:0]  read_bin;
-  logic [3:0]  read_bin_next;
+  logic [2:0]  read_index;
+  logic [3:0]  read_next;
   logic [3:0]  read_gray;
   logic [3:0]  write_gray_synced;
   logic        read_step;
@@ -67,18 +68,24 @@ module elastic_buffer (
   end
 
   // word pairing
-  // pairing starts at a start marker after every reset of this side. a reset that ends in
-  // the middle of a flit would otherwise pair words across two flits for good.
+  // pairing starts at a start marker after every reset of this side. a marked word always
+  // opens a new entry and drops any half entry held, since a reset of the other group alone
+  // does not reset this side, which may still hold the first word of an old entry.
   assign accept_word = valid_q & (aligned | start_q);
-  assign write_entry = accept_word & second_word;
+  assign opens_entry = start_q | ~second_word;
+  assign write_entry = accept_word & ~opens_entry;
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
-  assign write_bin_next = write_bin + 4'd1;
+
+  // the top bit of each binary pointer is kept only in its gray register. a copy would be
+  // merged with it in synthesis and the gray register would lose the name that the crossing
+  // constraints find it by.
+  assign write_next = {write_gray[3], write_index} + 4'd1;
 
   always_ff @(posedge write_clk) begin
     if (!write_active) begin
       aligned <= 1'b0;
       second_word <= 1'b0;
-      write_bin <= '0;
+      write_index <= '0;
       write_gray <= '0;
       overflow <= 1'b0;
     end else begin
@@ -86,11 +93,11 @@ module elastic_buffer (
         aligned <= 1'b1;
       end
       if (accept_word) begin
-        second_word <= ~second_word;
+        second_word <= opens_entry;
       end
       if (write_entry && !full) begin
-        write_bin <= write_bin_next;
-        write_gray <= write_bin_next ^ (write_bin_next >> 1);
+        write_index <= write_next[2:0];
+        write_gray <= write_next ^ (write_next >> 1);
       end
       if (write_entry && full) begin
         overflow <= 1'b1;
@@ -101,7 +108,7 @@ module elastic_buffer (
   // first word of a pair
   clock_gate u_first_gate (
     .clk       (write_clk),
-    .enable    (accept_word & ~second_word),
+    .enable    (accept_word & opens_entry),
     .scan_en   (scan_en),
     .clk_gated (first_clock)
   );
@@ -112,7 +119,7 @@ module elastic_buffer (
   end
 
   // entry storage
-  assign entry_in = {start_q, first_start, word_q, first_word};
+  assign entry_in = {first_start, word_q, first_word};
 
   for (genvar i = 0; i < DEPTH; i++) begin : entries
     logic               entry_clock;
@@ -120,7 +127,7 @@ module elastic_buffer (
 
     clock_gate u_entry_gate (
       .clk       (write_clk),
-      .enable    (write_entry & ~full & (write_bin[2:0] == 3'(i))),
+      .enable    (write_entry & ~full & (write_index == 3'(i))),
       .scan_en   (scan_en),
       .clk_gated (entry_clock)
     );
@@ -165,20 +172,20 @@ module elastic_buffer (
   // changes one bit at a time while the write side keeps running.
   assign read_valid = read_gray != write_gray_synced;
   assign read_step = read_valid & (pop | read_flush);
-  assign read_bin_next = read_bin + 4'd1;
+  assign read_next = {read_gray[3], read_index} + 4'd1;
 
   always_ff @(posedge read_clk) begin
     if (!read_hold_n) begin
-      read_bin <= '0;
+      read_index <= '0;
       read_gray <= '0;
     end else if (read_step) begin
-      read_bin <= read_bin_next;
-      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+      read_index <= read_next[2:0];
+      read_gray <= read_next ^ (read_next >> 1);
     end
   end
 
-  assign read_data = entry_out[read_bin[2:0]][127:0];
-  assign read_start = entry_out[read_bin[2:0]][129:128];
+  assign read_data = entry_out[read_index][127:0];
+  assign read_start = entry_out[read_index][128];
 
   // gray pointers move one bit at a time
   write_gray_step : assert property (@(posedge write_clk) disable iff (!write_active) $countones(write_gray ^ $past(write_gray)) <= 1);

@@ -38,8 +38,11 @@ module ingress_queue
   logic [63:0]     np_entry_out [DEPTH];
   logic [PC_W-1:0] pc_head;
   logic [63:0]     np_head;
+  logic [DEPTH-1:0] np_clear;
   logic            pc_ready;
   logic            np_ready;
+  logic            pc_held;
+  logic            select_np;
   logic            head_ready;
   logic            taken;
   logic            offer_np;
@@ -91,6 +94,23 @@ module ingress_queue
   assign pc_head = pc_entry_out[pc_read];
   assign np_head = np_entry_out[np_read];
 
+  // p/c transactions older than each read
+  // a count per read of the p/c transactions still queued that arrived before it. unlike an
+  // arrival stamp it stays exact however many p/c transactions pass a held read.
+  for (genvar i = 0; i < DEPTH; i++) begin : np_order
+    logic [3:0] ahead;
+
+    always_ff @(posedge clk) begin
+      if (np_push && np_write == 3'(i)) begin
+        ahead <= pc_count - {3'd0, pc_pop};
+      end else if (pc_pop && ahead != 4'd0) begin
+        ahead <= ahead - 4'd1;
+      end
+    end
+
+    assign np_clear[i] = ahead == 4'd0;
+  end
+
   // pointers
   assign taken = ing_valid & ing_ready;
   assign pc_pop = taken & ing_last & ~offer_np;
@@ -133,17 +153,22 @@ module ingress_queue
   assign pc_freed = pc_pop;
   assign np_freed = np_pop;
 
-  // head selection, p/c first
+  // head selection, older head first
+  // a read that is not held goes ahead of the p/c head once no older p/c transaction is left.
+  // a p/c offer still standing is kept until taken, because the top may have granted it in
+  // this cycle and a read has stricter issue rules.
   assign pc_ready = pc_count != 4'd0;
-  assign np_ready = (np_count != 4'd0) & ~ing_np_hold[np_head[2]];
-  assign head_ready = pc_ready | np_ready;
+  assign np_ready = (np_count != 4'd0) & np_clear[np_read] & ~ing_np_hold[np_head[2]];
+  assign pc_held = ing_valid & ~offer_np;
+  assign select_np = np_ready & ~pc_held;
+  assign head_ready = pc_ready | select_np;
 
   // offer register
   // ing_ready arrives late, so data and last use it in one gate only. after a last beat
   // the offer is left empty for a cycle, which the top's grant rule never uses, and its
   // contents are free.
   assign second_next = offer_second ? ~taken : (taken & ~ing_last);
-  assign head_has_data = pc_ready & pc_head[3];
+  assign head_has_data = pc_ready & ~select_np & pc_head[3];
   assign upper_next = offer_second | (ing_valid & ing_ready);
 
   always_ff @(posedge clk) begin
@@ -157,10 +182,14 @@ module ingress_queue
   end
 
   always_ff @(posedge clk) begin
-    offer_np <= ~pc_ready;
-    ing_hdr <= pc_ready ? pc_head[63:0] : np_head;
+    offer_np <= select_np;
+    ing_hdr <= select_np ? np_head : pc_head[63:0];
     ing_last <= upper_next | ~head_has_data;
     ing_data <= upper_next ? pc_head[575:320] : (head_has_data ? pc_head[319:64] : '0);
   end
+
+  // the top grants from the offer of the cycle before, so without a transfer the offer
+  // stays, falls, or turns from a read into a p/c transaction
+  offer_kept : assert property (@(posedge clk) disable iff (!reset_n) !($past(ing_valid) && !$past(taken)) || !ing_valid || ($past(offer_np) && !offer_np) || (offer_np == $past(offer_np) && ing_hdr == $past(ing_hdr) && ing_data == $past(ing_data) && ing_last == $past(ing_last)));
 
 endmodule

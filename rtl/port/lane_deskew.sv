@@ -5,11 +5,11 @@ module lane_deskew (
 
   input  logic         a_valid,
   input  logic [127:0] a_data,
-  input  logic [1:0]   a_start,
+  input  logic         a_start,
   output logic         a_pop,
   input  logic         b_valid,
   input  logic [127:0] b_data,
-  input  logic [1:0]   b_start,
+  input  logic         b_start,
   output logic         b_pop,
 
   output logic         flit_valid,
@@ -26,11 +26,11 @@ module lane_deskew (
 
   // marker search, then lockstep
   assign both_valid = a_valid & b_valid;
-  assign both_marked = both_valid & a_start[0] & b_start[0];
+  assign both_marked = both_valid & a_start & b_start;
   assign take = aligned ? both_valid : both_marked;
-  assign a_pop = aligned ? both_valid : (a_valid & (~a_start[0] | both_marked));
-  assign b_pop = aligned ? both_valid : (b_valid & (~b_start[0] | both_marked));
-  assign mismatch = (a_start[0] ^ b_start[0]) | a_start[1] | b_start[1];
+  assign a_pop = aligned ? both_valid : (a_valid & (~a_start | both_marked));
+  assign b_pop = aligned ? both_valid : (b_valid & (~b_start | both_marked));
+  assign mismatch = a_start ^ b_start;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -61,12 +61,12 @@ module rob_port (
 
   logic         a_valid;
   logic [127:0] a_data;
-  logic [1:0]   a_start;
+  logic         a_start;
   logic         a_pop;
   logic         a_overflow;
   logic         b_valid;
   logic [127:0] b_data;
-  logic [1:0]   b_start;
+  logic         b_start;
   logic         b_pop;
   logic         b_overflow;
 
@@ -79,6 +79,8 @@ module rob_port (
   logic [207:0] check_payload;
   logic         check_crc_error;
   logic         check_mismatch;
+  logic         unpack_idle;
+  logic         receive_idle;
 
   logic         error_state;
   logic         flit_error;
@@ -256,7 +258,8 @@ module rob_port (
     .push_hdr       (push_hdr),
     .push_data      (push_data),
     .flit_error     (flit_error),
-    .flit_cause     (flit_cause)
+    .flit_cause     (flit_cause),
+    .idle           (unpack_idle)
   );
 
   receive_status u_status (
@@ -298,11 +301,14 @@ module rob_port (
   );
 
   // transmit path
+  assign receive_idle = ~deskew_valid & ~check_valid & unpack_idle;
+
   tx_pack u_pack (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
     .link_reset    (~(rx_a_reset_core_n & rx_b_reset_core_n)),
+    .receive_idle  (receive_idle),
     .port_id       (cfg_port_id),
     .ret_valid     (ret_valid),
     .ret_hdr       (ret_hdr),

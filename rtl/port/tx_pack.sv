@@ -5,6 +5,7 @@ module tx_pack
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         link_reset,
+  input  logic         receive_idle,
   input  logic [2:0]   port_id,
 
   input  logic         ret_valid,
@@ -108,9 +109,11 @@ module tx_pack
 
   // flit choice
   // after a reset the credit initialization flit goes first. a result already begun is
-  // finished before it, since the die takes its three flits as one transaction.
+  // finished before it, since the die takes its three flits as one transaction. its counts
+  // are formed only with the receive path empty, so that no older transaction can still
+  // land in a queue after them.
   assign credits_pending = (pc_pending != 4'd0) | (np_pending != 4'd0);
-  assign send_init = (pack_state == IDLE) & init_pending & ~link_reset;
+  assign send_init = (pack_state == IDLE) & init_pending & ~link_reset & receive_idle;
   assign send_first = (pack_state == IDLE) & ~init_pending & head_valid;
   assign send_control = (pack_state == IDLE) & ~init_pending & ~head_valid & credits_pending;
   assign send_second = (pack_state == SECOND) & head_valid;

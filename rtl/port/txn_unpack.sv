@@ -20,7 +20,8 @@ module txn_unpack
   output logic [63:0]  push_hdr,
   output logic [511:0] push_data,
   output logic         flit_error,
-  output logic [2:0]   flit_cause
+  output logic [2:0]   flit_cause,
+  output logic         idle
 );
 
   typedef enum logic [1:0] {
@@ -65,7 +66,9 @@ module txn_unpack
   assign read_request = (open_state == IDLE) & (header_type == TYPE_READ);
   assign queue_overflow = complete & ~malformed & (read_request ? np_full : pc_full);
 
-  assign active = flit_valid & ~error_state;
+  // no push while a link reset is seen here, so a receive reset keeps exactly the
+  // transactions completed before it reached the core side
+  assign active = reset_n & flit_valid & ~error_state;
   assign good = active & ~flit_crc_error & ~flit_mismatch & ~malformed & ~queue_overflow;
   assign pc_push = good & complete & ~read_request;
   assign np_push = good & complete & read_request;
@@ -102,6 +105,8 @@ module txn_unpack
       end
     end
   end
+
+  assign idle = open_state == IDLE;
 
   // assembly registers
   clock_gate u_head_gate (
