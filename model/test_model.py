@@ -1,0 +1,217 @@
+import random
+
+import pytest
+
+from .credits import POSTED, READ, CreditError, DieCredits, IngressQueues, ReturnCredits
+from .flit import (CAUSE_CRC, CAUSE_MALFORMED, KIND_CONTROL, TYPE_COMPLETION, TYPE_POSTED, TYPE_READ, Flit, Header,
+                   Receiver, control_flit, crc16, make_flit, result_flits, transaction_flits)
+from .ordering import (OrderChecker, OrderError, ReferenceRob, StreamWindow, Transaction, bucket,
+                       random_transactions)
+
+
+# crc
+
+def test_crc_of_ascii_check_string():
+    # CRC-16/CCITT-FALSE of "123456789" is 0x29B1
+    value = int.from_bytes(b"123456789", "big")
+    assert crc16(value, 72) == 0x29B1
+
+
+def test_crc_of_zero_flit_body():
+    assert crc16(0) == crc16(0, 240)
+    assert Flit.split(make_flit(KIND_CONTROL, 0)).crc_good()
+
+
+def test_crc_catches_every_single_bit_error():
+    flit = make_flit(0x01, random.Random(3).getrandbits(208), 0x123456)
+    for bit in range(256):
+        assert not Flit.split(flit ^ (1 << bit)).crc_good()
+
+
+# formats
+
+def test_header_round_trip():
+    header = Header(TYPE_POSTED, stream=1, has_data=1, die_tag=0xA5, status=0, line=(1 << 46) - 3)
+    assert Header.unpack(header.pack()) == header
+    assert header.pack() & (3 << 16) == 0
+
+
+def test_write_is_three_flits_and_read_one():
+    data = random.Random(5).getrandbits(512)
+    write = transaction_flits(Header(TYPE_POSTED, has_data=1, die_tag=7, line=99), data)
+    read = transaction_flits(Header(TYPE_READ, die_tag=8, line=99))
+    assert [Flit.split(flit).kind for flit in write] == [1, 2, 2]
+    assert len(read) == 1
+    assert Flit.split(write[2]).payload >> 160 == 0
+
+
+def test_receiver_rebuilds_transactions():
+    rng = random.Random(9)
+    sent = []
+    stream = []
+    for index in range(40):
+        kind = rng.choice((TYPE_READ, TYPE_POSTED, TYPE_COMPLETION))
+        has_data = 0 if kind == TYPE_READ else 1 if kind == TYPE_POSTED else rng.randrange(2)
+        header = Header(kind, rng.randrange(2), has_data, index, 0, rng.getrandbits(46))
+        data = rng.getrandbits(512) if has_data else 0
+        sent.append((header, data))
+        stream += transaction_flits(header, data)
+    receiver = Receiver()
+    for flit in stream:
+        receiver.take(flit)
+    assert receiver.accepted == sent
+
+
+def test_receiver_stops_at_bad_crc_mid_transaction():
+    header = Header(TYPE_POSTED, has_data=1, die_tag=1, line=5)
+    flits = transaction_flits(Header(TYPE_READ, die_tag=0, line=4)) + transaction_flits(header, 1 << 300)
+    flits[2] ^= 1 << 250
+    flits += transaction_flits(Header(TYPE_READ, die_tag=2, line=6))
+    receiver = Receiver()
+    for flit in flits:
+        receiver.take(flit)
+    assert receiver.cause == CAUSE_CRC
+    assert [header.die_tag for header, _ in receiver.accepted] == [0]
+
+
+def test_receiver_rejects_read_with_data():
+    receiver = Receiver()
+    receiver.take(make_flit(0x01, Header(TYPE_READ, has_data=1).pack()))
+    assert receiver.cause == CAUSE_MALFORMED
+
+
+def test_result_flits_carry_completion_header_and_credits():
+    read = Header(TYPE_READ, stream=1, die_tag=0x3C, line=0x1234)
+    data = random.Random(2).getrandbits(512)
+    flits = [Flit.split(flit) for flit in result_flits(read, 0x5, data, 6, ((1, 0), (0, 2), (0, 0)))]
+    header = Header.unpack(flits[0].payload & ((1 << 64) - 1))
+    assert header == Header(TYPE_COMPLETION, 1, 1, 0x3C, 0x5, 0x1234)
+    assert [flit.port for flit in flits] == [6, 6, 6]
+    assert (flits[0].posted_credits, flits[1].read_credits) == (1, 2)
+    rebuilt = flits[0].payload >> 64 | flits[1].payload << 144 | flits[2].payload << 352
+    assert rebuilt == data
+
+
+def test_init_flit_fields():
+    flit = Flit.split(control_flit(3, 1, 8, 8))
+    assert (flit.kind, flit.port, flit.init, flit.posted_credits, flit.read_credits, flit.payload) == (3, 3, 1, 8, 8, 0)
+
+
+# credits
+
+def test_die_never_exceeds_queue_depth():
+    die, queues = DieCredits(), IngressQueues()
+    die.initialise(*queues.initialisation())
+    for _ in range(8):
+        die.send(POSTED)
+        queues.receive(POSTED)
+    with pytest.raises(CreditError):
+        die.send(POSTED)
+    queues.issue(POSTED)
+    die.returned(*queues.returned())
+    die.send(POSTED)
+    with pytest.raises(CreditError):
+        die.returned(9, 0)
+
+
+def test_init_after_receive_reset_grants_only_free_entries():
+    queues = IngressQueues()
+    for _ in range(3):
+        queues.receive(READ)
+    queues.issue(READ)
+    assert queues.initialisation() == (8, 6)
+    assert queues.returned() == (0, 0)
+
+
+def test_return_credits_need_two_beats_for_a_read():
+    credits = ReturnCredits()
+    for _ in range(7):
+        credits.send_beat()
+    assert not credits.can_send_read()
+    credits.credit()
+    assert credits.can_send_read()
+
+
+# ordering
+
+def test_reference_traces_pass_the_checker():
+    for seed in range(6):
+        rob = ReferenceRob(seed=seed)
+        rob.run(random_transactions(seed, 400))
+        assert rob.checker.finished()
+
+
+def test_checker_catches_read_ahead_of_posted_write():
+    with pytest.raises(OrderError, match="read issued ahead"):
+        ReferenceRob(seed=4, break_rule="read_passes_posted").run(random_transactions(4, 400))
+
+
+def test_checker_catches_ack_ahead_of_posted_write():
+    with pytest.raises(OrderError, match="acknowledgement ahead"):
+        ReferenceRob(seed=4, break_rule="ack_passes_posted").run(random_transactions(4, 400))
+
+
+def test_reads_answered_in_reverse_retire_once_and_free_every_slot():
+    rob = ReferenceRob(seed=1, latency=(1, 1))
+    reads = [Transaction(0, 0, TYPE_READ, line) for line in range(8)]
+    for txn in reads:
+        rob.offer(txn)
+    for _ in range(20):
+        rob._receive()
+        rob._issue()
+        rob.cycle += 1
+    assert all(txn.issued for txn in reads)
+    rob.responses = []
+    for txn in reversed(reads):
+        rob.checker.respond(txn)
+        rob.done_reads.append(txn)
+    while not rob.checker.finished():
+        rob.step()
+    delivered = [txn for event, txn in rob.trace if event == "deliver"]
+    assert sorted(id(txn) for txn in delivered) == sorted(id(txn) for txn in reads)
+    assert len(rob.ports[0].free) == 64
+
+
+def test_window_skips_retired_positions_and_frees_slots_in_order():
+    window = StreamWindow()
+    entries = [Transaction(0, 0, TYPE_COMPLETION, slot=slot) for slot in range(10)]
+    for txn in entries:
+        txn.issued = txn.responded = True
+        window.join(txn)
+    assert len(window.positions) == 8
+    for txn in reversed(entries[1:8]):
+        txn.acked = txn.confirmed = True
+    assert window.advance() == []
+    entries[0].acked = entries[0].confirmed = True
+    assert window.advance() == list(range(8))
+    assert window.positions == entries[8:]
+
+
+def test_posted_write_blocks_later_acks_in_its_window():
+    window = StreamWindow()
+    write = Transaction(0, 0, TYPE_POSTED)
+    completion = Transaction(0, 0, TYPE_COMPLETION)
+    for txn in (write, completion):
+        txn.responded = True
+        window.join(txn)
+    assert window.eligible() is write
+    write.acked = True
+    assert window.eligible() is None
+    write.confirmed = True
+    assert window.eligible() is completion
+
+
+def test_hazard_bucket_matches_the_specified_hash():
+    assert bucket(0x3A) == 0xA ^ 0x3
+    assert bucket(0x1_0000_0055) == 0
+
+
+def test_checker_rejects_a_second_result():
+    checker = OrderChecker()
+    read = Transaction(0, 0, TYPE_READ)
+    checker.send(read)
+    checker.issue(read)
+    checker.respond(read)
+    checker.deliver(read)
+    with pytest.raises(OrderError):
+        checker.deliver(read)

@@ -1,0 +1,1032 @@
+`define LUBINA_TB_PORT(N) \
+    .p``N``_rx_a_clk(rx_clk[2*N]), \
+    .p``N``_rx_a_rst_n(rx_rst_n[2*N]), \
+    .p``N``_rx_a_data(rx_data[2*N]), \
+    .p``N``_rx_a_valid(rx_valid[2*N]), \
+    .p``N``_rx_a_start(rx_start[2*N]), \
+    .p``N``_rx_b_clk(rx_clk[2*N+1]), \
+    .p``N``_rx_b_rst_n(rx_rst_n[2*N+1]), \
+    .p``N``_rx_b_data(rx_data[2*N+1]), \
+    .p``N``_rx_b_valid(rx_valid[2*N+1]), \
+    .p``N``_rx_b_start(rx_start[2*N+1]), \
+    .p``N``_tx_valid(tx_valid[N]), \
+    .p``N``_tx_data(tx_data[N]), \
+    .p``N``_tx_ready(tx_ready[N]),
+
+module lubina_rob_tb;
+  import lubina_tb_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SCRATCH = 12'h004;
+  localparam logic [11:0] REG_PORT_ENABLE = 12'h008;
+  localparam logic [11:0] REG_CORE_STATUS = 12'h00C;
+  localparam logic [11:0] REG_PORT_STATUS = 12'h100;
+  localparam logic [11:0] REG_PORT_RX_COUNT = 12'h104;
+  localparam logic [11:0] REG_PORT_TX_COUNT = 12'h108;
+  localparam logic [31:0] ID_VALUE = 32'h4C52_4F42;
+  localparam int VECTORS = 48;
+  localparam int VECTOR_WORDS = 13;
+
+  string test = "workload";
+  int seed = 1;
+  realtime period_ns = 1.25;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic apb_rst_n = 0;
+  logic rx_clk [2*PORTS];
+  logic rx_rst_n [2*PORTS];
+  realtime rx_half [2*PORTS];
+  realtime rx_phase [2*PORTS];
+  int rx_reset_hold [2*PORTS];
+  bit clocks_on = 0;
+  bit x_check_on = 0;
+
+  // die links
+  logic [63:0] rx_data [2*PORTS];
+  logic rx_valid [2*PORTS];
+  logic rx_start [2*PORTS];
+  logic tx_valid [PORTS];
+  logic [255:0] tx_data [PORTS];
+  logic tx_ready [PORTS];
+
+  // fabric
+  logic fab_req_valid;
+  logic [63:0] fab_req_hdr;
+  logic [9:0] fab_req_tag;
+  logic [255:0] fab_req_data;
+  logic fab_req_last;
+  logic fab_req_ready;
+  logic fab_ack_valid;
+  logic [9:0] fab_ack_tag;
+  logic fab_ack_ready;
+  logic fab_rsp_valid;
+  logic [9:0] fab_rsp_tag;
+  logic [3:0] fab_rsp_status;
+  logic [255:0] fab_rsp_data;
+  logic fab_rsp_last;
+  logic fab_rsp_ready;
+  logic fab_done_valid;
+  logic [9:0] fab_done_tag;
+  logic fab_sync_req;
+  logic fab_sync_ack;
+
+  // apb
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // scan stays off
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [34:0] scan_in = '0;
+  logic [34:0] scan_out;
+
+  logic [255:0] vectors [VECTORS*VECTOR_WORDS];
+
+  lubina_rob dut (
+    .core_clk,
+    .core_rst_n,
+    .apb_clk,
+    .apb_rst_n,
+    .scan_clk,
+    .scan_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    `LUBINA_TB_PORT(0)
+    `LUBINA_TB_PORT(1)
+    `LUBINA_TB_PORT(2)
+    `LUBINA_TB_PORT(3)
+    `LUBINA_TB_PORT(4)
+    `LUBINA_TB_PORT(5)
+    `LUBINA_TB_PORT(6)
+    `LUBINA_TB_PORT(7)
+    .fab_req_valid,
+    .fab_req_hdr,
+    .fab_req_tag,
+    .fab_req_data,
+    .fab_req_last,
+    .fab_req_ready,
+    .fab_ack_valid,
+    .fab_ack_tag,
+    .fab_ack_ready,
+    .fab_rsp_valid,
+    .fab_rsp_tag,
+    .fab_rsp_status,
+    .fab_rsp_data,
+    .fab_rsp_last,
+    .fab_rsp_ready,
+    .fab_done_valid,
+    .fab_done_tag,
+    .fab_sync_req,
+    .fab_sync_ack,
+    .apb_psel,
+    .apb_penable,
+    .apb_pwrite,
+    .apb_paddr,
+    .apb_pwdata,
+    .apb_prdata,
+    .apb_pready,
+    .apb_pslverr
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_die
+    die_model #(
+      .PORT(port)
+    ) u_die (
+      .core_clk,
+      .rx_a_clk(rx_clk[2*port]),
+      .rx_b_clk(rx_clk[2*port+1]),
+      .rx_a_data(rx_data[2*port]),
+      .rx_a_valid(rx_valid[2*port]),
+      .rx_a_start(rx_start[2*port]),
+      .rx_b_data(rx_data[2*port+1]),
+      .rx_b_valid(rx_valid[2*port+1]),
+      .rx_b_start(rx_start[2*port+1]),
+      .tx_valid(tx_valid[port]),
+      .tx_data(tx_data[port]),
+      .tx_ready(tx_ready[port])
+    );
+  end
+
+  fabric_model u_fabric (
+    .core_clk,
+    .core_rst_n,
+    .fab_req_valid,
+    .fab_req_hdr,
+    .fab_req_tag,
+    .fab_req_data,
+    .fab_req_last,
+    .fab_req_ready,
+    .fab_ack_valid,
+    .fab_ack_tag,
+    .fab_ack_ready,
+    .fab_rsp_valid,
+    .fab_rsp_tag,
+    .fab_rsp_status,
+    .fab_rsp_data,
+    .fab_rsp_last,
+    .fab_rsp_ready,
+    .fab_done_valid,
+    .fab_done_tag,
+    .fab_sync_req,
+    .fab_sync_ack
+  );
+
+  // clocks
+
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_on);
+    #3.1;
+    forever #5.0 apb_clk = ~apb_clk;
+  end
+
+  // each receive group has its own clock and reset, released at its own negedge
+  for (genvar group = 0; group < 2 * PORTS; group++) begin : g_rx
+    logic clock = 0;
+    logic reset_n = 0;
+    assign rx_clk[group] = clock;
+    assign rx_rst_n[group] = reset_n;
+
+    initial begin
+      wait (clocks_on);
+      #(rx_phase[group]);
+      forever #(rx_half[group]) clock = ~clock;
+    end
+
+    always @(negedge clock) begin
+      if (rx_reset_hold[group] > 0) begin
+        reset_n = 0;
+        rx_reset_hold[group]--;
+      end else begin
+        reset_n = 1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) cycle++;
+
+  // the apb port takes no transfer while its logic is in reset
+  int apb_reset_cycles = 0;
+  always @(posedge apb_clk) begin
+    apb_reset_cycles = apb_rst_n ? 0 : apb_reset_cycles + 1;
+    if (apb_reset_cycles > 4 && apb_pready) fail("apb_pready while the apb side is in reset");
+  end
+
+  // outputs stay known once the reset has acted
+  always @(posedge core_clk) begin
+    if (x_check_on) begin
+      if ($isunknown({fab_req_valid, fab_req_hdr, fab_req_tag, fab_req_data, fab_req_last, fab_ack_valid, fab_ack_tag,
+                      fab_rsp_ready, fab_sync_req, apb_prdata, apb_pready, apb_pslverr, scan_out}))
+        fail("unknown value on a fabric, apb or scan output");
+      for (int port = 0; port < PORTS; port++)
+        if ($isunknown({tx_valid[port], tx_data[port]})) fail($sformatf("unknown value on port %0d transmit", port));
+    end
+  end
+
+  // apb master, driving on the falling edge and sampling just ahead of the rising edge
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value, input bit at_once,
+                            output logic [31:0] data, output bit error, output int waits);
+    data = '0;
+    error = 0;
+    waits = 0;
+    if (!at_once) @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    forever begin
+      #4.9;
+      if (!apb_rst_n) begin
+        waits = -1;
+        break;
+      end
+      if (apb_pready) begin
+        data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 64) break;
+      @(negedge apb_clk);
+    end
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    if (waits > 64) fail($sformatf("apb access to %h got no pready in 64 cycles", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    int waits;
+    apb_access(0, address, '0, 0, data, error, waits);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output bit error);
+    logic [31:0] data;
+    int waits;
+    apb_access(1, address, value, 0, data, error, waits);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                             input bit error_expected);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error != error_expected || (data & mask) != (value & mask))
+      fail($sformatf("apb read of %h gave %h error %0d, expected %h (mask %h) error %0d", address, data, error, value,
+                     mask, error_expected));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input bit error_expected);
+    bit error;
+    apb_write(address, value, error);
+    if (error != error_expected)
+      fail($sformatf("apb write of %h to %h gave error %0d, expected %0d", value, address, error, error_expected));
+  endtask
+
+  task automatic set_port_enable(input logic [7:0] value);
+    expect_write(REG_PORT_ENABLE, {24'h0, value}, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_enabled[port] != value[port]) enable_changed[port] = cycle;
+      port_enabled[port] = value[port];
+    end
+  endtask
+
+  // resets, each asserted and released on its own clock's falling edge
+
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      cut_port(port);
+      init_expected[port] = 1;
+    end
+    repeat (5) @(negedge core_clk);
+    core_quiet = 1;
+    void_outstanding();
+    fabric_flush = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      issued_count[port] = 0;
+      tx_flit_count[port] = 0;
+    end
+    repeat (cycles - 5) @(negedge core_clk);
+    core_rst_n = 1;
+    core_quiet = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      init_strict[port] = 1;
+      enable_changed[port] = cycle;
+      reset_window_end[port] = cycle + 400;
+    end
+  endtask
+
+  task automatic rx_reset(input int port, input bit reset_a, input bit reset_b, input int cycles, input int b_lag);
+    cut_port(port);
+    init_expected[port] = 1;
+    rx_reset_active[port] = 1;
+    if (reset_a) rx_reset_hold[2*port] = cycles;
+    if (reset_b) rx_reset_hold[2*port+1] = cycles + b_lag;
+    @(negedge core_clk);
+    while (rx_reset_hold[2*port] > 0 || rx_reset_hold[2*port+1] > 0 || !rx_rst_n[2*port] || !rx_rst_n[2*port+1])
+      @(negedge core_clk);
+    rx_reset_active[port] = 0;
+    init_deadline[port] = cycle + 400;
+    reset_window_end[port] = cycle + 400;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    repeat (cycles) @(negedge apb_clk);
+    apb_rst_n = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!port_enabled[port]) enable_changed[port] = cycle;
+      port_enabled[port] = 1;
+    end
+  endtask
+
+  // waiting
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit link_up();
+    if (!sync_done) return 0;
+    for (int port = 0; port < PORTS; port++) if (!linked[port] || init_expected[port]) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_link(input int limit);
+    int waited = 0;
+    while (!link_up()) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("fabric sync and credit init not done %0d cycles after reset", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!txn[id].issued) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %s not issued in %0d cycles", what, describe(id), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_acked(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!txn[id].acked) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %s not acknowledged in %0d cycles", what, describe(id), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_complete(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!complete(id)) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %s not complete in %0d cycles", what, describe(id), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    int left;
+    for (int port = 0; port < PORTS; port++) generate_on[port] = 0;
+    forever begin
+      wait_cycles(16);
+      waited += 16;
+      left = outstanding();
+      if (left == 0) break;
+      if (waited > limit) begin
+        fail($sformatf("%0d transactions did not complete in %0d cycles", left, limit));
+        show_outstanding(6);
+        break;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic measure(input int cycles);
+    window_beats = 0;
+    window_results = 0;
+    window_ready_low = 0;
+    window_rsp_stalled = 0;
+    for (int port = 0; port < PORTS; port++) window_port_beats[port] = 0;
+    @(negedge core_clk);
+    window_on = 1;
+    wait_cycles(cycles);
+    window_on = 0;
+  endtask
+
+  // status registers against what the dies and the fabric saw, with the links quiet
+  task automatic check_counters();
+    for (int port = 0; port < PORTS; port++) begin
+      expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+      expect_read(REG_PORT_RX_COUNT + 12'(16 * port), 32'(issued_count[port]), 32'hFFFF, 0);
+      expect_read(REG_PORT_TX_COUNT + 12'(16 * port), 32'(tx_flit_count[port]), 32'hFFFF, 0);
+    end
+  endtask
+
+  // every port has the same backlog, so round-robin gives each about an eighth of the beats
+  function automatic void check_fairness();
+    longint mean = window_beats / PORTS;
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d request beats in the window", port, window_port_beats[port]);
+      if (window_port_beats[port] * 2 < mean)
+        fail($sformatf("port %0d issued %0d beats against a mean of %0d, so the arbiter is not round-robin", port,
+                       window_port_beats[port], mean));
+    end
+  endfunction
+
+  task automatic finish_run();
+    for (int port = 0; port < PORTS; port++)
+      $display("port %0d: %0d issued, %0d results, %0d transmit flits", port, issued_count[port], result_count[port],
+               tx_flit_count[port]);
+    $display("%0d transactions, %0d acknowledgements, %0d cycles", txn_count, ack_count, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // the bench's flit formats against vectors of the reference model
+
+  task automatic check_vectors();
+    logic [63:0] header;
+    logic [63:0] result;
+    logic [511:0] data;
+    logic [511:0] result_data;
+    logic [255:0] fields;
+    logic [255:0] flit;
+    int base;
+    int flits;
+    $readmemh("tests/cases/flit_vectors.hex", vectors);
+    for (int vector = 0; vector < VECTORS; vector++) begin
+      base = vector * VECTOR_WORDS;
+      header = vectors[base][63:0];
+      data = {vectors[base+2], vectors[base+1]};
+      flits = header[3] ? 3 : 1;
+      for (int number = 0; number < 3; number++) begin
+        flit = number < flits ? transaction_flit(header, data, number, 24'h0) : '0;
+        if (flit != vectors[base+3+number]) fail($sformatf("flit %0d of vector %0d differs from the model's", number, vector));
+      end
+      fields = vectors[base+6];
+      result = make_header(TYPE_COMPLETION, int'(header[2]), 1'b1, int'(header[11:4]), fields[3:0], header[63:18]);
+      result_data = {vectors[base+12], vectors[base+11]};
+      for (int number = 0; number < 3; number++) begin
+        flit = transaction_flit(result, result_data, number,
+                                control_field(int'(fields[6:4]), 1'b0, int'(fields[8+8*number +: 4]),
+                                              int'(fields[12+8*number +: 4])));
+        if (flit != vectors[base+7+number])
+          fail($sformatf("result flit %0d of vector %0d differs from the model's", number, vector));
+      end
+      flit = make_flit(KIND_CONTROL, control_field(int'(fields[6:4]), fields[32], int'(fields[39:36]), int'(fields[43:40])),
+                       '0);
+      if (flit != vectors[base+10]) fail($sformatf("control flit of vector %0d differs from the model's", vector));
+    end
+  endtask
+
+  // bring-up
+
+  function automatic logic [45:0] line_for(int port, int bucket, int home, int serial);
+    int low = home;
+    int high = (low ^ bucket) & 15;
+    return port_line(port, serial << 8 | high << 4 | low);
+  endfunction
+
+  task automatic start(input bit ppm);
+    realtime fast = 0.49985;
+    realtime slow = 0.50015;
+    for (int group = 0; group < 2 * PORTS; group++) begin
+      rx_half[group] = fast;
+      rx_phase[group] = 0.3;
+      rx_reset_hold[group] = 12;
+    end
+    if (ppm) begin
+      for (int port = 0; port < PORTS; port++) begin
+        rx_half[2*port] = port % 2 == 1 ? slow : fast;
+        rx_half[2*port+1] = port % 4 < 2 ? slow : fast;
+        rx_phase[2*port] = 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0;
+        rx_phase[2*port+1] = 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0;
+        group_lag[port] = port % 2 == 0 ? 2 : -2;
+      end
+    end
+    clocks_on = 1;
+    repeat (6) @(negedge core_clk);
+    core_quiet = 1;
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1;
+    core_quiet = 0;
+    links_open = 1;
+    for (int port = 0; port < PORTS; port++) init_strict[port] = 1;
+    repeat (2) @(negedge apb_clk);
+    apb_rst_n = 1;
+    repeat (4) @(negedge apb_clk);
+    wait_link(300);
+    x_check_on = 1;
+  endtask
+
+  function automatic void traffic(int reads, int posted, int span);
+    mix_read = reads;
+    mix_posted = posted;
+    line_span = span;
+    for (int port = 0; port < PORTS; port++) generate_on[port] = 1;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    real rate;
+    start(0);
+    traffic(35, 45, 256);
+    wait_cycles(400);
+    measure(1600);
+    rate = real'(window_beats) / 1600.0;
+    $display("FIGURE issue_rate %0.3f", rate);
+    check_fairness();
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic run_drain();
+    int ids [$];
+    int issued;
+    int waited = 0;
+    longint released;
+    real rate;
+    start(0);
+    read_latency_min = 2;
+    read_latency_max = 6;
+    write_latency_min = 2;
+    write_latency_max = 6;
+    for (int port = 0; port < PORTS; port++) hold_response[port] = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 40; index++) ids.push_back(send(port, 0, TYPE_READ, 0, line_for(port, index % 12, index % 4, index)));
+      for (int index = 0; index < 8; index++)
+        ids.push_back(send(port, 1, TYPE_POSTED, 1, line_for(port, 12 + index % 4, index % 4, 100 + index)));
+    end
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      issued = 0;
+      foreach (ids[index]) issued += txn[ids[index]].issued;
+    end while (issued < ids.size() && waited < 3000);
+    if (issued < ids.size()) fail($sformatf("drain: only %0d of %0d entries issued", issued, ids.size()));
+
+    // a backlog of done entries, held by the dies' tx_ready and by fab_ack_ready
+    for (int port = 0; port < PORTS; port++) tx_ready_mode[port] = 1;
+    ack_ready_mode = 2;
+    for (int port = 0; port < PORTS; port++) hold_response[port] = 0;
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      issued = 0;
+      foreach (ids[index]) issued += txn[ids[index]].responded;
+    end while (issued < ids.size() && waited < 3000);
+    wait_cycles(40);
+
+    // reads already in a port's return buffer retired before the release, so they are not counted
+    for (int port = 0; port < PORTS; port++) retire_skip[port] = 5;
+    retire_units = 0;
+    retire_count_on = 1;
+    released = cycle;
+    for (int port = 0; port < PORTS; port++) tx_ready_mode[port] = 0;
+    ack_ready_mode = 0;
+    foreach (ids[index]) wait_complete(ids[index], 3000, "drain");
+    retire_count_on = 0;
+    rate = last_retire_cycle > released ? real'(retire_units) / real'(last_retire_cycle - released) : 0.0;
+    $display("drain: %0d retirement units in %0d cycles", retire_units, last_retire_cycle - released);
+    $display("FIGURE retire_rate %0.3f", rate);
+    drain(1000);
+  endtask
+
+  task automatic run_latency();
+    int id;
+    start(0);
+    read_latency_min = 20;
+    read_latency_max = 20;
+    for (int port = 0; port < PORTS; port += 3) begin
+      wait_cycles(60);
+      id = send(port, port % 2, TYPE_READ, 0, port_line(port, 7));
+      wait_complete(id, 400, "latency");
+      $display("latency: port %0d read answered at cycle %0d, last flit at cycle %0d", port, txn[id].first_beat_cycle,
+               txn[id].deliver_cycle);
+    end
+    $display("FIGURE completion_latency %0d", worst_latency);
+    drain(400);
+  endtask
+
+  // 64-byte reads on every port from reset (R1)
+  task automatic run_fill();
+    real rate;
+    start(0);
+    read_latency_min = 2;
+    read_latency_max = 8;
+    traffic(100, 0, 1024);
+    wait_cycles(300);
+    measure(1500);
+    rate = real'(window_results) / 1500.0;
+    $display("fill: %0.3f read results per cycle, fab_rsp_ready low in %0d of 1500 cycles, %0d response beats stalled",
+             rate, window_ready_low, window_rsp_stalled);
+    if (rate < 0.45) fail($sformatf("reads on every port retire at %0.3f per cycle, under one every two cycles", rate));
+    drain(3000);
+  endtask
+
+  // ordering cases (R2, R3, C1, C6) and the slot reserve
+  task automatic run_order();
+    int reads [$];
+    int writes [$];
+    int held;
+    int write;
+    int read;
+    int second_write;
+    int second_read;
+    int data_write;
+    int flag_write;
+    int other_read;
+    int same_read;
+    int first;
+    int second;
+    int third;
+    int fourth;
+    int fifth;
+    int sixth;
+    start(0);
+
+    // eight reads of one stream answered in reverse
+    hold_response[0] = 1;
+    response_policy = 1;
+    for (int index = 0; index < 8; index++) reads.push_back(send(0, 0, TYPE_READ, 0, line_for(0, index, index % 4, index)));
+    foreach (reads[index]) wait_issued(reads[index], 600, "reverse reads");
+    wait_cycles(40);
+    hold_response[0] = 0;
+    foreach (reads[index]) wait_complete(reads[index], 600, "reverse reads");
+    for (int index = 1; index < 8; index++)
+      if (txn[reads[index]].first_beat_cycle > txn[reads[index-1]].first_beat_cycle)
+        fail("the fabric did not answer the eight reads in reverse order");
+    response_policy = 0;
+
+    // with every slot free again 56 reads fill the port, and posted writes still take the eight reserved slots
+    reads.delete();
+    hold_response[0] = 1;
+    for (int index = 0; index < 60; index++)
+      reads.push_back(send(0, index % 2, TYPE_READ, 0, line_for(0, index % 8, index % 4, 16 + index)));
+    wait_cycles(500);
+    held = 0;
+    foreach (reads[index]) held += txn[reads[index]].issued;
+    if (held != ENTRIES - POSTED_RESERVE)
+      fail($sformatf("port 0 took %0d reads with every slot free, expected %0d", held, ENTRIES - POSTED_RESERVE));
+    for (int index = 0; index < 8; index++)
+      writes.push_back(send(0, 1, TYPE_POSTED, 1, line_for(0, 8 + index, index % 4, 200 + index)));
+    foreach (writes[index]) wait_issued(writes[index], 400, "reserved slots");
+    hold_response[0] = 0;
+    foreach (reads[index]) wait_complete(reads[index], 3000, "full port");
+    foreach (writes[index]) wait_complete(writes[index], 3000, "full port");
+
+    // a read of a line after a posted write to it in either stream, with reads answered first
+    read_latency_min = 1;
+    read_latency_max = 2;
+    write_latency_min = 60;
+    write_latency_max = 60;
+    write = send(1, 0, TYPE_POSTED, 1, line_for(1, 5, 1, 1));
+    read = send(1, 0, TYPE_READ, 0, line_for(1, 5, 1, 1));
+    second_write = send(5, 0, TYPE_POSTED, 1, line_for(5, 6, 2, 2));
+    second_read = send(5, 1, TYPE_READ, 0, line_for(5, 6, 2, 2));
+    wait_complete(read, 1500, "write then read");
+    wait_complete(second_read, 1500, "write then read");
+    if (txn[read].result != txn[write].data) fail("a read after a posted write to its line did not return the write's data");
+    if (txn[second_read].result != txn[second_write].data)
+      fail("a read after a posted write of the other stream to its line did not return the write's data");
+
+    // data then flag through two homes, the data's home slower
+    write_latency_min = 2;
+    write_latency_max = 4;
+    home_extra[0] = 80;
+    data_write = send(1, 1, TYPE_POSTED, 1, line_for(1, 3, 0, 3));
+    flag_write = send(1, 1, TYPE_POSTED, 1, line_for(1, 4, 1, 4));
+    wait_complete(flag_write, 1500, "data then flag");
+    wait_complete(data_write, 1500, "data then flag");
+    if (txn[flag_write].first_beat_cycle > txn[data_write].first_beat_cycle)
+      fail("the flag's home did not answer before the data's");
+    if (txn[flag_write].ack_cycle <= txn[data_write].confirm_cycle) fail("the flag became visible before its data");
+    home_extra[0] = 0;
+
+    // a read waits for its own stream only
+    read_latency_min = 4;
+    read_latency_max = 12;
+    hold_done[2] = 1;
+    write = send(2, 0, TYPE_POSTED, 1, line_for(2, 3, 0, 5));
+    wait_acked(write, 300, "stream hold");
+    other_read = send(2, 1, TYPE_READ, 0, line_for(2, 9, 1, 6));
+    same_read = send(2, 0, TYPE_READ, 0, line_for(2, 10, 2, 7));
+    wait_issued(other_read, 300, "a read of the other stream behind an unconfirmed posted write");
+    wait_cycles(100);
+    if (txn[same_read].issued) fail("a read issued while an older posted write of its stream was unconfirmed");
+    hold_done[2] = 0;
+    wait_complete(same_read, 600, "stream hold");
+
+    // acknowledgements of two streams overlap, and confirmations come back youngest first
+    hold_done[3] = 1;
+    hold_done[4] = 1;
+    first = send(3, 0, TYPE_POSTED, 1, line_for(3, 1, 0, 8));
+    second = send(3, 1, TYPE_POSTED, 1, line_for(3, 2, 1, 9));
+    third = send(4, 0, TYPE_POSTED, 1, line_for(4, 3, 2, 10));
+    wait_acked(first, 300, "overlapping acknowledgements");
+    wait_acked(second, 300, "overlapping acknowledgements");
+    wait_acked(third, 300, "overlapping acknowledgements");
+    fourth = send(3, 0, TYPE_POSTED, 1, line_for(3, 4, 3, 11));
+    fifth = send(3, 0, TYPE_COMPLETION, 1, line_for(3, 5, 0, 12));
+    sixth = send(3, 1, TYPE_COMPLETION, 0, line_for(3, 6, 1, 13));
+    wait_issued(sixth, 300, "completion behind a posted write");
+    wait_cycles(150);
+    if (txn[fourth].acked || txn[fifth].acked || txn[sixth].acked)
+      fail("an acknowledgement went out ahead of an unconfirmed posted write of its stream");
+    done_policy = 1;
+    hold_done[3] = 0;
+    hold_done[4] = 0;
+    wait_complete(first, 600, "confirmations");
+    wait_complete(second, 600, "confirmations");
+    wait_complete(third, 600, "confirmations");
+    wait_complete(fourth, 600, "confirmations");
+    wait_complete(fifth, 600, "confirmations");
+    wait_complete(sixth, 600, "confirmations");
+    if ((txn[first].ack_cycle < txn[second].ack_cycle) == (txn[first].confirm_cycle < txn[second].confirm_cycle)
+        && (txn[second].ack_cycle < txn[third].ack_cycle) == (txn[second].confirm_cycle < txn[third].confirm_cycle)
+        && (txn[first].ack_cycle < txn[third].ack_cycle) == (txn[first].confirm_cycle < txn[third].confirm_cycle))
+      fail("confirmations came back in the order of their acknowledgements");
+    done_policy = 0;
+
+    // adversarial mix on every port
+    request_ready_mode = 1;
+    ack_ready_mode = 1;
+    read_latency_min = 1;
+    read_latency_max = 40;
+    write_latency_min = 1;
+    write_latency_max = 40;
+    done_max = 30;
+    for (int port = 0; port < PORTS; port++) tx_ready_mode[port] = 2;
+    traffic(40, 40, 32);
+    wait_cycles(1500);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // one die holds tx_ready low (R5, C2)
+  task automatic run_stall();
+    longint baseline;
+    longint during;
+    longint stall_start;
+    int retired = 0;
+    start(0);
+    traffic(35, 45, 256);
+    wait_cycles(300);
+    measure(1000);
+    check_fairness();
+    baseline = window_beats - window_port_beats[3];
+    generate_on[3] = 0;
+    wait_cycles(100);
+    tx_ready_mode[3] = 1;
+    stall_start = cycle;
+    generate_on[3] = 1;
+    wait_cycles(500);
+    measure(9000);
+    during = window_beats - window_port_beats[3];
+    wait_cycles(500);
+    $display("stall: other ports issue %0.3f beats per cycle baseline and %0.3f while port 3 holds tx_ready low",
+             real'(baseline) / 1000.0, real'(during) / 9000.0);
+    if (real'(during) / 9000.0 < 0.9 * real'(baseline) / 1000.0)
+      fail("the other ports lose their rate while port 3 holds tx_ready low");
+    for (int id = 0; id < txn_count; id++) begin
+      if (txn[id].port != 3 || !ordered(id) || txn[id].fate != FATE_LIVE || !txn[id].framed) continue;
+      if (txn[id].framed_cycle < stall_start) continue;
+      if (txn[id].confirmed) retired++;
+      else fail($sformatf("%s waits behind port 3's tx_ready", describe(id)));
+    end
+    if (retired == 0) fail("no posted write or completion of port 3 retired while it held tx_ready low");
+    tx_ready_mode[3] = 0;
+    drain(4000);
+  endtask
+
+  // receive errors in mid-traffic, then a retrain (R6, R8)
+  task automatic run_rx_errors();
+    logic [31:0] status [PORTS];
+    longint baseline [PORTS];
+    start(0);
+    traffic(35, 45, 256);
+    wait_cycles(300);
+    fault_request[0] = FAULT_CRC;
+    fault_request[1] = FAULT_MARKER_A;
+    fault_request[2] = FAULT_MARKER_WORD;
+    fault_request[3] = FAULT_KIND;
+    fault_request[4] = FAULT_STALL_B;
+    fault_request[7] = FAULT_MARKER_B;
+    rx_reset(5, 1, 1, 30, 1);
+    wait_cycles(300);
+    status = '{32'h3, 32'h5, 32'h5, 32'h9, 32'h7, 32'h0, 32'h0, 32'h5};
+    for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), status[port], 32'hF, 0);
+    wait_cycles(200);
+
+    fork
+      rx_reset(0, 1, 0, 20, 0);
+      rx_reset(1, 0, 1, 20, 0);
+      rx_reset(2, 1, 0, 25, 0);
+      rx_reset(3, 0, 1, 25, 0);
+      rx_reset(4, 1, 1, 30, 0);
+      rx_reset(7, 1, 0, 20, 0);
+    join
+    wait_link(600);
+    for (int port = 0; port < PORTS; port++) baseline[port] = issued_count[port];
+    wait_cycles(500);
+    for (int port = 0; port < PORTS; port++)
+      if (issued_count[port] == baseline[port]) fail($sformatf("port %0d issued nothing after its retrain", port));
+    for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+    drain(4000);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it (R7, C4, C5)
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint baseline;
+    start(0);
+    traffic(35, 45, 256);
+    wait_cycles(400);
+
+    fabricate_stale = 1;
+    fork
+      core_reset(100);
+      begin
+        wait_cycles(16);
+        apb_access(0, REG_PORT_STATUS, '0, 0, data, error, waits);
+        if (!error || waits > 2) fail($sformatf("status read during core reset: error %0d after %0d waits", error, waits));
+        @(posedge core_rst_n);
+        @(negedge apb_clk);
+        apb_access(0, REG_PORT_STATUS + 12'h010, '0, 1, data, error, waits);
+        if (waits < 0 || waits > 64) fail("status read in the first cycle after core reset did not end");
+      end
+    join
+    fabricate_stale = 0;
+    wait_link(400);
+    baseline = issued_count[0] + issued_count[6];
+    wait_cycles(400);
+    if (issued_count[0] + issued_count[6] == baseline) fail("no traffic after the core reset");
+
+    rx_reset(2, 1, 0, 40, 0);
+    wait_link(400);
+    wait_cycles(300);
+    rx_reset(5, 0, 1, 40, 0);
+    wait_link(400);
+    wait_cycles(300);
+    drain(4000);
+    for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+    expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
+  endtask
+
+  // register map and configuration across resets (R10)
+  task automatic run_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    longint baseline [PORTS];
+    start(0);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, 0);
+    expect_write(REG_SCRATCH, 32'hA5C3_0F96, 0);
+    expect_read(REG_SCRATCH, 32'hA5C3_0F96, 32'hFFFF_FFFF, 0);
+    expect_read(REG_PORT_ENABLE, 32'hFF, 32'hFFFF_FFFF, 0);
+    expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
+    expect_write(REG_ID, 32'h1234_5678, 1);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+    expect_write(REG_PORT_STATUS, 32'h1, 1);
+    expect_read(12'h040, 32'h0, 32'hFFFF_FFFF, 1);
+    expect_write(12'h0F0, 32'h1, 1);
+    traffic(35, 45, 256);
+
+    // a disabled port stays disabled across a core reset
+    set_port_enable(8'hF7);
+    wait_cycles(300);
+    fork
+      core_reset(100);
+      begin
+        wait_cycles(16);
+        apb_access(0, REG_PORT_STATUS, '0, 0, data, error, waits);
+        if (!error || waits > 2) fail($sformatf("status read during core reset: error %0d after %0d waits", error, waits));
+        expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
+      end
+    join
+    wait_link(400);
+    expect_read(REG_PORT_ENABLE, 32'hF7, 32'hFF, 0);
+    for (int port = 0; port < PORTS; port++) baseline[port] = issued_count[port];
+    wait_cycles(600);
+    for (int port = 0; port < PORTS; port++)
+      if (port != 3 && issued_count[port] == baseline[port]) fail($sformatf("port %0d issued nothing while enabled", port));
+    set_port_enable(8'hFF);
+    baseline[3] = issued_count[3];
+    wait_cycles(300);
+    if (issued_count[3] == baseline[3]) fail("port 3 issued nothing after it was enabled again");
+
+    // apb reset in the middle of the enable handshake
+    set_port_enable(8'h00);
+    apb_reset(4);
+    apb_access(0, REG_ID, '0, 1, data, error, waits);
+    if (error || data != ID_VALUE) fail($sformatf("first access after apb reset read %h error %0d", data, error));
+    expect_read(REG_PORT_ENABLE, 32'hFF, 32'hFF, 0);
+    expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, 0);
+    for (int port = 0; port < PORTS; port++) baseline[port] = issued_count[port];
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++)
+      if (issued_count[port] == baseline[port]) fail($sformatf("port %0d issued nothing after the apb reset", port));
+
+    // apb reset while a core-side read is open
+    fork
+      apb_access(0, REG_PORT_RX_COUNT, '0, 0, data, error, waits);
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        apb_reset(3);
+      end
+    join
+    repeat (4) @(negedge apb_clk);
+    expect_read(REG_PORT_STATUS, 32'h0, 32'hF, 0);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // receive clocks 300 ppm either way, one group trailing the other by up to four words
+  task automatic run_ppm();
+    start(1);
+    traffic(35, 45, 256);
+    wait_cycles(2400);
+    drain(4000);
+    check_counters();
+    $display("ppm: %0d transactions through receive clocks 300 ppm either way, groups up to %0d words apart", txn_count,
+             worst_skew_words);
+    if (worst_skew_words != 4) fail($sformatf("the groups were up to %0d words apart, not four", worst_skew_words));
+  endtask
+
+  initial begin
+    crc_setup();
+    store_setup();
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
+    check_vectors();
+    case (test)
+      "workload": run_workload();
+      "drain": run_drain();
+      "latency": run_latency();
+      "fill": run_fill();
+      "order": run_order();
+      "stall": run_stall();
+      "rx_errors": run_rx_errors();
+      "resets": run_resets();
+      "apb": run_apb();
+      "ppm": run_ppm();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #60000;
+    fail("watchdog: the run did not finish in 60 us");
+    show_outstanding(6);
+    finish_run();
+  end
+
+endmodule
