@@ -1,0 +1,25 @@
+module sram_256x128 #(
+  parameter int ROWS = 256
+) (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .rd_out  (read_data),
+    .we_in   (write_enable),
+    .ce_in   (chip_enable),
+    .addr_in (address),
+    .wd_in   (write_data)
+  );
+
+  // the caller's row map must fit the macro
+  rows_fit_macro : assert property (@(posedge clk) ROWS <= 256);
+  address_in_rows : assert property (@(posedge clk) !chip_enable || (32'(address) < ROWS));
+
+endmodule

@@ -1,0 +1,211 @@
+module apb_regs (
+  // apb domain
+  input  logic             apb_clk,
+  input  logic             apb_rst_n,
+  input  logic             core_up,
+  input  logic             psel,
+  input  logic             penable,
+  input  logic             pwrite,
+  input  logic [11:0]      paddr,
+  input  logic [31:0]      pwdata,
+  output logic [31:0]      prdata,
+  output logic             pready,
+  output logic             pslverr,
+
+  // core domain
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  output logic [7:0]       port_enable,
+  input  logic             sync_done,
+  input  logic [9:0]       outstanding,
+  input  logic [7:0]       rx_error,
+  input  logic [7:0][2:0]  rx_cause,
+  input  logic [7:0][15:0] rx_count,
+  input  logic [7:0][15:0] tx_count
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4C524F42;
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_RESPOND,
+    APB_CORE_WAIT
+  } apb_state_t;
+
+  // address decode
+  logic is_id;
+  logic is_scratch;
+  logic is_enable;
+  logic is_core_status;
+  logic is_port;
+  logic is_local;
+  logic is_core;
+
+  assign is_id = paddr == 12'h000;
+  assign is_scratch = paddr == 12'h004;
+  assign is_enable = paddr == 12'h008;
+  assign is_core_status = paddr == 12'h00C;
+  assign is_port = (paddr[11:7] == 5'b00010) & (paddr[3:2] != 2'b11) & (paddr[1:0] == 2'b00);
+  assign is_local = is_id | is_scratch | is_enable;
+  assign is_core = is_core_status | is_port;
+
+  // apb side
+  apb_state_t  state;
+  logic [31:0] scratch;
+  logic [7:0]  enable_value;
+  logic        config_dirty;
+  logic        request;
+  logic        request_read;
+  logic [5:0]  request_index;
+  logic [7:0]  config_hold;
+  logic        read_pending;
+  logic [5:0]  read_index;
+  logic        acknowledge_seen;
+  logic [31:0] response;
+  logic [31:0] local_data;
+
+  always_comb begin
+    local_data = '0;
+    if (is_id) begin
+      local_data = BLOCK_ID;
+    end else if (is_scratch) begin
+      local_data = scratch;
+    end else if (is_enable) begin
+      local_data = {24'd0, enable_value};
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      state <= APB_IDLE;
+      prdata <= '0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      scratch <= '0;
+      enable_value <= 8'hFF;
+      config_dirty <= 1'b1;
+      request <= 1'b0;
+      request_read <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      // handshake to the core side; the configuration is sent again after a core reset
+      if (!core_up) begin
+        request <= 1'b0;
+        config_dirty <= 1'b1;
+      end else if (!request && !acknowledge_seen && (read_pending || config_dirty)) begin
+        request <= 1'b1;
+        request_read <= read_pending;
+        request_index <= read_index;
+        config_hold <= enable_value;
+        config_dirty <= 1'b0;
+      end else if (request && acknowledge_seen) begin
+        request <= 1'b0;
+      end
+
+      // transfers
+      case (state)
+        APB_IDLE: begin
+          // a transfer whose setup phase fell in reset is answered from its access phase
+          if (psel) begin
+            if (is_core && !pwrite && core_up) begin
+              read_pending <= 1'b1;
+              read_index <= {paddr[8], paddr[6:2]};
+              state <= APB_CORE_WAIT;
+            end else begin
+              prdata <= pwrite ? '0 : local_data;
+              pslverr <= ~is_local | (pwrite & is_id);
+              pready <= 1'b1;
+              state <= APB_RESPOND;
+            end
+          end
+        end
+        APB_RESPOND: begin
+          if (psel && penable) begin
+            pready <= 1'b0;
+            pslverr <= 1'b0;
+            state <= APB_IDLE;
+            if (pwrite && !pslverr && is_scratch) begin
+              scratch <= pwdata;
+            end
+            if (pwrite && !pslverr && is_enable) begin
+              enable_value <= pwdata[7:0];
+              config_dirty <= 1'b1;
+            end
+          end
+        end
+        APB_CORE_WAIT: begin
+          // a core reset ends the access at once with an error
+          if (!core_up) begin
+            prdata <= '0;
+            pslverr <= 1'b1;
+            pready <= 1'b1;
+            read_pending <= 1'b0;
+            state <= APB_RESPOND;
+          end else if (request && request_read && acknowledge_seen) begin
+            prdata <= response;
+            pslverr <= 1'b0;
+            pready <= 1'b1;
+            read_pending <= 1'b0;
+            state <= APB_RESPOND;
+          end
+        end
+        default: begin
+          state <= APB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // core side
+  logic        request_core;
+  logic        acknowledge;
+  logic [31:0] core_data;
+  logic [2:0]  port;
+
+  sync_2ff u_request_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (request),
+    .sync_out (request_core)
+  );
+
+  assign port = request_index[4:2];
+
+  always_comb begin
+    core_data = '0;
+    if (request_index[5]) begin
+      case (request_index[1:0])
+        2'd0: core_data = {28'd0, rx_cause[port], rx_error[port]};
+        2'd1: core_data = {16'd0, rx_count[port]};
+        default: core_data = {16'd0, tx_count[port]};
+      endcase
+    end else begin
+      core_data = {6'd0, outstanding, 15'd0, sync_done};
+    end
+  end
+
+  // request address, configuration and response are held while the handshake is open
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      acknowledge <= 1'b0;
+      port_enable <= 8'hFF;
+      response <= '0;
+    end else if (request_core && !acknowledge) begin
+      acknowledge <= 1'b1;
+      port_enable <= config_hold;
+      if (request_read) begin
+        response <= core_data;
+      end
+    end else if (!request_core && acknowledge) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  sync_2ff u_acknowledge_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_rst_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_seen)
+  );
+
+endmodule

@@ -1,0 +1,109 @@
+module return_xbar #(
+  parameter  int ENTRIES_PER_PORT = 64,
+  localparam int SLICES = ENTRIES_PER_PORT / 16,
+  localparam int SLICE_W = $clog2(SLICES)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // beats leaving the banks
+  input  logic                     beat_valid,
+  input  logic [2:0]               beat_port,
+  input  logic [SLICE_W-1:0]       beat_slice,
+  input  logic                     beat_last,
+  input  logic [SLICES-1:0][255:0] bank_data,
+  // verilator lint_off UNUSEDSIGNAL
+  // the type field and spare bits are not needed for a read result
+  input  logic [SLICES-1:0][63:0]  attr_data,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // return credits
+  input  logic                     select_valid,
+  input  logic [2:0]               select_port,
+  input  logic [7:0]               ret_credit,
+  output logic [7:0]               credit_ok,
+
+  // bus to the partitions
+  output logic [7:0]               ret_valid,
+  output logic [63:0]              ret_hdr,
+  output logic [255:0]             ret_data,
+  output logic                     ret_last
+);
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] attributes;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0] result_header;
+
+  // completion header: type 2, 64 bytes, read status
+  assign attributes = attr_data[beat_slice];
+  assign result_header = {attributes[45:0], 2'b00, attributes[60:57], attributes[53:46], 1'b1, attributes[54], lubina_pkg::TYPE_COMPLETION};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        ret_valid[p] <= beat_valid & (beat_port == 3'(p));
+      end
+    end
+  end
+
+  logic data_clock;
+  logic header_clock;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .clk_gated (data_clock)
+  );
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (beat_valid & ~beat_last),
+    .scan_en   (scan_en),
+    .clk_gated (header_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    ret_data <= bank_data[beat_slice];
+    ret_last <= beat_last;
+  end
+
+  always_ff @(posedge header_clock) begin
+    ret_hdr <= result_header;
+  end
+
+  // a read is started only with room for both beats in its port's return buffer
+  logic [7:0]      credit_in;
+  logic [7:0][3:0] credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= ret_credit;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : ports
+    logic spend;
+
+    assign spend = select_valid & (select_port == 3'(p));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[p] <= 4'(lubina_pkg::RETURN_CREDITS);
+      end else begin
+        credits[p] <= credits[p] + 4'(credit_in[p]) - (spend ? 4'd2 : 4'd0);
+      end
+    end
+
+    assign credit_ok[p] = credits[p] >= 4'd2;
+
+    credit_bound : assert property (@(posedge clk) !rst_n || (credits[p] <= 4'(lubina_pkg::RETURN_CREDITS)));
+  end
+
+endmodule

@@ -1,0 +1,148 @@
+module tracker #(
+  parameter  int ENTRIES_PER_PORT = 64,
+  localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
+  localparam int SLICES = ENTRIES_PER_PORT / 16,
+  localparam int SLICE_W = $clog2(SLICES),
+  localparam int E = ENTRIES_PER_PORT
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // entry state
+  input  logic                     alloc_valid,
+  input  logic [2:0]               alloc_port,
+  input  logic [SLOT_W-1:0]        alloc_slot,
+  input  logic                     pc_done_valid,
+  input  logic [2:0]               pc_done_port,
+  input  logic [SLOT_W-1:0]        pc_done_slot,
+  input  logic [SLICES-1:0]        read_done_valid,
+  input  logic [SLICES-1:0][6:0]   read_done_row,
+  input  logic                     read_clear_valid,
+  input  logic [2:0]               read_clear_port,
+  input  logic [SLOT_W-1:0]        read_clear_slot,
+  output logic [7:0][E-1:0]        read_done,
+  input  logic [2:0]               lookup_port,
+  input  logic [SLOT_W-1:0]        lookup_slot,
+  output logic                     lookup_done,
+
+  // attribute register files
+  input  logic                     attr_write_valid,
+  input  logic [SLICE_W-1:0]       attr_write_slice,
+  input  logic [6:0]               attr_write_row,
+  input  logic [56:0]              attr_write_data,
+  output logic [SLICES-1:0]        attr_busy,
+  input  logic [SLICES-1:0]        status_write_valid,
+  input  logic [SLICES-1:0][6:0]   status_write_row,
+  input  logic [SLICES-1:0][3:0]   status_write_data,
+  input  logic                     attr_read_valid,
+  input  logic [SLICE_W-1:0]       attr_read_slice,
+  input  logic [6:0]               attr_read_row,
+  output logic [SLICES-1:0][63:0]  attr_read_data,
+
+  // link register files
+  input  logic                     link_write_valid,
+  input  logic [SLICE_W-1:0]       link_write_slice,
+  input  logic [6:0]               link_write_row,
+  input  logic [63:0]              link_write_data,
+  input  logic                     link_read_valid,
+  input  logic [SLICE_W-1:0]       link_read_slice,
+  input  logic [6:0]               link_read_row,
+  output logic [SLICES-1:0][63:0]  link_read_data
+);
+
+  // done flags, one pair per entry
+  logic [7:0][E-1:0] pc_done;
+  logic [7:0]        alloc_port_hot;
+  logic [E-1:0]      alloc_slot_hot;
+  logic [7:0]        pc_port_hot;
+  logic [E-1:0]      pc_slot_hot;
+  logic [7:0]        clear_port_hot;
+  logic [E-1:0]      clear_slot_hot;
+
+  assign alloc_port_hot = alloc_valid ? 8'(1) << alloc_port : '0;
+  assign alloc_slot_hot = E'(1) << alloc_slot;
+  assign pc_port_hot = pc_done_valid ? 8'(1) << pc_done_port : '0;
+  assign pc_slot_hot = E'(1) << pc_done_slot;
+  assign clear_port_hot = read_clear_valid ? 8'(1) << read_clear_port : '0;
+  assign clear_slot_hot = E'(1) << read_clear_slot;
+
+  // a slice's done event names its row {port, slot div P}
+  logic [SLICES-1:0][127:0] done_row_hot;
+
+  for (genvar k = 0; k < SLICES; k++) begin : done_rows
+    assign done_row_hot[k] = read_done_valid[k] ? 128'(1) << read_done_row[k] : '0;
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : ports
+    for (genvar s = 0; s < E; s++) begin : entries
+      localparam int K = (s + p) % SLICES;
+      localparam int ROW = p * 16 + s / SLICES;
+
+      logic clear;
+      logic read_set;
+      logic read_clear;
+      logic pc_set;
+
+      assign clear = alloc_port_hot[p] & alloc_slot_hot[s];
+      assign read_set = done_row_hot[K][ROW];
+      assign read_clear = clear_port_hot[p] & clear_slot_hot[s];
+      assign pc_set = pc_port_hot[p] & pc_slot_hot[s];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_done[p][s] <= 1'b0;
+        end else begin
+          read_done[p][s] <= read_set | (read_done[p][s] & ~read_clear);
+        end
+      end
+
+      // cleared when the entry is allocated, before any lookup can read it
+      always_ff @(posedge clk) begin
+        pc_done[p][s] <= pc_set | (pc_done[p][s] & ~clear);
+      end
+    end
+  end
+
+  assign lookup_done = pc_done[lookup_port][lookup_slot];
+
+  // attribute word: [45:0] line address, [53:46] die tag, [54] stream, [56:55] type,
+  // [60:57] read status, written with the last beat of the read result
+  for (genvar k = 0; k < SLICES; k++) begin : slices
+    logic        attr_mine;
+    logic        attr_write;
+    logic [63:0] attr_data;
+    logic [63:0] attr_mask;
+
+    assign attr_mine = attr_write_valid & (attr_write_slice == SLICE_W'(k));
+    assign attr_busy[k] = attr_mine;
+    assign attr_write = attr_mine | status_write_valid[k];
+    assign attr_data = attr_mine ? {7'd0, attr_write_data} : {3'd0, status_write_data[k], 57'd0};
+    assign attr_mask = attr_mine ? {7'd0, {57{1'b1}}} : {3'd0, 4'hF, 57'd0};
+
+    rf_128x64 u_attr (
+      .clk           (clk),
+      .read_enable   (attr_read_valid & (attr_read_slice == SLICE_W'(k))),
+      .read_address  (attr_read_row),
+      .read_data     (attr_read_data[k]),
+      .write_enable  (attr_write),
+      .write_address (attr_mine ? attr_write_row : status_write_row[k]),
+      .write_data    (attr_data),
+      .write_mask    (attr_mask)
+    );
+
+    rf_128x64 u_link (
+      .clk           (clk),
+      .read_enable   (link_read_valid & (link_read_slice == SLICE_W'(k))),
+      .read_address  (link_read_row),
+      .read_data     (link_read_data[k]),
+      .write_enable  (link_write_valid & (link_write_slice == SLICE_W'(k))),
+      .write_address (link_write_row),
+      .write_data    (link_write_data),
+      .write_mask    ('1)
+    );
+
+    // the result store defers a status write while the issue side owns the port
+    status_after_issue : assert property (@(posedge clk) !rst_n || !(attr_mine && status_write_valid[k]));
+  end
+
+endmodule
