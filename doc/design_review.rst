@@ -1,12 +1,15 @@
 Lubina-ROB design review
 ========================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each finding below comes with the case that fails, and the plan was
-changed for each except where the reason for no change is given. Findings R1
-to R15 come from the first review. S1 to S6 come from a second review of the
-fabric protocol, the retirement order and the resets. The specification and
-the interface document describe the design after both.
+The plan was reviewed three times by reviewers who had no part in it, each time
+against the requirements and the plan as it then stood. Each finding comes with
+the case that fails, and the plan was changed for each except where the reason
+for no change is given. The specification and the interface document describe
+the design after all three. A bench run is named by its test (test=order is the
+testbench run with ``+test=order``).
+
+First review
+------------
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +28,16 @@ the interface document describe the design after both.
      - Entry (port, slot) uses slice ``(slot + port) mod P``. Each slice has a
        four-beat write queue, retirement reads win only while it has room, and
        ``fab_rsp_ready`` falls only when the target queue is full.
-     - A run of 64-byte reads from all ports counting cycles with
-       ``fab_rsp_ready`` low, and test=workload
+     - test=fill, test=workload
    * - R2
      - With R0 at the head and R1 answered first, advancing the head on R1
        drops R0, waiting for the head stops on a retired R1, and freeing a
        slot at retirement lets a reused slot look done.
      - high
-     - Each window position has its own state, the head moves past the leading
-       run of confirmed positions, and slots are freed as the head passes
-       them. Reads no longer enter the windows (S2).
-     - A stream of eight P/C entries confirmed in reverse order, each
-       acknowledged once and every slot free at the end, and the retirement
-       pipeline model
+     - Each window position has its own state, the head moves past confirmed
+       positions, and slots are freed as the head passes them. Reads no longer
+       enter the windows (S2).
+     - test=order, and the retire pipeline model
    * - R3
      - A posted write to A and then a read of A in one stream reach unordered
        homes, the read is performed first and stale data retires in order.
@@ -45,39 +45,35 @@ the interface document describe the design after both.
      - high
      - A posted write or completion takes effect only when its acknowledgement
        reaches the home, and acknowledgements follow stream order (S1). Reads
-       wait at issue for their stream's P/C entries (S6) and for the port's
-       hazard filter.
-     - The message model with one stream, two homes and a consumer, and a run
-       whose fabric answers reads ahead of older writes
+       wait at issue for the older P/C entries of their stream (S6) and for
+       the port's hazard filter.
+     - test=order, and the message model
    * - R4
      - Two response beats and three transmit flits on a single-beat budget of
        12 cycles give 15, over the limit of 14.
      - medium
      - Latency counts from the first response beat to the last transmit flit,
        done is set on the edge that writes the last beat, and pack and CRC are
-       one stage. The first budget is 13 cycles.
+       one stage. The budget is 13 cycles.
      - test=latency
    * - R5
      - Port 3's die holds ``tx_ready`` low, port 3's entries fill, and the
        round-robin grants port 3, whose issue then waits and stops the fabric
        for all ports.
      - medium
-     - A port is eligible only with a free slot after the grants in flight
-       (more than eight for a read) and an offer that its issue rules allow.
-     - Port 3's ``tx_ready`` held low for 10,000 cycles under full traffic
-       while the other seven keep their rate
+     - A port is eligible only with a free slot (more than eight for a read)
+       and an offer that its issue rules allow.
+     - test=stall
    * - R6
      - A flit holding a read and the first part of a write fails its CRC and is
        dropped. The read does not complete, the remainder is parsed as a header
        and the credits do not return.
      - high
      - Link retry belongs to the PHY adapter. A CRC, marker, overflow or
-       malformed error stops the port's link until a receive-group reset, the
-       cause is reported over APB, entries keep retiring and a credit
-       initialization flit follows the reset.
-     - Bad-CRC and start-marker injection in mid-traffic, checking that
-       nothing after the error is accepted and that traffic resumes after the
-       retrain
+       malformed error stops the port's link until a reset, the cause is
+       reported over APB, entries keep retiring and a credit initialization
+       flit follows the reset.
+     - test=rx_errors
    * - R7
      - With both pointers at 6, a core reset of 100 cycles while the die keeps
        sending leaves the write pointer at 10 and the read pointer at 0, so
@@ -88,8 +84,7 @@ the interface document describe the design after both.
        synchronizer and holds its pointers at zero, the receive side discards
        words while the core is in reset, a credit initialization flit follows
        every reset, and the fabric stop shares ``core_rst_n``.
-     - Core, ``rx_a`` and ``rx_b`` resets alone in mid-traffic, each with a
-       transfer in the first cycle after release
+     - test=resets
    * - R8
      - One upset on ``rx_a_start`` stops both pops for good, the buffers
        overflow and the port hangs. Group resets released one cycle apart leave
@@ -98,8 +93,7 @@ the interface document describe the design after both.
      - After any reset each group discards words up to its first start marker.
        A later mismatch or an overflow puts the port into its receive error
        state.
-     - A run that flips one start bit, a run that releases the ``rx_b`` reset
-       one cycle after ``rx_a``, and test=ppm
+     - test=rx_errors, test=ppm
    * - R9
      - ``set_clock_groups -asynchronous`` cuts every ``set_max_delay`` on the
        crossings, leaving the 32 Gray buses and the APB handshake without a
@@ -108,8 +102,8 @@ the interface document describe the design after both.
      - Groups are declared with ``-allow_paths``, and every crossing gets
        ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` in
        the func SDC.
-     - ``signoff run --early`` on each level in CI, the constrained check of
-       the first full run, and the Gray-bus report
+     - ``signoff run --early`` on each level in CI, the sign-off checks
+       'constrained' and 'crossings', and the Gray-bus report
    * - R10
      - After a core reset the core copy holds defaults while APB reads back the
        written value. An APB reset mid-handshake changes the held data, and a
@@ -118,26 +112,24 @@ the interface document describe the design after both.
      - Configuration lives in the APB domain and is copied again after either
        domain leaves reset, with its data held while a copy is open. A core-side
        access during a core reset ends at once with ``apb_pslverr``.
-     - An APB write, a core reset alone and a readback with traffic checked
-       against the enable mask, an APB reset alone mid-handshake, and a status
-       read while ``core_rst_n`` is held
+     - test=apb
    * - R11
      - 600 ps of insertion on a launching register appears to break the 500 ps
        and 625 ps port budgets.
      - low
      - No change to the budgets, which count from the mean clock arrival at the
-       registers, where the insertion cancels. The 5% derate on a long clock path
-       remains and calls for hold padding on the 0 ps hold inputs. The fabric
-       I/O registers sit at the pins.
-     - Top timing after the clock tree at both corners, and the port budgets in
-       the sign-off SDC check
+       registers, where the insertion cancels. The 5% derate on a long clock
+       path remains and calls for hold padding on the 0 ps hold inputs. The
+       fabric I/O registers sit at the pins.
+     - Top timing after the clock tree at both corners, and the sign-off check
+       'sdc'
    * - R12
-     - 48 mW from about 13,500 um2 is 3.6 W/mm2 and reads about 2.9% of drop
-       at the top, over a 1.5% top share.
+     - At 64 entries, 48 mW from about 13,500 um2 is 3.6 W/mm2 and reads about
+       2.9% of drop at the top, over a 1.5% top share.
      - medium
      - The limit is split into 0.5% for a partition and 2.0% for the top, with
        a denser mesh and bump pitch over the macros and M5 straps onto their M4
-       supply pins.
+       supply pins. At 48 entries the density is the same.
      - The sign-off IR check at both levels with bump sources
    * - R13
      - 48 entries give three pairs while the map indexes four, 96 entries need
@@ -146,8 +138,8 @@ the interface document describe the design after both.
      - Slices of 128 entries, slice ``(slot + port) mod P``, rows
        ``{port, slot div P, beat}``, and the parameter limited to 48, 64, 80
        or 96. It changes only the top.
-     - Synthesis at the chosen value and at one other, with address-width
-       assertions in the memory wrappers
+     - Synthesis at 48 and at 64 entries, with address-width assertions in the
+       memory wrappers
    * - R14
      - About 600 fabric pins need about 35 um of south edge between
        ``u_port3`` and ``u_port4``, wider than the 10 um channel limit.
@@ -162,6 +154,22 @@ the interface document describe the design after both.
      - high
      - As R4
      - test=latency
+
+Second review
+-------------
+
+The second review covered the fabric protocol, the retirement order and the
+resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
    * - S1
      - Data and flag are written in one stream to two homes. The flag's
        acknowledgement follows the data's at once, the flag's home performs
@@ -171,8 +179,7 @@ the interface document describe the design after both.
        stays a blocking predecessor, and keeps its slot and hazard bucket,
        until its confirmation arrives. Acknowledgements of different streams
        overlap.
-     - The message model with data and flag at two homes, and a run whose
-       fabric delays and reorders confirmations
+     - test=order, and the message model
    * - S2
      - A read heads its stream's window while its die holds ``tx_ready`` low,
        and the posted writes and completions behind it, which PCIe lets pass,
@@ -181,8 +188,7 @@ the interface document describe the design after both.
      - Reads leave the windows and retire when done and their port has return
        credit, in any order. P/C and NP have their own ingress queues and link
        credits, and eight slots per port are kept for P/C.
-     - One port's ``tx_ready`` held low with reads outstanding while its posted
-       writes and completions are still acknowledged
+     - test=stall
    * - S3
      - Acknowledgements share ``fab_req`` and take priority. With 64-byte
        posted writes a third of the beats are acknowledgements, and requests
@@ -200,8 +206,7 @@ the interface document describe the design after both.
        nothing and discards every response and confirmation until the fabric
        acknowledges, which it does only after its homes have dropped this
        proxy's traffic.
-     - A core reset alone with responses and confirmations held in the fabric
-       model, then a request in the first cycle after the handshake
+     - test=resets
    * - S5
      - After a core reset alone the die keeps its credits and continues in the
        middle of a transaction, and since it sends a start marker only after
@@ -210,18 +215,158 @@ the interface document describe the design after both.
      - Each reset is followed by a credit initialization flit. The die drops
        its credits, takes the new counts and marks its next flit, and the port
        discards every word up to the marker.
-     - A core reset alone in mid-traffic with the die still sending, checking
-       that the first transaction after the marker is accepted and none before
-       it
+     - test=resets
    * - S6
      - A die writes data to A and then reads B to flush it. The hazard filter
        does not hold the read, B's home performs it before the write's
        acknowledgement reaches A's home, and the flush completes with the
        write not yet visible.
      - high
-     - A read is held at issue while its stream has any unconfirmed P/C entry.
-       The hazard filter still holds a read whose bucket matches an unconfirmed
-       posted write in the other stream of its port.
-     - A run in which the die writes and then reads another line while the
-       fabric delays the write's confirmation, checking that the read issues
-       only after it
+     - A read is held at issue until every older P/C entry of its stream is
+       confirmed. The hazard filter still holds a read whose bucket matches an
+       unconfirmed posted write in the other stream of its port.
+     - test=order
+
+Review of the revised plan
+--------------------------
+
+The third review took the plan after the first two, with the fabric channels
+``fab_ack``, ``fab_done`` and ``fab_sync`` and the split ingress queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - 600 ps of ``core_clk`` insertion at the launching register appears to
+       break the 500 ps and 625 ps budgets of the transmit and fabric ports and
+       their 0 ps input hold.
+     - high
+     - No change to the budgets, which count from the mean clock arrival at
+       the registers, so the insertion cancels. What remains is that the
+       partition's ``tx`` budget at its own pin, with the top's buffer and wire,
+       must fit the top's ``tx`` budget. Open until measured.
+     - Top timing after the clock tree, and the flat timing check
+   * - V2
+     - ``rx_a`` is reset while group b holds the first word of an entry, and
+       the die's marked word after the initialization flit lands as the second
+       word of b's entry, so a marker error leaves the port dead.
+     - high
+     - A word with the start bit always begins a new entry, and a first word
+       held at that moment is dropped.
+     - test=resets
+   * - V3
+     - A core reset of a few nanoseconds is missed by the APB domain, and a
+       short receive reset by the core.
+     - high
+     - Minimum widths are specified: 40 ns for ``core_rst_n`` and
+       ``apb_rst_n`` with their clocks running, and 8 receive clock cycles for
+       a receive reset. The testbench keeps them.
+     - test=resets, test=apb
+   * - V4
+     - Stream 0 writes lines M then L and stream 1 writes L then M. A home
+       that answers the second write of each line and holds the first until
+       that one is confirmed leaves each stream waiting on the other for good.
+     - high
+     - A home answers every request without waiting for the acknowledgement or
+       confirmation of any other request.
+     - Every bench run, since the testbench's fabric model answers each
+       request after its own delay
+   * - V5
+     - A receive reset's initialization flit is followed by a marked flit F1,
+       then a core reset. F1 arrives after the release and is taken as the
+       marker, so the die's flits on the next initialization flit's 8 and 8
+       credits overfill an ingress queue by one.
+     - medium
+     - Open. Telling F1 from a flit of the new session needs a session bit in
+       the flit format, agreed with the die's link layer. Until then the
+       overflow is caught as a receive error with cause 3, and a retrain
+       recovers the port.
+     - None yet
+   * - V6
+     - With eight ports sharing ``fab_req`` each port's P/C queue never
+       empties, so its NP head is never offered, and a read is also held by
+       P/C entries of its stream younger than itself.
+     - medium
+     - The partition offers the older of its two queue heads, skipping a read
+       only while ``ing_np_hold`` is set for its stream. The top holds a read
+       only for older P/C entries of its stream and raises ``ing_np_hold`` for
+       every condition that blocks a read.
+     - test=workload, test=order, test=stall
+   * - V7
+     - The 750 ps ``ing`` and ``ret`` budgets at a partition pin appear not to
+       allow for the partition's own clock insertion.
+     - medium
+     - Not a fault. The budgets count from the mean clock arrival at the
+       registers, so the insertion cancels.
+     - Partition and top timing, and the flat timing check
+   * - V8
+     - The held read index and kind of a core-side APB read cross from
+       ``apb_clk`` to ``core_clk`` with no bound in the exception register.
+     - medium
+     - ``request_read`` and ``request_index`` are held with ``config_hold``
+       while a request is open and bound with it at one core period.
+     - The sign-off checks 'crossings' and 'exceptions' on the top, and
+       test=apb
+   * - V9
+     - The banks stand in a row, each facing the back of the next, so six of
+       eight cannot bring out their 267 M4 signal pins along the 84 um side.
+     - medium
+     - Macros stand in back-to-back pairs with logic columns between, so that
+       every pin edge faces logic or a channel.
+     - The floorplan target check in CI (macro orientation) and global-route
+       congestion over the band
+   * - V10
+     - The point at which a transaction received before a receive reset is
+       kept or dropped lay inside the partition, and the initialization counts
+       could be formed while a transaction was still on its way to a queue.
+     - medium
+     - The keep and drop boundary is specified at the pins, and the
+       initialization flit is formed only once the receive path is empty.
+     - test=resets
+   * - V11
+     - A write to ``PORT_ENABLE`` during a core reset opens a copy that never
+       completes, a second write then stalls, and it is not stated whether a
+       core-side access waits for the copy or ends with ``apb_pslverr``.
+     - medium
+     - No copy is opened while the core is seen in reset, an open copy is
+       abandoned at a core reset and sent again after it, and a core-side
+       access during a core reset ends at once with ``apb_pslverr``.
+     - test=apb
+   * - V12
+     - A core reset cuts a result after its first flit, and the die holds a
+       partial result.
+     - low
+     - The credit initialization flit after the reset cancels any partial
+       result at the die.
+     - test=resets
+   * - V13
+     - The placed total cannot reach 209,000 cells at any legal entry count,
+       and the plan mixed its estimates with the planned sizes of the size
+       check.
+     - low
+     - ``ENTRIES_PER_PORT`` is 48, the value nearest 209,000, and the
+       specification gives the first synthesis counts against the estimates.
+     - The sign-off check 'size' on both levels
+   * - V14
+     - The elastic-buffer budget leaves out the two 600 ps Gray delays, and the
+       credit budget assumes one read per two cycles from a port alone.
+     - low
+     - Recomputed. The buffer keeps 0.9 entries of margin instead of 1.5, and
+       a port alone reads at 0.33 per cycle, so the die has 13 cycles to turn
+       a credit into a read.
+     - test=ppm, the Gray-bus report, and test=workload
+   * - V15
+     - It was not stated when a P/C entry counts as retired in
+       ``retire_rate``, what a read returns after a completion to its line in
+       the other stream, or that a clock gate must open in shift mode.
+     - low
+     - A P/C entry counts at its acknowledgement transfer and a 64-byte read
+       twice. The read's order against the completion is free. ``scan_en``
+       drives the test enable of every clock gate.
+     - test=drain, test=order, and the scan shift simulation

@@ -91,9 +91,9 @@ Resets
      - Link retrain of port N, driven by its PHY adapter
 
 Each reset is synchronized inside the block. Each must stay asserted for at
-least 40 ns while its own clock runs, so that all domains that sample it
-see it, the APB domain included. At power-on all resets are asserted. They may
-be released in any order.
+least the minimum width of the interface document (Resets at the ports), with
+the clocks named there running, so that every domain that samples it sees it.
+At power-on all resets are asserted. They may be released in any order.
 
 The fabric stop shares ``core_rst_n`` so that neither side keeps state that the
 other has dropped. After each core reset the block also runs the ``fab_sync``
@@ -108,10 +108,15 @@ Fabric stop
 -----------
 
 The fabric stop abuts the fabric field. All ``fab_*`` outputs of the block
-leave registers at the pins and all inputs are registered at the pins, within
-the fabric port budgets of the specification. The stop's own registers should
-sit at its pins in the same way. The fabric must keep the rules of the
-interface document (Fabric interface), and its delay from ``fab_ack`` to
+leave registers at the pins, and all inputs but ``fab_req_ready`` and
+``fab_ack_ready`` are registered at the pins. The two ready inputs are used in
+the cycle in which they arrive, so the stop must drive them from registers at
+its own pins to stay within the 625 ps input budget of the specification. The
+fabric must keep the rules of the interface document (Fabric interface). In
+particular a home answers every request without waiting for the
+acknowledgement or confirmation of any other request, since the block
+acknowledges a posted write only after its older ones are confirmed, and a home
+that waits can deadlock two streams. The fabric's delay from ``fab_ack`` to
 ``fab_done`` sets the posted-write rate of each stream (specification,
 Acknowledgement loop).
 
@@ -124,16 +129,18 @@ of a port within the skew that those rules allow, and asserts the group reset
 for a link retrain.
 
 Link retry belongs to the adapter. A receive error (CRC, marker, overflow or a
-malformed flit) stops the port's link until a group reset, and the port shows
-the cause in ``PORT_STATUS``. Software or the adapter must then retrain the
-link. The port keeps returning results and credits while it is in the error
-state, and after the retrain it sends a credit initialization flit.
+malformed flit) stops the port's link until a group reset or a core reset, and
+the port shows the cause in ``PORT_STATUS``. Software or the adapter must then
+retrain the link. The port keeps returning results and credits while it is in
+the error state, and after the retrain it sends a credit initialization flit.
+A core reset can cut a result in mid-transfer, and the die must drop such a
+partial result when the initialization flit arrives.
 
 Port numbers
 ------------
 
-The top ties each partition's ``cfg_port_id`` to its index, N for
-``u_portN``, because the hardened partition takes no parameter. The number appears in bits
+The top ties each partition's ``cfg_port_id`` to its index, N for ``u_portN``,
+because the hardened partition takes no parameter. The number appears in bits
 ``[231:229]`` of each transmit flit of that port. The chip must connect die N
 to the ``pN_*`` pins for the numbers to match the dies. No chip-level pin
 carries the port number.
@@ -159,12 +166,13 @@ Scan
        group a, ``4N+3`` group b) and three in the top (bits 32 and 33 core,
        bit 34 APB).
 
-Chains never cross a clock domain. Two modes are timed, ``func`` with
+Chains never cross a clock domain. ``scan_en`` drives the test enable of every
+clock gate, so gated registers shift. Two modes are timed, ``func`` with
 ``scan_mode`` and ``scan_en`` at 0, and ``shift`` with both at 1. Capture
-cycles, with ``scan_en`` at 0 under ``scan_mode``, run at the shift clock and are
-not timed as a mode of their own. Chain lengths follow stitching and are
-delivered with the netlist. The polarity along a chain must be taken from
-the stitched netlist, because the ASAP7 scan flop has an inverting output.
+cycles, with ``scan_en`` at 0 under ``scan_mode``, run at the shift clock and
+are not timed as a mode of their own. Chain lengths follow stitching and are
+delivered with the netlist. The polarity along a chain must be taken from the
+stitched netlist, because the ASAP7 scan flop has an inverting output.
 
 Views delivered
 ---------------
@@ -190,5 +198,5 @@ Views delivered
    * - SDC
      - ``func`` and ``shift`` constraints with the exception register
 
-No view has been built yet. Figures that rest on arcs through the SRAMs are
-estimates, because the SRAM models have only a typical view.
+The hand-off views have not been built yet. Figures that rest on arcs through
+the SRAMs are estimates, because the SRAM models have only a typical view.

@@ -336,7 +336,8 @@ The partition's receive and transmit ports are the top's ports without the
    * - ``ing_np_hold``
      - in
      - 2
-     - Bit S asks the partition not to offer a read of stream S
+     - Bit S asks the partition not to offer a read of stream S, from the
+       next cycle
    * - ``ret_valid``
      - in
      - 1
@@ -497,14 +498,15 @@ first word in bits ``[63:0]``. Valid may be low between them. A flit is made of
 one entry of each group, ``flit[127:0]`` from group a and ``flit[255:128]`` from
 group b.
 
-The start bit is 1 with the first word of a marked flit and 0 on every other
-word. After any reset of the port, each group discards all words before its
-first word with the start bit, and that word begins a new entry. The first
-marked flit is then the first flit accepted, and it must be a header flit. A
-start-marker mismatch is a start bit on the second word of an entry, or a flit
-whose two entries do not both carry a start bit when one does. A correctly
-marked header flit that arrives while the port is not waiting for a marker is
-accepted as an ordinary flit.
+The start bit is 1 with the first word of each group's entry of a marked flit
+and 0 on every other word. A word with the start bit always begins a new entry,
+and a first word that its group holds at that moment is dropped. After any
+reset of the port, each group discards all words before its first word with the
+start bit. The first marked flit is then the first flit accepted, and it must
+be a header flit. A start-marker mismatch is a flit whose entry from one group
+is marked and whose entry from the other is not. A correctly marked header flit
+that arrives while the port is not waiting for a marker is accepted as an
+ordinary flit.
 
 Transmit flits and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,12 +519,14 @@ flits of a result are sent in order with no other flit between them, although
 ``tx_valid`` may fall between them.
 
 After each reset of the port (core, ``rx_a`` or ``rx_b``) the port sends a
-credit initialization flit. It is a control-only flit with bit 228 set, and its
-two counts equal the free entries of each queue at the moment it is formed. Credits
-pending at that moment are dropped, because the counts include them. After a
-core reset both counts equal the queue depths. The initialization flit precedes
-any flit of a later result. A result whose flits were already being sent when
-an ``rx`` reset arrived is finished first.
+credit initialization flit. It is a control-only flit with bit 228 set. Its two
+counts equal the free entries of each queue at the moment it is formed, which
+is only once the receive path is empty. Credits pending at that moment are
+dropped, because the counts include them. After a core reset both counts equal
+the queue depths. The initialization flit precedes any flit of a later result.
+A result whose flits were already being sent when an ``rx`` reset arrived is
+finished first. A core reset can cut a result after one or two of its flits,
+and the initialization flit that follows cancels it at the die.
 
 Die-side rules
 --------------
@@ -532,8 +536,9 @@ specified outcome unless the table of receive errors names it.
 
 * After link training, and after every credit initialization flit, the die
   sends nothing until it has received that initialization flit. It then drops
-  all older credits, takes the flit's counts as its credits, and sends its
-  first flit with the start marker on both groups.
+  all older credits and any result whose flits it has only partly received,
+  takes the flit's counts as its credits, and sends its first flit with the
+  start marker on both groups.
 * The die sends a P/C transaction only with a P/C credit and a read only with an
   NP credit, one credit per transaction. It adds the credits carried by all
   later transmit flits.
@@ -566,8 +571,11 @@ Receive errors
      - A start-marker mismatch is seen.
    * - 3
      - Overflow
-     - A valid word arrives while the group's buffer is full. The flag is
-       sticky on the write side and passes a synchronizer to the core.
+     - A valid word arrives while the group's buffer is full, or a transaction
+       arrives while its ingress queue is full (the die broke its credits). A
+       buffer's flag is sticky on the write side until that group's own reset,
+       and only its rise at the core side counts, so that a reset of the other
+       group alone still clears the error state.
    * - 4
      - Malformed
      - A kind other than 0x01 or 0x02, type 3, a data-follows bit against its
@@ -580,8 +588,8 @@ Transactions completed before the error stay in the ingress queues and are
 issued, outstanding entries retire, and results and credits are still sent.
 The first cause is kept, and of causes found in the same cycle the lowest code.
 The error state is visible on ``sts_rx_error`` and ``sts_rx_cause`` and in
-``PORT_STATUS``. Only an ``rx_a`` or ``rx_b`` reset of the port clears it, and
-a core reset leaves it.
+``PORT_STATUS``. An ``rx_a`` or ``rx_b`` reset of the port clears it, and so
+does a core reset, which clears every core register.
 
 Ingress interface
 -----------------
@@ -589,18 +597,21 @@ Ingress interface
 The partition drives ``ing_*`` to the top and the top answers with
 ``ing_ready``. Both ``ing_valid`` and ``ing_ready`` are register outputs.
 
-* The partition offers the head of the P/C queue whenever that queue holds a
-  transaction. Otherwise it offers the head of the NP queue, unless
-  ``ing_np_hold`` is set for that read's stream.
-* The offer may change from a read to a P/C transaction, or be withdrawn,
-  without a transfer. ``ing_valid`` may therefore fall without a transfer,
-  except on the second beat of a transaction.
+* The partition offers the older of its two queue heads, by order of arrival.
+  A read at the head of the NP queue is skipped, and the P/C head offered,
+  while ``ing_np_hold`` is set for the read's stream. ``ing_np_hold`` acts on
+  the offer of the next cycle.
+* A P/C transaction, once offered, stays offered until it is taken. The offer
+  can therefore change without a transfer only from a read to a P/C
+  transaction, or by a read being withdrawn with ``ing_valid`` falling.
 * A transaction without data is one beat with ``ing_last``. A 64-byte
   transaction is beat 0 and then beat 1 with ``ing_last``, with the same header
   on both. Beat 1 is offered in the cycle after beat 0 is taken and held until
-  taken.
-* The top takes a read only when its own issue rules allow it, whatever
-  ``ing_np_hold`` shows.
+  taken. ``ing_valid`` is low in the cycle after each transfer with
+  ``ing_last``.
+* The top raises ``ing_np_hold`` for a stream whenever it could not take a read
+  of that stream, and takes an offered read only when its issue rules allow it
+  (specification, Issue).
 
 Return interface
 ----------------
@@ -613,6 +624,8 @@ The top sends read results to the partition on ``ret_*``.
 * A result is two beats, beat 0 and then beat 1 with ``ret_last``, with the same
   header on both. Idle cycles may lie between them, but no beat of another
   result.
+* The partition sends ``ret_hdr`` to the die exactly as received. The top has
+  already set its type to 2, its data-follows bit to 1 and its status.
 * The partition frees a beat, and pulses ``ret_credit``, once the beat has been
   packed into flits.
 
@@ -621,16 +634,17 @@ Fabric interface
 
 The top drives requests and acknowledgements and takes responses and
 confirmations. Every ``fab_*`` output comes straight from a register, and every
-``fab_*`` input is registered before use.
+``fab_*`` input is registered before use, except ``fab_req_ready`` and
+``fab_ack_ready``. These are used in the cycle in which they arrive, because a
+registered ready could not sustain one beat per cycle without a skid buffer.
 
 * A request without data is one beat with ``fab_req_last`` and zero data. A
   64-byte request is beat 0 and then beat 1 with ``fab_req_last``, with the
-  same header and tag. No beat of another request lies between them, although
-  ``fab_req_valid`` may fall between them.
+  same header and tag. Beat 1 is offered in the cycle after beat 0 is taken.
 * A read's response is two beats, beat 0 and then beat 1 with
   ``fab_rsp_last``, taken in consecutive transfers of ``fab_rsp``. A P/C
-  response is one beat with ``fab_rsp_last``, and its data and status are
-  ignored.
+  response is one beat with ``fab_rsp_last``. Its data and status are ignored,
+  and it is not written to the result store.
 * ``fab_rsp_ready`` is low only during a core reset and while a result store
   write queue needed by a waiting beat is full.
 * Each P/C entry is acknowledged once on ``fab_ack``, at most one
@@ -641,7 +655,8 @@ The fabric, and the testbench's model of it, must keep these rules:
 
 * Each request gets exactly one response, after the request has been taken.
   A home answers when it is ready to perform the request, in any order across
-  tags. A read's two beats carry the same status.
+  tags, and never waits for the acknowledgement or confirmation of any other
+  request before it answers. A read's two beats carry the same status.
 * A posted write or completion takes effect at its home only when its
   acknowledgement arrives. The home then sends exactly one confirmation with
   its tag, in any order and after any delay, but not in the cycle in which the
@@ -682,14 +697,16 @@ may be low for wait states, and ``apb_pslverr`` is valid with it.
 * A write to a read-only or unmapped address ends with ``apb_pslverr`` and has
   no effect. A read of an unmapped address returns 0 with ``apb_pslverr``.
 * A core-side access ends at once with ``apb_pslverr`` and read data 0 while the
-  APB side sees the core in reset, and an access in progress when the core
-  enters reset ends the same way. The APB side sees the core enter and leave
-  reset within 3 ``apb_clk`` cycles.
+  APB side sees the core in reset, whatever copy is open, and an access in
+  progress when the core enters reset ends the same way. The APB side sees the
+  core enter and leave reset within 3 ``apb_clk`` cycles.
 * ``PORT_ENABLE`` is copied to the core side after each write and after either
-  domain leaves reset. Its held data stays stable while a copy is open, and a
-  write to it during an open copy waits with ``apb_pready`` low. With the core
-  out of reset, the core side uses a new value within 40 ns of the end of the
-  write.
+  domain leaves reset. No copy is opened while the APB side sees the core in
+  reset, and a copy open when the core enters reset is abandoned and sent again
+  after the release. The held data stays stable while a copy is open, and a
+  write to ``PORT_ENABLE`` during an open copy waits with ``apb_pready`` low.
+  With the core out of reset, the core side uses a new value within 40 ns of
+  the end of the write.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -730,7 +747,7 @@ may be low for wait states, and ``apb_pslverr`` is valid with it.
      - RO
      - core
      - 0x00000000
-     - ``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``
+     - ``core_rst_n``, ``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``
    * - 0x104 + 0x10 N
      - ``PORT_RX_COUNT`` of port N
      - RO
@@ -771,7 +788,7 @@ All other offsets are unmapped, ``0x10C + 0x10 N`` included.
      - ``SYNC_DONE``
      - The fabric synchronization after the last core reset has completed.
    * - ``CORE_STATUS``
-     - ``[17:8]``
+     - ``[25:16]``
      - ``OUTSTANDING``
      - Allocated entries of all ports. The other bits read 0.
    * - ``PORT_STATUS``
@@ -798,6 +815,23 @@ retire, and its link keeps running.
 Resets at the ports
 -------------------
 
+Each reset input must be held low for at least its minimum width, with the
+clocks named below running, so that every domain that samples it sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum width
+   * - ``core_rst_n``
+     - 40 ns, with ``core_clk`` and ``apb_clk`` running
+   * - ``apb_rst_n``
+     - 40 ns, with ``apb_clk`` running
+   * - ``pN_rx_a_rst_n``, ``pN_rx_b_rst_n``
+     - 8 cycles of the group's receive clock, with that clock and ``core_clk``
+       running
+
 A domain leaves reset on the second rising edge of its clock after its reset
 input rises, and the third edge is the earliest on which one of its ports can
 take a transfer. No port takes a transfer while the logic behind it is in
@@ -818,8 +852,11 @@ is taken or discarded on the edge that samples it.
        long as it sees the core reset.
      - Words are discarded until a marked word on each group.
    * - ``pN_tx_*``
-     - ``tx_valid`` is low.
+     - ``tx_valid`` is low. A result being sent is cut.
      - The first flit is the credit initialization flit of each port.
+   * - ``PORT_STATUS``, ``sts_rx_*``
+     - Cleared
+     - Holds the next error, if any
    * - ``fab_req``, ``fab_ack``
      - Valid is low.
      - Nothing is offered until the synchronization has completed.
@@ -843,6 +880,12 @@ confirmation arrived before the reset has taken effect. One that was
 acknowledged but not confirmed may or may not take effect, and one that was not
 acknowledged never does. Reads outstanding at the reset return no result.
 
+A marked flit that the die sent before a core reset, and that reaches the port
+after the release, is taken as the marker. The die's flits on the credits of
+the next initialization flit can then overfill an ingress queue by one, which
+ends in a receive error with cause 3 (an open finding of the Lubina-ROB design
+review).
+
 .. list-table:: Receive group reset of port N (``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``)
    :header-rows: 1
    :widths: 24 38 38
@@ -864,6 +907,14 @@ acknowledged never does. Reads outstanding at the reset return no result.
      - Not disturbed
      - Not disturbed
 
+A transaction is kept when the last word of its last flit was sampled on both
+groups at least 10 receive clock cycles before the first rising edge of
+``pN_rx_X_clk`` that samples ``pN_rx_X_rst_n`` low. It is dropped when the last
+word of either group was sampled one cycle or less before that edge, or later.
+In between either outcome is possible, but the kept transactions are whole and
+precede every dropped one, and the credit initialization flit counts exactly
+the kept ones.
+
 .. list-table:: APB reset
    :header-rows: 1
    :widths: 24 38 38
@@ -875,7 +926,9 @@ acknowledged never does. Reads outstanding at the reset return no result.
      - ``apb_pready`` is low. An access in progress is abandoned and must be
        started again after release.
      - Registers hold their reset values. The defaults are copied to the core
-       side, which then enables all ports.
+       side, which then enables all ports. ``apb_rst_n`` does not reset the
+       APB side's view of the core reset, which keeps following
+       ``core_rst_n``.
    * - Other ports
      - Not disturbed
      - Not disturbed
@@ -900,13 +953,17 @@ accept either outcome.
        port
      - The read is held while an unconfirmed posted write of the port falls in
        its hazard bucket. It returns the written data or newer data.
-   * - Read after a posted write to another line, same stream
-     - The read is issued only once no P/C entry of its stream is unconfirmed.
+   * - Read after a posted write or completion to another line, same stream
+     - The read is issued only once every older P/C entry of its stream is
+       confirmed. Younger P/C entries do not hold it.
+   * - Read after a completion to the same line, other stream of the same port
+     - The order is free.
    * - Read after a posted write, different ports
      - The order is free. The read returns the old or the new data.
    * - Posted write after a read, same stream
-     - The order is free. The write may take effect before the read is
-       performed, and the read then waits for its confirmation.
+     - The order is free, and a read of the same line returns the old or the
+       new data. If the write is issued first, the read waits for its
+       confirmation through the hazard bucket.
    * - Write after write, same stream
      - The younger write is acknowledged only after the older one is
        confirmed, and it takes effect second.
@@ -921,9 +978,11 @@ accept either outcome.
    * - Read after read
      - The order is free. Each result is sent once, identified by its die tag.
    * - P/C and NP transactions waiting at one port
-     - The P/C transaction is offered first. A read waits as long as P/C
-       transactions of its port keep arriving, or its stream has unconfirmed
-       P/C entries.
+     - The older is offered first. A read held by ``ing_np_hold`` is skipped,
+       and younger P/C transactions of its port go ahead of it.
+   * - A full hazard bucket (15 unconfirmed posted writes)
+     - The port takes no read and no posted write until one of them is
+       confirmed. Completions continue.
    * - A stalled port (``tx_ready`` low)
      - Its reads stop retiring once its return credits fall below two beats.
        Its P/C entries are still acknowledged and retired. Its die receives no
@@ -949,4 +1008,7 @@ accept either outcome.
        confirmation. Its slot is freed when the head passes it, after all
        older positions are confirmed.
    * - A core-side APB access during an open copy
-     - It waits with ``apb_pready`` low until the copy completes.
+     - It waits with ``apb_pready`` low until the copy completes, or ends at
+       once with ``apb_pslverr`` if the core enters reset.
+   * - A write to ``PORT_ENABLE`` during a core reset
+     - It completes at once. The value is copied when the core leaves reset.

@@ -129,7 +129,7 @@ tag that says whether it owes a response or a confirmation.
      - Design
    * - Slots per port
      - 4
-     - 64
+     - 48
    * - Head window positions
      - 2
      - 8
@@ -314,9 +314,11 @@ these choices, and the specification must state them.
      - Reason
    * - A read followed by a posted write to the same line in its stream may
        return either value.
-     - The younger write reaches the P/C queue, which has priority, and the
-       read then waits for its confirmation. The cover shows that the newer
-       value is reached. PCIe lets a posted write pass a read.
+     - In the models the younger write reaches the P/C queue, which has
+       priority there, and the read then waits for its confirmation. In the
+       design the write's hazard bucket holds the read once the write is
+       issued. The cover shows that the newer value is reached. PCIe lets a
+       posted write pass a read.
    * - A posted write may take effect ahead of an older completion of its
        stream. A completion holds younger reads, and nothing else.
      - Eligibility looks at older posted writes only, which PCIe allows.
@@ -360,9 +362,12 @@ these choices, and the specification must state them.
      - ``no_reserve`` and ``reads_in_window`` deadlock with credit withheld.
    * - The free list may hand out any free slot.
      - Free slots are alike, and the checks hold for every choice.
-   * - A read waits as long as its stream has unconfirmed P/C entries, younger
-       P/C entries issued ahead of it included, and no bound is given.
-     - The models show only that a read is issued once P/C traffic pauses.
+   * - In the models a read waits as long as its stream has unconfirmed P/C
+       entries, younger ones issued ahead of it included. The design holds a
+       read only for the older P/C entries of its stream, and the partition
+       offers the older of its two queue heads.
+     - The models show only that a read is issued once P/C traffic pauses. The
+       design's narrower hold and its offer order are not modelled.
 
 What the models leave out
 -------------------------

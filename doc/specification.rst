@@ -24,87 +24,117 @@ words into its elastic buffer. The core side pops both buffers together,
 forms a 256-bit flit, checks its CRC and unpacks transactions into two ingress
 queues, one for posted writes and completions (P/C) and one for reads (NP).
 The free entries of each queue are granted to the die as link credits, which
-return on the transmit link. The receive link therefore needs no
-backpressure.
+return on the transmit link, so the receive link needs no backpressure. The
+partition offers the top the older of its two queue heads.
 
-The top arbitrates round-robin over the ports whose offered transaction can be
-accepted. It allocates an entry from the port's free list, records the entry's
-attributes and stream, and sends the request on ``fab_req`` with the tag
-``{port, slot}``. The fabric answers each request once. A read's two response
-beats are written into the result store, and the entry is done on the edge that
-writes the second beat. A posted write or completion is done on its one
-response beat.
+The top arbitrates round-robin over the ports whose offer can be taken,
+allocates an entry from the port's free list, records the entry's attributes
+and stream, and sends the request on ``fab_req`` with the tag ``{port, slot}``.
+The fabric answers each request once, a read with two beats, which are written
+into the result store, and a posted write or completion with one.
 
-Results retire in two ways:
+A read retires once it is done and its port has return credit for two beats, in
+any order. Its beats are read from the result store, carried by the return
+crossbar to the port, packed into three flits with the CRC and sent to the die.
+A P/C entry instead joins the list of its stream (sixteen streams, two per port,
+chosen by a header bit), whose eight oldest entries that the head has not passed
+form the head window. An entry is acknowledged on ``fab_ack`` when it is done
+and no older posted write in its window is unconfirmed, and the home confirms it
+on ``fab_done``. The head moves past confirmed positions and returns their
+slots. The scan and the head advance form a one-cycle loop.
 
-* A read retires as soon as it is done and its port has return credit for two
-  beats, in any order. One read retires every two cycles over all ports. Its
-  beats are read from the result store, carried by the return crossbar to the
-  port, packed into three flits with the CRC and sent to the die.
-* A P/C entry joins its stream's list. Sixteen streams exist, two per port,
-  chosen by a header bit. Each stream keeps the eight oldest entries that
-  its head has not yet passed in a head window. An entry is acknowledged on ``fab_ack`` when it is
-  done and no older posted write in its window is still unconfirmed. The home
-  confirms each acknowledgement on ``fab_done``. The head moves past the leading
-  run of confirmed positions, their slots return to the free list and the
-  window refills. The scan and the head advance form a one-cycle loop.
+A posted write or completion therefore takes effect after every older posted
+write of its stream, and a read is performed after every older P/C entry of its
+stream has taken effect. Posted writes and completions may pass reads, posted
+writes may pass completions, completions may pass completions and reads may
+pass reads. Nothing is ordered between ports. Because eight slots of each port
+are kept for P/C traffic and reads do not enter the windows, a read that cannot
+retire never blocks a posted write or a completion. The outcome of each
+collision of requests is listed in the interface document (Ordering and
+collisions).
 
-The block keeps these ordering rules:
+Issue
+~~~~~
 
-* A posted write or completion takes effect after every older posted write of
-  its stream.
-* A read is issued only while its stream has no unconfirmed P/C entry, and no
-  unconfirmed posted write of its port falls in its hazard bucket.
-* Posted writes and completions may pass reads, posted writes may pass
-  completions, completions may pass each other, and reads may pass each other.
-* Nothing is ordered between ports.
+A port's offer can be taken when the port is enabled in ``PORT_ENABLE``, the
+fabric synchronization after the last core reset has completed, and the offer
+meets the rule of its type:
 
-Because eight slots of each port are kept for P/C traffic and reads do not
-enter the windows, a read that cannot retire does not block a posted write or a
-completion. The outcome of each collision of requests is listed in the
-interface document (Ordering and collisions).
+* A P/C transaction needs a free slot, the eight reserved slots included. A
+  posted write also needs its port to have no full hazard bucket.
+* A read needs more than eight free slots and no full hazard bucket in its
+  port, every P/C entry of its stream older than the read confirmed, and no
+  unconfirmed posted write of its port in the read's bucket.
+
+The top raises ``ing_np_hold`` for a stream whenever a read of that stream
+could not be taken, so that a held read never stands in front of younger P/C
+transactions of its port. A port is granted a new transaction at most once in
+three cycles, and one slot is allocated per cycle.
+
+Retirement
+~~~~~~~~~~
+
+The retire unit keeps these rules cycle by cycle. Most were fixed with the
+pipeline model, which differs in moving the head past the whole leading run of
+confirmed positions in one cycle.
+
+* A response or confirmation is seen by the retire unit one cycle after the
+  edge that writes it. A single-beat response marks its entry done on the edge
+  after its input register takes it and is not written to the banks. A read is
+  done on the edge that writes its second beat.
+* A P/C entry counts as unconfirmed from its allocation to its confirmation.
+  In each stream the oldest eligible window position is acknowledged, and one
+  acknowledgement per cycle is chosen round-robin over the streams. The entry
+  is marked acknowledged when it is loaded into the ``fab_ack`` register and
+  retires at the transfer, so it keeps blocking younger entries and reads while
+  ``fab_ack_ready`` is low.
+* The head moves past at most one confirmed position per cycle, in step with
+  the free list, which takes back one slot per port per cycle. A slot returns
+  only when the head passes it, and it can be allocated from the next cycle.
+* One window position is refilled per cycle from the link list, in the cycle of
+  the head advance. An entry allocated in the cycle in which the last list
+  entry enters the window becomes the new list head.
+* A read is started at most every second cycle over all ports, round-robin over
+  the ports with at least two return credits, and only while its slice's write
+  queue holds at most one beat, so that a read never meets a full queue. Any
+  done read of the port may be chosen. Its slot is freed when its second beat
+  is read.
+* After a core reset, responses and confirmations are discarded until
+  ``fab_sync_ack`` rises, and issue resumes only once the handshake has closed.
 
 Units
 -----
 
 .. list-table:: Partition ``rob_port``
    :header-rows: 1
-   :widths: 22 22 16 40
+   :widths: 22 24 54
 
    * - Unit
      - Instance
-     - Domain
      - Function
    * - ``elastic_buffer``
      - ``u_buffer_a``, ``u_buffer_b``
-     - rx write, core read
-     - Pairs two words into a 128-bit entry. Gray write pointer to the core
-       side and Gray read pointer back, each through a two-stage synchronizer.
-       Sticky overflow flag.
+     - Pairs two words into a 128-bit entry in the receive domain. Gray write
+       pointer to the core side and Gray read pointer back, each through a
+       two-stage synchronizer. Sticky overflow flag.
    * - ``lane_deskew``
      - ``u_deskew``
-     - core
      - Discards words up to the start marker after a reset, then pops both
        buffers together and forms one flit a cycle.
    * - ``flit_check``
      - ``u_check``
-     - core
      - Checks the CRC, the kind and the start marker.
    * - ``txn_unpack``
      - ``u_unpack``
-     - core
      - Splits flits into transactions and checks their framing.
    * - ``ingress_queue``
      - ``u_ingress``
-     - core
      - P/C and NP queues, link credit count, drives ``ing_*``.
    * - ``tx_pack``
      - ``u_pack``
-     - core
      - Return buffer, ``ret_credit``, packs results and credits into flits.
    * - ``tx_crc``
      - ``u_crc``
-     - core
      - Adds the CRC and drives ``tx_*``.
 
 .. list-table:: Top ``lubina_rob``
@@ -142,8 +172,9 @@ Units
      - APB registers and the configuration handshake to the core side.
 
 Memories are instantiated only through the wrappers ``sram_256x128``
-(``fakeram_256x128``) and ``rf_128x64`` (``fakeregfile_128x64``), with models
-written by the team.
+(``fakeram_256x128``) and ``rf_128x64`` (``fakeregfile_128x64``). Every clock
+gate is a ``clock_gate`` wrapper whose test
+enable is driven by ``scan_en``.
 
 Sizes
 -----
@@ -155,22 +186,21 @@ Sizes
    * - Item
      - Value
    * - ``ENTRIES_PER_PORT``
-     - 64 planned. 48, 64, 80 and 96 are legal, chosen at the first synthesis
-       to bring the placed total nearest 209,000 cells.
+     - 48 (legal values 48, 64, 80 and 96, see Cells and area)
    * - Slices P
-     - ``ENTRIES_PER_PORT / 16``, 4 at 64 entries. A slice holds 128 entries.
+     - ``ENTRIES_PER_PORT / 16``, so 3. A slice holds 128 entries.
    * - Slot
-     - 6 bits at 48 and 64 entries, 7 bits at 80 and 96
+     - 6 bits (7 bits at 80 and 96 entries)
    * - Tag
-     - ``{port, slot}``, 9 bits at 64 entries, carried in 10-bit fabric tag
-       fields with the upper bits zero
+     - ``{port, slot}``, 9 bits, carried in 10-bit fabric tag fields with the
+       upper bit zero
    * - Slice of entry (port, slot)
      - ``(slot + port) mod P``
    * - Result store row
      - ``{port, slot div P, beat}``, 8 bits
    * - Macros
      - Per slice two 256x128 banks, one attribute and one link 128x64 register
-       file. 16 macros at 64 entries.
+       file, so 12 macros
    * - Result store write queue
      - 4 beats per slice
    * - P/C reserve
@@ -186,66 +216,51 @@ Sizes
      - 8 transactions of a 64-bit header and 512 data bits
    * - NP ingress queue
      - 8 transactions of a header
-   * - Link credits
-     - One per free ingress queue entry, per queue
    * - Transmit return buffer
      - 8 beats. Return credits count beats.
    * - Hazard filter
-     - 16 buckets per port. The bucket of a line address is
-       ``line_address[3:0] ^ line_address[7:4]``.
-   * - Status counters
-     - 16 bits, wrapping
+     - 16 buckets per port with 4-bit counters. The bucket of a line address
+       is ``line_address[3:0] ^ line_address[7:4]``.
 
 Cells and area
 ~~~~~~~~~~~~~~
 
-The partition's size is set by its storage. The fixed queue and buffer depths
-above need about 11,600 flops, close to half of the 24,000 cells planned. The
-estimate below takes 0.36 um2 for a scan flop (``SDFHx1``) and 0.12 um2 for an
-average other cell. It assumes that queue entries are loaded through clock
-gates, one per entry. A hold mux on each stored bit would add about 9,500
-cells per partition. All figures in this section are estimates, to be replaced
-by the first placement.
+``ENTRIES_PER_PORT`` was to be set at the first synthesis to bring the placed
+total nearest 209,000 cells. Both levels came out well over their estimates,
+and the total is far above 209,000 at every legal value, so the smallest value,
+48, is the nearest. Nothing was padded or cut to move the count. At 64 entries
+the top would also exceed the size check's bound of 1.5 times its planned
+34,000 cells.
 
-.. list-table:: Partition estimate
+.. list-table:: First synthesis against the estimates
    :header-rows: 1
-   :widths: 46 18 18
+   :widths: 34 22 44
 
-   * - Unit
-     - Flops
-     - Other cells
-   * - Elastic buffers (2 x 8 x 128 bits, pairing, pointers)
-     - 2,260
-     - 1,300
-   * - Deskew and check registers, receive CRC
-     - 520
-     - 2,000
-   * - Unpack
-     - 100
-     - 600
-   * - Ingress queues and ``ing`` register
-     - 5,460
-     - 3,200
-   * - ``ret`` register, return buffer, pack, transmit CRC and register
-     - 3,140
-     - 3,900
-   * - Status, credits, resets and control
-     - 120
-     - 1,400
-   * - Total
-     - 11,600
-     - 12,400
+   * - Level
+     - Estimate
+     - First synthesis
+   * - ``rob_port``
+     - 24,000
+     - 27,344 cells in a plain mapping (12,156 flops, 49 clock gates). 36,119
+       in the flow, whose QN-only scan flops bring inverters.
+   * - ``lubina_rob``, 48 entries
+     - 17,000
+     - 46,600
+   * - ``lubina_rob``, 64 entries
+     - 17,000
+     - 52,400
+   * - Placed total, 48 entries
+     - 209,000
+     - about 343,000 (estimate, with about 7,000 repair buffers)
 
-The partition's cells take about 5,700 um2. At the partition utilization of
-58% the outline is about 9,800 um2, which is about 99 um square.
+At 64 entries the top's cells divide as follows: retire unit 16,800
+(sixteen windows), result store 10,000, tracker 5,400, arbiter 5,300, hazard
+filter 4,900, free lists 4,500, fabric registers 3,600, return crossbar 2,100
+and APB registers 900.
 
-The top holds about 17,300 flops (entry state, windows, hazard counts, the
-``ing`` and ``ret`` registers at each partition, the result store's write
-queues and the fabric registers) and about 16,000 other cells, about 33,000
-cells and 8,100 um2 in all, within the planned size of 34,000 that the size
-check holds. With 24,000 cells per partition the placed total at 64 entries
-comes to about 225,000, and 48 entries, the legal value nearest 209,000, is
-the expected choice of the first synthesis.
+The partition's synthesized cells take 5,672 um2, and 6,558 um2 once the scan
+flops are in. At the partition utilization of 58% its outline is 108.54 um
+square (First placement of rob_port).
 
 Macros
 ~~~~~~
@@ -261,23 +276,23 @@ Macros
      - Power
    * - ``fakeram_256x128``
      - 16.72 x 84.0
-     - 8
-     - 11,236
+     - 6
+     - 8,427
      - 4 mW each
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 8
-     - 2,247
+     - 6
+     - 1,685
      - 2 mW each
    * - Total
      -
-     - 16
-     - 13,483
-     - 48 mW
+     - 12
+     - 10,112
+     - 36 mW
 
-All signal and supply pins of both macros lie on M4, the signal pins along
-the west edge (the 84 um and 33.6 um sides). The 48 mW over 13,483 um2 is
-3.6 W/mm2, which sets the power grid over the macro block.
+All signal and supply pins of both macros lie on M4, the signal pins along the
+west edge (the 84 um and 33.6 um sides), 267 on a bank. The 36 mW over
+10,112 um2 is 3.6 W/mm2, which sets the power grid over the macro block.
 
 Both macros have only a typical timing view (0.7 V, 25 C), with 218 ps from
 clock to output and 50 ps of setup. They are timed with a 10% derate, and
@@ -286,10 +301,9 @@ figures that rest on their timing are estimates.
 Pins per edge
 ~~~~~~~~~~~~~
 
-Pins on the north and south edges leave on vertical layers (M5 at a 48 nm pitch
-in a partition, M5 and M7 at 48 and 64 nm at the top). Pins on the side edges
-leave on the horizontal layers (M4 at 48 nm in a partition, M4 and M6 at 48 and
-64 nm at the top). The plan places one pin per two tracks.
+Pins leave on M5 through the north and south edges and on M4 through the sides,
+and the top adds M7 and M6. The track pitch is 48 nm on M4 and M5 and 64 nm on
+M6 and M7, and the plan places one pin per two tracks.
 
 .. list-table::
    :header-rows: 1
@@ -304,27 +318,22 @@ leave on the horizontal layers (M4 at 48 nm in a partition, M4 and M6 at 48 and
      - 394
      - M5, 96 nm
      - 37.8 um
-     - 99 um
+     - 108.5 um
    * - Partition north (``ing``, ``ret``, clock, reset, ``scan_mode``)
      - 651
      - M5, 96 nm
      - 62.5 um
-     - 99 um
-   * - Partition west (receive status, scan)
-     - 29
+     - 108.5 um
+   * - Partition west and east (status, ``cfg_port_id``, scan)
+     - 29, 21
      - M4, 96 nm
      - 2.8 um
-     - 99 um
-   * - Partition east (``cfg_port_id``, transmit status, scan)
-     - 21
-     - M4, 96 nm
-     - 2.0 um
-     - 99 um
+     - 108.5 um
    * - Top south, each port
      - 394
      - M5, 96 nm
      - 37.8 um
-     - 99 um
+     - 108.5 um
    * - Top south, fabric field
      - 631
      - M5 at 96 nm and M7 at 128 nm
@@ -334,18 +343,14 @@ leave on the horizontal layers (M4 at 48 nm in a partition, M4 and M6 at 48 and
      - 158
      - M5, 96 nm
      - 15.2 um
-     - 870 um
-   * - Top west and east
-     - 0
-     - M4, M6
-     -
-     - 205 um
+     - 944 um
 
-The north edge of a partition splits into the ``ing`` group of 325 pins on the
-west half and the ``ret`` group of 323 pins on the east half, each 31 um of a
-49.5 um half. The fabric field is the narrowest of the margins. At one pin per
-two tracks on both M5 and M7 it holds 637 pins. The field cannot be
-narrower than 35 um unless pins use every M5 track (729 pins).
+The top's side edges carry no pins. The north edge of a partition splits into
+the ``ing`` group of 325 pins on the west half and the ``ret`` group of 323
+pins on the east half, each 31 um of a 54 um half. The fabric field is the
+narrowest of the margins. At one pin per two tracks on both M5 and M7 it holds
+637 pins. The field cannot be narrower than 35 um unless pins use every M5
+track (729 pins).
 
 Receive window and elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,17 +365,17 @@ receive register must satisfy
    c - 92\,\mathrm{ps} + t_{hold} \le d \le c + 520\,\mathrm{ps} - t_{setup}
 
 after the 30 ps setup and 8 ps hold uncertainty. Each picosecond of receive
-insertion must be matched by hold padding on the 67 inputs of a group. The
-receive trees are therefore planned short, at about 150 ps against the 350 ps
-limit.
+insertion must be matched by hold padding on the 67 inputs of a group, so the
+receive trees are planned short, at about 150 ps against the 350 ps limit.
 
 Each group writes at most one entry every two receive cycles (500.15 M entries
 per second at +300 ppm), while the core side can pop one entry a cycle (800 M
 entries per second). Because the reader is 1.6 times faster, frequency offset
-between a group and ``core_clk`` does not accumulate. Between the two groups it cannot
-accumulate either, because the die sends the same flits on both and the faster
-group idles (a die-side rule of the interface document). The buffer therefore
-holds only latency and skew:
+between a group and ``core_clk`` does not accumulate. Between the two groups it
+cannot accumulate either, because the die sends the same flits on both and the
+faster group idles (a die-side rule of the interface document). The buffer
+therefore holds only latency and skew. Each pointer crossing counts its Gray
+bus at the 600 ps limit.
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +383,18 @@ holds only latency and skew:
 
    * - Contribution (entries of one group)
      - Entries
-   * - Write pointer to the core side (one rx cycle and up to three core cycles)
+   * - Write pointer to the core side (one rx cycle, 600 ps of Gray delay and
+       up to three core cycles, 5.35 ns)
+     - 2.7
+   * - Pop and read pointer back to the write side (one core cycle, 600 ps of
+       Gray delay and up to three rx cycles, 4.85 ns)
      - 2.4
-   * - Pop and read pointer back to the write side (one core cycle and up to
-       three rx cycles)
-     - 2.1
    * - Four words of group skew, held by the leading group
      - 2
    * - Total, of 8
-     - 6.5
+     - 7.1
 
-This leaves 1.5 entries of margin. The ppm run (test=ppm) holds the groups
+This leaves 0.9 entries of margin. The ppm run (test=ppm) holds the groups
 300 ppm off in each direction with four words of skew.
 
 Credits and queue depths
@@ -408,10 +414,10 @@ queue the loop sustains 8/L transactions per cycle for a loop of L cycles.
      - Needed rate
      - Longest loop
      - Die's share
-   * - One port alone, reads (grant limited)
-     - 0.5 per cycle
-     - 16 cycles
-     - 5 cycles
+   * - One port alone, reads (one grant in three cycles)
+     - 0.33 per cycle
+     - 24 cycles
+     - 13 cycles
    * - One port alone, 64-byte writes (link limited, 3 flits)
      - 0.21 per cycle
      - 38 cycles
@@ -421,10 +427,9 @@ queue the loop sustains 8/L transactions per cycle for a loop of L cycles.
      - 128 cycles
      - 117 cycles
 
-With eight entries per queue a port alone reaches its full read rate only if
-the die turns a credit into a read within 5 core cycles (6.25 ns). Under full
-load each port needs only its share of the fabric, and the die may then take
-over 100 cycles.
+A port alone reaches its full read rate only if the die turns a credit into a
+read within 13 core cycles (16.25 ns). Under full load each port needs only its
+share of the fabric, and the die may then take over 100 cycles.
 
 The return loop (``ret`` beat, return register, pack, ``ret_credit`` and the
 top's count) is about 7 cycles. Eight beats of credit sustain 1.1 beats per
@@ -439,9 +444,9 @@ previous one's confirmation. A stream therefore sustains one posted write per
 acknowledgement loop (the ``fab_ack`` register, the fabric, the ``fab_done``
 register and the window update, about 4 cycles plus the fabric's own delay).
 The issue rate of 1.0 with 64-byte posted writes needs 0.5 writes per cycle
-over 16 streams. The fabric's delay from ``fab_ack`` to ``fab_done`` must
-therefore average at most about 28 cycles in the workload. Completions do not
-wait for each other and are not limited by this loop.
+over 16 streams, so the fabric's delay from ``fab_ack`` to ``fab_done`` must
+average at most about 28 cycles in the workload. Completions do not wait for
+each other and are not limited by this loop.
 
 Clocks and modes
 ----------------
@@ -498,8 +503,9 @@ other, including the two receive clocks of one port.
    * - ``shift``
      - 1
      - 1
-     - All registers are clocked by ``scan_clk`` through their domain's mux
-       and all resets are held inactive. The top delivers the scan clock to each
+     - All registers are clocked by ``scan_clk`` through their domain's mux,
+       every clock gate is forced open by ``scan_en`` on its test enable, and
+       all resets are held inactive. The top delivers the scan clock to each
        partition on ``core_clk``.
 
 Scan chains never cross a clock domain. Each partition has four chains (two
@@ -511,13 +517,14 @@ Resets
 Each clock domain has its own active-low reset input (``core_rst_n``,
 ``apb_rst_n``, ``pN_rx_a_rst_n``, ``pN_rx_b_rst_n``). Each is synchronized into
 its domain by a two-stage reset synchronizer, and all registers reset
-synchronously. Assertion and release both pass the two stages, and the
-interface document gives the cycle in which each port can first take a
-transfer. The top and each partition synchronize ``core_rst_n`` on their own and may
-leave reset one cycle apart, which the boundary handshakes tolerate.
-Reset state crosses between domains through further synchronizers
-(``u_core_reset_to_rx_a``, ``u_core_reset_to_rx_b``, ``u_rx_a_reset_to_core``,
-``u_rx_b_reset_to_core`` and ``u_core_reset_to_apb``).
+synchronously. Assertion and release both pass the two stages. The top and each
+partition synchronize ``core_rst_n`` on their own and may leave reset one cycle
+apart, which the boundary handshakes tolerate. Reset state crosses between
+domains through further synchronizers (``u_core_reset_to_rx_a``,
+``u_core_reset_to_rx_b``, ``u_rx_a_reset_to_core``, ``u_rx_b_reset_to_core``
+and ``u_core_reset_to_apb``). The minimum width of each reset, and what each
+port shows during and after it, are specified in the interface document
+(Resets at the ports).
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -526,38 +533,35 @@ Reset state crosses between domains through further synchronizers
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Voids all outstanding entries and clears the tracker, windows, queues,
-       return buffers and status counters. The fabric stop is reset with the
-       same signal. After release the top runs the fabric synchronization and
-       issues nothing until it and the first configuration copy have
-       completed. Each elastic buffer's write side holds its pointers at zero
-       and discards words while it sees the core reset. Each port then sends a
-       credit initialization flit and waits for a start marker on both groups.
-       The receive error state of each port is kept. Reads outstanding at the
-       reset get no result, and the die must recover them by its own timeout.
+     - Voids all outstanding entries and clears every core register, the
+       receive error state of every port included. The fabric stop is reset
+       with the same signal. After release the top runs the fabric
+       synchronization and issues nothing until it and the first configuration
+       copy have completed. Each elastic buffer's write side holds its pointers
+       at zero and discards words while it sees the core reset. Each port then
+       sends a credit initialization flit and waits for a start marker on both
+       groups. Reads outstanding at the reset get no result.
    * - ``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``
-     - Link retrain of port N. Both buffers of the port are flushed, the
-       pointers of the reset buffer are held at zero on both sides, a partly
-       assembled transaction is discarded and the receive error state clears.
-       Transactions already in the ingress queues stay, and outstanding entries
-       still retire. The port sends a credit initialization flit and waits for
-       a start marker on both groups. The transmit path and other ports are
-       not disturbed.
+     - Link retrain of port N. The pointers of the reset buffer are held at
+       zero on both sides. The other buffer is flushed, its read pointer
+       stepping one entry per cycle so that its Gray pointer still changes one
+       bit at a time. A partly assembled transaction is discarded and the
+       receive error state clears. Transactions already in the ingress queues
+       stay, and outstanding entries still retire. The port sends a credit
+       initialization flit once its receive path is empty and waits for a start
+       marker on both groups. The transmit path and other ports are not
+       disturbed.
    * - ``apb_rst_n``
-     - The APB registers return to their defaults, and the defaults are sent
-       to the core side, which enables all ports. An APB access in progress is
-       abandoned. Core traffic is otherwise not disturbed.
-
-What each port shows during and after these resets is specified in the
-interface document (Resets at the ports).
+     - The APB registers return to their defaults, which are copied to the
+       core side. Core traffic is not disturbed.
 
 Floorplan
 ---------
 
-The die is a strip of about 870 by 205 um (4.2 to 1). These figures follow
-from the cell estimate above and are replaced by the first placement. The
-eight partitions sit in a row along the south edge, ports 0 to 3 west and 4 to 7
-east of the fabric pin field, each opposite its PHY adapter.
+The die is a strip of 944 by 217 um (4.35 to 1) in the first floorplan, which
+follows the partition's abstract (Floorplan of the top from the partition's
+abstract). The eight partitions sit in a row along the south edge, ports 0 to 3
+west and 4 to 7 east of the fabric pin field, each opposite its PHY adapter.
 
 .. list-table::
    :header-rows: 1
@@ -565,35 +569,37 @@ east of the fabric pin field, each opposite its PHY adapter.
 
    * - Region
      - Position
-     - Size (estimate)
+     - Size
    * - Partitions ``u_port0`` to ``u_port7``
-     - South edge, west to east
-     - 99 x 99 um
+     - South edge, west to east, 4.32 um above it
+     - 108.54 x 108.54 um
    * - Channels
      - Between partitions, and between a partition and the die edge
-     - 5 um, about 4 um at the south edge (at most 10 um)
+     - About 5 um (at most 10 um)
    * - Fabric pin field
      - South edge between ``u_port3`` and ``u_port4``
      - 35 um wide, partition height
    * - Top band
      - Above the partition row, full width
-     - about 100 um high
+     - 104 um high
    * - Macro block
      - Middle of the band, above the fabric field
-     - about 250 x 84 um
+     - About 250 x 84 um (estimate)
 
 The fabric pin field is a placement region of the top that holds the fabric
 I/O registers right at the pins. It is not a channel, and the channel limit
 applies only to the gaps between partitions and between a partition and the die
 edge.
 
-The banks stand upright, 84 um tall, in two mirrored groups of four whose pin
-edges face a central logic column, and the register files sit in pairs beside
-that column, also facing it. The column holds the result store's write queues
-and read path, and the retire and issue logic sits on both sides of the block.
-Standing banks set the band's height and keep the strip near 4 to 1. The
-arbiter tree and the return bus run along the band just above the partitions,
-with each partition's ``ing`` and ``ret`` registers above its north edge.
+The band holds twelve macros. The six banks stand upright, 84 um tall, and the
+six register files stand in three columns of two. They are placed in
+back-to-back pairs with logic columns between, so that every macro's pin edge
+faces logic or a channel and never the back of another macro. Each slice's
+macros sit together, with its write queue and read path in the logic column
+that their pins face. Standing banks set the band's height and keep the strip
+near 4 to 1. The arbiter tree and the return bus run along the band just above
+the partitions, with each partition's ``ing`` and ``ret`` registers above its
+north edge.
 
 Inside a partition the receive path runs north on the west side and the
 transmit path south on the east side. The receive pins lie on the west part of
@@ -602,9 +608,7 @@ the transmit pins on the east part. The elastic buffers and receive trees sit
 right behind the receive pins, and the Gray synchronizers beside them, so that
 the pointer buses stay short. ``ing_*`` leaves on the west half of the north
 edge, ``ret_*`` enters on the east half, and ``core_clk`` enters at the middle
-of the north edge beside ``core_rst_n`` and ``scan_mode``. The receive status
-and most scan pins sit on the west edge, and ``cfg_port_id``, the transmit
-status and the other scan outputs on the east edge.
+of the north edge beside ``core_rst_n`` and ``scan_mode``.
 
 Partitions route on M1 to M5 and have their supply pins on M5. The top routes
 on M1 to M7, and M8 and M9 carry power.
@@ -619,7 +623,7 @@ together by construction. The top's own leaves (band logic, fabric field and
 macro clock pins) are built from the same trunk and balanced to the arrival at
 the partitions' registers.
 
-.. list-table:: ``core_clk`` budget
+.. list-table:: ``core_clk`` budget (estimate)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -649,11 +653,8 @@ given by the partition's timing view.
 
 Each receive clock stays inside its partition. Its tree starts at the clock
 pin, passes the partition's clock mux and drives only the write side of its
-buffer, about 1,150 registers. The limits are 350 ps insertion and 80 ps skew,
-and the plan is about 150 ps of insertion (see Receive window and elastic
-buffer depth). Between the top's pins and a partition's pins, a group's clock
-and data pass the same port buffers and equal wires in the south channel, so
-the window at the partition pin matches the one at the top's pin.
+buffer, about 1,150 registers. The plan is about 150 ps of insertion against
+the limit of 350 ps (see Receive window and elastic buffer depth).
 
 Power grid and IR drop
 ----------------------
@@ -667,8 +668,7 @@ pitch over the die and a 25 um pitch over the macro block.
 The static drop limit of 2.5% per rail is shared between the levels, since
 their drops add. A partition may drop 0.5% from its M5 pins to its cells, and
 the top 2.0% from the bumps to any cell or partition pin. Drop is computed at
-the typical corner with the workload's activity and 4 mW per 256x128 macro and
-2 mW per register file.
+the typical corner with the workload's activity and the macro powers above.
 
 Throughput and latency
 ----------------------
@@ -697,8 +697,8 @@ those rates:
      - 1 beat
      - 2 per read
    * - One port's grants
-     - 0.5, or two beats in three cycles for 64-byte writes
-     - Never granted two cycles running, except for a second beat
+     - 0.33 transactions (one in three cycles, a 64-byte one in four)
+     - 1 per transaction
    * - One receive link
      - 0.625 flits
      - 1 per read, 3 per 64-byte write
@@ -708,12 +708,12 @@ those rates:
 
 An issue rate of 1.0 fills ``fab_req`` while ``fab_rsp`` carries two beats per
 read and one per write. Both stay within one beat per cycle only while reads
-are at most half of the transactions (one read per 64-byte write or fewer). A
-read-only load is limited to 0.5 by ``fab_rsp`` and by the return crossbar.
-A drain of reads alone retires at exactly 1.0 with no margin, and
-acknowledgements add to it on their own channel. One port alone drains at most
-0.67 because of its transmit link. A drain must therefore spread over at least
-two ports.
+are at most half of the transactions. A read-only load is limited to 0.5 by
+``fab_rsp`` and by the return crossbar. One port alone issues reads at 0.33 per
+cycle, so a full issue rate needs at least three ports. A drain of reads alone
+retires at exactly 1.0 with no margin, and acknowledgements add to it on their
+own channel. One port alone drains at most 0.67 because of its transmit link,
+so a drain must spread over at least two ports.
 
 .. list-table:: Figures printed by the testbench
    :header-rows: 1
@@ -730,8 +730,9 @@ two ports.
      - at least 1.0
    * - ``retire_rate``
      - test=drain
-     - Retirements per core cycle while a backlog of done entries drains, a
-       64-byte read counted twice
+     - Retirements per core cycle while a backlog of done entries drains. A
+       P/C entry counts at the transfer of its acknowledgement on ``fab_ack``,
+       and a 64-byte read counts twice.
      - at least 1.0
    * - ``completion_latency``
      - test=latency
@@ -740,51 +741,50 @@ two ports.
        ``tx``, with ``tx_ready`` high and no other traffic
      - at most 14
 
-No run has measured these figures yet.
-
-The first latency budget is 13 cycles, counting the edge on which each stage
-registers the last item it needs:
+The latency budget is 13 cycles, 8 in the top and 5 in the partition. Cycle
+t0 is the one in which beat 0 is on the ``fab_rsp`` pins, and each row gives
+where the read stands in that cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 12 88
 
-   * - Stage
-     - Cycles
-     - Cycle count
-   * - ``fab_rsp`` input register takes beat 0
-     - 1
-     - 1
-   * - Two bank writes, done set on the edge that writes beat 1
-     - 2
-     - 3
-   * - Retire select
-     - 1
-     - 4
-   * - Two bank reads
-     - 2
-     - 6
-   * - Return crossbar
-     - 2
-     - 8
-   * - Partition return register
-     - 1
-     - 9
-   * - Pack and CRC in one stage
-     - 1
-     - 10
-   * - Three flits through the transmit register
-     - 3
-     - 13
+   * - Cycle
+     - Position of the read
+   * - t0
+     - Beat 0 on the ``fab_rsp`` pins, taken at the end of the cycle
+   * - t1
+     - Beat 0 in the input register
+   * - t2
+     - Beat 0 written to its bank from the slice write queue
+   * - t3
+     - Beat 1 written, and done set on that edge
+   * - t4
+     - Read select
+   * - t5
+     - Bank and attribute read of beat 0
+   * - t6
+     - Bank read of beat 1
+   * - t7
+     - Beat 0 on the partition's ``ret`` pins
+   * - t8
+     - Beat 1 on the ``ret`` pins
+   * - t9
+     - Beat 1 in the partition's return register
+   * - t10
+     - Pack and CRC
+   * - t11 to t13
+     - Flits 0, 1 and 2 on the ``tx`` pins, the last taken at the end of t13
 
-This leaves one cycle of the 14. The bank read stages rest on the typical-only
+This leaves one cycle of the 14. The bank read cycles rest on the typical-only
 SRAM timing and are estimates.
 
 Partition port budgets
 ----------------------
 
 All partition boundary ports are registered on both sides. The budgets below
-are those of the partition's SDC.
+are those of the partition's SDC, and every budget counts from the mean clock
+arrival at the port's registers, so the clock insertion cancels.
 
 .. list-table::
    :header-rows: 1
@@ -818,12 +818,17 @@ of clock skew, 37.5 ps of setup uncertainty and 112.5 ps of margin.
 
 The transmit ports carry the same 500 ps at the partition pin as at the top's
 pin. The top's port buffer and the wire across the south channel must fit in
-the partition's own slack. The partition therefore closes ``tx_*`` with at
-least 40 ps of slack. The receive ports have the same window at both pins, which
-holds as long as clock and data of a group see matched paths through the top.
-The 0 ps hold budgets on both sides leave the clock skew between a partition
-register and a top register to the minimum clock-to-output delay of the
-launching register. The flat timing check covers both cases.
+the partition's own slack, so the partition closes ``tx_*`` with at least 40 ps
+of slack. The receive ports have the same window at both pins, because a
+group's clock and data pass the same port buffers and equal wires in the south
+channel. The 0 ps hold budgets on both sides leave the clock skew between a
+partition register and a top register to the minimum clock-to-output delay of
+the launching register. The top's timing and the flat timing check judge both.
+
+At the top, ``fab_req_ready`` and ``fab_ack_ready`` are used in the cycle in
+which they arrive (interface document, Fabric interface), so their logic must
+fit in the 587.5 ps left after the 625 ps input delay and the setup
+uncertainty.
 
 Timing exceptions
 -----------------
@@ -849,153 +854,69 @@ Exceptions follow four rules:
   4). Each exception carries its reason in a comment beside it (False paths in
   timing analysis, section 5.3).
 
-The exception register lists each exception below with its mode, its SDC line,
-its expanded objects and its reason, and the sign-off record shows when one
-widens. Gray pointer bits carry their 600 ps limit. Other
-single-bit levels (overflow flags, resets and handshake levels) carry one
-period of the capturing clock. A data bus qualified by a synchronized control
-carries one destination period, because the receiver uses it no earlier than
-two destination edges after the control first arrives. All reset inputs are
-asynchronous and carry such a bound from the port to each first synchronizer
-stage that takes them.
+Each level keeps its own exception register, with the mode, SDC line, expanded
+objects and reason of every exception (Exception register of rob_port, and
+Timing exceptions of lubina_rob). The crossings and their bounds are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 10 34 10 11 26
+   :widths: 30 50 20
 
-   * - Mode
-     - Level
-     - Exception and objects
-     - Count
+   * - Crossing
+     - From and to
      - Bound
-     - Reason
-   * - func
-     - both
-     - ``set_case_analysis 0`` on ``scan_mode`` and ``scan_en``
-     - 2
-     -
-     - Selects functional clocks and capture paths.
-   * - func
-     - partition
-     - Groups ``core_clk``, ``rx_a_clk``, ``rx_b_clk``
-     - 3
-     -
-     - Independent sources.
-   * - func
-     - top
-     - Groups ``core_clk``, ``apb_clk`` and each of the 16 receive clocks
-     - 18
-     -
-     - Independent sources.
-   * - func
-     - partition
-     - ``write_gray`` to ``u_write_gray_sync`` stage 1, both buffers
-     - 8 bits
+   * - Gray write pointer, rx to core
+     - ``write_gray`` to stage 1 of ``u_write_gray_sync``, 4 bits per buffer
      - 600 ps
-     - Gray pointer, one bit changes per write.
-   * - func
-     - partition
-     - ``read_gray`` to ``u_read_gray_sync`` stage 1, both buffers
-     - 8 bits
+   * - Gray read pointer, core to rx
+     - ``read_gray`` to stage 1 of ``u_read_gray_sync``, 4 bits per buffer
      - 600 ps
-     - Gray pointer, one bit changes per read.
-   * - func
-     - partition
-     - ``overflow`` to ``u_overflow_sync`` stage 1, both buffers
-     - 2
+   * - Overflow flag, rx to core
+     - ``overflow`` to stage 1 of ``u_overflow_sync``
      - 1,250 ps
-     - Sticky level.
-   * - func
-     - partition
-     - ``entries`` of both buffers to the core-side read registers
-     - from the netlist
+   * - Buffer entries, rx to core
+     - ``entries`` to the core-side read registers. Each entry is written at
+       least two core edges before the synchronized write pointer allows its
+       read.
      - 1,250 ps
-     - Written at least two core edges before the synchronized write pointer
-       allows the read.
-   * - func
-     - partition
-     - Ports ``core_rst_n``, ``rx_a_rst_n`` and ``rx_b_rst_n`` to stage 1 of
-       ``u_core_reset_sync``, ``u_rx_a_reset_to_core`` and
-       ``u_rx_b_reset_to_core``
-     - 3
-     - 1,250 ps
-     - Asynchronous reset inputs into the core domain.
-   * - func
-     - partition
-     - Ports ``rx_a_rst_n``, ``rx_b_rst_n`` and ``core_rst_n`` to stage 1 of
-       ``u_rx_a_reset_sync``, ``u_rx_b_reset_sync``, ``u_core_reset_to_rx_a``
-       and ``u_core_reset_to_rx_b``
-     - 4
-     - 999.7 ps
-     - Asynchronous reset inputs into the receive domains.
-   * - func
-     - top
-     - Request to ``u_request_sync`` stage 1
-     - 1
-     - 1,250 ps
-     - Handshake level into the core domain.
-   * - func
-     - top
-     - Acknowledge to ``u_acknowledge_sync`` stage 1, and the core reset state
-       to ``u_core_reset_to_apb`` stage 1
-     - 2
-     - 10 ns
-     - Levels into the APB domain.
-   * - func
-     - top
-     - Held configuration (``PORT_ENABLE``) to its core-side copy
-     - 8
-     - 1,250 ps
-     - Held stable while a request is open.
-   * - func
-     - top
-     - Held read data and error from the core side to the APB side
-     - 33
-     - 10 ns
-     - Held stable until the acknowledge is seen.
-   * - func
-     - top
-     - Ports ``core_rst_n`` to ``u_core_reset_sync`` stage 1 and
-       ``apb_rst_n`` to ``u_apb_reset_sync`` stage 1, and the reset ports to
-       the reset pins of ``u_port0`` to ``u_port7``
-     - 26
+   * - Reset inputs
+     - Each reset port to stage 1 of every synchronizer that takes it, and at
+       the top to the partitions' reset pins
      - One period of the capturing clock
-     - Asynchronous reset inputs. Each partition bounds its own part.
-   * - shift
-     - both
-     - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
-     - 2
-     -
-     - Selects ``scan_clk`` on all registers, the scan path of each flop and
-       inactive resets.
-   * - shift
-     - partition
-     - ``scan_clk`` defined on the ports ``scan_clk`` and ``core_clk``
-     - 2
-     -
-     - The top delivers the scan clock on ``core_clk`` in this mode.
+   * - Configuration request, APB to core
+     - ``request`` through ``u_request_sync``. ``config_hold[7:0]``,
+       ``request_read`` and ``request_index[5:0]`` are held stable while the
+       request is open.
+     - 1,250 ps
+   * - Acknowledge, core to APB
+     - ``acknowledge`` through ``u_acknowledge_sync``, with ``response[31:0]``
+       held until the next request
+     - 1,250 ps
+   * - Core reset state, core to APB
+     - ``core_rst_n`` through ``u_core_reset_to_apb``
+     - 10 ns
 
-In shift mode only one clock exists, and functional inputs reach no register because
-each scan flop selects its scan input.
+In shift mode only ``scan_clk`` exists, and functional inputs reach no
+register because each scan flop selects its scan input.
 
 Protocol models
 ---------------
 
-The fabric protocol and the retirement pipeline are model-checked with Murphi
-(``make model``), outside CI. The message model takes one stream, a die, two
-unordered homes and a consumer, and checks that a read sees every older posted
-write of its stream, that a flag is never seen before its data, that each tag
-has one owner, and that nothing deadlocks, across a core reset and the fabric
-synchronization. The pipeline model follows the head window cycle by cycle
-with its tables. No result of either model is recorded yet. What each model
-leaves out will be stated with its results.
+The fabric protocol and the retire unit are model-checked with Murphi
+(``make model``), outside CI, as Lubina-ROB model checking describes. Its
+section Results gives the state count and time of each run. The four contract
+runs find no error (the largest reaches 329,857 states), each of the nine
+variants fails with its expected counterexample, and the whole set takes 222 s
+with no model cut down. The models hold a read for every unconfirmed P/C entry
+of its stream and offer a read only when the P/C queue is empty, so the
+design's narrower hold and its offer of the older queue head are not covered.
 
 Targets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 30 22 16
+   :widths: 30 28 22 20
 
    * - Target
      - Limit
@@ -1036,11 +957,11 @@ Targets
    * - Partition utilization
      - 58%
      - Floorplan check
-     - not yet measured
+     - 58.0% at the floorplan, 60.0% placed
    * - Channels
      - At most 10 um
      - Floorplan check
-     - not yet measured
+     - 5.076 to 5.184 um at the floorplan
    * - SLVT cells
      - At most 25% of cells
      - Own check
@@ -1051,12 +972,17 @@ Targets
      - not yet measured
    * - Cells as placed
      - About 209,000 in all
-     - Sign-off size check (planned 48,000 per partition and 34,000 top)
+     - Sign-off size check (at most 1.5 times 48,000 per partition and
+       34,000 top)
+     - 36,784 per partition placed, 46,600 top synthesized
+   * - ``issue_rate``, ``retire_rate``
+     - At least 1.0 each
+     - test=workload, test=drain
      - not yet measured
-   * - ``issue_rate``, ``retire_rate``, ``completion_latency``
-     - At least 1.0, at least 1.0, at most 14
-     - test=workload, test=drain, test=latency
-     - not yet measured
+   * - ``completion_latency``
+     - At most 14
+     - test=latency
+     - 11 on an earlier RTL, not yet measured on the current one
    * - Receive clocks 300 ppm apart with four words of skew
      - No lost or reordered flit
      - test=ppm
