@@ -1,0 +1,123 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+.SECONDARY:
+
+# tools, pinned to four cores and a fixed thread count so that runs repeat exactly
+THREADS := 4
+CPUS ?= 0-3
+OPENROAD := taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit
+YOSYS := taskset -c $(CPUS) yosys
+TOOL_VERSIONS := $(shell yosys -V) $(shell openroad -version)
+STAMP := python3 flow/common/stamp.py --text "$(TOOL_VERSIONS) $(THREADS)"
+TIMED = /usr/bin/time -o $(@D)/logs/$(basename $(@F)).time -f "%e s %M kB"
+LOG = > $(@D)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(@D)/logs/$(basename $(@F)).log; exit 1; }
+
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp is rewritten only
+# when that hash changes, so a stage reruns on new content and never on a new date alone.
+
+all: rob_port
+
+## flow: rob_port partition
+
+PORT ?= build/rob_port
+PORT_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+PORT_ENV := FLOW_DESIGN=rob_port FLOW_BUILD=$(PORT) FLOW_THREADS=$(THREADS)
+PORT_OPEN := flow/common/open.tcl flow/common/platform.tcl flow/rob_port/settings.tcl
+PORT_SYNTH_IN := $(PORT_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/platform.tcl flow/rob_port/settings.tcl
+PORT_FLOORPLAN_IN := $(PORT)/synth.v $(PORT_OPEN) flow/rob_port/floorplan.tcl flow/rob_port/pins.tcl \
+  flow/rob_port/power.tcl constraints/pin_order.tcl flow/common/scan.tcl flow/common/checks.tcl
+PORT_GLOBAL_PLACE_IN := $(PORT)/floorplan.odb $(PORT_OPEN) flow/common/global_place.tcl flow/common/scan.tcl \
+  flow/common/checks.tcl flow/common/reports.tcl constraints/rob_port/func.sdc
+PORT_PLACE_IN := $(PORT)/global_place.odb $(PORT_OPEN) flow/common/place.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/rob_port/func.sdc
+PORT_VIEWS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/views.tcl constraints/rob_port/func.sdc
+PORT_CHECK_IN := $(PORT_OPEN) flow/common/check_constraints.tcl flow/common/checks.tcl
+
+rob_port: rob_port-views rob_port-checks
+rob_port-synth: $(PORT)/synth.v
+rob_port-floorplan: $(PORT)/floorplan.odb
+rob_port-global-place: $(PORT)/global_place.odb
+rob_port-place: $(PORT)/place.odb
+rob_port-views: $(PORT)/views/rob_port.lef $(PORT)/views/rob_port_ss.lib $(PORT)/views/rob_port_ff.lib
+rob_port-checks: $(PORT)/checks/global_place_func.ok $(PORT)/checks/global_place_shift.ok
+rob_port-place-checks: $(PORT)/checks/place_func.ok $(PORT)/checks/place_shift.ok
+.PHONY: rob_port rob_port-synth rob_port-floorplan rob_port-global-place rob_port-place rob_port-views \
+  rob_port-checks rob_port-place-checks
+
+$(PORT)/synth.stamp: $(PORT_SYNTH_IN) FORCE
+	@$(STAMP) $@ --text "$(PORT_RTL)" $(PORT_SYNTH_IN)
+
+$(PORT)/synth.v: $(PORT)/synth.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_RTL="$(PORT_RTL)" $(TIMED) $(YOSYS) -c flow/common/synth.tcl $(LOG)
+
+$(PORT)/floorplan.stamp: $(PORT_FLOORPLAN_IN) FORCE
+	@$(STAMP) $@ $(PORT_FLOORPLAN_IN)
+
+$(PORT)/floorplan.odb: $(PORT)/floorplan.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/rob_port/floorplan.tcl $(LOG)
+
+$(PORT)/global_place.stamp: $(PORT_GLOBAL_PLACE_IN) FORCE
+	@$(STAMP) $@ $(PORT_GLOBAL_PLACE_IN)
+
+$(PORT)/global_place.odb: $(PORT)/global_place.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/global_place.tcl $(LOG)
+
+$(PORT)/place.stamp: $(PORT_PLACE_IN) FORCE
+	@$(STAMP) $@ $(PORT_PLACE_IN)
+
+$(PORT)/place.odb: $(PORT)/place.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/place.tcl $(LOG)
+
+# flow checks: unconstrained endpoints and constraints that match nothing, by mode
+$(PORT)/checks/global_place_%.stamp: $(PORT)/global_place.odb constraints/rob_port/%.sdc $(PORT_CHECK_IN) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PORT)/checks/place_%.stamp: $(PORT)/place.odb constraints/rob_port/%.sdc $(PORT_CHECK_IN) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PORT)/checks/%.ok: $(PORT)/checks/%.stamp
+	@mkdir -p $(@D)/logs
+	stage=$*; mode=$*; $(PORT_ENV) FLOW_STAGE=$${stage%_*} FLOW_MODE=$${mode##*_} \
+	  $(TIMED) $(OPENROAD) flow/common/check_constraints.tcl $(LOG)
+	@touch $@
+
+# views for the top: abstract and one timing model per corner, each in a session of its own
+$(PORT)/views.stamp: $(PORT_VIEWS_IN) FORCE
+	@$(STAMP) $@ $(PORT_VIEWS_IN)
+
+$(PORT)/views/rob_port_%.lib: $(PORT)/views.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_CORNER=$* $(TIMED) $(OPENROAD) flow/common/views.tcl $(LOG)
+
+$(PORT)/views/rob_port.lef: $(PORT)/views/rob_port_ss.lib
+
+# layout picture of the placed partition, for the run records
+$(PORT)/picture.stamp: $(PORT)/place.odb flow/common/picture.tcl $(PORT_OPEN) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PORT)/layout.png: $(PORT)/picture.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_STAGE=place FLOW_PICTURE=$(PORT)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(TIMED) $(OPENROAD) flow/common/picture.tcl $(LOG)
+	convert $(PORT)/layout_full.png -colors 32 $@
+
+rob_port-picture: $(PORT)/layout.png
+.PHONY: rob_port-picture
+
+## flow: continuous integration
+
+# the partition through global placement, with the flow's own checks
+ci-place: rob_port-checks
+.PHONY: ci-place
+
+## housekeeping
+
+clean-rob_port:
+	rm -rf $(PORT)
+.PHONY: clean-rob_port all

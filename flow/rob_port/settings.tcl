@@ -1,0 +1,48 @@
+set design rob_port
+
+# synthesis
+set clock_period 1250
+set synth_vts {RVT LVT}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 8
+
+# floorplan
+set utilization 0.58
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_vts {RVT LVT SLVT}
+set slvt_share_max 0.25
+set place_density 0.63
+set setup_target -62
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# pins: each group's share of its edge, counted from the west or north corner
+array set pin_span {
+  rx_a {0.03 0.20}
+  rx_b {0.23 0.40}
+  tx {0.50 0.97}
+  ing {0.03 0.47}
+  core {0.48 0.52}
+  ret {0.53 0.97}
+  rx_status {0.05 0.30}
+  scan {0.35 0.55}
+  tx_status {0.05 0.30}
+}
+set pin_layer(horizontal) M4
+set pin_layer(vertical) M5
+set pin_length 0.192
+
+# power grid, in um
+set rail_width 0.018
+set m3_strap {width 0.090 pitch 5.40 offset 1.35}
+set m5_strap {width 0.216 pitch 10.80 offset 2.592}
+
+# scan chains: index and clock port, stitched in bands of rows
+set scan_chains {{0 core_clk} {1 core_clk} {2 rx_a_clk} {3 rx_b_clk}}
+set scan_band 5.4
