@@ -1,0 +1,90 @@
+## project checks beside sign-off
+
+CHECKS := build/checks
+CHECK_PYTHON := python3
+CHECK_PORT := build/rob_port
+CHECK_TOP := build/lubina_rob
+
+# the latest layout of a level, and its final netlist once there is one
+check_latest = $(firstword $(wildcard $(addprefix $(1)/,final.odb route.odb cts.odb place.odb global_place.odb)) $(1)/global_place.odb)
+CHECK_PORT_LAYOUT ?= $(call check_latest,$(CHECK_PORT))
+CHECK_TOP_LAYOUT ?= $(call check_latest,$(CHECK_TOP))
+CHECK_PORT_NETLIST ?= $(firstword $(wildcard $(CHECK_PORT)/final.v) $(CHECK_PORT)/synth.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/synth.v)
+
+# Parasitics of each level and corner, once routed. Without them the timing checks say so and
+# judge the netlists alone.
+check_spef = $(foreach corner,ss ff,$(foreach level,$(1),\
+  $(if $(wildcard build/$(level)/final_$(corner).spef),--spef $(corner):$(level):build/$(level)/final_$(corner).spef)))
+CHECK_FLAT = --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+  $(call check_spef,rob_port lubina_rob) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
+
+# scan chains as the flow writes them, and flops it leaves off them
+CHECK_PORT_CHAINS ?= $(CHECK_PORT)/reports/scan_chains.txt
+CHECK_TOP_CHAINS ?= $(CHECK_TOP)/reports/scan_chains.txt
+CHECK_PORT_UNSCANNED ?=
+CHECK_TOP_UNSCANNED ?=
+
+# floorplan and scan targets; the partition's runs in continuous integration
+check-floorplan-rob_port: $(CHECK_PORT)/global_place.odb
+	$(CHECK_PYTHON) checks/floorplan_targets.py --level rob_port --db $< --settings flow/rob_port/settings.tcl \
+	  --pin-order constraints/pin_order.tcl --chains $(CHECK_PORT_CHAINS) \
+	  $(if $(CHECK_PORT_UNSCANNED),--unscanned $(CHECK_PORT_UNSCANNED)) --work $(CHECKS)
+
+check-floorplan-lubina_rob: $(CHECK_TOP_LAYOUT)
+	$(CHECK_PYTHON) checks/floorplan_targets.py --level lubina_rob --db $< --settings flow/lubina_rob/settings.tcl \
+	  --pin-order constraints/pin_order.tcl --chains $(CHECK_TOP_CHAINS) \
+	  $(if $(CHECK_TOP_UNSCANNED),--unscanned $(CHECK_TOP_UNSCANNED)) --work $(CHECKS)
+
+# channels, SLVT share and partition utilization
+check-channels: $(CHECK_TOP_LAYOUT) $(CHECK_PORT_LAYOUT) $(CHECK_PORT)/global_place.odb
+	$(CHECK_PYTHON) checks/channels_sizes.py --top-db $(CHECK_TOP_LAYOUT) --port-db $(CHECK_PORT_LAYOUT) \
+	  --port-sized-db $(CHECK_PORT)/global_place.odb --work $(CHECKS)
+
+# flat timing across both levels; each also runs on the partition alone
+check-clock-tree check-gray-bus check-flat-timing: $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port: $(CHECK_PORT_NETLIST)
+
+check-clock-tree:
+	$(CHECK_PYTHON) checks/clock_tree.py --level lubina_rob $(CHECK_FLAT)
+
+check-gray-bus:
+	$(CHECK_PYTHON) checks/gray_bus_report.py --level lubina_rob $(CHECK_FLAT)
+
+check-flat-timing:
+	$(CHECK_PYTHON) checks/flat_timing.py --level lubina_rob $(CHECK_FLAT)
+
+check_script = checks/$(patsubst gray_bus,gray_bus_report,$(subst -,_,$(1))).py
+
+check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port: check-%-rob_port:
+	$(CHECK_PYTHON) $(call check_script,$*) --level rob_port --port-netlist $(CHECK_PORT_NETLIST) \
+	  $(call check_spef,rob_port) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
+
+# control outputs known after reset, in Icarus
+check-four-state:
+	$(CHECK_PYTHON) checks/four_state_reset.py --work $(CHECKS)
+
+# a pattern through every chain of the final netlists, or of the latest layouts until then
+CHECK_PORT_SCAN ?= $(firstword $(wildcard $(CHECK_PORT)/final.v) $(CHECK_PORT_LAYOUT))
+CHECK_TOP_SCAN ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP_LAYOUT))
+
+check-scan-shift-rob_port: $(CHECK_PORT_SCAN) $(CHECK_PORT_CHAINS)
+	$(CHECK_PYTHON) checks/scan_shift.py --level rob_port --port $(CHECK_PORT_SCAN) --port-chains $(CHECK_PORT_CHAINS) \
+	  --work $(CHECKS)
+
+check-scan-shift-lubina_rob: $(CHECK_PORT_SCAN) $(CHECK_PORT_CHAINS) $(CHECK_TOP_SCAN) $(CHECK_TOP_CHAINS)
+	$(CHECK_PYTHON) checks/scan_shift.py --level lubina_rob --port $(CHECK_PORT_SCAN) --port-chains $(CHECK_PORT_CHAINS) \
+	  --top $(CHECK_TOP_SCAN) --top-chains $(CHECK_TOP_CHAINS) --work $(CHECKS)
+
+# the checks on their own bad and good inputs
+check-cases:
+	CHECKS_WORK=$(CHECKS)/cases $(CHECK_PYTHON) -m pytest -q tests/test_checks.py
+
+# every project check, for sign-off, where the timing checks need parasitics
+checks: CHECK_FINAL := 1
+checks: check-floorplan-rob_port check-floorplan-lubina_rob check-channels check-clock-tree check-gray-bus \
+  check-flat-timing check-four-state check-scan-shift-rob_port check-scan-shift-lubina_rob
+
+.PHONY: check-floorplan-rob_port check-floorplan-lubina_rob check-channels check-clock-tree check-gray-bus \
+  check-flat-timing check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port check-four-state \
+  check-scan-shift-rob_port check-scan-shift-lubina_rob check-cases checks

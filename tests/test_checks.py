@@ -1,0 +1,146 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "checks"
+WORK = Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks" / "cases"))
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+PLACED = ROOT / "build" / "rob_port" / "global_place.odb"
+PLACED_CHAINS = ROOT / "build" / "rob_port" / "reports" / "scan_chains.txt"
+
+sys.path.insert(0, str(ROOT / "checks"))
+from common import CheckError, read_facts  # noqa: E402
+from floorplan_targets import FIELDS  # noqa: E402
+
+
+def check(script, *args, env=None):
+    result = subprocess.run([sys.executable, str(ROOT / "checks" / script), *map(str, args)], cwd=ROOT,
+                            capture_output=True, text=True, env=env)
+    return result.returncode, result.stdout + result.stderr
+
+
+def failed(result, *words):
+    code, output = result
+    assert code == 1, output
+    for word in words:
+        assert word in output, output
+
+
+def passed(result):
+    code, output = result
+    assert code == 0, output
+    assert "PASS" in output
+
+
+# facts files and tools
+
+@pytest.mark.parametrize("case, words", [
+    ("floorplan_unparsed.facts", ["unparsed line", "pin ing_valid"]),
+    ("floorplan_truncated.facts", ["ends early"]),
+])
+def test_bad_facts(case, words):
+    with pytest.raises(CheckError) as error:
+        read_facts(CASES / case, FIELDS, ["pin"])
+    for word in words:
+        assert word in str(error.value)
+
+
+def test_missing_tool():
+    env = dict(os.environ, PATH="/nonexistent")
+    failed(check("clock_tree.py", "--level", "rob_port", "--port-netlist", CASES / "timing_good.v",
+                 "--constraints", CASES / "constraints", "--work", WORK / "no_tool", env=env), "sta is not installed")
+
+
+def test_missing_file():
+    failed(check("floorplan_targets.py", "--level", "rob_port", "--db", WORK / "absent.odb", "--settings",
+                 "flow/rob_port/settings.tcl", "--pin-order", "constraints/pin_order.tcl", "--chains", CASES / "scan_chains.txt",
+                 "--work", WORK), "missing file")
+
+
+def test_tool_error():
+    failed(check("flat_timing.py", "--level", "rob_port", "--port-netlist", CASES / "timing_broken.v",
+                 "--constraints", CASES / "constraints", "--work", WORK / "broken"), "sta")
+
+
+def test_time_out():
+    failed(check("flat_timing.py", "--level", "rob_port", "--port-netlist", CASES / "timing_good.v",
+                 "--constraints", CASES / "constraints", "--work", WORK / "slow", "--timeout", "1"), "timed out")
+
+
+# channels, SLVT share and utilization
+
+def channels(top):
+    lefs = [KIT_LEF / "asap7_tech_1x_201209.lef", KIT_LEF / "asap7sc7p5t_28_R_1x_220121a.lef",
+            KIT_LEF / "asap7sc7p5t_28_SL_1x_220121a.lef", CASES / "rob_port_block.lef"]
+    sized = CASES / "port_sized.def"
+    return check("channels_sizes.py", "--top-db", CASES / top, "--port-db", sized, "--port-sized-db", sized,
+                 *[word for lef in lefs for word in ("--lef", lef)], "--work", WORK / top)
+
+
+def test_channels_good():
+    passed(channels("top_channels_good.def"))
+
+
+def test_channel_too_wide():
+    failed(channels("top_channel_wide.def"), "FAIL  channels", "u_port7 to die east 12.00 um")
+
+
+# flat timing on a small partition netlist
+
+def timing(script, netlist):
+    return check(script, "--level", "rob_port", "--port-netlist", CASES / netlist,
+                 "--constraints", CASES / "constraints", "--work", WORK / netlist)
+
+
+@pytest.mark.parametrize("script", ["clock_tree.py", "gray_bus_report.py", "flat_timing.py"])
+def test_timing_good(script):
+    passed(timing(script, "timing_good.v"))
+
+
+@pytest.mark.parametrize("script, words", [
+    ("clock_tree.py", ["FAIL  ss core_clk", "skew"]),
+    ("gray_bus_report.py", ["FAIL  ss u_buffer_a.write_gray", "spread"]),
+    ("flat_timing.py", ["FAIL  func ss setup"]),
+])
+def test_timing_slow(script, words):
+    failed(timing(script, "timing_slow.v"), *words)
+
+
+# scan shift on a small partition netlist
+
+def test_scan_shift_good():
+    passed(check("scan_shift.py", "--level", "rob_port", "--port", CASES / "scan_good.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_good"))
+
+
+def test_scan_chain_short():
+    failed(check("scan_shift.py", "--level", "rob_port", "--port", CASES / "scan_short.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_short"), "FAIL  chain 1")
+
+
+# four-state reset, with a reset synchronizer that never asserts
+
+def test_four_state_stuck_reset():
+    failed(check("four_state_reset.py", "--replace", CASES / "reset_sync.sv", "--work", WORK / "four_state"),
+           "FAIL  control outputs known", "p0_tx_valid")
+
+
+# floorplan targets on the placed partition, each edited into a fault
+
+@pytest.mark.skipif(not PLACED.is_file(), reason=f"{PLACED} is not built")
+@pytest.mark.parametrize("case, words", [
+    ("floorplan_pin_side.tcl", ["FAIL  pin sides", "ing_valid"]),
+    ("floorplan_mixed_chain.tcl", ["FAIL  chain 0", "rx_a_clk"]),
+    ("floorplan_loose_flop.tcl", ["FAIL  flops on chains", "loose_flop_reg"]),
+])
+def test_floorplan_fault(case, words):
+    edited = WORK / case.replace(".tcl", ".odb")
+    edited.parent.mkdir(parents=True, exist_ok=True)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(CASES / case)], cwd=ROOT, check=True,
+                   capture_output=True, env=dict(os.environ, CASE_IN=str(PLACED), CASE_OUT=str(edited)))
+    failed(check("floorplan_targets.py", "--level", "rob_port", "--db", edited, "--settings", "flow/rob_port/settings.tcl",
+                 "--pin-order", "constraints/pin_order.tcl", "--chains", PLACED_CHAINS, "--work", WORK / case), *words)
