@@ -116,6 +116,49 @@ rob_port-picture: $(PORT)/layout.png
 ci-place: rob_port-checks
 .PHONY: ci-place
 
+## flow: lubina_rob top level
+
+include flow/lubina_rob/level.mk
+
+## project checks
+
+include checks/checks.mk
+
+## protocol models (outside continuous integration)
+
+model:
+	$(MAKE) -C model/murphi
+.PHONY: model
+
+## sign-off
+
+SIGNOFF_CORES := 8
+
+signoff-function-lubina_rob:
+	signoff run signoff/lubina_rob.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/lubina_rob
+
+signoff-function-rob_port:
+	signoff run signoff/rob_port.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/rob_port
+
+signoff-early-rob_port: $(PORT)/global_place.odb
+	signoff run signoff/rob_port.toml --early $(PORT)/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/rob_port_early
+
+signoff-early-lubina_rob: $(TOP)/synth.v
+	signoff run signoff/lubina_rob.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out build/ci/lubina_rob_early
+
+unit-tests: $(PORT)/global_place.odb
+	python3 -m pytest -q model tests
+
+.PHONY: signoff-function-lubina_rob signoff-function-rob_port signoff-early-rob_port signoff-early-lubina_rob unit-tests
+
+## continuous integration
+
+# two lanes: the function checks, and the partition's flow with the checks that read it
+ci:
+	python3 .ci/steps.py signoff-function-lubina_rob signoff-function-rob_port : \
+	  ci-place check-floorplan-rob_port signoff-early-rob_port unit-tests lubina_rob-synth signoff-early-lubina_rob
+.PHONY: ci
+
 ## housekeeping
 
 clean-rob_port:

@@ -1,0 +1,69 @@
+include = "signoff/lubina_rob.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/lubina_rob/synth.v"
+odb = "build/lubina_rob/final.odb"
+gds = "build/lubina_rob/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lubina_rob/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lubina_rob/shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rob_port"
+lef = "build/rob_port/views/rob_port.lef"
+gds = "build/rob_port/final.gds"
+lib = { slow = "build/rob_port/views/rob_port_ss.lib", fast = "build/rob_port/views/rob_port_ff.lib" }
+
+# shift mode budgets on the functional ports
+[[timing.port]]
+name = ["*_rst_n", "scan_in", "scan_out", "p*_rx_*", "p*_tx_*", "fab_*", "apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and their chains stitched by the flow after synthesis"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge of the APB to core handshake, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold*", "u_apb_regs.request_read", "u_apb_regs.request_index*", "u_apb_regs.response*"]
+modes = ["func"]
+reason = "held stable while the request or acknowledge that qualifies them is open"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n", "p*_rx_a_rst_n", "p*_rx_b_rst_n"]
+modes = ["func"]
+reason = "each reset enters every domain that needs it through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "fixed in each mode"
