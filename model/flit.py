@@ -144,6 +144,29 @@ def beats(data):
     return [data & mask(BEAT_BITS), data >> BEAT_BITS]
 
 
+class EntryPairing:
+    """The write side of one group's elastic buffer: two words make an entry, first word low."""
+
+    def __init__(self):
+        self.held = None
+        self.entries = []
+
+    def take(self, word, start=0):
+        # a start word always begins a new entry, so a half entry held before it is dropped
+        if start or self.held is None:
+            self.held = (word, start)
+            return
+        first, marked = self.held
+        self.held = None
+        self.entries.append((word << 64 | first, marked))
+
+
+def pair_entries(group_a, group_b):
+    """Flits popped from both buffers together, each with whether its start marks disagree."""
+    return [(entry_b << 128 | entry_a, marked_a != marked_b)
+            for (entry_a, marked_a), (entry_b, marked_b) in zip(group_a.entries, group_b.entries)]
+
+
 class Receiver:
     """Unpacks a flit stream into transactions and stops at the first receive error."""
 
@@ -153,12 +176,15 @@ class Receiver:
         self.pieces = []
         self.accepted = []
 
-    def take(self, value):
+    def take(self, value, marker_mismatch=False):
+        """Causes found on one flit are tried lowest code first, so the lowest is kept."""
         if self.cause:
             return None
         flit = Flit.split(value)
         if not flit.crc_good():
             return self._error(CAUSE_CRC)
+        if marker_mismatch:
+            return self._error(CAUSE_MARKER)
         if flit.kind == KIND_START:
             if self.open is not None:
                 return self._error(CAUSE_MALFORMED)

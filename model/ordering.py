@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from .flit import TYPE_COMPLETION, TYPE_POSTED, TYPE_READ
 
 PORTS = 8
-ENTRIES = 64
+ENTRIES = 48
 POSTED_RESERVE = 8
 WINDOW = 8
 QUEUE_DEPTH = 8
@@ -29,6 +29,9 @@ class Transaction:
     line: int = 0
     sequence: int = -1
     slot: int = -1
+    received_at: int = -1
+    issued_at: int = -1
+    confirmed_at: int = -1
     issued: bool = False
     responded: bool = False
     acked: bool = False
@@ -156,7 +159,7 @@ class ReferenceRob:
         self.checker = OrderChecker()
         self.ports = [Port(number) for number in range(PORTS)]
         self.windows = [StreamWindow() for _ in range(PORTS * 2)]
-        self.unconfirmed = [0] * (PORTS * 2)
+        self.unconfirmed = [[] for _ in range(PORTS * 2)]
         self.responses, self.dones, self.done_reads = [], [], []
         self.cycle = 0
         self.next_port = 0
@@ -177,19 +180,31 @@ class ReferenceRob:
             if len(queue) < QUEUE_DEPTH:
                 port.link.pop(0)
                 self.checker.send(txn)
+                txn.received_at = self.cycle
                 queue.append(txn)
 
-    def _head(self, port):
-        if port.posted_queue:
-            txn = port.posted_queue[0]
-            return txn if port.free else None
-        if not port.read_queue:
-            return None
-        txn = port.read_queue[0]
-        held = self.unconfirmed[txn.stream_id] or port.hazards.get(bucket(txn.line), 0)
+    def _read_held(self, port, txn):
+        """What the top signals on ing_np_hold for the stream of the read at the NP head."""
+        if len(port.free) <= POSTED_RESERVE:
+            return True
         if self.break_rule == "read_passes_posted":
-            held = False
-        return txn if len(port.free) > POSTED_RESERVE and not held else None
+            return False
+        open_entries = self.unconfirmed[txn.stream_id]
+        if self.break_rule != "hold_on_younger":
+            open_entries = [other for other in open_entries if other.sequence < txn.sequence]
+        return bool(open_entries) or port.hazards.get(bucket(txn.line), 0) > 0
+
+    def _head(self, port):
+        """The older of the two queue heads by arrival, passing over a held read."""
+        posted = port.posted_queue[0] if port.posted_queue else None
+        read = port.read_queue[0] if port.read_queue else None
+        if read is not None and self._read_held(port, read):
+            read = None
+        if read is not None and (posted is None or read.sequence < posted.sequence):
+            return read
+        if posted is not None and port.free:
+            return posted
+        return None
 
     def _issue(self):
         for step in range(PORTS):
@@ -200,9 +215,10 @@ class ReferenceRob:
             (port.posted_queue if txn.ordered else port.read_queue).pop(0)
             txn.slot = port.free.pop(0)
             self.checker.issue(txn)
+            txn.issued_at = self.cycle
             self.trace.append(("issue", txn))
             if txn.ordered:
-                self.unconfirmed[txn.stream_id] += 1
+                self.unconfirmed[txn.stream_id].append(txn)
                 self.windows[txn.stream_id].join(txn)
                 if txn.type == TYPE_POSTED:
                     port.hazards[bucket(txn.line)] = port.hazards.get(bucket(txn.line), 0) + 1
@@ -245,9 +261,10 @@ class ReferenceRob:
         self.dones.remove(entry)
         txn = entry[1]
         self.checker.confirm(txn)
+        txn.confirmed_at = self.cycle
         self.trace.append(("confirm", txn))
         port = self.ports[txn.port]
-        self.unconfirmed[txn.stream_id] -= 1
+        self.unconfirmed[txn.stream_id].remove(txn)
         if txn.type == TYPE_POSTED:
             port.hazards[bucket(txn.line)] -= 1
         port.free.extend(self.windows[txn.stream_id].advance())

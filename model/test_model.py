@@ -3,10 +3,11 @@ import random
 import pytest
 
 from .credits import POSTED, READ, CreditError, DieCredits, IngressQueues, ReturnCredits
-from .flit import (CAUSE_CRC, CAUSE_MALFORMED, KIND_CONTROL, TYPE_COMPLETION, TYPE_POSTED, TYPE_READ, Flit, Header,
-                   Receiver, control_flit, crc16, make_flit, result_flits, transaction_flits)
-from .ordering import (OrderChecker, OrderError, ReferenceRob, StreamWindow, Transaction, bucket,
-                       random_transactions)
+from .flit import (CAUSE_CRC, CAUSE_MALFORMED, CAUSE_MARKER, KIND_CONTROL, TYPE_COMPLETION, TYPE_POSTED, TYPE_READ,
+                   EntryPairing, Flit, Header, Receiver, control_flit, crc16, group_words, make_flit, pair_entries,
+                   result_flits, transaction_flits)
+from .ordering import (ENTRIES, POSTED_RESERVE, OrderChecker, OrderError, ReferenceRob, StreamWindow, Transaction,
+                       bucket, random_transactions)
 
 
 # crc
@@ -97,6 +98,68 @@ def test_init_flit_fields():
     assert (flit.kind, flit.port, flit.init, flit.posted_credits, flit.read_credits, flit.payload) == (3, 3, 1, 8, 8, 0)
 
 
+# start markers
+
+def link_words(flits, marks=None, second_word_marks=()):
+    """Both groups' words of a flit stream. marks maps a flit to the groups whose first word carries the start bit,
+    and second_word_marks lists the flits whose group a entry has it on its second word."""
+    marks = marks or {}
+    pairing = [EntryPairing(), EntryPairing()]
+    for number, flit in enumerate(flits):
+        for group, words in enumerate(group_words(flit)):
+            pairing[group].take(words[0], group in marks.get(number, ()))
+            pairing[group].take(words[1], group == 0 and number in second_word_marks)
+    return pairing
+
+
+def received(flits, **marks):
+    pairing = link_words(flits, **marks)
+    receiver = Receiver()
+    for flit, mismatch in pair_entries(*pairing):
+        receiver.take(flit, mismatch)
+    return receiver
+
+
+def reads(count):
+    return [flit for index in range(count) for flit in transaction_flits(Header(TYPE_READ, die_tag=index, line=index))]
+
+
+def test_marked_flit_on_both_groups_is_accepted():
+    receiver = received(reads(4), marks={0: (0, 1), 2: (0, 1)})
+    assert receiver.cause == 0
+    assert len(receiver.accepted) == 4
+
+
+def test_marker_on_one_group_is_a_mismatch():
+    receiver = received(reads(4), marks={2: (0,)})
+    assert receiver.cause == CAUSE_MARKER
+    assert len(receiver.accepted) == 2
+
+
+def test_marker_on_a_second_word_realigns_its_group_and_the_next_flit_fails_crc_first():
+    pairing = link_words(reads(4), second_word_marks={1})
+    assert len(pairing[0].entries) == 3
+    assert pair_entries(*pairing)[1][1]
+    receiver = received(reads(4), second_word_marks={1})
+    assert receiver.cause == CAUSE_CRC
+    assert len(receiver.accepted) == 1
+
+
+def test_marked_word_after_a_half_entry_begins_a_new_entry():
+    flits = reads(3)
+    pairing = [EntryPairing(), EntryPairing()]
+    pairing[1].take(0x1234)
+    for number, flit in enumerate(flits):
+        for index, words in enumerate(group_words(flit)):
+            pairing[index].take(words[0], number == 0)
+            pairing[index].take(words[1])
+    receiver = Receiver()
+    for flit, mismatch in pair_entries(*pairing):
+        receiver.take(flit, mismatch)
+    assert receiver.cause == 0
+    assert [header.die_tag for header, _ in receiver.accepted] == [0, 1, 2]
+
+
 # credits
 
 def test_die_never_exceeds_queue_depth():
@@ -169,7 +232,7 @@ def test_reads_answered_in_reverse_retire_once_and_free_every_slot():
         rob.step()
     delivered = [txn for event, txn in rob.trace if event == "deliver"]
     assert sorted(id(txn) for txn in delivered) == sorted(id(txn) for txn in reads)
-    assert len(rob.ports[0].free) == 64
+    assert len(rob.ports[0].free) == ENTRIES
 
 
 def test_window_skips_retired_positions_and_frees_slots_in_order():
@@ -215,3 +278,67 @@ def test_checker_rejects_a_second_result():
     checker.deliver(read)
     with pytest.raises(OrderError):
         checker.deliver(read)
+
+
+def streaming_writes(break_rule=None):
+    """Posted writes of one stream every 24 cycles with a read of the stream after every fourth, each read's wait from
+    the confirmation of its last older write (or its arrival) to its issue."""
+    rob = ReferenceRob(seed=2, latency=(20, 30), done_delay=(8, 12), break_rule=break_rule)
+    read_list = []
+    for index in range(64):
+        rob.offer(Transaction(2, 0, TYPE_POSTED, line=0x50 + index % 4))
+        if index % 4 == 2:
+            read = Transaction(2, 0, TYPE_READ, line=0x60 + index % 4)
+            read_list.append(read)
+            rob.offer(read)
+        for _ in range(24):
+            rob.step()
+    while not rob.checker.finished():
+        rob.step()
+    waits = []
+    for read in read_list:
+        older = [txn for txn in rob.checker.older(read) if txn.ordered and txn.stream == read.stream]
+        ready = max([read.received_at] + [txn.confirmed_at for txn in older])
+        waits.append(read.issued_at - ready)
+    return waits
+
+
+def test_reads_progress_while_posted_writes_stream_on():
+    assert max(streaming_writes()) <= 2
+
+
+def test_holding_reads_on_younger_writes_starves_them():
+    assert max(streaming_writes("hold_on_younger")) > 200
+
+
+def test_posted_writes_pass_a_held_read():
+    rob = ReferenceRob(seed=3, latency=(1, 1), done_delay=(60, 60))
+    write = Transaction(0, 0, TYPE_POSTED, line=1)
+    read = Transaction(0, 0, TYPE_READ, line=2)
+    later = [Transaction(0, index % 2, TYPE_POSTED if index < 2 else TYPE_COMPLETION, line=3 + index)
+             for index in range(4)]
+    for txn in [write, read] + later:
+        rob.offer(txn)
+    for _ in range(40):
+        rob.step()
+    assert all(txn.issued for txn in later)
+    assert not read.issued
+    rob.run([])
+    assert read.issued_at >= write.confirmed_at
+
+
+def test_an_older_read_is_offered_before_younger_posted_writes():
+    rob = ReferenceRob(seed=4, latency=(1, 1))
+    read = Transaction(1, 1, TYPE_READ, line=7)
+    writes = [Transaction(1, 0, TYPE_POSTED, line=8 + index) for index in range(6)]
+    rob.run([read] + writes)
+    assert read.issued_at < min(txn.issued_at for txn in writes)
+
+
+def test_reads_stop_at_the_reserve():
+    rob = ReferenceRob(seed=5, latency=(10000, 10000))
+    for index in range(ENTRIES):
+        rob.offer(Transaction(3, index % 2, TYPE_READ, line=index))
+    for _ in range(200):
+        rob.step()
+    assert len(rob.ports[3].free) == POSTED_RESERVE

@@ -35,6 +35,7 @@ module die_model
   longint current_flit [2];
   bit second_word [2];
   bit stalled = 0;
+  longint halt_flit = 0;
 
   // link credits
   int posted_credits = 0;
@@ -106,6 +107,7 @@ module die_model
       if (ring_sent[slot] == 2'b11) begin
         txn[id].last_sent = 1;
         txn[id].last_time = $realtime;
+        txn[id].received_cycle = cycle;
       end
     end
   endfunction
@@ -120,12 +122,25 @@ module die_model
     return other_started >= number + 1;
   endfunction
 
+  // a halted die leaves the halt group half way through an entry and the other group at the flit before it
+  function automatic bit halted(int group);
+    if (halt_state[PORT] < 2) return 0;
+    if (group == halt_group[PORT]) return 1;
+    if (second_word[group] || next_flit[group] < halt_flit) return 0;
+    halt_state[PORT] = 3;
+    return 1;
+  endfunction
+
   function automatic void step_group(int group);
     int slot;
     longint number;
     valid_out[group] = 0;
     start_out[group] = 0;
     word_out[group] = {random32(), random32()};
+    if (halted(group)) return;
+
+    // with skewed groups the leader idles rather than run more than four words ahead at the pins
+    if (group_lag[PORT] != 0 && pin_words[group] >= pin_words[1 - group] + 4) return;
 
     if (second_word[group]) begin
       slot = int'(current_flit[group] % RING);
@@ -155,6 +170,10 @@ module die_model
     current_flit[group] = number;
     next_flit[group] = number + 1;
     note_word(group, number, 0);
+    if (halt_state[PORT] == 1 && group == halt_group[PORT]) begin
+      halt_state[PORT] = 2;
+      halt_flit = number;
+    end
   endfunction
 
   // the trailing group reaches the pins three of its cycles late, so the groups stay three to four words apart
@@ -296,6 +315,11 @@ module die_model
       if (id >= 0 && !txn[id].last_sent && txn[id].fate != FATE_VOID) txn[id].fate = FATE_NEVER;
     end
     restart_at = tail;
+    if (halt_state[PORT] != 0) begin
+      second_word[0] = 0;
+      second_word[1] = 0;
+      halt_state[PORT] = 0;
+    end
     stalled = 0;
     posted_credits = posted;
     read_credits = reads;

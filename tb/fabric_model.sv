@@ -63,7 +63,6 @@ module fabric_model
   longint release_cycle = 0;
   bit sync_req_seen = 0;
   bit sync_req_since_release = 0;
-  bit ack_raised = 0;
 
   initial begin
     fab_req_ready = 0;
@@ -103,8 +102,29 @@ module fabric_model
       fail($sformatf("%s issued twice", describe(id)));
       return -1;
     end
-    if (slot_owner[tag] >= 0) fail($sformatf("tag %h reused while %s is outstanding", tag, describe(slot_owner[tag])));
+    check_tag_free(tag, id);
     return id;
+  endfunction
+
+  // a tag is reused only once the fabric owes it nothing and the stream's head has passed its last owner
+  function automatic void check_tag_free(logic [9:0] tag, int id);
+    int previous = last_tag_owner[tag];
+    int stream_index;
+    int other;
+    if (int'(tag[5:0]) >= ENTRIES) fail($sformatf("request tag %h names slot %0d of %0d", tag, tag[5:0], ENTRIES));
+    if (slot_owner[tag] >= 0) begin
+      fail($sformatf("tag %h of %s reused while the fabric owes %s a response or confirmation", tag, describe(id),
+                     describe(slot_owner[tag])));
+      return;
+    end
+    if (previous < 0 || !ordered(previous)) return;
+    stream_index = txn[previous].port * 2 + txn[previous].stream;
+    for (int index = 0; index < posted_open[stream_index].size(); index++) begin
+      other = posted_open[stream_index][index];
+      if (txn[other].seq < txn[previous].seq && txn[other].fate == FATE_LIVE && !txn[other].confirmed)
+        fail($sformatf("tag %h of confirmed %s reused while older %s is unconfirmed", tag, describe(previous),
+                       describe(other)));
+    end
   endfunction
 
   // older transactions of the same queue that never showed were lost in a reset
@@ -165,6 +185,7 @@ module fabric_model
     txn[id].tag = int'(tag);
     txn[id].issue_cycle = cycle;
     slot_owner[tag] = id;
+    last_tag_owner[tag] = id;
     issued_count[port]++;
     if (ordered(id)) begin
       posted_open[port*2+txn[id].stream].push_back(id);
@@ -181,7 +202,8 @@ module fabric_model
     int id;
     int beats;
     if (!issue_allowed)
-      fail($sformatf("fab_req beat before fab_sync_ack (tag %h header %h)", fab_req_tag, fab_req_hdr));
+      fail($sformatf("fab_req beat before the fabric synchronization closed (tag %h header %h)", fab_req_tag,
+                     fab_req_hdr));
     if (window_on) begin
       window_beats++;
       window_port_beats[fab_req_tag[8:6]]++;
@@ -220,7 +242,7 @@ module fabric_model
     int id = slot_owner[fab_ack_tag];
     int other;
     int stream_index;
-    if (!issue_allowed) fail($sformatf("fab_ack with tag %h before fab_sync_ack", fab_ack_tag));
+    if (!issue_allowed) fail($sformatf("fab_ack with tag %h before the fabric synchronization closed", fab_ack_tag));
     if (id < 0) begin
       fail($sformatf("acknowledgement tag %h matches no outstanding request", fab_ack_tag));
       return;
@@ -244,7 +266,9 @@ module fabric_model
     txn[id].ack_cycle = cycle;
     txn[id].applied = 1;
     if (txn[id].kind == TYPE_POSTED) memory[txn[id].line] = txn[id].data;
-    txn[id].done_at = cycle + random_range(done_min, done_max);
+    if (txn[id].probe_on)
+      txn[id].probe_view = memory.exists(txn[id].probe_line) ? memory[txn[id].probe_line] : line_default(txn[id].probe_line);
+    txn[id].done_at = cycle + (txn[id].confirm_delay >= 0 ? txn[id].confirm_delay : random_range(done_min, done_max));
     confirmations.push_back(id);
     ack_count++;
     if (retire_count_on) begin
@@ -308,7 +332,7 @@ module fabric_model
     int id;
     for (int index = 0; index < answers.size(); index++) begin
       id = answers[index];
-      if (txn[id].respond_at > cycle || hold_response[txn[id].port]) continue;
+      if (txn[id].respond_at > cycle || hold_response[txn[id].port] || txn[id].hold_answer) continue;
       count++;
       if (response_policy == 0 && random_range(1, count) == 1
           || response_policy == 1 && (chosen < 0 || txn[id].issue_cycle >= txn[chosen].issue_cycle)
@@ -386,7 +410,7 @@ module fabric_model
     if (issue_allowed) begin
       for (int index = 0; index < confirmations.size(); index++) begin
         id = confirmations[index];
-        if (txn[id].done_at > cycle || hold_done[txn[id].port]) continue;
+        if (txn[id].done_at > cycle || hold_done[txn[id].port] || txn[id].hold_confirm) continue;
         count++;
         if (done_policy == 0 && random_range(1, count) == 1
             || done_policy == 1 && (chosen < 0 || txn[id].ack_cycle >= txn[chosen].ack_cycle)) begin
@@ -415,13 +439,13 @@ module fabric_model
     if (answer_busy && !answer_stale) answer_stale = 1;
     for (int index = 0; index < answers.size(); index++) begin
       id = answers[index];
-      if (chance(60)) begin
+      if (stale_all || chance(60)) begin
         stale_answer_tags.push_back(txn[id].tag);
         stale_answer_beats.push_back(ordered(id) ? 1 : 2);
       end
     end
     for (int index = 0; index < confirmations.size(); index++) begin
-      if (chance(60)) stale_done_tags.push_back(txn[confirmations[index]].tag);
+      if (stale_all || chance(60)) stale_done_tags.push_back(txn[confirmations[index]].tag);
     end
     answers.delete();
     confirmations.delete();
@@ -452,7 +476,6 @@ module fabric_model
         if (sync_req_seen && stale_answer_tags.size() == 0 && stale_done_tags.size() == 0 && !answer_busy) begin
           fab_sync_ack = 1;
           sync_state = SYNC_ACKED;
-          ack_raised = 1;
         end
       end
       SYNC_ACKED: begin
@@ -468,8 +491,7 @@ module fabric_model
   function automatic void sample_sync();
     sync_req_seen = fab_sync_req;
     if (fab_sync_req) sync_req_since_release = 1;
-    if (ack_raised) begin
-      ack_raised = 0;
+    if (sync_state == SYNC_DONE && !sync_done) begin
       issue_allowed = 1;
       sync_done = 1;
       release_void_tags();
@@ -483,6 +505,7 @@ module fabric_model
     case (mode)
       0: return 1'b1;
       1: return chance(80);
+      3: return chance(50);
       default: return 1'b0;
     endcase
   endfunction

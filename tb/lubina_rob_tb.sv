@@ -84,7 +84,7 @@ module lubina_rob_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  // scan stays off
+  // scan is raised only at the start of the latency run
   logic scan_mode = 0;
   logic scan_en = 0;
   logic [34:0] scan_in = '0;
@@ -223,7 +223,7 @@ module lubina_rob_tb;
   // the apb port takes no transfer while its logic is in reset
   int apb_reset_cycles = 0;
   always @(posedge apb_clk) begin
-    apb_reset_cycles = apb_rst_n ? 0 : apb_reset_cycles + 1;
+    apb_reset_cycles = apb_rst_n || scan_mode ? 0 : apb_reset_cycles + 1;
     if (apb_reset_cycles > 4 && apb_pready) fail("apb_pready while the apb side is in reset");
   end
 
@@ -314,6 +314,7 @@ module lubina_rob_tb;
   // resets, each asserted and released on its own clock's falling edge
 
   task automatic core_reset(input int cycles);
+    if (cycles < CORE_RESET_MIN) fail($sformatf("core reset of %0d cycles is shorter than 40 ns", cycles));
     @(negedge core_clk);
     core_rst_n = 0;
     for (int port = 0; port < PORTS; port++) begin
@@ -339,6 +340,7 @@ module lubina_rob_tb;
   endtask
 
   task automatic rx_reset(input int port, input bit reset_a, input bit reset_b, input int cycles, input int b_lag);
+    if (cycles < RX_RESET_MIN) fail($sformatf("receive reset of %0d cycles is shorter than %0d", cycles, RX_RESET_MIN));
     cut_port(port);
     init_expected[port] = 1;
     rx_reset_active[port] = 1;
@@ -353,6 +355,7 @@ module lubina_rob_tb;
   endtask
 
   task automatic apb_reset(input int cycles);
+    if (cycles < APB_RESET_MIN) fail($sformatf("apb reset of %0d cycles is shorter than 40 ns", cycles));
     @(negedge apb_clk);
     apb_rst_n = 0;
     repeat (cycles) @(negedge apb_clk);
@@ -408,6 +411,17 @@ module lubina_rob_tb;
     end
   endtask
 
+  task automatic wait_responded(input int id, input int limit, input string what);
+    int waited = 0;
+    while (!txn[id].responded) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %s not answered in %0d cycles", what, describe(id), limit));
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_complete(input int id, input int limit, input string what);
     int waited = 0;
     while (!complete(id)) begin
@@ -435,6 +449,9 @@ module lubina_rob_tb;
       end
     end
     wait_cycles(40);
+
+    // with everything complete no entry stays allocated
+    expect_read(REG_CORE_STATUS, 32'h1, 32'h3_FF01, 0);
   endtask
 
   task automatic measure(input int cycles);
@@ -524,13 +541,25 @@ module lubina_rob_tb;
     return port_line(port, serial << 8 | high << 4 | low);
   endfunction
 
-  task automatic start(input bit ppm);
+  // every register runs a few scan_clk cycles with scan_en high, and the resets then act once scan_mode falls
+  task automatic scan_shift();
+    scan_mode = 1;
+    scan_en = 1;
+    repeat (8) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+    scan_en = 0;
+    #5.0 scan_mode = 0;
+  endtask
+
+  task automatic start(input bit ppm, input bit scan);
     realtime fast = 0.49985;
     realtime slow = 0.50015;
     for (int group = 0; group < 2 * PORTS; group++) begin
       rx_half[group] = fast;
       rx_phase[group] = 0.3;
-      rx_reset_hold[group] = 12;
+      rx_reset_hold[group] = scan ? 120 : 12;
     end
     if (ppm) begin
       for (int port = 0; port < PORTS; port++) begin
@@ -542,9 +571,13 @@ module lubina_rob_tb;
       end
     end
     clocks_on = 1;
+    if (scan) scan_shift();
+
+    // the core reset counts its 40 ns from the first apb_clk edge, so that both clocks run through it
+    @(posedge apb_clk);
     repeat (6) @(negedge core_clk);
     core_quiet = 1;
-    repeat (10) @(negedge core_clk);
+    repeat (CORE_RESET_MIN - 6) @(negedge core_clk);
     core_rst_n = 1;
     core_quiet = 0;
     links_open = 1;
@@ -563,11 +596,34 @@ module lubina_rob_tb;
     for (int port = 0; port < PORTS; port++) generate_on[port] = 1;
   endfunction
 
+  task automatic wait_port_quiet(input int port, input int limit);
+    int waited = 0;
+    generate_on[port] = 0;
+    while (port_outstanding(port) > 0 || die_posted[port].size() > 0 || die_reads[port].size() > 0) begin
+      wait_cycles(8);
+      waited += 8;
+      if (waited > limit) begin
+        fail($sformatf("port %0d still has %0d transactions outstanding after %0d cycles", port, port_outstanding(port),
+                       limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int issued_reads(int port);
+    int count = 0;
+    for (int id = 0; id < txn_count; id++)
+      if (txn[id].port == port && txn[id].kind == TYPE_READ && txn[id].issued && txn[id].fate == FATE_LIVE
+          && !txn[id].delivered)
+        count++;
+    return count;
+  endfunction
+
   // runs
 
   task automatic run_workload();
     real rate;
-    start(0);
+    start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(400);
     measure(1600);
@@ -584,15 +640,18 @@ module lubina_rob_tb;
     int waited = 0;
     longint released;
     real rate;
-    start(0);
+    start(0, 0);
     read_latency_min = 2;
     read_latency_max = 6;
     write_latency_min = 2;
     write_latency_max = 6;
     for (int port = 0; port < PORTS; port++) hold_response[port] = 1;
+
+    // 32 reads and 8 posted writes fit a port in either order, since reads leave the reserve free
     for (int port = 0; port < PORTS; port++) begin
-      for (int index = 0; index < 40; index++) ids.push_back(send(port, 0, TYPE_READ, 0, line_for(port, index % 12, index % 4, index)));
-      for (int index = 0; index < 8; index++)
+      for (int index = 0; index < READ_LIMIT - POSTED_RESERVE; index++)
+        ids.push_back(send(port, 0, TYPE_READ, 0, line_for(port, index % 12, index % 4, index)));
+      for (int index = 0; index < POSTED_RESERVE; index++)
         ids.push_back(send(port, 1, TYPE_POSTED, 1, line_for(port, 12 + index % 4, index % 4, 100 + index)));
     end
     do begin
@@ -633,7 +692,7 @@ module lubina_rob_tb;
 
   task automatic run_latency();
     int id;
-    start(0);
+    start(0, 1);
     read_latency_min = 20;
     read_latency_max = 20;
     for (int port = 0; port < PORTS; port += 3) begin
@@ -647,10 +706,11 @@ module lubina_rob_tb;
     drain(400);
   endtask
 
-  // 64-byte reads on every port from reset (R1)
+  // 64-byte reads on every port from reset (R1), then slots reused under late confirmations
   task automatic run_fill();
+    int id;
     real rate;
-    start(0);
+    start(0, 0);
     read_latency_min = 2;
     read_latency_max = 8;
     traffic(100, 0, 1024);
@@ -661,12 +721,26 @@ module lubina_rob_tb;
              rate, window_ready_low, window_rsp_stalled);
     if (rate < 0.45) fail($sformatf("reads on every port retire at %0.3f per cycle, under one every two cycles", rate));
     drain(3000);
+
+    // one port writes to one home while confirmations come 20 to 200 cycles late and fab_ack_ready falls at random
+    // (plan_tag_reuse), so that the fabric model sees slots reused while it still owes other tags
+    write_latency_min = 1;
+    write_latency_max = 8;
+    ack_ready_mode = 3;
+    for (int index = 0; index < 96; index++) begin
+      id = send(6, index % 2, index % 6 == 5 ? TYPE_COMPLETION : TYPE_POSTED, 1,
+                line_for(6, index % 16, 0, 2000 + index % 24));
+      txn[id].confirm_delay = random_range(20, 200);
+    end
+    drain(12000);
+    ack_ready_mode = 0;
   endtask
 
-  // ordering cases (R2, R3, C1, C6) and the slot reserve
+  // ordering cases (R2, R3, S1, S6), the slot reserve and the counterexamples of the protocol models
   task automatic run_order();
     int reads [$];
     int writes [$];
+    int batch [$];
     int held;
     int write;
     int read;
@@ -676,13 +750,17 @@ module lubina_rob_tb;
     int flag_write;
     int other_read;
     int same_read;
+    int hazard_read;
     int first;
     int second;
     int third;
     int fourth;
     int fifth;
     int sixth;
-    start(0);
+    int younger;
+    longint ready;
+    longint wait_worst;
+    start(0, 0);
 
     // eight reads of one stream answered in reverse
     hold_response[0] = 1;
@@ -697,52 +775,59 @@ module lubina_rob_tb;
         fail("the fabric did not answer the eight reads in reverse order");
     response_policy = 0;
 
-    // with every slot free again 56 reads fill the port, and posted writes still take the eight reserved slots
+    // with every slot free again 40 reads fill the port, and posted writes behind the held reads take the reserve
     reads.delete();
     hold_response[0] = 1;
-    for (int index = 0; index < 60; index++)
+    for (int index = 0; index < READ_LIMIT + 20; index++)
       reads.push_back(send(0, index % 2, TYPE_READ, 0, line_for(0, index % 8, index % 4, 16 + index)));
     wait_cycles(500);
     held = 0;
     foreach (reads[index]) held += txn[reads[index]].issued;
-    if (held != ENTRIES - POSTED_RESERVE)
-      fail($sformatf("port 0 took %0d reads with every slot free, expected %0d", held, ENTRIES - POSTED_RESERVE));
-    for (int index = 0; index < 8; index++)
+    if (held != READ_LIMIT) fail($sformatf("port 0 took %0d reads with every slot free, expected %0d", held, READ_LIMIT));
+    for (int index = 0; index < POSTED_RESERVE; index++)
       writes.push_back(send(0, 1, TYPE_POSTED, 1, line_for(0, 8 + index, index % 4, 200 + index)));
     foreach (writes[index]) wait_issued(writes[index], 400, "reserved slots");
     hold_response[0] = 0;
     foreach (reads[index]) wait_complete(reads[index], 3000, "full port");
     foreach (writes[index]) wait_complete(writes[index], 3000, "full port");
 
-    // a read of a line after a posted write to it in either stream, with reads answered first
+    // a read after a posted write to its line in either stream, the writes confirmed 50 cycles late and the reads
+    // answered at once (plan_read_data)
     read_latency_min = 1;
     read_latency_max = 2;
-    write_latency_min = 60;
-    write_latency_max = 60;
+    write_latency_min = 1;
+    write_latency_max = 2;
     write = send(1, 0, TYPE_POSTED, 1, line_for(1, 5, 1, 1));
+    txn[write].confirm_delay = 50;
     read = send(1, 0, TYPE_READ, 0, line_for(1, 5, 1, 1));
     second_write = send(5, 0, TYPE_POSTED, 1, line_for(5, 6, 2, 2));
+    txn[second_write].confirm_delay = 50;
     second_read = send(5, 1, TYPE_READ, 0, line_for(5, 6, 2, 2));
     wait_complete(read, 1500, "write then read");
     wait_complete(second_read, 1500, "write then read");
+    if (txn[read].issue_cycle <= txn[write].confirm_cycle || txn[second_read].issue_cycle <= txn[second_write].confirm_cycle)
+      fail("a read was issued before the posted write to its line was confirmed");
     if (txn[read].result != txn[write].data) fail("a read after a posted write to its line did not return the write's data");
     if (txn[second_read].result != txn[second_write].data)
       fail("a read after a posted write of the other stream to its line did not return the write's data");
 
-    // data then flag through two homes, the data's home slower
-    write_latency_min = 2;
-    write_latency_max = 4;
-    home_extra[0] = 80;
-    data_write = send(1, 1, TYPE_POSTED, 1, line_for(1, 3, 0, 3));
-    flag_write = send(1, 1, TYPE_POSTED, 1, line_for(1, 4, 1, 4));
-    wait_complete(flag_write, 1500, "data then flag");
-    wait_complete(data_write, 1500, "data then flag");
-    if (txn[flag_write].first_beat_cycle > txn[data_write].first_beat_cycle)
-      fail("the flag's home did not answer before the data's");
-    if (txn[flag_write].ack_cycle <= txn[data_write].confirm_cycle) fail("the flag became visible before its data");
-    home_extra[0] = 0;
+    // data then flag through two homes, both answered at once and the data confirmed 50 cycles late, then the same
+    // with a completion as the flag (plan_flag_data)
+    for (int variant = 0; variant < 2; variant++) begin
+      data_write = send(1, 1, TYPE_POSTED, 1, line_for(1, 3, 0, 3 + 10 * variant));
+      txn[data_write].confirm_delay = 50;
+      flag_write = send(1, 1, variant == 0 ? TYPE_POSTED : TYPE_COMPLETION, 1, line_for(1, 4, 1, 4 + 10 * variant));
+      txn[flag_write].probe_on = 1;
+      txn[flag_write].probe_line = txn[data_write].line;
+      wait_complete(flag_write, 1500, "data then flag");
+      wait_complete(data_write, 1500, "data then flag");
+      if (txn[flag_write].ack_cycle <= txn[data_write].confirm_cycle) fail("the flag became visible before its data");
+      if (txn[flag_write].probe_view != txn[data_write].data)
+        fail("a read of the data line when the flag took effect did not return the new data");
+    end
 
-    // a read waits for its own stream only
+    // a read waits for its own stream and its hazard bucket only, and younger posted writes and completions pass it
+    // (address_hazard)
     read_latency_min = 4;
     read_latency_max = 12;
     hold_done[2] = 1;
@@ -750,11 +835,21 @@ module lubina_rob_tb;
     wait_acked(write, 300, "stream hold");
     other_read = send(2, 1, TYPE_READ, 0, line_for(2, 9, 1, 6));
     same_read = send(2, 0, TYPE_READ, 0, line_for(2, 10, 2, 7));
+    hazard_read = send(2, 1, TYPE_READ, 0, txn[write].line);
     wait_issued(other_read, 300, "a read of the other stream behind an unconfirmed posted write");
+    batch.delete();
+    for (int index = 0; index < 4; index++)
+      batch.push_back(send(2, index % 2, index < 2 ? TYPE_POSTED : TYPE_COMPLETION, 1,
+                           line_for(2, 11 + index, index % 4, 20 + index)));
+    foreach (batch[index]) wait_issued(batch[index], 300, "a posted write or completion behind held reads");
     wait_cycles(100);
     if (txn[same_read].issued) fail("a read issued while an older posted write of its stream was unconfirmed");
+    if (txn[hazard_read].issued) fail("a read issued while a posted write of the port to its line was unconfirmed");
     hold_done[2] = 0;
     wait_complete(same_read, 600, "stream hold");
+    wait_complete(hazard_read, 600, "stream hold");
+    foreach (batch[index]) wait_complete(batch[index], 600, "stream hold");
+    if (txn[hazard_read].result != txn[write].data) fail("a read held by its hazard bucket did not return the write's data");
 
     // acknowledgements of two streams overlap, and confirmations come back youngest first
     hold_done[3] = 1;
@@ -787,6 +882,98 @@ module lubina_rob_tb;
       fail("confirmations came back in the order of their acknowledgements");
     done_policy = 0;
 
+    // a posted write confirmed at once behind a completion confirmed 50 cycles late, with held reads leaving eight
+    // slots, so that a slot freed at its confirmation would be handed out again (free_at_confirm)
+    write_latency_min = 1;
+    write_latency_max = 2;
+    reads.delete();
+    for (int index = 0; index < READ_LIMIT; index++) begin
+      reads.push_back(send(7, 0, TYPE_READ, 0, line_for(7, index % 16, index % 4, 300 + index)));
+      txn[reads[index]].hold_answer = 1;
+    end
+    foreach (reads[index]) wait_issued(reads[index], 600, "reads ahead of the late completion");
+    first = send(7, 1, TYPE_COMPLETION, 1, line_for(7, 1, 0, 400));
+    txn[first].confirm_delay = 50;
+    second = send(7, 1, TYPE_POSTED, 1, line_for(7, 2, 1, 401));
+    txn[second].confirm_delay = 1;
+    wait_complete(second, 300, "write behind a late completion");
+    if (txn[first].confirmed) fail("the completion was confirmed before the younger write, so the case did not arise");
+    batch.delete();
+    for (int index = 0; index < POSTED_RESERVE; index++)
+      batch.push_back(send(7, 1, TYPE_COMPLETION, 0, line_for(7, 3 + index, index % 4, 402 + index)));
+    foreach (batch[index]) wait_complete(batch[index], 600, "completions after the early confirmation");
+    wait_complete(first, 300, "late completion");
+    for (int index = POSTED_RESERVE - 2; index < POSTED_RESERVE; index++)
+      if (txn[batch[index]].issue_cycle <= txn[first].confirm_cycle)
+        fail($sformatf("%s took a slot before the head passed the late completion", describe(batch[index])));
+    foreach (reads[index]) txn[reads[index]].hold_answer = 0;
+    foreach (reads[index]) wait_complete(reads[index], 1500, "held reads");
+
+    // posted writes and completions into an idle stream on consecutive grants, then into a full window while its
+    // head advances, once for each offset of the release (append_from_register)
+    done_min = 1;
+    done_max = 3;
+    batch.delete();
+    for (int index = 0; index < 6; index++)
+      batch.push_back(send(4, 1, TYPE_COMPLETION, 0, line_for(4, index, index % 4, 500 + index)));
+    foreach (batch[index]) wait_complete(batch[index], 400, "completions into an idle stream");
+    for (int offset = 0; offset < 6; offset++) begin
+      batch.delete();
+      first = send(4, 1, TYPE_POSTED, 1, line_for(4, 6, 0, 520 + 20 * offset));
+      txn[first].hold_confirm = 1;
+      for (int index = 0; index < 8; index++)
+        batch.push_back(send(4, 1, TYPE_COMPLETION, 0, line_for(4, 7, index % 4, 521 + 20 * offset + index)));
+      wait_acked(first, 300, "full window");
+      foreach (batch[index]) wait_issued(batch[index], 300, "full window");
+      for (int index = 0; index < 4; index++)
+        batch.push_back(send(4, 1, TYPE_COMPLETION, 0, line_for(4, 8, index % 4, 530 + 20 * offset + index)));
+      wait_issued(batch[8], 300, "full window");
+      wait_cycles(offset);
+      txn[first].hold_confirm = 0;
+      wait_complete(first, 300, "full window");
+      foreach (batch[index]) wait_complete(batch[index], 400, "full window");
+    end
+    done_min = 2;
+    done_max = 16;
+
+    // reads keep moving under a steady flow of posted writes in their stream (V6). Each read must be issued soon
+    // after every older posted write of its stream is confirmed, whatever younger ones are still open.
+    write_latency_min = 20;
+    write_latency_max = 30;
+    done_min = 8;
+    done_max = 12;
+    reads.delete();
+    writes.delete();
+    for (int index = 0; index < 64; index++) begin
+      writes.push_back(send(2, 0, TYPE_POSTED, 1, line_for(2, 5, index % 4, 600 + index)));
+      if (index % 4 == 2) reads.push_back(send(2, 0, TYPE_READ, 0, line_for(2, 6, index % 4, 700 + index)));
+      wait_cycles(24);
+    end
+    foreach (reads[index]) wait_complete(reads[index], 2000, "reads among streaming writes");
+    foreach (writes[index]) wait_complete(writes[index], 2000, "streaming writes");
+    wait_worst = 0;
+    younger = 0;
+    foreach (reads[index]) begin
+      read = reads[index];
+      ready = txn[read].received_cycle;
+      foreach (writes[other]) begin
+        if (txn[writes[other]].seq < txn[read].seq && txn[writes[other]].confirm_cycle > ready)
+          ready = txn[writes[other]].confirm_cycle;
+        if (txn[writes[other]].seq > txn[read].seq && txn[writes[other]].issue_cycle < txn[read].issue_cycle
+            && txn[writes[other]].confirm_cycle > txn[read].issue_cycle)
+          younger++;
+      end
+      if (txn[read].issue_cycle - ready > wait_worst) wait_worst = txn[read].issue_cycle - ready;
+    end
+    $display("order: reads among streaming writes issued at most %0d cycles after their stream allowed, %0d times past a younger open write",
+             wait_worst, younger);
+    if (wait_worst > 48) fail($sformatf("a read waited %0d cycles after its older writes were confirmed", wait_worst));
+    if (younger == 0) fail("no read was issued while a younger posted write of its stream was open");
+    write_latency_min = 4;
+    write_latency_max = 24;
+    done_min = 2;
+    done_max = 16;
+
     // adversarial mix on every port
     request_ready_mode = 1;
     ack_ready_mode = 1;
@@ -802,20 +989,26 @@ module lubina_rob_tb;
     check_counters();
   endtask
 
-  // one die holds tx_ready low (R5, C2)
+  // one die holds tx_ready low (R5, S2), then reads that cannot retire fill a port (no_reserve, reads_in_window)
   task automatic run_stall();
+    int reads [$];
+    int batch [$];
     longint baseline;
     longint during;
     longint stall_start;
     int retired = 0;
-    start(0);
+    int count;
+    int waited;
+    start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(300);
     measure(1000);
     check_fairness();
     baseline = window_beats - window_port_beats[3];
-    generate_on[3] = 0;
-    wait_cycles(100);
+
+    // the die gets its link credits back before it stops taking flits, since no credit reaches it afterwards
+    wait_port_quiet(3, 3000);
+    wait_cycles(40);
     tx_ready_mode[3] = 1;
     stall_start = cycle;
     generate_on[3] = 1;
@@ -835,6 +1028,33 @@ module lubina_rob_tb;
     end
     if (retired == 0) fail("no posted write or completion of port 3 retired while it held tx_ready low");
     tx_ready_mode[3] = 0;
+
+    // reads of port 6 take every slot outside the reserve while their answers are held, the other ports quiet
+    for (int port = 0; port < PORTS; port++) wait_port_quiet(port, 3000);
+    for (int index = 0; index < READ_LIMIT + 4; index++) begin
+      reads.push_back(send(6, 0, TYPE_READ, 0, line_for(6, 1, index % 4, 3000 + index)));
+      txn[reads[index]].hold_answer = 1;
+    end
+    for (waited = 0; issued_reads(6) < READ_LIMIT && waited < 1500; waited += 8) wait_cycles(8);
+    wait_cycles(100);
+    count = issued_reads(6);
+    if (count != READ_LIMIT) fail($sformatf("port 6 took %0d reads with every slot free, expected %0d", count, READ_LIMIT));
+
+    // the die then stops taking flits, so the answered reads stay once the return credits are spent, and the posted
+    // writes and completions that follow must retire through the reserve (no_reserve, reads_in_window)
+    tx_ready_mode[6] = 1;
+    wait_cycles(20);
+    foreach (reads[index]) txn[reads[index]].hold_answer = 0;
+    foreach (reads[index]) if (txn[reads[index]].issued) wait_responded(reads[index], 600, "reads of a stalled port");
+    wait_cycles(100);
+    for (int index = 0; index < POSTED_RESERVE; index++)
+      batch.push_back(send(6, index % 2, index % 3 == 2 ? TYPE_COMPLETION : TYPE_POSTED, 1,
+                           line_for(6, 2, index % 4, 3100 + index)));
+    foreach (batch[index]) wait_complete(batch[index], 1500, "writes behind reads that cannot retire");
+    count = issued_reads(6);
+    if (count < READ_LIMIT) fail($sformatf("port 6 holds only %0d reads while its die takes no flit", count));
+    tx_ready_mode[6] = 0;
+    foreach (reads[index]) wait_complete(reads[index], 3000, "reads after tx_ready rose");
     drain(4000);
   endtask
 
@@ -842,7 +1062,7 @@ module lubina_rob_tb;
   task automatic run_rx_errors();
     logic [31:0] status [PORTS];
     longint baseline [PORTS];
-    start(0);
+    start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(300);
     fault_request[0] = FAULT_CRC;
@@ -853,7 +1073,10 @@ module lubina_rob_tb;
     fault_request[7] = FAULT_MARKER_B;
     rx_reset(5, 1, 1, 30, 1);
     wait_cycles(300);
-    status = '{32'h3, 32'h5, 32'h5, 32'h9, 32'h7, 32'h0, 32'h0, 32'h5};
+
+    // a start bit on the second word of group a begins a new entry there, so the next flit pairs a marked entry
+    // of group a with an unmarked one of group b and also fails its crc; the lower code, crc, is kept
+    status = '{32'h3, 32'h5, 32'h3, 32'h9, 32'h7, 32'h0, 32'h0, 32'h5};
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), status[port], 32'hF, 0);
     wait_cycles(200);
 
@@ -874,15 +1097,59 @@ module lubina_rob_tb;
     drain(4000);
   endtask
 
-  // each reset alone in mid-traffic, with an access in the first cycle after it (R7, C4, C5)
+  // a retrain of one group while the die has left the other group half way through an entry (V2)
+  task automatic halted_retrain(input int port, input int reset_group);
+    int waited = 0;
+    longint baseline;
+    halt_group[port] = 1 - reset_group;
+    halt_state[port] = 1;
+    while (halt_state[port] != 3 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (halt_state[port] != 3) fail($sformatf("port %0d: the die did not stop half way through an entry", port));
+    rx_reset(port, reset_group == 0, reset_group == 1, 40, 0);
+    wait_link(400);
+    baseline = issued_count[port];
+    wait_cycles(300);
+    if (issued_count[port] == baseline) fail($sformatf("port %0d issued nothing after a retrain with a half entry", port));
+    expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it (R7, S4, S5)
   task automatic run_resets();
     logic [31:0] data;
     bit error;
     int waits;
+    int write;
+    int read;
+    int acked;
+    int first_read;
     longint baseline;
-    start(0);
+    start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(400);
+
+    // port 0 has a posted write and a read taken but unanswered and a write acknowledged but unconfirmed; all three
+    // come back after the reset and before fab_sync_ack (reset_without_sync)
+    wait_port_quiet(0, 3000);
+    write = send(0, 0, TYPE_POSTED, 1, line_for(0, 1, 0, 4000));
+    txn[write].hold_answer = 1;
+    read = send(0, 1, TYPE_READ, 0, line_for(0, 2, 1, 4001));
+    txn[read].hold_answer = 1;
+    wait_issued(write, 300, "before the core reset");
+    wait_issued(read, 300, "before the core reset");
+    acked = send(0, 1, TYPE_POSTED, 1, line_for(0, 3, 2, 4002));
+    txn[acked].hold_confirm = 1;
+    wait_acked(acked, 300, "before the core reset");
+    stale_all = 1;
+    core_reset(CORE_RESET_MIN);
+    stale_all = 0;
+    for (int waited = 0; init_expected[0] && waited < 400; waited++) @(negedge core_clk);
+    first_read = send(0, 1, TYPE_READ, 0, line_for(0, 2, 1, 4001));
+    wait_link(400);
+    wait_complete(first_read, 600, "first read after the fabric synchronization");
+    generate_on[0] = 1;
 
     fabricate_stale = 1;
     fork
@@ -903,12 +1170,8 @@ module lubina_rob_tb;
     wait_cycles(400);
     if (issued_count[0] + issued_count[6] == baseline) fail("no traffic after the core reset");
 
-    rx_reset(2, 1, 0, 40, 0);
-    wait_link(400);
-    wait_cycles(300);
-    rx_reset(5, 0, 1, 40, 0);
-    wait_link(400);
-    wait_cycles(300);
+    halted_retrain(2, 0);
+    halted_retrain(5, 1);
     drain(4000);
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
     expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
@@ -920,7 +1183,7 @@ module lubina_rob_tb;
     bit error;
     int waits;
     longint baseline [PORTS];
-    start(0);
+    start(0, 0);
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
     expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, 0);
     expect_write(REG_SCRATCH, 32'hA5C3_0F96, 0);
@@ -959,7 +1222,7 @@ module lubina_rob_tb;
 
     // apb reset in the middle of the enable handshake
     set_port_enable(8'h00);
-    apb_reset(4);
+    apb_reset(APB_RESET_MIN);
     apb_access(0, REG_ID, '0, 1, data, error, waits);
     if (error || data != ID_VALUE) fail($sformatf("first access after apb reset read %h error %0d", data, error));
     expect_read(REG_PORT_ENABLE, 32'hFF, 32'hFF, 0);
@@ -976,7 +1239,7 @@ module lubina_rob_tb;
         @(negedge apb_clk);
         @(negedge apb_clk);
         @(negedge apb_clk);
-        apb_reset(3);
+        apb_reset(APB_RESET_MIN);
       end
     join
     repeat (4) @(negedge apb_clk);
@@ -987,7 +1250,7 @@ module lubina_rob_tb;
 
   // receive clocks 300 ppm either way, one group trailing the other by up to four words
   task automatic run_ppm();
-    start(1);
+    start(1, 0);
     traffic(35, 45, 256);
     wait_cycles(2400);
     drain(4000);

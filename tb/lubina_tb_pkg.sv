@@ -3,11 +3,17 @@ package lubina_tb_pkg;
   // sizes
   localparam int PORTS = 8;
   localparam int STREAMS = 16;
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES = 48;
   localparam int POSTED_RESERVE = 8;
+  localparam int READ_LIMIT = ENTRIES - POSTED_RESERVE;
   localparam int QUEUE_DEPTH = 8;
   localparam int HOMES = 4;
   localparam int MAX_TXNS = 32768;
+
+  // shortest reset pulses: 40 ns on core_rst_n and apb_rst_n, 8 receive cycles on a group reset
+  localparam int CORE_RESET_MIN = 32;
+  localparam int APB_RESET_MIN = 4;
+  localparam int RX_RESET_MIN = 8;
 
   // flit kinds and transaction types
   localparam logic [7:0] KIND_START = 8'h01;
@@ -69,6 +75,13 @@ package lubina_tb_pkg;
     bit responded;
     longint respond_at;
     longint first_beat_cycle;
+    longint received_cycle;
+    bit hold_answer;
+    bit hold_confirm;
+    int confirm_delay;
+    bit probe_on;
+    logic [45:0] probe_line;
+    logic [511:0] probe_view;
     logic [3:0] status;
     logic [511:0] result;
     bit acked;
@@ -86,6 +99,7 @@ package lubina_tb_pkg;
   int txn_count = 0;
   int tag_owner [PORTS][256];
   int slot_owner [1024];
+  int last_tag_owner [1024];
   int next_die_tag [PORTS];
   longint born_count [PORTS];
   longint link_seq [PORTS];
@@ -109,6 +123,8 @@ package lubina_tb_pkg;
   int tx_ready_mode [PORTS];
   int group_lag [PORTS];
   int fault_request [PORTS];
+  int halt_group [PORTS];
+  int halt_state [PORTS];
 
   // fabric knobs
   int request_ready_mode = 0;
@@ -125,6 +141,7 @@ package lubina_tb_pkg;
   bit hold_done [PORTS];
   int done_policy = 0;
   bit fabricate_stale = 0;
+  bit stale_all = 0;
 
   // reset and link state shared by the models
   bit cut_active [PORTS];
@@ -285,6 +302,8 @@ package lubina_tb_pkg;
       tx_ready_mode[port] = 0;
       group_lag[port] = 0;
       fault_request[port] = FAULT_NONE;
+      halt_group[port] = 0;
+      halt_state[port] = 0;
       hold_response[port] = 0;
       hold_done[port] = 0;
       cut_active[port] = 0;
@@ -305,7 +324,10 @@ package lubina_tb_pkg;
       tx_flit_count[port] = 0;
       retire_skip[port] = 0;
     end
-    for (int tag = 0; tag < 1024; tag++) slot_owner[tag] = -1;
+    for (int tag = 0; tag < 1024; tag++) begin
+      slot_owner[tag] = -1;
+      last_tag_owner[tag] = -1;
+    end
     for (int home = 0; home < HOMES; home++) home_extra[home] = 0;
   endfunction
 
@@ -346,6 +368,13 @@ package lubina_tb_pkg;
     txn[id].responded = 0;
     txn[id].respond_at = 0;
     txn[id].first_beat_cycle = 0;
+    txn[id].received_cycle = 0;
+    txn[id].hold_answer = 0;
+    txn[id].hold_confirm = 0;
+    txn[id].confirm_delay = -1;
+    txn[id].probe_on = 0;
+    txn[id].probe_line = '0;
+    txn[id].probe_view = '0;
     txn[id].status = 4'h0;
     txn[id].result = '0;
     txn[id].acked = 0;
@@ -406,7 +435,10 @@ package lubina_tb_pkg;
       if ((txn[id].fate == FATE_LIVE || txn[id].fate == FATE_MAYBE) && txn[id].framed && !complete(id))
         txn[id].fate = FATE_VOID;
     end
-    for (int tag = 0; tag < 1024; tag++) slot_owner[tag] = -1;
+    for (int tag = 0; tag < 1024; tag++) begin
+      slot_owner[tag] = -1;
+      last_tag_owner[tag] = -1;
+    end
     for (int stream = 0; stream < STREAMS; stream++) posted_open[stream].delete();
     for (int port = 0; port < PORTS; port++) begin
       posted_waiting[port].delete();
@@ -423,6 +455,13 @@ package lubina_tb_pkg;
   function automatic int outstanding();
     int count = 0;
     for (int id = 0; id < txn_count; id++) if (txn[id].fate == FATE_LIVE && !complete(id)) count++;
+    return count;
+  endfunction
+
+  function automatic int port_outstanding(int port);
+    int count = 0;
+    for (int id = 0; id < txn_count; id++)
+      if (txn[id].port == port && txn[id].fate == FATE_LIVE && !complete(id)) count++;
     return count;
   endfunction
 
