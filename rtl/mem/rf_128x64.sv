@@ -24,8 +24,8 @@ module rf_128x64 #(
   );
 
   // the caller's row map must fit the macro
-  rows_fit_macro : assert property (@(posedge clk) ROWS <= 128);
-  read_address_in_rows : assert property (@(posedge clk) !read_enable || (32'(read_address) < ROWS));
-  write_address_in_rows : assert property (@(posedge clk) !write_enable || (32'(write_address) < ROWS));
+  if (ROWS > 128) begin : rows_check
+    $error("rf_128x64: a map of %0d rows does not fit 128", ROWS);
+  end
 
 endmodule

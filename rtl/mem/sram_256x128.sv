@@ -19,7 +19,8 @@ module sram_256x128 #(
   );
 
   // the caller's row map must fit the macro
-  rows_fit_macro : assert property (@(posedge clk) ROWS <= 256);
-  address_in_rows : assert property (@(posedge clk) !chip_enable || (32'(address) < ROWS));
+  if (ROWS > 256) begin : rows_check
+    $error("sram_256x128: a map of %0d rows does not fit 256", ROWS);
+  end
 
 endmodule

@@ -16,6 +16,7 @@ module apb_regs (
   input  logic             core_clk,
   input  logic             core_rst_n,
   output logic [7:0]       port_enable,
+  output logic             configured,
   input  logic             sync_done,
   input  logic [9:0]       outstanding,
   input  logic [7:0]       rx_error,
@@ -63,6 +64,10 @@ module apb_regs (
   logic        acknowledge_seen;
   logic [31:0] response;
   logic [31:0] local_data;
+  logic        copy_wait;
+
+  // a write to PORT_ENABLE waits while a copy is open, so that its own copy follows at once
+  assign copy_wait = is_enable & pwrite & (request | acknowledge_seen);
 
   always_comb begin
     local_data = '0;
@@ -106,7 +111,7 @@ module apb_regs (
       case (state)
         APB_IDLE: begin
           // a transfer whose setup phase fell in reset is answered from its access phase
-          if (psel) begin
+          if (psel && !copy_wait) begin
             if (is_core && !pwrite && core_up) begin
               read_pending <= 1'b1;
               read_index <= {paddr[8], paddr[6:2]};
@@ -180,19 +185,22 @@ module apb_regs (
         default: core_data = {16'd0, tx_count[port]};
       endcase
     end else begin
-      core_data = {6'd0, outstanding, 15'd0, sync_done};
+      core_data = {14'd0, outstanding, 7'd0, sync_done};
     end
   end
 
-  // request address, configuration and response are held while the handshake is open
+  // request address, configuration and response are held while the handshake is open.
+  // every request carries the configuration, and no port is enabled before the first one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acknowledge <= 1'b0;
-      port_enable <= 8'hFF;
+      port_enable <= '0;
+      configured <= 1'b0;
       response <= '0;
     end else if (request_core && !acknowledge) begin
       acknowledge <= 1'b1;
       port_enable <= config_hold;
+      configured <= 1'b1;
       if (request_read) begin
         response <= core_data;
       end
@@ -201,9 +209,11 @@ module apb_regs (
     end
   end
 
+  // not reset with the apb side, so that after an apb reset no request opens until the
+  // core has dropped the acknowledge of the abandoned one
   sync_2ff u_acknowledge_sync (
     .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (acknowledge),
     .sync_out (acknowledge_seen)
   );

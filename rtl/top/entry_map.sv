@@ -1,5 +1,5 @@
 module entry_map #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int SLICES = ENTRIES_PER_PORT / 16,
   localparam int SLICE_W = $clog2(SLICES)

@@ -85,7 +85,7 @@ module fabric_regs #(
   logic [RING_W-1:0] ring_write;
   logic [RING_W:0]   ring_count;
   logic [REQ_W-1:0]  req_push_word;
-  logic [REQ_W-1:0]  req_out;
+  logic [REQ_W-1:1]  req_out;
   logic              req_consumed;
   logic              req_out_free;
   logic              ring_empty;
@@ -127,7 +127,16 @@ module fabric_regs #(
   );
 
   always_ff @(posedge out_clock) begin
-    req_out <= ring_empty ? req_push_word : ring[ring_read];
+    req_out <= ring_empty ? req_push_word[REQ_W-1:1] : ring[ring_read][REQ_W-1:1];
+  end
+
+  // last is a control output, so unlike the data it is reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_req_last <= 1'b0;
+    end else if (req_out_free) begin
+      fab_req_last <= ring_empty ? req_push & req_push_last : ring[ring_read][0];
+    end
   end
 
   for (genvar i = 0; i < RING; i++) begin : ring_entries
@@ -151,7 +160,6 @@ module fabric_regs #(
   assign fab_req_hdr = req_out[REQ_W-1 -: 64];
   assign fab_req_tag = req_out[257 +: 10];
   assign fab_req_data = req_out[1 +: 256];
-  assign fab_req_last = req_out[0];
 
   // request credits
   always_ff @(posedge clk) begin
@@ -333,8 +341,19 @@ module fabric_regs #(
 
   assign synced = sync_state == SYNC_DONE;
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // checks
-  ring_no_overflow : assert property (@(posedge clk) !rst_n || !ring_push || (ring_count != (RING_W + 1)'(RING)));
-  ack_push_with_room : assert property (@(posedge clk) !rst_n || !ack_push || !ack_skid_valid);
+  ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !ring_push || (ring_count != (RING_W + 1)'(RING)));
+  ack_push_with_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !ack_push || !ack_skid_valid);
 
 endmodule

@@ -1,5 +1,5 @@
 module free_list #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int COUNT_W = $clog2(ENTRIES_PER_PORT + 1)
 ) (
@@ -153,11 +153,22 @@ module free_list #(
     end
   end
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // checks
-  take_only_loaded : assert property (@(posedge clk) !rst_n || ((slot_take & ~slot_valid) == '0));
+  take_only_loaded : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((slot_take & ~slot_valid) == '0));
 
   for (genvar p = 0; p < 8; p++) begin : checks
-    return_not_free : assert property (@(posedge clk) !rst_n || ((put_mask[p] & free_map[p]) == '0));
+    return_not_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((put_mask[p] & free_map[p]) == '0));
   end
 
 endmodule

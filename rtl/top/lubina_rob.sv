@@ -1,5 +1,5 @@
 module lubina_rob #(
-  parameter int ENTRIES_PER_PORT = 64
+  parameter int ENTRIES_PER_PORT = 48
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -616,14 +616,18 @@ module lubina_rob #(
 
   // issue side
   logic [7:0]             port_enable;
+  logic                   configured;
+  logic                   issue_open;
   logic [7:0]             slot_valid;
   logic [7:0][SLOT_W-1:0] next_slot;
   logic [7:0]             reserve_ok;
   logic [7:0]             slot_take;
-  logic [15:0]            stream_clear;
-  logic [7:0]             hazard_hit;
+  logic [7:0]             read_ok;
   logic [7:0]             hazard_full;
+  logic [7:0]             read_seen;
+  logic [7:0]             view_stream;
   logic [7:0][3:0]        view_bucket;
+  logic [7:0]             read_taken;
   logic                   beat_valid;
   logic [2:0]             beat_port;
   logic [SLOT_W-1:0]      beat_slot;
@@ -631,6 +635,9 @@ module lubina_rob #(
   logic [63:0]            beat_hdr;
   logic [255:0]           beat_data;
   logic                   beat_last;
+
+  // nothing issues until the fabric sync and the first configuration copy are done
+  assign issue_open = synced & configured;
 
   port_arbiter #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT),
@@ -644,15 +651,16 @@ module lubina_rob #(
     .ing_data      (ing_data),
     .ing_last      (ing_last),
     .ing_ready     (ing_ready),
-    .synced        (synced),
+    .synced        (issue_open),
     .port_enable   (port_enable),
     .slot_valid    (slot_valid),
     .next_slot     (next_slot),
-    .reserve_ok    (reserve_ok),
-    .stream_clear  (stream_clear),
-    .hazard_hit    (hazard_hit),
+    .read_ok       (read_ok),
     .hazard_full   (hazard_full),
+    .read_seen     (read_seen),
+    .view_stream   (view_stream),
     .view_bucket   (view_bucket),
+    .read_taken    (read_taken),
     .credits       (credits),
     .credit_take   (credit_take),
     .credit_refund (credit_refund),
@@ -723,8 +731,7 @@ module lubina_rob #(
   logic               posted_confirm_valid;
   logic [2:0]         posted_confirm_port;
   logic [3:0]         posted_confirm_bucket;
-  logic               pc_confirm_valid;
-  logic [3:0]         pc_confirm_stream;
+  logic [15:0]        stream_free_ack;
 
   hazard_filter #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
@@ -739,18 +746,21 @@ module lubina_rob #(
     .posted_confirm_bucket (posted_confirm_bucket),
     .pc_issue_valid        (pc_issue_valid),
     .pc_issue_stream       (pc_issue_stream),
-    .pc_confirm_valid      (pc_confirm_valid),
-    .pc_confirm_stream     (pc_confirm_stream),
+    .stream_leave          (stream_free_ack),
+    .read_seen             (read_seen),
+    .view_stream           (view_stream),
     .view_bucket           (view_bucket),
-    .hazard_hit            (hazard_hit),
+    .read_taken            (read_taken),
+    .reserve_ok            (reserve_ok),
+    .port_enable           (port_enable),
+    .issue_open            (issue_open),
     .hazard_full           (hazard_full),
-    .stream_clear          (stream_clear),
+    .read_ok               (read_ok),
     .np_hold               (np_hold)
   );
 
   logic [15:0]             stream_free_valid;
   logic [15:0][SLOT_W-1:0] stream_free_slot;
-  logic [15:0]             stream_free_ack;
   logic                    read_free_valid;
   logic [2:0]              read_free_port;
   logic [SLOT_W-1:0]       read_free_slot;
@@ -901,8 +911,6 @@ module lubina_rob #(
     .posted_confirm_valid  (posted_confirm_valid),
     .posted_confirm_port   (posted_confirm_port),
     .posted_confirm_bucket (posted_confirm_bucket),
-    .pc_confirm_valid      (pc_confirm_valid),
-    .pc_confirm_stream     (pc_confirm_stream),
     .stream_free_valid     (stream_free_valid),
     .stream_free_slot      (stream_free_slot),
     .stream_free_ack       (stream_free_ack),
@@ -976,6 +984,7 @@ module lubina_rob #(
     .core_clk    (core_clock),
     .core_rst_n  (core_reset_n),
     .port_enable (port_enable),
+    .configured  (configured),
     .sync_done   (synced),
     .outstanding (outstanding),
     .rx_error    (rx_error),

@@ -1,5 +1,5 @@
 module port_arbiter #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   parameter  int CREDIT_W = 3,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT)
 ) (
@@ -19,11 +19,12 @@ module port_arbiter #(
   input  logic [7:0]                  port_enable,
   input  logic [7:0]                  slot_valid,
   input  logic [7:0][SLOT_W-1:0]      next_slot,
-  input  logic [7:0]                  reserve_ok,
-  input  logic [15:0]                 stream_clear,
-  input  logic [7:0]                  hazard_hit,
+  input  logic [7:0]                  read_ok,
   input  logic [7:0]                  hazard_full,
+  output logic [7:0]                  read_seen,
+  output logic [7:0]                  view_stream,
   output logic [7:0][3:0]             view_bucket,
+  output logic [7:0]                  read_taken,
   input  logic [CREDIT_W-1:0]         credits,
   output logic                        credit_take,
   output logic                        credit_refund,
@@ -42,7 +43,6 @@ module port_arbiter #(
   // offer views, sampled every cycle
   logic [7:0]      view_valid;
   logic [7:0][1:0] view_type;
-  logic [7:0]      view_stream;
   logic [7:0]      view_two_beats;
 
   always_ff @(posedge clk) begin
@@ -69,6 +69,7 @@ module port_arbiter #(
   logic [7:0][SLOT_W-1:0] transaction_slot;
   logic [2:0]             round_robin;
   logic [7:0]             transfer;
+  logic [7:0]             granted_read;
 
   assign transfer = ing_ready & ing_valid;
 
@@ -83,29 +84,26 @@ module port_arbiter #(
   logic       any_owed;
 
   for (genvar p = 0; p < 8; p++) begin : rules
-    logic read_ok;
-    logic posted_ok;
-    logic completion_ok;
+    logic is_read;
 
     assign pair_busy[p] = ing_ready[p & 6] | ing_ready[p | 1];
     assign fresh[p] = ~ing_ready[p] & ~ready_previous[p];
+    assign is_read = view_type[p] == lubina_pkg::TYPE_READ;
 
-    // a read may turn into a posted write before it is taken, so it must fit one too
-    assign read_ok = reserve_ok[p] & stream_clear[{3'(p), view_stream[p]}] & ~hazard_hit[p] & ~hazard_full[p];
-    assign posted_ok = ~hazard_full[p];
-    assign completion_ok = 1'b1;
-
+    // read rules and holds are kept by the hazard filter
     always_comb begin
       case (view_type[p])
-        lubina_pkg::TYPE_READ: type_ok[p] = read_ok;
-        lubina_pkg::TYPE_POSTED: type_ok[p] = posted_ok;
-        lubina_pkg::TYPE_COMPLETION: type_ok[p] = completion_ok;
+        lubina_pkg::TYPE_READ: type_ok[p] = read_ok[p];
+        lubina_pkg::TYPE_POSTED: type_ok[p] = ~hazard_full[p];
+        lubina_pkg::TYPE_COMPLETION: type_ok[p] = 1'b1;
         default: type_ok[p] = 1'b0;
       endcase
     end
 
     assign eligible[p] = view_valid[p] & fresh[p] & ~middle[p] & ~pair_busy[p] & port_enable[p] & slot_valid[p] & type_ok[p] & synced;
     assign owed[p] = middle[p] & ~ing_ready[p];
+    assign read_seen[p] = view_valid[p] & fresh[p] & ~middle[p] & is_read;
+    assign read_taken[p] = ing_ready[p] & granted_read[p];
   end
 
   assign any_ready = |ing_ready;
@@ -113,9 +111,9 @@ module port_arbiter #(
   assign any_owed = |owed;
 
   // grant selection
-  // a read that turns into a 64-byte write leaves its second beat owed. New grants stop,
-  // and each owed beat is granted after an empty cycle, so that the held first beat and
-  // the second beat reach the request queue back to back.
+  // a second beat that finds no request credit is left owed. New grants stop, and each
+  // owed beat is granted after an empty cycle, so that the held first beat and the second
+  // beat reach the request queue back to back.
   logic [7:0] new_grant;
   logic [7:0] owed_grant;
   logic [7:0] ready_next;
@@ -124,14 +122,25 @@ module port_arbiter #(
   logic [2:0] owed_port;
   logic       owed_found;
 
+  // round robin in the order 0 2 4 6 1 3 5 7. A grant keeps the other port of its pair
+  // out for a cycle, and in port order that port would always be the next one due.
+  logic [7:0] visit_request;
+  logic [2:0] visit_index;
+
+  for (genvar i = 0; i < 8; i++) begin : visits
+    assign visit_request[i] = eligible[(i % 4) * 2 + i / 4];
+  end
+
   round_robin #(
     .WIDTH (8)
   ) u_round_robin (
-    .request (eligible),
+    .request (visit_request),
     .first   (round_robin),
     .found   (new_found),
-    .index   (new_port)
+    .index   (visit_index)
   );
+
+  assign new_port = {visit_index[1:0], visit_index[2]};
 
   always_comb begin
     owed_found = 1'b0;
@@ -144,8 +153,7 @@ module port_arbiter #(
     end
   end
 
-  // every beat takes a request queue credit when it is granted. A second beat that finds
-  // no credit is left owed, as after a turned read.
+  // every beat takes a request queue credit when it is granted
   logic has_credit;
 
   assign has_credit = credits != '0;
@@ -174,6 +182,7 @@ module port_arbiter #(
       extend <= '0;
       middle <= '0;
       round_robin <= '0;
+      granted_read <= '0;
       slot_take <= '0;
       credit_refund <= 1'b0;
     end else begin
@@ -186,7 +195,10 @@ module port_arbiter #(
         end
       end
       if (new_found && !any_extend && !any_owed && has_credit) begin
-        round_robin <= 3'(new_port + 3'd1);
+        round_robin <= 3'(visit_index + 3'd1);
+      end
+      for (int p = 0; p < 8; p++) begin
+        granted_read[p] <= new_grant[p] & (view_type[p] == lubina_pkg::TYPE_READ);
       end
       slot_take <= transfer & ~middle;
       credit_refund <= |(ing_ready & ~ing_valid);
@@ -281,10 +293,26 @@ module port_arbiter #(
   assign beat_last = stage_last[out_pair];
   assign beat_slot = transaction_slot[beat_port];
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // checks
-  one_beat_per_cycle : assert property (@(posedge clk) !rst_n || ((stage_out & (stage_out - 1'b1)) == '0));
-  one_ready_per_cycle : assert property (@(posedge clk) !rst_n || ((ing_ready & (ing_ready - 1'b1)) == '0));
-  granted_slot_present : assert property (@(posedge clk) !rst_n || ((new_grant & ~slot_valid) == '0));
-  second_beat_offered : assert property (@(posedge clk) !rst_n || ((ing_ready & middle & ~ing_valid) == '0));
+  one_beat_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((stage_out & (stage_out - 1'b1)) == '0));
+  one_ready_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ing_ready & (ing_ready - 1'b1)) == '0));
+  granted_slot_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((new_grant & ~slot_valid) == '0));
+  second_beat_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ing_ready & middle & ~ing_valid) == '0));
+
+  // the hold rule keeps a granted read on offer
+  for (genvar p = 0; p < 8; p++) begin : read_checks
+    read_still_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !read_taken[p] || (ing_valid[p] && ing_hdr[p][1:0] == lubina_pkg::TYPE_READ));
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 module result_store #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int SLICES = ENTRIES_PER_PORT / 16,
   localparam int SLICE_W = $clog2(SLICES)
@@ -32,7 +32,19 @@ module result_store #(
   output logic [SLICES-1:0][3:0]        status_data
 );
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   localparam int DEPTH = 4;
+  localparam int BANK_ROWS = 8 * ((ENTRIES_PER_PORT + SLICES - 1) / SLICES) * 2;
   localparam int META_W = 7 + 1 + 4;
   localparam int WORD_W = 256 + META_W;
 
@@ -119,7 +131,9 @@ module result_store #(
     // bank pair: beat bits [127:0] low, [255:128] high
     assign bank_address = reading ? read_row : {head[256 + 5 +: 7], head[256 + 4]};
 
-    sram_256x128 u_bank_low (
+    sram_256x128 #(
+      .ROWS (BANK_ROWS)
+    ) u_bank_low (
       .clk          (clk),
       .chip_enable  (reading | drain),
       .write_enable (drain),
@@ -128,7 +142,9 @@ module result_store #(
       .read_data    (read_data[k][127:0])
     );
 
-    sram_256x128 u_bank_high (
+    sram_256x128 #(
+      .ROWS (BANK_ROWS)
+    ) u_bank_high (
       .clk          (clk),
       .chip_enable  (reading | drain),
       .write_enable (drain),
@@ -144,7 +160,7 @@ module result_store #(
     assign status_row[k] = head[256 + 5 +: 7];
     assign status_data[k] = head[256 +: 4];
 
-    queue_no_overflow : assert property (@(posedge clk) !rst_n || !push || (count != ($clog2(DEPTH) + 1)'(DEPTH)));
+    queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !push || (count != ($clog2(DEPTH) + 1)'(DEPTH)));
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module retire_unit #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int SLICES = ENTRIES_PER_PORT / 16,
   localparam int SLICE_W = $clog2(SLICES),
@@ -29,8 +29,6 @@ module retire_unit #(
   output logic                       posted_confirm_valid,
   output logic [2:0]                 posted_confirm_port,
   output logic [3:0]                 posted_confirm_bucket,
-  output logic                       pc_confirm_valid,
-  output logic [3:0]                 pc_confirm_stream,
 
   // free list
   output logic [15:0]                stream_free_valid,
@@ -169,7 +167,7 @@ module retire_unit #(
     end
   end
 
-  // confirmations release the counters one cycle later
+  // confirmations release the hazard buckets one cycle later
   logic [3:0] match_stream;
 
   always_comb begin
@@ -183,16 +181,13 @@ module retire_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc_confirm_valid <= 1'b0;
       posted_confirm_valid <= 1'b0;
     end else begin
-      pc_confirm_valid <= |confirm_match;
       posted_confirm_valid <= |(confirm_match & confirm_posted);
     end
   end
 
   always_ff @(posedge clk) begin
-    pc_confirm_stream <= match_stream;
     posted_confirm_port <= match_stream[3:1];
     posted_confirm_bucket <= confirm_bucket[match_stream];
   end
@@ -406,8 +401,19 @@ module retire_unit #(
   assign return_slice = second_valid ? second_slice : third_slice;
   assign return_last = third_valid;
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // checks
-  one_link_write : assert property (@(posedge clk) !rst_n || ((stream_link_write & (stream_link_write - 1'b1)) == '0));
-  reads_apart : assert property (@(posedge clk) !rst_n || !(select_valid && second_valid));
+  one_link_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((stream_link_write & (stream_link_write - 1'b1)) == '0));
+  reads_apart : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !(select_valid && second_valid));
 
 endmodule

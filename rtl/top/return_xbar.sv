@@ -1,5 +1,5 @@
 module return_xbar #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLICES = ENTRIES_PER_PORT / 16,
   localparam int SLICE_W = $clog2(SLICES)
 ) (
@@ -30,6 +30,17 @@ module return_xbar #(
   output logic [255:0]             ret_data,
   output logic                     ret_last
 );
+
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
 
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] attributes;
@@ -103,7 +114,7 @@ module return_xbar #(
 
     assign credit_ok[p] = credits[p] >= 4'd2;
 
-    credit_bound : assert property (@(posedge clk) !rst_n || (credits[p] <= 4'(lubina_pkg::RETURN_CREDITS)));
+    credit_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) (credits[p] <= 4'(lubina_pkg::RETURN_CREDITS)));
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module stream_window #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int COUNT_W = $clog2(ENTRIES_PER_PORT + 1)
 ) (
@@ -273,10 +273,21 @@ module stream_window #(
     end
   end
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // checks
-  window_fits : assert property (@(posedge clk) !rst_n || (count <= 4'(W)));
-  free_only_offered : assert property (@(posedge clk) !rst_n || !free_ack || free_valid);
-  one_confirm_match : assert property (@(posedge clk) !rst_n || ((confirm_hit & (confirm_hit - 1'b1)) == '0));
-  return_only_pending : assert property (@(posedge clk) !rst_n || !link_return_valid || !list_head_loaded);
+  window_fits : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) (count <= 4'(W)));
+  free_only_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !free_ack || free_valid);
+  one_confirm_match : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((confirm_hit & (confirm_hit - 1'b1)) == '0));
+  return_only_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !link_return_valid || !list_head_loaded);
 
 endmodule

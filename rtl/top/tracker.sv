@@ -1,9 +1,10 @@
 module tracker #(
-  parameter  int ENTRIES_PER_PORT = 64,
+  parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
   localparam int SLICES = ENTRIES_PER_PORT / 16,
   localparam int SLICE_W = $clog2(SLICES),
-  localparam int E = ENTRIES_PER_PORT
+  localparam int E = ENTRIES_PER_PORT,
+  localparam int FILE_ROWS = 8 * ((ENTRIES_PER_PORT + SLICES - 1) / SLICES)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -50,8 +51,21 @@ module tracker #(
   output logic [SLICES-1:0][63:0]  link_read_data
 );
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // done flags, one pair per entry
-  logic [7:0][E-1:0] pc_done;
+  // the p/c flags are one flat vector, since Icarus takes no variable index into an array
+  // whose elements are driven one by one
+  logic [8*E-1:0]    pc_done;
   logic [7:0]        alloc_port_hot;
   logic [E-1:0]      alloc_slot_hot;
   logic [7:0]        pc_port_hot;
@@ -98,12 +112,12 @@ module tracker #(
 
       // cleared when the entry is allocated, before any lookup can read it
       always_ff @(posedge clk) begin
-        pc_done[p][s] <= pc_set | (pc_done[p][s] & ~clear);
+        pc_done[p * E + s] <= pc_set | (pc_done[p * E + s] & ~clear);
       end
     end
   end
 
-  assign lookup_done = pc_done[lookup_port][lookup_slot];
+  assign lookup_done = pc_done[32'(lookup_port) * E + 32'(lookup_slot)];
 
   // attribute word: [45:0] line address, [53:46] die tag, [54] stream, [56:55] type,
   // [60:57] read status, written with the last beat of the read result
@@ -119,7 +133,9 @@ module tracker #(
     assign attr_data = attr_mine ? {7'd0, attr_write_data} : {3'd0, status_write_data[k], 57'd0};
     assign attr_mask = attr_mine ? {7'd0, {57{1'b1}}} : {3'd0, 4'hF, 57'd0};
 
-    rf_128x64 u_attr (
+    rf_128x64 #(
+      .ROWS (FILE_ROWS)
+    ) u_attr (
       .clk           (clk),
       .read_enable   (attr_read_valid & (attr_read_slice == SLICE_W'(k))),
       .read_address  (attr_read_row),
@@ -130,7 +146,9 @@ module tracker #(
       .write_mask    (attr_mask)
     );
 
-    rf_128x64 u_link (
+    rf_128x64 #(
+      .ROWS (FILE_ROWS)
+    ) u_link (
       .clk           (clk),
       .read_enable   (link_read_valid & (link_read_slice == SLICE_W'(k))),
       .read_address  (link_read_row),
@@ -142,7 +160,7 @@ module tracker #(
     );
 
     // the result store defers a status write while the issue side owns the port
-    status_after_issue : assert property (@(posedge clk) !rst_n || !(attr_mine && status_write_valid[k]));
+    status_after_issue : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !(attr_mine && status_write_valid[k]));
   end
 
 endmodule
