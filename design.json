@@ -229,10 +229,17 @@
   "model": "model/*.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rob_port"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/lubina_rob/settings.tcl",
+    "sdc": [
+      "constraints/lubina_rob/func.sdc",
+      "constraints/lubina_rob/shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_issue_rate",
     "claimed": null

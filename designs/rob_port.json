@@ -80,7 +80,13 @@
   "model": "model/*.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rob_port/settings.tcl",
+    "sdc": [
+      "constraints/rob_port/func.sdc",
+      "constraints/rob_port/shift.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
