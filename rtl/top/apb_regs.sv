@@ -174,15 +174,37 @@ module apb_regs (
     .sync_out (request_core)
   );
 
+  // port status in two register stages, one beside each partition and one here, so that
+  // the held read index only selects among nearby registers within its crossing bound
+  logic [7:0]       near_error;
+  logic [7:0][2:0]  near_cause;
+  logic [7:0][15:0] near_rx_count;
+  logic [7:0][15:0] near_tx_count;
+  logic [7:0]       held_error;
+  logic [7:0][2:0]  held_cause;
+  logic [7:0][15:0] held_rx_count;
+  logic [7:0][15:0] held_tx_count;
+
+  always_ff @(posedge core_clk) begin
+    near_error <= rx_error;
+    near_cause <= rx_cause;
+    near_rx_count <= rx_count;
+    near_tx_count <= tx_count;
+    held_error <= near_error;
+    held_cause <= near_cause;
+    held_rx_count <= near_rx_count;
+    held_tx_count <= near_tx_count;
+  end
+
   assign port = request_index[4:2];
 
   always_comb begin
     core_data = '0;
     if (request_index[5]) begin
       case (request_index[1:0])
-        2'd0: core_data = {28'd0, rx_cause[port], rx_error[port]};
-        2'd1: core_data = {16'd0, rx_count[port]};
-        default: core_data = {16'd0, tx_count[port]};
+        2'd0: core_data = {28'd0, held_cause[port], held_error[port]};
+        2'd1: core_data = {16'd0, held_rx_count[port]};
+        default: core_data = {16'd0, held_tx_count[port]};
       endcase
     end else begin
       core_data = {14'd0, outstanding, 7'd0, sync_done};

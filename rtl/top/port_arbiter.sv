@@ -197,17 +197,22 @@ module port_arbiter #(
       if (new_found && !any_extend && !any_owed && has_credit) begin
         round_robin <= 3'(visit_index + 3'd1);
       end
+      // the view of a port under grant still shows the granted header, so its type
+      // needs no copy of the grant
       for (int p = 0; p < 8; p++) begin
-        granted_read[p] <= new_grant[p] & (view_type[p] == lubina_pkg::TYPE_READ);
+        granted_read[p] <= view_type[p] == lubina_pkg::TYPE_READ;
       end
       slot_take <= transfer & ~middle;
       credit_refund <= |(ing_ready & ~ing_valid);
     end
   end
 
+  // The slot is copied while the first beat is on offer, from the port's own ready, so
+  // that the grant does not fan out to these registers. The next slot holds until the
+  // transfer is counted.
   for (genvar p = 0; p < 8; p++) begin : slots
     always_ff @(posedge clk) begin
-      if (new_grant[p]) begin
+      if (ing_ready[p] && !middle[p]) begin
         transaction_slot[p] <= next_slot[p];
       end
     end

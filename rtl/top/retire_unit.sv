@@ -73,13 +73,27 @@ module retire_unit #(
   // event decode
   logic [2:0]        done_port;
   logic [SLOT_W-1:0] done_slot;
-  logic [2:0]        confirm_port;
-  logic [SLOT_W-1:0] confirm_slot;
 
   assign done_port = pc_done_tag[SLOT_W +: 3];
   assign done_slot = pc_done_tag[SLOT_W-1:0];
-  assign confirm_port = confirm_tag[SLOT_W +: 3];
-  assign confirm_slot = confirm_tag[SLOT_W-1:0];
+
+  // confirmations arrive from the fabric field, so they are registered here first
+  logic [7:0]        confirm_port_hot;
+  logic [2:0]        confirm_port;
+  logic [SLOT_W-1:0] confirm_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirm_port_hot <= '0;
+    end else begin
+      confirm_port_hot <= confirm_valid ? 8'(1) << confirm_tag[SLOT_W +: 3] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    confirm_port <= confirm_tag[SLOT_W +: 3];
+    confirm_slot <= confirm_tag[SLOT_W-1:0];
+  end
 
   // streams
   logic [15:0]              ack_valid;
@@ -112,7 +126,7 @@ module retire_unit #(
       .append_bucket      (append_bucket),
       .done_valid         (pc_done_valid & (done_port == 3'(s / 2))),
       .done_slot          (done_slot),
-      .confirm_valid      (confirm_valid & (confirm_port == 3'(s / 2))),
+      .confirm_valid      (confirm_port_hot[s / 2]),
       .confirm_slot       (confirm_slot),
       .confirm_match      (confirm_match[s]),
       .confirm_posted     (confirm_posted[s]),
@@ -138,9 +152,16 @@ module retire_unit #(
   end
 
   // one acknowledgement per cycle, round robin over the streams
-  logic [3:0] ack_round_robin;
-  logic [3:0] ack_stream;
-  logic       ack_found;
+  // The choice goes into a two-entry queue here, and only the queue head travels to the
+  // fabric registers. Room is taken from the queue's own state, so that the fabric's ready
+  // never reaches the window scan.
+  logic [3:0]             ack_round_robin;
+  logic [3:0]             ack_stream;
+  logic                   ack_found;
+  logic                   ack_take;
+  logic [1:0]             queue_valid;
+  logic [1:0][SLOT_W+2:0] queue_tag;
+  logic [SLOT_W+2:0]      chosen_tag;
 
   round_robin #(
     .WIDTH (16)
@@ -151,31 +172,62 @@ module retire_unit #(
     .index   (ack_stream)
   );
 
+  assign ack_take = ack_found & ~queue_valid[1];
+  assign chosen_tag = {ack_stream[3:1], ack_slot[ack_stream]};
+
   always_comb begin
     ack_grant = '0;
-    ack_grant[ack_stream] = ack_found & ack_ready;
+    ack_grant[ack_stream] = ack_take;
   end
-
-  assign ack_push = ack_found & ack_ready;
-  assign ack_tag = 10'({ack_stream[3:1], ack_slot[ack_stream]});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_round_robin <= '0;
-    end else if (ack_push) begin
+    end else if (ack_take) begin
       ack_round_robin <= 4'(ack_stream + 4'd1);
     end
   end
 
+  // acknowledgement queue, position 0 is the head
+  logic       queue_pop;
+  logic       keep_head;
+  logic       keep_tail;
+
+  assign queue_pop = queue_valid[0] & ack_ready;
+  assign keep_head = queue_pop ? queue_valid[1] : queue_valid[0];
+  assign keep_tail = queue_valid[1] & ~queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid[0] <= keep_head | ack_take;
+      queue_valid[1] <= keep_tail | (keep_head & ack_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_tag[0] <= queue_valid[1] ? queue_tag[1] : chosen_tag;
+    end else if (!queue_valid[0]) begin
+      queue_tag[0] <= chosen_tag;
+    end
+    if (!keep_tail) begin
+      queue_tag[1] <= chosen_tag;
+    end
+  end
+
+  assign ack_push = queue_pop;
+  assign ack_tag = 10'(queue_tag[0]);
+
   // confirmations release the hazard buckets one cycle later
-  logic [3:0] match_stream;
+  // at most one window holds the confirmed slot, so its bucket alone is nonzero
+  logic [3:0] match_bucket;
 
   always_comb begin
-    match_stream = '0;
+    match_bucket = '0;
     for (int s = 0; s < 16; s++) begin
-      if (confirm_match[s]) begin
-        match_stream = match_stream | 4'(s);
-      end
+      match_bucket = match_bucket | confirm_bucket[s];
     end
   end
 
@@ -188,8 +240,8 @@ module retire_unit #(
   end
 
   always_ff @(posedge clk) begin
-    posted_confirm_port <= match_stream[3:1];
-    posted_confirm_bucket <= confirm_bucket[match_stream];
+    posted_confirm_port <= confirm_port;
+    posted_confirm_bucket <= match_bucket;
   end
 
   // refill from the link register files, one read per cycle

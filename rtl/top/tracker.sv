@@ -73,8 +73,21 @@ module tracker #(
   logic [7:0]        clear_port_hot;
   logic [E-1:0]      clear_slot_hot;
 
-  assign alloc_port_hot = alloc_valid ? 8'(1) << alloc_port : '0;
-  assign alloc_slot_hot = E'(1) << alloc_slot;
+  // The allocation comes from the arbiter's stages along the strip, so it is registered
+  // before it clears the flags. The clear then lands one edge after the allocation, still
+  // well before the entry's first response or lookup.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_port_hot <= '0;
+    end else begin
+      alloc_port_hot <= alloc_valid ? 8'(1) << alloc_port : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot_hot <= E'(1) << alloc_slot;
+  end
+
   assign pc_port_hot = pc_done_valid ? 8'(1) << pc_done_port : '0;
   assign pc_slot_hot = E'(1) << pc_done_slot;
   assign clear_port_hot = read_clear_valid ? 8'(1) << read_clear_port : '0;
