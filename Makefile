@@ -4,11 +4,18 @@ SHELL := bash
 .PHONY: FORCE
 .SECONDARY:
 
-# tools, pinned to four cores and a fixed thread count so that runs repeat exactly
+# tools at a fixed thread count, so that runs repeat exactly. CPUS and ROUTE_CPUS may pin them
+# to a core set; left empty, runs side by side share the machine.
 THREADS := 4
-CPUS ?= 0-3
-OPENROAD := taskset -c $(CPUS) openroad -threads $(THREADS) -no_init -no_splash -exit
-YOSYS := taskset -c $(CPUS) yosys
+CPUS ?=
+PIN = $(if $(1),taskset -c $(1))
+OPENROAD := $(call PIN,$(CPUS)) openroad -threads $(THREADS) -no_init -no_splash -exit
+# detailed routing alone takes eight
+ROUTE_THREADS := 8
+ROUTE_CPUS ?=
+OPENROAD_ROUTE := $(call PIN,$(ROUTE_CPUS)) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+KLAYOUT := $(call PIN,$(CPUS)) klayout
+YOSYS := $(call PIN,$(CPUS)) yosys
 TOOL_VERSIONS := $(shell yosys -V) $(shell openroad -version)
 STAMP := python3 flow/common/stamp.py --text "$(TOOL_VERSIONS) $(THREADS)"
 TIMED = /usr/bin/time -o $(@D)/logs/$(basename $(@F)).time -f "%e s %M kB"
@@ -18,6 +25,12 @@ LOG = > $(@D)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(@D)/logs/$(basenam
 # when that hash changes, so a stage reruns on new content and never on a new date alone.
 
 all: rob_port
+
+# cell views of the kit, for streaming
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 ## flow: rob_port partition
 
@@ -33,6 +46,17 @@ PORT_GLOBAL_PLACE_IN := $(PORT)/floorplan.odb $(PORT_OPEN) flow/common/global_pl
 PORT_PLACE_IN := $(PORT)/global_place.odb $(PORT_OPEN) flow/common/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/rob_port/func.sdc
 PORT_VIEWS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/views.tcl constraints/rob_port/func.sdc
+PORT_CTS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
+  constraints/rob_port/func.sdc
+PORT_GLOBAL_ROUTE_IN := $(PORT)/cts.odb $(PORT_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/rob_port/func.sdc
+PORT_ROUTE_IN := $(PORT)/global_route.odb $(PORT_OPEN) flow/common/route.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/rob_port/func.sdc
+PORT_FINAL_IN := $(PORT)/route.odb $(PORT_OPEN) flow/common/final.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/rob_port/func.sdc
+PORT_GDS_IN := $(PORT)/final.def $(CELL_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
+PORT_FINAL_VIEWS_IN := $(PORT)/final.odb $(PORT)/final.spef $(PORT_OPEN) flow/common/final_views.tcl \
+  constraints/rob_port/func.sdc
 PORT_CHECK_IN := $(PORT_OPEN) flow/common/check_constraints.tcl flow/common/checks.tcl
 
 rob_port: rob_port-views rob_port-checks
@@ -40,11 +64,20 @@ rob_port-synth: $(PORT)/synth.v
 rob_port-floorplan: $(PORT)/floorplan.odb
 rob_port-global-place: $(PORT)/global_place.odb
 rob_port-place: $(PORT)/place.odb
+rob_port-cts: $(PORT)/cts.odb
+rob_port-global-route: $(PORT)/global_route.odb
+rob_port-route: $(PORT)/route.odb
+rob_port-final: $(PORT)/final.odb
+rob_port-gds: $(PORT)/final.gds
+rob_port-final-views: $(PORT)/final_views/rob_port.lef $(PORT)/final_views/rob_port_ss.lib \
+  $(PORT)/final_views/rob_port_ff.lib
+rob_port-handoff: rob_port-gds rob_port-final-views $(PORT)/route_layout.png
 rob_port-views: $(PORT)/views/rob_port.lef $(PORT)/views/rob_port_ss.lib $(PORT)/views/rob_port_ff.lib
 rob_port-checks: $(PORT)/checks/global_place_func.ok $(PORT)/checks/global_place_shift.ok
 rob_port-place-checks: $(PORT)/checks/place_func.ok $(PORT)/checks/place_shift.ok
-.PHONY: rob_port rob_port-synth rob_port-floorplan rob_port-global-place rob_port-place rob_port-views \
-  rob_port-checks rob_port-place-checks
+.PHONY: rob_port rob_port-synth rob_port-floorplan rob_port-global-place rob_port-place rob_port-cts rob_port-views \
+  rob_port-checks rob_port-place-checks rob_port-global-route rob_port-route rob_port-final rob_port-gds \
+  rob_port-final-views rob_port-handoff
 
 $(PORT)/synth.stamp: $(PORT_SYNTH_IN) FORCE
 	@$(STAMP) $@ --text "$(PORT_RTL)" $(PORT_SYNTH_IN)
@@ -73,6 +106,61 @@ $(PORT)/place.stamp: $(PORT_PLACE_IN) FORCE
 $(PORT)/place.odb: $(PORT)/place.stamp
 	@mkdir -p $(@D)/logs
 	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/place.tcl $(LOG)
+
+$(PORT)/cts.stamp: $(PORT_CTS_IN) FORCE
+	@$(STAMP) $@ $(PORT_CTS_IN)
+
+$(PORT)/cts.odb: $(PORT)/cts.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/cts.tcl $(LOG)
+
+$(PORT)/global_route.stamp: $(PORT_GLOBAL_ROUTE_IN) FORCE
+	@$(STAMP) $@ $(PORT_GLOBAL_ROUTE_IN)
+
+$(PORT)/global_route.odb: $(PORT)/global_route.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/global_route.tcl $(LOG)
+
+$(PORT)/route.stamp: $(PORT_ROUTE_IN) FORCE
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" $(PORT_ROUTE_IN)
+
+$(PORT)/route.odb: $(PORT)/route.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/common/route.tcl $(LOG)
+
+# fill, final database, netlist, DEF for streaming and parasitics
+$(PORT)/final.stamp: $(PORT_FINAL_IN) FORCE
+	@$(STAMP) $@ $(PORT_FINAL_IN)
+
+$(PORT)/final.odb: $(PORT)/final.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/final.tcl $(LOG)
+
+$(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef: $(PORT)/final.odb
+
+# The layout tool finds the LEF files relative to the DEF's folder, so the technology file
+# is written there.
+$(PORT)/gds.stamp: $(PORT_GDS_IN) FORCE
+	@$(STAMP) $@ $(PORT_GDS_IN)
+
+$(PORT)/final.gds: $(PORT)/gds.stamp
+	@mkdir -p $(@D)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(@D)
+	/usr/bin/time -o $(@D)/logs/gds.time -f "%e s %M kB" $(KLAYOUT) -zz -rd design_name=rob_port \
+	  -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# views of the routed partition for the top, each corner in a session of its own
+$(PORT)/final_views.stamp: $(PORT_FINAL_VIEWS_IN) FORCE
+	@$(STAMP) $@ $(PORT_FINAL_VIEWS_IN)
+
+$(PORT)/final_views/rob_port_%.lib: $(PORT)/final_views.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_CORNER=$* $(TIMED) $(OPENROAD) flow/common/final_views.tcl $(LOG)
+
+$(PORT)/final_views/rob_port.lef: $(PORT)/final_views/rob_port_ss.lib
 
 # flow checks: unconstrained endpoints and constraints that match nothing, by mode
 $(PORT)/checks/global_place_%.stamp: $(PORT)/global_place.odb constraints/rob_port/%.sdc $(PORT_CHECK_IN) FORCE
@@ -109,6 +197,15 @@ $(PORT)/layout.png: $(PORT)/picture.stamp
 
 rob_port-picture: $(PORT)/layout.png
 .PHONY: rob_port-picture
+
+$(PORT)/route_picture.stamp: $(PORT)/final.odb flow/common/picture.tcl $(PORT_OPEN) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PORT)/route_layout.png: $(PORT)/route_picture.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_STAGE=final FLOW_PICTURE=$(PORT)/route_layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(TIMED) $(OPENROAD) flow/common/picture.tcl $(LOG)
+	convert $(PORT)/route_layout_full.png -colors 32 $@
 
 ## flow: continuous integration
 

@@ -78,16 +78,20 @@ The retire unit keeps these rules cycle by cycle. Most were fixed with the
 pipeline model, which differs in moving the head past the whole leading run of
 confirmed positions in one cycle.
 
-* A response or confirmation is seen by the retire unit one cycle after the
-  edge that writes it. A single-beat response marks its entry done on the edge
+* A response is seen by the retire unit one cycle after the edge that writes
+  it. A confirmation is registered once more in the retire unit (port decoded,
+  slot kept) before it reaches the windows and buckets, so it is seen two
+  cycles after it is taken from ``fab_done``. A single-beat response marks its entry done on the edge
   after its input register takes it and is not written to the banks. A read is
   done on the edge that writes its second beat.
 * A P/C entry counts as unconfirmed from its allocation to its confirmation.
   In each stream the oldest eligible window position is acknowledged, and one
   acknowledgement per cycle is chosen round-robin over the streams. The entry
-  is marked acknowledged when it is loaded into the ``fab_ack`` register and
-  retires at the transfer, so it keeps blocking younger entries and reads while
-  ``fab_ack_ready`` is low.
+  is marked acknowledged when it enters a two-entry acknowledgement queue
+  beside the windows. The queue's head is passed to the ``fab_ack`` register,
+  so an acknowledgement leaves one cycle after it is chosen. The queue's room
+  comes from its own state, so ``fab_ack_ready`` never reaches the window scan.
+  The entry keeps blocking younger entries and reads until its confirmation.
 * The head moves past at most one confirmed position per cycle, in step with
   the free list, which takes back one slot per port per cycle. A slot returns
   only when the head passes it, and it can be allocated from the next cycle.
