@@ -72,7 +72,8 @@ rob_port-gds: $(PORT)/final.gds
 rob_port-final-views: $(PORT)/final_views/rob_port.lef $(PORT)/final_views/rob_port_ss.lib \
   $(PORT)/final_views/rob_port_ff.lib
 rob_port-handoff: rob_port-gds rob_port-final-views $(PORT)/route_layout.png
-rob_port-views: $(PORT)/views/rob_port.lef $(PORT)/views/rob_port_ss.lib $(PORT)/views/rob_port_ff.lib
+rob_port-views: $(PORT)/views/rob_port.lef $(PORT)/views/rob_port_ss.lib $(PORT)/views/rob_port_tt.lib \
+  $(PORT)/views/rob_port_ff.lib
 rob_port-checks: $(PORT)/checks/global_place_func.ok $(PORT)/checks/global_place_shift.ok
 rob_port-place-checks: $(PORT)/checks/place_func.ok $(PORT)/checks/place_shift.ok
 .PHONY: rob_port rob_port-synth rob_port-floorplan rob_port-global-place rob_port-place rob_port-cts rob_port-views \
@@ -240,7 +241,7 @@ signoff-function-rob_port:
 signoff-early-rob_port: $(PORT)/global_place.odb
 	signoff run signoff/rob_port.toml --early $(PORT)/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/rob_port_early
 
-signoff-early-lubina_rob: $(TOP)/synth.v
+signoff-early-lubina_rob: $(TOP)/synth.v rob_port-views
 	signoff run signoff/lubina_rob.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out build/ci/lubina_rob_early
 
 unit-tests: $(PORT)/global_place.odb

@@ -236,8 +236,7 @@
   "flow": {
     "config": "flow/lubina_rob/settings.tcl",
     "sdc": [
-      "constraints/lubina_rob/func.sdc",
-      "constraints/lubina_rob/shift.sdc"
+      "constraints/lubina_rob/func.sdc"
     ]
   },
   "goal": {

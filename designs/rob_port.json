@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/rob_port/settings.tcl",
     "sdc": [
-      "constraints/rob_port/func.sdc",
-      "constraints/rob_port/shift.sdc"
+      "constraints/rob_port/func.sdc"
     ]
   },
   "goal": null,

@@ -28,7 +28,7 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "rob_port"
 lef = "build/rob_port/views/rob_port.lef"
 gds = "build/rob_port/final.gds"
-lib = { slow = "build/rob_port/views/rob_port_ss.lib", fast = "build/rob_port/views/rob_port_ff.lib" }
+lib = { slow = "build/rob_port/views/rob_port_ss.lib", typical = "build/rob_port/views/rob_port_tt.lib", fast = "build/rob_port/views/rob_port_ff.lib" }
 
 # shift mode budgets on the functional ports
 [[timing.port]]

@@ -6,7 +6,8 @@ TOP := build/lubina_rob
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 PARTITION_VIEWS ?= $(PORT)/views
 TOP_ENV := FLOW_DESIGN=lubina_rob FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS)
-TOP_VIEWS := $(PARTITION_VIEWS)/rob_port.lef $(PARTITION_VIEWS)/rob_port_ss.lib $(PARTITION_VIEWS)/rob_port_ff.lib
+TOP_VIEWS := $(PARTITION_VIEWS)/rob_port.lef $(PARTITION_VIEWS)/rob_port_ss.lib $(PARTITION_VIEWS)/rob_port_tt.lib \
+  $(PARTITION_VIEWS)/rob_port_ff.lib
 TOP_OPEN := flow/common/open.tcl flow/common/platform.tcl flow/lubina_rob/settings.tcl $(TOP_VIEWS)
 TOP_SYNTH_IN := $(TOP_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/platform.tcl \
   flow/lubina_rob/settings.tcl $(PARTITION_VIEWS)/rob_port_ss.lib
