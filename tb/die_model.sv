@@ -35,6 +35,7 @@ module die_model
   longint current_flit [2];
   bit second_word [2];
   bit stalled = 0;
+  int stall_group = 1;
   longint halt_flit = 0;
 
   // link credits
@@ -156,11 +157,12 @@ module die_model
     number = next_flit[group];
     if (number >= tail) return;
     slot = int'(number % RING);
-    if (group == 1 && (stalled || ring_fault[slot] == FAULT_STALL_B)) begin
+    if (stalled ? group == stall_group : ring_fault[slot] == (group == 1 ? FAULT_STALL_B : FAULT_STALL_A)) begin
       stalled = 1;
+      stall_group = group;
       return;
     end
-    if (!(group == 0 && stalled) && !may_start(group, number)) return;
+    if (!stalled && !may_start(group, number)) return;
 
     word_out[group] = ring_flit[slot][group*128 +: 64];
     valid_out[group] = 1;
@@ -213,17 +215,20 @@ module die_model
       pick = random_range(0, 99);
       kind = pick < mix_read ? TYPE_READ : pick < mix_read + mix_posted ? TYPE_POSTED : TYPE_COMPLETION;
       if ((kind == TYPE_READ ? die_reads[PORT].size() : die_posted[PORT].size()) >= 4) continue;
-      id = new_txn(PORT, random_range(0, 1), kind, kind == TYPE_POSTED || (kind == TYPE_COMPLETION && chance(50)),
+      id = new_txn(PORT, random_range(0, 1), kind,
+                   kind == TYPE_POSTED || (kind == TYPE_COMPLETION && chance(completion_data)),
                    port_line(PORT, random_range(0, line_span - 1)));
       if (id < 0) break;
       die_push(id);
     end
   endfunction
 
-  // posted writes and completions may pass reads, a read never passes an older one of them
+  // posted writes and completions may pass reads, a read never passes an older one of them. A die told to overrun
+  // sends one transaction more than its credits allow.
   function automatic int choose();
-    bit posted_ready = die_posted[PORT].size() > 0 && posted_credits > 0;
-    bit read_ready = die_reads[PORT].size() > 0 && read_credits > 0;
+    bit overrun = fault_request[PORT] == FAULT_OVERRUN;
+    bit posted_ready = die_posted[PORT].size() > 0 && (posted_credits > 0 || overrun);
+    bit read_ready = die_reads[PORT].size() > 0 && (read_credits > 0 || overrun);
     if (posted_ready) return die_posted[PORT].pop_front();
     if (read_ready && (die_posted[PORT].size() == 0 || txn[die_posted[PORT][0]].born > txn[die_reads[PORT][0]].born))
       return die_reads[PORT].pop_front();
@@ -247,6 +252,7 @@ module die_model
     int flits = txn[id].has_data ? 3 : 1;
     int fault = fault_request[PORT];
     logic [255:0] flit;
+    if (fault == FAULT_OVERRUN && (txn[id].kind == TYPE_READ ? read_credits : posted_credits) > 0) fault = FAULT_NONE;
     txn[id].framed = 1;
     txn[id].framed_cycle = cycle;
     txn[id].seq = link_seq[PORT]++;
@@ -268,7 +274,7 @@ module die_model
       if (fault == FAULT_KIND && number == 0) flit = make_flit(8'h07, 24'h0, flit[207:0]);
       if (fault == FAULT_CRC && number == flits / 2) flit[240] = ~flit[240];
       put_flit(flit, id, number == 0, number == flits - 1,
-               number == 0 && fault != FAULT_CRC && fault != FAULT_KIND ? fault : FAULT_NONE);
+               number == 0 && fault != FAULT_CRC && fault != FAULT_KIND && fault != FAULT_OVERRUN ? fault : FAULT_NONE);
     end
   endfunction
 
@@ -301,6 +307,7 @@ module die_model
       default: tx_ready = links_open && chance(70);
     endcase
     pack();
+    credits_seen[PORT] = '{posted_credits, read_credits};
   end
 
   // receiving

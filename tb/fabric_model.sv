@@ -61,6 +61,7 @@ module fabric_model
 
   int sync_state = SYNC_RESET;
   longint release_cycle = 0;
+  longint request_low_cycle = -1;
   bit sync_req_seen = 0;
   bit sync_req_since_release = 0;
 
@@ -473,13 +474,16 @@ module fabric_model
   function automatic void drive_sync();
     case (sync_state)
       SYNC_DRAIN: begin
-        if (sync_req_seen && stale_answer_tags.size() == 0 && stale_done_tags.size() == 0 && !answer_busy) begin
+        if (sync_req_seen && stale_answer_tags.size() == 0 && stale_done_tags.size() == 0 && !answer_busy
+            && cycle >= release_cycle + sync_ack_delay) begin
           fab_sync_ack = 1;
           sync_state = SYNC_ACKED;
+          request_low_cycle = -1;
         end
       end
       SYNC_ACKED: begin
-        if (!sync_req_seen) begin
+        if (!sync_req_seen && request_low_cycle < 0) request_low_cycle = cycle;
+        if (!sync_req_seen && cycle >= request_low_cycle + sync_drop_delay) begin
           fab_sync_ack = 0;
           sync_state = SYNC_DONE;
         end
@@ -494,11 +498,16 @@ module fabric_model
     if (sync_state == SYNC_DONE && !sync_done) begin
       issue_allowed = 1;
       sync_done = 1;
+      sync_done_cycle = cycle;
       release_void_tags();
     end
     if (sync_state == SYNC_DRAIN && !sync_req_since_release && cycle == release_cycle + 40)
       fail("no fab_sync_req within 40 cycles of the core reset release");
     if (sync_state == SYNC_DONE && fab_sync_req) fail("fab_sync_req raised again without a core reset");
+    if (sync_state == SYNC_DRAIN && sync_req_since_release && !fab_sync_req)
+      fail("fab_sync_req fell before fab_sync_ack rose");
+    if (sync_state == SYNC_ACKED && request_low_cycle >= 0 && fab_sync_req)
+      fail("fab_sync_req rose again while fab_sync_ack was high");
   endfunction
 
   function automatic logic ready_in(int mode);

@@ -158,9 +158,10 @@ module lubina_rob_tb;
     );
   end
 
+  // the fabric stop shares core_rst_n, and like the proxy it ignores it in scan mode
   fabric_model u_fabric (
     .core_clk,
-    .core_rst_n,
+    .core_rst_n(core_rst_n | scan_mode),
     .fab_req_valid,
     .fab_req_hdr,
     .fab_req_tag,
@@ -364,6 +365,34 @@ module lubina_rob_tb;
       if (!port_enabled[port]) enable_changed[port] = cycle;
       port_enabled[port] = 1;
     end
+  endtask
+
+  // every reset asserted and released in scan mode with scan_en low. The mode changes while the clocks that it swaps
+  // are low, so that the muxes make no extra edge.
+  task automatic scan_resets();
+    @(negedge core_clk);
+    #0.1;
+    scan_mode = 1;
+    repeat (2) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    for (int group = 0; group < 2 * PORTS; group++) rx_reset_hold[group] = 3 * RX_RESET_MIN;
+    repeat (4) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    repeat (4) begin
+      #5.0 scan_clk = 1;
+      #5.0 scan_clk = 0;
+    end
+    @(negedge core_clk);
+    #0.1;
+    scan_mode = 0;
   endtask
 
   // waiting
@@ -748,9 +777,6 @@ module lubina_rob_tb;
     int second_read;
     int data_write;
     int flag_write;
-    int other_read;
-    int same_read;
-    int hazard_read;
     int first;
     int second;
     int third;
@@ -758,6 +784,15 @@ module lubina_rob_tb;
     int fifth;
     int sixth;
     int younger;
+    int heads [$];
+    int in_window [$];
+    int beyond [$];
+    int id;
+    int scrambled;
+    int held_writes [PORTS];
+    int other_reads [PORTS];
+    int same_reads [PORTS];
+    int hazard_reads [PORTS];
     longint ready;
     longint wait_worst;
     start(0, 0);
@@ -826,30 +861,43 @@ module lubina_rob_tb;
         fail("a read of the data line when the flag took effect did not return the new data");
     end
 
-    // a read waits for its own stream and its hazard bucket only, and younger posted writes and completions pass it
-    // (address_hazard)
+    // a read waits for its own stream and its hazard bucket only, and younger posted writes and completions pass it,
+    // on every port at once (address_hazard)
     read_latency_min = 4;
     read_latency_max = 12;
-    hold_done[2] = 1;
-    write = send(2, 0, TYPE_POSTED, 1, line_for(2, 3, 0, 5));
-    wait_acked(write, 300, "stream hold");
-    other_read = send(2, 1, TYPE_READ, 0, line_for(2, 9, 1, 6));
-    same_read = send(2, 0, TYPE_READ, 0, line_for(2, 10, 2, 7));
-    hazard_read = send(2, 1, TYPE_READ, 0, txn[write].line);
-    wait_issued(other_read, 300, "a read of the other stream behind an unconfirmed posted write");
     batch.delete();
-    for (int index = 0; index < 4; index++)
-      batch.push_back(send(2, index % 2, index < 2 ? TYPE_POSTED : TYPE_COMPLETION, 1,
-                           line_for(2, 11 + index, index % 4, 20 + index)));
+    for (int port = 0; port < PORTS; port++) begin
+      hold_done[port] = 1;
+      held_writes[port] = send(port, 0, TYPE_POSTED, 1, line_for(port, 3, port % 4, 5));
+    end
+    for (int port = 0; port < PORTS; port++) wait_acked(held_writes[port], 300, "stream hold");
+    for (int port = 0; port < PORTS; port++) begin
+      other_reads[port] = send(port, 1, TYPE_READ, 0, line_for(port, 9, 1, 6));
+      same_reads[port] = send(port, 0, TYPE_READ, 0, line_for(port, 10, 2, 7));
+      hazard_reads[port] = send(port, 1, TYPE_READ, 0, txn[held_writes[port]].line);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_issued(other_reads[port], 300, "a read of the other stream behind an unconfirmed posted write");
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        batch.push_back(send(port, index % 2, index < 2 ? TYPE_POSTED : TYPE_COMPLETION, 1,
+                             line_for(port, 11 + index, index % 4, 20 + index)));
     foreach (batch[index]) wait_issued(batch[index], 300, "a posted write or completion behind held reads");
     wait_cycles(100);
-    if (txn[same_read].issued) fail("a read issued while an older posted write of its stream was unconfirmed");
-    if (txn[hazard_read].issued) fail("a read issued while a posted write of the port to its line was unconfirmed");
-    hold_done[2] = 0;
-    wait_complete(same_read, 600, "stream hold");
-    wait_complete(hazard_read, 600, "stream hold");
+    for (int port = 0; port < PORTS; port++) begin
+      if (txn[same_reads[port]].issued)
+        fail($sformatf("port %0d: a read issued while an older posted write of its stream was unconfirmed", port));
+      if (txn[hazard_reads[port]].issued)
+        fail($sformatf("port %0d: a read issued while a posted write of the port to its line was unconfirmed", port));
+      hold_done[port] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_complete(same_reads[port], 600, "stream hold");
+      wait_complete(hazard_reads[port], 600, "stream hold");
+      if (txn[hazard_reads[port]].result != txn[held_writes[port]].data)
+        fail($sformatf("port %0d: a read held by its hazard bucket did not return the write's data", port));
+    end
     foreach (batch[index]) wait_complete(batch[index], 600, "stream hold");
-    if (txn[hazard_read].result != txn[write].data) fail("a read held by its hazard bucket did not return the write's data");
 
     // acknowledgements of two streams overlap, and confirmations come back youngest first
     hold_done[3] = 1;
@@ -933,6 +981,47 @@ module lubina_rob_tb;
       wait_complete(first, 300, "full window");
       foreach (batch[index]) wait_complete(batch[index], 400, "full window");
     end
+    done_min = 2;
+    done_max = 16;
+
+    // every stream fills its window behind a completion whose confirmation is held. The seven younger entries, two
+    // posted writes among them, are acknowledged and confirmed in scrambled order, and the two after them are
+    // allocated but wait outside the window until the head is confirmed.
+    write_latency_min = 1;
+    write_latency_max = 30;
+    done_min = 1;
+    done_max = 40;
+    heads.delete();
+    in_window.delete();
+    beyond.delete();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      heads.push_back(send(stream / 2, stream % 2, TYPE_COMPLETION, stream % 4 < 2,
+                           line_for(stream / 2, stream, stream % 4, 800 + stream)));
+      txn[heads[stream]].hold_confirm = 1;
+      for (int index = 0; index < 9; index++) begin
+        id = send(stream / 2, stream % 2, index % 3 == 1 ? TYPE_POSTED : TYPE_COMPLETION, index % 3 != 2,
+                  line_for(stream / 2, index, (index + stream) % 4, 820 + 16 * stream + index));
+        if (index < 7) in_window.push_back(id);
+        else beyond.push_back(id);
+      end
+    end
+    foreach (heads[index]) wait_acked(heads[index], 600, "head of a full window");
+    foreach (in_window[index]) wait_complete(in_window[index], 1500, "a full window behind a held completion");
+    foreach (beyond[index]) wait_issued(beyond[index], 300, "an entry behind a full window");
+    wait_cycles(60);
+    foreach (beyond[index])
+      if (txn[beyond[index]].acked)
+        fail($sformatf("%s was acknowledged outside its stream's window", describe(beyond[index])));
+    scrambled = 0;
+    for (int stream = 0; stream < STREAMS; stream++)
+      for (int index = 1; index < 7; index++)
+        if (txn[in_window[7*stream+index]].confirm_cycle < txn[in_window[7*stream+index-1]].confirm_cycle) scrambled++;
+    if (scrambled == 0) fail("the full windows were confirmed in order, so the case did not arise");
+    foreach (heads[index]) txn[heads[index]].hold_confirm = 0;
+    foreach (heads[index]) wait_complete(heads[index], 300, "head of a full window");
+    foreach (beyond[index]) wait_complete(beyond[index], 600, "an entry behind a full window");
+    write_latency_min = 4;
+    write_latency_max = 24;
     done_min = 2;
     done_max = 16;
 
@@ -1062,6 +1151,12 @@ module lubina_rob_tb;
   task automatic run_rx_errors();
     logic [31:0] status [PORTS];
     longint baseline [PORTS];
+    int queued [$];
+    int extra [$];
+    int id;
+    bit full;
+    bit reads_only;
+    bit group_a;
     start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(300);
@@ -1070,22 +1165,26 @@ module lubina_rob_tb;
     fault_request[2] = FAULT_MARKER_WORD;
     fault_request[3] = FAULT_KIND;
     fault_request[4] = FAULT_STALL_B;
+    fault_request[6] = FAULT_STALL_A;
     fault_request[7] = FAULT_MARKER_B;
     rx_reset(5, 1, 1, 30, 1);
     wait_cycles(300);
 
     // a start bit on the second word of group a begins a new entry there, so the next flit pairs a marked entry
     // of group a with an unmarked one of group b and also fails its crc; the lower code, crc, is kept
-    status = '{32'h3, 32'h5, 32'h3, 32'h9, 32'h7, 32'h0, 32'h0, 32'h5};
+    status = '{32'h3, 32'h5, 32'h3, 32'h9, 32'h7, 32'h0, 32'h7, 32'h5};
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), status[port], 32'hF, 0);
     wait_cycles(200);
 
+    // group b of port 6 keeps its overflow flag, since only group a is reset, and the port must still leave its error
+    // state
     fork
       rx_reset(0, 1, 0, 20, 0);
       rx_reset(1, 0, 1, 20, 0);
       rx_reset(2, 1, 0, 25, 0);
       rx_reset(3, 0, 1, 25, 0);
       rx_reset(4, 1, 1, 30, 0);
+      rx_reset(6, 1, 0, 20, 0);
       rx_reset(7, 1, 0, 20, 0);
     join
     wait_link(600);
@@ -1094,6 +1193,62 @@ module lubina_rob_tb;
     for (int port = 0; port < PORTS; port++)
       if (issued_count[port] == baseline[port]) fail($sformatf("port %0d issued nothing after its retrain", port));
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+    drain(4000);
+
+    // every die breaks its credits by one transaction while its port is disabled and both queues are empty, on the
+    // p/c queue of even ports and the np queue of odd ones, then the other way round. The eight queued transactions
+    // are still issued and the extra one never is.
+    for (int round = 0; round < 2; round++) begin
+      set_port_enable(8'h00);
+      for (int waited = 0; waited < 400; waited++) begin
+        full = 1;
+        for (int port = 0; port < PORTS; port++)
+          if (credits_seen[port][0] != QUEUE_DEPTH || credits_seen[port][1] != QUEUE_DEPTH) full = 0;
+        if (full) break;
+        @(negedge core_clk);
+      end
+      if (!full) fail("the dies did not get all their credits back");
+      queued.delete();
+      extra.delete();
+      for (int port = 0; port < PORTS; port++) begin
+        reads_only = (port + round) % 2 == 1;
+        fault_request[port] = FAULT_OVERRUN;
+        for (int index = 0; index <= QUEUE_DEPTH; index++) begin
+          id = send(port, index % 2, reads_only ? TYPE_READ : index % 3 == 2 ? TYPE_COMPLETION : TYPE_POSTED,
+                    !reads_only, line_for(port, index, index % 4, 5000 + 20 * round + index));
+          if (index < QUEUE_DEPTH) queued.push_back(id);
+          else extra.push_back(id);
+        end
+      end
+      for (int waited = 0; waited < 600; waited += 8) begin
+        full = 1;
+        foreach (extra[index]) if (!txn[extra[index]].last_sent) full = 0;
+        if (full) break;
+        wait_cycles(8);
+      end
+      if (!full) fail("a die did not send its transaction beyond its credits");
+      wait_cycles(60);
+      for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h7, 32'hF, 0);
+      set_port_enable(8'hFF);
+      foreach (queued[index]) wait_complete(queued[index], 1500, "transactions queued before an overrun");
+      group_a = round == 1;
+      fork
+        rx_reset(0, group_a, !group_a, 20, 0);
+        rx_reset(1, group_a, !group_a, 20, 0);
+        rx_reset(2, group_a, !group_a, 20, 0);
+        rx_reset(3, group_a, !group_a, 20, 0);
+        rx_reset(4, group_a, !group_a, 20, 0);
+        rx_reset(5, group_a, !group_a, 20, 0);
+        rx_reset(6, group_a, !group_a, 20, 0);
+        rx_reset(7, group_a, !group_a, 20, 0);
+      join
+      wait_link(600);
+      for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+      foreach (extra[index])
+        if (txn[extra[index]].issued) fail($sformatf("%s was issued after it overran its queue", describe(extra[index])));
+    end
+    traffic(35, 45, 256);
+    wait_cycles(300);
     drain(4000);
   endtask
 
@@ -1121,6 +1276,9 @@ module lubina_rob_tb;
     logic [31:0] data;
     bit error;
     int waits;
+    int waiting;
+    longint released;
+    longint baselines [PORTS];
     int write;
     int read;
     int acked;
@@ -1151,9 +1309,16 @@ module lubina_rob_tb;
     wait_complete(first_read, 600, "first read after the fabric synchronization");
     generate_on[0] = 1;
 
+    // the fabric then takes 300 cycles to raise fab_sync_ack and 200 more to lower it, while the dies have
+    // transactions waiting
     fabricate_stale = 1;
+    sync_ack_delay = 300;
+    sync_drop_delay = 200;
     fork
-      core_reset(100);
+      begin
+        core_reset(100);
+        released = cycle;
+      end
       begin
         wait_cycles(16);
         apb_access(0, REG_PORT_STATUS, '0, 0, data, error, waits);
@@ -1165,7 +1330,15 @@ module lubina_rob_tb;
       end
     join
     fabricate_stale = 0;
-    wait_link(400);
+    wait_link(1000);
+    sync_ack_delay = 0;
+    sync_drop_delay = 0;
+    waiting = 0;
+    for (int id = 0; id < txn_count; id++)
+      if (txn[id].framed && txn[id].fate == FATE_LIVE && txn[id].framed_cycle > released
+          && txn[id].framed_cycle < sync_done_cycle - 100)
+        waiting++;
+    if (waiting == 0) fail("no transaction waited for the fabric synchronization");
     baseline = issued_count[0] + issued_count[6];
     wait_cycles(400);
     if (issued_count[0] + issued_count[6] == baseline) fail("no traffic after the core reset");
@@ -1175,6 +1348,21 @@ module lubina_rob_tb;
     drain(4000);
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
     expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
+
+    // resets asserted in scan mode act on nothing: no credit init flit, no new fabric synchronization, and the links,
+    // counters and apb registers carry on as they were
+    expect_write(REG_SCRATCH, 32'h5A0F_C3E1, 0);
+    scan_resets();
+    expect_read(REG_SCRATCH, 32'h5A0F_C3E1, 32'hFFFF_FFFF, 0);
+    expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
+    check_counters();
+    traffic(35, 45, 256);
+    for (int port = 0; port < PORTS; port++) baselines[port] = issued_count[port];
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++)
+      if (issued_count[port] == baselines[port]) fail($sformatf("port %0d issued nothing after resets in scan mode", port));
+    drain(4000);
+    check_counters();
   endtask
 
   // register map and configuration across resets (R10)
@@ -1183,6 +1371,8 @@ module lubina_rob_tb;
     bit error;
     int waits;
     longint baseline [PORTS];
+    longint fewest;
+    int waited = 0;
     start(0, 0);
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 0);
     expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, 0);
@@ -1244,6 +1434,24 @@ module lubina_rob_tb;
     join
     repeat (4) @(negedge apb_clk);
     expect_read(REG_PORT_STATUS, 32'h0, 32'hF, 0);
+    drain(4000);
+    check_counters();
+
+    // header-only completions on every port until each has had more than 4096 transactions accepted, so that the
+    // status counters are read back with their upper bits set
+    write_latency_min = 2;
+    write_latency_max = 8;
+    done_min = 1;
+    done_max = 8;
+    completion_data = 0;
+    traffic(0, 0, 256);
+    do begin
+      wait_cycles(64);
+      waited += 64;
+      fewest = issued_count[0];
+      for (int port = 1; port < PORTS; port++) if (issued_count[port] < fewest) fewest = issued_count[port];
+    end while (fewest <= 4096 && waited < 40000);
+    if (fewest <= 4096) fail($sformatf("a port had only %0d transactions accepted in %0d cycles", fewest, waited));
     drain(4000);
     check_counters();
   endtask

@@ -8,7 +8,7 @@ package lubina_tb_pkg;
   localparam int READ_LIMIT = ENTRIES - POSTED_RESERVE;
   localparam int QUEUE_DEPTH = 8;
   localparam int HOMES = 4;
-  localparam int MAX_TXNS = 32768;
+  localparam int MAX_TXNS = 40960;
 
   // shortest reset pulses: 40 ns on core_rst_n and apb_rst_n, 8 receive cycles on a group reset
   localparam int CORE_RESET_MIN = 32;
@@ -37,6 +37,8 @@ package lubina_tb_pkg;
   localparam int FAULT_MARKER_WORD = 4;
   localparam int FAULT_KIND = 5;
   localparam int FAULT_STALL_B = 6;
+  localparam int FAULT_OVERRUN = 7;
+  localparam int FAULT_STALL_A = 8;
 
   // a transaction that may be lost in a reset sits in a window around the cut
   localparam realtime MARGIN_BEFORE_NS = 40.0;
@@ -119,12 +121,14 @@ package lubina_tb_pkg;
   bit generate_on [PORTS];
   int mix_read = 40;
   int mix_posted = 40;
+  int completion_data = 50;
   int line_span = 64;
   int tx_ready_mode [PORTS];
   int group_lag [PORTS];
   int fault_request [PORTS];
   int halt_group [PORTS];
   int halt_state [PORTS];
+  int credits_seen [PORTS][2];
 
   // fabric knobs
   int request_ready_mode = 0;
@@ -142,6 +146,8 @@ package lubina_tb_pkg;
   int done_policy = 0;
   bit fabricate_stale = 0;
   bit stale_all = 0;
+  int sync_ack_delay = 0;
+  int sync_drop_delay = 0;
 
   // reset and link state shared by the models
   bit cut_active [PORTS];
@@ -158,6 +164,7 @@ package lubina_tb_pkg;
   bit fabric_flush = 0;
   bit issue_allowed = 0;
   bit sync_done = 0;
+  longint sync_done_cycle = 0;
   bit port_enabled [PORTS];
   longint enable_changed [PORTS];
 
