@@ -49,3 +49,81 @@ proc report_stage {stage} {
   report_checks -path_delay min -scenes ff -digits 1 > $reports/${stage}_hold_ff.txt
   return $figures
 }
+
+# late arrival of the rising clock edge at a pin: {scene {clock ps}}
+proc clock_arrivals {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> scene clock]} {
+      dict set found $scene $clock [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# insertion and skew of each clock over its registers, by scene
+proc report_clock_tree {stage} {
+  global reports
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict for {scene clocks} [clock_arrivals $pin] {
+      dict for {clock time} $clocks {
+        dict lappend latencies "$clock $scene" $time
+      }
+    }
+  }
+  set figures {}
+  set file [open $reports/${stage}_clocks.txt w]
+  foreach key [lsort [dict keys $latencies]] {
+    lassign $key clock scene
+    set times [dict get $latencies $key]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%s %s registers %d insertion %.1f to %.1f mean %.1f skew %.1f" \
+      $clock $scene [llength $times] $low $high $mean [expr {$high - $low}]]
+    puts $file $line
+    puts "$stage: $line"
+    dict set figures $clock $scene [list $low $high $mean]
+  }
+  close $file
+  return $figures
+}
+
+# Each Gray pointer bit from its launching clock pin to its first synchronizer stage at the
+# slow corner, and the spread between the bits of a bus.
+proc report_gray_buses {stage {scene ss}} {
+  global reports
+  set buses {}
+  foreach pin [get_pins -quiet *_gray_sync.stage1*_reg/D] {
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)u_(\w+_gray)_sync\.stage1\[(\d+)\]_reg/D$} $name -> prefix pointer bit]} {
+      continue
+    }
+    set launch [get_pins -quiet "$prefix$pointer\\\[$bit\\\]_reg/CLK"]
+    if {$launch eq ""} {
+      error "gray: no launching register for $name"
+    }
+    set path [lindex [find_timing_paths -from $launch -to $pin -path_delay max -scenes $scene] 0]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set start [dict get [clock_arrivals $launch] $scene]
+    set delay [expr {$arrival - [lindex $start 1]}]
+    dict lappend buses $prefix$pointer $delay
+  }
+  set file [open $reports/${stage}_gray.txt w]
+  dict for {bus delays} $buses {
+    set line [format "%s bits %d delay %.1f to %.1f spread %.1f" $bus [llength $delays] \
+      [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] \
+      [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]]
+    puts $file $line
+    puts "$stage: $line"
+  }
+  close $file
+}

@@ -110,12 +110,14 @@ proc clock_root {iterm roots} {
   return [lindex $found 0]
 }
 
-# A serpentine over bands of rows keeps each link short.
+# A serpentine over bands of rows keeps each link short. The band is in um and the
+# locations in database units.
 proc serpentine {flops band} {
+  set height [expr {round($band * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    set row [expr {int($y / $band)}]
+    set row [expr {$y / $height}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]

@@ -18,9 +18,25 @@ set slvt_share_max 0.25
 set place_density 0.63
 set setup_target -62
 
+# clock tree
+# SLVT buffers and gates keep the receive trees, and with them the hold padding on the
+# receive inputs, short.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set clock_mux_nets {rx_a_clock rx_b_clock}
+set clock_mux_vt SL
+set clock_cluster_size 30
+set clock_cluster_diameter 15
+set clock_wire_layer M5
+set hold_cells {HB*_ASAP7_75t_R}
+set hold_margin 5
+
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
+set route_adjustments {M2-M5 0.25}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # pins: each group's share of its edge, counted from the west or north corner
 array set pin_span {

@@ -1,0 +1,44 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_corners {ss ff}
+read_stage route
+set_flow_layers
+
+# fill every gap in the rows
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# The extraction drops the router's patches, so the database and the DEF are written first.
+save_stage final
+write_def $build/final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# Parasitics, one file read at each corner. The constraints pick the register nearest the
+# mean clock arrival with the parasitics in, and a load set after them needs them read again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/final.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/final.spef
+}
+report_stage final
+report_clock_tree final
+report_gray_buses final

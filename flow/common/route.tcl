@@ -1,0 +1,28 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_stage global_route
+set_flow_layers
+
+set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas, as after global routing
+set rounds 0
+while {[check_antennas -report_file $reports/route_antennas.txt] && [incr rounds] <= 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+
+# The router's own count of what it left
+set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/route_drc.rpt]]]]]
+close $file
+puts "route: $markers violations left"
+if {![design_is_routed]} {
+  error "route: nets are left unrouted"
+}
+global_connect
+check_supplies
+save_stage route
