@@ -97,6 +97,16 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
+# scan outputs, which nothing samples outside shift, each timed on its own chain's clock
+foreach port $ports {
+  set base [expr {4 * $port}]
+  set_output_delay {*}$core 0 [get_ports [list "scan_out\[$base\]" "scan_out\[[expr {$base + 1}]\]"]]
+  set_output_delay -clock p${port}_rx_a_clk 0 [get_ports "scan_out\[[expr {$base + 2}]\]"]
+  set_output_delay -clock p${port}_rx_b_clk 0 [get_ports "scan_out\[[expr {$base + 3}]\]"]
+}
+set_output_delay {*}$core 0 [get_ports {scan_out[32] scan_out[33]}]
+set_output_delay {*}$apb 0 [get_ports {scan_out[34]}]
+
 # func: core_rst_n reaches the first stage of its synchronizer in each domain within one period
 # of the capturing clock, and each partition's core_rst_n pin within one core period
 set partition_core_resets [get_pins [lmap port $ports {string cat u_port$port/core_rst_n}]]

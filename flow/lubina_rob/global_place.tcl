@@ -14,6 +14,22 @@ set_flow_dont_use
 # took more than 30 minutes a pass. The placement stage repairs once instead.
 global_placement -routability_driven -density $place_density
 
+# The field's region holds the fabric registers through global placement only. The detailed
+# placer keeps every cell that is not a member out of a region, and the fabric ports' buffers
+# and the repair buffers on the registers' nets belong in the field as well.
+set field [[ord::get_db_block] findRegion fabric_field]
+set box [lindex [$field getBoundaries] 0]
+set inside 0
+set members [[[ord::get_db_block] findGroup fabric_registers] getInsts]
+foreach inst $members {
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+    incr inside
+  }
+}
+puts "global_place: $inside of [llength $members] fabric registers in the field"
+odb::dbRegion_destroy $field
+
 # chains follow the placement
 stitch_scan_chains $scan_chains $scan_band $reports/scan_chains.txt
 

@@ -52,6 +52,41 @@ placement now gives every data net of more than 1,000 loads a buffer tree by loc
    global_place: _002077_ gets 47 buffers by location
    global_place: net1433 gets 565 buffers by location
 
+The fabric field's region then stopped legalization. With the channels widened, 333 cells
+still failed, all of them in the field and none of them members of its group: the fabric
+ports' buffers, the inverters behind the registers' QN outputs, the fabric clock gate and
+repeaters on the registers' nets.
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 333 instances:
+   [INFO DPL-0035]  u_fabric.u_out_gate.u_icg
+   [ERROR DPL-0036] Detailed placement failed.
+
+The detailed placer keeps every cell that is not a member out of a region, inclusive or
+suggested alike (154 failures with a suggested region). The region now guides global placement
+only and is removed before repair and legalization. Measured on one global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field region
+     - Registers in the field after global placement
+     - Legalization
+     - Registers in the field after legalization
+   * - inclusive, kept
+     - 624 of 624
+     - 333 failures
+     - not reached
+   * - suggested, kept
+     - 624 of 624
+     - 154 failures
+     - not reached
+   * - inclusive, removed after global placement
+     - 624 of 624
+     - clean
+     - 613 of 624
+
 The estimated routing overflow (RUDY) at the end of global placement was high, 28.6% of the
 tiles, and is the first thing to check at global routing:
 
