@@ -7,7 +7,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after placement (run `place_first`). The top level has been placed only on an earlier RTL and is not shown.
 
-**Status: not signed off.** The design is placed at the partition level and floorplanned and placed (with negative slack) at the top. No level is routed yet, so no `signoff` run has judged layout, timing or power. The figures below come from commit 254715e (RTL and bench) and the runs named in the table.
+**Status: not signed off.** The partition is placed with its timing met and has a clock tree; the top is floorplanned and placed with a large setup miss. No level is routed yet, so no `signoff` run has judged layout, timing or power. The bench figures come from commit 2239d11, the layout figures from the runs named in the table.
 
 ## Targets
 
@@ -17,17 +17,17 @@ The picture shows one `rob_port` partition after placement (run `place_first`). 
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.085 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 11 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 22 of 30 (open) | `signoff --only mutants` |
-| Bench mutants, control logic | 14 of 20 caught | passed | `signoff --only mutants` |
+| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` |
+| Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.1% and 99.1% (not yet in CI) | `signoff --only coverage` |
 | Partition utilization | 58% | 58.0% of the core at sizing, 60.0% with taps after repair | run `place_first` |
 | Partition setup WNS after placement, SS, 5% OCV | no worse than -62 ps | +34.4 ps | run `place_first` |
 | Partition hold after placement, FF, ideal clocks | 0 ps | -0.6 ps (before the clock tree) | run `place_first` |
-| Top setup WNS after placement | no worse than -62 ps | -1,194 ps on the 64-entry RTL (open) | top placement, see runs/lubina_rob |
+| Top setup WNS after placement | no worse than -62 ps | -1,194 ps on the 64-entry RTL, -887 ps in a probe of the pipelined RTL (open) | runs/lubina_rob |
 | Top channels | at most 10 um | 5.08 to 5.18 um by construction | run `floorplan` of the top |
 | SLVT share | at most 25% of cells | 0% at both levels | placement reports |
 | Cells, partition | 24,000 estimated | 36,784 placed | run `place_first` |
-| Cells, top (without partitions) | 17,000 estimated | 47,773 synthesized at 48 entries | Yosys mapping of commit 254715e |
+| Cells, top (without partitions) | 17,000 estimated | 57,363 synthesized at 48 entries | flow synthesis of commit ccf764f |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | not yet measured (no clock tree) | |
 | Receive clock insertion and skew | 350 ps and 80 ps | not yet measured | |
 | Gray pointer buses, 32 buses | 600 ps per bit, 120 ps spread | not yet measured on a layout | |
@@ -42,9 +42,9 @@ Closed:
 - The partition's flow through placement and its abstract views, with the timing target met.
 
 Open:
-- Mutants: 22 of 30 caught in the draw over all modules, against 26 (`signoff/pending`).
-- Top placement timing: the first placement, on the earlier 64-entry RTL, missed by 1,194 ps. Long paths are being pipelined in the RTL.
-- Partition routing: a global-routing probe of the first placement overflowed (110% of the derated capacity on M2 to M5). Clock tree and routing of both levels, GDS, sign-off, IR drop, flat timing and the Gray-bus report follow.
+- Mutants: 25 of 30 caught in the draw over all modules, against 26. The five left change nothing that the specification lets the pins show, and each is listed with its reason in `signoff/pending`.
+- Top placement timing: the first placement, on the earlier 64-entry RTL, missed by 1,194 ps. The acknowledgement, confirmation, allocation and status paths were pipelined (probe -887 ps). The issue path into the hazard counters, the read select and the spread of the top's logic along the strip remain.
+- Partition routing: the first global-routing probe overflowed because the scan chains were stitched across the core (a unit error in the stitching, now fixed, which cut the placed wire length from 466 mm to 174 mm). The partition's clock tree is built (runs/rob_port/clock_tree.rst); routing, GDS, whole sign-off runs, IR drop, flat timing and the Gray-bus report follow at both levels.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels, and the placed total (about 350,000 cells) is well above the planned 209,000. Nothing was padded or cut to reach a count.
 
