@@ -22,7 +22,7 @@ The picture shows one `rob_port` partition after placement (run `place_first`). 
 | Partition utilization | 58% | 58.0% of the core at sizing, 60.0% with taps after repair | run `place_first` |
 | Partition setup WNS after placement, SS, 5% OCV | no worse than -62 ps | +34.4 ps | run `place_first` |
 | Partition hold after placement, FF, ideal clocks | 0 ps | -0.6 ps (before the clock tree) | run `place_first` |
-| Top setup WNS after placement | no worse than -62 ps | -1,194 ps on the 64-entry RTL, -887 ps in a probe of the pipelined RTL (open) | runs/lubina_rob |
+| Top setup WNS after placement | no worse than -62 ps | -1,946.7 ps in the first legal placement (64-entry RTL), -887 ps in a probe of the pipelined RTL before legalization (open) | runs/lubina_rob, run `place_field_guide` |
 | Top channels | at most 10 um | 5.08 to 5.18 um by construction | run `floorplan` of the top |
 | SLVT share | at most 25% of cells | 0% at both levels | placement reports |
 | Cells, partition | 24,000 estimated | 36,784 placed | run `place_first` |
@@ -42,7 +42,7 @@ Closed:
 
 Open:
 - Mutants: 25 of 30 caught in the draw over all modules, against 26. The five left change nothing that the specification lets the pins show, and each is listed with its reason in `signoff/pending`.
-- Top placement timing: the first placement, on the earlier 64-entry RTL, missed by 1,194 ps. The acknowledgement, confirmation, allocation and status paths were pipelined (probe -887 ps). The issue path into the hazard counters, the read select and the spread of the top's logic along the strip remain.
+- Top placement timing: the first legal placement, on the earlier 64-entry RTL, missed by 1,947 ps. The acknowledgement, confirmation, allocation and status paths were pipelined (probe -887 ps). The issue path into the hazard counters, the read select and the spread of the top's logic along the strip remain.
 - Partition routing: the first global-routing probe overflowed because the scan chains were stitched across the core (a unit error in the stitching, now fixed, which cut the placed wire length from 466 mm to 174 mm). The partition's clock tree is built (runs/rob_port/clock_tree.rst); routing, GDS, whole sign-off runs, IR drop, flat timing and the Gray-bus report follow at both levels.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels, and the placed total (about 350,000 cells) is well above the planned 209,000. Nothing was padded or cut to reach a count.
