@@ -30,9 +30,9 @@ clocks.
    * - Density overflow at the end of global placement
      - 0.10
    * - Run time
-     - floorplan 21 s, global placement 248 s, placement 1,811 s
+     - synthesis 62 s, floorplan 24 s, global placement 248 s, placement 1,811 s
 
-The worst path (``place_worst_path.txt``) runs from a retire window's ``count`` register through
+The worst path of this run runs from a retire window's ``count`` register through
 47 cells to ``u_fabric.fab_ack_tag[3]``: 1,075 ps of logic in the retire unit, then two wires
 across the band with ten repeaters, and 450 ps of slew at the fabric register in the field.
 
@@ -113,5 +113,107 @@ changes in the RTL. Registers next to each partition would serve the paths that 
 strip (``ing_np_hold``, the status counters behind ``response``, and the return bus, which reaches
 all eight partitions from one driver).
 
-Not checked at this stage: routing (a global route probe is reported separately), clock
-latencies, and timing with extracted parasitics.
+Second placement, pipelined RTL at 48 entries
+----------------------------------------------
+
+The RTL was then pipelined and set to 48 entries per port (three slices, twelve memories), and
+the top was rebuilt by ``make lubina_rob-place`` with the same flow. The memory placement now
+takes any even number of banks and register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First placement
+     - Second placement
+   * - Standard cells after synthesis, placed
+     - 62,240, 79,279
+     - 57,343, 72,165
+   * - Setup WNS, TNS at SS
+     - -1,946.7 ps, -3,046,566 ps
+     - -331.4 ps, -135,233.5 ps
+   * - Hold WNS at FF
+     - +11.8 ps
+     - -92.8 ps
+   * - SLVT share
+     - 2.0%
+     - 2.9%
+   * - Fabric registers in the field
+     - 610 of 628
+     - 607 of 628
+   * - Placement stage run time
+     - 1,811 s
+     - 2,945 s
+
+The worst paths now end at the far partitions' ``ret_*`` pins, two cells from
+``u_xbar.ret_data`` (``place_worst_path.txt``). Repair left one BUFx24 driving 278 fF of return
+bus, with a 4 ns edge at ``u_port7``:
+
+::
+
+     8  278.2   59.4   44.0   97.7 ^ wire9735/Y (BUFx24_ASAP7_75t_SL)
+              4067.5 1354.2 1451.9 ^ u_port7/ret_data[231] (rob_port)
+                            -331.4   slack (VIOLATED)
+
+The partition's timing model sets no slew limit on its pins, and no other limit reached that
+net, so ``repair_design`` had nothing to repair. Both SDC files now set the kit's 320 ps for the
+design (``set_max_transition``). A repair of the placed database with that limit took the
+return bus off the worst list: after ``repair_design`` the worst slack was -266.1 ps, at
+``u_free.free_map[311]``, before ``repair_timing``. The placement stage has not been run again
+with the limit. The same happens on ``core_rst_n`` to the partitions (-177.3 ps
+against its 1,250 ps bound, F7). The hold miss is ``scan_out[4N+3]`` in func, where the
+partition's fast view gives -184.8 ps from ``rx_b_clk`` to ``scan_out[3]`` with ideal clocks at
+the top.
+
+The remaining failing endpoints group as follows (``reports/place_long_paths.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - ``u_xbar`` to ``u_port7``, ``u_port6``, ``u_port0``
+     - 262
+     - -331.4
+   * - ``u_retire`` to ``u_free``
+     - 217
+     - -266.1
+   * - ``u_retire`` to ``u_retire``
+     - 209
+     - -254.6
+   * - ``u_fabric`` to ``u_fabric``
+     - 72
+     - -248.6
+   * - ``u_fabric`` to ``u_retire``
+     - 62
+     - -213.0
+   * - ``u_store`` to ``u_retire``
+     - 11
+     - -212.6
+   * - ``u_arbiter`` to ``u_hazard``
+     - 242
+     - -201.0
+
+Global route probe
+------------------
+
+A global route of the first placed database on M2 to M7 (layer adjustment 0.3, five rounds of
+overflow repair, no clock tree, 636 s) ends congested, on the horizontal layers:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2642685        799614           30.26%             7 /  1 / 43414
+   M4             2488630        992001           39.86%             8 /  1 / 102486
+   M6             2425546        991067           40.86%             8 /  1 / 95918
+   M7             3271297        354954           10.85%             2 /  6 / 3766
+   Total         16666334       4750933           28.51%            27 / 25 / 251318
+
+The buses run along the strip, and over the partitions, which block M1 to M5, only M6 is
+horizontal. The vertical layers are half used. The ingress buses that reach the middle from
+every partition, and the return bus back to all eight, carry most of this demand. Spreading
+the top's logic along the band, next to the partitions that it serves, shortens them.
+
+Not checked at this stage: detailed routing, clock latencies, and timing with extracted
+parasitics.
