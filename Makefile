@@ -48,11 +48,15 @@ PORT_PLACE_IN := $(PORT)/global_place.odb $(PORT_OPEN) flow/common/place.tcl flo
 PORT_VIEWS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/views.tcl constraints/rob_port/func.sdc
 PORT_CTS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
   constraints/rob_port/func.sdc
-PORT_GLOBAL_ROUTE_IN := $(PORT)/cts.odb $(PORT_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
+PORT_SHIFT_HOLD_IN := $(PORT)/cts.odb $(PORT_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/rob_port/shift.sdc
+PORT_GLOBAL_ROUTE_IN := $(PORT)/shift_hold.odb $(PORT_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/rob_port/func.sdc
 PORT_ROUTE_IN := $(PORT)/global_route.odb $(PORT_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/rob_port/func.sdc
-PORT_FINAL_IN := $(PORT)/route.odb $(PORT_OPEN) flow/common/final.tcl flow/common/checks.tcl \
+PORT_ECO_IN := $(PORT)/route.odb $(PORT_OPEN) flow/common/eco_slew.tcl flow/common/eco.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl flow/common/scan.tcl constraints/rob_port/func.sdc
+PORT_FINAL_IN := $(PORT)/eco.odb $(PORT_OPEN) flow/common/final.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/rob_port/func.sdc
 PORT_GDS_IN := $(PORT)/final.def $(CELL_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 PORT_FINAL_VIEWS_IN := $(PORT)/final.odb $(PORT)/final.spef $(PORT_OPEN) flow/common/final_views.tcl \
@@ -65,19 +69,21 @@ rob_port-floorplan: $(PORT)/floorplan.odb
 rob_port-global-place: $(PORT)/global_place.odb
 rob_port-place: $(PORT)/place.odb
 rob_port-cts: $(PORT)/cts.odb
+rob_port-shift-hold: $(PORT)/shift_hold.odb
 rob_port-global-route: $(PORT)/global_route.odb
 rob_port-route: $(PORT)/route.odb
+rob_port-eco: $(PORT)/eco.odb
 rob_port-final: $(PORT)/final.odb
 rob_port-gds: $(PORT)/final.gds
 rob_port-final-views: $(PORT)/final_views/rob_port.lef $(PORT)/final_views/rob_port_ss.lib \
-  $(PORT)/final_views/rob_port_ff.lib
+  $(PORT)/final_views/rob_port_tt.lib $(PORT)/final_views/rob_port_ff.lib
 rob_port-handoff: rob_port-gds rob_port-final-views $(PORT)/route_layout.png
 rob_port-views: $(PORT)/views/rob_port.lef $(PORT)/views/rob_port_ss.lib $(PORT)/views/rob_port_tt.lib \
   $(PORT)/views/rob_port_ff.lib
 rob_port-checks: $(PORT)/checks/global_place_func.ok $(PORT)/checks/global_place_shift.ok
 rob_port-place-checks: $(PORT)/checks/place_func.ok $(PORT)/checks/place_shift.ok
 .PHONY: rob_port rob_port-synth rob_port-floorplan rob_port-global-place rob_port-place rob_port-cts rob_port-views \
-  rob_port-checks rob_port-place-checks rob_port-global-route rob_port-route rob_port-final rob_port-gds \
+  rob_port-checks rob_port-place-checks rob_port-shift-hold rob_port-global-route rob_port-route rob_port-eco rob_port-final rob_port-gds \
   rob_port-final-views rob_port-handoff
 
 $(PORT)/synth.stamp: $(PORT_SYNTH_IN) FORCE
@@ -115,6 +121,14 @@ $(PORT)/cts.odb: $(PORT)/cts.stamp
 	@mkdir -p $(@D)/logs
 	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/cts.tcl $(LOG)
 
+# hold in shift mode, where the scan clock reaches every domain
+$(PORT)/shift_hold.stamp: $(PORT_SHIFT_HOLD_IN) FORCE
+	@$(STAMP) $@ $(PORT_SHIFT_HOLD_IN)
+
+$(PORT)/shift_hold.odb: $(PORT)/shift_hold.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/shift_hold.tcl $(LOG)
+
 $(PORT)/global_route.stamp: $(PORT_GLOBAL_ROUTE_IN) FORCE
 	@$(STAMP) $@ $(PORT_GLOBAL_ROUTE_IN)
 
@@ -128,6 +142,15 @@ $(PORT)/route.stamp: $(PORT_ROUTE_IN) FORCE
 $(PORT)/route.odb: $(PORT)/route.stamp
 	@mkdir -p $(@D)/logs
 	$(PORT_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/common/route.tcl $(LOG)
+
+# repairs on the routed database that leave its wires as they are
+$(PORT)/eco.stamp: $(PORT_ECO_IN) FORCE
+	@$(STAMP) $@ $(PORT_ECO_IN)
+
+$(PORT)/eco.odb: $(PORT)/eco.stamp
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) $(OPENROAD) flow/common/eco_slew.tcl > $(@D)/logs/eco_slew.log 2>&1 || { tail -20 $(@D)/logs/eco_slew.log; exit 1; }
+	$(PORT_ENV) $(TIMED) $(OPENROAD) flow/common/eco.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics
 $(PORT)/final.stamp: $(PORT_FINAL_IN) FORCE
@@ -233,10 +256,11 @@ model:
 SIGNOFF_CORES := 8
 
 signoff-function-lubina_rob:
-	signoff run signoff/lubina_rob.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/lubina_rob
+	signoff run signoff/lubina_rob.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/ci/lubina_rob
 
 signoff-function-rob_port:
-	signoff run signoff/rob_port.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/rob_port
+	signoff run signoff/rob_port.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/ci/rob_port
 
 signoff-early-rob_port: $(PORT)/global_place.odb
 	signoff run signoff/rob_port.toml --early $(PORT)/global_place.odb -j $(SIGNOFF_CORES) --out build/ci/rob_port_early
@@ -244,17 +268,23 @@ signoff-early-rob_port: $(PORT)/global_place.odb
 signoff-early-lubina_rob: $(TOP)/synth.v rob_port-views
 	signoff run signoff/lubina_rob.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out build/ci/lubina_rob_early
 
-unit-tests: $(PORT)/global_place.odb
-	python3 -m pytest -q model tests
+unit-tests:
+	python3 -m pytest -q model tests -k "not floorplan_fault"
 
-.PHONY: signoff-function-lubina_rob signoff-function-rob_port signoff-early-rob_port signoff-early-lubina_rob unit-tests
+# the floorplan check's own cases are edits of the placed partition
+unit-tests-placed: $(PORT)/global_place.odb
+	python3 -m pytest -q tests -k floorplan_fault
+
+.PHONY: signoff-function-lubina_rob signoff-function-rob_port signoff-early-rob_port signoff-early-lubina_rob unit-tests \
+  unit-tests-placed
 
 ## continuous integration
 
-# two lanes: the function checks, and the partition's flow with the checks that read it
+# three lanes: the top's function checks, the partition's with the checks' own tests, and the partition's
+# flow with the checks that read it
 ci:
-	python3 .ci/steps.py signoff-function-lubina_rob signoff-function-rob_port : \
-	  ci-place check-floorplan-rob_port signoff-early-rob_port unit-tests lubina_rob-synth signoff-early-lubina_rob
+	python3 .ci/steps.py signoff-function-lubina_rob : signoff-function-rob_port check-four-state unit-tests : \
+	  ci-place check-floorplan-rob_port signoff-early-rob_port unit-tests-placed lubina_rob-synth signoff-early-lubina_rob
 .PHONY: ci
 
 ## housekeeping

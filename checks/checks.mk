@@ -64,7 +64,8 @@ check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port: ch
 check-four-state:
 	$(CHECK_PYTHON) checks/four_state_reset.py --work $(CHECKS)
 
-# a pattern through every chain of the final netlists, or of the latest layouts until then
+# a pattern through every chain of the final netlists, or of the latest layouts until then. CHECK_PORT and
+# CHECK_TOP given on the command line take both from another build folder.
 CHECK_PORT_SCAN ?= $(firstword $(wildcard $(CHECK_PORT)/final.v) $(CHECK_PORT_LAYOUT))
 CHECK_TOP_SCAN ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP_LAYOUT))
 

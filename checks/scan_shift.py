@@ -19,14 +19,31 @@ CLOCK_GATE = """module {name} (input CLK, input ENA, input SE, output GCLK);
 endmodule
 """
 
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+DECLARATIONS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+
 
 def netlist(path, work, name, timeout):
-    if Path(path).suffix != ".odb":
-        return Path(path)
     written = work / f"{name}.v"
-    openroad(Path(__file__).parent / "write_netlist.tcl", work / f"{name}_write.log", timeout,
-             {"CHECK_DB": path, "CHECK_NETLIST": written})
-    return written
+    if Path(path).suffix == ".odb":
+        openroad(Path(__file__).parent / "write_netlist.tcl", work / f"{name}_write.log", timeout,
+                 {"CHECK_DB": path, "CHECK_NETLIST": written})
+        source = written
+    else:
+        source = Path(path)
+
+    # Verilator refuses an instance that shares its name with a net, as the flow's fanout
+    # buffers do, so every instance is renamed into a space that no net uses.
+    def rename(found):
+        indent, cell, space, instance = found.groups()
+        if cell in DECLARATIONS:
+            return found.group(0)
+        instance = instance.lstrip("\\")
+        return f"{indent}{cell}{space}\\instance.{instance} ("
+
+    simulated = work / f"{name}_sim.v"
+    simulated.write_text(INSTANCE.sub(rename, source.read_text()))
+    return simulated
 
 
 def chain_lengths(path):
@@ -40,6 +57,44 @@ def chain_lengths(path):
             fail(f"{path}:{number}: chain {index} skips to position {position}")
         lengths[index] = position + 1
     return lengths
+
+
+MODULE = re.compile(r"^\s*module\s+(\S+?)\s*\((.*?)^\s*endmodule", re.M | re.S)
+OUTPUT = re.compile(r"\boutput\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\\\S+|\w+)")
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]:]+)\s*=", re.M)
+
+
+def output_pins(sources):
+    outputs = {}
+    for path in sources:
+        for name, body in MODULE.findall(Path(path).read_text()):
+            outputs[name] = set(OUTPUT.findall(body))
+    return outputs
+
+
+def shorted_nets(netlists, outputs):
+    # every net that more than one cell output or assign drives, module by module
+    shorted = []
+    for path in netlists:
+        for module, body in MODULE.findall(path.read_text()):
+            drivers = {}
+            for cell, instance, pins in STATEMENT.findall(body):
+                if cell in DECLARATIONS:
+                    continue
+                for pin, net in CONNECTION.findall(pins):
+                    if pin not in outputs.get(cell, ()):
+                        continue
+                    for part in net.strip("{}").split(","):
+                        part = " ".join(part.split())
+                        if part and not re.match(r"\d+'", part):
+                            drivers.setdefault(part, []).append(instance.removeprefix("\\instance."))
+            for net in ASSIGN.findall(body):
+                drivers.setdefault(" ".join(net.split()), []).append("assign")
+            shorted += [f"{module}: {net} from {' and '.join(names[:3])}" for net, names in drivers.items()
+                        if len(names) > 1]
+    return shorted
 
 
 def cell_models(netlists, macros, work, timeout):
@@ -107,11 +162,17 @@ def body():
         macros = sorted((ROOT / "sim" / "macros").glob("*.v"))
     sources = cell_models(netlists, macros, work, args.timeout) + macros + netlists
     sources.append(Path(__file__).parent / "scan_shift_tb.sv")
-    run_tool(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+
+    # Dataflow optimization took 23 of the 29 minutes that Verilator spent converting the top's
+    # netlist, and a few thousand shift cycles gain nothing from it.
+    run_tool(["verilator", "--binary", "--timing", "-j", "4", "-fno-dfg", "-Wno-fatal", "-Wno-lint", "-Wno-style",
               "--top-module", "scan_shift_tb", "-Mdir", str(work / "obj"), f"-DDUT={args.level}",
               f"-DCHAINS={CHAINS[args.level]}", f"-DCYCLES={cycles}"] + [str(s) for s in sources],
              work / "build.log", args.timeout)
     text = run_tool([str(work / "obj" / "Vscan_shift_tb")], work / "run.log", args.timeout)
+
+    # A net with two drivers is a short, which a two-state simulation settles quietly one way.
+    shorted = shorted_nets(netlists, output_pins(sources))
 
     inputs, outputs = [], []
     ended = False
@@ -130,6 +191,7 @@ def body():
 
     # every element is an SDFH, whose only output is QN, so a chain of odd length inverts
     report.line(f"{cycles} shift cycles of scan_clk, a random bit into each chain every cycle")
+    report.judge("one driver per net", not shorted, f"{len(shorted)} nets with two drivers; {shorted[:6]}")
     for index, length in sorted(expected.items()):
         flip = length % 2
         wrong = [t for t in range(length, cycles) if int(outputs[t][index]) != int(inputs[t - length][index]) ^ flip]

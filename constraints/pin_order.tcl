@@ -27,6 +27,12 @@ set pin_group(rx_status) [concat sts_rx_error [pin_bits sts_rx_cause 0 2] [pin_b
 set pin_group(scan) [concat scan_en [pin_bits scan_in 0 3] [pin_bits scan_out 2 3] scan_clk]
 set pin_group(tx_status) [concat [pin_bits cfg_port_id 0 2] [pin_bits sts_tx_count 0 15] [pin_bits scan_out 0 1]]
 
+# fabric field of the top, in the fabric stop's order from west to east
+set pin_group(fabric) [concat fab_req_valid [pin_bits fab_req_hdr 0 63] [pin_bits fab_req_tag 0 9] \
+  [pin_bits fab_req_data 0 255] fab_req_last fab_req_ready fab_ack_valid [pin_bits fab_ack_tag 0 9] fab_ack_ready \
+  fab_rsp_valid [pin_bits fab_rsp_tag 0 9] [pin_bits fab_rsp_status 0 3] [pin_bits fab_rsp_data 0 255] fab_rsp_last \
+  fab_rsp_ready fab_done_valid [pin_bits fab_done_tag 0 9] fab_sync_req fab_sync_ack]
+
 # groups by edge: south and north run west to east, west and east run north to south
 # The top's south edge repeats the south groups of each port in this order, with the prefix pN_.
 set pin_edge(south) {rx_a rx_b tx}

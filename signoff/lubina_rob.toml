@@ -2,6 +2,11 @@ include = "signoff/lubina_rob.limits.toml"
 design = "design.json"
 patience = 6
 
+# the partition's views and layout; a run against a snapshot names its folders with -D
+[vars]
+partition_views = "build/rob_port/views"
+partition_gds = "build/rob_port/final.gds"
+
 [files]
 synth = "build/lubina_rob/synth.v"
 odb = "build/lubina_rob/final.odb"
@@ -26,9 +31,9 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "rob_port"
-lef = "build/rob_port/views/rob_port.lef"
-gds = "build/rob_port/final.gds"
-lib = { slow = "build/rob_port/views/rob_port_ss.lib", typical = "build/rob_port/views/rob_port_tt.lib", fast = "build/rob_port/views/rob_port_ff.lib" }
+lef = "$partition_views/rob_port.lef"
+gds = "$partition_gds"
+lib = { slow = "$partition_views/rob_port_ss.lib", typical = "$partition_views/rob_port_tt.lib", fast = "$partition_views/rob_port_ff.lib" }
 
 # shift mode budgets on the functional ports
 [[timing.port]]
@@ -36,6 +41,12 @@ name = ["*_rst_n", "scan_in", "scan_out", "p*_rx_*", "p*_tx_*", "fab_*", "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# scan outputs in func, each on its own chain's clock with the fabric ports' budget
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
 
 # scan
 [[inserted]]

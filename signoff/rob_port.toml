@@ -58,16 +58,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched by the flow after synthesis"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["tx_data[208]", "tx_data[209]", "tx_data[210]", "tx_data[211]", "tx_data[212]", "tx_data[213]", "tx_data[214]", "tx_data[215]", "tx_data[216]", "tx_data[217]", "tx_data[218]", "tx_data[219]", "tx_data[234]", "tx_data[235]", "tx_data[236]", "tx_data[237]", "tx_data[238]", "tx_data[239]"]
+reason = "bits 219 to 208 of the control field and the upper six bits of the kind are zero in every transmit flit, whose kinds are 0x01 to 0x03"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer_a.write_gray", "u_buffer_b.write_gray", "u_buffer_a.read_gray", "u_buffer_b.read_gray"]
+from = ["u_buffer_a.write_gray[*]_reg", "u_buffer_b.write_gray[*]_reg", "u_buffer_a.read_gray[*]_reg", "u_buffer_b.read_gray[*]_reg"]
 modes = ["func"]
 reason = "Gray pointers of the elastic buffers, one bit changes per write or read"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer_a.overflow", "u_buffer_b.overflow"]
+from = ["u_buffer_a.overflow_reg", "u_buffer_b.overflow_reg"]
 modes = ["func"]
 reason = "sticky overflow flag, a level held until the group's reset"
 

@@ -1410,6 +1410,18 @@ module lubina_rob_tb;
     wait_cycles(300);
     if (issued_count[3] == baseline[3]) fail("port 3 issued nothing after it was enabled again");
 
+    // a core-side read started as the core enters reset is never answered by the core side, and must still end
+    // with an error once the apb side sees the reset
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        apb_access(0, REG_PORT_RX_COUNT + 12'h020, '0, 0, data, error, waits);
+        if (!error || data != 0 || waits > 4)
+          fail($sformatf("read open as the core entered reset: data %h error %0d after %0d waits", data, error, waits));
+      end
+    join
+    wait_link(400);
+
     // apb reset in the middle of the enable handshake
     set_port_enable(8'h00);
     apb_reset(APB_RESET_MIN);

@@ -122,6 +122,41 @@ def test_scan_chain_short():
                  "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_short"), "FAIL  chain 1")
 
 
+def test_scan_clock_gate():
+    passed(check("scan_shift.py", "--level", "rob_port", "--port", CASES / "scan_gated.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_gated"))
+
+
+# a clock gate whose test enable is tied low stops its flops in shift
+def test_scan_clock_gate_stuck():
+    failed(check("scan_shift.py", "--level", "rob_port", "--port", CASES / "scan_gate_stuck.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_gate_stuck"), "FAIL  chain 0")
+
+
+# the tie-low buffer that synthesis put on a scan output still drives it beside the chain
+def test_scan_output_tied():
+    failed(check("scan_shift.py", "--level", "rob_port", "--port", CASES / "scan_tied_out.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--work", WORK / "scan_tied_out"),
+           "FAIL  one driver per net", "scan_out[3] from tied_output and assign")
+
+
+def scan_top(netlist):
+    return check("scan_shift.py", "--level", "lubina_rob", "--port", CASES / "scan_good.v",
+                 "--port-chains", CASES / "scan_chains.txt", "--top", CASES / netlist,
+                 "--top-chains", CASES / "scan_top_chains.txt", "--work", WORK / netlist)
+
+
+def test_scan_top_good():
+    code, output = scan_top("scan_top_good.v")
+    passed((code, output))
+    assert "chain 34: 1 flops" in output, output
+
+
+# two partition chains swapped at the top's scan outputs
+def test_scan_top_crossed():
+    failed(scan_top("scan_top_crossed.v"), "FAIL  chain 22", "FAIL  chain 23")
+
+
 # four-state reset, with a reset synchronizer that never asserts
 
 def test_four_state_stuck_reset():

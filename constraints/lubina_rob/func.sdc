@@ -59,6 +59,10 @@ set_timing_derate -late -cell_delay 1.10 $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partition's timing model sets no slew limit on its pins, so the kit's 320 ps is set for
+# the whole design. Without it, repair left 4 ns edges on the return bus at far partitions.
+set_max_transition 320 [current_design]
+
 # receive groups, against the clock edge at the pin
 foreach port $ports {
   foreach group {a b} {
@@ -97,15 +101,22 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# scan outputs, which nothing samples outside shift, each timed on its own chain's clock
+# scan outputs, which nothing samples outside shift, each on its own chain's clock with the
+# fabric ports' budget
 foreach port $ports {
   set base [expr {4 * $port}]
-  set_output_delay {*}$core 0 [get_ports [list "scan_out\[$base\]" "scan_out\[[expr {$base + 1}]\]"]]
-  set_output_delay -clock p${port}_rx_a_clk 0 [get_ports "scan_out\[[expr {$base + 2}]\]"]
-  set_output_delay -clock p${port}_rx_b_clk 0 [get_ports "scan_out\[[expr {$base + 3}]\]"]
+  set chains [list [list $core $base] [list $core [expr {$base + 1}]] \
+    [list "-clock p${port}_rx_a_clk" [expr {$base + 2}]] [list "-clock p${port}_rx_b_clk" [expr {$base + 3}]]]
+  foreach chain $chains {
+    lassign $chain clock bit
+    set_output_delay {*}$clock -max 625 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$bit\]"]
+  }
 }
-set_output_delay {*}$core 0 [get_ports {scan_out[32] scan_out[33]}]
-set_output_delay {*}$apb 0 [get_ports {scan_out[34]}]
+set_output_delay {*}$core -max 625 [get_ports {scan_out[32] scan_out[33]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[32] scan_out[33]}]
+set_output_delay {*}$apb -max 625 [get_ports {scan_out[34]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[34]}]
 
 # func: core_rst_n reaches the first stage of its synchronizer in each domain within one period
 # of the capturing clock, and each partition's core_rst_n pin within one core period

@@ -38,6 +38,10 @@ set_timing_derate -late -cell_delay 1.10 $memory_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partition's timing model sets no slew limit on its pins, so the kit's 320 ps is set for
+# the whole design. Without it, repair left 4 ns edges on the return bus at far partitions.
+set_max_transition 320 [current_design]
+
 # every other pin is driven and strobed by the tester at half the shift period
 set scan [at_mean_arrival scan_clk]
 set held [concat scan_clk scan_mode scan_en $stopped_clocks]

@@ -9,8 +9,27 @@ read_flow_constraints
 set_flow_layers
 set_flow_dont_use
 
+# the strongest cell of the same function in one threshold voltage
+proc strongest_master {master vt} {
+  if {![regexp {^([A-Z0-9]+?)x[0-9p]+(DC)?_ASAP7_75t_\w+$} $master -> function]} {
+    error "cts: no drive strength in $master"
+  }
+  set best ""
+  set drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${function}x(\\d+)_ASAP7_75t_$vt\$" [$candidate getName] -> size] && $size > $drive} {
+        set best $candidate
+        set drive $size
+      }
+    }
+  }
+  return $best
+}
+
 # The repair commands never size a cell on a clock path. A clock gate drives a whole
-# subtree and a clock mux a whole tree, so both are sized up before the tree is built.
+# subtree, and a clock mux and the gate on its scan clock leg a whole tree, so all of them
+# are sized up before the tree is built. The scan leg is timed in shift mode alone.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -18,13 +37,27 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name $clock_mux_nets {
-  set inst [[driver_of [$block findNet $name]] getInst]
-  set master [[$inst getMaster] getName]
-  if {![regsub {x1_(ASAP7_75t)_\w+$} $master "x2_\\1_$clock_mux_vt" stronger]} {
-    error "cts: clock mux [$inst getName] is a $master"
+  set mux [[driver_of [$block findNet $name]] getInst]
+  set cells [list $mux]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [set driver [driver_of [$iterm getNet]]] eq ""} {
+      continue
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"
+          && $scan_clock_port in [lmap bterm [[$input getNet] getBTerms] {$bterm getName}]} {
+        lappend cells [$driver getInst]
+      }
+    }
   }
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  foreach inst $cells {
+    $inst swapMaster [strongest_master [[$inst getMaster] getName] $clock_mux_vt]
+  }
 }
+
+# A buffer at every port. Sign-off asks for one at each input, and at an output it keeps the
+# port's net apart from the logic that the same register drives, as at a scan chain's end.
+buffer_ports -inputs -outputs
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the top layer,
 # which has 19.

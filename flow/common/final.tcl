@@ -4,7 +4,7 @@ source flow/common/reports.tcl
 
 read_physical
 read_corners {ss ff}
-read_stage route
+read_stage eco
 set_flow_layers
 
 # fill every gap in the rows
@@ -26,19 +26,23 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $build/final.v
 
-# Parasitics, one file read at each corner. The constraints pick the register nearest the
-# mean clock arrival with the parasitics in, and a load set after them needs them read again.
+# parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
+
+# Functional mode as sign-off times it, with scan_en held low. The constraints pick the
+# register nearest the mean clock arrival with the parasitics in, and a load set after them
+# needs them read again, so the file is read once at each corner before and after.
 foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 set ::clock_tree_built 1
-read_flow_constraints
+read_constraints func
 foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 report_stage final
 report_clock_tree final
 report_gray_buses final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

@@ -4,7 +4,7 @@ source flow/common/reports.tcl
 
 read_physical
 read_corners {ss ff}
-read_stage cts
+read_stage shift_hold
 set_flow_layers
 set_flow_dont_use
 

@@ -19,6 +19,9 @@ proc report_stage {stage} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
       set tap_area [expr {$tap_area + $size}]
       continue

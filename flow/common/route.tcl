@@ -4,7 +4,7 @@ source flow/common/reports.tcl
 
 read_physical
 read_stage global_route
-set_flow_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
@@ -16,8 +16,9 @@ while {[check_antennas -report_file $reports/route_antennas.txt] && [incr rounds
   detailed_route {*}$route_arguments
 }
 
-# The router's own count of what it left
-set markers [llength [regexp -all -inline -line {^violation type} [read [set file [open $reports/route_drc.rpt]]]]]
+# the router's own count of what it left
+set file [open $reports/route_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
 close $file
 puts "route: $markers violations left"
 if {![design_is_routed]} {

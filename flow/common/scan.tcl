@@ -75,6 +75,40 @@ proc remove_idle_ties {} {
   }
 }
 
+# Buffers and ties that drive only nets without a load, as the former driver of a scan
+# output is once the port moves to its chain's end. Left in, its net keeps the port's name
+# and the written netlist shows two drivers on the port.
+proc remove_dead_drivers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # an open output marks a dummy load of the clock tree, which stays
+      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+      set loaded 0
+      foreach net $outputs {
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+          set loaded 1
+        }
+      }
+      if {$loaded} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
 # The port that clocks a pin, traced back through buffers, inverters, clock gates and muxes.
 # Only ports named in roots count, so a scan clock behind a mux is passed over.
 proc clock_root {iterm roots} {
@@ -182,6 +216,7 @@ proc stitch_scan_chains {chains band report} {
       set output [$block findBTerm "scan_out\[$index\]"]
       $output disconnect
       $output connect $net
+      remove_dead_drivers
       puts "scan: chain $index on $root, [llength $flops] flops"
       set position 0
       foreach flop $flops {

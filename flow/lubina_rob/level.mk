@@ -1,10 +1,11 @@
 ## flow: lubina_rob top level
 
-# The top reads the partition through its abstract and timing models. PARTITION_VIEWS may point
-# at another folder of views, which then must exist.
+# The top reads the partition through its abstract and timing models, and merges its layout into
+# the GDS. PARTITION_VIEWS and PARTITION_GDS may point at a copy of either, which then must exist.
 TOP := build/lubina_rob
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 PARTITION_VIEWS ?= $(PORT)/views
+PARTITION_GDS ?= $(PORT)/final.gds
 TOP_ENV := FLOW_DESIGN=lubina_rob FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS)
 TOP_VIEWS := $(PARTITION_VIEWS)/rob_port.lef $(PARTITION_VIEWS)/rob_port_ss.lib $(PARTITION_VIEWS)/rob_port_tt.lib \
   $(PARTITION_VIEWS)/rob_port_ff.lib
@@ -16,8 +17,21 @@ TOP_FLOORPLAN_IN := $(TOP)/synth.v $(TOP_OPEN) flow/lubina_rob/floorplan.tcl flo
   flow/common/scan.tcl flow/common/checks.tcl
 TOP_GLOBAL_PLACE_IN := $(TOP)/floorplan.odb $(TOP_OPEN) flow/lubina_rob/global_place.tcl flow/common/scan.tcl \
   flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_PLACE_IN := $(TOP)/global_place.odb $(TOP_OPEN) flow/common/place.tcl flow/common/checks.tcl \
+TOP_PLACE_IN := $(TOP)/global_place.odb $(TOP_OPEN) flow/lubina_rob/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
+  constraints/lubina_rob/func.sdc
+TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/lubina_rob/shift.sdc
+TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/lubina_rob/global_route.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/lubina_rob/route.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_FINAL_IN := $(TOP)/route.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TOP_GDS_IN := $(TOP)/final.def $(CELL_LEFS) $(CELL_GDS) $(TOP_MEMORY_LEFS) $(PARTITION_VIEWS)/rob_port.lef \
+  $(PARTITION_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_CHECK_IN := $(TOP_OPEN) flow/common/check_constraints.tcl flow/common/checks.tcl
 TOP_PICTURE_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/picture.tcl
 TOP_PATHS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/paths.tcl constraints/lubina_rob/func.sdc
@@ -31,8 +45,17 @@ lubina_rob-checks: $(TOP)/checks/global_place_func.ok $(TOP)/checks/global_place
 lubina_rob-place-checks: $(TOP)/checks/place_func.ok $(TOP)/checks/place_shift.ok
 lubina_rob-picture: $(TOP)/layout.png
 lubina_rob-paths: $(TOP)/reports/place_long_paths.txt
+lubina_rob-cts: $(TOP)/cts.odb
+lubina_rob-shift-hold: $(TOP)/shift_hold.odb
+lubina_rob-global-route: $(TOP)/global_route.odb
+lubina_rob-route: $(TOP)/route.odb
+lubina_rob-final: $(TOP)/final.odb
+lubina_rob-gds: $(TOP)/final.gds
+lubina_rob-route-picture: $(TOP)/route_layout.png
 .PHONY: lubina_rob lubina_rob-synth lubina_rob-floorplan lubina_rob-global-place lubina_rob-place \
-  lubina_rob-checks lubina_rob-place-checks lubina_rob-picture lubina_rob-paths
+  lubina_rob-checks lubina_rob-place-checks lubina_rob-picture lubina_rob-paths lubina_rob-cts \
+  lubina_rob-shift-hold lubina_rob-global-route lubina_rob-route lubina_rob-final lubina_rob-gds \
+  lubina_rob-route-picture
 
 $(TOP)/synth.stamp: $(TOP_SYNTH_IN) FORCE
 	@$(STAMP) $@ --text "$(TOP_RTL)" $(TOP_SYNTH_IN)
@@ -57,7 +80,75 @@ $(TOP)/place.stamp: $(TOP_PLACE_IN) FORCE
 	@$(STAMP) $@ $(TOP_PLACE_IN)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
-	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/place.tcl $(LOG)
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/lubina_rob/place.tcl $(LOG)
+
+# Views of the partition with its clock tree, for PARTITION_VIEWS until the routed views exist:
+# the placed views have no tree behind the partition's clock pin, which the clock tree stage
+# refuses. Each corner is written in a session of its own.
+PARTITION_TREE_VIEWS := $(TOP)/partition_views
+$(PARTITION_TREE_VIEWS)/rob_port_%.lib: $(PORT)/shift_hold.odb $(PORT_OPEN) flow/lubina_rob/partition_views.tcl \
+  constraints/rob_port/func.sdc
+	@mkdir -p $(@D)/logs
+	$(PORT_ENV) FLOW_CORNER=$* VIEWS_OUT=$(@D) $(TIMED) $(OPENROAD) flow/lubina_rob/partition_views.tcl $(LOG)
+
+$(PARTITION_TREE_VIEWS)/rob_port.lef: $(PARTITION_TREE_VIEWS)/rob_port_ss.lib
+
+lubina_rob-partition-views: $(PARTITION_TREE_VIEWS)/rob_port.lef $(PARTITION_TREE_VIEWS)/rob_port_ss.lib \
+  $(PARTITION_TREE_VIEWS)/rob_port_tt.lib $(PARTITION_TREE_VIEWS)/rob_port_ff.lib
+.PHONY: lubina_rob-partition-views
+
+# clock tree: the core trunk to the partitions, the register trees, then repair at both corners
+$(TOP)/cts.stamp: $(TOP_CTS_IN) FORCE
+	@$(STAMP) $@ $(TOP_CTS_IN)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/lubina_rob/cts.tcl $(LOG)
+
+# hold in shift mode, where the scan clock reaches every domain
+$(TOP)/shift_hold.stamp: $(TOP_SHIFT_HOLD_IN) FORCE
+	@$(STAMP) $@ $(TOP_SHIFT_HOLD_IN)
+
+$(TOP)/shift_hold.odb: $(TOP)/shift_hold.stamp
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/shift_hold.tcl $(LOG)
+
+$(TOP)/global_route.stamp: $(TOP_GLOBAL_ROUTE_IN) FORCE
+	@$(STAMP) $@ $(TOP_GLOBAL_ROUTE_IN)
+
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/lubina_rob/global_route.tcl $(LOG)
+
+$(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
+	@$(STAMP) $@ --text "$(ROUTE_THREADS)" $(TOP_ROUTE_IN)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/lubina_rob/route.tcl $(LOG)
+
+# fill, final database, netlist, DEF for streaming and parasitics
+$(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE
+	@$(STAMP) $@ $(TOP_FINAL_IN)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/final.tcl $(LOG)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# The partition's layout is merged from its own GDS. The kit has no layout for the memories,
+# so their cells stay empty, which the merge must be told to allow.
+$(TOP)/gds.stamp: $(TOP_GDS_IN) FORCE
+	@$(STAMP) $@ $(TOP_GDS_IN)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEFS) $(TOP_MEMORY_LEFS) $(PARTITION_VIEWS)/rob_port.lef \
+	  --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -o $(@D)/logs/gds.time -f "%e s %M kB" $(KLAYOUT) -zz \
+	  -rd design_name=lubina_rob -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# global routing probe of a placed stage, which writes no database
+lubina_rob-route-probe-%: $(TOP)/%.odb
+	$(TOP_ENV) FLOW_STAGE=$* $(TIMED) $(OPENROAD) flow/lubina_rob/route_probe.tcl > $(TOP)/logs/route_probe_$*.log 2>&1
 
 # flow checks: unconstrained endpoints and constraints that match nothing, by mode
 $(TOP)/checks/global_place_%.stamp: $(TOP)/global_place.odb constraints/lubina_rob/%.sdc $(TOP_CHECK_IN) FORCE
@@ -81,6 +172,14 @@ $(TOP)/layout.png: $(TOP)/picture.stamp
 	  $(TIMED) $(OPENROAD) flow/lubina_rob/picture.tcl $(LOG)
 	convert $(TOP)/layout_full.png -resize 1280x -colors 32 $@
 
+$(TOP)/route_picture.stamp: $(TOP)/final.odb $(TOP_OPEN) flow/lubina_rob/picture.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/route_layout.png: $(TOP)/route_picture.stamp
+	$(TOP_ENV) FLOW_STAGE=final FLOW_PICTURE=$(TOP)/route_layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(TIMED) $(OPENROAD) flow/lubina_rob/picture.tcl $(LOG)
+	convert $(TOP)/route_layout_full.png -resize 1280x -colors 32 $@
+
 # failing paths after placement with their depth, for the RTL owners
 $(TOP)/paths.stamp: $(TOP_PATHS_IN) FORCE
 	@$(STAMP) $@ $(TOP_PATHS_IN)
@@ -88,3 +187,8 @@ $(TOP)/paths.stamp: $(TOP_PATHS_IN) FORCE
 $(TOP)/reports/place_long_paths.txt: $(TOP)/paths.stamp
 	@mkdir -p $(@D)/logs
 	$(TOP_ENV) FLOW_STAGE=place $(TIMED) $(OPENROAD) flow/lubina_rob/paths.tcl $(LOG)
+
+# early sign-off of the placed top: constraints in both modes, exceptions and taps
+lubina_rob-early: $(TOP)/place.odb
+	signoff run signoff/lubina_rob.toml --early $(TOP)/place.odb
+.PHONY: lubina_rob-early

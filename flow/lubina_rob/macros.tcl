@@ -14,22 +14,30 @@ proc instances_of {master} {
 }
 set banks [instances_of fakeram_256x128]
 set files [instances_of fakeregfile_128x64]
-if {[llength $banks] != 8 || [llength $files] != 8} {
-  error "macros: [llength $banks] result banks and [llength $files] register files, not 8 and 8"
+if {[llength $banks] % 2 || [llength $files] % 2 || ![llength $banks]} {
+  error "macros: [llength $banks] result banks and [llength $files] register files, not two of each per slice"
 }
 lassign [master_size fakeram_256x128] bank_width bank_height
 lassign [master_size fakeregfile_128x64] file_width file_height
 set file_gap [expr {$bank_height - 2 * $file_height}]
 
-# each side: two columns of two stacked register files, then four banks; first half west
+# each side: columns of two stacked register files, then one column for each bank; first half
+# west
 set placed 0
 foreach side {west east} {
-  set half [expr {$side eq "west" ? 0 : 1}]
-  set side_files [lrange $files [expr {4 * $half}] [expr {4 * $half + 3}]]
-  set side_banks [lrange $banks [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set bank_half [expr {[llength $banks] / 2}]
+  set file_half [expr {[llength $files] / 2}]
+  set side_banks [expr {$side eq "west" ? [lrange $banks 0 $bank_half-1] : [lrange $banks $bank_half end]}]
+  set side_files [expr {$side eq "west" ? [lrange $files 0 $file_half-1] : [lrange $files $file_half end]}]
   set orientation [expr {$side eq "west" ? "MY" : "R0"}]
   set edge [expr {$side eq "west" ? $center - $logic_column / 2 : $center + $logic_column / 2}]
-  set columns [list [lrange $side_files 0 1] [lrange $side_files 2 3] {*}$side_banks]
+  set columns {}
+  for {set i 0} {$i < [llength $side_files]} {incr i 2} {
+    lappend columns [lrange $side_files $i [expr {$i + 1}]]
+  }
+  foreach bank $side_banks {
+    lappend columns [list $bank]
+  }
   foreach column $columns {
     set width [expr {[[[lindex $column 0] getMaster] getWidth] / 1000.0}]
     if {$side eq "west"} {

@@ -73,18 +73,7 @@ foreach inst [lmap name $partitions {$block findInst $name}] {
 }
 
 # fabric pins across the field, in the fabric stop's order
-if {[info exists pin_group(fabric)]} {
-  set fabric_order $pin_group(fabric)
-} else {
-  set fabric_order {}
-  foreach bus {fab_req_valid fab_req_hdr fab_req_tag fab_req_data fab_req_last fab_req_ready
-               fab_ack_valid fab_ack_tag fab_ack_ready fab_rsp_valid fab_rsp_tag fab_rsp_status
-               fab_rsp_data fab_rsp_last fab_rsp_ready fab_done_valid fab_done_tag fab_sync_req fab_sync_ack} {
-    set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
-      expr {[regexp "^${bus}(\\\[\\d+\\\])?\$" [$bterm getName]] ? [$bterm getName] : [continue]}}]]
-    lappend fabric_order {*}$bits
-  }
-}
+set fabric_order $pin_group(fabric)
 spread_pins $fabric_order $field_x [expr {$field_x + $field_width}] 0
 
 # north edge: clocks, resets and scan control in the middle, APB to the west of it, the top's

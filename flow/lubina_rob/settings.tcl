@@ -47,13 +47,12 @@ set core_margin 1.08
 set channel_edge 8.64
 set channel_between 8.64
 set channel_south 4.32
-set band_gap 12.96
+set band_gap 38.88
 set north_margin 5.4
 set field_spare 1.15
 set macro_gap 6.48
 set logic_column 38.88
 set macro_halo 1.08
-set partition_halo 0.54
 set x_grid 0.432
 set y_grid 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -69,9 +68,24 @@ set fanout_tree_group 24
 set setup_target -62
 set hold_margin 10
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set clock_mux_vt SL
+set clock_cluster_size 30
+set clock_cluster_diameter 15
+set clock_wire_layer M5
+set hold_cells {HB*_ASAP7_75t_R}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# M6 is the only horizontal layer over the partitions and the memories, so the global router
+# keeps nearly all of its tracks and those of M7
+set route_adjustments {M2-M5 0.25 M6-M7 0.05}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # pins
 set pin_layer(horizontal) M4

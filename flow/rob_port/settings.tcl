@@ -26,6 +26,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set clock_mux_nets {rx_a_clock rx_b_clock}
 set clock_mux_vt SL
+set scan_clock_port scan_clk
 set clock_cluster_size 30
 set clock_cluster_diameter 15
 set clock_wire_layer M5
@@ -36,7 +37,9 @@ set hold_margin 5
 set signal_layers M2-M5
 set clock_layers M4-M5
 set route_adjustments {M2-M5 0.25}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# each gap takes the filler of its neighbours' threshold voltage
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # pins: each group's share of its edge, counted from the west or north corner
 array set pin_span {

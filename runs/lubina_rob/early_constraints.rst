@@ -101,3 +101,22 @@ fails in shift on 1,104 partition pins: the receive clock pins, which S3 holds a
 receive data pins that the partition's func-mode timing model times against them. Sign-off's
 'constrained' check passes the same mode. Not judged by an early run: slack, clock latencies,
 and what a port delay counts from.
+
+Clock tree database
+-------------------
+
+The project's configuration now has the func entry for ``scan_out`` and names the partition's
+views and layout by two variables. An early run on the clock tree database of ``cts_trunk``,
+with the routed partition's views, passes every item that it judges:
+
+::
+
+   signoff run signoff/lubina_rob.toml --early <cts database> -j 4 \
+     -D partition_views=<routed views> -D partition_gds=<routed layout>
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 42 s
+   PASS  exceptions   3 of 3 items passed, 624 s
+   PASS  constrained  19 of 19 items passed, 625 s
+   PASS  sdc          38 of 38 items passed, 632 s
+   figures: timed_endpoints=62389 exceptions=22 excepted_endpoints=192 max_delays_ns=12.25

@@ -27,19 +27,21 @@ estimate of 78 um, and the strip grew from about 720 x 180 um to 975.024 x 217.0
      - 4.32 um above the south edge, on the 2.16 um grid shared by rows and M4 tracks
      - 4.32 to 112.86
    * - Memory row
-     - 12.96 um above the partitions for the ingress and return registers, on the 2.16 um grid
-     - 127.44 to 211.44
+     - 38.88 um above the partitions, a band for the buses that cross the memory block and
+       for the write queues (12.96 um before the global routing probe), on the 2.16 um grid
+     - 153.36 to 237.36
    * - Die height
      - memory row and a 5.4 um north margin for the north pins, on the row grid
-     - 217.08
+     - 243.0 (217.08 before)
    * - Core
      - die less 1.08 um on every side
-     - 972.864 x 214.92
+     - 972.864 x 240.84
 
 The partitions stand in a row along the south edge in R0, with ``u_port0`` to ``u_port3`` west
 and ``u_port4`` to ``u_port7`` east of the field. Every ``pN_rx_*`` and ``pN_tx_*`` port lies
 right below the partition pin that it feeds, on the same layer, and the flow stops if the order
-along the edge differs from the pin-order file. The 631 fabric pins spread over the field.
+along the edge differs from the pin-order file. The 631 fabric pins spread over the field in
+the order of the same file's fabric group.
 
 The memories sit above the field in two mirrored halves, from x = 351.2 to 624.1 um. Next to
 the middle logic column (38.88 um) stand two columns of stacked register files, then four

@@ -217,3 +217,89 @@ the top's logic along the band, next to the partitions that it serves, shortens 
 
 Not checked at this stage: detailed routing, clock latencies, and timing with extracted
 parasitics.
+
+Slew limit and the wider band
+-----------------------------
+
+``place_max_transition`` rebuilt the top with the 320 ps slew limit in both SDC files and the
+placed views of the partition, through ``make lubina_rob-place``. The slew limit took the
+return bus off the worst list: repair put 12,071 buffers on 3,620 nets, and the worst paths
+are now inside the retire unit and from the arbiter into the hazard filter
+(``reports/place_long_paths.txt``):
+
+::
+
+    slack_ps levels  startpoint                          endpoint
+      -211.8     20  u_retire.confirm_slot[5]_reg/QN     u_retire.posted_confirm_bucket[2]_reg/D
+      -191.7     28  u_arbiter.pairs[2].from_odd_reg/QN  u_fabric.credits[2]_reg/D
+      -188.9     21  u_retire.read_free_valid_reg/QN     u_free.stream_turn[3]_reg/D
+      -183.5     24  u_arbiter.pairs[1].second_reg/QN    u_hazard.bucket_count[483]_reg/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - ``u_retire`` to ``u_retire``
+     - 381
+     - -211.8
+   * - ``u_arbiter`` to ``u_fabric``
+     - 6
+     - -191.7
+   * - ``u_retire`` to ``u_free``
+     - 238
+     - -188.9
+   * - ``u_arbiter`` to ``u_hazard``
+     - 202
+     - -183.5
+   * - ``u_store`` to ``u_tracker``
+     - 208
+     - -141.1
+   * - ``u_retire`` to ``u_hazard``
+     - 18
+     - -137.3
+
+Its global placement left the top's logic in lumps around the memories, and a global route
+probe overflowed over the memory block (see the routing congestion record). ``place_band_38``
+widened the band under the memories from 12.96 to 38.88 um and used the partition's views
+with its clock tree (see the clock tree record). Its placement stage repairs slew and
+capacitance only: a repair of the total negative slack with ideal clocks took most of the
+64 minutes of the stage before, and setup is repaired after the tree with its latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``place_max_transition``
+     - ``place_band_38``
+   * - Die
+     - 975.024 x 217.08 um
+     - 975.024 x 243.0 um
+   * - Standard cells after synthesis, placed
+     - 57,363, 74,055
+     - 57,363, 70,894
+   * - Standard cell area
+     - 11,972 um2
+     - 11,206 um2
+   * - Setup WNS, TNS at SS (ideal clocks)
+     - -211.8 ps, -75,687 ps
+     - -749.0 ps, -594,857 ps (no setup repair)
+   * - Hold WNS at FF (ideal clocks)
+     - -83.3 ps
+     - +0.5 ps
+   * - SLVT share
+     - 3.4%
+     - 0.0%
+   * - Global route probe of the global placement, overflow
+     - 56,467
+     - 1,927
+   * - Run time: global placement, placement stage
+     - 591 s, 3,818 s
+     - 3,290 s, 450 s
+
+The hold miss of ``place_max_transition`` is ``scan_out[4N+3]`` in func, where the placed
+view gives the receive clock to ``scan_out[3]`` arc with no tree behind the pin. The view with
+the partition's tree gives 215 ps for that arc at FF, against 106 ps in the placed view, and
+the miss is gone in ``place_band_38``. The global placement of ``place_band_38`` took 14
+rounds of routability inflation against 9 before.

@@ -6,3 +6,6 @@ place_inclusive_field,place,-1643.5,-1872790.4,,0.10,,,,DPL-0036: 333 cells outs
 place_suggested_field,detailed_place_probe,,,,0.10,,,,DPL-0036: 154 cells outside the field's members inside the suggested field region
 place_field_guide,place,-1946.7,-3046566.0,11.8,0.10 (global route probe: 251318),,12387.1,79279,placed and legal; setup misses the -62 ps target in the retire and arbiter logic
 place_pipelined_48,place,-331.4,-135233.5,-92.8,0.10,,11227.9,72165,placed and legal; return bus to the far partitions left at a 4 ns slew (no slew limit on the partition pins)
+place_max_transition,place,-211.8,-75687.0,-83.3,56467 (global route probe of the global placement),,11972.1,74055,placed and legal; the probe overflows on M2 M4 and M6 over the memory block
+place_band_38,place,-749.0,-594856.5,0.5,1927 (probe of the global placement; 622 with M6 and M7 at 5%),,11205.9,70894,38.88 um band under the memories; the placement stage repairs slew and capacitance only
+cts_trunk,cts,-838.1,-870003.8,3.3,,,12373.7,79824,core_clk trunk to the partitions; insertion 466.6 to 684.3 ps and skew 217.7 ps at SS against 600 and 100

@@ -1,12 +1,15 @@
 Runs of rob_port
 ================
 
-Each row is one run of the partition flow (``make rob_port``) at the SS corner
-(0.63 V, 100 C) with 5% OCV derates, timed in functional mode with ideal clocks
-before the clock tree. Hold is the worst hold slack at the FF corner. Cells and
-area exclude tap and end cap cells. Utilization counts cells and taps over the
-core. For a run that stopped before routing, the overflow is the global
-router's total from a probe, and there is no DRC count.
+Each row is one run of the partition flow at the SS corner (0.63 V, 100 C) with
+5% OCV derates, timed in functional mode at its last stage: with ideal clocks
+and estimated parasitics for a run that stopped at placement, and with the
+clock tree and extracted parasitics for a routed run. Hold is the worst hold
+slack at the FF corner. Cells and area exclude tap, end cap and filler cells.
+Utilization counts cells and taps over the core. For a run that stopped before
+routing, the overflow is the global router's total from a probe, and there is
+no DRC count. For a routed run, DRC gives the detailed router's markers and the
+sign-off deck's result.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +37,18 @@ router's total from a probe, and there is no DRC count.
      - 36,784
      - 6,749
      - 60.0
+   * - `route_first`_
+     - 29df415
+     - GDS, ECO
+     - +17.7
+     - 0
+     - -0.1
+     - 0
+     - 0 (4 after the ECO), deck passes
+     - 40,631
+     - 7,292
+     - 64.8
 
 .. _place_first: place_first.rst
+.. _route_first: route_first.rst
 .. _route_probe: route_probe.rst

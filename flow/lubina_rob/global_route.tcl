@@ -1,0 +1,64 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_corners {ss ff}
+read_stage shift_hold
+set_flow_layers
+set_flow_dont_use
+
+# routing resources
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+# Without the router's pin access first, the incremental rip-up during the repairs below
+# stopped with an edge usage below zero (GRT-0228).
+pin_access
+global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
+
+# repair with the parasitics of the routes
+# Clock buffers and gates keep their places, so that legalizing the repairs leaves the clock
+# nets and their routes as they are.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [set driver [driver_of $net]] ne ""} {
+    [$driver getInst] setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+# worst path only: a repair of the total negative slack took most of an hour at placement
+repair_timing -setup -repair_tns 0
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+
+# the rerouted nets can leave a few hold misses
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+
+# The kit's LEF holds no antenna rules, so this finds nothing to repair until it has some.
+if {[check_antennas -report_file $reports/global_route_antennas.txt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+# The supplies are checked on the final database, since a check takes eight minutes here.
+global_connect
+estimate_parasitics -global_routing
+report_stage global_route
+report_clock_tree global_route
+report_gray_buses global_route
+save_stage global_route

@@ -1,0 +1,31 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_corners {ss ff}
+read_stage global_place
+read_flow_constraints
+set_flow_layers
+set_flow_dont_use
+
+# Setup is left to the stages after the clock tree, which time it with the tree's latencies.
+# A repair of the total negative slack here, with ideal clocks, took most of an hour.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The supplies are checked after the clock tree, since a check takes eight minutes here.
+global_connect
+check_macros
+estimate_parasitics -placement
+set figures [report_stage place]
+if {[dict get $figures slvt_pct] > 100 * $slvt_share_max} {
+  error "place: [dict get $figures slvt_pct]% of the cells are SLVT"
+}
+if {[dict get $figures setup_wns_ss_ps] < $setup_target} {
+  puts "place: setup misses the target of $setup_target ps, see $reports/place_setup_ss.txt"
+}
+save_stage place

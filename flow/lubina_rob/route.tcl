@@ -1,0 +1,29 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_stage global_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas, as after global routing
+set rounds 0
+while {[check_antennas -report_file $reports/route_antennas.txt] && [incr rounds] <= 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+
+# the router's own count of what it left
+set file [open $reports/route_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+close $file
+puts "route: $markers violations left"
+if {![design_is_routed]} {
+  error "route: nets are left unrouted"
+}
+# The supplies are checked on the final database, since a check takes eight minutes here.
+global_connect
+save_stage route

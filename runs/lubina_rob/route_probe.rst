@@ -1,0 +1,90 @@
+Routing congestion of the top
+=============================
+
+The placement run ``place_max_transition`` (``make lubina_rob-place`` with the 320 ps slew
+limit in both SDC files, 48 entries per port and the placed views of the partition) was
+probed by a global route of its global placement, on M2 to M7 with a 25% adjustment on
+every layer and five rounds of overflow repair (``flow/lubina_rob/route_probe.tcl``). The
+probe writes no database.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2921005        798127           27.32%             5 /  0 / 7168
+   M4             2888342        833121           28.84%             6 /  0 / 30747
+   M6             2739453        718145           26.21%             5 /  0 / 18396
+   Total         18530044       3773896           20.37%            20 /  5 / 56467
+
+Where and which nets
+--------------------
+
+All but 33 of the 10,033 overflowed cells in the report are horizontal, and all lie between
+x = 350 and 625 um. All but 415 are above y = 100 um: over the memories, in the 14.58 um
+between the memories and the partitions, and over the top edge of ``u_port4``. The rest are
+at the foot of the fabric field. The band above the outer partitions is clear. The nets named most often in the congestion report are the
+buses that cross the memory block along the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Overflowed cells naming them
+   * - ``ret_data``, ``ret_hdr`` (return bus to all eight partitions)
+     - 10,006
+   * - ``rsp_data`` (fabric responses into the write queues)
+     - 6,411
+   * - ``ing_data``, ``ing_hdr`` (ingress buses to the arbiter)
+     - 7,687
+   * - write queue heads and bank read data of ``u_store``
+     - 10,103
+
+Cause and fix
+-------------
+
+The memories block M1 to M4 over 84 of the band's 104 um, across the 226 um of the memory
+block (x = 374.5 to 600.8 um). A bus that crosses the block has M6 over the macros and the two thin strips above and
+below them, where M2 and M4 run, and the return, ingress and response buses all meet there
+on their way to the middle. The band between the partitions and the memories was widened
+from 12.96 to 38.88 um, so that those buses and the write queues pass under the memories
+on M2, M4 and M6. The die grew from 217.08 to 243.0 um, which takes the aspect ratio from
+4.49 to 4.01, and the partition row and its channels are unchanged.
+
+After the fix
+-------------
+
+The same probe of ``place_band_38``'s global placement, and of the same placement with the
+adjustment on M6 and M7 lowered to 5%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12.96 um band
+     - 38.88 um band
+     - and M6, M7 at 5%
+   * - Overflow M2, M4, M6
+     - 7,168, 30,747, 18,396
+     - 152, 329, 1,427
+     - 59, 84, 479
+   * - Total overflow
+     - 56,467
+     - 1,927
+     - 622
+   * - Wire length
+     - 2,405,096 um
+     - 2,048,043 um
+     - 1,981,289 um
+   * - Probe run time
+     - 2,235 s
+     - 582 s
+     - 361 s
+
+What overflow is left lies at the foot of the fabric field, at x = 455 to 470 and 504 to
+510 um and below y = 50 um, where the gcells straddle the partitions' edges beside the field.
+The nets there are the fabric ports and the nets from their buffers into the field's registers
+(``fab_rsp_data``, ``fab_req_data``, ``fab_req_hdr``): the 631 pins take nearly every M5 track
+of the field's 35 um. M6 is the only horizontal layer over the partitions and the memories, so
+the flow's global routing keeps 95% of its tracks and those of M7 (``route_adjustments``). A
+zero adjustment on every layer over the field alone (``set_global_routing_region_adjustment``)
+made the probe worse, 2,584, and was dropped. Pins on two layers would thin the field out; the
+pin placement was not changed in this pass.
