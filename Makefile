@@ -275,6 +275,18 @@ unit-tests:
 unit-tests-placed: $(PORT)/global_place.odb
 	python3 -m pytest -q tests -k floorplan_fault
 
+# Every level from a clean checkout to GDS, then the whole sign-off of each and the project's
+# checks. It takes hours and runs outside continuous integration. A failing level does not stop
+# the rest, and the target fails at the end if anything failed.
+signoff: rob_port-handoff lubina_rob-gds
+	@status=0; \
+	for level in rob_port lubina_rob; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+.PHONY: signoff
+
 .PHONY: signoff-function-lubina_rob signoff-function-rob_port signoff-early-rob_port signoff-early-lubina_rob unit-tests \
   unit-tests-placed
 

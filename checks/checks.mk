@@ -15,7 +15,8 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/s
 # Parasitics of each level and corner, once routed. Without them the timing checks say so and
 # judge the netlists alone.
 check_spef = $(foreach corner,ss ff,$(foreach level,$(1),\
-  $(if $(wildcard build/$(level)/final_$(corner).spef),--spef $(corner):$(level):build/$(level)/final_$(corner).spef)))
+  $(subst @, ,$(firstword $(foreach spef,$(wildcard build/$(level)/final_$(corner).spef build/$(level)/final.spef),\
+  --spef@$(corner):$(level):$(spef))))))
 CHECK_FLAT = --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
   $(call check_spef,rob_port lubina_rob) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
 

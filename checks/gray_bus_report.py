@@ -22,6 +22,10 @@ def reports(path):
             position += 1
         if position == len(text):
             return found
+        # STA prints its warnings into the same redirect, between the reports
+        if text.startswith("Warning ", position):
+            position = text.find("\n", position) + 1 or len(text)
+            continue
         try:
             document, position = decoder.raw_decode(text, position)
         except json.JSONDecodeError as error:

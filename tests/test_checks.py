@@ -179,3 +179,20 @@ def test_floorplan_fault(case, words):
                    capture_output=True, env=dict(os.environ, CASE_IN=str(PLACED), CASE_OUT=str(edited)))
     failed(check("floorplan_targets.py", "--level", "rob_port", "--db", edited, "--settings", "flow/rob_port/settings.tcl",
                  "--pin-order", "constraints/pin_order.tcl", "--chains", PLACED_CHAINS, "--work", WORK / case), *words)
+
+
+# the Gray-bus report reads the JSON path reports that STA appends to one file
+def test_gray_reports_skip_warnings(tmp_path):
+    from gray_bus_report import reports
+    path = tmp_path / "paths.json"
+    path.write_text('Warning 1010: No common period was found between clocks rx_a_clk and core_clk.\n'
+                    '{"checks": [{"type": "path_delay"}]}\n{"checks": []}\n')
+    assert reports(path) == [[{"type": "path_delay"}], []]
+
+
+def test_gray_reports_unparsed(tmp_path):
+    from gray_bus_report import reports
+    path = tmp_path / "paths.json"
+    path.write_text('{"checks": []}\nError: no such pin\n')
+    with pytest.raises(CheckError, match="unparsed report"):
+        reports(path)

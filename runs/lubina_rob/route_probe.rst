@@ -88,3 +88,15 @@ the flow's global routing keeps 95% of its tracks and those of M7 (``route_adjus
 zero adjustment on every layer over the field alone (``set_global_routing_region_adjustment``)
 made the probe worse, 2,584, and was dropped. Pins on two layers would thin the field out; the
 pin placement was not changed in this pass.
+
+After the clock tree
+--------------------
+
+The same probe of the clock tree database of ``cts_trunk``, with 6,761 hold buffers in and
+M6 and M7 at 5%, left 662 (M2 47, M4 55, M6 556) after five rounds in 1,061 s, for a wire
+length of 2,155,048 um. Of its 565 overflowed cells, 507 lie at x = 500 to 550 um and most
+below y = 60 um, at the foot of the fabric field, on the fabric port nets and their buffers'
+nets. The global routing stage itself (``flow/lubina_rob/global_route.tcl``, from the clock
+tree database in this run, without the shift-mode hold stage) was stopped by hand in its 17th
+of 50 rounds of overflow repair, after 57 minutes. No detailed routing was started. The field's pin density is the next fix: the fabric pins on two layers,
+or a wider field.

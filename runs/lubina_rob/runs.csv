@@ -9,3 +9,4 @@ place_pipelined_48,place,-331.4,-135233.5,-92.8,0.10,,11227.9,72165,placed and l
 place_max_transition,place,-211.8,-75687.0,-83.3,56467 (global route probe of the global placement),,11972.1,74055,placed and legal; the probe overflows on M2 M4 and M6 over the memory block
 place_band_38,place,-749.0,-594856.5,0.5,1927 (probe of the global placement; 622 with M6 and M7 at 5%),,11205.9,70894,38.88 um band under the memories; the placement stage repairs slew and capacitance only
 cts_trunk,cts,-838.1,-870003.8,3.3,,,12373.7,79824,core_clk trunk to the partitions; insertion 466.6 to 684.3 ps and skew 217.7 ps at SS against 600 and 100
+global_route_cts_trunk,global_route,,,,662 (probe of the clock tree database after five rounds),,,,global routing stage stopped by hand in round 17 of 50 after 57 min; overflow left at the foot of the fabric field

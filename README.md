@@ -2,11 +2,11 @@
 
 Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on the I/O die of a server processor. Each compute die sends posted writes, reads and completions over its own port. The proxy issues them out of order to unordered fabric homes and retires the results in PCIe order, so that nothing takes effect ahead of an older posted write in its stream. The block is built in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as one top level, `lubina_rob`, holding eight copies of the hardened partition `rob_port` and twelve SRAMs (48 entries per port).
 
-![rob_port after placement](runs/rob_port/place_layout.png)
+![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after placement (run `place_first`). The top level has been placed only on an earlier RTL and is not shown.
+The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top level is placed with a clock tree but not routed; its placement is in `runs/lubina_rob/place_layout.png`.
 
-**Status: not signed off.** The partition is placed with its timing met and has a clock tree; the top is floorplanned and placed with a large setup miss. No level is routed yet, so no `signoff` run has judged layout, timing or power. The bench figures come from commit 2239d11, the layout figures from the runs named in the table.
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and coverage figures come from commit 676a1da, the layout figures from the runs named in the table (flow of commit 676a1da, RTL of commit 29df415).
 
 ## Targets
 
@@ -16,36 +16,45 @@ The picture shows one `rob_port` partition after placement (run `place_first`). 
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.085 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 11 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` |
-| Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.1% and 99.1% (not yet in CI) | `signoff --only coverage` |
-| Partition utilization | 58% | 58.0% of the core at sizing, 60.0% with taps after repair | run `place_first` |
-| Partition setup WNS after placement, SS, 5% OCV | no worse than -62 ps | +34.4 ps | run `place_first` |
-| Partition hold after placement, FF, ideal clocks | 0 ps | -0.6 ps (before the clock tree) | run `place_first` |
-| Top setup WNS after placement | no worse than -62 ps | -1,946.7 ps in the first legal placement (64-entry RTL), -887 ps in a probe of the pipelined RTL before legalization (open) | runs/lubina_rob, run `place_field_guide` |
-| Top channels | at most 10 um | 5.08 to 5.18 um by construction | run `floorplan` of the top |
-| SLVT share | at most 25% of cells | 0% at both levels | placement reports |
-| Cells, partition | 24,000 estimated | 36,784 placed | run `place_first` |
-| Cells, top (without partitions) | 17,000 estimated | 57,363 synthesized at 48 entries | flow synthesis of commit ccf764f |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | not yet measured (no clock tree) | |
-| Receive clock insertion and skew | 350 ps and 80 ps | not yet measured | |
-| Gray pointer buses, 32 buses | 600 ps per bit, 120 ps spread | not yet measured on a layout | |
-| Static IR drop | 0.5% partition, 2.0% top | not yet measured | |
+| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` at the top |
+| Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` at the top |
+| Line and branch coverage, top | 90% | 99.8% and 99.1% | `signoff --only coverage`, in CI |
+| Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
+| Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | runs `route_first` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.7 ps routed, extracted | run `route_first` |
+| Partition hold, FF | 0 at sign-off | -0.1 ps func, -20.8 ps shift at SS (open) | run `route_first` |
+| Partition routing and GDS | clean | 0 router violations, deck and LVS pass; 4 M1 min-area markers after the ECO (open) | run `route_first` |
+| Receive clock trees, partition | 350 ps and 80 ps | 172.6 and 197.1 ps, skew 12.3 and 22.2 ps at SS | `checks/clock_tree.py` on the routed partition |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 176.3 ps worst bit, 34.0 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on the routed partition |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -211.8 ps, ideal clocks (open) | run `place_max_transition` |
+| Top setup after the clock tree | 0 at sign-off | -838.1 ps (open; no setup repair yet in that run) | run `cts_trunk` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 684.3 ps and 217.7 ps at SS (open) | run `cts_trunk` |
+| Top global routing | no overflow | 662 at the foot of the fabric field (open) | run `global_route_cts_trunk` |
+| Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
+| SLVT share | at most 25% of cells | 4.3% partition, 3.4% top | runs `route_first`, `place_max_transition` |
+| Cells, partition | 24,000 estimated | 40,631 routed | run `route_first` |
+| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 54,784 synthesized (open) | `signoff --only size` |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on the routed partition |
 
 ## What is closed and what is open
 
 Closed:
 - The specification, the interface, the review table (three reviews) and the integration notes in `doc/`.
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
-- The RTL of both levels and the self-checking testbench: all ten runs pass at both levels.
-- The partition's flow through placement and its abstract views, with the timing target met.
+- The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
+- The partition's flow through routing, an ECO stage, extraction, GDS and its final views. Its clock trees and its Gray buses meet their limits, and its setup is met with extracted parasitics.
+- The four-state reset simulation runs in CI and passes.
 
-Open:
-- Mutants: 25 of 30 caught in the draw over all modules, against 26. The five left change nothing that the specification lets the pins show, and each is listed with its reason in `signoff/pending`.
-- Top placement timing: the first legal placement, on the earlier 64-entry RTL, missed by 1,947 ps. The acknowledgement, confirmation, allocation and status paths were pipelined (probe -887 ps). The issue path into the hazard counters, the read select and the spread of the top's logic along the strip remain.
-- Partition routing: the first global-routing probe overflowed because the scan chains were stitched across the core (a unit error in the stitching, now fixed, which cut the placed wire length from 466 mm to 174 mm). The partition's clock tree is built (runs/rob_port/clock_tree.rst); routing, GDS, whole sign-off runs, IR drop, flat timing and the Gray-bus report follow at both levels.
+Open (each stands in `signoff/pending` with its figure):
+- Partition sign-off: hold in shift mode (-20.8 ps at SS), 15 pins over the slew limit at FF on one net, four M1 min-area markers left by the ECO, and a gate-level simulation that fails from two random starts of the latency run and is not yet diagnosed.
+- Top timing: -211.8 ps after placement with ideal clocks and -838.1 ps after the clock tree, mainly in the retire unit and the arbiter. A rework of those paths in the RTL is in progress and not part of this commit.
+- Top clock tree: 84 ps over the insertion limit and 118 ps over the skew limit.
+- Top routing: global routing overflows at the foot of the fabric field, where the 631 fabric pins fill nearly every M5 track. The top has no routed database, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
+- Scan: every chain of both levels shifts, but the netlists written before the last stitching fix drove each `scan_out` bit twice; the check has not yet run on final netlists of both levels.
+- Mutants: 25 of 30 caught in the draw over all modules, against 26. The five left are argued equivalent at the pins in `signoff/pending`.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
-- The cell counts are over the statement of work's estimates at both levels, and the placed total (about 350,000 cells) is well above the planned 209,000. Nothing was padded or cut to reach a count.
+- The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
+- RTL freeze is not declared.
 
 ## Layout of the repository
 
@@ -72,6 +81,6 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs `signoff` on both levels for the lock, design, bench and (at the top) mutant checks, takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
+It runs `signoff` on both levels for the lock, design, bench and coverage checks (with mutants at the top), the four-state reset simulation, takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
 
-`make rob_port` builds the partition through placement and its views, `make lubina_rob` the top through placement, and `make model` runs the protocol models (about four minutes, outside continuous integration).
+`make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration).
