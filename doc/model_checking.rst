@@ -342,12 +342,18 @@ these choices, and the specification must state them.
        and retires at the transfer.
      - The register may wait for ``fab_ack_ready``, and the entry must keep
        blocking younger entries and reads meanwhile.
-   * - The oldest eligible window position is acknowledged.
-     - Any eligible choice passes the checks. The oldest keeps the loop
-       short for the stream's posted writes.
+   * - The window position acknowledged is the one that was oldest eligible in
+       the previous cycle, whose offer was registered.
+     - Any eligible choice passes the checks, and a position stays eligible
+       until it is acknowledged. The oldest keeps the loop short for the
+       stream's posted writes.
    * - A response or confirmation is seen by the scan one cycle after the edge
-       that writes it. A freed slot can be allocated from the next cycle.
-     - No bypass is stated in the contract, and none is needed.
+       that writes it, and a read is done one edge after its second beat is
+       written. A freed slot reaches the free map two cycles after the head
+       passes it and can be allocated from the cycle after that.
+     - No bypass is stated in the contract, and none is needed. A later done
+       or a later return of a slot behaves as a later response or a later
+       head advance, which the models cover.
    * - One window position is refilled per cycle, in the cycle of the head
        advance. An entry allocated in the cycle in which the last list entry
        enters the window becomes the new list head.

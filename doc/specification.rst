@@ -58,7 +58,9 @@ Issue
 
 A port's offer can be taken when the port is enabled in ``PORT_ENABLE``, the
 fabric synchronization after the last core reset has completed, and the offer
-meets the rule of its type:
+meets the rule of its type. The arbiter and the hazard filter each register the
+enable and the synchronization state before use, so a change takes effect one
+cycle after the core-side copy changes.
 
 * A P/C transaction needs a free slot, the eight reserved slots included. A
   posted write also needs its port to have no full hazard bucket.
@@ -68,7 +70,10 @@ meets the rule of its type:
 
 The top raises ``ing_np_hold`` for a stream whenever a read of that stream
 could not be taken, so that a held read never stands in front of younger P/C
-transactions of its port. A port is granted a new transaction at most once in
+transactions of its port. The hold is decided one cycle before it reaches the
+partition, because it passes a second register placed beside the partition. A
+read is taken only when the holds that its partition saw in that cycle and in
+the cycle before were low. A port is granted a new transaction at most once in
 three cycles, and one slot is allocated per cycle.
 
 Retirement
@@ -80,21 +85,34 @@ confirmed positions in one cycle.
 
 * A response is seen by the retire unit one cycle after the edge that writes
   it. A confirmation is registered once more in the retire unit (port decoded,
-  slot kept) before it reaches the windows and buckets, so it is seen two
-  cycles after it is taken from ``fab_done``. A single-beat response marks its entry done on the edge
-  after its input register takes it and is not written to the banks. A read is
-  done on the edge that writes its second beat.
+  slot kept) before it reaches the windows, so it is seen two cycles after it
+  is taken from ``fab_done``. Each window registers its match, and the hazard
+  filter registers the merged match again before it releases the bucket, so a
+  bucket is released two edges after the window marks its entry confirmed. A
+  single-beat response marks its entry done on the edge after its input
+  register takes it and is not written to the banks. A read is done one edge
+  after the edge that writes its second beat, since the done event is
+  registered beside the slice's write queue.
 * A P/C entry counts as unconfirmed from its allocation to its confirmation.
-  In each stream the oldest eligible window position is acknowledged, and one
-  acknowledgement per cycle is chosen round-robin over the streams. The entry
-  is marked acknowledged when it enters a two-entry acknowledgement queue
-  beside the windows. The queue's head is passed to the ``fab_ack`` register,
-  so an acknowledgement leaves one cycle after it is chosen. The queue's room
-  comes from its own state, so ``fab_ack_ready`` never reaches the window scan.
+  Each stream offers its oldest eligible window position, and the offers are
+  registered. Each half of the strip (streams 0 to 7 and 8 to 15) chooses one
+  acknowledgement per cycle, round-robin over its registered offers, leaving
+  out the stream it chose in the previous cycle, whose offer may be the one
+  just taken. A position stays eligible until it is acknowledged, so it is
+  acknowledged one cycle after it is offered at the earliest, and a stream at
+  most every second cycle. The entry is marked acknowledged when it enters its
+  half's two-entry queue beside the windows. The two queue heads merge into a
+  two-entry acknowledgement queue, alternating when both wait, and that
+  queue's head is passed to the ``fab_ack`` register, so an acknowledgement
+  leaves two cycles after it is chosen. Every queue's room comes from its own
+  state, so ``fab_ack_ready`` never reaches the window scan.
   The entry keeps blocking younger entries and reads until its confirmation.
-* The head moves past at most one confirmed position per cycle, in step with
-  the free list, which takes back one slot per port per cycle. A slot returns
-  only when the head passes it, and it can be allocated from the next cycle.
+* The head moves past at most one confirmed position per cycle. The free list
+  takes back the slots of both stream heads of a port and of its read in the
+  same cycle, so the head never waits for it. A slot returns only when the head
+  passes it. It is registered as it arrives and again after its decode, reaches
+  the free map two cycles after the head passed it, and can be allocated from
+  the cycle after that.
 * One window position is refilled per cycle from the link list, in the cycle of
   the head advance. An entry allocated in the cycle in which the last list
   entry enters the window becomes the new list head.
@@ -169,8 +187,9 @@ Units
      - Stream windows, acknowledgement select, read retire select, free lists.
    * - ``return_xbar``
      - ``u_xbar``
-     - One pipelined 256-bit bus along the strip with a valid per port, and
-       return credit counts per port.
+     - One 256-bit bus along the strip, registered beside the banks and again
+       beside each pair of partitions, with a valid per port, and return
+       credit counts per port.
    * - ``apb_regs``
      - ``u_apb_regs``
      - APB registers and the configuration handshake to the core side.
@@ -446,10 +465,11 @@ Acknowledgement loop
 The posted writes of one stream are acknowledged one at a time, each after the
 previous one's confirmation. A stream therefore sustains one posted write per
 acknowledgement loop (the ``fab_ack`` register, the fabric, the ``fab_done``
-register and the window update, about 4 cycles plus the fabric's own delay).
-The issue rate of 1.0 with 64-byte posted writes needs 0.5 writes per cycle
-over 16 streams, so the fabric's delay from ``fab_ack`` to ``fab_done`` must
-average at most about 28 cycles in the workload. Completions do not wait for
+register, the window update and the registered choice of stream, about 5
+cycles plus the fabric's own delay). The issue rate of 1.0 with 64-byte posted
+writes needs 0.5 writes per cycle over 16 streams, so the fabric's delay from
+``fab_ack`` to ``fab_done`` must average at most about 27 cycles in the
+workload. Completions do not wait for
 each other and are not limited by this loop.
 
 Clocks and modes
@@ -523,7 +543,11 @@ Each clock domain has its own active-low reset input (``core_rst_n``,
 its domain by a two-stage reset synchronizer, and all registers reset
 synchronously. Assertion and release both pass the two stages. The top and each
 partition synchronize ``core_rst_n`` on their own and may leave reset one cycle
-apart, which the boundary handshakes tolerate. Reset state crosses between
+apart, which the boundary handshakes tolerate. The top's core synchronizer
+(``u_core_reset_sync``) has one first stage and 22 second stages, placed beside
+the registers they reset: one for each of the ten units, one for each port's
+hazard buckets and one for each group of four stream windows. Every unit of the
+top leaves reset on the same edge. Reset state crosses between
 domains through further synchronizers (``u_core_reset_to_rx_a``,
 ``u_core_reset_to_rx_b``, ``u_rx_a_reset_to_core``, ``u_rx_b_reset_to_core``
 and ``u_core_reset_to_apb``). The minimum width of each reset, and what each
@@ -745,7 +769,7 @@ so a drain must spread over at least two ports.
        ``tx``, with ``tx_ready`` high and no other traffic
      - at most 14
 
-The latency budget is 13 cycles, 8 in the top and 5 in the partition. Cycle
+The latency budget is 14 cycles, 9 in the top and 5 in the partition. Cycle
 t0 is the one in which beat 0 is on the ``fab_rsp`` pins, and each row gives
 where the read stands in that cycle.
 
@@ -762,26 +786,37 @@ where the read stands in that cycle.
    * - t2
      - Beat 0 written to its bank from the slice write queue
    * - t3
-     - Beat 1 written, and done set on that edge
+     - Beat 1 written
    * - t4
-     - Read select
+     - Done event in the register beside the slice's write queue, done set
+       at the end of the cycle
    * - t5
-     - Bank and attribute read of beat 0
+     - Read select
    * - t6
-     - Bank read of beat 1
+     - Bank and attribute read of beat 0
    * - t7
-     - Beat 0 on the partition's ``ret`` pins
+     - Bank read of beat 1
    * - t8
-     - Beat 1 on the ``ret`` pins
+     - Beat 0 in the return bus register beside the banks
    * - t9
-     - Beat 1 in the partition's return register
+     - Beat 0 on the partition's ``ret`` pins, from the register beside its
+       pair of partitions
    * - t10
+     - Beat 1 on the ``ret`` pins
+   * - t11
+     - Beat 1 in the partition's return register
+   * - t12
      - Pack and CRC
-   * - t11 to t13
-     - Flits 0, 1 and 2 on the ``tx`` pins, the last taken at the end of t13
+   * - t13 to t15
+     - Flits 0, 1 and 2 on the ``tx`` pins, the last taken at the end of t15
 
-This leaves one cycle of the 14. The bank read cycles rest on the typical-only
-SRAM timing and are estimates.
+Counted row by row without overlap, the table comes to one cycle over the
+budget. The latency run (test=latency) measures 13 cycles on this RTL, 12
+before the done event was registered beside the write queue and 11 before the
+register beside each pair of partitions was added, so the design overlaps at
+least two of the rows. Which rows overlap was not traced, and the budget is
+held by the measured figure alone. The bank read cycles rest on the
+typical-only SRAM timing and are estimates.
 
 Partition port budgets
 ----------------------
@@ -982,11 +1017,11 @@ Targets
    * - ``issue_rate``, ``retire_rate``
      - At least 1.0 each
      - test=workload, test=drain
-     - not yet measured
+     - 1.000 and 1.083
    * - ``completion_latency``
      - At most 14
      - test=latency
-     - 11 on an earlier RTL, not yet measured on the current one
+     - 13
    * - Receive clocks 300 ppm apart with four words of skew
      - No lost or reordered flit
      - test=ppm

@@ -144,8 +144,10 @@ foreach port $ports {
 
 # func: apb to core handshake. The request toggles into its synchronizer, and the
 # configuration and read index it carries are held from before the request until the
-# acknowledge returns, so each reaches the core side within one core period.
-set apb_to_core [get_pins {u_apb_regs.u_request_sync.stage1_reg/D u_apb_regs.port_enable[*]_reg/D u_apb_regs.response[*]_reg/D}]
+# acknowledge returns, so each reaches the core side within one core period. The index and
+# the read flag are copied into core registers, which alone select the response.
+set apb_to_core [get_pins {u_apb_regs.u_request_sync.stage1_reg/D u_apb_regs.port_enable[*]_reg/D
+  u_apb_regs.index_core[*]_reg/D u_apb_regs.read_core_reg/D}]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
 set_false_path -hold -from [get_clocks apb_clk] -to $apb_to_core
 

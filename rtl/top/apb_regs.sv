@@ -174,38 +174,58 @@ module apb_regs (
     .sync_out (request_core)
   );
 
-  // port status in two register stages, one beside each partition and one here, so that
-  // the held read index only selects among nearby registers within its crossing bound
+  // port status, registered beside each partition
   logic [7:0]       near_error;
   logic [7:0][2:0]  near_cause;
   logic [7:0][15:0] near_rx_count;
   logic [7:0][15:0] near_tx_count;
-  logic [7:0]       held_error;
-  logic [7:0][2:0]  held_cause;
-  logic [7:0][15:0] held_rx_count;
-  logic [7:0][15:0] held_tx_count;
 
   always_ff @(posedge core_clk) begin
     near_error <= rx_error;
     near_cause <= rx_cause;
     near_rx_count <= rx_count;
     near_tx_count <= tx_count;
-    held_error <= near_error;
-    held_cause <= near_cause;
-    held_rx_count <= near_rx_count;
-    held_tx_count <= near_tx_count;
   end
 
-  assign port = request_index[4:2];
+  // The read index is copied to the core side when the synchronized request is first seen.
+  // Each port then picks the addressed field beside its status registers, and the response
+  // takes the OR of the eight picks one cycle later, so that the index and the picks each
+  // cross the strip in a cycle of their own. A port that is not addressed picks zero, so
+  // no select from the index reaches the merge.
+  logic [5:0]       index_core;
+  logic             read_core;
+  logic             captured;
+  logic             picked;
+  logic [7:0][15:0] pick;
+  logic [15:0]      port_data;
+
+  assign port = index_core[4:2];
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (port != 3'(p)) begin
+        pick[p] <= '0;
+      end else begin
+        case (index_core[1:0])
+          2'd0: pick[p] <= {12'd0, near_cause[p], near_error[p]};
+          2'd1: pick[p] <= near_rx_count[p];
+          default: pick[p] <= near_tx_count[p];
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    port_data = '0;
+    for (int p = 0; p < 8; p++) begin
+      port_data = port_data | pick[p];
+    end
+  end
 
   always_comb begin
     core_data = '0;
-    if (request_index[5]) begin
-      case (request_index[1:0])
-        2'd0: core_data = {28'd0, held_cause[port], held_error[port]};
-        2'd1: core_data = {16'd0, held_rx_count[port]};
-        default: core_data = {16'd0, held_tx_count[port]};
-      endcase
+    if (index_core[5]) begin
+      core_data = {16'd0, port_data};
     end else begin
       core_data = {14'd0, outstanding, 7'd0, sync_done};
     end
@@ -215,19 +235,34 @@ module apb_regs (
   // every request carries the configuration, and no port is enabled before the first one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      captured <= 1'b0;
+      picked <= 1'b0;
       acknowledge <= 1'b0;
       port_enable <= '0;
       configured <= 1'b0;
       response <= '0;
-    end else if (request_core && !acknowledge) begin
-      acknowledge <= 1'b1;
+    end else if (request_core && !captured) begin
+      captured <= 1'b1;
       port_enable <= config_hold;
       configured <= 1'b1;
-      if (request_read) begin
+    end else if (captured && !picked) begin
+      picked <= 1'b1;
+    end else if (picked && !acknowledge) begin
+      acknowledge <= 1'b1;
+      if (read_core) begin
         response <= core_data;
       end
     end else if (!request_core && acknowledge) begin
+      captured <= 1'b0;
+      picked <= 1'b0;
       acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_core && !captured) begin
+      index_core <= request_index;
+      read_core <= request_read;
     end
   end
 

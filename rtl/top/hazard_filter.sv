@@ -4,18 +4,18 @@ module hazard_filter #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic [7:0]      bucket_rst_n,
 
   // posted writes by bucket
-  input  logic            posted_issue_valid,
-  input  logic [2:0]      posted_issue_port,
-  input  logic [3:0]      posted_issue_bucket,
+  input  logic [7:0]      posted_taken,
+  input  logic [7:0][3:0] taken_bucket,
   input  logic            posted_confirm_valid,
   input  logic [2:0]      posted_confirm_port,
   input  logic [3:0]      posted_confirm_bucket,
 
   // posted writes and completions in each stream's list
-  input  logic            pc_issue_valid,
-  input  logic [3:0]      pc_issue_stream,
+  input  logic [7:0]      pc_taken,
+  input  logic [7:0]      taken_stream,
   input  logic [15:0]     stream_leave,
 
   // offered reads
@@ -32,31 +32,51 @@ module hazard_filter #(
   output logic [7:0][1:0] np_hold
 );
 
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // bucket counters saturate at 15: a port with a full bucket takes no posted write
   // until one is confirmed
   logic [7:0][15:0][3:0] bucket_count;
   logic [7:0][15:0]      bucket_busy;
   logic [7:0][15:0]      bucket_top;
-  logic [7:0]            up_port;
-  logic [15:0]           up_bucket;
+  logic [7:0][15:0]      busy_next;
+  logic [7:0][15:0]      top_next;
   logic [7:0]            down_port;
   logic [15:0]           down_bucket;
 
-  assign up_port = posted_issue_valid ? 8'(1) << posted_issue_port : '0;
-  assign up_bucket = 16'(1) << posted_issue_bucket;
-  assign down_port = posted_confirm_valid ? 8'(1) << posted_confirm_port : '0;
-  assign down_bucket = 16'(1) << posted_confirm_bucket;
+  // A confirmation is registered here, beside the counters, before it releases its bucket,
+  // since it arrives as a merge of the sixteen windows' matches.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_port <= '0;
+    end else begin
+      down_port <= posted_confirm_valid ? 8'(1) << posted_confirm_port : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    down_bucket <= 16'(1) << posted_confirm_bucket;
+  end
 
   for (genvar p = 0; p < 8; p++) begin : ports
     for (genvar b = 0; b < 16; b++) begin : buckets
       logic up;
       logic down;
 
-      assign up = up_port[p] & up_bucket[b];
+      assign up = posted_taken[p] & (taken_bucket[p] == 4'(b));
       assign down = down_port[p] & down_bucket[b];
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!bucket_rst_n[p]) begin
           bucket_count[p][b] <= '0;
         end else if (up != down) begin
           bucket_count[p][b] <= up ? bucket_count[p][b] + 4'd1 : bucket_count[p][b] - 4'd1;
@@ -65,9 +85,32 @@ module hazard_filter #(
 
       assign bucket_busy[p][b] = bucket_count[p][b] != '0;
       assign bucket_top[p][b] = bucket_count[p][b] == 4'd15;
+
+      // the count after this edge, for the registered flags below
+      always_comb begin
+        busy_next[p][b] = bucket_busy[p][b];
+        top_next[p][b] = bucket_top[p][b];
+        if (up && !down) begin
+          busy_next[p][b] = 1'b1;
+          top_next[p][b] = bucket_count[p][b] == 4'd14;
+        end else if (down && !up) begin
+          busy_next[p][b] = bucket_count[p][b] != 4'd1;
+          top_next[p][b] = 1'b0;
+        end
+      end
     end
 
-    assign hazard_full[p] = |bucket_top[p];
+    // a full bucket holds the port's posted writes and reads, registered from the next
+    // counts so that it equals the present counts' flag
+    always_ff @(posedge clk) begin
+      if (!bucket_rst_n[p]) begin
+        hazard_full[p] <= 1'b0;
+      end else begin
+        hazard_full[p] <= |top_next[p];
+      end
+    end
+
+    full_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) hazard_full[p] == |bucket_top[p]);
   end
 
   // p/c entries per stream, from allocation until the head passes them
@@ -76,7 +119,7 @@ module hazard_filter #(
   for (genvar s = 0; s < 16; s++) begin : streams
     logic up;
 
-    assign up = pc_issue_valid & (pc_issue_stream == 4'(s));
+    assign up = pc_taken[s / 2] & (taken_stream[s / 2] == 1'(s % 2));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -84,6 +127,18 @@ module hazard_filter #(
       end else begin
         in_list[s] <= in_list[s] + COUNT_W'(up) - COUNT_W'(stream_leave[s]);
       end
+    end
+  end
+
+  // Enables registered here as in the arbiter, so that both see the same value and the
+  // configuration registers stay off the grant path.
+  logic [7:0] admit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit <= '0;
+    end else begin
+      admit <= port_enable & {8{issue_open}};
     end
   end
 
@@ -98,10 +153,13 @@ module hazard_filter #(
     logic [3:0]         record_bucket;
     logic [COUNT_W-1:0] older;
     logic               create;
+    logic               record_busy;
     logic               common;
     logic               block;
     logic               block_seen;
-    logic               hold_previous;
+    logic [1:0]         hold;
+    logic               hold_sent;
+    logic               hold_sent_previous;
     logic [3:0]         seen_stream;
     logic [3:0]         own_stream;
 
@@ -119,6 +177,16 @@ module hazard_filter #(
       end
     end
 
+    // The held read's bucket flag is registered from the next counts and the next record,
+    // so it equals the present bucket's flag without the bucket select on the grant path.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_busy <= 1'b0;
+      end else begin
+        record_busy <= create ? busy_next[p][view_bucket[p]] : busy_next[p][record_bucket];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (create) begin
         record_stream <= view_stream[p];
@@ -130,39 +198,38 @@ module hazard_filter #(
     end
 
     // in the cycle the read is first seen, its rules are taken from the offer itself
-    assign common = hazard_full[p] | ~reserve_ok[p] | ~port_enable[p] | ~issue_open;
-    assign block = (older != '0) | bucket_busy[p][record_bucket] | common;
+    assign common = hazard_full[p] | ~reserve_ok[p] | ~admit[p];
+    assign block = (older != '0) | record_busy | common;
     assign block_seen = (in_list[seen_stream] != '0) | bucket_busy[p][view_bucket[p]] | common;
 
-    // a read is granted only with its hold low in this cycle and the last, so that the
-    // partition still offers it when ing_ready arrives
+    // The hold leaves through a second register beside the partition, so the partition sees
+    // it one cycle after it is decided here. A read is granted only when the holds that the
+    // partition saw in this cycle and the last were low, so that it still offers the read
+    // when ing_ready arrives.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        hold <= '0;
         np_hold[p] <= '0;
-        hold_previous <= 1'b0;
+        hold_sent <= 1'b0;
+        hold_sent_previous <= 1'b0;
       end else begin
-        np_hold[p][0] <= record_valid & ~read_taken[p] & block & ~record_stream;
-        np_hold[p][1] <= record_valid & ~read_taken[p] & block & record_stream;
-        hold_previous <= |np_hold[p];
+        hold[0] <= record_valid & ~read_taken[p] & block & ~record_stream;
+        hold[1] <= record_valid & ~read_taken[p] & block & record_stream;
+        np_hold[p] <= hold;
+        hold_sent <= |hold;
+        hold_sent_previous <= hold_sent;
       end
     end
 
-    assign read_ok[p] = (record_valid ? ~block : read_seen[p] & ~block_seen) & ~(|np_hold[p]) & ~hold_previous;
-  end
+    assign read_ok[p] = (record_valid ? ~block : read_seen[p] & ~block_seen) & ~hold_sent & ~hold_sent_previous;
 
-  // checks wait for two edges in reset, because a random start can show rst_n high
-  // verilator lint_off PROCASSINIT
-  logic [1:0] reset_edges = '0;
-  // verilator lint_on PROCASSINIT
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_edges <= {reset_edges[0], 1'b1};
-    end
+    record_busy_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !record_valid || record_busy == bucket_busy[p][record_bucket]);
   end
 
   // checks
-  no_bucket_wrap : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !posted_issue_valid || !bucket_top[posted_issue_port][posted_issue_bucket]);
+  for (genvar p = 0; p < 8; p++) begin : port_checks
+    no_bucket_wrap : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !posted_taken[p] || !bucket_top[p][taken_bucket[p]]);
+  end
 
   for (genvar s = 0; s < 16; s++) begin : stream_checks
     leave_only_listed : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !stream_leave[s] || (in_list[s] != '0));

@@ -11,6 +11,8 @@ module issue_stage #(
   input  logic                beat_valid,
   input  logic [2:0]          beat_port,
   input  logic [SLOT_W-1:0]   beat_slot,
+  input  logic [SLICE_W-1:0]  beat_slice,
+  input  logic [6:0]          beat_row,
   input  logic                beat_first,
   input  logic [63:0]         beat_hdr,
   input  logic [255:0]        beat_data,
@@ -22,18 +24,6 @@ module issue_stage #(
   output logic [9:0]          req_tag,
   output logic [255:0]        req_data,
   output logic                req_last,
-
-  // allocation, on the edge that queues the first beat
-  output logic                alloc_valid,
-  output logic [2:0]          alloc_port,
-  output logic [SLOT_W-1:0]   alloc_slot,
-
-  // ordering counters, on the same edge
-  output logic                pc_issue_valid,
-  output logic [3:0]          pc_issue_stream,
-  output logic                posted_issue_valid,
-  output logic [2:0]          posted_issue_port,
-  output logic [3:0]          posted_issue_bucket,
 
   // stream list append, one cycle later
   output logic                append_valid,
@@ -54,8 +44,6 @@ module issue_stage #(
   logic             is_pc;
   logic             is_posted;
   logic [3:0]       bucket;
-  logic [SLICE_W-1:0] slice;
-  logic [6:0]       row;
 
   assign first = beat_valid & beat_first;
   assign kind = beat_hdr[1:0];
@@ -69,25 +57,6 @@ module issue_stage #(
   assign req_tag = 10'({beat_port, beat_slot});
   assign req_data = beat_data;
   assign req_last = beat_last;
-
-  // allocation and counters
-  assign alloc_valid = first;
-  assign alloc_port = beat_port;
-  assign alloc_slot = beat_slot;
-  assign pc_issue_valid = first & is_pc;
-  assign pc_issue_stream = {beat_port, beat_hdr[2]};
-  assign posted_issue_valid = first & is_posted;
-  assign posted_issue_port = beat_port;
-  assign posted_issue_bucket = bucket;
-
-  entry_map #(
-    .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
-  ) u_map (
-    .port  (beat_port),
-    .slot  (beat_slot),
-    .slice (slice),
-    .row   (row)
-  );
 
   // list append and attributes
   always_ff @(posedge clk) begin
@@ -105,8 +74,8 @@ module issue_stage #(
     append_slot <= beat_slot;
     append_posted <= is_posted;
     append_bucket <= bucket;
-    attr_write_slice <= slice;
-    attr_write_row <= row;
+    attr_write_slice <= beat_slice;
+    attr_write_row <= beat_row;
     attr_write_data <= {kind, beat_hdr[2], beat_hdr[11:4], beat_hdr[63:18]};
   end
 

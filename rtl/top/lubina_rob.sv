@@ -167,7 +167,7 @@ module lubina_rob #(
   // clocks and resets
   logic core_clock;
   logic apb_clock;
-  logic core_reset_n;
+  logic [21:0] core_reset_n;
   logic apb_reset_n;
   logic core_up;
 
@@ -185,7 +185,13 @@ module lubina_rob #(
     .clk_out   (apb_clock)
   );
 
-  reset_sync u_core_reset_sync (
+  // one copy of the synchronized core reset per unit, in the order of the instances below:
+  // fabric registers, arbiter, issue, hazard filter, free lists, tracker, result store,
+  // retire unit, return crossbar and the core side of the apb registers. Then one copy for
+  // each port's hazard buckets and one for each group of four stream windows.
+  reset_sync_regions #(
+    .REGIONS (22)
+  ) u_core_reset_sync (
     .clk       (core_clock),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
@@ -216,9 +222,9 @@ module lubina_rob #(
   logic [7:0]        ing_ready;
   logic [7:0][1:0]   np_hold;
   logic [7:0]        ret_valid;
-  logic [63:0]       ret_hdr;
-  logic [255:0]      ret_data;
-  logic              ret_last;
+  logic [3:0][63:0]  ret_hdr;
+  logic [3:0][255:0] ret_data;
+  logic [3:0]        ret_last;
   logic [7:0]        ret_credit;
   logic [7:0]        rx_error;
   logic [7:0][2:0]   rx_cause;
@@ -251,9 +257,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[0]),
     .ing_np_hold  (np_hold[0]),
     .ret_valid    (ret_valid[0]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[0]),
+    .ret_data     (ret_data[0]),
+    .ret_last     (ret_last[0]),
     .ret_credit   (ret_credit[0]),
     .cfg_port_id  (3'd0),
     .sts_rx_error (rx_error[0]),
@@ -290,9 +296,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[1]),
     .ing_np_hold  (np_hold[1]),
     .ret_valid    (ret_valid[1]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[0]),
+    .ret_data     (ret_data[0]),
+    .ret_last     (ret_last[0]),
     .ret_credit   (ret_credit[1]),
     .cfg_port_id  (3'd1),
     .sts_rx_error (rx_error[1]),
@@ -329,9 +335,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[2]),
     .ing_np_hold  (np_hold[2]),
     .ret_valid    (ret_valid[2]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[1]),
+    .ret_data     (ret_data[1]),
+    .ret_last     (ret_last[1]),
     .ret_credit   (ret_credit[2]),
     .cfg_port_id  (3'd2),
     .sts_rx_error (rx_error[2]),
@@ -368,9 +374,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[3]),
     .ing_np_hold  (np_hold[3]),
     .ret_valid    (ret_valid[3]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[1]),
+    .ret_data     (ret_data[1]),
+    .ret_last     (ret_last[1]),
     .ret_credit   (ret_credit[3]),
     .cfg_port_id  (3'd3),
     .sts_rx_error (rx_error[3]),
@@ -407,9 +413,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[4]),
     .ing_np_hold  (np_hold[4]),
     .ret_valid    (ret_valid[4]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[2]),
+    .ret_data     (ret_data[2]),
+    .ret_last     (ret_last[2]),
     .ret_credit   (ret_credit[4]),
     .cfg_port_id  (3'd4),
     .sts_rx_error (rx_error[4]),
@@ -446,9 +452,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[5]),
     .ing_np_hold  (np_hold[5]),
     .ret_valid    (ret_valid[5]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[2]),
+    .ret_data     (ret_data[2]),
+    .ret_last     (ret_last[2]),
     .ret_credit   (ret_credit[5]),
     .cfg_port_id  (3'd5),
     .sts_rx_error (rx_error[5]),
@@ -485,9 +491,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[6]),
     .ing_np_hold  (np_hold[6]),
     .ret_valid    (ret_valid[6]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[3]),
+    .ret_data     (ret_data[3]),
+    .ret_last     (ret_last[3]),
     .ret_credit   (ret_credit[6]),
     .cfg_port_id  (3'd6),
     .sts_rx_error (rx_error[6]),
@@ -524,9 +530,9 @@ module lubina_rob #(
     .ing_ready    (ing_ready[7]),
     .ing_np_hold  (np_hold[7]),
     .ret_valid    (ret_valid[7]),
-    .ret_hdr      (ret_hdr),
-    .ret_data     (ret_data),
-    .ret_last     (ret_last),
+    .ret_hdr      (ret_hdr[3]),
+    .ret_data     (ret_data[3]),
+    .ret_last     (ret_last[3]),
     .ret_credit   (ret_credit[7]),
     .cfg_port_id  (3'd7),
     .sts_rx_error (rx_error[7]),
@@ -569,7 +575,7 @@ module lubina_rob #(
     .TAG_USED      (SLOT_W + 3)
   ) u_fabric (
     .clk              (core_clock),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_reset_n[0]),
     .scan_en          (scan_en),
     .fab_req_valid    (fab_req_valid),
     .fab_req_hdr      (fab_req_hdr),
@@ -628,9 +634,17 @@ module lubina_rob #(
   logic [7:0]             view_stream;
   logic [7:0][3:0]        view_bucket;
   logic [7:0]             read_taken;
+  logic [7:0]             first_taken;
+  logic [7:0][SLOT_W-1:0] taken_slot;
+  logic [7:0]             pc_taken;
+  logic [7:0]             posted_taken;
+  logic [7:0]             taken_stream;
+  logic [7:0][3:0]        taken_bucket;
   logic                   beat_valid;
   logic [2:0]             beat_port;
   logic [SLOT_W-1:0]      beat_slot;
+  logic [SLICE_W-1:0]     beat_slice;
+  logic [6:0]             beat_row;
   logic                   beat_first;
   logic [63:0]            beat_hdr;
   logic [255:0]           beat_data;
@@ -644,7 +658,7 @@ module lubina_rob #(
     .CREDIT_W         (CREDIT_W)
   ) u_arbiter (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_reset_n[1]),
     .scan_en       (scan_en),
     .ing_valid     (ing_valid),
     .ing_hdr       (ing_hdr),
@@ -661,6 +675,12 @@ module lubina_rob #(
     .view_stream   (view_stream),
     .view_bucket   (view_bucket),
     .read_taken    (read_taken),
+    .first_taken   (first_taken),
+    .taken_slot    (taken_slot),
+    .pc_taken      (pc_taken),
+    .posted_taken  (posted_taken),
+    .taken_stream  (taken_stream),
+    .taken_bucket  (taken_bucket),
     .credits       (credits),
     .credit_take   (credit_take),
     .credit_refund (credit_refund),
@@ -668,20 +688,14 @@ module lubina_rob #(
     .beat_valid    (beat_valid),
     .beat_port     (beat_port),
     .beat_slot     (beat_slot),
+    .beat_slice    (beat_slice),
+    .beat_row      (beat_row),
     .beat_first    (beat_first),
     .beat_hdr      (beat_hdr),
     .beat_data     (beat_data),
     .beat_last     (beat_last)
   );
 
-  logic               alloc_valid;
-  logic [2:0]         alloc_port;
-  logic [SLOT_W-1:0]  alloc_slot;
-  logic               pc_issue_valid;
-  logic [3:0]         pc_issue_stream;
-  logic               posted_issue_valid;
-  logic [2:0]         posted_issue_port;
-  logic [3:0]         posted_issue_bucket;
   logic               append_valid;
   logic [3:0]         append_stream;
   logic [SLOT_W-1:0]  append_slot;
@@ -696,10 +710,12 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_issue (
     .clk                 (core_clock),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_reset_n[2]),
     .beat_valid          (beat_valid),
     .beat_port           (beat_port),
     .beat_slot           (beat_slot),
+    .beat_slice          (beat_slice),
+    .beat_row            (beat_row),
     .beat_first          (beat_first),
     .beat_hdr            (beat_hdr),
     .beat_data           (beat_data),
@@ -709,14 +725,6 @@ module lubina_rob #(
     .req_tag             (req_tag),
     .req_data            (req_data),
     .req_last            (req_last),
-    .alloc_valid         (alloc_valid),
-    .alloc_port          (alloc_port),
-    .alloc_slot          (alloc_slot),
-    .pc_issue_valid      (pc_issue_valid),
-    .pc_issue_stream     (pc_issue_stream),
-    .posted_issue_valid  (posted_issue_valid),
-    .posted_issue_port   (posted_issue_port),
-    .posted_issue_bucket (posted_issue_bucket),
     .append_valid        (append_valid),
     .append_stream       (append_stream),
     .append_slot         (append_slot),
@@ -737,15 +745,15 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_hazard (
     .clk                   (core_clock),
-    .rst_n                 (core_reset_n),
-    .posted_issue_valid    (posted_issue_valid),
-    .posted_issue_port     (posted_issue_port),
-    .posted_issue_bucket   (posted_issue_bucket),
+    .rst_n                 (core_reset_n[3]),
+    .bucket_rst_n          (core_reset_n[17:10]),
+    .posted_taken          (posted_taken),
+    .taken_bucket          (taken_bucket),
     .posted_confirm_valid  (posted_confirm_valid),
     .posted_confirm_port   (posted_confirm_port),
     .posted_confirm_bucket (posted_confirm_bucket),
-    .pc_issue_valid        (pc_issue_valid),
-    .pc_issue_stream       (pc_issue_stream),
+    .pc_taken              (pc_taken),
+    .taken_stream          (taken_stream),
     .stream_leave          (stream_free_ack),
     .read_seen             (read_seen),
     .view_stream           (view_stream),
@@ -770,7 +778,7 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_free (
     .clk               (core_clock),
-    .rst_n             (core_reset_n),
+    .rst_n             (core_reset_n[4]),
     .slot_take         (slot_take),
     .slot_valid        (slot_valid),
     .next_slot         (next_slot),
@@ -796,6 +804,7 @@ module lubina_rob #(
   logic [SLOT_W-1:0]             read_clear_slot;
   logic [7:0][E-1:0]             read_done;
   logic [2:0]                    lookup_port;
+  logic                          lookup_valid;
   logic [SLOT_W-1:0]             lookup_slot;
   logic                          lookup_done;
   logic                          attr_read_valid;
@@ -815,10 +824,9 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_tracker (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .alloc_valid        (alloc_valid),
-    .alloc_port         (alloc_port),
-    .alloc_slot         (alloc_slot),
+    .rst_n              (core_reset_n[5]),
+    .alloc_taken        (first_taken),
+    .alloc_slot         (taken_slot),
     .pc_done_valid      (pc_done_valid),
     .pc_done_port       (pc_done_tag[SLOT_W +: 3]),
     .pc_done_slot       (pc_done_tag[SLOT_W-1:0]),
@@ -829,6 +837,7 @@ module lubina_rob #(
     .read_clear_slot    (read_clear_slot),
     .read_done          (read_done),
     .lookup_port        (lookup_port),
+    .lookup_valid       (lookup_valid),
     .lookup_slot        (lookup_slot),
     .lookup_done        (lookup_done),
     .attr_write_valid   (attr_write_valid),
@@ -863,7 +872,7 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_store (
     .clk          (core_clock),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_n[6]),
     .scan_en      (scan_en),
     .rsp_valid    (rsp_valid),
     .rsp_tag      (rsp_tag),
@@ -894,7 +903,8 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_retire (
     .clk                   (core_clock),
-    .rst_n                 (core_reset_n),
+    .rst_n                 (core_reset_n[7]),
+    .window_rst_n          (core_reset_n[21:18]),
     .scan_en               (scan_en),
     .append_valid          (append_valid),
     .append_stream         (append_stream),
@@ -926,6 +936,7 @@ module lubina_rob #(
     .link_read_row         (link_read_row),
     .link_read_data        (link_read_data),
     .lookup_port           (lookup_port),
+    .lookup_valid          (lookup_valid),
     .lookup_slot           (lookup_slot),
     .lookup_done           (lookup_done),
     .read_done             (read_done),
@@ -950,7 +961,7 @@ module lubina_rob #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
   ) u_xbar (
     .clk          (core_clock),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_n[8]),
     .scan_en      (scan_en),
     .beat_valid   (return_valid),
     .beat_port    (return_port),
@@ -982,7 +993,7 @@ module lubina_rob #(
     .pready      (apb_pready),
     .pslverr     (apb_pslverr),
     .core_clk    (core_clock),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (core_reset_n[9]),
     .port_enable (port_enable),
     .configured  (configured),
     .sync_done   (synced),

@@ -1,7 +1,9 @@
 module port_arbiter #(
   parameter  int ENTRIES_PER_PORT = 48,
   parameter  int CREDIT_W = 3,
-  localparam int SLOT_W = $clog2(ENTRIES_PER_PORT)
+  localparam int SLOT_W = $clog2(ENTRIES_PER_PORT),
+  localparam int SLICES = ENTRIES_PER_PORT / 16,
+  localparam int SLICE_W = $clog2(SLICES)
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -25,6 +27,12 @@ module port_arbiter #(
   output logic [7:0]                  view_stream,
   output logic [7:0][3:0]             view_bucket,
   output logic [7:0]                  read_taken,
+  output logic [7:0]                  first_taken,
+  output logic [7:0][SLOT_W-1:0]      taken_slot,
+  output logic [7:0]                  pc_taken,
+  output logic [7:0]                  posted_taken,
+  output logic [7:0]                  taken_stream,
+  output logic [7:0][3:0]             taken_bucket,
   input  logic [CREDIT_W-1:0]         credits,
   output logic                        credit_take,
   output logic                        credit_refund,
@@ -34,6 +42,8 @@ module port_arbiter #(
   output logic                        beat_valid,
   output logic [2:0]                  beat_port,
   output logic [SLOT_W-1:0]           beat_slot,
+  output logic [SLICE_W-1:0]          beat_slice,
+  output logic [6:0]                  beat_row,
   output logic                        beat_first,
   output logic [63:0]                 beat_hdr,
   output logic [255:0]                beat_data,
@@ -67,11 +77,36 @@ module port_arbiter #(
   logic [7:0]             extend;
   logic [7:0]             middle;
   logic [7:0][SLOT_W-1:0] transaction_slot;
+  logic [7:0][SLICE_W-1:0] transaction_slice;
+  logic [7:0][6:0]        transaction_row;
   logic [2:0]             round_robin;
   logic [7:0]             transfer;
   logic [7:0]             granted_read;
 
   assign transfer = ing_ready & ing_valid;
+
+  // checks wait for two edges in reset, because a random start can show rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
+  // Issue enable and port enables are registered here, so that the configuration registers
+  // beside the APB block never reach the grant logic. A change takes effect one cycle later.
+  logic [7:0] admit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit <= '0;
+    end else begin
+      admit <= port_enable & {8{synced}};
+    end
+  end
 
   // admission rules
   logic [7:0] pair_busy;
@@ -100,7 +135,7 @@ module port_arbiter #(
       endcase
     end
 
-    assign eligible[p] = view_valid[p] & fresh[p] & ~middle[p] & ~pair_busy[p] & port_enable[p] & slot_valid[p] & type_ok[p] & synced;
+    assign eligible[p] = view_valid[p] & fresh[p] & ~middle[p] & ~pair_busy[p] & admit[p] & slot_valid[p] & type_ok[p];
     assign owed[p] = middle[p] & ~ing_ready[p];
     assign read_seen[p] = view_valid[p] & fresh[p] & ~middle[p] & is_read;
     assign read_taken[p] = ing_ready[p] & granted_read[p];
@@ -153,10 +188,14 @@ module port_arbiter #(
     end
   end
 
-  // every beat takes a request queue credit when it is granted
+  // Every beat takes a request queue credit when it is granted. The count in the fabric
+  // registers is charged one cycle later, from the registered grant, so that the grant logic
+  // here does not reach the fabric field. The grant now on ing_ready is still in the count.
+  logic any_granted;
   logic has_credit;
 
-  assign has_credit = credits != '0;
+  assign any_granted = |ing_ready;
+  assign has_credit = credits > CREDIT_W'(any_granted);
 
   always_comb begin
     new_grant = '0;
@@ -173,7 +212,7 @@ module port_arbiter #(
   end
 
   assign ready_next = new_grant | owed_grant | (extend & {8{has_credit}});
-  assign credit_take = |ready_next;
+  assign credit_take = any_granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,15 +246,63 @@ module port_arbiter #(
     end
   end
 
+  // allocation and ordering events per port, taken from the transfer itself
+  // The tracker and the hazard filter see each port's own register rather than the merged
+  // beat, so that the merge tree along the strip does not reach them. The event lands one
+  // edge after the transfer, as the merged beat does.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_taken <= '0;
+      pc_taken <= '0;
+      posted_taken <= '0;
+    end else begin
+      first_taken <= transfer & ~middle;
+      for (int p = 0; p < 8; p++) begin
+        pc_taken[p] <= transfer[p] & ~middle[p] & (ing_hdr[p][1:0] != lubina_pkg::TYPE_READ);
+        posted_taken[p] <= transfer[p] & ~middle[p] & (ing_hdr[p][1:0] == lubina_pkg::TYPE_POSTED);
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : taken
+    always_ff @(posedge clk) begin
+      taken_stream[p] <= ing_hdr[p][2];
+      taken_bucket[p] <= ing_hdr[p][21:18] ^ ing_hdr[p][25:22];
+    end
+  end
+
   // The slot is copied while the first beat is on offer, from the port's own ready, so
   // that the grant does not fan out to these registers. The next slot holds until the
-  // transfer is counted.
+  // transfer is counted. Its slice and row are found here too, ahead of the merge.
+  // A beat's slot, slice and row travel with it through the pair's stage.
+  logic [7:0][SLOT_W-1:0]  offer_slot;
+  logic [7:0][SLICE_W-1:0] offer_slice;
+  logic [7:0][6:0]         offer_row;
+
   for (genvar p = 0; p < 8; p++) begin : slots
+    logic [SLICE_W-1:0] slice;
+    logic [6:0]         row;
+
+    entry_map #(
+      .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
+    ) u_map (
+      .port  (3'(p)),
+      .slot  (next_slot[p]),
+      .slice (slice),
+      .row   (row)
+    );
+
     always_ff @(posedge clk) begin
       if (ing_ready[p] && !middle[p]) begin
         transaction_slot[p] <= next_slot[p];
+        transaction_slice[p] <= slice;
+        transaction_row[p] <= row;
       end
     end
+
+    assign offer_slot[p] = middle[p] ? transaction_slot[p] : next_slot[p];
+    assign offer_slice[p] = middle[p] ? transaction_slice[p] : slice;
+    assign offer_row[p] = middle[p] ? transaction_row[p] : row;
   end
 
   // first register stage, one per pair of ports
@@ -227,11 +314,16 @@ module port_arbiter #(
   logic [3:0][63:0]       stage_hdr;
   logic [3:0][255:0]      stage_data;
   logic [3:0]             stage_last;
+  logic [3:0][SLOT_W-1:0] stage_slot;
+  logic [3:0][SLICE_W-1:0] stage_slice;
+  logic [3:0][6:0]        stage_row;
   logic [3:0]             stage_out;
+  logic [3:0][4:0]        group_out;
 
   for (genvar k = 0; k < 4; k++) begin : pairs
     logic capture;
     logic from_odd;
+    logic from_even;
     logic release_first;
     logic stage_clock;
     logic second;
@@ -239,11 +331,46 @@ module port_arbiter #(
     logic [63:0] hdr;
     logic [255:0] data;
     logic last;
+    logic [SLOT_W-1:0] slot;
+    logic [SLICE_W-1:0] slice;
+    logic [6:0] row;
 
     assign capture = transfer[2 * k] | transfer[2 * k + 1];
-    assign from_odd = ing_ready[2 * k + 1];
-    assign release_first = ~stage_last[k] & ing_ready[{2'(k), stage_second[k]}];
+
+    // Copies of the pair's two readies steer the stage's 321 bits and its release, so the
+    // readies that go to the partitions drive neither the select tree nor the merge.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        from_even <= 1'b0;
+        from_odd <= 1'b0;
+      end else begin
+        from_even <= ready_next[2 * k];
+        from_odd <= ready_next[2 * k + 1];
+      end
+    end
+
+    ready_copies : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) {from_odd, from_even} == ing_ready[2 * k +: 2]);
+    assign release_first = ~stage_last[k] & (stage_second[k] ? from_odd : from_even);
     assign stage_out[k] = stage_valid[k] & (stage_last[k] | release_first);
+
+    // The merge takes its own copies of the readies, one per 64-bit group of the stage
+    // (four of data, one of header), so that no register drives all 320 bits.
+    logic [4:0] merge_even;
+    logic [4:0] merge_odd;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_even <= '0;
+        merge_odd <= '0;
+      end else begin
+        merge_even <= {5{ready_next[2 * k]}};
+        merge_odd <= {5{ready_next[2 * k + 1]}};
+      end
+    end
+
+    for (genvar g = 0; g < 5; g++) begin : groups
+      assign group_out[k][g] = stage_valid[k] & (stage_last[k] | (stage_second[k] ? merge_odd[g] : merge_even[g]));
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -266,6 +393,9 @@ module port_arbiter #(
       hdr <= from_odd ? ing_hdr[2 * k + 1] : ing_hdr[2 * k];
       data <= from_odd ? ing_data[2 * k + 1] : ing_data[2 * k];
       last <= from_odd ? ing_last[2 * k + 1] : ing_last[2 * k];
+      slot <= from_odd ? offer_slot[2 * k + 1] : offer_slot[2 * k];
+      slice <= from_odd ? offer_slice[2 * k + 1] : offer_slice[2 * k];
+      row <= from_odd ? offer_row[2 * k + 1] : offer_row[2 * k];
     end
 
     assign stage_second[k] = second;
@@ -273,6 +403,9 @@ module port_arbiter #(
     assign stage_hdr[k] = hdr;
     assign stage_data[k] = data;
     assign stage_last[k] = last;
+    assign stage_slot[k] = slot;
+    assign stage_slice[k] = slice;
+    assign stage_row[k] = row;
   end
 
   // merge along the strip: pairs 0 and 1 west, 2 and 3 east
@@ -282,10 +415,13 @@ module port_arbiter #(
   logic [255:0] east_data;
   logic [1:0]   out_pair;
 
-  assign west_hdr = ({64{stage_out[0]}} & stage_hdr[0]) | ({64{stage_out[1]}} & stage_hdr[1]);
-  assign west_data = ({256{stage_out[0]}} & stage_data[0]) | ({256{stage_out[1]}} & stage_data[1]);
-  assign east_hdr = ({64{stage_out[2]}} & stage_hdr[2]) | ({64{stage_out[3]}} & stage_hdr[3]);
-  assign east_data = ({256{stage_out[2]}} & stage_data[2]) | ({256{stage_out[3]}} & stage_data[3]);
+  assign west_hdr = ({64{group_out[0][4]}} & stage_hdr[0]) | ({64{group_out[1][4]}} & stage_hdr[1]);
+  assign east_hdr = ({64{group_out[2][4]}} & stage_hdr[2]) | ({64{group_out[3][4]}} & stage_hdr[3]);
+
+  for (genvar g = 0; g < 4; g++) begin : data_groups
+    assign west_data[64 * g +: 64] = ({64{group_out[0][g]}} & stage_data[0][64 * g +: 64]) | ({64{group_out[1][g]}} & stage_data[1][64 * g +: 64]);
+    assign east_data[64 * g +: 64] = ({64{group_out[2][g]}} & stage_data[2][64 * g +: 64]) | ({64{group_out[3][g]}} & stage_data[3][64 * g +: 64]);
+  end
 
   assign out_pair[1] = stage_out[2] | stage_out[3];
   assign out_pair[0] = stage_out[1] | stage_out[3];
@@ -296,20 +432,27 @@ module port_arbiter #(
   assign beat_port = {out_pair, stage_second[out_pair]};
   assign beat_first = stage_first[out_pair];
   assign beat_last = stage_last[out_pair];
-  assign beat_slot = transaction_slot[beat_port];
+  assign taken_slot = transaction_slot;
 
-  // checks wait for two edges in reset, because a random start can show rst_n high
-  // verilator lint_off PROCASSINIT
-  logic [1:0] reset_edges = '0;
-  // verilator lint_on PROCASSINIT
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_edges <= {reset_edges[0], 1'b1};
+  always_comb begin
+    beat_slot = '0;
+    beat_slice = '0;
+    beat_row = '0;
+    for (int k = 0; k < 4; k++) begin
+      beat_slot = beat_slot | ({SLOT_W{group_out[k][4]}} & stage_slot[k]);
+      beat_slice = beat_slice | ({SLICE_W{group_out[k][4]}} & stage_slice[k]);
+      beat_row = beat_row | ({7{group_out[k][4]}} & stage_row[k]);
     end
   end
 
+  beat_slot_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !beat_valid || (beat_slot == transaction_slot[beat_port] && beat_slice == transaction_slice[beat_port] && beat_row == transaction_row[beat_port]));
+
   // checks
+  grant_counted : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) credits >= CREDIT_W'(any_granted));
+  for (genvar k = 0; k < 4; k++) begin : merge_checks
+    merge_copies : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) group_out[k] == {5{stage_out[k]}});
+  end
+
   one_beat_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((stage_out & (stage_out - 1'b1)) == '0));
   one_ready_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ing_ready & (ing_ready - 1'b1)) == '0));
   granted_slot_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((new_grant & ~slot_valid) == '0));

@@ -74,7 +74,6 @@ module result_store #(
     // write queue
     logic [WORD_W-1:0]         entry [DEPTH];
     logic [$clog2(DEPTH)-1:0]  write_pointer;
-    logic [$clog2(DEPTH)-1:0]  read_pointer;
     logic [$clog2(DEPTH):0]    count;
     logic                      push;
     logic                      drain;
@@ -83,7 +82,19 @@ module result_store #(
     logic                      head_last;
     logic [7:0]                bank_address;
 
-    assign head = entry[read_pointer];
+    // The read pointer is kept in three copies, one per bank and one for the row and control
+    // bits, so that no pointer register drives all of the word's muxes.
+    logic [$clog2(DEPTH)-1:0] low_pointer;
+    logic [$clog2(DEPTH)-1:0] high_pointer;
+    logic [$clog2(DEPTH)-1:0] control_pointer;
+    logic [WORD_W-1:0]        low_word;
+    logic [WORD_W-1:0]        high_word;
+    logic [WORD_W-1:0]        control_word;
+
+    assign low_word = entry[low_pointer];
+    assign high_word = entry[high_pointer];
+    assign control_word = entry[control_pointer];
+    assign head = {control_word[WORD_W-1:256], high_word[255:128], low_word[127:0]};
     assign head_last = head[256 + 4];
     assign reading = read_valid & (read_slice == SLICE_W'(k));
     assign slice_room[k] = count != ($clog2(DEPTH) + 1)'(DEPTH);
@@ -92,20 +103,33 @@ module result_store #(
     // retirement reads win; the read select starts one only while this queue is short,
     // so a read never meets a full queue
     assign drain = (count != '0) & ~reading & (~head_last | ~attr_busy[k]);
-    assign slice_ok[k] = count <= ($clog2(DEPTH) + 1)'(1);
+
+    // slice_ok is registered from the next count, so it equals the present count's test
+    // without the queue's push logic on the read select's path
+    logic [$clog2(DEPTH):0] count_next;
+    logic                   short_queue;
+
+    assign count_next = count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(drain);
+    assign slice_ok[k] = short_queue;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
+        short_queue <= 1'b1;
         write_pointer <= '0;
-        read_pointer <= '0;
+        low_pointer <= '0;
+        high_pointer <= '0;
+        control_pointer <= '0;
       end else begin
-        count <= count + ($clog2(DEPTH) + 1)'(push) - ($clog2(DEPTH) + 1)'(drain);
+        count <= count_next;
+        short_queue <= count_next <= ($clog2(DEPTH) + 1)'(1);
         if (push) begin
           write_pointer <= write_pointer + 1'b1;
         end
         if (drain) begin
-          read_pointer <= read_pointer + 1'b1;
+          low_pointer <= low_pointer + 1'b1;
+          high_pointer <= high_pointer + 1'b1;
+          control_pointer <= control_pointer + 1'b1;
         end
       end
     end
@@ -153,13 +177,26 @@ module result_store #(
       .read_data    (read_data[k][255:128])
     );
 
-    // done on the edge that writes the last beat
-    assign done_valid[k] = drain & head_last;
-    assign done_row[k] = head[256 + 5 +: 7];
+    // Done is registered beside the queue and reaches the tracker one edge after the last
+    // beat is written, so the queue head select and the row decode fall in different cycles.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_valid[k] <= 1'b0;
+      end else begin
+        done_valid[k] <= drain & head_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      done_row[k] <= head[256 + 5 +: 7];
+    end
+
     assign status_valid[k] = drain & head_last;
     assign status_row[k] = head[256 + 5 +: 7];
     assign status_data[k] = head[256 +: 4];
 
+    pointer_copies : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) low_pointer == control_pointer && high_pointer == control_pointer);
+    short_queue_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) short_queue == (count <= ($clog2(DEPTH) + 1)'(1)));
     queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !push || (count != ($clog2(DEPTH) + 1)'(DEPTH)));
   end
 

@@ -7,6 +7,7 @@ module retire_unit #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic [3:0]                 window_rst_n,
   input  logic                       scan_en,
 
   // stream list append
@@ -48,6 +49,7 @@ module retire_unit #(
   output logic [6:0]                 link_read_row,
   input  logic [SLICES-1:0][63:0]    link_read_data,
   output logic [2:0]                 lookup_port,
+  output logic                       lookup_valid,
   output logic [SLOT_W-1:0]          lookup_slot,
   input  logic                       lookup_done,
 
@@ -118,7 +120,7 @@ module retire_unit #(
       .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
     ) u_window (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (window_rst_n[s / 4]),
       .scan_en            (scan_en),
       .append_valid       (append_valid & (append_stream == 4'(s))),
       .append_slot        (append_slot),
@@ -152,39 +154,103 @@ module retire_unit #(
   end
 
   // one acknowledgement per cycle, round robin over the streams
-  // The choice goes into a two-entry queue here, and only the queue head travels to the
-  // fabric registers. Room is taken from the queue's own state, so that the fabric's ready
-  // never reaches the window scan.
-  logic [3:0]             ack_round_robin;
-  logic [3:0]             ack_stream;
-  logic                   ack_found;
-  logic                   ack_take;
-  logic [1:0]             queue_valid;
-  logic [1:0][SLOT_W+2:0] queue_tag;
-  logic [SLOT_W+2:0]      chosen_tag;
-
-  round_robin #(
-    .WIDTH (16)
-  ) u_ack_round_robin (
-    .request (ack_valid),
-    .first   (ack_round_robin),
-    .found   (ack_found),
-    .index   (ack_stream)
-  );
-
-  assign ack_take = ack_found & ~queue_valid[1];
-  assign chosen_tag = {ack_stream[3:1], ack_slot[ack_stream]};
-
-  always_comb begin
-    ack_grant = '0;
-    ack_grant[ack_stream] = ack_take;
-  end
+  // The round robin works from last cycle's requests, so that the scan of sixteen windows
+  // and the choice among them fall in different cycles. Each window registers its choice of
+  // position and slot with the request. An eligible position stays eligible until it is
+  // acknowledged, so a request seen last cycle still holds, and the stream chosen last cycle
+  // is left out once because its request may be the one just granted.
+  // Each half of the strip (streams 0 to 7 west, 8 to 15 east) chooses on its own and
+  // queues its choice in two entries beside its windows. The two queue heads then merge
+  // into a two-entry queue whose head alone travels to the fabric registers. Every queue
+  // takes its room from its own state, so the fabric's ready never reaches the window scan.
+  logic [15:0]                 ack_request;
+  logic [1:0]                  half_valid;
+  logic [1:0][SLOT_W+2:0]      half_tag;
+  logic [1:0]                  half_pop;
+  logic [1:0]                  queue_valid;
+  logic [1:0][SLOT_W+2:0]      queue_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_round_robin <= '0;
-    end else if (ack_take) begin
-      ack_round_robin <= 4'(ack_stream + 4'd1);
+      ack_request <= '0;
+    end else begin
+      ack_request <= ack_valid & ~ack_grant;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : halves
+    logic [2:0]             round_robin_first;
+    logic [2:0]             stream;
+    logic                   found;
+    logic                   take;
+    logic [1:0]             held;
+    logic [1:0][SLOT_W+2:0] tag;
+    logic [SLOT_W+2:0]      chosen;
+    logic                   keep_head;
+    logic                   keep_tail;
+
+    round_robin #(
+      .WIDTH (8)
+    ) u_round_robin (
+      .request (ack_request[8 * h +: 8]),
+      .first   (round_robin_first),
+      .found   (found),
+      .index   (stream)
+    );
+
+    assign take = found & ~held[1];
+    assign chosen = {1'(h), stream[2:1], ack_slot[8 * h + 32'(stream)]};
+
+    assign ack_grant[8 * h +: 8] = take ? 8'(1) << stream : '0;
+
+    assign keep_head = half_pop[h] ? held[1] : held[0];
+    assign keep_tail = held[1] & ~half_pop[h];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        round_robin_first <= '0;
+        held <= '0;
+      end else begin
+        if (take) begin
+          round_robin_first <= 3'(stream + 3'd1);
+        end
+        held[0] <= keep_head | take;
+        held[1] <= keep_tail | (keep_head & take);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (half_pop[h]) begin
+        tag[0] <= held[1] ? tag[1] : chosen;
+      end else if (!held[0]) begin
+        tag[0] <= chosen;
+      end
+      if (!keep_tail) begin
+        tag[1] <= chosen;
+      end
+    end
+
+    assign half_valid[h] = held[0];
+    assign half_tag[h] = tag[0];
+  end
+
+  // merge of the two halves, alternating when both wait
+  logic              merge_east_first;
+  logic              merge_take;
+  logic              merge_east;
+  logic [SLOT_W+2:0] merge_tag;
+
+  assign merge_take = (|half_valid) & ~queue_valid[1];
+  assign merge_east = half_valid[1] & (merge_east_first | ~half_valid[0]);
+  assign merge_tag = merge_east ? half_tag[1] : half_tag[0];
+  assign half_pop[0] = merge_take & ~merge_east;
+  assign half_pop[1] = merge_take & merge_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_east_first <= 1'b0;
+    end else if (merge_take) begin
+      merge_east_first <= ~merge_east;
     end
   end
 
@@ -201,19 +267,19 @@ module retire_unit #(
     if (!rst_n) begin
       queue_valid <= '0;
     end else begin
-      queue_valid[0] <= keep_head | ack_take;
-      queue_valid[1] <= keep_tail | (keep_head & ack_take);
+      queue_valid[0] <= keep_head | merge_take;
+      queue_valid[1] <= keep_tail | (keep_head & merge_take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      queue_tag[0] <= queue_valid[1] ? queue_tag[1] : chosen_tag;
+      queue_tag[0] <= queue_valid[1] ? queue_tag[1] : merge_tag;
     end else if (!queue_valid[0]) begin
-      queue_tag[0] <= chosen_tag;
+      queue_tag[0] <= merge_tag;
     end
     if (!keep_tail) begin
-      queue_tag[1] <= chosen_tag;
+      queue_tag[1] <= merge_tag;
     end
   end
 
@@ -221,31 +287,37 @@ module retire_unit #(
   assign ack_tag = 10'(queue_tag[0]);
 
   // confirmations release the hazard buckets one cycle later
-  // at most one window holds the confirmed slot, so its bucket alone is nonzero
-  logic [3:0] match_bucket;
-
-  always_comb begin
-    match_bucket = '0;
-    for (int s = 0; s < 16; s++) begin
-      match_bucket = match_bucket | confirm_bucket[s];
-    end
-  end
+  // Each window registers its own match, and the sixteen are merged after the register, so
+  // the compare in every window and the merge across the strip fall in different paths. At
+  // most one window holds the confirmed slot, so its bucket alone is nonzero.
+  logic [15:0]      match_posted;
+  logic [15:0][3:0] match_bucket;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      posted_confirm_valid <= 1'b0;
+      match_posted <= '0;
     end else begin
-      posted_confirm_valid <= |(confirm_match & confirm_posted);
+      match_posted <= confirm_match & confirm_posted;
     end
   end
 
   always_ff @(posedge clk) begin
+    match_bucket <= confirm_bucket;
     posted_confirm_port <= confirm_port;
-    posted_confirm_bucket <= match_bucket;
   end
+
+  always_comb begin
+    posted_confirm_bucket = '0;
+    for (int s = 0; s < 16; s++) begin
+      posted_confirm_bucket = posted_confirm_bucket | match_bucket[s];
+    end
+  end
+
+  assign posted_confirm_valid = |match_posted;
 
   // refill from the link register files, one read per cycle
   logic [3:0]         refill_round_robin;
+  logic [3:0]         refill_choice;
   logic [3:0]         refill_stream;
   logic               refill_found;
   logic               return_pending;
@@ -255,40 +327,47 @@ module retire_unit #(
   logic               bypass;
   logic [63:0]        bypass_word;
 
-  // the choice works from last cycle's requests, and a stream whose request has
-  // gone since then lets its grant pass unused
-  logic [15:0] refill_request_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refill_request_q <= '0;
-    end else begin
-      refill_request_q <= refill_request & ~refill_grant;
-    end
-  end
-
+  // The choice is registered, and the grant acts in the next cycle. The stream granted in
+  // this cycle is left out of the choice, since its request is only now being taken. Any
+  // other request stays until it is taken, so a grant always finds its request.
   round_robin #(
     .WIDTH (16)
   ) u_refill_round_robin (
-    .request (refill_request_q),
+    .request (refill_request & ~refill_grant),
     .first   (refill_round_robin),
     .found   (refill_found),
-    .index   (refill_stream)
+    .index   (refill_choice)
   );
 
-  always_comb begin
-    refill_grant = '0;
-    refill_grant[refill_stream] = refill_found;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_grant <= '0;
+    end else begin
+      refill_grant <= refill_found ? 16'(1) << refill_choice : '0;
+    end
   end
 
-  entry_map #(
-    .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
-  ) u_read_map (
-    .port  (refill_stream[3:1]),
-    .slot  (stream_link_read_slot[refill_stream]),
-    .slice (link_read_slice),
-    .row   (link_read_row)
-  );
+  always_ff @(posedge clk) begin
+    refill_stream <= refill_choice;
+  end
+
+  // each stream's list head is mapped on its own, so the map does not follow the select
+  logic [15:0][SLICE_W-1:0] stream_read_slice;
+  logic [15:0][6:0]         stream_read_row;
+
+  for (genvar s = 0; s < 16; s++) begin : read_maps
+    entry_map #(
+      .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
+    ) u_read_map (
+      .port  (3'(s / 2)),
+      .slot  (stream_link_read_slot[s]),
+      .slice (stream_read_slice[s]),
+      .row   (stream_read_row[s])
+    );
+  end
+
+  assign link_read_slice = stream_read_slice[refill_stream];
+  assign link_read_row = stream_read_row[refill_stream];
 
   assign link_read_valid = |stream_link_read;
 
@@ -298,7 +377,7 @@ module retire_unit #(
       return_pending <= 1'b0;
     end else begin
       if (refill_found) begin
-        refill_round_robin <= 4'(refill_stream + 4'd1);
+        refill_round_robin <= 4'(refill_choice + 4'd1);
       end
       return_pending <= link_read_valid;
     end
@@ -314,7 +393,10 @@ module retire_unit #(
   assign return_slot = return_word[SLOT_W-1:0];
   assign return_posted = return_word[SLOT_W];
   assign return_bucket = return_word[SLOT_W + 1 +: 4];
-  assign lookup_port = return_stream[3:1];
+  // the tracker takes the port's row of done flags with the link read, and the slot from
+  // the link word picks from that row in the next cycle
+  assign lookup_port = refill_stream[3:1];
+  assign lookup_valid = return_pending;
   assign lookup_slot = return_slot;
 
   always_comb begin
@@ -400,16 +482,9 @@ module retire_unit #(
     .credit_ok    (credit_ok),
     .select_valid (select_valid),
     .select_port  (select_port),
-    .select_slot  (select_slot)
-  );
-
-  entry_map #(
-    .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
-  ) u_select_map (
-    .port  (select_port),
-    .slot  (select_slot),
-    .slice (select_slice),
-    .row   (select_row)
+    .select_slot  (select_slot),
+    .select_slice (select_slice),
+    .select_row   (select_row)
   );
 
   always_ff @(posedge clk) begin
@@ -465,6 +540,7 @@ module retire_unit #(
   end
 
   // checks
+  requested_ack_eligible : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ack_request & ~ack_valid) == '0));
   one_link_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((stream_link_write & (stream_link_write - 1'b1)) == '0));
   reads_apart : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !(select_valid && second_valid));
 

@@ -24,11 +24,11 @@ module return_xbar #(
   input  logic [7:0]               ret_credit,
   output logic [7:0]               credit_ok,
 
-  // bus to the partitions
+  // bus to the partitions, one copy per pair of ports
   output logic [7:0]               ret_valid,
-  output logic [63:0]              ret_hdr,
-  output logic [255:0]             ret_data,
-  output logic                     ret_last
+  output logic [3:0][63:0]         ret_hdr,
+  output logic [3:0][255:0]        ret_data,
+  output logic [3:0]               ret_last
 );
 
   // checks wait for two edges in reset, because a random start can show rst_n high
@@ -51,14 +51,23 @@ module return_xbar #(
   assign attributes = attr_data[beat_slice];
   assign result_header = {attributes[45:0], 2'b00, attributes[60:57], attributes[53:46], 1'b1, attributes[54], lubina_pkg::TYPE_COMPLETION};
 
+  // central bus register beside the banks
+  logic         bus_valid;
+  logic [2:0]   bus_port;
+  logic [63:0]  bus_hdr;
+  logic [255:0] bus_data;
+  logic         bus_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ret_valid <= '0;
+      bus_valid <= 1'b0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        ret_valid[p] <= beat_valid & (beat_port == 3'(p));
-      end
+      bus_valid <= beat_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_port <= beat_port;
   end
 
   logic data_clock;
@@ -79,12 +88,62 @@ module return_xbar #(
   );
 
   always_ff @(posedge data_clock) begin
-    ret_data <= bank_data[beat_slice];
-    ret_last <= beat_last;
+    bus_data <= bank_data[beat_slice];
+    bus_last <= beat_last;
   end
 
   always_ff @(posedge header_clock) begin
-    ret_hdr <= result_header;
+    bus_hdr <= result_header;
+  end
+
+  // One register copy beside each pair of partitions drives their ret pins. A single
+  // driver across the strip missed the partitions' input budget at the far ends.
+  for (genvar k = 0; k < 4; k++) begin : pairs
+    logic         mine;
+    logic         pair_data_clock;
+    logic         pair_header_clock;
+    logic [63:0]  hdr;
+    logic [255:0] data;
+    logic         last;
+
+    assign mine = bus_valid & (bus_port[2:1] == 2'(k));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ret_valid[2 * k] <= 1'b0;
+        ret_valid[2 * k + 1] <= 1'b0;
+      end else begin
+        ret_valid[2 * k] <= mine & ~bus_port[0];
+        ret_valid[2 * k + 1] <= mine & bus_port[0];
+      end
+    end
+
+    clock_gate u_pair_data_gate (
+      .clk       (clk),
+      .enable    (mine),
+      .scan_en   (scan_en),
+      .clk_gated (pair_data_clock)
+    );
+
+    clock_gate u_pair_header_gate (
+      .clk       (clk),
+      .enable    (mine & ~bus_last),
+      .scan_en   (scan_en),
+      .clk_gated (pair_header_clock)
+    );
+
+    always_ff @(posedge pair_data_clock) begin
+      data <= bus_data;
+      last <= bus_last;
+    end
+
+    always_ff @(posedge pair_header_clock) begin
+      hdr <= bus_hdr;
+    end
+
+    assign ret_hdr[k] = hdr;
+    assign ret_data[k] = data;
+    assign ret_last[k] = last;
   end
 
   // a read is started only with room for both beats in its port's return buffer

@@ -53,7 +53,7 @@ module stream_window #(
   logic [W-1:0][3:0]        bucket;
   logic [W-1:0]             posted;
   logic [W-1:0][1:0]        state;
-  logic [3:0]               count;
+  logic [W-1:0]             filled;
 
   // position state, each step taken once: waiting, done, acknowledged, confirmed
   localparam logic [1:0] WAITING = 2'd0;
@@ -77,7 +77,7 @@ module stream_window #(
   logic [2:0]   ack_place;
 
   for (genvar i = 0; i < W; i++) begin : order
-    assign live[i] = count > 4'(i);
+    assign live[i] = filled[i];
 
     // an entry waits for every older posted write of the window to be confirmed
     assign blocked[i] = (blocking & W'((1 << i) - 1)) != '0;
@@ -96,14 +96,25 @@ module stream_window #(
   end
 
   assign ack_valid = |eligible;
-  assign ack_slot = slot[ack_place];
 
   // head advance: a confirmed head leaves in the cycle its slot goes back to the free list
+  // The free list takes every offer in the cycle it is made, so the head moves on its own
+  // offer and free_ack, which comes back from the far end of the strip, only checks it.
   logic shift;
 
   assign free_valid = live[0] & confirmed[0];
   assign free_slot = slot[0];
-  assign shift = free_ack;
+  assign shift = free_valid;
+
+  // The choice over the streams is made from last cycle's requests, so the position and slot
+  // are registered with them. The position follows a head advance. It stays eligible until
+  // it is acknowledged, since positions only fill behind the youngest entry.
+  logic [2:0] chosen_place;
+
+  always_ff @(posedge clk) begin
+    chosen_place <= ack_place - 3'(shift);
+    ack_slot <= slot[ack_place];
+  end
 
   // list beyond the window
   logic [COUNT_W-1:0] list_count;
@@ -121,11 +132,11 @@ module stream_window #(
   logic               list_empty;
   logic               new_head;
 
-  assign room = count != 4'(W);
+  assign room = ~filled[W-1];
   assign list_empty = list_count == '0;
   assign list_single = list_count == COUNT_W'(1);
   assign refill_request = room & list_head_loaded & ~list_empty;
-  assign take = refill_grant & refill_request;
+  assign take = refill_grant;
   assign direct = append_valid & list_empty & room;
   assign to_list = append_valid & ~direct;
   assign new_head = to_list & (list_empty | (take & list_single));
@@ -135,14 +146,12 @@ module stream_window #(
   assign link_write_slot = list_tail_slot;
 
   // window write behind the youngest entry
-  logic [3:0]        write_place;
   logic              write;
   logic [SLOT_W-1:0] write_slot;
   logic              write_posted;
   logic [3:0]        write_bucket;
   logic              write_done;
 
-  assign write_place = count - 4'(shift);
   assign write = direct | take;
   assign write_slot = direct ? append_slot : list_head_slot;
   assign write_posted = direct ? append_posted : list_head_posted;
@@ -158,7 +167,7 @@ module stream_window #(
     logic ack_hit;
 
     assign done_hit = done_valid & live[i] & (state[i] == WAITING) & (slot[i] == done_slot);
-    assign ack_hit = ack_grant & (ack_place == 3'(i));
+    assign ack_hit = ack_grant & (chosen_place == 3'(i));
     assign confirm_hit[i] = confirm_valid & live[i] & (state[i] == ACKED) & (slot[i] == confirm_slot);
 
     always_comb begin
@@ -175,6 +184,17 @@ module stream_window #(
     end
   end
 
+  // occupancy is kept as a thermometer, so that each position finds the write position
+  // with one gate instead of a compare of the count
+  logic [W:0] count_is;
+
+  assign count_is[0] = ~filled[0];
+  assign count_is[W] = filled[W-1];
+
+  for (genvar i = 1; i < W; i++) begin : counts
+    assign count_is[i] = filled[i-1] & ~filled[i];
+  end
+
   for (genvar i = 0; i < W; i++) begin : places
     localparam int NEXT = (i + 1) % W;
 
@@ -185,7 +205,7 @@ module stream_window #(
     logic              place_posted;
     logic [3:0]        place_bucket;
 
-    assign written = write & (write_place == 4'(i));
+    assign written = write & (shift ? count_is[i + 1] : count_is[i]);
     assign moved = shift & (i != W - 1);
 
     always_ff @(posedge clk) begin
@@ -233,9 +253,13 @@ module stream_window #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      filled <= '0;
     end else begin
-      count <= count - 4'(shift) + 4'(write);
+      if (write && !shift) begin
+        filled <= {filled[W-2:0], 1'b1};
+      end else if (shift && !write) begin
+        filled <= {1'b0, filled[W-1:1]};
+      end
     end
   end
 
@@ -285,8 +309,10 @@ module stream_window #(
   end
 
   // checks
-  window_fits : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) (count <= 4'(W)));
-  free_only_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !free_ack || free_valid);
+  chosen_eligible : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !ack_grant || eligible[chosen_place]);
+  window_fits : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((filled & (filled + 1'b1)) == '0) && !(write && !shift && filled[W-1]));
+  grant_finds_request : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !refill_grant || refill_request);
+  free_offer_taken : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) free_ack == free_valid);
   one_confirm_match : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((confirm_hit & (confirm_hit - 1'b1)) == '0));
   return_only_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !link_return_valid || !list_head_loaded);
 

@@ -10,9 +10,8 @@ module tracker #(
   input  logic                     rst_n,
 
   // entry state
-  input  logic                     alloc_valid,
-  input  logic [2:0]               alloc_port,
-  input  logic [SLOT_W-1:0]        alloc_slot,
+  input  logic [7:0]               alloc_taken,
+  input  logic [7:0][SLOT_W-1:0]   alloc_slot,
   input  logic                     pc_done_valid,
   input  logic [2:0]               pc_done_port,
   input  logic [SLOT_W-1:0]        pc_done_slot,
@@ -23,6 +22,7 @@ module tracker #(
   input  logic [SLOT_W-1:0]        read_clear_slot,
   output logic [7:0][E-1:0]        read_done,
   input  logic [2:0]               lookup_port,
+  input  logic                     lookup_valid,
   input  logic [SLOT_W-1:0]        lookup_slot,
   output logic                     lookup_done,
 
@@ -73,19 +73,29 @@ module tracker #(
   logic [7:0]        clear_port_hot;
   logic [E-1:0]      clear_slot_hot;
 
-  // The allocation comes from the arbiter's stages along the strip, so it is registered
-  // before it clears the flags. The clear then lands one edge after the allocation, still
-  // well before the entry's first response or lookup.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_port_hot <= '0;
-    end else begin
-      alloc_port_hot <= alloc_valid ? 8'(1) << alloc_port : '0;
+  // The allocation comes from the arbiter's port registers along the strip, so it is
+  // registered before it clears the flags. The clear then lands one edge after the
+  // allocation, still well before the entry's first response or lookup. At most one port
+  // allocates in a cycle.
+  logic [SLOT_W-1:0] taken_slot;
+
+  always_comb begin
+    taken_slot = '0;
+    for (int p = 0; p < 8; p++) begin
+      taken_slot = taken_slot | (alloc_taken[p] ? alloc_slot[p] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_slot_hot <= E'(1) << alloc_slot;
+    if (!rst_n) begin
+      alloc_port_hot <= '0;
+    end else begin
+      alloc_port_hot <= alloc_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot_hot <= E'(1) << taken_slot;
   end
 
   assign pc_port_hot = pc_done_valid ? 8'(1) << pc_done_port : '0;
@@ -130,7 +140,23 @@ module tracker #(
     end
   end
 
-  assign lookup_done = pc_done[32'(lookup_port) * E + 32'(lookup_slot)];
+  one_allocation : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((alloc_taken & (alloc_taken - 1'b1)) == '0));
+
+  // done lookup for a link word
+  // The port's row is registered in the cycle of the link read, together with the flags set
+  // on that edge, so the word's slot selects from 64 local flags only. The looked-up entry
+  // sits in a stream list, so no allocation clears it in between.
+  logic [E-1:0] lookup_row;
+  logic [2:0]   lookup_row_port;
+
+  always_ff @(posedge clk) begin
+    lookup_row <= pc_done[32'(lookup_port) * E +: E] | (pc_port_hot[lookup_port] ? pc_slot_hot : '0);
+    lookup_row_port <= lookup_port;
+  end
+
+  assign lookup_done = lookup_row[lookup_slot];
+
+  lookup_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !lookup_valid || lookup_done == pc_done[32'(lookup_row_port) * E + 32'(lookup_slot)]);
 
   // attribute word: [45:0] line address, [53:46] die tag, [54] stream, [56:55] type,
   // [60:57] read status, written with the last beat of the read result

@@ -10,3 +10,5 @@ place_max_transition,place,-211.8,-75687.0,-83.3,56467 (global route probe of th
 place_band_38,place,-749.0,-594856.5,0.5,1927 (probe of the global placement; 622 with M6 and M7 at 5%),,11205.9,70894,38.88 um band under the memories; the placement stage repairs slew and capacitance only
 cts_trunk,cts,-838.1,-870003.8,3.3,,,12373.7,79824,core_clk trunk to the partitions; insertion 466.6 to 684.3 ps and skew 217.7 ps at SS against 600 and 100
 global_route_cts_trunk,global_route,,,,662 (probe of the clock tree database after five rounds),,,,global routing stage stopped by hand in round 17 of 50 after 57 min; overflow left at the foot of the fabric field
+place_rtl_rework_1,place,-443.1,-108038.0,-88.6,,,,81211,"first rework of the retire, arbiter, free-list, store, return and APB paths; floorplan of place_pipelined_48 (12.96 um band); apb configured into the arbiter grants now worst"
+place_rtl_rework_2,place,-173.4,-3179.0,-83.3,,,,82422,"second rework (arbiter enables, acknowledgement halves, registered read done, reset copies); floorplan of place_pipelined_48; APB status pick, refill grant and arbiter merge steering remain"

@@ -6,17 +6,17 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top level is placed with a clock tree but not routed; its placement is in `runs/lubina_rob/place_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and coverage figures come from commit 676a1da, the layout figures from the runs named in the table (flow of commit 676a1da, RTL of commit 29df415).
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and mutant figures come from the top RTL of the commit that carries this README (the timing rework), the coverage figures from commit 676a1da, the partition's layout figures from run `route_first` (flow of commit 676a1da), and the top's from the runs named in the table: `place_rtl_rework_2` on this RTL, `cts_trunk` and the routing probes on the RTL of commit 29df415.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Request issue rate, sustained workload | at least 1.0 beat per cycle | 1.000 | bench run test=workload |
-| Retire rate, drain of done entries | at least 1.0 per cycle | 1.085 | bench run test=drain |
-| Read completion latency, response pins to transmit pins | at most 14 cycles | 11 | bench run test=latency |
+| Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
+| Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` at the top |
+| Bench mutants, all modules | 26 of 30 caught | 24 of 30 (open) | `signoff --only mutants` at the top |
 | Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` at the top |
 | Line and branch coverage, top | 90% | 99.8% and 99.1% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
@@ -26,14 +26,14 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Partition routing and GDS | clean | 0 router violations, deck and LVS pass; 4 M1 min-area markers after the ECO (open) | run `route_first` |
 | Receive clock trees, partition | 350 ps and 80 ps | 172.6 and 197.1 ps, skew 12.3 and 22.2 ps at SS | `checks/clock_tree.py` on the routed partition |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 176.3 ps worst bit, 34.0 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on the routed partition |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -211.8 ps, ideal clocks (open) | run `place_max_transition` |
-| Top setup after the clock tree | 0 at sign-off | -838.1 ps (open; no setup repair yet in that run) | run `cts_trunk` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -173.4 ps, TNS -3,179 ps, ideal clocks (open) | run `place_rtl_rework_2` |
+| Top setup after the clock tree | 0 at sign-off | -838.1 ps on the RTL before the rework (open; no setup repair in that run) | run `cts_trunk` |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 684.3 ps and 217.7 ps at SS (open) | run `cts_trunk` |
 | Top global routing | no overflow | 662 at the foot of the fabric field (open) | run `global_route_cts_trunk` |
 | Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
 | SLVT share | at most 25% of cells | 4.3% partition, 3.4% top | runs `route_first`, `place_max_transition` |
 | Cells, partition | 24,000 estimated | 40,631 routed | run `route_first` |
-| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 54,784 synthesized (open) | `signoff --only size` |
+| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 54,784 before the timing rework, 65,902 after it in the flow's synthesis (open) | `signoff --only size`, run `place_rtl_rework_2` |
 | Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on the routed partition |
 
 ## What is closed and what is open
@@ -47,11 +47,11 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Partition sign-off: hold in shift mode (-20.8 ps at SS), 15 pins over the slew limit at FF on one net, four M1 min-area markers left by the ECO, and a gate-level simulation that fails from two random starts of the latency run and is not yet diagnosed.
-- Top timing: -211.8 ps after placement with ideal clocks and -838.1 ps after the clock tree, mainly in the retire unit and the arbiter. A rework of those paths in the RTL is in progress and not part of this commit.
+- Top timing: the reworked RTL places at -173.4 ps with ideal clocks (TNS -3,179 ps, eight endpoints past -62 ps in the APB status pick, the retire unit's refill grant and the arbiter's merge steering). It has not yet been taken through the widened floorplan or the clock tree; the RTL before the rework was at -838.1 ps after the tree.
 - Top clock tree: 84 ps over the insertion limit and 118 ps over the skew limit.
 - Top routing: global routing overflows at the foot of the fabric field, where the 631 fabric pins fill nearly every M5 track. The top has no routed database, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - Scan: every chain of both levels shifts, but the netlists written before the last stitching fix drove each `scan_out` bit twice; the check has not yet run on final netlists of both levels.
-- Mutants: 25 of 30 caught in the draw over all modules, against 26. The five left are argued equivalent at the pins in `signoff/pending`.
+- Mutants: 24 of 30 caught in the draw over all modules on the reworked RTL, against 26. The survivors are listed in `signoff/pending`, two of them not yet analysed or answered by a test.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
 - RTL freeze is not declared.
