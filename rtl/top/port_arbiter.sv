@@ -247,6 +247,14 @@ module port_arbiter #(
   end
 
   // allocation and ordering events per port, taken from the transfer itself
+  logic [7:0] header_read;
+  logic [7:0] header_posted;
+
+  for (genvar p = 0; p < 8; p++) begin : header_types
+    assign header_read[p] = ing_hdr[p][1:0] == lubina_pkg::TYPE_READ;
+    assign header_posted[p] = ing_hdr[p][1:0] == lubina_pkg::TYPE_POSTED;
+  end
+
   // The tracker and the hazard filter see each port's own register rather than the merged
   // beat, so that the merge tree along the strip does not reach them. The event lands one
   // edge after the transfer, as the merged beat does.
@@ -257,10 +265,8 @@ module port_arbiter #(
       posted_taken <= '0;
     end else begin
       first_taken <= transfer & ~middle;
-      for (int p = 0; p < 8; p++) begin
-        pc_taken[p] <= transfer[p] & ~middle[p] & (ing_hdr[p][1:0] != lubina_pkg::TYPE_READ);
-        posted_taken[p] <= transfer[p] & ~middle[p] & (ing_hdr[p][1:0] == lubina_pkg::TYPE_POSTED);
-      end
+      pc_taken <= transfer & ~middle & ~header_read;
+      posted_taken <= transfer & ~middle & header_posted;
     end
   end
 
@@ -434,14 +440,22 @@ module port_arbiter #(
   assign beat_last = stage_last[out_pair];
   assign taken_slot = transaction_slot;
 
+  logic [3:0] control_out;
+
+  for (genvar k = 0; k < 4; k++) begin : control_groups
+    assign control_out[k] = group_out[k][4];
+  end
+
   always_comb begin
     beat_slot = '0;
     beat_slice = '0;
     beat_row = '0;
     for (int k = 0; k < 4; k++) begin
-      beat_slot = beat_slot | ({SLOT_W{group_out[k][4]}} & stage_slot[k]);
-      beat_slice = beat_slice | ({SLICE_W{group_out[k][4]}} & stage_slice[k]);
-      beat_row = beat_row | ({7{group_out[k][4]}} & stage_row[k]);
+      if (control_out[k]) begin
+        beat_slot = beat_slot | stage_slot[k];
+        beat_slice = beat_slice | stage_slice[k];
+        beat_row = beat_row | stage_row[k];
+      end
     end
   end
 

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top level is placed with a clock tree but not routed; its placement is in `runs/lubina_rob/place_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and mutant figures come from the top RTL of the commit that carries this README (the timing rework), the coverage figures from commit 676a1da, the partition's layout figures from run `route_first` (flow of commit 676a1da), and the top's from the runs named in the table: `place_rtl_rework_2` on this RTL, `cts_trunk` and the routing probes on the RTL of commit 29df415.
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and mutant figures come from the top RTL of the commit that carries this README (the timing rework), the top's coverage from commit 9bffe04 (the same RTL but for Icarus-compatible indexing in the arbiter), the partition's coverage from commit 676a1da, the partition's layout figures from run `route_first` (flow of commit 676a1da), and the top's from the runs named in the table: `place_rtl_rework_2` on this RTL, `cts_trunk` and the routing probes on the RTL of commit 29df415.
 
 ## Targets
 
@@ -18,7 +18,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
 | Bench mutants, all modules | 26 of 30 caught | 24 of 30 (open) | `signoff --only mutants` at the top |
 | Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` at the top |
-| Line and branch coverage, top | 90% | 99.8% and 99.1% | `signoff --only coverage`, in CI |
+| Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
 | Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | runs `route_first` |
 | Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.7 ps routed, extracted | run `route_first` |
