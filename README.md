@@ -51,7 +51,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Top clock tree: 84 ps over the insertion limit and 118 ps over the skew limit.
 - Top routing: global routing overflows at the foot of the fabric field, where the 631 fabric pins fill nearly every M5 track. The top has no routed database, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - Scan: every chain of both levels shifts, but the netlists written before the last stitching fix drove each `scan_out` bit twice; the check has not yet run on final netlists of both levels.
-- Mutants: 24 of 30 caught in the draw over all modules on the reworked RTL, against 26. The survivors are listed in `signoff/pending`, two of them not yet analysed or answered by a test.
+- Mutants: 24 of 30 caught in the draw over all modules on the reworked RTL, against 26. Each survivor is argued equivalent at the pins in `signoff/pending`, one of them by a SAT check and one by a bounded proof that did not close unbounded; `signoff` could not prove them equivalent on a design of this size.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
 - RTL freeze is not declared.
