@@ -359,9 +359,9 @@ M6 and M7, and the plan places one pin per two tracks.
      - 108.5 um
    * - Top south, fabric field
      - 631
-     - M5 at 96 nm and M7 at 128 nm
-     - 34.6 um
-     - 35 um
+     - M5 and M7 in turn, one pin every 96 nm
+     - 60.6 um
+     - 60.9 um
    * - Top north (clocks, resets, APB, scan)
      - 158
      - M5, 96 nm
@@ -371,9 +371,12 @@ M6 and M7, and the plan places one pin per two tracks.
 The top's side edges carry no pins. The north edge of a partition splits into
 the ``ing`` group of 325 pins on the west half and the ``ret`` group of 323
 pins on the east half, each 31 um of a 54 um half. The fabric field is the
-narrowest of the margins. At one pin per two tracks on both M5 and M7 it holds
-637 pins. The field cannot be narrower than 35 um unless pins use every M5
-track (729 pins).
+widest of the margins. Its pins alternate between M5 and M7, one every 96 nm,
+so that each layer has a pin on one track in four (M5) or three (M7). A 35 um
+field with every pin on M5 took nearly every track at the field's foot, and
+global routing overflowed there (run ``global_route_cts_trunk``). The 60.9 um
+field left an overflow of 5 in the probe of its global placement (run
+``place_field_61``).
 
 Receive window and elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,9 +589,10 @@ port shows during and after it, are specified in the interface document
 Floorplan
 ---------
 
-The die is a strip of 944 by 217 um (4.35 to 1) in the first floorplan, which
-follows the partition's abstract (Floorplan of the top from the partition's
-abstract). The eight partitions sit in a row along the south edge, ports 0 to 3
+The die is a strip of 1,000.9 by 243.0 um (4.12 to 1). It follows the
+partition's abstract (Floorplan of the top from the partition's abstract), a
+38.88 um band between the partition row and the memories (run
+``place_band_38``) and the 60.9 um fabric pin field. The eight partitions sit in a row along the south edge, ports 0 to 3
 west and 4 to 7 east of the fabric pin field, each opposite its PHY adapter.
 
 .. list-table::
@@ -606,10 +610,10 @@ west and 4 to 7 east of the fabric pin field, each opposite its PHY adapter.
      - About 5 um (at most 10 um)
    * - Fabric pin field
      - South edge between ``u_port3`` and ``u_port4``
-     - 35 um wide, partition height
+     - 60.9 um wide, partition height
    * - Top band
      - Above the partition row, full width
-     - 104 um high
+     - 130 um high
    * - Macro block
      - Middle of the band, above the fabric field
      - About 250 x 84 um (estimate)

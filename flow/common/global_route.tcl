@@ -31,8 +31,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+# The margins cover the growth of slew from these estimates to the extracted routes, which
+# left 15 pins 10 ps over the limit at FF on the partition's first routed database.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns $route_repair_tns
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -55,7 +57,9 @@ if {[check_antennas -report_file $reports/global_route_antennas.txt]} {
 }
 
 global_connect
-check_supplies
+if {$route_supply_check} {
+  check_supplies
+}
 estimate_parasitics -global_routing
 report_stage global_route
 report_clock_tree global_route

@@ -95,11 +95,14 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $partition_pins] partition clock pins and [llength $memory_pins] memory clock pins taken off"
 
 # register trees
+# Two thirds of the top's registers sit behind clock gates, whose trees the builder makes
+# apart from the free registers' tree. Without level balancing their arrivals spread over
+# 185 ps at the slow corner (cts_trunk).
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 
 # nets of a tree below a net, with the buffers that drive them
 proc tree_nets {net} {
@@ -366,8 +369,11 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Hold at both corners; setup is repaired after global routing. Hold repair may use the
-# delay cells, which the platform bars with every other *xp* cell.
+# Setup on the tree's latencies, for the worst tenth of the failing endpoints, since the
+# placement repairs no setup. Hold at both corners after it. Hold repair may use the delay
+# cells, which the platform bars with every other *xp* cell.
+repair_design
+repair_timing -setup -repair_tns $cts_repair_tns
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]

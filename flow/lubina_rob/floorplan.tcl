@@ -30,8 +30,7 @@ if {[llength $partitions] != 8} {
 lassign [master_size $partition] partition_width partition_height
 set fabric_pins [llength [lmap bterm [$block getBTerms] {
   expr {[string match fab_* [$bterm getName]] ? $bterm : [continue]}}]]
-set m5_pitch [expr {[[[ord::get_db_tech] findLayer $pin_layer(vertical)] getPitchX] / 1000.0}]
-set field_width [snap [expr {$fabric_pins * $m5_pitch * $field_spare}] $x_grid]
+set field_width [snap [expr {$fabric_pins * $fabric_pin_slot}] $x_grid]
 
 set x [snap $channel_edge $x_grid]
 set partition_x {}

@@ -23,7 +23,7 @@ TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/common/c
   constraints/lubina_rob/func.sdc
 TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/shift.sdc
-TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/lubina_rob/global_route.tcl flow/common/checks.tcl \
+TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/lubina_rob/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
@@ -115,7 +115,7 @@ $(TOP)/global_route.stamp: $(TOP_GLOBAL_ROUTE_IN) FORCE
 	@$(STAMP) $@ $(TOP_GLOBAL_ROUTE_IN)
 
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
-	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/lubina_rob/global_route.tcl $(LOG)
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/global_route.tcl $(LOG)
 
 $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
 	@$(STAMP) $@ --text "$(ROUTE_THREADS)" $(TOP_ROUTE_IN)
@@ -148,7 +148,8 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 
 # global routing probe of a placed stage, which writes no database
 lubina_rob-route-probe-%: $(TOP)/%.odb
-	$(TOP_ENV) FLOW_STAGE=$* $(TIMED) $(OPENROAD) flow/lubina_rob/route_probe.tcl > $(TOP)/logs/route_probe_$*.log 2>&1
+	$(TOP_ENV) FLOW_STAGE=$* /usr/bin/time -o $(TOP)/logs/route_probe_$*.time -f "%e s %M kB" $(OPENROAD) \
+	  flow/lubina_rob/route_probe.tcl > $(TOP)/logs/route_probe_$*.log 2>&1
 
 # flow checks: unconstrained endpoints and constraints that match nothing, by mode
 $(TOP)/checks/global_place_%.stamp: $(TOP)/global_place.odb constraints/lubina_rob/%.sdc $(TOP_CHECK_IN) FORCE

@@ -1,7 +1,6 @@
 source constraints/pin_order.tcl
 suppress_message PPL 70
 
-set vertical_size [list 0.024 $pin_length]
 set placed_pins {}
 
 # nearest track of a layer along x
@@ -13,12 +12,14 @@ proc track_x {layer position} {
 }
 
 proc put_pin {name layer x y} {
-  global vertical_size placed_pins
+  global pin_length placed_pins
   if {[list $layer $x $y] in $placed_pins} {
     error "pins: $name lands on a taken track at $x $y"
   }
   lappend placed_pins [list $layer $x $y]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $vertical_size -force_to_die_boundary
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 1000.0}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $pin_length] \
+    -force_to_die_boundary
 }
 
 # Spread pins evenly over a span of the north or south edge, each on the nearest track.
@@ -74,7 +75,13 @@ foreach inst [lmap name $partitions {$block findInst $name}] {
 
 # fabric pins across the field, in the fabric stop's order
 set fabric_order $pin_group(fabric)
-spread_pins $fabric_order $field_x [expr {$field_x + $field_width}] 0
+set slot [expr {$field_width / [llength $fabric_order]}]
+set i 0
+foreach name $fabric_order {
+  set layer [lindex $fabric_pin_layers [expr {$i % [llength $fabric_pin_layers]}]]
+  put_pin $name $layer [track_x $layer [expr {$field_x + ($i + 0.5) * $slot}]] 0
+  incr i
+}
 
 # north edge: clocks, resets and scan control in the middle, APB to the west of it, the top's
 # own chains to the east, and each partition's chains above that partition's west edge

@@ -49,7 +49,11 @@ set channel_between 8.64
 set channel_south 4.32
 set band_gap 38.88
 set north_margin 5.4
-set field_spare 1.15
+# The fabric pins alternate between M5 and M7, one every 96 nm of the field. Each layer then
+# has a pin on one track in four (M5) or three (M7), which leaves the routes that fan out from
+# the field's foot room that the first floorplan, with every M5 track taken, did not.
+set fabric_pin_layers {M5 M7}
+set fabric_pin_slot 0.096
 set macro_gap 6.48
 set logic_column 38.88
 set macro_halo 1.08
@@ -67,8 +71,11 @@ set fanout_tree_threshold 1000
 set fanout_tree_group 24
 set setup_target -62
 set hold_margin 10
+set shift_hold_margin 5
+set shift_input_hold_margin 30
 
 # clock tree
+set cts_repair_tns 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx3_ASAP7_75t_SL
@@ -79,6 +86,10 @@ set clock_wire_layer M5
 set hold_cells {HB*_ASAP7_75t_R}
 
 # routing
+# worst path only: a repair of the total negative slack took most of an hour at placement.
+# The supplies are checked on the final database, since a check takes eight minutes here.
+set route_repair_tns 0
+set route_supply_check 0
 set signal_layers M2-M7
 set clock_layers M4-M7
 # M6 is the only horizontal layer over the partitions and the memories, so the global router

@@ -31,9 +31,15 @@ set clock_cluster_size 30
 set clock_cluster_diameter 15
 set clock_wire_layer M5
 set hold_cells {HB*_ASAP7_75t_R}
-set hold_margin 5
+# Hold inside the partition reads a few ps worse in flat timing than alone, and shift-mode
+# hold lost 25 ps from placement estimates to extraction on the first routed database.
+set hold_margin 10
+set shift_hold_margin 5
+set shift_input_hold_margin 30
 
 # routing
+set route_repair_tns 100
+set route_supply_check 1
 set signal_layers M2-M5
 set clock_layers M4-M5
 set route_adjustments {M2-M5 0.25}

@@ -100,3 +100,38 @@ nets. The global routing stage itself (``flow/lubina_rob/global_route.tcl``, fro
 tree database in this run, without the shift-mode hold stage) was stopped by hand in its 17th
 of 50 rounds of overflow repair, after 57 minutes. No detailed routing was started. The field's pin density is the next fix: the fabric pins on two layers,
 or a wider field.
+
+Wider fabric field
+------------------
+
+Run ``place_field_61`` widened the fabric pin field from 34.6 to 60.9 um and put its pins on
+M5 and M7 in turn, one every 96 nm (``fabric_pin_slot`` and ``fabric_pin_layers`` in the top's
+settings). The die grew from 975.0 to 1,000.9 um. The probe of its global placement, with
+M6 and M7 at 5% as before, on the reworked RTL and the partition's routed views:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M5             3819341        329297            8.62%             0 /  1 /  1
+    M6             4027985        757024           18.79%             1 /  0 /  4
+    Total         25142315       3196623           12.71%             1 /  1 /  5
+    [INFO GRT-0018] Total wirelength: 2009059 um
+    [INFO GRT-0303] Global routing runtime = 00:06:06
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place_band_38 (35 um field, M5 only)
+     - place_field_61
+   * - Total overflow of the global placement's probe
+     - 622
+     - 5
+   * - Wire length
+     - 1,981,289 um
+     - 2,009,059 um
+
+The two runs differ in the RTL as well (``place_band_38`` ran before the timing rework), so
+the wire length is not a like-for-like figure. The five overflowed gcells lie along the
+partitions' north edges (y = 101 to 113 um, at x = 231, 533 and 858 um), none at the foot of
+the field.

@@ -12,3 +12,4 @@ cts_trunk,cts,-838.1,-870003.8,3.3,,,12373.7,79824,core_clk trunk to the partiti
 global_route_cts_trunk,global_route,,,,662 (probe of the clock tree database after five rounds),,,,global routing stage stopped by hand in round 17 of 50 after 57 min; overflow left at the foot of the fabric field
 place_rtl_rework_1,place,-443.1,-108038.0,-88.6,,,,81211,"first rework of the retire, arbiter, free-list, store, return and APB paths; floorplan of place_pipelined_48 (12.96 um band); apb configured into the arbiter grants now worst"
 place_rtl_rework_2,place,-173.4,-3179.0,-83.3,,,,82422,"second rework (arbiter enables, acknowledgement halves, registered read done, reset copies); floorplan of place_pipelined_48; APB status pick, refill grant and arbiter merge steering remain"
+place_field_61,global_place,,,,5 (probe of the global placement),,,,"fabric field 60.9 um with pins on M5 and M7 in turn; die 1,000.9 x 243.0 um; reworked RTL, partition views of route_first"
