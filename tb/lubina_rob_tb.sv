@@ -158,10 +158,17 @@ module lubina_rob_tb;
     );
   end
 
-  // the fabric stop shares core_rst_n, and like the proxy it ignores it in scan mode
+  // the fabric stop shares core_rst_n and, like the proxy, ignores it in scan mode. It holds the level seen as scan_mode
+  // rose, because a shift ahead of the first release must not start a handshake with registers that no reset has reached.
+  logic fabric_rst_n = 0;
+
+  always @(core_rst_n or scan_mode) begin
+    if (!scan_mode) fabric_rst_n = core_rst_n;
+  end
+
   fabric_model u_fabric (
     .core_clk,
-    .core_rst_n(core_rst_n | scan_mode),
+    .core_rst_n(fabric_rst_n),
     .fab_req_valid,
     .fab_req_hdr,
     .fab_req_tag,

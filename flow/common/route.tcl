@@ -25,5 +25,7 @@ if {![design_is_routed]} {
   error "route: nets are left unrouted"
 }
 global_connect
-check_supplies
+if {$route_supply_check} {
+  check_supplies
+}
 save_stage route

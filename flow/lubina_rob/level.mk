@@ -25,7 +25,7 @@ TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/
   flow/common/reports.tcl constraints/lubina_rob/shift.sdc
 TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/lubina_rob/route.tcl flow/common/checks.tcl \
+TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_FINAL_IN := $(TOP)/route.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
@@ -121,7 +121,7 @@ $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
 	@$(STAMP) $@ --text "$(ROUTE_THREADS)" $(TOP_ROUTE_IN)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
-	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/lubina_rob/route.tcl $(LOG)
+	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/common/route.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE

@@ -187,8 +187,26 @@ module elastic_buffer (
   assign read_data = entry_out[read_index][127:0];
   assign read_start = entry_out[read_index][128];
 
+  // checks wait for two edges in reset on their own side, because a random start can show a reset high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] write_reset_edges = '0;
+  logic [1:0] read_reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge write_clk) begin
+    if (!write_active) begin
+      write_reset_edges <= {write_reset_edges[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_hold_n) begin
+      read_reset_edges <= {read_reset_edges[0], 1'b1};
+    end
+  end
+
   // gray pointers move one bit at a time
-  write_gray_step : assert property (@(posedge write_clk) disable iff (!write_active) $countones(write_gray ^ $past(write_gray)) <= 1);
-  read_gray_step : assert property (@(posedge read_clk) disable iff (!read_hold_n) $countones(read_gray ^ $past(read_gray)) <= 1);
+  write_gray_step : assert property (@(posedge write_clk) disable iff (!write_active || !write_reset_edges[1]) $countones(write_gray ^ $past(write_gray)) <= 1);
+  read_gray_step : assert property (@(posedge read_clk) disable iff (!read_hold_n || !read_reset_edges[1]) $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

@@ -188,8 +188,19 @@ module ingress_queue
     ing_data <= upper_next ? pc_head[575:320] : (head_has_data ? pc_head[319:64] : '0);
   end
 
+  // checks wait for two edges in reset, because a random start can show reset_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // the top grants from the offer of the cycle before, so without a transfer the offer
   // stays, falls, or turns from a read into a p/c transaction
-  offer_kept : assert property (@(posedge clk) disable iff (!reset_n) !($past(ing_valid) && !$past(taken)) || !ing_valid || ($past(offer_np) && !offer_np) || (offer_np == $past(offer_np) && ing_hdr == $past(ing_hdr) && ing_data == $past(ing_data) && ing_last == $past(ing_last)));
+  offer_kept : assert property (@(posedge clk) disable iff (!reset_n || !reset_edges[1]) !($past(ing_valid) && !$past(taken)) || !ing_valid || ($past(offer_np) && !offer_np) || (offer_np == $past(offer_np) && ing_hdr == $past(ing_hdr) && ing_data == $past(ing_data) && ing_last == $past(ing_last)));
 
 endmodule

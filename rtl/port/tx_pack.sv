@@ -214,7 +214,18 @@ module tx_pack
     end
   end
 
+  // checks wait for two edges in reset, because a random start can show reset_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
   // the top sends a beat only with a credit
-  return_buffer_bound : assert property (@(posedge clk) disable iff (!reset_n) !ret_valid || (held != 4'(DEPTH)));
+  return_buffer_bound : assert property (@(posedge clk) disable iff (!reset_n || !reset_edges[1]) !ret_valid || (held != 4'(DEPTH)));
 
 endmodule
