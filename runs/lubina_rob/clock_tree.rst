@@ -103,3 +103,65 @@ clock pin to D. Setup is repaired after global routing.
 
 Not checked at this stage: latencies with routed parasitics, and the receive clocks, whose
 trees are inside the partitions.
+
+Level balancing and a column trunk
+----------------------------------
+
+Run ``cts_balance`` took the placement of ``place_field_61`` (the reworked RTL on the
+widened floorplan, 14,408 top registers behind 192 clock gates or directly) through the same
+stage with the tree builder's level balancing across clock gates (``-balance_levels``) and a
+setup repair of the worst tenth of the failing endpoints on the tree's latencies. A study of
+the ``cts_trunk`` tree had found register paths of 12 to 27 cells from the root (19 typical),
+with the gated and the free registers alike spread over the strip, so the balancing of levels
+was the first thing to try.
+
+::
+
+    cts: top registers 444.0 to 652.9 ps, latest tap 476.6, partitions late by 16.4 ps
+    cts: 57.0 ps a delay buffer, 0 more on each register tree root
+    cts: top registers 465.4 to 710.9 ps, mean 613.5 ps
+    [INFO RSZ-0032] Inserted 8957 hold buffers.
+
+The balance then added one ``BUFx4`` at each register tree root although the partitions were
+only 16.4 ps late: its logic inserts the first buffer to measure the step before it knows
+whether a buffer helps. That moved the top's latest register 58 ps later than the latest
+partition register.
+
+A second attempt (``cts_columns``, stopped after the tree) fed, from each leaf of the trunk,
+both the partition's pin and a root buffer for the top's own sinks in that partition's
+column, with the fabric field's sinks on the trunk's middle, and ran the tree builder on
+those nine column roots and the 192 clock gates' nets. The trunk reached the partition pins
+at about 437 ps, and the columns' latest registers came out between 481.9 and 855.3 ps, so
+it was dropped.
+
+.. list-table:: Insertion at SS (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - cts_trunk
+     - cts_balance
+     - cts_columns (before any balance)
+   * - Top registers, before the balance
+     - 444.2 to 629.8
+     - 444.0 to 652.9
+     - 481.9 to 855.3 (latest of each column)
+   * - Partition pins
+     - 466.6 to 468.6
+     - 463.9 to 468.3
+     - about 437
+   * - All ``core_clk`` registers after hold repair
+     - 466.6 to 684.3, skew 217.7
+     - 463.9 to 708.9, skew 245.0
+     -
+   * - Setup WNS, TNS at SS after the stage
+     - -838.1 ps (no setup repair)
+     - -235.2 ps, -3,549.6 ps
+     -
+   * - Hold WNS at FF after the stage
+     - 3.3 ps
+     - -13.9 ps (8,957 buffers)
+     -
+
+Both the trunk and the trees below the clock gates are too slow for the limits. The trunk
+takes about 440 ps for some 570 um of wire from the root mux to the farthest pin, which
+leaves the partitions' registers (134 to 193 ps behind their pins) no room under 600 ps.

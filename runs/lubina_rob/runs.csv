@@ -12,4 +12,6 @@ cts_trunk,cts,-838.1,-870003.8,3.3,,,12373.7,79824,core_clk trunk to the partiti
 global_route_cts_trunk,global_route,,,,662 (probe of the clock tree database after five rounds),,,,global routing stage stopped by hand in round 17 of 50 after 57 min; overflow left at the foot of the fabric field
 place_rtl_rework_1,place,-443.1,-108038.0,-88.6,,,,81211,"first rework of the retire, arbiter, free-list, store, return and APB paths; floorplan of place_pipelined_48 (12.96 um band); apb configured into the arbiter grants now worst"
 place_rtl_rework_2,place,-173.4,-3179.0,-83.3,,,,82422,"second rework (arbiter enables, acknowledgement halves, registered read done, reset copies); floorplan of place_pipelined_48; APB status pick, refill grant and arbiter merge steering remain"
-place_field_61,global_place,,,,5 (probe of the global placement),,,,"fabric field 60.9 um with pins on M5 and M7 in turn; die 1,000.9 x 243.0 um; reworked RTL, partition views of route_first"
+place_field_61,place,-643.1,-16731.1,0.6,5 (probe of the global placement),,116875.0,79016,"fabric field 60.9 um with pins on M5 and M7 in turn; die 1,000.9 x 243.0 um; reworked RTL, partition views of route_first; the placement repairs slew and capacitance only, no setup"
+cts_balance,cts,-235.2,-3549.6,-13.9,,,118331.3,90451,"place_field_61 through the clock tree with level balancing and a setup repair of 10% of the failing endpoints; core_clk 463.9 to 708.9 ps, skew 245.0 ps at SS; 8,957 hold buffers"
+cts_columns,cts,,,,,,,,"stopped after the tree: column roots on the trunk's leaves; trunk 437 ps to the partition pins, columns' latest registers 481.9 to 855.3 ps"
