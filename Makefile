@@ -276,13 +276,16 @@ unit-tests-placed: $(PORT)/global_place.odb
 	python3 -m pytest -q tests -k floorplan_fault
 
 # Every level from a clean checkout to GDS, then the whole sign-off of each and the project's
-# checks. It takes hours and runs outside continuous integration. A failing level does not stop
-# the rest, and the target fails at the end if anything failed.
-signoff: rob_port-handoff lubina_rob-gds
+# checks. It takes hours and runs outside continuous integration. The top is built and judged
+# on the routed partition's views, whose clock tree its own tree balances against. A failing
+# level does not stop the rest, and the target fails at the end if anything failed.
+SIGNOFF_VIEWS := $(PORT)/final_views
+signoff: rob_port-handoff
 	@status=0; \
-	for level in rob_port lubina_rob; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$$level || status=1; \
-	done; \
+	$(MAKE) PARTITION_VIEWS=$(SIGNOFF_VIEWS) lubina_rob-gds || status=1; \
+	signoff run signoff/rob_port.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rob_port || status=1; \
+	signoff run signoff/lubina_rob.toml -D partition_views=$(SIGNOFF_VIEWS) -j $(SIGNOFF_CORES) --record \
+	  --out build/signoff/lubina_rob || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 .PHONY: signoff

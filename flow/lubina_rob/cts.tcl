@@ -95,14 +95,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $partition_pins] partition clock pins and [llength $memory_pins] memory clock pins taken off"
 
 # register trees
-# Two thirds of the top's registers sit behind clock gates, whose trees the builder makes
-# apart from the free registers' tree. Without level balancing their arrivals spread over
-# 185 ps at the slow corner (cts_trunk).
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -repair_clock_nets
+  {*}$clock_tree_options -repair_clock_nets
 
 # nets of a tree below a net, with the buffers that drive them
 proc tree_nets {net} {
@@ -170,81 +167,130 @@ foreach entry $memory_pins {
 }
 puts "cts: $memory_buffers memory clock pins on the register tree"
 
+# The builder balances its trees against each other by its own delay model, with chains of
+# up to eight delay buffers at the root of the free registers' tree. They are taken out, since
+# the balance below works from the timing of the finished tree.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_core_clk [$inst getName]]} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "cts: $removed delay buffers of the builder taken out"
+
+# The root mux is an AO21x2, the strongest of its kind, and it drove the builder's roots and
+# the trunk over 95 um of wire (75 ps). It now drives two buffers beside it: the trunk's root
+# and a root for the builder's trees.
+set mux [[driver_of $core_root] getInst]
+lassign [$mux getLocation] root_x root_y
+set root_x [expr {$root_x / $units}]
+set root_y [expr {$root_y / $units}]
+set tree_root [new_buffer $clock_root_split_buffer core_tree_root $root_x $root_y]
+set tree_net [new_net core_tree_root]
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+}
+[$tree_root findITerm A] connect $core_root
+[$tree_root findITerm Y] connect $tree_net
+
 # Trunk along the band, just above the partition row, as a binary tree over the partitions'
-# clock pins: every path from the root to a pin has the same length and the same buffers.
-set trunk_buffer BUFx16f_ASAP7_75t_SL
-set tap_buffer BUFx8_ASAP7_75t_SL
-set repeater_distance 90.0
+# clock pins: every path from the root to a pin has the same length and the same cells.
+# Inverters make the repeaters, since a pair of them is faster than a buffer over the same
+# wire, and every path has to pass an even number of them.
 set pins [lsort -real -index 1 [lmap entry $partition_pins {
   lassign [[lindex $entry 0] getAvgXY] found x y
   list [lindex $entry 0] [expr {$x / $units}] [expr {$y / $units}]}]]
 set trunk_y [expr {[lindex $pins 0 2] + 2.16}]
 set trunk_count 0
 
-# a buffer at the far end of a wire from a net, with repeaters on the way
-proc trunk_edge {net x0 y0 x1 y1 master name} {
-  global repeater_distance trunk_buffer
+# a repeater at the far end of a wire from a net, with more on the way
+proc trunk_edge {net x0 y0 x1 y1 name} {
+  global trunk_distance trunk_repeater
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set segments [expr {max(1, int(ceil($length / $repeater_distance)))}]
+  set segments [expr {max(1, int(ceil($length / $trunk_distance)))}]
   for {set i 1} {$i <= $segments} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / $segments}]
     set y [expr {$y0 + ($y1 - $y0) * $i / $segments}]
     set label [expr {$i == $segments ? $name : "${name}_$i"}]
-    set buffer [new_buffer [expr {$i == $segments ? $master : $trunk_buffer}] $label $x $y]
-    [$buffer findITerm A] connect $net
+    set repeater [new_buffer $trunk_repeater $label $x $y]
+    [$repeater findITerm A] connect $net
     set net [new_net $label]
-    [$buffer findITerm Y] connect $net
+    [$repeater findITerm Y] connect $net
   }
   return $net
 }
 
 # a node at the middle of its pins, then one branch for each half
-proc trunk_node {net from_x pins} {
-  global trunk_buffer tap_buffer trunk_y trunk_count
+proc trunk_node {net from_x from_y pins} {
+  global trunk_y trunk_count
   if {[llength $pins] == 1} {
     lassign [lindex $pins 0] iterm x y
-    set tap [trunk_edge $net $from_x $trunk_y $x $trunk_y $tap_buffer "core_tap_[[$iterm getInst] getName]"]
+    set tap [trunk_edge $net $from_x $from_y $x $trunk_y "core_tap_[[$iterm getInst] getName]"]
     $iterm connect $tap
     return
   }
   set x [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}]
-  set node [trunk_edge $net $from_x $trunk_y $x $trunk_y $trunk_buffer "core_trunk_[incr trunk_count]"]
+  set node [trunk_edge $net $from_x $from_y $x $trunk_y "core_trunk_[incr trunk_count]"]
   set half [expr {[llength $pins] / 2}]
-  trunk_node $node $x [lrange $pins 0 $half-1]
-  trunk_node $node $x [lrange $pins $half end]
+  trunk_node $node $x $trunk_y [lrange $pins 0 $half-1]
+  trunk_node $node $x $trunk_y [lrange $pins $half end]
 }
 
-lassign [[[driver_of $core_root] getInst] getLocation] root_x root_y
-set root_x [expr {$root_x / $units}]
-set root_y [expr {$root_y / $units}]
-set middle_x [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}]
-set trunk_root [new_buffer $trunk_buffer core_trunk_root $root_x $root_y]
+set trunk_root [new_buffer $trunk_repeater core_trunk_root $root_x $root_y]
 [$trunk_root findITerm A] connect $core_root
 set trunk_net [new_net core_trunk_root]
 [$trunk_root findITerm Y] connect $trunk_net
-set down [trunk_edge $trunk_net $root_x $root_y $middle_x $trunk_y $trunk_buffer core_trunk_down]
-trunk_node $down $middle_x $pins
-set trunk_cells [llength [lmap inst [$block getInsts] {expr {[string match core_t* [$inst getName]] ? $inst : [continue]}}]]
-puts "cts: trunk of $trunk_cells buffers at y = $trunk_y"
-detailed_placement
+trunk_node $trunk_net $root_x $root_y $pins
 
-# latencies with the tree's parasitics at the slow corner: the top registers' range and mean,
-# and each partition pin
-proc measure_latencies {stage} {
-  global partition_pins
-  estimate_parasitics -placement
-  set ::clock_tree_built 1
-  read_flow_constraints
-  estimate_parasitics -placement
-  set figures [report_clock_tree $stage]
-  lassign [dict get $figures core_clk ss] low high mean
-  set taps {}
-  foreach entry $partition_pins {
-    set name [[[lindex $entry 0] getInst] getName]
-    dict set taps $name [dict get [clock_arrivals [get_pins $name/core_clk]] ss core_clk]
+# inverters from a partition pin back to the mux
+proc trunk_inversions {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {[set inst [[driver_of $net] getInst]] ne "" && [string match core_t* [$inst getName]]} {
+    if {[string match *INV* [[$inst getMaster] getName]]} {
+      incr count
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return [list $low $high $mean $taps]
+  return $count
 }
+
+# An odd count turns the clock over. The trunk's root then becomes a buffer when every path
+# is odd, and a single tap otherwise.
+set odd {}
+foreach entry $pins {
+  if {[trunk_inversions [lindex $entry 0]] % 2} {
+    lappend odd [lindex $entry 0]
+  }
+}
+if {[llength $odd] == [llength $pins]} {
+  $trunk_root swapMaster [$db findMaster $trunk_polarity_buffer]
+} else {
+  foreach iterm $odd {
+    [[driver_of [$iterm getNet]] getInst] swapMaster [$db findMaster $trunk_polarity_buffer]
+  }
+}
+foreach entry $pins {
+  if {[trunk_inversions [lindex $entry 0]] % 2} {
+    error "cts: the trunk inverts the clock at [[[lindex $entry 0] getInst] getName]"
+  }
+}
+set trunk_cells [llength [lmap inst [$block getInsts] {expr {[string match core_t* [$inst getName]] ? $inst : [continue]}}]]
+puts "cts: trunk of $trunk_cells cells at y = $trunk_y, [llength $odd] odd paths mended"
+detailed_placement
 
 # The partition's own tree adds its latency behind the pin. Its timing model gives the
 # earliest and latest register as the clock tree paths of the pin. A view of the placed
@@ -279,88 +325,185 @@ foreach corner {ss ff} {
 lassign $inside_range(ss) inside_min inside_max
 puts "cts: partition registers $inside_min to $inside_max ps behind core_clk at ss"
 
-# n buffers in a row ahead of one load pin
-proc delay_chain {load count master name} {
-  global delay_count
+# Balance
+# Every sink of core_clk is brought into one window at the slow corner: the partitions'
+# registers, from each pin plus the range behind it, the top's registers and the memories'
+# clock pins. The window ends at the latest sink, which no delay can bring forward. Delay
+# buffers go in front of the highest cell of the tree whose whole subtree is early, so that
+# one chain serves as many sinks as possible.
+
+proc update_clock_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[regexp {^(BUF|INV|CKINV)} $master]} {
+    return [$inst findITerm Y]
+  }
+  return ""
+}
+
+# earliest and latest sink below each clock cell's input, and each sink's own, in a dict by
+# pin name
+proc subtree_ranges {net} {
+  global ranges inside_min inside_max
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [clock_cell_output $inst]
+    if {$output ne ""} {
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set range [subtree_ranges [$output getNet]]
+      if {$range eq ""} {
+        continue
+      }
+      dict set ranges "[$inst getName]/[[$iterm getMTerm] getName]" $range
+      lassign $range first last
+    } else {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set arrivals [clock_arrivals $pin]
+      if {![dict exists $arrivals ss core_clk]} {
+        continue
+      }
+      set first [dict get $arrivals ss core_clk]
+      set last $first
+      if {[[$inst getMaster] getName] eq $::partition} {
+        set first [expr {$first + $inside_min}]
+        set last [expr {$last + $inside_max}]
+      }
+      dict set ranges "[$inst getName]/[[$iterm getMTerm] getName]" [list $first $last]
+    }
+    if {$low eq "" || $first < $low} {
+      set low $first
+    }
+    if {$high eq "" || $last > $high} {
+      set high $last
+    }
+  }
+  if {$low eq ""} {
+    return ""
+  }
+  return [list $low $high]
+}
+
+proc delay_chain {load count name} {
+  global delay_count clock_delay_buffer
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set label "${name}_[incr delay_count]"
     lassign [[$block findITerm $load] getAvgXY] found x y
-    insert_buffer -buffer_cell $master -load_pins [get_pins $load] -buffer_name $label -net_name $label \
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $load] -buffer_name $label -net_name $label \
       -location [list [expr {$x / $units}] [expr {$y / $units}]]
-    set load $label/A
+    set output [driver_of [[$block findITerm $load] getNet]]
+    [$output getNet] setSigType CLOCK
+    set load "[[$output getInst] getName]/A"
   }
-  return $load
-}
-set delay_count 0
-set delay_buffer BUFx4_ASAP7_75t_R
-set tolerance 8.0
-
-proc latest {taps} {
-  return [tcl::mathfunc::max {*}[dict values $taps]]
 }
 
-# the register trees' roots on the core clock, each of which gets a delay chain of its own so
-# that the tree builder's balance between them stays
-proc register_tree_loads {} {
-  global core_root
-  set loads {}
-  foreach iterm [$core_root getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "core_trunk_root"} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Delay buffers in front of each clock cell whose subtree can move later by a whole step or
+# more without passing the window's end. A cell's delay is counted down to its subtree. A
+# register that hangs on an upper net of the tree gets a chain of its own.
+proc plan_delays {net added} {
+  global ranges window_low window_high delay_step plan
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isInputSignal] || ![dict exists $ranges $name]} {
+      continue
+    }
+    lassign [dict get $ranges $name] low high
+    set low [expr {$low + $added}]
+    set high [expr {$high + $added}]
+    set room [expr {min($window_low - $low, $window_high - $high)}]
+    set count [expr {$room > 0 ? int(floor($room / $delay_step + 0.5)) : 0}]
+    set count [expr {min($count, int(floor(($window_high - $high) / $delay_step + 0.25)))}]
+    if {$count > 0} {
+      dict set plan $name $count
+    }
+    set output [clock_cell_output [$iterm getInst]]
+    if {$output ne ""} {
+      plan_delays [$output getNet] [expr {$added + $count * $delay_step}]
     }
   }
-  return $loads
 }
 
-# The partition's range is narrower than the top's, so its latest register is aligned with the
-# top's latest: that keeps the skew of the top alone and adds the least insertion. The earlier
-# side, trunk or register trees, gets delay chains at its root, sized by the delay that the
-# first buffer of each adds.
-lassign [measure_latencies cts_trunk] low high mean taps
-set late [expr {[latest $taps] + $inside_max - $high}]
-puts [format "cts: top registers %.1f to %.1f ps, latest tap %.1f, partitions late by %.1f ps" \
-  $low $high [latest $taps] $late]
-if {$late > $tolerance} {
-  set heads [lmap load [register_tree_loads] {delay_chain $load 1 $delay_buffer core_tree_delay}]
-  lassign [measure_latencies cts_trunk] next_low next_high next_mean next_taps
-  set step [expr {$next_mean - $mean}]
-  set count [expr {max(0, int(round(($late - $step) / max($step, 1.0))))}]
-  puts [format "cts: %.1f ps a delay buffer, %d more on each register tree root" $step $count]
-  foreach head $heads {
-    delay_chain $head $count $delay_buffer core_tree_delay
-  }
-  lassign [measure_latencies cts_trunk] low high mean taps
-} elseif {$late < -$tolerance} {
-  set head [delay_chain core_trunk_root/A 1 $delay_buffer core_trunk_delay]
-  lassign [measure_latencies cts_trunk] next_low next_high next_mean next_taps
-  set step [expr {[latest $next_taps] - [latest $taps]}]
-  set count [expr {max(0, int(round((-$late - $step) / max($step, 1.0))))}]
-  puts [format "cts: %.1f ps a delay buffer, %d more on the trunk" $step $count]
-  delay_chain $head $count $delay_buffer core_trunk_delay
-  lassign [measure_latencies cts_trunk] low high mean taps
+proc balance_window {} {
+  global ranges core_root window_low window_high clock_skew_goal
+  set ranges {}
+  set range [subtree_ranges $core_root]
+  lassign $range low high
+  set window_high $high
+  set window_low [expr {$high - $clock_skew_goal}]
+  return $range
 }
 
-# taps that come early by more than the tolerance get delay buffers of their own
-set tap_step 15.0
-set trimmed 0
-dict for {name latency} $taps {
-  set early [expr {[latest $taps] - $latency}]
-  if {$early > $tolerance} {
-    delay_chain core_tap_$name/A [expr {int(round($early / $tap_step))}] $delay_buffer core_tap_delay
-    incr trimmed
+set delay_count 0
+set ::clock_tree_built 1
+read_flow_constraints
+update_clock_timing
+report_clock_tree cts_trunk
+lassign [balance_window] low high
+puts [format "cts: every core_clk sink %.1f to %.1f ps before the balance" $low $high]
+
+# The step is measured on the first chain, which goes in front of the cell with the most room
+# for delay: a single buffer there is never too much.
+set earliest ""
+set most 0.0
+dict for {name range} $ranges {
+  if {[clock_cell_output [$block findInst [file dirname $name]]] eq ""} {
+    continue
+  }
+  lassign $range first last
+  set room [expr {min($window_low - $first, $window_high - $last)}]
+  if {$room > $most} {
+    set earliest $name
+    set most $room
   }
 }
-if {$trimmed} {
-  lassign [measure_latencies cts_trunk] low high mean taps
+if {$most > $clock_delay_step_max} {
+  set before [lindex [dict get $ranges $earliest] 0]
+  delay_chain $earliest 1 core_balance
+  detailed_placement
+  update_clock_timing
+  balance_window
+  set delay_step [expr {[lindex [dict get $ranges $earliest] 0] - $before}]
+  puts [format "cts: %.1f ps a delay buffer, in front of %s" $delay_step $earliest]
+  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+    set plan {}
+    plan_delays $core_root 0.0
+    if {![dict size $plan]} {
+      break
+    }
+    set added 0
+    dict for {name count} $plan {
+      delay_chain $name $count core_balance
+      incr added $count
+    }
+    detailed_placement
+    update_clock_timing
+    lassign [balance_window] low high
+    puts [format "cts: balance pass %d, %d delay buffers at %d cells, every sink %.1f to %.1f ps" \
+      $pass $added [dict size $plan] $low $high]
+  }
 }
-dict for {name latency} $taps {
-  puts [format "cts: %s/core_clk %.1f ps, its registers %.1f to %.1f ps" $name $latency \
+report_clock_tree cts_balance
+foreach entry $partition_pins {
+  set name [[[lindex $entry 0] getInst] getName]
+  set latency [dict get [clock_arrivals [get_pins $name/core_clk]] ss core_clk]
+  puts [format "cts: %s/core_clk %.1f ps, its registers %.1f to %.1f" $name $latency \
     [expr {$latency + $inside_min}] [expr {$latency + $inside_max}]]
 }
-puts [format "cts: top registers %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
-detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, so the constraints are
 # read again on the finished tree.

@@ -80,9 +80,20 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set clock_mux_vt SL
-set clock_cluster_size 30
-set clock_cluster_diameter 15
+set clock_cluster_size 15
+set clock_cluster_diameter 10
+set clock_tree_options {-distance_between_buffers 100}
 set clock_wire_layer M5
+set clock_root_split_buffer BUFx16f_ASAP7_75t_SL
+set trunk_repeater INVx11_ASAP7_75t_SL
+set trunk_polarity_buffer BUFx16f_ASAP7_75t_SL
+set trunk_distance 70
+# The balance aims 20 ps inside the specification's skew, for the legalization and the
+# repairs that follow it.
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step_max 40
+set clock_skew_goal 80
+set clock_balance_passes 4
 set hold_cells {HB*_ASAP7_75t_R}
 
 # routing

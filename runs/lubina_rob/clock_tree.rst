@@ -113,7 +113,8 @@ stage with the tree builder's level balancing across clock gates (``-balance_lev
 setup repair of the worst tenth of the failing endpoints on the tree's latencies. A study of
 the ``cts_trunk`` tree had found register paths of 12 to 27 cells from the root (19 typical),
 with the gated and the free registers alike spread over the strip, so the balancing of levels
-was the first thing to try.
+was the first thing to try. The builder answered ``CTS-0132`` (the option is obsolete), so the
+tree itself is that of ``cts_trunk``'s script on the new placement.
 
 ::
 

@@ -15,3 +15,4 @@ place_rtl_rework_2,place,-173.4,-3179.0,-83.3,,,,82422,"second rework (arbiter e
 place_field_61,place,-643.1,-16731.1,0.6,5 (probe of the global placement),,116875.0,79016,"fabric field 60.9 um with pins on M5 and M7 in turn; die 1,000.9 x 243.0 um; reworked RTL, partition views of route_first; the placement repairs slew and capacitance only, no setup"
 cts_balance,cts,-235.2,-3549.6,-13.9,,,118331.3,90451,"place_field_61 through the clock tree with level balancing and a setup repair of 10% of the failing endpoints; core_clk 463.9 to 708.9 ps, skew 245.0 ps at SS; 8,957 hold buffers"
 cts_columns,cts,,,,,,,,"stopped after the tree: column roots on the trunk's leaves; trunk 437 ps to the partition pins, columns' latest registers 481.9 to 855.3 ps"
+cts_rework,cts,-235.2,-5605.9,-14.6,,,118188.5,89368,"place_field_61 through the reworked clock tree stage (inverter trunk every 70 um, split root, builder buffers every 100 um, clusters of 15 in 10 um, one 80 ps window at SS); all core_clk sinks 505.7 to 598.3 ps, skew 92.6 ps at SS (estimate), 105.6 ps at FF; core_clk setup -96.4 ps"
