@@ -17,38 +17,42 @@ foreach {layers adjustment} $route_adjustments {
 pin_access
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
 
-# repair with the parasitics of the routes
-# Clock buffers and gates keep their places, so that legalizing the repairs leaves the clock
-# nets and their routes as they are.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [set driver [driver_of $net]] ne ""} {
-    [$driver getInst] setPlacementStatus FIRM
-  }
-}
+# Repair with the parasitics of the routes. On the top the incremental router checks every
+# edge of the grid again for each buffer that a repair adds, and a slew repair there had not
+# finished after 50 minutes, so the top is repaired at the clock tree stage and after routing.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -global_routing
-global_route -start_incremental
-# The margins cover the growth of slew from these estimates to the extracted routes, which
-# left 15 pins 10 ps over the limit at FF on the partition's first routed database.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns $route_repair_tns
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+if {$route_repairs} {
+  # Clock buffers and gates keep their places, so that legalizing the repairs leaves the clock
+  # nets and their routes as they are.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [set driver [driver_of $net]] ne ""} {
+      [$driver getInst] setPlacementStatus FIRM
+    }
+  }
+  global_route -start_incremental
+  # The margins cover the growth of slew from these estimates to the extracted routes, which
+  # left 15 pins 10 ps over the limit at FF on the partition's first routed database.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns $route_repair_tns
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 
-# the rerouted nets can leave a few hold misses
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+  # the rerouted nets can leave a few hold misses
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+}
 
 # The kit's LEF holds no antenna rules, so this finds nothing to repair until it has some.
 if {[check_antennas -report_file $reports/global_route_antennas.txt]} {

@@ -97,9 +97,9 @@ set clock_balance_passes 4
 set hold_cells {HB*_ASAP7_75t_R}
 
 # routing
-# worst path only: a repair of the total negative slack took most of an hour at placement.
-# The supplies are checked on the final database, since a check takes eight minutes here.
-set route_repair_tns 0
+# No repair at global routing (see the stage). The supplies are checked on the final database,
+# since a check takes eight minutes here.
+set route_repairs 0
 set route_supply_check 0
 set signal_layers M2-M7
 set clock_layers M4-M7

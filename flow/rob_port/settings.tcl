@@ -38,6 +38,7 @@ set shift_hold_margin 5
 set shift_input_hold_margin 30
 
 # routing
+set route_repairs 1
 set route_repair_tns 100
 set route_supply_check 1
 set signal_layers M2-M5
