@@ -655,6 +655,76 @@ module lubina_rob_tb;
     return count;
   endfunction
 
+  // A read of each port waits behind an older posted write of its stream, confirmed 0 to offsets-1 cycles after the die
+  // sent the read, so that the read's hold rises and falls while the read may still be on offer. A younger completion
+  // that passed the read stays unconfirmed, and must not hold it.
+  task automatic hold_release_sweep(input int offsets, input int bound);
+    int writes [PORTS];
+    int reads [PORTS];
+    int younger [PORTS];
+    int released;
+    int issued;
+    int waited;
+    longint delay;
+    longint worst = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        writes[port] = send(port, 0, TYPE_POSTED, 1, line_for(port, 3, port % 4, 900 + offset));
+        txn[writes[port]].hold_confirm = 1;
+      end
+      for (int port = 0; port < PORTS; port++) wait_acked(writes[port], 300, "write ahead of a held read");
+      for (int port = 0; port < PORTS; port++)
+        reads[port] = send(port, 0, TYPE_READ, 0, line_for(port, 9, 1, 940 + offset));
+
+      // a die sends a waiting completion ahead of a read, so the completion is queued once the read is framed
+      for (int port = 0; port < PORTS; port++) while (!txn[reads[port]].framed) @(negedge core_clk);
+      for (int port = 0; port < PORTS; port++) begin
+        younger[port] = send(port, 0, TYPE_COMPLETION, 0, line_for(port, 10, 2, 980 + offset));
+        txn[younger[port]].hold_confirm = 1;
+      end
+
+      // confirmations released after the read left the die
+      released = 0;
+      for (waited = 0; released < PORTS && waited < 300; waited++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (txn[writes[port]].hold_confirm && txn[reads[port]].last_sent
+              && cycle >= txn[reads[port]].received_cycle + offset) begin
+            txn[writes[port]].hold_confirm = 0;
+            released++;
+          end
+        end
+        @(negedge core_clk);
+      end
+      if (released < PORTS) fail("a read held behind a write never reached its die's link");
+
+      // each read issued within the bound while the younger completion is still open
+      for (waited = 0; waited < 200; waited++) begin
+        issued = 0;
+        for (int port = 0; port < PORTS; port++) issued += txn[reads[port]].issued;
+        if (issued == PORTS) break;
+        @(negedge core_clk);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (!txn[writes[port]].confirmed) begin
+          fail($sformatf("port %0d: the write ahead of %s was not confirmed", port, describe(reads[port])));
+          continue;
+        end
+        delay = (txn[reads[port]].issued ? txn[reads[port]].issue_cycle : cycle) - txn[writes[port]].confirm_cycle;
+        if (delay > worst) worst = delay;
+        if (!txn[reads[port]].issued || delay > bound)
+          fail($sformatf("%s %s %0d cycles after the older write of its stream was confirmed, with a younger completion open",
+                         describe(reads[port]), txn[reads[port]].issued ? "was issued" : "was still not issued", delay));
+      end
+      for (int port = 0; port < PORTS; port++) txn[younger[port]].hold_confirm = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        wait_complete(reads[port], 600, "read after a released hold");
+        wait_complete(younger[port], 600, "completion past a held read");
+      end
+    end
+    $display("order: reads behind a write confirmed 0 to %0d cycles after the die sent them issued at most %0d cycles after it",
+             offsets - 1, worst);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -905,6 +975,7 @@ module lubina_rob_tb;
         fail($sformatf("port %0d: a read held by its hazard bucket did not return the write's data", port));
     end
     foreach (batch[index]) wait_complete(batch[index], 600, "stream hold");
+    hold_release_sweep(20, 48);
 
     // acknowledgements of two streams overlap, and confirmations come back youngest first
     hold_done[3] = 1;
@@ -1278,6 +1349,52 @@ module lubina_rob_tb;
     expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
   endtask
 
+  // Each group of every port is retrained three times with one transaction between retrains, and the other group then
+  // stalls until the retrained group's buffer overflows. The marked flit after each reset must not come out of a
+  // buffer again after the next reset, and the overflow flag must rise again after the group's own reset.
+  task automatic quick_retrains();
+    int ids [PORTS];
+    bit group_a;
+    bit overflow;
+    bit reset_a;
+    bit reset_b;
+    for (int round = 0; round < 8; round++) begin
+      group_a = round < 4;
+      overflow = round % 4 == 3;
+      reset_a = group_a || overflow;
+      reset_b = !group_a || overflow;
+      if (overflow) begin
+        for (int port = 0; port < PORTS; port++) begin
+          fault_request[port] = group_a ? FAULT_STALL_B : FAULT_STALL_A;
+          ids[port] = send(port, 0, TYPE_COMPLETION, 0, line_for(port, round, port % 4, 4100 + round));
+        end
+        wait_cycles(150);
+        for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h7, 32'hF, 0);
+      end
+      fork
+        rx_reset(0, reset_a, reset_b, 40, 0);
+        rx_reset(1, reset_a, reset_b, 40, 0);
+        rx_reset(2, reset_a, reset_b, 40, 0);
+        rx_reset(3, reset_a, reset_b, 40, 0);
+        rx_reset(4, reset_a, reset_b, 40, 0);
+        rx_reset(5, reset_a, reset_b, 40, 0);
+        rx_reset(6, reset_a, reset_b, 40, 0);
+        rx_reset(7, reset_a, reset_b, 40, 0);
+      join
+      wait_link(600);
+      if (overflow) continue;
+      for (int port = 0; port < PORTS; port++)
+        ids[port] = send(port, round % 2, TYPE_COMPLETION, 0, line_for(port, round, port % 4, 4100 + round));
+      for (int port = 0; port < PORTS; port++) wait_complete(ids[port], 400, "the only transaction between retrains");
+    end
+    for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+    core_reset(CORE_RESET_MIN);
+    wait_link(600);
+    for (int port = 0; port < PORTS; port++)
+      ids[port] = send(port, 0, TYPE_COMPLETION, 0, line_for(port, 6, port % 4, 4108));
+    for (int port = 0; port < PORTS; port++) wait_complete(ids[port], 400, "the first transaction after a core reset");
+  endtask
+
   // each reset alone in mid-traffic, with an access in the first cycle after it (R7, S4, S5)
   task automatic run_resets();
     logic [31:0] data;
@@ -1353,6 +1470,7 @@ module lubina_rob_tb;
     halted_retrain(2, 0);
     halted_retrain(5, 1);
     drain(4000);
+    quick_retrains();
     for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
     expect_read(REG_CORE_STATUS, 32'h1, 32'h1, 0);
 
