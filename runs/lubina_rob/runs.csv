@@ -16,3 +16,5 @@ place_field_61,place,-643.1,-16731.1,0.6,5 (probe of the global placement),,1168
 cts_balance,cts,-235.2,-3549.6,-13.9,,,118331.3,90451,"place_field_61 through the clock tree with level balancing and a setup repair of 10% of the failing endpoints; core_clk 463.9 to 708.9 ps, skew 245.0 ps at SS; 8,957 hold buffers"
 cts_columns,cts,,,,,,,,"stopped after the tree: column roots on the trunk's leaves; trunk 437 ps to the partition pins, columns' latest registers 481.9 to 855.3 ps"
 cts_rework,cts,-235.2,-5605.9,-14.6,,,118188.5,89368,"place_field_61 through the reworked clock tree stage (inverter trunk every 70 um, split root, builder buffers every 100 um, clusters of 15 in 10 um, one 80 ps window at SS); all core_clk sinks 505.7 to 598.3 ps, skew 92.6 ps at SS (estimate), 105.6 ps at FF; core_clk setup -96.4 ps"
+global_route_cts_balance,global_route,,,,0 (router; repairs stalled),,,,"router converged in 14 rounds (21:56); the slew repair rerouted incrementally for every buffer and was stopped after 50 min"
+global_route_cts_rework,global_route,-547.2,-126241.6,-184.1,0,,118256.1,90295,"no repairs at this stage; core_clk 527.6 to 825.4 ps at SS on the routes' parasitics, against 400.5 to 598.3 on the tree's estimate"

@@ -1,0 +1,74 @@
+Global routing of the top
+=========================
+
+Two runs took the top through the global routing stage (``flow/common/global_route.tcl``),
+both on the placement of ``place_field_61`` with the partition's routed views.
+
+Stalled repair
+--------------
+
+``global_route_cts_balance`` started from the clock tree of ``cts_balance``. The router itself
+converged in 14 rounds and 22 minutes::
+
+    Total         25128762       3480825           13.85%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2212987 um
+    [INFO GRT-0303] Global routing runtime = 00:21:56
+
+The repairs that follow, with the parasitics of the routes, did not finish. After 50 minutes
+the slew repair had printed no line past its first, and a stack sample of the process showed
+it inside the incremental router for every buffer that it added::
+
+    grt::FastRouteCore::check2DEdgesUsage()
+    grt::FastRouteCore::getOverflow2D(int*)
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+    rsz::RepairDesign::makeRepeater(...)
+
+Each added buffer makes the router check every edge of the grid again, which on the top's
+strip costs seconds. The run was stopped, and the stage now skips its repairs where a level's
+``route_repairs`` is 0, as the top's is. The top is repaired at the clock tree stage and is
+left to an ECO after routing.
+
+Routing of the reworked tree
+----------------------------
+
+``global_route_cts_rework`` routed the clock tree of ``cts_rework`` without repairs. It
+converged in 10 rounds with no overflow::
+
+    M2             3764324        738339           19.61%             0 /  0 /  0
+    M4             3746061        758462           20.25%             0 /  0 /  0
+    M6             4027985        729806           18.12%             0 /  0 /  0
+    Total         25128743       3472119           13.82%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2209712 um
+    [INFO GRT-0303] Global routing runtime = 00:20:20
+
+With the parasitics of the routes the timing is far from met, and the clock tree has lost the
+balance that the stage's estimate gave it:
+
+.. list-table:: At SS, or FF where named (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage (estimate, clock wires as M5)
+     - Global routing (parasitics of the routes)
+   * - ``core_clk``, top registers and partition pins
+     - 400.5 to 598.3
+     - 527.6 to 825.4
+   * - ``core_clk`` at FF
+     - 291.1 to 424.2
+     - 332.8 to 617.3
+   * - Setup WNS, TNS
+     - -235.2, -5,605.9
+     - -547.2, -126,241.6
+   * - Hold WNS at FF
+     - -14.6
+     - -184.1 (``u_xbar.ret_data[674]_reg`` into ``u_port4``)
+
+The clock nets' routes are slower than the estimate that the tree was balanced with, and
+unevenly so, and the hold miss into ``u_port4`` follows from it. The next tree has to be
+balanced with the parasitics of routes, or its nets routed first on the layers that the
+estimate assumes. Detailed routing was started on this database even so, to find the
+physical misses of the top (routing, DRC, LVS, antennas and IR drop); its timing is not a
+candidate for sign-off.
