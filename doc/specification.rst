@@ -76,6 +76,21 @@ read is taken only when the holds that its partition saw in that cycle and in
 the cycle before were low. A port is granted a new transaction at most once in
 three cycles, and one slot is allocated per cycle.
 
+The grant logic reads its own register copy of the readies. The ``ing_ready``
+registers drive the partitions, the pair stages and the hazard filter, and are
+placed towards them, away from the round robin. The hazard filter gives its
+read rule for an offer that is fresh and leaves that condition to the arbiter,
+because the freshness depends on the present grant and the filter's per-port
+logic lies along the strip.
+
+A granted beat is registered in its pair's stage beside the partitions and then
+in the request ring of the fabric registers, which it never bypasses, so a beat
+taken on ``ing`` in cycle t is offered on ``fab_req`` from cycle t+3. The ring
+and the ``fab_req`` output register hold five beats. Each beat takes one of
+five request credits when it is granted and returns it when ``fab_req`` takes
+it. That loop is five cycles long, so the five credits sustain one beat per
+cycle.
+
 Retirement
 ~~~~~~~~~~
 
@@ -224,6 +239,8 @@ Sizes
    * - Macros
      - Per slice two 256x128 banks, one attribute and one link 128x64 register
        file, so 12 macros
+   * - Request queue
+     - 5 beats, a four-entry ring and the ``fab_req`` output register
    * - Result store write queue
      - 4 beats per slice
    * - P/C reserve
@@ -549,7 +566,8 @@ partition synchronize ``core_rst_n`` on their own and may leave reset one cycle
 apart, which the boundary handshakes tolerate. The top's core synchronizer
 (``u_core_reset_sync``) has one first stage and 22 second stages, placed beside
 the registers they reset: one for each of the ten units, one for each port's
-hazard buckets and one for each group of four stream windows. Every unit of the
+hazard buckets, stream counts and held read, and one for each group of four
+stream windows. Every unit of the
 top leaves reset on the same edge. Reset state crosses between
 domains through further synchronizers (``u_core_reset_to_rx_a``,
 ``u_core_reset_to_rx_b``, ``u_rx_a_reset_to_core``, ``u_rx_b_reset_to_core``

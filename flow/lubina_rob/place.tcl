@@ -9,10 +9,11 @@ read_flow_constraints
 set_flow_layers
 set_flow_dont_use
 
-# Setup is left to the stages after the clock tree, which time it with the tree's latencies.
-# A repair of the total negative slack here, with ideal clocks, took most of an hour.
+# Setup is repaired at every failing endpoint, with ideal clocks. On the reworked RTL that is
+# some 60 endpoints and five minutes (place_rtl_rework_4); on the RTL before it, most of an hour.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -188,14 +188,18 @@ module apb_regs (
   end
 
   // The read index is copied to the core side when the synchronized request is first seen.
-  // Each port then picks the addressed field beside its status registers, and the response
-  // takes the OR of the eight picks one cycle later, so that the index and the picks each
-  // cross the strip in a cycle of their own. A port that is not addressed picks zero, so
-  // no select from the index reaches the merge.
+  // In the next cycle each port takes its own copy of the select and field beside its status
+  // registers, then picks the addressed field, and the response takes the OR of the eight
+  // picks one cycle later. The index, the copies and the picks each cross the strip in a
+  // cycle of their own. A port that is not addressed picks zero, so no select from the index
+  // reaches the merge.
   logic [5:0]       index_core;
   logic             read_core;
   logic             captured;
+  logic             spread;
   logic             picked;
+  logic [7:0]       port_selected;
+  logic [7:0][1:0]  port_field;
   logic [7:0][15:0] pick;
   logic [15:0]      port_data;
 
@@ -203,10 +207,17 @@ module apb_regs (
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (port != 3'(p)) begin
+      port_selected[p] <= port == 3'(p);
+      port_field[p] <= index_core[1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (!port_selected[p]) begin
         pick[p] <= '0;
       end else begin
-        case (index_core[1:0])
+        case (port_field[p])
           2'd0: pick[p] <= {12'd0, near_cause[p], near_error[p]};
           2'd1: pick[p] <= near_rx_count[p];
           default: pick[p] <= near_tx_count[p];
@@ -236,6 +247,7 @@ module apb_regs (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       captured <= 1'b0;
+      spread <= 1'b0;
       picked <= 1'b0;
       acknowledge <= 1'b0;
       port_enable <= '0;
@@ -245,7 +257,9 @@ module apb_regs (
       captured <= 1'b1;
       port_enable <= config_hold;
       configured <= 1'b1;
-    end else if (captured && !picked) begin
+    end else if (captured && !spread) begin
+      spread <= 1'b1;
+    end else if (spread && !picked) begin
       picked <= 1'b1;
     end else if (picked && !acknowledge) begin
       acknowledge <= 1'b1;
@@ -254,6 +268,7 @@ module apb_regs (
       end
     end else if (!request_core && acknowledge) begin
       captured <= 1'b0;
+      spread <= 1'b0;
       picked <= 1'b0;
       acknowledge <= 1'b0;
     end

@@ -1,5 +1,5 @@
 module fabric_regs #(
-  parameter  int REQUEST_DEPTH = 4,
+  parameter  int REQUEST_DEPTH = 5,
   parameter  int TAG_USED = 9,
   localparam int CREDIT_W = $clog2(REQUEST_DEPTH + 1)
 ) (
@@ -76,7 +76,10 @@ module fabric_regs #(
     SYNC_DONE
   } sync_state_t;
 
-  // request output register and ring
+  // request ring and output register
+  // Every beat lands in the ring and never passes it, so the merge from the arbiter along the
+  // strip ends at a register here. The write position takes the incoming word in every cycle
+  // while the ring has room, so req_push moves only the pointers and no clock gate.
   // fab_req_ready reaches only the clock gate of the output register, the ring read
   // pointer and the credit count. Every other use waits for a registered copy.
   logic [REQ_W-1:0]  ring [RING];
@@ -89,15 +92,15 @@ module fabric_regs #(
   logic              req_consumed;
   logic              req_out_free;
   logic              ring_empty;
+  logic              ring_full;
   logic              ring_pop;
-  logic              ring_push;
 
   assign req_push_word = {req_push_hdr, req_push_tag, req_push_data, req_push_last};
   assign req_consumed = fab_req_valid & fab_req_ready;
   assign req_out_free = ~fab_req_valid | req_consumed;
   assign ring_empty = ring_count == '0;
+  assign ring_full = ring_count == (RING_W + 1)'(RING);
   assign ring_pop = req_out_free & ~ring_empty;
-  assign ring_push = req_push & ~(req_out_free & ring_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,15 +110,15 @@ module fabric_regs #(
       ring_count <= '0;
     end else begin
       if (req_out_free) begin
-        fab_req_valid <= ~ring_empty | req_push;
+        fab_req_valid <= ~ring_empty;
       end
       if (ring_pop) begin
         ring_read <= (ring_read == RING_W'(RING - 1)) ? '0 : ring_read + 1'b1;
       end
-      if (ring_push) begin
+      if (req_push) begin
         ring_write <= (ring_write == RING_W'(RING - 1)) ? '0 : ring_write + 1'b1;
       end
-      ring_count <= ring_count + (RING_W + 1)'(ring_push) - (RING_W + 1)'(ring_pop);
+      ring_count <= ring_count + (RING_W + 1)'(req_push) - (RING_W + 1)'(ring_pop);
     end
   end
 
@@ -127,7 +130,7 @@ module fabric_regs #(
   );
 
   always_ff @(posedge out_clock) begin
-    req_out <= ring_empty ? req_push_word[REQ_W-1:1] : ring[ring_read][REQ_W-1:1];
+    req_out <= ring[ring_read][REQ_W-1:1];
   end
 
   // last is a control output, so unlike the data it is reset
@@ -135,7 +138,7 @@ module fabric_regs #(
     if (!rst_n) begin
       fab_req_last <= 1'b0;
     end else if (req_out_free) begin
-      fab_req_last <= ring_empty ? req_push & req_push_last : ring[ring_read][0];
+      fab_req_last <= ~ring_empty & ring[ring_read][0];
     end
   end
 
@@ -145,7 +148,7 @@ module fabric_regs #(
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (ring_push & (ring_write == RING_W'(i))),
+      .enable    (~ring_full & (ring_write == RING_W'(i))),
       .scan_en   (scan_en),
       .clk_gated (entry_clock)
     );
@@ -353,7 +356,7 @@ module fabric_regs #(
   end
 
   // checks
-  ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !ring_push || (ring_count != (RING_W + 1)'(RING)));
+  ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !req_push || !ring_full);
   ack_push_with_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !ack_push || !ack_skid_valid);
 
 endmodule

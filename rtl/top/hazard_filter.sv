@@ -4,7 +4,7 @@ module hazard_filter #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic [7:0]      bucket_rst_n,
+  input  logic [7:0]      port_rst_n,
 
   // posted writes by bucket
   input  logic [7:0]      posted_taken,
@@ -76,7 +76,7 @@ module hazard_filter #(
       assign down = down_port[p] & down_bucket[b];
 
       always_ff @(posedge clk) begin
-        if (!bucket_rst_n[p]) begin
+        if (!port_rst_n[p]) begin
           bucket_count[p][b] <= '0;
         end else if (up != down) begin
           bucket_count[p][b] <= up ? bucket_count[p][b] + 4'd1 : bucket_count[p][b] - 4'd1;
@@ -103,7 +103,7 @@ module hazard_filter #(
     // a full bucket holds the port's posted writes and reads, registered from the next
     // counts so that it equals the present counts' flag
     always_ff @(posedge clk) begin
-      if (!bucket_rst_n[p]) begin
+      if (!port_rst_n[p]) begin
         hazard_full[p] <= 1'b0;
       end else begin
         hazard_full[p] <= |top_next[p];
@@ -122,7 +122,7 @@ module hazard_filter #(
     assign up = pc_taken[s / 2] & (taken_stream[s / 2] == 1'(s % 2));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[s / 2]) begin
         in_list[s] <= '0;
       end else begin
         in_list[s] <= in_list[s] + COUNT_W'(up) - COUNT_W'(stream_leave[s]);
@@ -134,11 +134,13 @@ module hazard_filter #(
   // configuration registers stay off the grant path.
   logic [7:0] admit;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      admit <= '0;
-    end else begin
-      admit <= port_enable & {8{issue_open}};
+  for (genvar p = 0; p < 8; p++) begin : admits
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[p]) begin
+        admit[p] <= 1'b0;
+      end else begin
+        admit[p] <= port_enable[p] & issue_open;
+      end
     end
   end
 
@@ -168,7 +170,7 @@ module hazard_filter #(
     assign own_stream = {3'(p), record_stream};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         record_valid <= 1'b0;
       end else if (read_taken[p]) begin
         record_valid <= 1'b0;
@@ -180,7 +182,7 @@ module hazard_filter #(
     // The held read's bucket flag is registered from the next counts and the next record,
     // so it equals the present bucket's flag without the bucket select on the grant path.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         record_busy <= 1'b0;
       end else begin
         record_busy <= create ? busy_next[p][view_bucket[p]] : busy_next[p][record_bucket];
@@ -207,7 +209,7 @@ module hazard_filter #(
     // partition saw in this cycle and the last were low, so that it still offers the read
     // when ing_ready arrives.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         hold <= '0;
         np_hold[p] <= '0;
         hold_sent <= 1'b0;
@@ -221,7 +223,9 @@ module hazard_filter #(
       end
     end
 
-    assign read_ok[p] = (record_valid ? ~block : read_seen[p] & ~block_seen) & ~hold_sent & ~hold_sent_previous;
+    // A read is granted only while the arbiter sees it as a fresh offer, which is read_seen, so
+    // read_ok leaves that term out. The arbiter's readies then stay out of this unit's logic.
+    assign read_ok[p] = (record_valid ? ~block : ~block_seen) & ~hold_sent & ~hold_sent_previous;
 
     record_busy_exact : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !record_valid || record_busy == bucket_busy[p][record_bucket]);
   end

@@ -161,7 +161,7 @@ module lubina_rob #(
   localparam int SLICES = ENTRIES_PER_PORT / 16;
   localparam int SLICE_W = $clog2(SLICES);
   localparam int E = ENTRIES_PER_PORT;
-  localparam int REQUEST_DEPTH = 4;
+  localparam int REQUEST_DEPTH = 5;
   localparam int CREDIT_W = $clog2(REQUEST_DEPTH + 1);
 
   // clocks and resets
@@ -188,7 +188,7 @@ module lubina_rob #(
   // one copy of the synchronized core reset per unit, in the order of the instances below:
   // fabric registers, arbiter, issue, hazard filter, free lists, tracker, result store,
   // retire unit, return crossbar and the core side of the apb registers. Then one copy for
-  // each port's hazard buckets and one for each group of four stream windows.
+  // each port's hazard buckets and held read, and one for each group of four stream windows.
   reset_sync_regions #(
     .REGIONS (22)
   ) u_core_reset_sync (
@@ -746,7 +746,7 @@ module lubina_rob #(
   ) u_hazard (
     .clk                   (core_clock),
     .rst_n                 (core_reset_n[3]),
-    .bucket_rst_n          (core_reset_n[17:10]),
+    .port_rst_n            (core_reset_n[17:10]),
     .posted_taken          (posted_taken),
     .taken_bucket          (taken_bucket),
     .posted_confirm_valid  (posted_confirm_valid),

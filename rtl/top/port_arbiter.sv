@@ -73,6 +73,7 @@ module port_arbiter #(
   end
 
   // grant state
+  logic [7:0]             granted;
   logic [7:0]             ready_previous;
   logic [7:0]             extend;
   logic [7:0]             middle;
@@ -121,8 +122,8 @@ module port_arbiter #(
   for (genvar p = 0; p < 8; p++) begin : rules
     logic is_read;
 
-    assign pair_busy[p] = ing_ready[p & 6] | ing_ready[p | 1];
-    assign fresh[p] = ~ing_ready[p] & ~ready_previous[p];
+    assign pair_busy[p] = granted[p & 6] | granted[p | 1];
+    assign fresh[p] = ~granted[p] & ~ready_previous[p];
     assign is_read = view_type[p] == lubina_pkg::TYPE_READ;
 
     // read rules and holds are kept by the hazard filter
@@ -136,12 +137,15 @@ module port_arbiter #(
     end
 
     assign eligible[p] = view_valid[p] & fresh[p] & ~middle[p] & ~pair_busy[p] & admit[p] & slot_valid[p] & type_ok[p];
-    assign owed[p] = middle[p] & ~ing_ready[p];
+    assign owed[p] = middle[p] & ~granted[p];
     assign read_seen[p] = view_valid[p] & fresh[p] & ~middle[p] & is_read;
     assign read_taken[p] = ing_ready[p] & granted_read[p];
+
+    // the hazard filter's read_ok leaves out read_seen, which eligible already holds
+    read_grant_seen : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !(eligible[p] && is_read) || read_seen[p]);
   end
 
-  assign any_ready = |ing_ready;
+  assign any_ready = |granted;
   assign any_extend = |extend;
   assign any_owed = |owed;
 
@@ -194,7 +198,7 @@ module port_arbiter #(
   logic any_granted;
   logic has_credit;
 
-  assign any_granted = |ing_ready;
+  assign any_granted = |granted;
   assign has_credit = credits > CREDIT_W'(any_granted);
 
   always_comb begin
@@ -214,6 +218,17 @@ module port_arbiter #(
   assign ready_next = new_grant | owed_grant | (extend & {8{has_credit}});
   assign credit_take = any_granted;
 
+  // The grant logic reads its own copy of the readies. ing_ready drives the partition pins,
+  // the pair stages and the hazard filter along the strip and is placed towards them, so it
+  // stays off the one-cycle grant loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_ready <= '0;
@@ -226,10 +241,10 @@ module port_arbiter #(
       credit_refund <= 1'b0;
     end else begin
       ing_ready <= ready_next;
-      ready_previous <= ing_ready;
+      ready_previous <= granted;
       extend <= new_grant & view_two_beats;
       for (int p = 0; p < 8; p++) begin
-        if (transfer[p]) begin
+        if (granted[p] && ing_valid[p]) begin
           middle[p] <= ~ing_last[p];
         end
       end
@@ -242,7 +257,7 @@ module port_arbiter #(
         granted_read[p] <= view_type[p] == lubina_pkg::TYPE_READ;
       end
       slot_take <= transfer & ~middle;
-      credit_refund <= |(ing_ready & ~ing_valid);
+      credit_refund <= |(granted & ~ing_valid);
     end
   end
 
@@ -359,23 +374,22 @@ module port_arbiter #(
     assign release_first = ~stage_last[k] & (stage_second[k] ? from_odd : from_even);
     assign stage_out[k] = stage_valid[k] & (stage_last[k] | release_first);
 
-    // The merge takes its own copies of the readies, one per 64-bit group of the stage
-    // (four of data, one of header), so that no register drives all 320 bits.
-    logic [4:0] merge_even;
-    logic [4:0] merge_odd;
+    // The merge takes its own copies of the pair's readies, one per 64-bit group of the stage
+    // (four of data, one of header), so that no register drives all 320 bits. While the stage
+    // holds a first beat, no grant goes to the other port of the pair, so the OR of the two
+    // readies releases it and the stage's port select stays off the merge.
+    logic [4:0] merge_ready;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        merge_even <= '0;
-        merge_odd <= '0;
+        merge_ready <= '0;
       end else begin
-        merge_even <= {5{ready_next[2 * k]}};
-        merge_odd <= {5{ready_next[2 * k + 1]}};
+        merge_ready <= {5{ready_next[2 * k] | ready_next[2 * k + 1]}};
       end
     end
 
     for (genvar g = 0; g < 5; g++) begin : groups
-      assign group_out[k][g] = stage_valid[k] & (stage_last[k] | (stage_second[k] ? merge_odd[g] : merge_even[g]));
+      assign group_out[k][g] = stage_valid[k] & (stage_last[k] | merge_ready[g]);
     end
 
     always_ff @(posedge clk) begin
@@ -468,6 +482,7 @@ module port_arbiter #(
   end
 
   one_beat_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((stage_out & (stage_out - 1'b1)) == '0));
+  granted_copy : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) granted == ing_ready);
   one_ready_per_cycle : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ing_ready & (ing_ready - 1'b1)) == '0));
   granted_slot_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((new_grant & ~slot_valid) == '0));
   second_beat_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((ing_ready & middle & ~ing_valid) == '0));

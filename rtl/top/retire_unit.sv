@@ -109,7 +109,6 @@ module retire_unit #(
   logic [15:0]              stream_link_read;
   logic [15:0][SLOT_W-1:0]  stream_link_read_slot;
   logic [15:0]              stream_link_write;
-  logic [15:0][SLOT_W-1:0]  stream_link_write_slot;
   logic [15:0]              link_return;
   logic [SLOT_W-1:0]        return_slot;
   logic                     return_posted;
@@ -148,8 +147,7 @@ module retire_unit #(
       .link_return_posted (return_posted),
       .link_return_bucket (return_bucket),
       .link_return_done   (lookup_done),
-      .link_write_valid   (stream_link_write[s]),
-      .link_write_slot    (stream_link_write_slot[s])
+      .link_write_valid   (stream_link_write[s])
     );
   end
 
@@ -405,28 +403,31 @@ module retire_unit #(
   end
 
   // link write for the stream that appends beyond its window
-  logic [SLOT_W-1:0] write_owner;
-
-  always_comb begin
-    write_owner = '0;
-    for (int s = 0; s < 16; s++) begin
-      if (stream_link_write[s]) begin
-        write_owner = write_owner | stream_link_write_slot[s];
-      end
-    end
-  end
-
-  logic [SLICE_W-1:0] write_slice;
-  logic [6:0]         write_row;
+  // The link goes into the row of the stream's previous append, which is its list tail
+  // whenever a write is due. Each stream keeps that row mapped from its last append, so the
+  // address is selected by the appending stream alone and not by the window's refill.
+  logic [SLICE_W-1:0]        append_slice;
+  logic [6:0]                append_row;
+  logic [15:0][SLICE_W-1:0]  tail_slice;
+  logic [15:0][6:0]          tail_row;
 
   entry_map #(
     .ENTRIES_PER_PORT (ENTRIES_PER_PORT)
-  ) u_write_map (
+  ) u_append_map (
     .port  (append_stream[3:1]),
-    .slot  (write_owner),
-    .slice (write_slice),
-    .row   (write_row)
+    .slot  (append_slot),
+    .slice (append_slice),
+    .row   (append_row)
   );
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (append_valid && append_stream == 4'(s)) begin
+        tail_slice[s] <= append_slice;
+        tail_row[s] <= append_row;
+      end
+    end
+  end
 
   // the write reaches the register file one cycle later; a read of that row in the
   // same cycle takes the data from here instead
@@ -440,8 +441,8 @@ module retire_unit #(
   end
 
   always_ff @(posedge clk) begin
-    link_write_slice <= write_slice;
-    link_write_row <= write_row;
+    link_write_slice <= tail_slice[append_stream];
+    link_write_row <= tail_row[append_stream];
     link_write_data <= 64'({append_bucket, append_posted, append_slot});
   end
 

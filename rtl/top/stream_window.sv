@@ -42,8 +42,7 @@ module stream_window #(
   input  logic              link_return_posted,
   input  logic [3:0]        link_return_bucket,
   input  logic              link_return_done,
-  output logic              link_write_valid,
-  output logic [SLOT_W-1:0] link_write_slot
+  output logic              link_write_valid
 );
 
   localparam int W = 8;
@@ -123,7 +122,6 @@ module stream_window #(
   logic [3:0]         list_head_bucket;
   logic               list_head_done;
   logic               list_head_loaded;
-  logic [SLOT_W-1:0]  list_tail_slot;
   logic               room;
   logic               direct;
   logic               to_list;
@@ -143,7 +141,6 @@ module stream_window #(
   assign link_read_valid = take & ~list_single;
   assign link_read_slot = list_head_slot;
   assign link_write_valid = to_list & ~new_head;
-  assign link_write_slot = list_tail_slot;
 
   // window write behind the youngest entry
   logic              write;
@@ -291,9 +288,6 @@ module stream_window #(
       list_head_done <= link_return_done | (done_valid & (done_slot == link_return_slot));
     end else if (done_valid && done_slot == list_head_slot) begin
       list_head_done <= 1'b1;
-    end
-    if (to_list) begin
-      list_tail_slot <= append_slot;
     end
   end
 

@@ -18,3 +18,5 @@ cts_columns,cts,,,,,,,,"stopped after the tree: column roots on the trunk's leav
 cts_rework,cts,-235.2,-5605.9,-14.6,,,118188.5,89368,"place_field_61 through the reworked clock tree stage (inverter trunk every 70 um, split root, builder buffers every 100 um, clusters of 15 in 10 um, one 80 ps window at SS); all core_clk sinks 505.7 to 598.3 ps, skew 92.6 ps at SS (estimate), 105.6 ps at FF; core_clk setup -96.4 ps"
 global_route_cts_balance,global_route,,,,0 (router; repairs stalled),,,,"router converged in 14 rounds (21:56); the slew repair rerouted incrementally for every buffer and was stopped after 50 min"
 global_route_cts_rework,global_route,-547.2,-126241.6,-184.1,0,,118256.1,90295,"no repairs at this stage; core_clk 527.6 to 825.4 ps at SS on the routes' parasitics, against 400.5 to 598.3 on the tree's estimate"
+place_rtl_rework_3,place,-905.8,-40570.5,-76.1,,,,83277,"third rework (per-port APB pick copies, link write row per stream, request ring without bypass, hazard reads on per-port resets); floorplan of place_band_38, no setup repair in the placement stage; the arbiter grant loop (-905.8) and the window spread in the retire unit remain"
+place_rtl_rework_4,place,-227.3,-3945.3,-76.1,,,117806.7,83542,"fourth rework (grant logic on its own copy of the readies, read_ok without read_seen); floorplan of place_band_38, no setup repair in the placement stage; the offered read's bucket select in the hazard filter (view_bucket to read_ok) now worst"
