@@ -701,6 +701,17 @@ identical and the skew between them is the trunk's tap mismatch. The top's
 tree takes each partition's clock pin as a sink with the internal insertion
 given by the partition's timing view.
 
+The trunk is built from SLVT inverters every 70 um, with an even count on every
+path, and the mux drives only the trunk's root and the root of the top's
+register trees. The register trees have a buffer every 100 um at most and
+clusters of 15 sinks within 10 um. One balance then brings every sink into a
+window that ends at the latest, with delay buffers ahead of the highest clock
+cell whose whole subtree is early. On the stage's own estimate (clock wires as
+M5) every ``core_clk`` sink of both levels lies between 505.7 and 598.3 ps at
+SS (run ``cts_rework``). On the parasitics of the global routes the same tree
+reads 527.6 to 825.4 ps (run ``global_route_cts_rework``), so the budget above
+is not yet met.
+
 Each receive clock stays inside its partition. Its tree starts at the clock
 pin, passes the partition's clock mux and drives only the write side of its
 buffer, about 1,150 registers. The plan is about 150 ps of insertion against

@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top level is placed with a clock tree but not routed; its placement is in `runs/lubina_rob/place_layout.png`.
+The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top's latest placement is in `runs/lubina_rob/place_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run fails on a few timing and slew items, each listed in `signoff/pending`. The top has a clock tree and a placement that misses setup by a wide margin, and global routing still overflows, so it has no routed database, GDS or whole sign-off run. The bench and mutant figures come from the top RTL of the commit that carries this README (the timing rework), the top's coverage from commit 9bffe04 (the same RTL but for Icarus-compatible indexing in the arbiter), the partition's coverage from commit 676a1da, the partition's layout figures from run `route_first` (flow of commit 676a1da), and the top's from the runs named in the table: `place_rtl_rework_2` on this RTL, `cts_trunk` and the routing probes on the RTL of commit 29df415.
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL meets the placement target after a setup repair (`place_rtl_rework_4`). The top's clock tree meets its limits on the stage's own estimate (`cts_rework`) but not on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
 
 ## Targets
 
@@ -16,24 +16,25 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 24 of 30 (open) | `signoff --only mutants` at the top |
-| Bench mutants, control logic | 14 of 20 caught | 19 of 20 | `signoff --only mutants` at the top |
+| Bench mutants, all modules | 26 of 30 caught | MUTANTS_ALL (open) | `signoff --only mutants` at the top, in CI |
+| Bench mutants, control logic | 14 of 20 caught | MUTANTS_CONTROL | `signoff --only mutants` at the top, in CI |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | runs `route_first` |
+| Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | run `route_first` |
 | Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.7 ps routed, extracted | run `route_first` |
 | Partition hold, FF | 0 at sign-off | -0.1 ps func, -20.8 ps shift at SS (open) | run `route_first` |
 | Partition routing and GDS | clean | 0 router violations, deck and LVS pass; 4 M1 min-area markers after the ECO (open) | run `route_first` |
 | Receive clock trees, partition | 350 ps and 80 ps | 172.6 and 197.1 ps, skew 12.3 and 22.2 ps at SS | `checks/clock_tree.py` on the routed partition |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 176.3 ps worst bit, 34.0 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on the routed partition |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -173.4 ps, TNS -3,179 ps, ideal clocks (open) | run `place_rtl_rework_2` |
-| Top setup after the clock tree | 0 at sign-off | -838.1 ps on the RTL before the rework (open; no setup repair in that run) | run `cts_trunk` |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 684.3 ps and 217.7 ps at SS (open) | run `cts_trunk` |
-| Top global routing | no overflow | 662 at the foot of the fabric field (open) | run `global_route_cts_trunk` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | +0.7 ps, TNS 0, ideal clocks, after a setup repair of every failing endpoint (-227.3 ps before it) | run `place_rtl_rework_4` |
+| Top setup after the clock tree, SS | 0 at sign-off | -235.2 ps (`scan_out` in func), core_clk -96.4 ps, on the RTL before the last two rounds (open) | run `cts_rework` |
+| Top timing on the routes' parasitics | 0 at sign-off | setup -547.2 ps, hold -184.1 ps at FF, no repair at that stage (open) | run `global_route_cts_rework` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 825.4 ps and 297.8 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_cts_rework` |
+| Top global routing | no overflow | 0 overflow, 2,209,712 um | run `global_route_cts_rework` |
 | Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
-| SLVT share | at most 25% of cells | 4.3% partition, 3.4% top | runs `route_first`, `place_max_transition` |
+| SLVT share | at most 25% of cells | 4.3% partition, 3.5% top | runs `route_first`, `cts_rework` |
 | Cells, partition | 24,000 estimated | 40,631 routed | run `route_first` |
-| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 54,784 before the timing rework, 65,902 after it in the flow's synthesis (open) | `signoff --only size`, run `place_rtl_rework_2` |
+| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 66,657 in the flow's synthesis, buffers and ties included (open) | run `place_rtl_rework_4` |
 | Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on the routed partition |
 
 ## What is closed and what is open
@@ -42,19 +43,21 @@ Closed:
 - The specification, the interface, the review table (three reviews) and the integration notes in `doc/`.
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
+- The top's placement timing: after a setup repair of its failing endpoints the reworked RTL places at +0.7 ps with ideal clocks on the widened floorplan.
+- The top's global routing: no overflow, once the fabric pin field was widened to 60.9 um with its pins on M5 and M7 in turn.
 - The partition's flow through routing, an ECO stage, extraction, GDS and its final views. Its clock trees and its Gray buses meet their limits, and its setup is met with extracted parasitics.
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
-- Partition sign-off: hold in shift mode (-20.8 ps at SS), 15 pins over the slew limit at FF on one net, four M1 min-area markers left by the ECO, and a gate-level simulation that fails from two random starts of the latency run and is not yet diagnosed.
-- Top timing: the reworked RTL places at -173.4 ps with ideal clocks (TNS -3,179 ps, eight endpoints past -62 ps in the APB status pick, the retire unit's refill grant and the arbiter's merge steering). It has not yet been taken through the widened floorplan or the clock tree; the RTL before the rework was at -838.1 ps after the tree.
-- Top clock tree: 84 ps over the insertion limit and 118 ps over the skew limit.
-- Top routing: global routing overflows at the foot of the fabric field, where the 631 fabric pins fill nearly every M5 track. The top has no routed database, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
-- Scan: every chain of both levels shifts, but the netlists written before the last stitching fix drove each `scan_out` bit twice; the check has not yet run on final netlists of both levels.
-- Mutants: 24 of 30 caught in the draw over all modules on the reworked RTL, against 26. Each survivor is argued equivalent at the pins in `signoff/pending`, one of them by a SAT check and one by a bounded proof that did not close unbounded; `signoff` could not prove them equivalent on a design of this size.
+- Partition sign-off: hold in shift mode (-20.8 ps at SS), func hold (-0.1 ps), 15 pins over the slew limit at FF on one net and four M1 min-area markers, all in `route_first`. The flow now repairs input hold in shift mode against a 30 ps margin, holds a 10 ps hold margin and 10 ps of slew margin at global routing, and stitches the chains without the old drivers; a rebuild with these fixes was being routed and has not been judged. The gate-level failure from two random starts was the bench's and is fixed; a whole run on a final netlist has not confirmed it yet.
+- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps; the tree has to be balanced with routed parasitics next. The clock tree and routing runs predate the last two RTL rounds.
+- The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
+- `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
+- Scan: every chain of both levels shifts, but the check has not yet run on final netlists of both levels.
+- Mutants: MUTANTS_TEXT
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
-- RTL freeze is not declared.
+- RTL freeze is not declared: the top's timing after the clock tree and routing may still call for RTL changes.
 
 ## Layout of the repository
 
