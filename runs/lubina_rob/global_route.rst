@@ -69,6 +69,14 @@ balance that the stage's estimate gave it:
 The clock nets' routes are slower than the estimate that the tree was balanced with, and
 unevenly so, and the hold miss into ``u_port4`` follows from it. The next tree has to be
 balanced with the parasitics of routes, or its nets routed first on the layers that the
-estimate assumes. Detailed routing was started on this database even so, to find the
-physical misses of the top (routing, DRC, LVS, antennas and IR drop); its timing is not a
-candidate for sign-off.
+estimate assumes.
+
+Detailed routing (``route_cts_rework``, eight threads) was started on this database even so,
+to find the physical misses of the top. It shared the machine with the partition's detailed
+routing and a CI run, and its first pass had reached 10% (406 violations) after some 30
+minutes, so it could not end within the time left and was stopped::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 406 violations.
+
+No detailed routing of the top has finished.

@@ -20,3 +20,4 @@ global_route_cts_balance,global_route,,,,0 (router; repairs stalled),,,,"router 
 global_route_cts_rework,global_route,-547.2,-126241.6,-184.1,0,,118256.1,90295,"no repairs at this stage; core_clk 527.6 to 825.4 ps at SS on the routes' parasitics, against 400.5 to 598.3 on the tree's estimate"
 place_rtl_rework_3,place,-905.8,-40570.5,-76.1,,,,83277,"third rework (per-port APB pick copies, link write row per stream, request ring without bypass, hazard reads on per-port resets); floorplan of place_band_38, no setup repair in the placement stage; the arbiter grant loop (-905.8) and the window spread in the retire unit remain"
 place_rtl_rework_4,place,-227.3,-3945.3,-76.1,,,117806.7,83542,"fourth rework (grant logic on its own copy of the readies, read_ok without read_seen); floorplan of place_band_38, no setup repair in the placement stage; the offered read's bucket select in the hazard filter (view_bucket to read_ok) now worst"
+route_cts_rework,route,,,,,406 (at 10% of the first pass),,,"stopped after about 30 min on a shared machine; no routed database"
