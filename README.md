@@ -16,8 +16,8 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | MUTANTS_ALL (open) | `signoff --only mutants` at the top, in CI |
-| Bench mutants, control logic | 14 of 20 caught | MUTANTS_CONTROL | `signoff --only mutants` at the top, in CI |
+| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` at the top, in CI |
+| Bench mutants, control logic | 14 of 20 caught | 18 of 20 | `signoff --only mutants` at the top, in CI |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
 | Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | run `route_first` |
@@ -54,7 +54,7 @@ Open (each stands in `signoff/pending` with its figure):
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
 - Scan: every chain of both levels shifts, but the check has not yet run on final netlists of both levels.
-- Mutants: MUTANTS_TEXT
+- Mutants: 25 of 30 caught in the draw over all modules, against 26. Each survivor is argued equivalent at the pins in `signoff/pending`, one by a bounded proof that did not close unbounded and one by comparing every output pin cycle by cycle; `signoff` could not prove them equivalent on a design of this size.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
 - RTL freeze is not declared: the top's timing after the clock tree and routing may still call for RTL changes.
