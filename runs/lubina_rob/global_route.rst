@@ -34,6 +34,12 @@ left to an ECO after routing.
 Routing of the reworked tree
 ----------------------------
 
+.. image:: global_route_layout.png
+
+The picture is drawn by ``flow/lubina_rob/picture.tcl`` from the database of this run: the
+eight partitions along the south edge with the 60.9 um fabric field between ``u_port3``
+and ``u_port4``, the memories in the middle of the band, and the top's cells around them.
+
 ``global_route_cts_rework`` routed the clock tree of ``cts_rework`` without repairs. It
 converged in 10 rounds with no overflow::
 

@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top's latest placement is in `runs/lubina_rob/place_layout.png`.
+The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL meets the placement target after a setup repair (`place_rtl_rework_4`). The top's clock tree meets its limits on the stage's own estimate (`cts_rework`) but not on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL meets the placement target after a setup repair (`place_rtl_rework_4`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
 
 ## Targets
 
