@@ -12,6 +12,12 @@ set_flow_dont_use
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# The router takes the clock nets from the timing graph, so the constraints come first. Read
+# after it, they left every clock net to the signal layers (GRT-0019 found none), and the top's
+# tree came out up to 227 ps later than its estimate on M5.
+set ::clock_tree_built 1
+read_flow_constraints
+
 # Without the router's pin access first, the incremental rip-up during the repairs below
 # stopped with an edge usage below zero (GRT-0228).
 pin_access
@@ -20,9 +26,6 @@ global_route -verbose -congestion_report_file $reports/global_route_congestion.r
 # Repair with the parasitics of the routes. On the top the incremental router checks every
 # edge of the grid again for each buffer that a repair adds, and a slew repair there had not
 # finished after 50 minutes, so the top is repaired at the clock tree stage and after routing.
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_flow_constraints
 estimate_parasitics -global_routing
 if {$route_repairs} {
   # Clock buffers and gates keep their places, so that legalizing the repairs leaves the clock
