@@ -73,9 +73,16 @@ balance that the stage's estimate gave it:
      - -184.1 (``u_xbar.ret_data[674]_reg`` into ``u_port4``)
 
 The clock nets' routes are slower than the estimate that the tree was balanced with, and
-unevenly so, and the hold miss into ``u_port4`` follows from it. The next tree has to be
-balanced with the parasitics of routes, or its nets routed first on the layers that the
-estimate assumes.
+unevenly so, and the hold miss into ``u_port4`` follows from it. The cause is in the stage:
+it read the constraints only after the router had run, so the router found no clock net and
+left the tree to the signal layers::
+
+    [INFO GRT-0019] Found 0 clock nets.
+
+The guides of the clock nets in this database lie mostly on M2 and M3 (31,031 and 14,659
+boxes, against 6,306 on M4, 2,819 on M5 and 413 on M6 and M7), where the estimate assumed
+M5. With the constraints read first, the router finds 2,531 clock nets on the same database
+and keeps them on M4 to M7. The stage now does so; it has not been rerun on this tree.
 
 Detailed routing (``route_cts_rework``, eight threads) was started on this database even so,
 to find the physical misses of the top. It shared the machine with the partition's detailed

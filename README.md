@@ -50,7 +50,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Partition sign-off: hold in shift mode (-20.8 ps at SS), func hold (-0.1 ps), 15 pins over the slew limit at FF on one net and four M1 min-area markers, all in `route_first`. The flow now repairs input hold in shift mode against a 30 ps margin, holds a 10 ps hold margin and 10 ps of slew margin at global routing, and stitches the chains without the old drivers; a rebuild with these fixes was being routed and has not been judged. The gate-level failure from two random starts was the bench's and is fixed; a whole run on a final netlist has not confirmed it yet.
-- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps; the tree has to be balanced with routed parasitics next. The clock tree and routing runs predate the last two RTL rounds.
+- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; the stage now reads them first and has not been rerun. The clock tree and routing runs predate the last two RTL rounds.
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
 - Scan: every chain of both levels shifts, but the check has not yet run on final netlists of both levels.
