@@ -286,3 +286,22 @@ The clock tree has not been run on this placement, so these figures use ideal
 clocks. The hold figure, before and after the repair, is that of ``scan_out``
 paths from the partitions' receive-clocked registers (``u_port1`` to
 ``scan_out[6]``, -76.1 ps), which the repair session did not address.
+
+Through make
+------------
+
+Run ``place_rework_make`` placed the same RTL through make with the placement stage's new
+setup repair, on the routed partition's views (``place_rtl_rework_4`` used the placed
+partition's views). The repair ended at -42.8 ps, and legalization and mirroring after it
+left -124.5 ps WNS and -2,374.6 ps TNS at SS::
+
+    [INFO RSZ-0099] Repairing 216 out of 216 (100.00%) violating endpoints...
+        final |      31 |     443 |        8 |      0 |     4 |    -0.0% |  -42.755 | ...
+    place: setup_wns_ss_ps -124.5
+    place: setup_tns_ss_ps -2374.6
+
+The worst path runs from the read port of a link register file (240 ps from its clock) through
+five wire buffers to the done compare of a retire window (``u_retire.streams[6].u_window.
+list_head_done_reg``), and the second from a partition's receive-clocked chain to its
+``scan_out`` pin (-38.6 ps). So the placement target is met in one placement and missed by
+62.5 ps in the other, and the link read path is the next one to cut in the RTL.

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL meets the placement target after a setup repair (`place_rtl_rework_4`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
+**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
 
 ## Targets
 
@@ -26,7 +26,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Partition routing and GDS | clean | 0 router violations, deck and LVS pass; 4 M1 min-area markers after the ECO (open) | run `route_first` |
 | Receive clock trees, partition | 350 ps and 80 ps | 172.6 and 197.1 ps, skew 12.3 and 22.2 ps at SS | `checks/clock_tree.py` on the routed partition |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 176.3 ps worst bit, 34.0 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on the routed partition |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | +0.7 ps, TNS 0, ideal clocks, after a setup repair of every failing endpoint (-227.3 ps before it) | run `place_rtl_rework_4` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -124.5 ps, TNS -2,374.6 ps, ideal clocks, through make with the routed partition's views (open); +0.7 ps in a repair session on the placed partition's views | runs `place_rework_make`, `place_rtl_rework_4` |
 | Top setup after the clock tree, SS | 0 at sign-off | -235.2 ps (`scan_out` in func), core_clk -96.4 ps, on the RTL before the last two rounds (open) | run `cts_rework` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -547.2 ps, hold -184.1 ps at FF, no repair at that stage (open) | run `global_route_cts_rework` |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 825.4 ps and 297.8 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_cts_rework` |
@@ -43,13 +43,13 @@ Closed:
 - The specification, the interface, the review table (three reviews) and the integration notes in `doc/`.
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
-- The top's placement timing: after a setup repair of its failing endpoints the reworked RTL places at +0.7 ps with ideal clocks on the widened floorplan.
 - The top's global routing: no overflow, once the fabric pin field was widened to 60.9 um with its pins on M5 and M7 in turn.
 - The partition's flow through routing, an ECO stage, extraction, GDS and its final views. Its clock trees and its Gray buses meet their limits, and its setup is met with extracted parasitics.
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
 - Partition sign-off: hold in shift mode (-20.8 ps at SS), func hold (-0.1 ps), 15 pins over the slew limit at FF on one net and four M1 min-area markers, all in `route_first`. The flow now repairs input hold in shift mode against a 30 ps margin, holds a 10 ps hold margin and 10 ps of slew margin at global routing, and stitches the chains without the old drivers; a rebuild with these fixes was being routed and has not been judged. The gate-level failure from two random starts was the bench's and is fixed; a whole run on a final netlist has not confirmed it yet.
+- Top placement timing: -124.5 ps through make (`place_rework_make`), on a link register file read into a retire window's done compare; +0.7 ps in the one placement of `place_rtl_rework_4`.
 - Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; the stage now reads them first and has not been rerun. The clock tree and routing runs predate the last two RTL rounds.
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
