@@ -251,3 +251,19 @@ M7 for the trunk and the tree, so the routed latencies will differ, and hold and
 judged again on extracted parasitics. The balance works at SS only. The partitions' registers
 are read from the pin arrival and the range of the routed partition's timing view, not from
 flat timing.
+
+On the reworked RTL
+-------------------
+
+Run ``cts_rtl4`` took the placement of ``place_rework_make`` (the RTL of commit 970a3a7)
+through the same stage. The balance's passes moved the window later each time instead of
+closing it, and ended over the insertion limit::
+
+    cts: balance pass 1, 325 delay buffers at 119 cells, every sink 477.0 to 600.8 ps
+    cts: balance pass 2, 47 delay buffers at 44 cells, every sink 500.9 to 604.5 ps
+    cts: balance pass 3, 29 delay buffers at 29 cells, every sink 510.8 to 612.0 ps
+    cts: balance pass 4, 21 delay buffers at 21 cells, every sink 511.6 to 618.3 ps
+
+Each pass legalizes the delay buffers, and the moves it makes delay the latest sinks as well.
+After hold repair (6,524 buffers) setup is -228.7 ps WNS at SS (TNS -4,506.8 ps) and hold
+-6.5 ps at FF.

@@ -48,7 +48,19 @@ sign-off deck's result.
      - 40,631
      - 7,292
      - 64.8
+   * - `route_second`_
+     - c043ccf
+     - GDS, whole sign-off
+     - +5.5
+     - 0
+     - +6.9
+     - 0
+     - 0, deck passes
+     - 43,374
+     - 7,550
+     - 66.4
 
 .. _place_first: place_first.rst
 .. _route_first: route_first.rst
+.. _route_second: route_second.rst
 .. _route_probe: route_probe.rst

@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_first`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
+The picture shows one `rob_port` partition after detailed routing (run `route_second`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS and its whole `signoff` run of `route_first` fails on a few timing and slew items, each listed in `signoff/pending`; a rebuild with the flow fixes for them was being routed when this README was written. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_first` (flow of commit 676a1da).
+**Status: not signed off.** The partition is routed to GDS (run `route_second`), and its whole `signoff` run passes every check that finished except those whose pending rows had nothing left under them (now removed); its gate-level simulation and mutants had not finished when this README was written. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_second` (RTL of commit c043ccf, flow of commit abcfb9a).
 
 ## Targets
 
@@ -20,22 +20,22 @@ The picture shows one `rob_port` partition after detailed routing (run `route_fi
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 | `signoff --only mutants` at the top, in CI |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.9% placed, 64.8% routed (taps, tree and repair buffers) | run `route_first` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.7 ps routed, extracted | run `route_first` |
-| Partition hold, FF | 0 at sign-off | -0.1 ps func, -20.8 ps shift at SS (open) | run `route_first` |
-| Partition routing and GDS | clean | 0 router violations, deck and LVS pass; 4 M1 min-area markers after the ECO (open) | run `route_first` |
-| Receive clock trees, partition | 350 ps and 80 ps | 172.6 and 197.1 ps, skew 12.3 and 22.2 ps at SS | `checks/clock_tree.py` on the routed partition |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 176.3 ps worst bit, 34.0 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on the routed partition |
+| Partition utilization | 58% | 59.4% placed, 66.4% routed (taps, tree and repair buffers) | run `route_second` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +5.5 ps routed, extracted; `signoff` slack passes | run `route_second` |
+| Partition hold, FF | 0 at sign-off | +6.9 ps func; shift passes at every corner | run `route_second` |
+| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_second` |
+| Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_second` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 152.0 ps worst bit, 15.2 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on `route_second` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -124.5 ps, TNS -2,374.6 ps, ideal clocks, through make with the routed partition's views (open); +0.7 ps in a repair session on the placed partition's views | runs `place_rework_make`, `place_rtl_rework_4` |
 | Top setup after the clock tree, SS | 0 at sign-off | -235.2 ps (`scan_out` in func), core_clk -96.4 ps, on the RTL before the last two rounds (open) | run `cts_rework` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -547.2 ps, hold -184.1 ps at FF, no repair at that stage (open) | run `global_route_cts_rework` |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 825.4 ps and 297.8 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_cts_rework` |
 | Top global routing | no overflow | 0 overflow, 2,209,712 um | run `global_route_cts_rework` |
 | Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
-| SLVT share | at most 25% of cells | 4.3% partition, 3.5% top | runs `route_first`, `cts_rework` |
-| Cells, partition | 24,000 estimated | 40,631 routed | run `route_first` |
+| SLVT share | at most 25% of cells | 3.9% partition, 3.5% top | runs `route_second`, `cts_rework` |
+| Cells, partition | 24,000 estimated | 43,374 routed | run `route_second` |
 | Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 66,657 in the flow's synthesis, buffers and ties included (open) | run `place_rtl_rework_4` |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on the routed partition |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on `route_second` |
 
 ## What is closed and what is open
 
@@ -44,11 +44,11 @@ Closed:
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
 - The top's global routing: no overflow, once the fabric pin field was widened to 60.9 um with its pins on M5 and M7 in turn.
-- The partition's flow through routing, an ECO stage, extraction, GDS and its final views. Its clock trees and its Gray buses meet their limits, and its setup is met with extracted parasitics.
+- The partition's flow through routing, an ECO stage, extraction, GDS and its final views (`route_second`): setup, hold in both modes, slew, routing, DRC, LVS, IR drop and power pass in `signoff`, and its clock trees and Gray buses meet their limits.
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
-- Partition sign-off: hold in shift mode (-20.8 ps at SS), func hold (-0.1 ps), 15 pins over the slew limit at FF on one net and four M1 min-area markers, all in `route_first`. The flow now repairs input hold in shift mode against a 30 ps margin, holds a 10 ps hold margin and 10 ps of slew margin at global routing, and stitches the chains without the old drivers; a rebuild with these fixes was being routed and has not been judged. The gate-level failure from two random starts was the bench's and is fixed; a whole run on a final netlist has not confirmed it yet.
+- Partition sign-off: the whole run of `route_second` had not finished its gate-level simulation and mutants; the gate-level failure from two random starts of `route_first` was the bench's and is fixed, but no whole run on a final netlist has confirmed it yet. The partition's flat-timing check still counts unconstrained endpoints that `signoff` does not. The next make routes the partition again, with the clock nets on their layers.
 - Top placement timing: -124.5 ps through make (`place_rework_make`), on a link register file read into a retire window's done compare; +0.7 ps in the one placement of `place_rtl_rework_4`.
 - Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; the stage now reads them first and has not been rerun. The clock tree and routing runs predate the last two RTL rounds.
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
