@@ -82,7 +82,24 @@ left the tree to the signal layers::
 The guides of the clock nets in this database lie mostly on M2 and M3 (31,031 and 14,659
 boxes, against 6,306 on M4, 2,819 on M5 and 413 on M6 and M7), where the estimate assumed
 M5. With the constraints read first, the router finds 2,531 clock nets on the same database
-and keeps them on M4 to M7. The stage now does so; it has not been rerun on this tree.
+and keeps them on M4 to M7, and the stage now does so.
+
+That was not the whole cause. ``global_route_rtl4`` ran the corrected stage on the tree of
+``cts_rtl4`` (the reworked RTL), whose sinks the stage's estimate put at 511.6 to 618.3 ps.
+The router found the clock nets and converged with no overflow, but the tree reads much the
+same on the routes' parasitics::
+
+    [INFO GRT-0019] Found 2702 clock nets.
+    Total         25126696       3635159           14.47%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2299035 um
+    core_clk ss registers 14815 insertion 523.0 to 815.8 mean 610.3 skew 292.7
+    core_clk ff registers 14815 insertion 328.8 to 610.5 mean 413.0 skew 281.7
+
+Setup is -350.6 ps WNS (TNS -152,746.7 ps) and hold -153.2 ps at FF. On the partition, whose
+wires are short, the same three estimates agree within 22 ps (core_clk at SS: 245.3 ps at the
+clock tree stage, 255.4 ps at global routing, 233.3 ps extracted after routing, ``route_second``),
+so which of the top's two estimates the extraction will follow is not known until the top is
+routed.
 
 Detailed routing (``route_cts_rework``, eight threads) was started on this database even so,
 to find the physical misses of the top. It shared the machine with the partition's detailed

@@ -23,3 +23,4 @@ place_rtl_rework_4,place,-227.3,-3945.3,-76.1,,,117806.7,83542,"fourth rework (g
 route_cts_rework,route,,,,,406 (at 10% of the first pass),,,"stopped after about 30 min on a shared machine; no routed database"
 place_rework_make,place,-124.5,-2374.6,11.5,,,117136.3,80316,"RTL of 970a3a7 through make with the routed partition views; the setup repair ended at -42.8 ps and legalization left -124.5 ps on the link register file read into list_head_done"
 cts_rtl4,cts,-228.7,-4506.8,-6.5,,,,90395,"place_rework_make through the reworked tree; the balance passes moved every sink from 477.0-600.8 to 511.6-618.3 ps (each pass later at the top end); 6,524 hold buffers"
+global_route_rtl4,global_route,-350.6,-152746.7,-153.2,0,,118496.7,91416,"cts_rtl4 through global routing with the clock nets found (2,702); core_clk 523.0 to 815.8 ps at SS on the routes parasitics, against 511.6 to 618.3 on the trees estimate"

@@ -29,7 +29,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_se
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -124.5 ps, TNS -2,374.6 ps, ideal clocks, through make with the routed partition's views (open); +0.7 ps in a repair session on the placed partition's views | runs `place_rework_make`, `place_rtl_rework_4` |
 | Top setup after the clock tree, SS | 0 at sign-off | -235.2 ps (`scan_out` in func), core_clk -96.4 ps, on the RTL before the last two rounds (open) | run `cts_rework` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -547.2 ps, hold -184.1 ps at FF, no repair at that stage (open) | run `global_route_cts_rework` |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 825.4 ps and 297.8 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_cts_rework` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 815.8 ps and 292.7 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_rtl4` |
 | Top global routing | no overflow | 0 overflow, 2,209,712 um | run `global_route_cts_rework` |
 | Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.5% top | runs `route_second`, `cts_rework` |
@@ -50,7 +50,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Partition sign-off: the whole run of `route_second` had not finished its gate-level simulation and mutants; the gate-level failure from two random starts of `route_first` was the bench's and is fixed, but no whole run on a final netlist has confirmed it yet. The partition's flat-timing check still counts unconstrained endpoints that `signoff` does not. The next make routes the partition again, with the clock nets on their layers.
 - Top placement timing: -124.5 ps through make (`place_rework_make`), on a link register file read into a retire window's done compare; +0.7 ps in the one placement of `place_rtl_rework_4`.
-- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; the stage now reads them first and has not been rerun. The clock tree and routing runs predate the last two RTL rounds.
+- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; with that fixed the reworked RTL's tree still reads 523.0 to 815.8 ps on the routes' parasitics (`global_route_rtl4`, setup -350.6 ps, hold -153.2 ps), and only a detailed route will tell which estimate holds.
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
 - Scan: every chain of both levels shifts, but the check has not yet run on final netlists of both levels.
