@@ -72,14 +72,27 @@ the shift-mode stage 550 and global routing 538, which is most of the 2,743 cell
 Sign-off
 --------
 
-A whole ``signoff run --record`` on the final database passed lock, placement, size,
-structure, design, crossings, lvs, parasitics, corners, grid, equiv, coverage, rtl,
-exceptions, clocks, constrained, sdc, bench, drc, power and ir. It failed electrical, slack and
-routing only because their pending rows (slew at FF, func and shift hold, the M1 min-area
-markers) no longer had anything under them; the rows are removed. The project's checks on the
-final netlist and parasitics: ``clock_tree.py`` and ``gray_bus_report.py`` pass, and
-``flat_timing.py`` passes setup and hold in both modes at both corners but fails on its count of
-unconstrained endpoints (7 in func, 17,543 in shift), which is still not explained.
+The first whole ``signoff run --record`` on the final database passed 22 checks and failed
+gatesim, electrical, slack, routing and record only because their pending rows (the latency
+run from random starts, slew at FF, func and shift hold, the M1 min-area markers, and the
+missing record) no longer had anything under them. With those rows removed, a second whole
+run on the same database gave::
+
+    PASS  routing      6 of 6 items passed, 1307 s
+    PASS  drc          3 of 3 items passed, 1449 s
+    PASS  ir           2 of 2 items passed, 1520 s
+    PASS  mutants      2 of 2 items passed, 1835 s
+    PASS  gatesim      20 of 20 items passed, 1866 s
+    SIGNOFF PASS rob_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``, which ``signoff run --record`` writes (setup slack
++5.5 ps, hold slack +6.9 ps, 4.37 mW, 7,549.5 um2 of cells in 11,431.9 um2 of core). The
+project's checks on the final netlist and parasitics: ``clock_tree.py`` and
+``gray_bus_report.py`` pass, and ``flat_timing.py`` passes setup and hold in both modes at
+both corners but fails on its count of unconstrained endpoints (7 in func, 17,543 in shift),
+which is still not explained. ``scan_shift.py`` shifts a pattern through all four chains of the
+final netlist (4,893, 4,892, 1,185 and 1,185 flops) with no wrong bit.
 
 This database predates commit 381c6dc, after which global routing reads the constraints first
-and routes the clock nets on their layers, so the next make routes the partition again.
+and routes the clock nets on their layers, so the next make routes the partition again and
+its sign-off has to be repeated on that database.

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_second`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS (run `route_second`), and its whole `signoff` run passes every check that finished except those whose pending rows had nothing left under them (now removed); its gate-level simulation and mutants had not finished when this README was written. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_second` (RTL of commit c043ccf, flow of commit abcfb9a).
+**Status: not signed off.** The partition is routed to GDS (run `route_second`) and its database gives SIGNOFF PASS in a whole `signoff` run (26 checks), so the partition is signed off; its figures are in `runs/signoff.csv`. That database came from the flow before commit 381c6dc, so the next make routes the partition again and its sign-off has to be repeated. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_second` (RTL of commit c043ccf, flow of commit abcfb9a).
 
 ## Targets
 
@@ -22,7 +22,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_se
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
 | Partition utilization | 58% | 59.4% placed, 66.4% routed (taps, tree and repair buffers) | run `route_second` |
 | Partition setup WNS, SS, 5% OCV | 0 at sign-off | +5.5 ps routed, extracted; `signoff` slack passes | run `route_second` |
-| Partition hold, FF | 0 at sign-off | +6.9 ps func; shift passes at every corner | run `route_second` |
+| Partition hold, FF | 0 at sign-off | +6.9 ps func; shift passes at every corner; SIGNOFF PASS | run `route_second` |
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_second` |
 | Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_second` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 152.0 ps worst bit, 15.2 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on `route_second` |
@@ -44,17 +44,16 @@ Closed:
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
 - The top's global routing: no overflow, once the fabric pin field was widened to 60.9 um with its pins on M5 and M7 in turn.
-- The partition's flow through routing, an ECO stage, extraction, GDS and its final views (`route_second`): setup, hold in both modes, slew, routing, DRC, LVS, IR drop and power pass in `signoff`, and its clock trees and Gray buses meet their limits.
+- The partition: `route_second` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses and scan chains pass the project's checks; its flat-timing check still counts unconstrained endpoints that `signoff` does not (listed).
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
-- Partition sign-off: the whole run of `route_second` had not finished its gate-level simulation and mutants; the gate-level failure from two random starts of `route_first` was the bench's and is fixed, but no whole run on a final netlist has confirmed it yet. The partition's flat-timing check still counts unconstrained endpoints that `signoff` does not. The next make routes the partition again, with the clock nets on their layers.
 - Top placement timing: -124.5 ps through make (`place_rework_make`), on a link register file read into a retire window's done compare; +0.7 ps in the one placement of `place_rtl_rework_4`.
 - Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; with that fixed the reworked RTL's tree still reads 523.0 to 815.8 ps on the routes' parasitics (`global_route_rtl4`, setup -350.6 ps, hold -153.2 ps), and only a detailed route will tell which estimate holds.
 - The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
 - `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
-- Scan: every chain of both levels shifts, but the check has not yet run on final netlists of both levels.
-- Mutants: 25 of 30 caught in the draw over all modules, against 26. Each survivor is argued equivalent at the pins in `signoff/pending`, one by a bounded proof that did not close unbounded and one by comparing every output pin cycle by cycle; `signoff` could not prove them equivalent on a design of this size.
+- Scan: the partition's four chains shift on its final netlist; the top's chains have not been shifted on a final netlist, since the top is not routed.
+- Mutants at the top: 25 of 30 caught in the draw over all modules, against 26 (the partition's pass). Each survivor is argued equivalent at the pins in `signoff/pending`, one by a bounded proof that did not close unbounded and one by comparing every output pin cycle by cycle; `signoff` could not prove them equivalent on a design of this size.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
 - RTL freeze is not declared: the top's timing after the clock tree and routing may still call for RTL changes.
