@@ -303,5 +303,15 @@ left -124.5 ps WNS and -2,374.6 ps TNS at SS::
 The worst path runs from the read port of a link register file (240 ps from its clock) through
 five wire buffers to the done compare of a retire window (``u_retire.streams[6].u_window.
 list_head_done_reg``), and the second from a partition's receive-clocked chain to its
-``scan_out`` pin (-38.6 ps). So the placement target is met in one placement and missed by
-62.5 ps in the other, and the link read path is the next one to cut in the RTL.
+``scan_out`` pin (-38.6 ps). The failing paths of this placement (``reports/place_long_paths.txt``)
+fall in two groups::
+
+    slack_ps levels  startpoint                                                 endpoint
+      -124.5     19  u_tracker.slices[0].u_link.u_macro/rdata_out[3]            u_retire.streams[6].u_window.list_head_done_reg/D
+      -120.0     19  u_tracker.slices[0].u_link.u_macro/rdata_out[3]            u_retire.streams[7].u_window.list_head_done_reg/D
+      -115.0     19  u_retire.refill_grant[3]_reg/QN                            u_retire.refill_grant[14]_reg/D
+      -108.5     17  u_retire.refill_grant[3]_reg/QN                            u_retire.refill_grant[15]_reg/D
+
+So the placement target is met in one placement and missed by 62.5 ps in the other, and the
+link read into every window's done compare and the refill grant's round robin are the next
+paths to cut in the RTL.
