@@ -113,6 +113,7 @@ module retire_unit #(
   logic [SLOT_W-1:0]        return_slot;
   logic                     return_posted;
   logic [3:0]               return_bucket;
+  logic                     return_done;
 
   for (genvar s = 0; s < 16; s++) begin : streams
     stream_window #(
@@ -146,7 +147,7 @@ module retire_unit #(
       .link_return_slot   (return_slot),
       .link_return_posted (return_posted),
       .link_return_bucket (return_bucket),
-      .link_return_done   (lookup_done),
+      .link_return_done   (return_done),
       .link_write_valid   (stream_link_write[s])
     );
   end
@@ -328,10 +329,14 @@ module retire_unit #(
   // The choice is registered, and the grant acts in the next cycle. The stream granted in
   // this cycle is left out of the choice, since its request is only now being taken. Any
   // other request stays until it is taken, so a grant always finds its request.
+  // The choice reads its own copy of the grants. refill_grant drives the sixteen windows
+  // along the strip and is placed towards them, so it stays off the one-cycle choice loop.
+  logic [15:0] refill_granted;
+
   round_robin #(
     .WIDTH (16)
   ) u_refill_round_robin (
-    .request (refill_request & ~refill_grant),
+    .request (refill_request & ~refill_granted),
     .first   (refill_round_robin),
     .found   (refill_found),
     .index   (refill_choice)
@@ -340,8 +345,10 @@ module retire_unit #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_grant <= '0;
+      refill_granted <= '0;
     end else begin
       refill_grant <= refill_found ? 16'(1) << refill_choice : '0;
+      refill_granted <= refill_found ? 16'(1) << refill_choice : '0;
     end
   end
 
@@ -368,6 +375,14 @@ module retire_unit #(
   assign link_read_row = stream_read_row[refill_stream];
 
   assign link_read_valid = |stream_link_read;
+
+  // Each stream compares its own read row with the row written, so the compare does not
+  // follow the select of the read row.
+  logic [15:0] stream_write_hit;
+
+  for (genvar s = 0; s < 16; s++) begin : write_hits
+    assign stream_write_hit[s] = (stream_read_slice[s] == link_write_slice) & (stream_read_row[s] == link_write_row);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,6 +411,11 @@ module retire_unit #(
   assign lookup_port = refill_stream[3:1];
   assign lookup_valid = return_pending;
   assign lookup_slot = return_slot;
+
+  // the done flag reaches the windows one cycle after the link word
+  always_ff @(posedge clk) begin
+    return_done <= lookup_done;
+  end
 
   always_comb begin
     link_return = '0;
@@ -450,7 +470,7 @@ module retire_unit #(
     if (!rst_n) begin
       bypass <= 1'b0;
     end else begin
-      bypass <= link_read_valid & link_write_valid & (link_read_slice == link_write_slice) & (link_read_row == link_write_row);
+      bypass <= link_read_valid & link_write_valid & stream_write_hit[refill_stream];
     end
   end
 

@@ -261,12 +261,19 @@ module stream_window #(
   end
 
   // list registers
+  // The tracker's done flag for a returned link word comes one cycle after the word, and the
+  // head takes it then. A returned head is not taken in that cycle: its refill request rises
+  // with list_head_loaded, and the grant follows the request by a cycle.
+  logic return_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_count <= '0;
       list_head_loaded <= 1'b1;
+      return_seen <= 1'b0;
     end else begin
       list_count <= list_count + COUNT_W'(to_list) - COUNT_W'(take);
+      return_seen <= link_return_valid;
       if (link_read_valid) begin
         list_head_loaded <= 1'b0;
       end else if (link_return_valid) begin
@@ -285,8 +292,8 @@ module stream_window #(
       list_head_slot <= link_return_slot;
       list_head_posted <= link_return_posted;
       list_head_bucket <= link_return_bucket;
-      list_head_done <= link_return_done | (done_valid & (done_slot == link_return_slot));
-    end else if (done_valid && done_slot == list_head_slot) begin
+      list_head_done <= done_valid & (done_slot == link_return_slot);
+    end else if ((return_seen && link_return_done) || (done_valid && done_slot == list_head_slot)) begin
       list_head_done <= 1'b1;
     end
   end
@@ -308,6 +315,7 @@ module stream_window #(
   grant_finds_request : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !refill_grant || refill_request);
   free_offer_taken : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) free_ack == free_valid);
   one_confirm_match : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) ((confirm_hit & (confirm_hit - 1'b1)) == '0));
+  done_before_take : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !return_seen || !(take || new_head || link_return_valid));
   return_only_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !link_return_valid || !list_head_loaded);
 
 endmodule
