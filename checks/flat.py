@@ -115,6 +115,8 @@ def run(args, name, script, mode, corner):
         "CHECK_JSON": str(facts.with_suffix(".json")),
         "CHECK_PATHS": str(facts.with_suffix(".paths")),
         "CHECK_FREE": str(facts.with_suffix(".free")),
+        "CHECK_BOUND": str(facts.with_suffix(".bound")),
+        "CHECK_MODE": mode,
     }
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", str(Path(__file__).parent / script)],
                     log, args.timeout, env)

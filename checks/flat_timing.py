@@ -42,7 +42,15 @@ def body():
                 report.judge(f"{mode} {corner} {check}", slack[side] >= 0,
                              f"worst {slack[side]:.1f} ps, total {tns[side]:.1f} ps")
             free = unconstrained(facts_file.with_suffix(".free"))
-            report.judge(f"{mode} {corner} constrained", not free, f"{len(free)} unconstrained endpoints {free[:4]}")
+            known = read_facts(facts_file.with_suffix(".bound"), {"bound": 2, "gate": 1, "end": 0})
+            bound = {name for name, slack in known["bound"]}
+            gates = {name for name, in known["gate"]}
+            if not (bound | gates) <= set(free):
+                fail(f"{facts_file.with_suffix('.bound')}: endpoints that check_setup did not list")
+            free = [name for name in free if name not in bound and name not in gates]
+            report.judge(f"{mode} {corner} constrained", not free,
+                         f"{len(free)} unconstrained endpoints {free[:4]}, {len(bound)} bounded by a set_max_delay "
+                         f"alone, {len(gates)} clock gate enables held by scan_en")
             report.line(f"paths: {facts_file.with_suffix('.paths')}")
     return report.finish()
 

@@ -110,6 +110,26 @@ def test_timing_slow(script, words):
     failed(timing(script, "timing_slow.v"), *words)
 
 
+# endpoints that only a set_max_delay bounds, a missing budget and a clock gate tied on
+
+def ports(netlist, constraints):
+    return check("flat_timing.py", "--level", "rob_port", "--port-netlist", CASES / netlist,
+                 "--constraints", CASES / constraints, "--work", WORK / f"{netlist}_{constraints}")
+
+
+def test_ports_bounded():
+    passed(ports("timing_ports.v", "constraints_ports"))
+
+
+def test_ports_free():
+    failed(ports("timing_ports.v", "constraints_ports_free"), "FAIL  func ss constrained",
+           "u_core_reset_sync.stage1_reg/D", "status")
+
+
+def test_gate_tied():
+    failed(ports("timing_gate_tied.v", "constraints_ports"), "FAIL  shift ss constrained", "['status']")
+
+
 # scan shift on a small partition netlist
 
 def test_scan_shift_good():
