@@ -96,7 +96,8 @@ Retirement
 
 The retire unit keeps these rules cycle by cycle. Most were fixed with the
 pipeline model, which differs in moving the head past the whole leading run of
-confirmed positions in one cycle.
+confirmed positions in one cycle and in marking a window position done one
+edge earlier.
 
 * A response is seen by the retire unit one cycle after the edge that writes
   it. A confirmation is registered once more in the retire unit (port decoded,
@@ -104,10 +105,12 @@ confirmed positions in one cycle.
   is taken from ``fab_done``. Each window registers its match, and the hazard
   filter registers the merged match again before it releases the bucket, so a
   bucket is released two edges after the window marks its entry confirmed. A
-  single-beat response marks its entry done on the edge after its input
-  register takes it and is not written to the banks. A read is done one edge
-  after the edge that writes its second beat, since the done event is
-  registered beside the slice's write queue.
+  single-beat response is not written to the banks. The tracker marks its
+  entry done on the edge after its input register takes it, and the window on
+  the edge after that, since each half of the strip registers the done event
+  again beside its windows. A read is done one edge after the edge that writes
+  its second beat, since the done event is registered beside the slice's write
+  queue.
 * A P/C entry counts as unconfirmed from its allocation to its confirmation.
   Each stream offers its oldest eligible window position, and the offers are
   registered. Each half of the strip (streams 0 to 7 and 8 to 15) chooses one
@@ -130,7 +133,9 @@ confirmed positions in one cycle.
   the cycle after that.
 * One window position is refilled per cycle from the link list, in the cycle of
   the head advance. An entry allocated in the cycle in which the last list
-  entry enters the window becomes the new list head.
+  entry enters the window becomes the new list head. A list head read from the
+  link register file takes its done flag from the tracker one cycle after the
+  link word, which is before its refill can be granted.
 * A read is started at most every second cycle over all ports, round-robin over
   the ports with at least two return credits, and only while its slice's write
   queue holds at most one beat, so that a read never meets a full queue. Any

@@ -16,6 +16,13 @@ repair_design
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# Legalizing the repair's 9,000 buffers lost 146 ps (-25.6 to -172.1 ps, place_rtl5), so the
+# legal placement is repaired once more and legalized again, which moves only the cells around
+# the second pass's changes.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # The supplies are checked after the clock tree, since a check takes eight minutes here.

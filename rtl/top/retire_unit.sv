@@ -72,12 +72,25 @@ module retire_unit #(
   output logic                       return_last
 );
 
-  // event decode
-  logic [2:0]        done_port;
-  logic [SLOT_W-1:0] done_slot;
+  // Done events reach the windows a cycle later, each half of the strip from registers of its
+  // own, since the fabric registers sit in the middle of the die. The tracker takes them at
+  // once, and a link word's done flag from the tracker covers the cycle that the windows miss.
+  logic [1:0]              half_done_valid;
+  logic [1:0][2:0]         half_done_port;
+  logic [1:0][SLOT_W-1:0]  half_done_slot;
 
-  assign done_port = pc_done_tag[SLOT_W +: 3];
-  assign done_slot = pc_done_tag[SLOT_W-1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_done_valid <= '0;
+    end else begin
+      half_done_valid <= {2{pc_done_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_done_port <= {2{pc_done_tag[SLOT_W +: 3]}};
+    half_done_slot <= {2{pc_done_tag[SLOT_W-1:0]}};
+  end
 
   // confirmations arrive from the fabric field, so they are registered here first
   logic [7:0]        confirm_port_hot;
@@ -126,8 +139,8 @@ module retire_unit #(
       .append_slot        (append_slot),
       .append_posted      (append_posted),
       .append_bucket      (append_bucket),
-      .done_valid         (pc_done_valid & (done_port == 3'(s / 2))),
-      .done_slot          (done_slot),
+      .done_valid         (half_done_valid[s / 8] & (half_done_port[s / 8] == 3'(s / 2))),
+      .done_slot          (half_done_slot[s / 8]),
       .confirm_valid      (confirm_port_hot[s / 2]),
       .confirm_slot       (confirm_slot),
       .confirm_match      (confirm_match[s]),
