@@ -681,6 +681,9 @@ handshake before it issues anything:
 The top issues its first request or acknowledgement only after it has seen
 ``fab_sync_ack`` low again and the configuration copy from the APB side has
 arrived. ``CORE_STATUS.SYNC_DONE`` is then set.
+Once the handshake has completed, and until the next core reset, the top ignores
+``fab_sync_ack``, and a stray rise of it changes nothing that the top takes or
+sends.
 
 APB interface
 -------------
@@ -788,7 +791,7 @@ All other offsets are unmapped, ``0x10C + 0x10 N`` included.
      - ``SYNC_DONE``
      - The fabric synchronization after the last core reset has completed.
    * - ``CORE_STATUS``
-     - ``[25:16]``
+     - ``[17:8]``
      - ``OUTSTANDING``
      - Allocated entries of all ports. The other bits read 0.
    * - ``PORT_STATUS``

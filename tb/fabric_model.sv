@@ -488,6 +488,7 @@ module fabric_model
           sync_state = SYNC_DONE;
         end
       end
+      SYNC_DONE: fab_sync_ack = stray_sync_ack;
       default: fab_sync_ack = 0;
     endcase
   endfunction

@@ -1408,6 +1408,11 @@ module lubina_rob_tb;
     int acked;
     int first_read;
     longint baseline;
+    longint raised;
+    longint lowered;
+    int confirmed_during;
+    int left;
+    int elapsed;
     start(0, 0);
     traffic(35, 45, 256);
     wait_cycles(400);
@@ -1466,6 +1471,32 @@ module lubina_rob_tb;
     baseline = issued_count[0] + issued_count[6];
     wait_cycles(400);
     if (issued_count[0] + issued_count[6] == baseline) fail("no traffic after the core reset");
+
+    // stray fab_sync_ack pulses while synced, with responses and confirmations still arriving
+    confirmed_during = 0;
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      raised = cycle;
+      stray_sync_ack = 1;
+      wait_cycles(20 + 15 * pulse);
+      stray_sync_ack = 0;
+      for (int id = 0; id < txn_count; id++)
+        if (txn[id].confirmed && txn[id].confirm_cycle > raised) confirmed_during++;
+      wait_cycles(60);
+    end
+    lowered = cycle;
+    if (confirmed_during == 0) fail("no confirmation arrived while fab_sync_ack was high, so the case did not arise");
+
+    // a confirmation dropped by the top would leave its entry allocated and its stream stalled
+    elapsed = 0;
+    do begin
+      wait_cycles(16);
+      elapsed += 16;
+      left = 0;
+      for (int id = 0; id < txn_count; id++)
+        if (txn[id].fate == FATE_LIVE && txn[id].framed && txn[id].framed_cycle < lowered && !complete(id)) left++;
+    end while (left > 0 && elapsed < 2000);
+    if (left > 0)
+      fail($sformatf("%0d transactions from before the stray fab_sync_ack did not complete in 2000 cycles", left));
 
     halted_retrain(2, 0);
     halted_retrain(5, 1);

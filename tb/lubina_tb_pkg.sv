@@ -148,6 +148,7 @@ package lubina_tb_pkg;
   bit stale_all = 0;
   int sync_ack_delay = 0;
   int sync_drop_delay = 0;
+  bit stray_sync_ack = 0;
 
   // reset and link state shared by the models
   bit cut_active [PORTS];
