@@ -4,7 +4,8 @@ source flow/common/reports.tcl
 
 read_physical
 read_corners {ss ff}
-read_stage eco
+# the partition's slew swaps come from its ECO stage; the top has none and ends at routing
+read_stage [dict get {rob_port eco lubina_rob route} $design]
 set_flow_layers
 
 # fill every gap in the rows
