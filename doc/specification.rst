@@ -902,6 +902,14 @@ channel. The 0 ps hold budgets on both sides leave the clock skew between a
 partition register and a top register to the minimum clock-to-output delay of
 the launching register. The top's timing and the flat timing check judge both.
 
+In ``func`` the scan outputs carry no data, but they stay timed so that no
+endpoint is left without a constraint. Each ``scan_out`` has an output delay of
+half the period of its chain's clock at both levels: 625 ps on ``core_clk`` and
+499.85 ps on a receive clock (the top's ``apb_clk`` chain keeps 625 ps). A
+receive chain's last register and the partition's output buffer take about
+320 ps to the partition pin, so the wire from the partition to the top's north
+edge has the rest of the 470 ps.
+
 At the top, ``fab_req_ready`` and ``fab_ack_ready`` are used in the cycle in
 which they arrive (interface document, Fabric interface), so their logic must
 fit in the 587.5 ps left after the 625 ps input delay and the setup

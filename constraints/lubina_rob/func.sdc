@@ -101,15 +101,17 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# scan outputs, which nothing samples outside shift, each on its own chain's clock with the
-# fabric ports' budget
+# scan outputs, which nothing samples outside shift, each on its own chain's clock with half
+# that clock's period, as at the partition's own pins: 625 ps on core_clk, 499.85 ps on a
+# receive clock
 foreach port $ports {
   set base [expr {4 * $port}]
-  set chains [list [list $core $base] [list $core [expr {$base + 1}]] \
-    [list "-clock p${port}_rx_a_clk" [expr {$base + 2}]] [list "-clock p${port}_rx_b_clk" [expr {$base + 3}]]]
+  set chains [list [list $core $base 625] [list $core [expr {$base + 1}] 625] \
+    [list "-clock p${port}_rx_a_clk" [expr {$base + 2}] 499.85] \
+    [list "-clock p${port}_rx_b_clk" [expr {$base + 3}] 499.85]]
   foreach chain $chains {
-    lassign $chain clock bit
-    set_output_delay {*}$clock -max 625 [get_ports "scan_out\[$bit\]"]
+    lassign $chain clock bit budget
+    set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$bit\]"]
   }
 }

@@ -7,13 +7,25 @@ read_stage global_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set route_arguments [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+
+# A first pass may stop the router after a given number of its rounds (FLOW_ROUTE_ITERATIONS),
+# to reach a GDS and a whole sign-off run early. Such a database keeps the router's
+# violations, gets no antenna repair and is never signed off.
+set first_pass [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] && $::env(FLOW_ROUTE_ITERATIONS) ne ""}]
+if {$first_pass} {
+  lappend route_arguments -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)
+  puts "route: first pass, the router stops after $::env(FLOW_ROUTE_ITERATIONS) rounds"
+}
 detailed_route {*}$route_arguments
 
 # antennas, as after global routing
 set rounds 0
-while {[check_antennas -report_file $reports/route_antennas.txt] && [incr rounds] <= 3} {
+while {!$first_pass && [check_antennas -report_file $reports/route_antennas.txt] && [incr rounds] <= 3} {
   repair_antennas
   detailed_route {*}$route_arguments
+}
+if {$first_pass} {
+  check_antennas -report_file $reports/route_antennas.txt
 }
 
 # the router's own count of what it left

@@ -117,11 +117,14 @@ $(TOP)/global_route.stamp: $(TOP_GLOBAL_ROUTE_IN) FORCE
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/global_route.tcl $(LOG)
 
+# ROUTE_ITERATIONS, if given, stops the router early for a first pass (see the stage)
+ROUTE_ITERATIONS ?=
 $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
-	@$(STAMP) $@ --text "$(ROUTE_THREADS)" $(TOP_ROUTE_IN)
+	@$(STAMP) $@ --text "$(ROUTE_THREADS) $(ROUTE_ITERATIONS)" $(TOP_ROUTE_IN)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
-	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(TIMED) $(OPENROAD_ROUTE) flow/common/route.tcl $(LOG)
+	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_ROUTE) \
+	  flow/common/route.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE

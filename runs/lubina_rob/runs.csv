@@ -24,3 +24,7 @@ route_cts_rework,route,,,,,406 (at 10% of the first pass),,,"stopped after about
 place_rework_make,place,-124.5,-2374.6,11.5,,,117136.3,80316,"RTL of 970a3a7 through make with the routed partition views; the setup repair ended at -42.8 ps and legalization left -124.5 ps on the link register file read into list_head_done"
 cts_rtl4,cts,-228.7,-4506.8,-6.5,,,,90395,"place_rework_make through the reworked tree; the balance passes moved every sink from 477.0-600.8 to 511.6-618.3 ps (each pass later at the top end); 6,524 hold buffers"
 global_route_rtl4,global_route,-350.6,-152746.7,-153.2,0,,118496.7,91416,"cts_rtl4 through global routing with the clock nets found (2,702); core_clk 523.0 to 815.8 ps at SS on the routes parasitics, against 511.6 to 618.3 on the trees estimate"
+route_rtl4,route,,,,,"35,828 (router, end of its first pass)",,,"global_route_rtl4 through detailed routing at 8 threads: pin access 6.5 min, first pass 1:38:48 with a peak of 30.4 GB, 35,828 violations left; the run ended in its second pass when its machine was shut down, so there is no routed database"
+place_rtl5,place,-172.1,-12922.7,11.6,,,,80923,"RTL of 5f8dca7 through make with the routed partition views of route_second; repair_design added 9,351 buffers, repair_timing took -282.7 to -25.6 ps, and legalization lost 146.5 ps on the fabric done tag into a retire window's list_head_done across half the die"
+cts_rtl5,cts,-233.7,-3456.2,-25.0,,,,90629,"place_rtl5 through the clock tree; every core_clk sink 540.5 to 633.0 ps at SS on the tree's estimate (the partitions' pins about 436 ps, plus 135 to 196 ps inside the routed partition), so insertion is over 600 ps; the shift-mode hold stage was stopped for memory"
+place_rtl6,place,,,,,,,,"RTL of 1bc1289 through make with the views of route_second: repair_design added 10,357 buffers and repair_timing began at -909.9 ps on the read retirement's select_row register; the run ended with its machine before the repair finished"
