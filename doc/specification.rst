@@ -905,7 +905,7 @@ the launching register. The top's timing and the flat timing check judge both.
 In ``func`` the scan outputs carry no data, but they stay timed so that no
 endpoint is left without a constraint. Each ``scan_out`` has an output delay of
 half the period of its chain's clock at both levels: 625 ps on ``core_clk`` and
-499.85 ps on a receive clock (the top's ``apb_clk`` chain keeps 625 ps). A
+499.85 ps on a receive clock and 5 ns on ``apb_clk`` (the top's chain 34). A
 receive chain's last register and the partition's output buffer take about
 320 ps to the partition pin, so the wire from the partition to the top's north
 edge has the rest of the 470 ps.

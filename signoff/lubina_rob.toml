@@ -42,11 +42,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# scan outputs in func, each on its own chain's clock with the fabric ports' budget
+# scan outputs in func, each on its own chain's clock with half that clock's period
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_pct = [0.0, 50.0]
 
 # scan
 [[inserted]]

@@ -103,7 +103,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan outputs, which nothing samples outside shift, each on its own chain's clock with half
 # that clock's period, as at the partition's own pins: 625 ps on core_clk, 499.85 ps on a
-# receive clock
+# receive clock, 5 ns on apb_clk
 foreach port $ports {
   set base [expr {4 * $port}]
   set chains [list [list $core $base 625] [list $core [expr {$base + 1}] 625] \
@@ -117,7 +117,7 @@ foreach port $ports {
 }
 set_output_delay {*}$core -max 625 [get_ports {scan_out[32] scan_out[33]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[32] scan_out[33]}]
-set_output_delay {*}$apb -max 625 [get_ports {scan_out[34]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[34]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[34]}]
 
 # func: core_rst_n reaches the first stage of its synchronizer in each domain within one period

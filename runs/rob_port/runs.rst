@@ -60,7 +60,20 @@ sign-off deck's result.
      - 7,550
      - 66.4
 
+   * - `route_third`_
+     - c043ccf
+     - GDS, whole sign-off
+     - +5.5
+     - 0
+     - +6.9
+     - 0
+     - 0, deck passes
+     - 43,374
+     - 7,550
+     - 66.4
+
 .. _place_first: place_first.rst
 .. _route_first: route_first.rst
 .. _route_second: route_second.rst
+.. _route_third: route_third.rst
 .. _route_probe: route_probe.rst
