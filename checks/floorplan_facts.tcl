@@ -24,7 +24,7 @@ namespace eval flow {
   source [file join [file dirname $::env(CHECK_SETTINGS)] .. common platform.tcl]
   source $::env(CHECK_SETTINGS)
 }
-foreach name {utilization signal_layers clock_layers scan_chains macro_halo partition_halo} {
+foreach name {utilization signal_layers clock_layers scan_chains macro_halo} {
   if {[info exists flow::$name]} {
     puts $out "setting $name [join [set flow::$name]]"
   }
@@ -159,8 +159,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set outline [$inst getBBox]
-  set partition [expr {[info exists flow::partition] && [$master getName] eq $flow::partition}]
-  set wanted [expr {int(round(1000 * ($partition ? $flow::partition_halo : $flow::macro_halo)))}]
+  # the flow keeps the same halo of rows around the partitions and the memories
+  set wanted [expr {int(round(1000 * $flow::macro_halo))}]
   set halo [$inst getHalo]
   set sides [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
   lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] x0 y0 x1 y1

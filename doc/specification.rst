@@ -305,7 +305,10 @@ and APB registers 900.
 
 The partition's synthesized cells take 5,672 um2, and 6,558 um2 once the scan
 flops are in. At the partition utilization of 58% its outline is 108.54 um
-square (First placement of rob_port).
+square (First placement of rob_port). The RTL of the timing rework gives
+6,564.7 um2 with the scan flops in, so the floorplan stage sizes the core at
+106.92 um and the outline at 109.08 um square (runs route_second and
+route_third), which the top's floorplan takes from the partition's abstract.
 
 Macros
 ~~~~~~
@@ -612,7 +615,8 @@ port shows during and after it, are specified in the interface document
 Floorplan
 ---------
 
-The die is a strip of 1,000.9 by 243.0 um (4.12 to 1). It follows the
+The die is a strip of 1,004.4 by 243.0 um (4.13 to 1; 1,000.9 um with the
+108.54 um partitions of the first route). It follows the
 partition's abstract (Floorplan of the top from the partition's abstract), a
 38.88 um band between the partition row and the memories (run
 ``place_band_38``) and the 60.9 um fabric pin field. The eight partitions sit in a row along the south edge, ports 0 to 3
@@ -627,7 +631,7 @@ west and 4 to 7 east of the fabric pin field, each opposite its PHY adapter.
      - Size
    * - Partitions ``u_port0`` to ``u_port7``
      - South edge, west to east, 4.32 um above it
-     - 108.54 x 108.54 um
+     - 109.08 x 109.08 um
    * - Channels
      - Between partitions, and between a partition and the die edge
      - About 5 um (at most 10 um)

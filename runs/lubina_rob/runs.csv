@@ -28,3 +28,7 @@ route_rtl4,route,,,,,"35,828 (router, end of its first pass)",,,"global_route_rt
 place_rtl5,place,-172.1,-12922.7,11.6,,,,80923,"RTL of 5f8dca7 through make with the routed partition views of route_second; repair_design added 9,351 buffers, repair_timing took -282.7 to -25.6 ps, and legalization lost 146.5 ps on the fabric done tag into a retire window's list_head_done across half the die"
 cts_rtl5,cts,-233.7,-3456.2,-25.0,,,,90629,"place_rtl5 through the clock tree; every core_clk sink 540.5 to 633.0 ps at SS on the tree's estimate (the partitions' pins about 436 ps, plus 135 to 196 ps inside the routed partition), so insertion is over 600 ps; the shift-mode hold stage was stopped for memory"
 place_rtl6,place,,,,,,,,"RTL of 1bc1289 through make with the views of route_second: repair_design added 10,357 buffers and repair_timing began at -909.9 ps on the read retirement's select_row register; the run ended with its machine before the repair finished"
+place_tree_views_1,place,-72.4,-898.8,6.4,,,118429.9,81994,"RTL of 1bc1289 through make with the partition's views from its shift-mode database (route_third's chain); core_clk -11.3 ps after the two setup repairs (the read retirement's select began at -909.9 ps); every endpoint past -62 ps was a receive chain's scan_out in func against the 625 ps then in the SDC"
+place_tree_views_2,place,-24.6,-164.9,6.4,,,118431.4,82007,"place_tree_views_1 with each receive chain's scan_out at half its clock's period (61c5307); worst path the tracker's read_done into the read retirement's select_row, the receive chains' scan_out pass with 10.0 ps or more"
+cts_tree_views,cts,-158.8,-2084.7,-27.6,,,119918.8,93502,"place_tree_views_2 through the clock tree: every core_clk sink 580.0 to 671.8 ps at SS on the stage's M5 estimate (partition pins 468.2 to 471.7 ps behind four balance buffers at the trunk's root; latest sinks the result store's gated registers); core_clk setup -16.8 ps, the rest the receive chains' scan_out in func; 7,270 hold buffers"
+global_route_tree_views,global_route,-293.3,-114363.9,-104.0,0,,120005.4,94690,"cts_tree_views and 1,188 shift-mode hold buffers through global routing, 2,508,158 um; core_clk 538.4 to 799.6 ps over the top's registers on the routes' parasitics; no repair at this stage"
