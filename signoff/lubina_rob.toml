@@ -58,19 +58,26 @@ reason = "scan flops are swapped in and their chains stitched by the flow after 
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+from = ["u_apb_regs.request_reg", "u_apb_regs.acknowledge_reg"]
 modes = ["func"]
 reason = "request and acknowledge of the APB to core handshake, each a level held until answered"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.config_hold*", "u_apb_regs.request_read", "u_apb_regs.request_index*", "u_apb_regs.response*"]
+from = ["u_apb_regs.config_hold*", "u_apb_regs.request_read_reg", "u_apb_regs.request_index*", "u_apb_regs.response*"]
 modes = ["func"]
 reason = "held stable while the request or acknowledge that qualifies them is open"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "p*_rx_a_rst_n", "p*_rx_b_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.rx_a_rst_n", "u_port*.rx_b_rst_n"]
+modes = ["func"]
+reason = "each partition takes its resets at its pins into two-stage synchronizers of its own, which the partition's sign-off checks as reset crossings"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n", "p*_rx_a_rst_n", "p*_rx_b_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset enters every domain that needs it through its own two-stage synchronizer"
 
@@ -78,3 +85,10 @@ reason = "each reset enters every domain that needs it through its own two-stage
 scheme = "static"
 from = ["scan_mode"]
 reason = "fixed in each mode"
+
+# The fabric returns the tag of the request, which the issue stage drives as {port, slot}
+# zero-extended to ten bits: at 48 entries per port bit 9 is always 0 and nothing reads it.
+[[allow]]
+what = "unread_input"
+names = ["fab_done_tag[9]", "fab_rsp_tag[9]"]
+reason = "bit 9 of a returned tag is 0 at 48 entries per port; the ten bits serve up to 96 entries"

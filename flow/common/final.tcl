@@ -14,6 +14,19 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# A net that bears an instance's name (the top's trunk repeaters and fanout trees name both
+# alike) stops a Verilog reader, and a parasitics reader takes its nodes for that instance's
+# pins, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # The extraction drops the router's patches, so the database and the DEF are written first.
 save_stage final
 write_def $build/final.def

@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_second`). The top after its clock tree and global routing (run `global_route_cts_rework`) is in `runs/lubina_rob/global_route_layout.png`.
+The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, and after its first routing pass in `runs/lubina_rob/route_layout.png`.
 
-**Status: not signed off.** The partition is routed to GDS (run `route_second`) and its database gives SIGNOFF PASS in a whole `signoff` run (26 checks), so the partition is signed off; its figures are in `runs/signoff.csv`. That database came from the flow before commit 381c6dc, so the next make routes the partition again and its sign-off has to be repeated. The top's RTL met the placement target in one placement after a setup repair (`place_rtl_rework_4`) but misses it by 62.5 ps through make (`place_rework_make`). The top's clock tree meets its limits at SS on the stage's own estimate (`cts_rework`), but not at FF (105.6 ps of skew) nor on the parasitics of the routes, and the top's global routing has no overflow (`global_route_cts_rework`); the top has no finished detailed routing, GDS or whole sign-off run yet. The bench figures come from commit 970a3a7 (the RTL of this README), the top's placement figure from `place_rtl_rework_4` on the same RTL, the top's clock tree and routing figures from runs on the RTL before its last two rounds (commit e3da1e3) with the flow of commits d151d09 and abcfb9a, and the partition's layout figures from `route_second` (RTL of commit c043ccf, flow of commit abcfb9a).
+**Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`. The top meets its placement target through make (-24.6 ps, `place_tree_views_2`) and has been taken once to GDS (`route_first_pass`), but that first pass is not clean: the detailed router was stopped after two rounds with 3,356 violations, the core_clk tree reads 815.0 ps of insertion and 276.0 ps of skew flat on the extracted parasitics, and the top misses setup by 393.4 ps and hold by 130.7 ps there. Its whole `signoff` run is recorded in `runs/lubina_rob/first_pass.rst` and its misses in `signoff/pending`. The bench, coverage and mutant figures come from commit a7f5611 in CI (the RTL of commit 1bc1289, which is this README's RTL); the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since, flow of commit a7f5611); the top's from the runs of `runs/lubina_rob/first_pass.rst` (RTL of commit 1bc1289, constraints and flow of commits 61c5307 to this one, as that record says).
 
 ## Targets
 
@@ -16,47 +16,50 @@ The picture shows one `rob_port` partition after detailed routing (run `route_se
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 25 of 30 (open) | `signoff --only mutants` at the top, in CI |
+| Bench mutants, all modules | 26 of 30 caught | 26 of 30 | `signoff --only mutants` at the top, in CI |
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 | `signoff --only mutants` at the top, in CI |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.4% placed, 66.4% routed (taps, tree and repair buffers) | run `route_second` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +5.5 ps routed, extracted; `signoff` slack passes | run `route_second` |
-| Partition hold, FF | 0 at sign-off | +6.9 ps func; shift passes at every corner; SIGNOFF PASS | run `route_second` |
-| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_second` |
-| Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_second` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | partition alone: 152.0 ps worst bit, 15.2 ps spread; eight instances not yet measured | `checks/gray_bus_report.py` on `route_second` |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -124.5 ps, TNS -2,374.6 ps, ideal clocks, through make with the routed partition's views (open); +0.7 ps in a repair session on the placed partition's views | runs `place_rework_make`, `place_rtl_rework_4` |
-| Top setup after the clock tree, SS | 0 at sign-off | -235.2 ps (`scan_out` in func), core_clk -96.4 ps, on the RTL before the last two rounds (open) | run `cts_rework` |
-| Top timing on the routes' parasitics | 0 at sign-off | setup -547.2 ps, hold -184.1 ps at FF, no repair at that stage (open) | run `global_route_cts_rework` |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 598.3 ps and 92.6 ps at SS on the tree's estimate, 105.6 ps skew at FF; 815.8 ps and 292.7 ps on the routes' parasitics (open) | runs `cts_rework`, `global_route_rtl4` |
-| Top global routing | no overflow | 0 overflow, 2,209,712 um | run `global_route_cts_rework` |
+| Partition utilization | 58% | 59.4% placed, 66.4% routed (taps, tree and repair buffers) | run `route_third` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +5.5 ps routed, extracted; `signoff` slack passes | run `route_third` |
+| Partition hold, FF | 0 at sign-off | +6.9 ps func and shift; SIGNOFF PASS | run `route_third` |
+| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_third` |
+| Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_third` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -24.6 ps, TNS -164.9 ps, ideal clocks, through make | run `place_tree_views_2` |
+| Top setup and hold after the clock tree | 0 at sign-off | setup -158.8 ps (receive chains' `scan_out` in func), core_clk -16.8 ps; hold -27.6 ps at FF (open) | run `cts_tree_views` |
+| Top timing on the routes' parasitics | 0 at sign-off | setup -393.4 ps (TNS -154,604.5 ps), hold -130.7 ps at FF; no repair after routing yet (open) | run `route_first_pass`, final stage |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 815.0 ps and 276.0 ps at SS, 599.8 ps and 271.3 ps at FF, flat on the extracted parasitics; 580.0 to 671.8 ps on the tree stage's estimate (open) | `checks/clock_tree.py` on `route_first_pass`; run `cts_tree_views` |
+| Top global routing | no overflow | 0 overflow, 2,508,158 um | run `global_route_tree_views` |
+| Top detailed routing and GDS | clean | first pass of two router rounds: 3,356 violations left; GDS written, not clean (open) | run `route_first_pass` |
 | Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
-| SLVT share | at most 25% of cells | 3.9% partition, 3.5% top | runs `route_second`, `cts_rework` |
-| Cells, partition | 24,000 estimated | 43,374 routed | run `route_second` |
-| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 66,657 in the flow's synthesis, buffers and ties included (open) | run `place_rtl_rework_4` |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; top not yet measured | `signoff` on `route_second` |
+| SLVT share | at most 25% of cells | 3.9% partition, 4.7% top | runs `route_third`, `global_route_tree_views` |
+| Cells, partition | 24,000 estimated | 43,374 routed | run `route_third` |
+| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 67,022 in the flow's synthesis, buffers and ties included; 94,690 after the trees and hold repair (open) | run `place_tree_views_2`, `global_route_tree_views` |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; the top's drop check was still running | `signoff` |
 
 ## What is closed and what is open
 
 Closed:
 - The specification, the interface, the review table (three reviews) and the integration notes in `doc/`.
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
-- The RTL of both levels and the self-checking testbench: all ten runs pass at both levels, and coverage is above 99% at both and runs in CI.
-- The top's global routing: no overflow, once the fabric pin field was widened to 60.9 um with its pins on M5 and M7 in turn.
-- The partition: `route_second` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses and scan chains pass the project's checks; its flat-timing check still counts unconstrained endpoints that `signoff` does not (listed).
+- The RTL of both levels and the self-checking testbench: all runs pass at both levels (31 at the top, 16 at the partition), coverage is above 99% at both, and the top's mutants reach both bars (26 of 30, 18 of 20 in control); all of it runs in CI.
+- The partition: `route_third` (the flow of this README's commit) gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
+- The top's placement through make meets its target (-24.6 ps, `place_tree_views_2`), and its global routing has no overflow.
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
-- Top placement timing: -124.5 ps through make (`place_rework_make`), on a link register file read into a retire window's done compare; +0.7 ps in the one placement of `place_rtl_rework_4`.
-- Top timing after the clock tree: on the parasitics of the routes the tree loses its balance (core_clk 527.6 to 825.4 ps at SS) and the top misses setup by 547.2 ps and hold by 184.1 ps. The routing stage had read its constraints after the router, which then found no clock net and put the tree mostly on M2 and M3; with that fixed the reworked RTL's tree still reads 523.0 to 815.8 ps on the routes' parasitics (`global_route_rtl4`, setup -350.6 ps, hold -153.2 ps), and only a detailed route will tell which estimate holds.
-- The top has no detailed routing, GDS, whole sign-off run, flat timing across the hierarchy or Gray-bus report over all eight instances.
-- `scan_out[4N+2]` and `scan_out[4N+3]` miss their func output budget by up to 235.2 ps: the partition's receive clock to `scan_out` arc and the wire to the north edge.
-- Scan: the partition's four chains shift on its final netlist; the top's chains have not been shifted on a final netlist, since the top is not routed.
-- Mutants at the top: 25 of 30 caught in the draw over all modules, against 26 (the partition's pass). Each survivor is argued equivalent at the pins in `signoff/pending`, one by a bounded proof that did not close unbounded and one by comparing every output pin cycle by cycle; `signoff` could not prove them equivalent on a design of this size.
+- Top routing: the first pass stopped the detailed router after two rounds with 3,356 violations (`route_first_pass`), so the top's GDS is not clean; the second round removed nine in ten of the first's, and a converged route has not been run.
+- Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (580.0 to 671.8 ps), which came out 80 to 140 ps short; on that estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk to the partitions.
+- Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
+- `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
+- The top's final netlist differs from its RTL in `signoff`'s rtl check: the registered completion header's constant bits, which synthesis ties off, and 8 arbiter row registers whose difference is not yet explained.
+- The core reset synchronizer's first stage feeds the second stage of every region copy, which `signoff`'s crossing scheme does not allow.
+- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation and mutants pass, and size, structure, crossings and rtl fail (structure passes with the configuration's corrected entries in a run of its own); its timing, routing, grid, power, drop, DRC and LVS checks were still running.
+- The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
-- The cell counts are over the statement of work's estimates at both levels. Nothing was padded or cut to reach a count.
-- RTL freeze is not declared: the top's timing after the clock tree and routing may still call for RTL changes.
+- The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
+- RTL freeze is not declared: V5, the completion header's constant registers, the arbiter's row registers and the reset synchronizer's copies call for RTL changes.
 
 ## Layout of the repository
 
@@ -86,3 +89,5 @@ The test command, which continuous integration runs:
 It runs `signoff` on both levels for the lock, design, bench and coverage checks (with mutants at the top), the four-state reset simulation, takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
 
 `make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration).
+
+`make lubina_rob-gds` takes the top to GDS. `TOP`, `PARTITION_VIEWS` and `PARTITION_GDS` put the top in another build folder and read the partition from a copy; `lubina_rob-partition-views` writes the partition's views with its clock tree from its shift-mode database, which the top's clock tree needs before the partition is routed. `ROUTE_ITERATIONS=N` stops the top's detailed router after its first rounds, for a first pass to GDS that is never signed off; `ROUTE_THREADS` sets the router's threads. The runs of `runs/lubina_rob/first_pass.rst` used `ROUTE_THREADS=12 ROUTE_ITERATIONS=1`.
