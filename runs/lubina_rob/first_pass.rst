@@ -161,10 +161,12 @@ checks that the second run had finished::
   resets inside, which its own sign-off checks), the logic run leaves one miss: the first
   stage of the core reset synchronizer feeds the second stage of every region copy, where the
   synchroniser scheme allows one flip-flop (pending).
-- rtl: 22 registers of the RTL have no partner in the netlist, the return crossbar's
-  completion header bits 0, 1, 3, 16 and 17, which are constants that synthesis ties off; the
-  partitions' ``ret_hdr[1]`` and ``ret_hdr[3]`` inputs then differ from the RTL's unknown
-  power-up values in the random runs. Eight arbiter registers (bits 4 to 6 of the pairs'
-  ``row``) have next states that differ from the RTL and that no such register reaches; not
-  yet explained. Listing the header registers under ``[[retimed]]`` did not clear the first
-  part and was taken out again (pending).
+- rtl: 22 registers of the RTL have no partner in the netlist. They only ever load
+  constants, so synthesis ties them off, while in the RTL they hold an unknown value until
+  their first load: the return crossbar's completion header bits 0, 1, 3, 16 and 17 (the
+  netlist has no register for them), and the port number in bits 4 to 6 of each arbiter
+  ``transaction_row`` (the netlist has bit 3 of each and none of bits 4 to 6). Through them
+  the partitions' ``ret_hdr[1]`` and ``ret_hdr[3]`` inputs and eight arbiter registers (bits
+  4 to 6 of the pairs' ``row``) differ from the RTL in the random runs. Listing the header
+  registers under ``[[retimed]]`` did not clear it and was taken out again (pending); the
+  fix in view is RTL that drives the constant fields without a register.

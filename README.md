@@ -53,13 +53,13 @@ Open (each stands in `signoff/pending` with its figure):
 - Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (580.0 to 671.8 ps), which came out 80 to 140 ps short; on that estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk to the partitions.
 - Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
-- The top's final netlist differs from its RTL in `signoff`'s rtl check: the registered completion header's constant bits, which synthesis ties off, and 8 arbiter row registers whose difference is not yet explained.
+- The top's final netlist differs from its RTL in `signoff`'s rtl check: registers that only ever load constants (the completion header's fixed fields, the port number in the arbiter's row registers) are tied off by synthesis but power up unknown in the RTL.
 - The core reset synchronizer's first stage feeds the second stage of every region copy, which `signoff`'s crossing scheme does not allow.
 - The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation and mutants pass, and size, structure, crossings and rtl fail (structure passes with the configuration's corrected entries in a run of its own); its timing, routing, grid, power, drop, DRC and LVS checks were still running.
 - The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
-- RTL freeze is not declared: V5, the completion header's constant registers, the arbiter's row registers and the reset synchronizer's copies call for RTL changes.
+- RTL freeze is not declared: V5, the registers that hold constants and the reset synchronizer's copies call for RTL changes.
 
 ## Layout of the repository
 
