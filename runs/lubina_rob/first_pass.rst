@@ -129,6 +129,45 @@ The project's checks on the final netlists of both levels and their parasitics:
   (before the renaming; the renaming changes no connection).
 - ``floorplan_targets.py`` at the top fails 59 items (see the pending list).
 
+Where the clock tree's time goes, from the flat check's arrivals at SS (its ``.facts`` file)
+grouped by block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+   * - Top registers (retire, free lists, arbiter, tracker, store, fabric, others)
+     - 14,877 with the memories
+     - 539.0
+     - 753.5
+     - 576 to 677 by block
+   * - ``u_port0``
+     - 9,785
+     - 688.6
+     - 746.9
+     - 727.4
+   * - ``u_port3``
+     - 9,785
+     - 713.2
+     - 771.5
+     - 752.1
+   * - ``u_port4``
+     - 9,785
+     - 756.7
+     - 815.0
+     - 795.6
+
+The partition alone puts its registers 176.8 to 233.3 ps behind its clock port, so the trunk
+delivers the clock to the partition pins at about 510 ps (``u_port0``) to 580 ps
+(``u_port4``), where the stage's estimate had 468.2 to 471.7 ps for all eight: on the routed
+wires the trunk is 40 to 110 ps slower than its estimate and no longer balanced between its
+branches, the east branches (``u_port4`` to ``u_port7``) being the slowest. The tree's own
+balance has to be judged on routed parasitics, or the trunk routed on known layers.
+
 Sign-off
 --------
 
