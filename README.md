@@ -44,13 +44,13 @@ Closed:
 - The specification, the interface, the review table (three reviews) and the integration notes in `doc/`.
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all runs pass at both levels (31 at the top, 16 at the partition), coverage is above 99% at both, and the top's mutants reach both bars (26 of 30, 18 of 20 in control); all of it runs in CI.
-- The partition: `route_third` (the flow of this README's commit) gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
+- The partition: `route_third` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
 - The top's placement through make meets its target (-24.6 ps, `place_tree_views_2`), and its global routing has no overflow.
 - The four-state reset simulation runs in CI and passes.
 
 Open (each stands in `signoff/pending` with its figure):
 - Top routing: the first pass stopped the detailed router after two rounds with 3,356 violations (`route_first_pass`), so the top's GDS is not clean; the second round removed nine in ten of the first's, and a converged route has not been run.
-- Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (580.0 to 671.8 ps), which came out 80 to 140 ps short; on that estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk to the partitions.
+- Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (every sink 580.0 to 671.8 ps); on the routed wires the trunk reaches the partitions 40 to 110 ps later than that estimate and no longer balanced between its branches. On the estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk.
 - Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
 - The top's final netlist differs from its RTL in `signoff`'s rtl check: registers that only ever load constants (the completion header's fixed fields, the port number in the arbiter's row registers) are tied off by synthesis but power up unknown in the RTL.
