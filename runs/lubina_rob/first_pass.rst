@@ -170,9 +170,10 @@ balance has to be judged on routed parasitics, or the trunk routed on known laye
 
 The routed DEF shows why: the trunk's 28 nets, each a 70 um hop between repeaters plus its
 branches, run mostly on M4 (400 of their 1,058 segments), with 195 on M3 and 161 on M2, and
-only 44 on M6 and M7; their routed lengths are 60 to 180 um, and the east branches
-(``core_trunk_4_1``, ``core_trunk_7_1``) climb down to M3 and M2 for tens of segments. The
-stage's estimate takes every clock wire as straight M5.
+only 44 on M6 and M7; their routed lengths are 60 to 180 um, and two hops
+(``core_trunk_4_1`` towards ``u_port2`` and ``u_port3``, ``core_trunk_7_1`` towards ``u_port6``
+and ``u_port7``) run for tens of segments on M3 and M2. The stage's estimate takes every clock
+wire as straight M5.
 
 Sign-off
 --------
