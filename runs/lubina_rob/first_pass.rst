@@ -216,3 +216,29 @@ checks that the second run had finished::
   4 to 6 of the pairs' ``row``) differ from the RTL in the random runs. Listing the header
   registers under ``[[retimed]]`` did not clear it and was taken out again (pending); the
   fix in view is RTL that drives the constant fields without a register.
+
+The layout and timing checks of the same run that had finished at 13:00 (the run was still
+in its shift-mode constraint audit, routing, drop and clock checks then)::
+
+    PASS  power        20 of 20 items passed, 2102 s
+    FAIL  lvs          6 of 7 items passed, 2511 s
+    PASS  grid         7 of 7 items passed, 3558 s
+    FAIL  drc          3 of 10 items passed, 4092 s
+    PASS  parasitics   3 of 3 items passed, 4999 s
+    FAIL  electrical   0 of 13 items passed, 4999 s
+    FAIL  slack        27 of 36 items passed, 5002 s
+    PASS  corners      11 of 11 items passed, 5002 s
+    PASS  macros       15 of 15 items passed, 5011 s
+
+- lvs: 258 shorts, where the router left 293 after its two rounds. The memories are taken
+  as their LEF pins and the partition as its pins.
+- drc: the deck ran on 505 of the die's 2,525 windows and found 113 markers of seven spacing
+  rules on M4 to M6 and V4, V5, at the router's leftovers.
+- electrical: 2,356 pins over the slew limit at SS (589 at FF); the worst, 40 ns, are the
+  partitions' ``ret_hdr[1]`` and ``ret_hdr[3]`` pins, which a single tie cell drives across
+  the die since synthesis tied the constant header registers off.
+- slack: setup -393.4 ps at SS (1,600 of 35,074 endpoints), output setup -184.5 ps (23
+  ``scan_out`` endpoints in func), hold -129.6 ps at FF in func (3,283 endpoints) and
+  -134.7 ps at FF in shift (``scan_in`` into the partitions' chains). The sign-off times the
+  partitions by their Liberty views, not flat.
+
