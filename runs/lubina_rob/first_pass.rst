@@ -242,3 +242,5 @@ in its shift-mode constraint audit, routing, drop and clock checks then)::
   -134.7 ps at FF in shift (``scan_in`` into the partitions' chains). The sign-off times the
   partitions by their Liberty views, not flat.
 
+The drop check passed later in the same run (``PASS  ir  2 of 2 items passed, 7810 s``;
+static, with ideal supplies at the 93 M9 pin shapes of each rail).

@@ -36,7 +36,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | SLVT share | at most 25% of cells | 3.9% partition, 4.7% top | runs `route_third`, `global_route_tree_views` |
 | Cells, partition | 24,000 estimated | 43,374 routed | run `route_third` |
 | Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 67,022 in the flow's synthesis, buffers and ties included; 94,690 after the trees and hold repair (open) | run `place_tree_views_2`, `global_route_tree_views` |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes in `signoff`; the top's drop check had not finished when this README was written | `signoff` |
+| Static IR drop | 0.5% partition, 2.0% top | both pass in `signoff` (the top's with ideal supplies at its 93 M9 pin shapes of each rail, on the first pass) | `signoff` on `route_third` and `route_first_pass` |
 
 ## What is closed and what is open
 
@@ -55,7 +55,7 @@ Open (each stands in `signoff/pending` with its figure):
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
 - The top's final netlist differs from its RTL in `signoff`'s rtl check: registers that only ever load constants (the completion header's fixed fields, the port number in the arbiter's row registers) are tied off by synthesis but power up unknown in the RTL.
 - The core reset synchronizer's first stage feeds the second stage of every region copy, which `signoff`'s crossing scheme does not allow.
-- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners and macros pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); its routing, drop, clock and constraint checks were still running.
+- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros and drop pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); its routing, clock and constraint checks were still running.
 - The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
