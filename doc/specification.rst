@@ -570,13 +570,13 @@ Each clock domain has its own active-low reset input (``core_rst_n``,
 ``apb_rst_n``, ``pN_rx_a_rst_n``, ``pN_rx_b_rst_n``). Each is synchronized into
 its domain by a two-stage reset synchronizer, and all registers reset
 synchronously. Assertion and release both pass the two stages. The top and each
-partition synchronize ``core_rst_n`` on their own and may leave reset one cycle
-apart, which the boundary handshakes tolerate. The top's core synchronizer
-(``u_core_reset_sync``) has one first stage and 22 second stages, placed beside
-the registers they reset: one for each of the ten units, one for each port's
-hazard buckets, stream counts and held read, and one for each group of four
-stream windows. Every unit of the
-top leaves reset on the same edge. Reset state crosses between
+partition synchronize ``core_rst_n`` on their own and may leave reset up to two
+cycles apart, which the boundary handshakes tolerate. The top's core synchronizer
+(``u_core_reset_sync``) has two stages and, after them, 22 register copies of the
+synchronized reset, placed beside the registers they reset: one for each of the
+ten units, one for each port's hazard buckets, stream counts and held read, and
+one for each group of four stream windows. The copies add one cycle to the top's
+core reset, and every unit of the top leaves reset on the same edge. Reset state crosses between
 domains through further synchronizers (``u_core_reset_to_rx_a``,
 ``u_core_reset_to_rx_b``, ``u_rx_a_reset_to_core``, ``u_rx_b_reset_to_core``
 and ``u_core_reset_to_apb``). The minimum width of each reset, and what each

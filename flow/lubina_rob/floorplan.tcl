@@ -70,6 +70,14 @@ source flow/$design/pins.tcl
 # every port drives or is driven by a buffer of its own, placed at the pin
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Synthesis maps every constant to a single tie cell (hilomap -singleton). At the top that one
+# cell drove the partitions' constant completion header pins across the die, 40 ns of slew in
+# the first pass, so each load gets a tie of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -row_min_width $row_min_width \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

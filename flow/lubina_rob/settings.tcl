@@ -62,6 +62,7 @@ set y_grid 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 5.4
+set tie_separation 1.0
 
 # placement
 set place_vts {RVT LVT SLVT}

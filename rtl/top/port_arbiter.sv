@@ -313,14 +313,19 @@ module port_arbiter #(
       .row   (row)
     );
 
+    // The row's top three bits are the port number, a constant here, so only the
+    // slot's quotient in bits 3:0 is registered.
+    logic [3:0] row_low;
+
     always_ff @(posedge clk) begin
       if (ing_ready[p] && !middle[p]) begin
         transaction_slot[p] <= next_slot[p];
         transaction_slice[p] <= slice;
-        transaction_row[p] <= row;
+        row_low <= row[3:0];
       end
     end
 
+    assign transaction_row[p] = {3'(p), row_low};
     assign offer_slot[p] = middle[p] ? transaction_slot[p] : next_slot[p];
     assign offer_slice[p] = middle[p] ? transaction_slice[p] : slice;
     assign offer_row[p] = middle[p] ? transaction_row[p] : row;
@@ -354,7 +359,7 @@ module port_arbiter #(
     logic last;
     logic [SLOT_W-1:0] slot;
     logic [SLICE_W-1:0] slice;
-    logic [6:0] row;
+    logic [3:0] row_low;
 
     assign capture = transfer[2 * k] | transfer[2 * k + 1];
 
@@ -415,7 +420,7 @@ module port_arbiter #(
       last <= from_odd ? ing_last[2 * k + 1] : ing_last[2 * k];
       slot <= from_odd ? offer_slot[2 * k + 1] : offer_slot[2 * k];
       slice <= from_odd ? offer_slice[2 * k + 1] : offer_slice[2 * k];
-      row <= from_odd ? offer_row[2 * k + 1] : offer_row[2 * k];
+      row_low <= from_odd ? offer_row[2 * k + 1][3:0] : offer_row[2 * k][3:0];
     end
 
     assign stage_second[k] = second;
@@ -425,7 +430,8 @@ module port_arbiter #(
     assign stage_last[k] = last;
     assign stage_slot[k] = slot;
     assign stage_slice[k] = slice;
-    assign stage_row[k] = row;
+    // the row's port number is the pair's and the stage's second flag
+    assign stage_row[k] = {2'(k), second, row_low};
   end
 
   // merge along the strip: pairs 0 and 1 west, 2 and 3 east

@@ -8,23 +8,27 @@ module reset_sync_regions #(
 );
 
   logic stage1;
+  logic stage2;
 
+  // a two-stage synchronizer whose first stage feeds only its second
   always_ff @(posedge clk) begin
     stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
-  // The second stage is repeated once per region, so that each copy is placed beside the
-  // registers it resets and no single flop drives the whole strip. Every copy follows the
-  // same first stage, so all regions leave reset on the same edge.
+  // The synchronized reset is copied once per region, so that each copy is placed beside
+  // the registers it resets and no single flop drives the whole strip. Every copy loads the
+  // one synchronized value, so all regions leave reset on the same edge, one cycle after
+  // the synchronizer.
   for (genvar r = 0; r < REGIONS; r++) begin : regions
-    logic stage2;
+    logic copy;
 
     always_ff @(posedge clk) begin
-      stage2 <= stage1;
+      copy <= stage2;
     end
 
     // held inactive in scan so that shift never resets a chain
-    assign rst_n_out[r] = stage2 | scan_mode;
+    assign rst_n_out[r] = copy | scan_mode;
   end
 
 endmodule

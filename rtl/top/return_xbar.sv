@@ -1,7 +1,8 @@
 module return_xbar #(
   parameter  int ENTRIES_PER_PORT = 48,
   localparam int SLICES = ENTRIES_PER_PORT / 16,
-  localparam int SLICE_W = $clog2(SLICES)
+  localparam int SLICE_W = $clog2(SLICES),
+  localparam int HDR_VAR_W = 59
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -45,16 +46,18 @@ module return_xbar #(
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] attributes;
   // verilator lint_on UNUSEDSIGNAL
-  logic [63:0] result_header;
+  logic [HDR_VAR_W-1:0] result_header;
 
-  // completion header: type 2, 64 bytes, read status
+  // Completion header: type 2, 64 bytes, read status. Only its 59 variable bits are
+  // registered; the constant fields (type in bits 1:0, bit 3, bits 17:16) are driven
+  // straight onto ret_hdr, so that no register holds a constant.
   assign attributes = attr_data[beat_slice];
-  assign result_header = {attributes[45:0], 2'b00, attributes[60:57], attributes[53:46], 1'b1, attributes[54], lubina_pkg::TYPE_COMPLETION};
+  assign result_header = {attributes[45:0], attributes[60:57], attributes[53:46], attributes[54]};
 
   // central bus register beside the banks
   logic         bus_valid;
   logic [2:0]   bus_port;
-  logic [63:0]  bus_hdr;
+  logic [HDR_VAR_W-1:0] bus_hdr;
   logic [255:0] bus_data;
   logic         bus_last;
 
@@ -102,7 +105,7 @@ module return_xbar #(
     logic         mine;
     logic         pair_data_clock;
     logic         pair_header_clock;
-    logic [63:0]  hdr;
+    logic [HDR_VAR_W-1:0] hdr;
     logic [255:0] data;
     logic         last;
 
@@ -141,7 +144,7 @@ module return_xbar #(
       hdr <= bus_hdr;
     end
 
-    assign ret_hdr[k] = hdr;
+    assign ret_hdr[k] = {hdr[58:13], 2'b00, hdr[12:9], hdr[8:1], 1'b1, hdr[0], lubina_pkg::TYPE_COMPLETION};
     assign ret_data[k] = data;
     assign ret_last[k] = last;
   end
