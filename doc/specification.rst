@@ -1000,12 +1000,35 @@ with no model cut down. The models hold a read for every unconfirmed P/C entry
 of its stream and offer a read only when the P/C queue is empty, so the
 design's narrower hold and its offer of the older queue head are not covered.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 96cf565. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, named in its
+commit, and continuous integration runs the bench with coverage at both levels
+on every change. The last changes before the freeze came from the first pass's
+sign-off run: the top's registers that only held constants (the return
+crossbar's fixed completion header fields and the port number in the arbiter's
+row registers) are constants in the RTL, and the core reset synchronizer's
+first stage feeds one second stage, whose value is then copied once per region.
+
+At the freeze the placed partition's cells take 6,740.8 um2 (59.4% of its
+core, place stage of run route_third), and the partition's utilization of 58% gives
+a core of 106.92 um and an outline of 109.08 um square, which the top's
+floorplan takes from the partition's abstract. Review finding V5 stays open at
+the freeze: it needs a session bit in the flit format, which is an interface
+change to agree with the die's link layer, and would be an RTL change with
+that review finding as its reason.
+
 Targets
 -------
 
+Each measured figure names the run that gave it; the README's table of targets
+carries the same figures with the commit behind each run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 28 22 20
+   :widths: 24 24 18 34
 
    * - Target
      - Limit
@@ -1014,65 +1037,74 @@ Targets
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 1.25 ns
      - Sign-off timing, both levels
-     - not yet measured
+     - Partition +5.5 ps setup, +6.9 ps hold, extracted (route_third, SIGNOFF
+       PASS). Top -393.4 ps setup, -130.7 ps hold at FF on the first pass's
+       parasitics, with no repair after routing (route_first_pass): open
    * - Receive ports
      - Valid 100 to 450 ps after the clock at the pin
      - Sign-off SDC check
-     - not yet measured
+     - Partition: passes in the whole sign-off run (route_third)
    * - Transmit and fabric ports
      - 500 ps and 625 ps on ``core_clk``, 0 ps hold
      - Sign-off SDC check
-     - not yet measured
+     - Partition: passes in the whole sign-off run (route_third)
    * - APB ports
      - 5 ns on ``apb_clk``
      - Sign-off SDC check
-     - not yet measured
+     - Top: see the first pass's record
    * - Uncertainty
      - Setup 3% of the period, hold 8 ps
      - Sign-off SDC check
-     - not yet measured
+     - Partition: passes in the whole sign-off run (route_third)
    * - ``core_clk`` tree
      - Insertion at most 600 ps, skew at most 100 ps over all levels
      - Own check, flat
-     - not yet measured
+     - 815.0 ps and 276.0 ps at SS, flat on the first pass's parasitics
+       (route_first_pass): open
    * - Receive trees
      - Insertion at most 350 ps, skew at most 80 ps
      - Own check
-     - not yet measured
+     - 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS in the partition
+       (route_third); 199.0 to 202.1 ps, skew 13.3 ps flat at the top
+       (route_first_pass)
    * - Gray buses (32)
      - At most 600 ps per bit, 120 ps spread between bits
      - Gray-bus report
-     - not yet measured
+     - 152.0 ps worst bit, 15.3 ps spread, all 32 buses flat
+       (route_first_pass)
    * - Partition utilization
      - 58%
      - Floorplan check
-     - 58.0% at the floorplan, 60.0% placed
+     - 59.4% placed, 66.4% routed with taps, tree and repair buffers
+       (route_third)
    * - Channels
      - At most 10 um
      - Floorplan check
-     - 5.076 to 5.184 um at the floorplan
+     - 8.64 to 8.96 um at the top's floorplan (route_first_pass)
    * - SLVT cells
      - At most 25% of cells
      - Own check
-     - not yet measured
+     - 3.9% partition (route_third), 4.7% top (global_route_tree_views)
    * - Static IR drop
      - 0.5% partition, 2.0% top, 2.5% per rail
      - Sign-off IR check, both levels
-     - not yet measured
+     - Passes at both levels (route_third; route_first_pass with ideal
+       supplies at the top's M9 pin shapes)
    * - Cells as placed
      - About 209,000 in all
      - Sign-off size check (at most 1.5 times 48,000 per partition and
        34,000 top)
-     - 36,784 per partition placed, 46,600 top synthesized
+     - 43,374 per partition routed (route_third); 64,777 top cells in the size
+       check, buffers and ties aside (route_first_pass): the top's check fails
    * - ``issue_rate``, ``retire_rate``
      - At least 1.0 each
      - test=workload, test=drain
-     - 1.000 and 1.083
+     - 1.000 and 1.083 (bench, RTL of this specification's freeze)
    * - ``completion_latency``
      - At most 14
      - test=latency
-     - 13
+     - 13 (bench)
    * - Receive clocks 300 ppm apart with four words of skew
      - No lost or reordered flit
      - test=ppm
-     - not yet run
+     - None lost or reordered over 1,497 transactions (bench)

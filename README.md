@@ -26,7 +26,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_third` |
 | Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_third` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -24.6 ps, TNS -164.9 ps, ideal clocks, through make | run `place_tree_views_2` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_second_pass`, `place_tree_views_2` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -158.8 ps (receive chains' `scan_out` in func), core_clk -16.8 ps; hold -27.6 ps at FF (open) | run `cts_tree_views` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -393.4 ps (TNS -154,604.5 ps), hold -130.7 ps at FF; no repair after routing yet (open) | run `route_first_pass`, final stage |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 815.0 ps and 276.0 ps at SS, 599.8 ps and 271.3 ps at FF, flat on the extracted parasitics; 580.0 to 671.8 ps on the tree stage's estimate (open) | `checks/clock_tree.py` on `route_first_pass`; run `cts_tree_views` |
@@ -47,19 +47,18 @@ Closed:
 - The partition: `route_third` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
 - The top's placement through make meets its target (-24.6 ps, `place_tree_views_2`), and its global routing has no overflow.
 - The four-state reset simulation runs in CI and passes.
+- RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The top's bench (31 runs), coverage and mutants pass on it (`signoff --only lock,design,bench,coverage,mutants`); the partition's RTL is unchanged since commit c043ccf. Review finding V5 stays open across the freeze (below).
 
 Open (each stands in `signoff/pending` with its figure):
 - Top routing: the first pass stopped the detailed router after two rounds with 3,356 violations (`route_first_pass`), so the top's GDS is not clean; the second round removed nine in ten of the first's, and a converged route has not been run.
 - Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (every sink 580.0 to 671.8 ps); on the routed wires the trunk reaches the partitions 40 to 110 ps later than that estimate and no longer balanced between its branches. On the estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk.
 - Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
-- The top's final netlist differs from its RTL in `signoff`'s rtl check: registers that only ever load constants (the completion header's fixed fields, the port number in the arbiter's row registers) are tied off by synthesis but power up unknown in the RTL.
-- The core reset synchronizer's first stage feeds the second stage of every region copy, which `signoff`'s crossing scheme does not allow.
+- The first pass's final netlist differs from its RTL in `signoff`'s rtl check (registers that only ever loaded constants, tied off by synthesis), and its core reset synchronizer's first stage fed the second stage of every region copy, which `signoff`'s crossing scheme does not allow. Both are changed in the RTL of the freeze (commit 96cf565): the constant fields are constants in the RTL, and the synchronizer has one second stage with a register copy per region after it. The rtl and crossing checks read the final netlist, so they are judged again on the second pass's.
 - The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros and drop pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); its routing, clock and constraint checks were still running.
 - The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
-- RTL freeze is not declared: V5, the registers that hold constants and the reset synchronizer's copies call for RTL changes.
 
 ## Layout of the repository
 
