@@ -37,10 +37,23 @@ proc partition_latency {corner} {
 # one chain serves as many sinks as possible.
 
 # The parasitics that the balance reads: placement at the tree stage, global routing after it.
+# The estimator refuses netlist edits inside an incremental routing session (EST-0104), so on
+# global routes every update routes the whole design again, and edits are made on placement
+# parasitics (begin_clock_edits).
 proc update_clock_timing {} {
   global balance_parasitics
+  if {$balance_parasitics eq "global_routing"} {
+    global_route
+  }
   estimate_parasitics -$balance_parasitics
   sta::worst_slack_cmd max
+}
+
+proc begin_clock_edits {} {
+  global balance_parasitics
+  if {$balance_parasitics eq "global_routing"} {
+    estimate_parasitics -placement
+  }
 }
 
 proc clock_cell_output {inst} {
@@ -176,6 +189,7 @@ proc balance_core_clock {stage prefix} {
     return
   }
   set before [lindex [dict get $ranges $earliest] 0]
+  begin_clock_edits
   delay_chain $earliest 1 $prefix
   detailed_placement
   update_clock_timing
@@ -189,6 +203,7 @@ proc balance_core_clock {stage prefix} {
       break
     }
     set added 0
+    begin_clock_edits
     dict for {name count} $plan {
       delay_chain $name $count $prefix
       incr added $count

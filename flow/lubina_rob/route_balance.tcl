@@ -13,7 +13,7 @@ foreach corner {ss ff} {
 }
 lassign $inside_range(ss) inside_min inside_max
 
-global_route -start_incremental
+begin_clock_edits
 set removed [remove_clock_buffers core_balance_*]
 update_clock_timing
 lassign [balance_window] low high
@@ -24,6 +24,7 @@ balance_core_clock global_route route_balance
 report_clock_tree global_route_balance
 
 # The balance moves the top's registers, so hold is repaired again at both corners.
+global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]

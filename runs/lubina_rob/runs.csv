@@ -33,3 +33,4 @@ place_tree_views_2,place,-24.6,-164.9,6.4,,,118431.4,82007,"place_tree_views_1 w
 cts_tree_views,cts,-158.8,-2084.7,-27.6,,,119918.8,93502,"place_tree_views_2 through the clock tree: every core_clk sink 580.0 to 671.8 ps at SS on the stage's M5 estimate (partition pins 468.2 to 471.7 ps behind four balance buffers at the trunk's root; latest sinks the result store's gated registers); core_clk setup -16.8 ps, the rest the receive chains' scan_out in func; 7,270 hold buffers"
 global_route_tree_views,global_route,-293.3,-114363.9,-104.0,0,,120005.4,94690,"cts_tree_views and 1,188 shift-mode hold buffers through global routing, 2,508,158 um; core_clk 538.4 to 799.6 ps over the top's registers on the routes' parasitics; no repair at this stage"
 place_second_pass,place,-5.4,-30.1,1.4,,,118165.8,81288,"RTL of 96cf565 (no register holds a constant, one core reset second stage) through make with a tie cell for each load (250 low, 220 high) and the routed partition views of route_third; repair_design added 9,194 buffers, two setup repairs"
+cts_second_pass,cts,-108.4,-2014.7,-17.0,,,119532.1,92080,"place_second_pass through the clock tree: every core_clk sink 547.0 to 639.7 ps at SS on the stage's M5 estimate after four balance passes (326 delay buffers), partition pins 426.2 to 430.4 ps; core_clk -70.3 ps (the arbiter's view_bucket into ing_ready), the rest the receive chains' scan_out in func"
