@@ -1020,6 +1020,46 @@ the freeze: it needs a session bit in the flit format, which is an interface
 change to agree with the die's link layer, and would be an RTL change with
 that review finding as its reason.
 
+Mutants the bench does not catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check at the top leaves five of its fixed draw alive. For
+each, the reasoning below shows that no run the bench can drive changes an
+output, and a scratch copy of the bench that compared a per-cycle signature of
+every top output found all ten runs identical to the unmutated netlist. They
+stay listed as weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - ``tracker``, bit 26 of the status arm of a slice's attribute write
+       inverted
+     - The status arm is written only when ``attr_mine`` is low, and its write
+       mask then covers bits 60 to 57 alone, so the flipped bit never reaches
+       the register file.
+   * - ``port_arbiter``, bit 1 of a port's ``transaction_slice`` stuck at 1
+     - The register is read only for the second beat of a transaction, which
+       writes no attribute row, and by the ``beat_slot_exact`` assertion, which
+       the mutants leave out. It has no functional load.
+   * - Test enable of one receive buffer entry's clock gate stuck at 0
+     - The enable matters only while ``scan_en`` is high. The RTL has no scan
+       chains, and the extra clock edges only load an entry without reset that
+       is written again before it is read. The scan shift simulation on the
+       netlists is what exercises these pins.
+   * - ``elastic_buffer``, ``aligned`` of port 7's group b never cleared by
+       reset
+     - Words before the first start marker then enter the buffer, but every
+       reset of that write side also resets the deskew, which drops each
+       unmarked head of group b faster than the write side fills it. Only a
+       reset pulse shorter than the specified eight cycles would reach it.
+   * - ``stream_window``, ``~filled[i]`` stuck at 1 in ``count_is``
+     - ``count_is`` feeds only the write qualifier, and the two values differ
+       only when the window is full, when neither the direct write nor the
+       registered refill grant can occur.
+
 Targets
 -------
 

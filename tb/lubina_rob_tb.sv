@@ -1351,7 +1351,8 @@ module lubina_rob_tb;
 
   // Each group of every port is retrained three times with one transaction between retrains, and the other group then
   // stalls until the retrained group's buffer overflows. The marked flit after each reset must not come out of a
-  // buffer again after the next reset, and the overflow flag must rise again after the group's own reset.
+  // buffer again after the next reset, and the overflow flag must rise again after the group's own reset. The stalled
+  // group is retrained alone first, so the full buffer keeps its flag while the port leaves its error state.
   task automatic quick_retrains();
     int ids [PORTS];
     bit group_a;
@@ -1370,6 +1371,24 @@ module lubina_rob_tb;
         end
         wait_cycles(150);
         for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h7, 32'hF, 0);
+
+        // retrain of the stalled group alone
+        fork
+          rx_reset(0, !group_a, group_a, 40, 0);
+          rx_reset(1, !group_a, group_a, 40, 0);
+          rx_reset(2, !group_a, group_a, 40, 0);
+          rx_reset(3, !group_a, group_a, 40, 0);
+          rx_reset(4, !group_a, group_a, 40, 0);
+          rx_reset(5, !group_a, group_a, 40, 0);
+          rx_reset(6, !group_a, group_a, 40, 0);
+          rx_reset(7, !group_a, group_a, 40, 0);
+        join
+        wait_link(600);
+        for (int port = 0; port < PORTS; port++)
+          ids[port] = send(port, 1, TYPE_COMPLETION, 0, line_for(port, round, port % 4, 4110 + round));
+        for (int port = 0; port < PORTS; port++)
+          wait_complete(ids[port], 400, "a transaction past a buffer that keeps its overflow flag");
+        for (int port = 0; port < PORTS; port++) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
       end
       fork
         rx_reset(0, reset_a, reset_b, 40, 0);

@@ -16,8 +16,8 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
-| Bench mutants, all modules | 26 of 30 caught | 26 of 30 | `signoff --only mutants` at the top, in CI |
-| Bench mutants, control logic | 14 of 20 caught | 18 of 20 | `signoff --only mutants` at the top, in CI |
+| Bench mutants, all modules | 26 of 30 caught | 27 of 30 (26 caught, 1 hung); the three survivors are listed in the specification with the reason no output changes | `signoff --only lock,design,bench,coverage,mutants` at the top on the RTL of the freeze and the bench of this commit |
+| Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
 | Partition utilization | 58% | 59.4% placed, 66.4% routed (taps, tree and repair buffers) | run `route_third` |
