@@ -57,11 +57,6 @@ if {$route_repairs} {
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 }
 
-# A level with a script of its own balances its clock tree again on these parasitics (the top).
-if {[file exists flow/$design/route_balance.tcl]} {
-  source flow/$design/route_balance.tcl
-}
-
 # The kit's LEF holds no antenna rules, so this finds nothing to repair until it has some.
 if {[check_antennas -report_file $reports/global_route_antennas.txt]} {
   repair_antennas -iterations 5

@@ -34,3 +34,4 @@ cts_tree_views,cts,-158.8,-2084.7,-27.6,,,119918.8,93502,"place_tree_views_2 thr
 global_route_tree_views,global_route,-293.3,-114363.9,-104.0,0,,120005.4,94690,"cts_tree_views and 1,188 shift-mode hold buffers through global routing, 2,508,158 um; core_clk 538.4 to 799.6 ps over the top's registers on the routes' parasitics; no repair at this stage"
 place_second_pass,place,-5.4,-30.1,1.4,,,118165.8,81288,"RTL of 96cf565 (no register holds a constant, one core reset second stage) through make with a tie cell for each load (250 low, 220 high) and the routed partition views of route_third; repair_design added 9,194 buffers, two setup repairs"
 cts_second_pass,cts,-108.4,-2014.7,-17.0,,,119532.1,92080,"place_second_pass through the clock tree: every core_clk sink 547.0 to 639.7 ps at SS on the stage's M5 estimate after four balance passes (326 delay buffers), partition pins 426.2 to 430.4 ps; core_clk -70.3 ps (the arbiter's view_bucket into ing_ready), the rest the receive chains' scan_out in func"
+global_route_balance_second_pass,global_route,,,,,,,,"cts_second_pass with the tree stage's 327 delay buffers taken out and core_clk balanced again on global-route parasitics, the whole design routed again for each update: every sink 363.1 to 814.7 ps before, then 548.6-757.9, 616.9-775.8, 619.2-843.7 and 712.2-903.5 ps after passes of 319, 160, 62 and 63 delay buffers. Each new global route moved the latest sinks by up to 60 to 90 ps without any delay on them, so the balance chased the routes' noise and did not converge; stopped in its hold repair and taken out of the flow (the first try of it, inside an incremental routing session, had stopped on EST-0104)"
