@@ -244,3 +244,21 @@ in its shift-mode constraint audit, routing, drop and clock checks then)::
 
 The drop check passed later in the same run (``PASS  ir  2 of 2 items passed, 7810 s``;
 static, with ideal supplies at the 93 M9 pin shapes of each rail).
+
+The checks that the whole run had not reported were then run on their own on the same
+database and views (``--only routing,clocks,sdc,constrained,exceptions,levels,goals,faults
+-j 6``, a folder of its own)::
+
+    FAIL  clocks       8 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          38 of 38 items passed
+
+- clocks: port skew of core_clk 63.5 ps at SS against 62.5 ps (``u_fabric.credits[1]_reg``,
+  2 of 638 port registers over), and 35 of 14,953 clock pins over the 60 ps slew limit at
+  TT in both modes, worst 481.7 ps at ``u_arbiter.pairs[3].hdr[0]_reg/CLK`` on the arbiter's
+  gated stage clock; the cause was not traced.
+- The routing check was in its DRC strips (seven of about ten done, some 16 minutes a strip)
+  and levels, goals and faults had not reported when the machine that ran it was shut down.
+  The first pass's build folder went with that machine, so these four checks have no result
+  on the first pass; they stand open for the second pass.

@@ -55,7 +55,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
 - The first pass's final netlist differs from its RTL in `signoff`'s rtl check (registers that only ever loaded constants, tied off by synthesis), and its core reset synchronizer's first stage fed the second stage of every region copy, which `signoff`'s crossing scheme does not allow. Both are changed in the RTL of the freeze (commit 96cf565): the constant fields are constants in the RTL, and the synchronizer has one second stage with a register copy per region after it. The rtl and crossing checks read the final netlist, so they are judged again on the second pass's.
-- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros and drop pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); its routing, clock and constraint checks were still running.
+- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros and drop pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); in a run of the remaining checks on their own, sdc, constrained and exceptions pass and clocks fails (port skew 63.5 ps against 62.5, 35 clock pins over the slew limit); its routing, levels, goals and faults checks had not reported when the machine that ran them was shut down, so they have no result on the first pass.
 - The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
