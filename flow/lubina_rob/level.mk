@@ -19,13 +19,11 @@ TOP_GLOBAL_PLACE_IN := $(TOP)/floorplan.odb $(TOP_OPEN) flow/lubina_rob/global_p
   flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_PLACE_IN := $(TOP)/global_place.odb $(TOP_OPEN) flow/lubina_rob/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/lubina_rob/clock_balance.tcl \
-  flow/common/checks.tcl flow/common/reports.tcl \
+TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
   constraints/lubina_rob/func.sdc
 TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/shift.sdc
-TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_route.tcl flow/lubina_rob/route_balance.tcl \
-  flow/lubina_rob/clock_balance.tcl flow/common/checks.tcl \
+TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
