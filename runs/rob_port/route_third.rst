@@ -14,6 +14,13 @@ the constraints before global routing changed nothing here, since the partition'
 signal layers are the same. Detailed routing took 50 minutes (3,006 s, 16.3 GB peak), against
 101 minutes on the shared machine of ``route_second``.
 
+The partition was built once more from synthesis with ``make rob_port-handoff`` on another
+new machine (flow of commit 0d68f8f, same RTL, four threads a stage and eight in detailed
+routing). It repeated these figures again: the router's violations after each round, 43,374
+cells, +5.5 ps setup at SS and +6.9 ps hold at FF on the extracted parasitics. The whole
+handoff took 70 minutes of stage time, 50 of them in detailed routing (2,975 s, 16.1 GB
+peak). Its whole sign-off run was not repeated.
+
 Sign-off
 --------
 
