@@ -6,6 +6,10 @@ TOP := build/lubina_rob
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 PARTITION_VIEWS ?= $(PORT)/views
 PARTITION_GDS ?= $(PORT)/final.gds
+# The top's router may take another thread count than the partition's. The routing stamps hold
+# it, so one count for both would start the other level's routing again.
+TOP_ROUTE_THREADS ?= $(ROUTE_THREADS)
+OPENROAD_TOP_ROUTE = $(call PIN,$(ROUTE_CPUS)) openroad -threads $(TOP_ROUTE_THREADS) -no_init -no_splash -exit
 TOP_ENV := FLOW_DESIGN=lubina_rob FLOW_BUILD=$(TOP) FLOW_THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS)
 TOP_VIEWS := $(PARTITION_VIEWS)/rob_port.lef $(PARTITION_VIEWS)/rob_port_ss.lib $(PARTITION_VIEWS)/rob_port_tt.lib \
   $(PARTITION_VIEWS)/rob_port_ff.lib
@@ -120,10 +124,10 @@ $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 # ROUTE_ITERATIONS, if given, stops the router early for a first pass (see the stage)
 ROUTE_ITERATIONS ?=
 $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
-	@$(STAMP) $@ --text "$(ROUTE_THREADS) $(ROUTE_ITERATIONS)" $(TOP_ROUTE_IN)
+	@$(STAMP) $@ --text "$(TOP_ROUTE_THREADS) $(ROUTE_ITERATIONS)" $(TOP_ROUTE_IN)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
-	$(TOP_ENV) FLOW_THREADS=$(ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_ROUTE) \
+	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_TOP_ROUTE) \
 	  flow/common/route.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics

@@ -89,4 +89,4 @@ It runs `signoff` on both levels for the lock, design, bench and coverage checks
 
 `make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration).
 
-`make lubina_rob-gds` takes the top to GDS. `TOP`, `PARTITION_VIEWS` and `PARTITION_GDS` put the top in another build folder and read the partition from a copy; `lubina_rob-partition-views` writes the partition's views with its clock tree from its shift-mode database, which the top's clock tree needs before the partition is routed. `ROUTE_ITERATIONS=N` stops the top's detailed router after its first rounds, for a first pass to GDS that is never signed off; `ROUTE_THREADS` sets the router's threads. The runs of `runs/lubina_rob/first_pass.rst` used `ROUTE_THREADS=12 ROUTE_ITERATIONS=1`.
+`make lubina_rob-gds` takes the top to GDS. `TOP`, `PARTITION_VIEWS` and `PARTITION_GDS` put the top in another build folder and read the partition from a copy; `lubina_rob-partition-views` writes the partition's views with its clock tree from its shift-mode database, which the top's clock tree needs before the partition is routed. `ROUTE_ITERATIONS=N` stops the top's detailed router after its first rounds, for a first pass to GDS that is never signed off; `ROUTE_THREADS` sets the router's threads and `TOP_ROUTE_THREADS` the top's alone (by default the same); since the routing stages rerun when their thread count changes, give the top its own count rather than changing `ROUTE_THREADS` for both. The runs of `runs/lubina_rob/first_pass.rst` used `ROUTE_THREADS=12 ROUTE_ITERATIONS=1`, those of `runs/lubina_rob/second_pass.rst` twelve threads for the top's router.
