@@ -31,6 +31,8 @@ TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_rout
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_ECO_IN := $(TOP)/route.odb $(TOP_OPEN) flow/lubina_rob/eco.tcl flow/common/checks.tcl \
+  flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_FINAL_IN := $(TOP)/route.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -53,12 +55,13 @@ lubina_rob-cts: $(TOP)/cts.odb
 lubina_rob-shift-hold: $(TOP)/shift_hold.odb
 lubina_rob-global-route: $(TOP)/global_route.odb
 lubina_rob-route: $(TOP)/route.odb
+lubina_rob-eco: $(TOP)/eco.odb
 lubina_rob-final: $(TOP)/final.odb
 lubina_rob-gds: $(TOP)/final.gds
 lubina_rob-route-picture: $(TOP)/route_layout.png
 .PHONY: lubina_rob lubina_rob-synth lubina_rob-floorplan lubina_rob-global-place lubina_rob-place \
   lubina_rob-checks lubina_rob-place-checks lubina_rob-picture lubina_rob-paths lubina_rob-cts \
-  lubina_rob-shift-hold lubina_rob-global-route lubina_rob-route lubina_rob-final lubina_rob-gds \
+  lubina_rob-shift-hold lubina_rob-global-route lubina_rob-route lubina_rob-eco lubina_rob-final lubina_rob-gds \
   lubina_rob-route-picture
 
 $(TOP)/synth.stamp: $(TOP_SYNTH_IN) FORCE
@@ -129,6 +132,13 @@ $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_TOP_ROUTE) \
 	  flow/common/route.tcl $(LOG)
+
+# A probe of repair on the routed top, outside the chain (see flow/lubina_rob/eco.tcl)
+$(TOP)/eco.stamp: $(TOP_ECO_IN) FORCE
+	@$(STAMP) $@ --text "$(TOP_ROUTE_THREADS)" $(TOP_ECO_IN)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(TIMED) $(OPENROAD_TOP_ROUTE) flow/lubina_rob/eco.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE

@@ -35,3 +35,11 @@ global_route_tree_views,global_route,-293.3,-114363.9,-104.0,0,,120005.4,94690,"
 place_second_pass,place,-5.4,-30.1,1.4,,,118165.8,81288,"RTL of 96cf565 (no register holds a constant, one core reset second stage) through make with a tie cell for each load (250 low, 220 high) and the routed partition views of route_third; repair_design added 9,194 buffers, two setup repairs"
 cts_second_pass,cts,-108.4,-2014.7,-17.0,,,119532.1,92080,"place_second_pass through the clock tree: every core_clk sink 547.0 to 639.7 ps at SS on the stage's M5 estimate after four balance passes (326 delay buffers), partition pins 426.2 to 430.4 ps; core_clk -70.3 ps (the arbiter's view_bucket into ing_ready), the rest the receive chains' scan_out in func"
 global_route_balance_second_pass,global_route,,,,,,,,"cts_second_pass with the tree stage's 327 delay buffers taken out and core_clk balanced again on global-route parasitics, the whole design routed again for each update: every sink 363.1 to 814.7 ps before, then 548.6-757.9, 616.9-775.8, 619.2-843.7 and 712.2-903.5 ps after passes of 319, 160, 62 and 63 delay buffers. Each new global route moved the latest sinks by up to 60 to 90 ps without any delay on them, so the balance chased the routes' noise and did not converge; stopped in its hold repair and taken out of the flow (the first try of it, inside an incremental routing session, had stopped on EST-0104)"
+place_rebuild,place,-5.4,-30.1,1.4,,,118167.3,81276,"the RTL of the freeze rebuilt from synthesis on a new machine through make, with the partition's shift-mode views (lubina_rob-partition-views) as in the first pass; the figures of place_second_pass"
+cts_rebuild,cts,-146.0,-2470.3,-19.3,,,119558.1,92308,"place_rebuild through the clock tree: every core_clk sink 573.2 to 675.7 ps at SS on the stage's M5 estimate after four balance passes (321 delay buffers); partition pins 449.0 to 453.5 ps at SS and 317.7 to 320.1 ps at FF"
+global_route_rebuild,global_route,-276.1,-114914.7,-113.1,0,,119651.7,93591,"cts_rebuild and the shift-mode hold repair through global routing, 2,264,028 um; on the routes' parasitics the partition pins read 544.1 to 613.1 ps at SS and 401.6 to 471.3 ps at FF, 95 to 164 ps later than the tree's estimate at SS and 84 to 153 ps at FF: the trunk's routes carry 1.48 times the estimated wire and its hops are led by their wires, so the trunk is about as slow at FF as at SS; worst hold p3_tx_ready into u_port3 (+6.0 ps of setup on the same path)"
+global_route_clock_upper_probe,global_route,,,,overflow left after 15 extra iterations,,,,"global_route_rebuild's input with every clock net on M6 and M7: the leaf nets' via stacks do not fit; stopped after 20 minutes"
+global_route_trunk_35_probe,global_route,-290.7,,-137.4,0,,,,"the tree stage with a trunk repeater every 35 um (54 cells) and global routing straight after it, no shift-mode repair: partition pins 413.8 to 418.8 ps at SS on the estimate, 498.6 to 578.2 ps at SS and 371.7 to 450.3 ps at FF on the routes, 35 to 45 ps earlier than with 70 um hops, the same spread of about 80 ps; not kept"
+global_route_repair_probe,global_route,-151.8,,-113.1,,,,,"repair on global_route_rebuild's routes' parasitics outside incremental routing: hold repair 6 minutes, 2,808 buffers, worst unchanged at p3_tx_ready (RSZ-0064); setup repair 2.3 minutes from -276.1 to -151.8 ps"
+route_rebuild,route,,,,,2 (router),,,"global_route_rebuild through detailed routing at twelve threads to the router's end: 34,079, 3,587, 1,803, 56, 5 then 2 violations in each of the last 41 rounds (M2 spacing against u_port5's abstract); 117.4 minutes, 33.8 GB"
+eco_probe,eco,-194.4,-2751.0,5.0,,"193,974 (router, 10% of its first round)",,,"route_rebuild repaired on its extracted parasitics: hold -119.7 to +5.0 ps (595 buffers), setup -376.0 to -194.4 ps with 24 endpoints left (the ports into the partitions; buffer removal crashed the first try and is skipped); the whole design routed globally again, after which the detailed router faced a near-full reroute at 39 GB and was stopped"

@@ -1,0 +1,101 @@
+# Repair on the routed top (a probe, outside the make chain: the final stage reads the routed
+# database). The repair half works; routing the whole design globally again after it moved the
+# kept nets' guides, and the detailed router then faced a near-full reroute (see the second
+# pass's record), so the way back to routed wires is still open.
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+read_physical
+read_corners {ss ff}
+read_stage route
+set_flow_layers
+set_flow_dont_use
+
+# extracted parasitics of the routes, read before and after the constraints as in the final stage
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_input.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_input.spef
+}
+report_stage eco_input
+
+# cells before the repair, by name, with their masters and places
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Hold first, since the tree's skew makes most of it, then setup on what hold left. The
+# router's wires are kept, so new and resized cells take parasitics from placement estimates
+# until they are routed (EST-0027). The repair runs outside an incremental routing session,
+# where every buffer it added rerouted the grid and its first iteration had not ended after
+# 26 minutes on the first pass, so the global routes are made again once it is legal.
+set eco_hold_margin 5
+set eco_repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_dont_use [get_lib_cells $hold_cells]
+# Taking buffers out crashed the setup repair here on the extracted parasitics (signal 11 in
+# the estimate of slews after a removal), so it only sizes, swaps and adds.
+repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
+
+# Only new and resized cells move in legalization: the rest are locked around it.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# every net on a new, resized or moved cell is routed again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set nets {}
+foreach inst [lsort -unique $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set file [open $reports/eco_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+close $file
+puts "eco: $markers violations left"
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+global_connect
+save_stage eco

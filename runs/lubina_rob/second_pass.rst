@@ -1,0 +1,182 @@
+Second pass of the top
+======================
+
+The build folders of the first pass were lost with their machine, so both levels were built
+again from synthesis on a new machine, on the RTL of the freeze (commit 96cf565) and the flow
+of commit 0d68f8f:
+
+- The partition through ``make rob_port-handoff`` (four threads a stage, eight in detailed
+  routing). It repeated ``route_third`` figure for figure (see that record).
+- The top through ``make PARTITION_VIEWS=build/lubina_rob/partition_views
+  lubina_rob-partition-views`` and then ``ROUTE_THREADS=12 lubina_rob-route`` with the same
+  views: the partition's views with its clock tree from its shift-mode database, one corner a
+  session, as in the first pass. The routed views of the partition came an hour later. Their
+  abstract is the same file; at SS their clock tree paths behind ``core_clk`` are 135.0 to
+  195.6 ps, against 143.9 to 200.0 ps in the shift-mode views (93.2 to 135.3 ps and 97.3 to
+  136.3 ps at FF).
+
+Unlike the first pass, detailed routing runs to the router's own end (no
+``ROUTE_ITERATIONS``).
+
+Placement, clock tree and global routing
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, TNS at SS
+     - Hold at FF
+     - Cells
+     - Notes
+   * - ``place_rebuild``
+     - -5.4 ps, -30.1 ps
+     - +1.4 ps
+     - 81,276
+     - ideal clocks; the figures of ``place_second_pass``, which read the routed views
+   * - ``cts_rebuild``
+     - -146.0 ps, -2,470.3 ps
+     - -19.3 ps
+     - 92,308
+     - every core_clk sink 573.2 to 675.7 ps on the stage's M5 estimate after four balance
+       passes (321 delay buffers); partition pins 449.0 to 453.5 ps at SS, 317.7 to 320.1 ps
+       at FF
+   * - ``global_route_rebuild``
+     - -276.1 ps, -114,914.7 ps
+     - -113.1 ps
+     - 93,591
+     - after the shift-mode hold repair (1,283 cells more); no overflow, 2,264,028 um; core_clk over the top's
+       registers 544.1 to 780.1 ps at SS (mean 658.7 ps), 362.6 to 537.9 ps at FF (mean
+       433.1 ps)
+
+Stage times at four threads: synthesis 20 s, floorplan 72 s, global placement 6.3 minutes,
+placement 14.1 minutes, clock tree 17.8 minutes, global routing 11.8 minutes.
+
+Where the routes leave the tree's estimate
+------------------------------------------
+
+On the parasitics of the global routes, the partitions' clock pins are much later than the
+tree stage estimated, and by nearly as much at FF as at SS (the latest arrival, with the late
+derate, as the stage reports it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tree estimate, SS
+     - Global routes, SS
+     - Tree estimate, FF
+     - Global routes, FF
+   * - ``u_port0/core_clk``
+     - 449.2 ps
+     - 544.1 ps
+     - 318.4 ps
+     - 401.6 ps
+   * - ``u_port3/core_clk``
+     - 449.2 ps
+     - 613.1 ps
+     - 318.5 ps
+     - 471.3 ps
+   * - ``u_port6/core_clk``
+     - 448.5 ps
+     - 570.4 ps
+     - 317.7 ps
+     - 427.2 ps
+   * - all eight
+     - 448.5 to 450.9 ps
+     - 544.1 to 613.1 ps
+     - 317.7 to 320.1 ps
+     - 401.6 to 471.3 ps
+
+Read from the routes (``report_dcalc`` and the nets' wire capacitance, placement estimate
+against global routes, over all 2,586 clock nets):
+
+- The trunk's 28 nets carry 1.48 times the wire capacitance of the estimate (450.7 fF against
+  304.6 fF; ``core_trunk_4`` 41.2 fF against 20.1 fF), the register trees' leaf nets 1.16
+  times. The router takes the trunk's hops over M4 and M5 with turns through M2, M3 and M6
+  (``core_trunk_4`` has guides on all of M1 to M7), though M5 and M7 are 8.9% and 0.9% used.
+- Each trunk hop is then led by its wire: the input of ``core_tap_u_port3`` sees an edge of
+  about 200 ps at both corners, and the hop into it takes 80.5 ps at SS (early) and 88.4 ps at FF
+  (late), about 84 ps at both corners before the 5% derates. A wire's delay does not scale with the cells' corner, so the trunk is about as slow at FF as
+  at SS, while the register trees, led by their cells, are 1.5 times faster at FF.
+- So a partition's pin moves against the top's registers from corner to corner. The inputs
+  are timed from the top register nearest the mean clock arrival (``u_fabric.input_word[0]_reg``).
+  In the setup check at SS that register's clock comes at 606.1 ps and ``u_port3/core_clk``
+  at 500.9 ps (the early arrival, 105.2 ps before it); in the hold check at FF they come at
+  342.8 ps and 471.3 ps (the late arrival, 128.5 ps after it). The ports that feed a
+  partition straight from a top input have that whole swing in their window: ``p3_tx_ready`` into ``u_port3`` has +6.0 ps of setup at SS and -113.1 ps of hold at
+  FF, so no delay on the path can meet both. This is the worst hold path of the stage, and of
+  the first pass's routed database too (-130.7 ps).
+
+Probes on the same databases, not kept:
+
+- ``global_route_clock_upper_probe``: every clock net on M6 and M7 (``set_routing_layers
+  -clock M6-M7``) from the shift-mode database. The global router was still removing
+  overflow in its 15th extra iteration after 20 minutes and was stopped: the leaf nets' via
+  stacks down to the registers' pins do not fit. The router has no layer range for a single
+  net.
+- ``global_route_trunk_35_probe``: the tree stage with a trunk repeater every 35 um instead of
+  70 (54 trunk cells), then global routing straight after it. On the stage's estimate the
+  partition pins came to 413.8 to 418.8 ps and every sink to 543.8 to 640.5 ps after the
+  balance; on the global routes the partition pins read 498.6 to 578.2 ps at SS and 371.7 to
+  450.3 ps at FF, 35 to 45 ps earlier than with 70 um hops but with the same spread of about
+  80 ps between the eight, and hold -137.4 ps at FF before any shift-mode hold repair. The
+  trunk stays led by its wires, since the routes' detours remain.
+- ``global_route_repair_probe``: repair on the global routes' parasitics of
+  ``global_route_rebuild``, outside any incremental routing. Hold repair took 6 minutes and
+  2,808 buffers and left the worst at -113.1 ps (``p3_tx_ready``, RSZ-0064); setup repair then
+  took 2.3 minutes from -276.1 to -151.8 ps (322 cells resized, 18 buffers added, 37 taken
+  out).
+
+Detailed routing (``route_rebuild``)
+------------------------------------
+
+At twelve threads the router ran to its own end in 48 rounds. Its violations after each
+round::
+
+    34079, 3587, 1803, 56, 5, 5, 2, 2, ... (2 in each of the last 41 rounds)
+
+The first round took 37.4 minutes and the second 46.8; the router took 1:55:01 in all, the
+stage 117.4 minutes (7,045.7 s) with a peak of 33.8 GB. The two violations left are M2
+spacing against the abstract of ``u_port5`` at x = 650.58 um, on nets ``net1446`` (y = 96.6)
+and ``rx_cause[15]`` (y = 105.9). ``check_antennas`` found no violation. The stage's log was
+overwritten afterwards by two runs of make that were stopped at once: the routing stages'
+stamps hold the router's thread count, which the partition and the top share
+(``ROUTE_THREADS``), so a make of the top at twelve threads also restarts the partition's
+routing at eight. The figures above were read from the log before that.
+
+Final stage and GDS (``route_rebuild``)
+---------------------------------------
+
+``make PARTITION_VIEWS=build/lubina_rob/partition_views PARTITION_GDS=... ROUTE_THREADS=12
+lubina_rob-gds`` on the routed database, the partition's GDS from a copy of its own build
+folder's. The final stage placed 3,902,341 filler cells. On the extracted parasitics (the
+stage's own report): setup -378.7 ps at SS (TNS -204,895.6 ps), hold -121.8 ps at FF,
+93,591 cells, 119,651.7 um2, 49.8% of the core, 3.6% SLVT. This database has no repair after
+routing; it is the one that the sign-off run below reads.
+
+Repair on the routed database (``eco_probe``)
+---------------------------------------------
+
+``flow/lubina_rob/eco.tcl`` on ``route_rebuild``'s routed database, eight threads, in a
+folder of its own. It extracts the routes, reads the parasitics at both corners, repairs hold
+(margin 5 ps, the hold cells freed) and then setup, legalizes the new and resized cells with
+the others locked, takes the wires off every net of a changed cell, routes the whole design
+globally again and then calls the detailed router.
+
+- On the extracted parasitics it started from setup -378.4 ps (TNS -202,786.4 ps) and hold
+  -119.7 ps at FF on 2,267 endpoints.
+- Hold: 595 buffers and 81 resized cells took hold to +5.0 ps at FF (2,580 iterations, about
+  8 minutes).
+- Setup: its first try crashed (signal 11 in ``rsz::Resizer::stitchTrees``, called from the
+  estimate of slews after a buffer removal). With ``-skip_buffer_removal`` it took setup from
+  -376.0 ps to -194.4 ps and the failing endpoints' TNS from -202,657.5 ps to -2,751.0 ps,
+  with 24 endpoints left (396 cells resized, 2 cloned), the worst ``u_port6/tx_ready``; these
+  are the ports that feed a partition straight from a top input (see above).
+- 3,260 cells were new, resized or moved and 6,358 nets were routed again. After the new
+  global routes the detailed router reported 193,974 violations at 10% of its first round and
+  had reached 39 GB; the probe was stopped there, since it was heading for a full reroute
+  beside the sign-off run. Routing the whole design globally again moves the guides of nets
+  whose wires were kept, so the router had to undo them: the repair is sound, the way back to
+  routed wires is not. An incremental global route around the repair keeps the other nets'
+  guides, but the first pass's probe of that stalled in the repair for more than 26 minutes.
