@@ -180,3 +180,26 @@ globally again and then calls the detailed router.
   whose wires were kept, so the router had to undo them: the repair is sound, the way back to
   routed wires is not. An incremental global route around the repair keeps the other nets'
   guides, but the first pass's probe of that stalled in the repair for more than 26 minutes.
+
+The project's checks on the final netlists and parasitics of both levels
+------------------------------------------------------------------------
+
+Run one by one with the arguments that ``checks/checks.mk`` gives them (the make targets
+would have rebuilt the top on the partition's default views):
+
+- ``clock_tree.py``: core_clk over all 93,146 sinks 822.7 ps of insertion and 278.6 ps of
+  skew at SS, 617.5 ps and 277.6 ps at FF (fails both limits); the earliest sink a retire
+  window register, the latest a register of ``u_port3``. The 16 receive trees pass (199.0 to
+  201.9 ps, 13.0 to 13.3 ps of skew at SS; 124.6 to 124.9 ps at FF).
+- ``gray_bus_report.py``: all 32 buses of the eight instances pass, worst bit 152.0 ps,
+  widest spread 15.3 ps.
+- ``flat_timing.py``: func setup -378.7 ps at SS (TNS -214,211.4 ps), func hold -54.5 ps at
+  SS and -136.7 ps at FF, shift hold -313.9 ps at SS and -309.9 ps at FF (fails 5 items).
+- ``channels_sizes.py``: SLVT 3.6% of the top's cells, 3.9% of the partition's and 3.8% of the
+  chip's, partition utilization 59.0% placed, pass; the channels fail, since the check counts
+  the fabric pin field between ``u_port3`` and ``u_port4`` (61.13 um) once the field's
+  placement region is gone, which is so on every database after global placement (the same
+  on ``shift_hold.odb`` and ``route.odb``).
+- ``floorplan_targets.py`` on the shift-mode database, as in the first pass: 58 items fail
+  (keep-outs, the chains through the partitions, the memory count, one memory's pin edge).
+  On the final database it also loses the chains' links.

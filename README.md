@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, and after its first routing pass in `runs/lubina_rob/route_layout.png`.
 
-**Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`. The top meets its placement target through make (-24.6 ps, `place_tree_views_2`) and has been taken once to GDS (`route_first_pass`), but that first pass is not clean: the detailed router was stopped after two rounds with 3,356 violations, the core_clk tree reads 815.0 ps of insertion and 276.0 ps of skew flat on the extracted parasitics, and the top misses setup by 393.4 ps and hold by 130.7 ps there. Its whole `signoff` run is recorded in `runs/lubina_rob/first_pass.rst` and its misses in `signoff/pending`. The bench, coverage and mutant figures come from commit a7f5611 in CI (the RTL of commit 1bc1289, which is this README's RTL); the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since, flow of commit a7f5611); the top's from the runs of `runs/lubina_rob/first_pass.rst` (RTL of commit 1bc1289, constraints and flow of commits 61c5307 to this one, as that record says).
+**Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`, and a rebuild from synthesis on a new machine (flow of commit 0d68f8f) repeated its figures. The top meets its placement target through make (-5.4 ps on the RTL of the freeze, `place_rebuild` and `place_second_pass`). Its second pass (`runs/lubina_rob/second_pass.rst`, RTL of the freeze, flow of commit 0d68f8f) is routed to the router's own end with 2 violations left (`route_rebuild`) and streamed to GDS, but it is not clean: the core_clk tree reads 822.7 ps of insertion and 278.6 ps of skew flat on the extracted parasitics, and the top misses setup by 378.7 ps and hold by 121.8 ps at FF there, with no repair after routing in the chain. A repair on the extracted routes (`eco_probe`) reached hold +5.0 ps and setup -194.4 ps (24 endpoints), but its way back to routed wires does not work yet. The first pass (`runs/lubina_rob/first_pass.rst`) had the top's first whole `signoff` run; the second pass's whole run was under way when this README was written (see below). The bench, coverage and mutant figures come from the RTL of the freeze (commit 96cf565) in `signoff --only lock,design,bench,coverage,mutants` runs and CI; the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since); the top's from the runs of `runs/lubina_rob/second_pass.rst` (flow of commit 0d68f8f; the commits after it to this one add the top's own router thread count and the repair probe outside the chain, and change no stage that ran) and, where it says so, of `runs/lubina_rob/first_pass.rst`.
 
 ## Targets
 
@@ -25,17 +25,17 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Partition hold, FF | 0 at sign-off | +6.9 ps func and shift; SIGNOFF PASS | run `route_third` |
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_third` |
 | Receive clock trees, partition | 350 ps and 80 ps | 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS | `checks/clock_tree.py` on `route_third` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_second_pass`, `place_tree_views_2` |
-| Top setup and hold after the clock tree | 0 at sign-off | setup -158.8 ps (receive chains' `scan_out` in func), core_clk -16.8 ps; hold -27.6 ps at FF (open) | run `cts_tree_views` |
-| Top timing on the routes' parasitics | 0 at sign-off | setup -393.4 ps (TNS -154,604.5 ps), hold -130.7 ps at FF; no repair after routing yet (open) | run `route_first_pass`, final stage |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 815.0 ps and 276.0 ps at SS, 599.8 ps and 271.3 ps at FF, flat on the extracted parasitics; 580.0 to 671.8 ps on the tree stage's estimate (open) | `checks/clock_tree.py` on `route_first_pass`; run `cts_tree_views` |
-| Top global routing | no overflow | 0 overflow, 2,508,158 um | run `global_route_tree_views` |
-| Top detailed routing and GDS | clean | first pass of two router rounds: 3,356 violations left; GDS written, not clean (open) | run `route_first_pass` |
-| Top channels | at most 10 um | 8.64 to 8.96 um by construction | run `floorplan` of the top |
-| SLVT share | at most 25% of cells | 3.9% partition, 4.7% top | runs `route_third`, `global_route_tree_views` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` on `route_rebuild` (the same on `route_first_pass`) |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
+| Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
+| Top timing on the routes' parasitics | 0 at sign-off | setup -378.7 ps (TNS -204,895.6 ps), hold -121.8 ps at FF, no repair after routing in the chain (open); a repair probe on the extracted routes reached hold +5.0 ps and setup -194.4 ps (24 endpoints), not yet routed back | run `route_rebuild`, final stage; `eco_probe` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics; 573.2 to 675.7 ps on the tree stage's estimate (open, missed by the attempts listed under Open) | `checks/clock_tree.py` on `route_rebuild`; run `cts_rebuild` |
+| Top global routing | no overflow | 0 overflow, 2,264,028 um | run `global_route_rebuild` |
+| Top detailed routing and GDS | clean | the router's own end: 2 violations left (M2 spacing at `u_port5`'s edge); GDS written (open) | run `route_rebuild` |
+| Top channels | at most 10 um | 8.64 to 8.96 um by construction; `checks/channels_sizes.py` fails on the routed top, since it counts the fabric pin field (61.13 um) once the field's placement region is gone (open) | run `floorplan` of the top; `route_rebuild` |
+| SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated | 43,374 routed | run `route_third` |
-| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 67,022 in the flow's synthesis, buffers and ties included; 94,690 after the trees and hold repair (open) | run `place_tree_views_2`, `global_route_tree_views` |
+| Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 64,773 in the size check, buffers and ties aside; 93,591 after the trees and hold repair (open) | `signoff` size check and final stage on `route_rebuild` |
 | Static IR drop | 0.5% partition, 2.0% top | both pass in `signoff` (the top's with ideal supplies at its 93 M9 pin shapes of each rail, on the first pass) | `signoff` on `route_third` and `route_first_pass` |
 
 ## What is closed and what is open
@@ -45,20 +45,20 @@ Closed:
 - The message and retirement-pipeline models (`make model`), with four contract runs passing and nine variants of the earlier plan failing as expected.
 - The RTL of both levels and the self-checking testbench: all runs pass at both levels (31 at the top, 16 at the partition), coverage is above 99% at both, and the top's mutants reach both bars (26 of 30, 18 of 20 in control); all of it runs in CI.
 - The partition: `route_third` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
-- The top's placement through make meets its target (-24.6 ps, `place_tree_views_2`), and its global routing has no overflow.
+- The top's placement through make meets its target (-5.4 ps, `place_rebuild`), and its global routing has no overflow (`global_route_rebuild`).
 - The four-state reset simulation runs in CI and passes.
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The top's bench (31 runs), coverage and mutants pass on it (`signoff --only lock,design,bench,coverage,mutants`); the partition's RTL is unchanged since commit c043ccf. Review finding V5 stays open across the freeze (below).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top routing: the first pass stopped the detailed router after two rounds with 3,356 violations (`route_first_pass`), so the top's GDS is not clean; the second round removed nine in ten of the first's, and a converged route has not been run.
-- Top clock tree: flat on the extracted parasitics core_clk reads 815.0 ps of insertion and 276.0 ps of skew at SS, against 600 and 100 ps. The tree stage balances on an estimate with M5's resistance (every sink 580.0 to 671.8 ps); on the routed wires the trunk reaches the partitions 40 to 110 ps later than that estimate and no longer balanced between its branches. On the estimate the result store's gated registers are the latest sinks, and the balance puts 104 ps of delay in front of the trunk.
-- Top timing on the extracted parasitics: setup -393.4 ps and hold -130.7 ps at FF in the final stage; flat, func hold -122.9 ps and shift hold -326.4 ps. The top has no repair stage after routing yet.
-- `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss by 41.3 to 124.2 ps on the first pass's parasitics.
-- The first pass's final netlist differs from its RTL in `signoff`'s rtl check (registers that only ever loaded constants, tied off by synthesis), and its core reset synchronizer's first stage fed the second stage of every region copy, which `signoff`'s crossing scheme does not allow. Both are changed in the RTL of the freeze (commit 96cf565): the constant fields are constants in the RTL, and the synchronizer has one second stage with a register copy per region after it. The rtl and crossing checks read the final netlist, so they are judged again on the second pass's.
-- The top's whole `signoff` run on the first pass (`runs/lubina_rob/first_pass.rst`): of the checks that it had finished when this README was written, design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros and drop pass; size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical (slew) and slack fail (structure passes with the configuration's corrected entries in a run of its own); in a run of the remaining checks on their own, sdc, constrained and exceptions pass and clocks fails (port skew 63.5 ps against 62.5, 35 clock pins over the slew limit); its routing, levels, goals and faults checks had not reported when the machine that ran them was shut down, so they have no result on the first pass.
-- The top's floorplan check fails 59 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and three memories whose pins face logic placed beyond them.
+- Top routing: the second pass's router ran to its own end and left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), so the top's GDS is not yet clean.
+- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the router offers no layer range for the trunk's nets alone.
+- Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
+- `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss on the routed parasitics (41.3 to 124.2 ps in the first pass).
+- The rtl and crossing checks of `signoff` failed on the first pass's netlist (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy's second stage). Both are changed in the RTL of the freeze; the second pass's structure check now passes, and its rtl and crossing checks are judged in its whole run.
+- The top's whole `signoff` run on the second pass (`route_rebuild`) was under way when this README was written; its results are in `runs/lubina_rob/second_pass.rst` as far as it had come. A first start of it was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone. The first pass's whole run (`runs/lubina_rob/first_pass.rst`) had design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros, drop, sdc, constrained and exceptions passing, and size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical, slack and clocks failing; its routing, levels, goals and faults checks had no result when its machine stopped.
+- The top's floorplan check fails 58 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and one memory whose pins face logic placed beyond it. The channel check counts the fabric pin field as a channel once its placement region is gone (the check is to be fixed).
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
-- The cell counts are over the statement of work's estimates at both levels (64,777 top cells in the size check against at most 51,000). Nothing was padded or cut to reach a count.
+- The cell counts are over the statement of work's estimates at both levels (64,773 top cells in the size check against at most 51,000, `route_rebuild`). Nothing was padded or cut to reach a count.
 
 ## Layout of the repository
 
