@@ -8,7 +8,7 @@ from floorplan_targets import UTILIZATION, UTILIZATION_TOLERANCE
 CHANNEL_LIMIT = 10.0
 SLVT_LIMIT = 25.0
 PARTITIONS = [f"u_port{n}" for n in range(8)]
-FIELDS = {"die": 4, "core": 4, "block": 6, "cells": 4, "region": 5, "end": 0}
+FIELDS = {"die": 4, "core": 4, "block": 6, "cells": 4, "region": 5, "fabric_pin": 5, "end": 0}
 
 
 def layout_facts(args, db, name):
@@ -27,14 +27,17 @@ def channels(report, facts):
     if row != PARTITIONS:
         return
     regions = [[float(v) for v in box] for _, *box in facts["region"]]
+    # the field is marked by its placement region until global placement, and by the fab_* pins
+    pins = [[float(v) for v in box] for _, *box in facts["fabric_pin"]]
     gaps = [("die west", "u_port0", blocks["u_port0"][0] - die[0]),
             ("u_port7", "die east", die[2] - blocks["u_port7"][2])]
     gaps += [(name, "die south", blocks[name][1] - die[1]) for name in row]
     for west, east in zip(row, row[1:]):
         left, right = blocks[west][2], blocks[east][0]
-        field = any(box[0] <= left and right <= box[2] for box in regions)
+        field = any(box[0] <= left and right <= box[2] for box in regions) or \
+            (pins and all(left <= box[0] and box[2] <= right for box in pins))
         if (west, east) == ("u_port3", "u_port4") and field:
-            report.line(f"{west} to {east}: {right - left:.2f} um, the fabric pin field (a placement region)")
+            report.line(f"{west} to {east}: {right - left:.2f} um, the fabric pin field (its region or its pins)")
             continue
         gaps.append((west, east, right - left))
     wide = [f"{a} to {b} {gap:.2f} um" for a, b, gap in gaps if not 0 <= gap <= CHANNEL_LIMIT]

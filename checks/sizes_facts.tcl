@@ -40,5 +40,17 @@ foreach region [$block getRegions] {
     puts $out "region [$region getName] [box $boundary]"
   }
 }
+# The fabric pin field lies where the fab_* pins are; its placement region is gone after global
+# placement, so the pins mark it on later databases.
+foreach bterm [$block getBTerms] {
+  if {![string match fab_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      puts $out "fabric_pin [$bterm getName] [box $pin_box]"
+    }
+  }
+}
 puts $out "end"
 close $out

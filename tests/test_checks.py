@@ -89,6 +89,15 @@ def test_channel_too_wide():
     failed(channels("top_channel_wide.def"), "FAIL  channels", "u_port7 to die east 12.00 um")
 
 
+# after global placement the field has no region, and its fab_* pins mark it
+def test_channels_field_by_pins():
+    passed(channels("top_channels_pins.def"))
+
+
+def test_channel_field_unmarked():
+    failed(channels("top_channel_field_unmarked.def"), "FAIL  channels", "u_port3 to u_port4")
+
+
 # flat timing on a small partition netlist
 
 def timing(script, netlist):

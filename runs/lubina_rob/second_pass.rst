@@ -196,10 +196,13 @@ would have rebuilt the top on the partition's default views):
 - ``flat_timing.py``: func setup -378.7 ps at SS (TNS -214,211.4 ps), func hold -54.5 ps at
   SS and -136.7 ps at FF, shift hold -313.9 ps at SS and -309.9 ps at FF (fails 5 items).
 - ``channels_sizes.py``: SLVT 3.6% of the top's cells, 3.9% of the partition's and 3.8% of the
-  chip's, partition utilization 59.0% placed, pass; the channels fail, since the check counts
-  the fabric pin field between ``u_port3`` and ``u_port4`` (61.13 um) once the field's
-  placement region is gone, which is so on every database after global placement (the same
-  on ``shift_hold.odb`` and ``route.odb``).
+  chip's, partition utilization 59.0% placed, pass. Its first run failed the channels: the
+  check knew the fabric pin field between ``u_port3`` and ``u_port4`` (61.13 um) only by its
+  placement region, which the global placement stage takes out, so on every later database
+  (``shift_hold.odb``, ``route.odb``, ``final.odb``) it counted the field as a channel. The
+  check now also finds the field by the ``fab_*`` pins, with a case where the pins mark it
+  (passes) and one where neither region nor pins do (fails); on the final database it then
+  passes: 16 channels, widest 8.86 um.
 - ``floorplan_targets.py`` on the shift-mode database, as in the first pass: 58 items fail
   (keep-outs, the chains through the partitions, the memory count, one memory's pin edge).
   On the final database it also loses the chains' links.

@@ -32,7 +32,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics; 573.2 to 675.7 ps on the tree stage's estimate (open, missed by the attempts listed under Open) | `checks/clock_tree.py` on `route_rebuild`; run `cts_rebuild` |
 | Top global routing | no overflow | 0 overflow, 2,264,028 um | run `global_route_rebuild` |
 | Top detailed routing and GDS | clean | the router's own end: 2 violations left (M2 spacing at `u_port5`'s edge); GDS written (open) | run `route_rebuild` |
-| Top channels | at most 10 um | 8.64 to 8.96 um by construction; `checks/channels_sizes.py` fails on the routed top, since it counts the fabric pin field (61.13 um) once the field's placement region is gone (open) | run `floorplan` of the top; `route_rebuild` |
+| Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated | 43,374 routed | run `route_third` |
 | Cells, top (without partitions) | 17,000 estimated, 51,000 at most by the size check | 64,773 in the size check, buffers and ties aside; 93,591 after the trees and hold repair (open) | `signoff` size check and final stage on `route_rebuild` |
@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending` with its figure):
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss on the routed parasitics (41.3 to 124.2 ps in the first pass).
 - The rtl and crossing checks of `signoff` failed on the first pass's netlist (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy's second stage). Both are changed in the RTL of the freeze; the second pass's structure check now passes, and its rtl and crossing checks are judged in its whole run.
 - The top's whole `signoff` run on the second pass (`route_rebuild`) was under way when this README was written; its results are in `runs/lubina_rob/second_pass.rst` as far as it had come. A first start of it was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone. The first pass's whole run (`runs/lubina_rob/first_pass.rst`) had design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros, drop, sdc, constrained and exceptions passing, and size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical, slack and clocks failing; its routing, levels, goals and faults checks had no result when its machine stopped.
-- The top's floorplan check fails 58 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and one memory whose pins face logic placed beyond it. The channel check counts the fabric pin field as a channel once its placement region is gone (the check is to be fixed).
+- The top's floorplan check fails 58 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and one memory whose pins face logic placed beyond it.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,773 top cells in the size check against at most 51,000, `route_rebuild`). Nothing was padded or cut to reach a count.
 
