@@ -1078,8 +1078,8 @@ carries the same figures with the commit behind each run.
      - 1.25 ns
      - Sign-off timing, both levels
      - Partition +5.5 ps setup, +6.9 ps hold, extracted (route_third, SIGNOFF
-       PASS). Top -393.4 ps setup, -130.7 ps hold at FF on the first pass's
-       parasitics, with no repair after routing (route_first_pass): open
+       PASS). Top -378.7 ps setup, -121.8 ps hold at FF on the second pass's
+       extracted parasitics, with no repair after routing (route_rebuild): open
    * - Receive ports
      - Valid 100 to 450 ps after the clock at the pin
      - Sign-off SDC check
@@ -1099,19 +1099,19 @@ carries the same figures with the commit behind each run.
    * - ``core_clk`` tree
      - Insertion at most 600 ps, skew at most 100 ps over all levels
      - Own check, flat
-     - 815.0 ps and 276.0 ps at SS, flat on the first pass's parasitics
-       (route_first_pass): open
+     - 822.7 ps and 278.6 ps at SS, flat on the second pass's parasitics
+       (route_rebuild; 815.0 ps and 276.0 ps in route_first_pass): open
    * - Receive trees
      - Insertion at most 350 ps, skew at most 80 ps
      - Own check
      - 173.7 and 183.6 ps, skew 13.0 and 13.3 ps at SS in the partition
-       (route_third); 199.0 to 202.1 ps, skew 13.3 ps flat at the top
-       (route_first_pass)
+       (route_third); 199.0 to 201.9 ps, skew 13.0 to 13.3 ps flat at the top
+       (route_rebuild)
    * - Gray buses (32)
      - At most 600 ps per bit, 120 ps spread between bits
      - Gray-bus report
      - 152.0 ps worst bit, 15.3 ps spread, all 32 buses flat
-       (route_first_pass)
+       (route_first_pass, route_rebuild)
    * - Partition utilization
      - 58%
      - Floorplan check
@@ -1120,11 +1120,12 @@ carries the same figures with the commit behind each run.
    * - Channels
      - At most 10 um
      - Floorplan check
-     - 8.64 to 8.96 um at the top's floorplan (route_first_pass)
+     - 16 channels, widest 8.86 um on the routed top (route_rebuild)
    * - SLVT cells
      - At most 25% of cells
      - Own check
-     - 3.9% partition (route_third), 4.7% top (global_route_tree_views)
+     - 3.9% partition (route_third), 3.6% top, 3.8% of the chip
+       (route_rebuild)
    * - Static IR drop
      - 0.5% partition, 2.0% top, 2.5% per rail
      - Sign-off IR check, both levels
@@ -1134,8 +1135,8 @@ carries the same figures with the commit behind each run.
      - About 209,000 in all
      - Sign-off size check (at most 1.5 times 48,000 per partition and
        34,000 top)
-     - 43,374 per partition routed (route_third); 64,777 top cells in the size
-       check, buffers and ties aside (route_first_pass): the top's check fails
+     - 43,374 per partition routed (route_third); 64,773 top cells in the size
+       check, buffers and ties aside (route_rebuild): the top's check fails
    * - ``issue_rate``, ``retire_rate``
      - At least 1.0 each
      - test=workload, test=drain
