@@ -206,3 +206,43 @@ would have rebuilt the top on the partition's default views):
 - ``floorplan_targets.py`` on the shift-mode database, as in the first pass: 58 items fail
   (keep-outs, the chains through the partitions, the memory count, one memory's pin edge).
   On the final database it also loses the chains' links.
+- ``scan_shift.py``: every chain of both levels' final netlists shifts a random pattern over
+  7,674 cycles of ``scan_clk`` with no wrong bit (passes).
+- ``four_state_reset.py``: no control output unknown over 720 core cycles after all resets
+  (passes).
+
+Sign-off
+--------
+
+``signoff run signoff/lubina_rob.toml -D partition_views=build/rob_port/final_views -D
+partition_gds=build/rob_port/final.gds -j 8 --record`` on ``route_rebuild``'s final database,
+with the partition's routed views. A first start of it at ``-j 6`` was ended 16 minutes in by
+the operating system, which stopped the sign-off process (18 GB) when the repair probe's
+router held 39 GB::
+
+    Out of memory: Killed process 15513 (python3) total-vm:22533588kB, anon-rss:18088756kB
+
+It was started again with nothing else heavy beside it. The checks it had reported when this
+record was written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 202 s
+    PASS  bench        31 of 31 items passed, 214 s
+    PASS  gatesim      20 of 20 items passed, 496 s
+    FAIL  crossings    7 of 8 items passed, 668 s
+    PASS  placement    4 of 4 items passed, 682 s
+    PASS  mutants      2 of 2 items passed, 798 s
+    PASS  grid         7 of 7 items passed, 1061 s
+    FAIL  rtl          7 of 8 items passed, 1098 s
+
+- size: 64,773 cells against at most 51,000 (pending).
+- structure passes now (in the first pass only with the configuration's corrected entries).
+- crossings and rtl: the one failing item of each is that nothing fails under its pending
+  row (``nothing fails under the pending row ...: remove the row``). The RTL of the freeze
+  has removed both misses of the first pass, and the rows are taken out of the pending list.
+  The rtl check proves 52,900 of 52,932 compare points and leaves 32 (the free list's
+  ``outstanding`` counters) to 20,000 random cycles.

@@ -47,6 +47,8 @@ Closed:
 - The partition: `route_third` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
 - The top's placement through make meets its target (-5.4 ps, `place_rebuild`), and its global routing has no overflow (`global_route_rebuild`).
 - The four-state reset simulation runs in CI and passes.
+- The RTL fixes of the freeze hold on the routed top: in the second pass's whole `signoff` run the structure check passes, and the rtl and crossing checks find nothing under their pending rows (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy), so those rows are gone.
+- The top's scan chains shift a random pattern through every chain of both levels' final netlists (`checks/scan_shift.py`, 7,674 cycles), and the four-state reset simulation passes on the RTL.
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The top's bench (31 runs), coverage and mutants pass on it (`signoff --only lock,design,bench,coverage,mutants`); the partition's RTL is unchanged since commit c043ccf. Review finding V5 stays open across the freeze (below).
 
 Open (each stands in `signoff/pending` with its figure):
@@ -54,7 +56,6 @@ Open (each stands in `signoff/pending` with its figure):
 - Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the router offers no layer range for the trunk's nets alone.
 - Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func pass at placement against half the receive period but miss on the routed parasitics (41.3 to 124.2 ps in the first pass).
-- The rtl and crossing checks of `signoff` failed on the first pass's netlist (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy's second stage). Both are changed in the RTL of the freeze; the second pass's structure check now passes, and its rtl and crossing checks are judged in its whole run.
 - The top's whole `signoff` run on the second pass (`route_rebuild`) was under way when this README was written; its results are in `runs/lubina_rob/second_pass.rst` as far as it had come. A first start of it was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone. The first pass's whole run (`runs/lubina_rob/first_pass.rst`) had design, equivalence, bench, coverage, placement, gate-level simulation, mutants, power, grid, parasitics, corners, macros, drop, sdc, constrained and exceptions passing, and size, structure, crossings, rtl, LVS (258 shorts), DRC (113 markers in the windows it ran), electrical, slack and clocks failing; its routing, levels, goals and faults checks had no result when its machine stopped.
 - The top's floorplan check fails 58 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and one memory whose pins face logic placed beyond it.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
