@@ -145,6 +145,10 @@ stamps hold the router's thread count, which the partition and the top share
 (``ROUTE_THREADS``), so a make of the top at twelve threads also restarts the partition's
 routing at eight. The figures above were read from the log before that.
 
+``route_rebuild_layout.png`` is the routed database drawn by ``flow/lubina_rob/picture.tcl``
+(``FLOW_STAGE=route``; the make target draws the final database, whose 3.9 million filler
+cells needed more memory than the sign-off run beside it left).
+
 Final stage and GDS (``route_rebuild``)
 ---------------------------------------
 

@@ -4,7 +4,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![rob_port after routing](runs/rob_port/route_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, and after its first routing pass in `runs/lubina_rob/route_layout.png`.
+The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
 
 **Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`, and a rebuild from synthesis on a new machine (flow of commit 0d68f8f) repeated its figures. The top meets its placement target through make (-5.4 ps on the RTL of the freeze, `place_rebuild` and `place_second_pass`). Its second pass (`runs/lubina_rob/second_pass.rst`, RTL of the freeze, flow of commit 0d68f8f) is routed to the router's own end with 2 violations left (`route_rebuild`) and streamed to GDS, but it is not clean: the core_clk tree reads 822.7 ps of insertion and 278.6 ps of skew flat on the extracted parasitics, and the top misses setup by 378.7 ps and hold by 121.8 ps at FF there, with no repair after routing in the chain. A repair on the extracted routes (`eco_probe`) reached hold +5.0 ps and setup -194.4 ps (24 endpoints), but its way back to routed wires does not work yet. The first pass (`runs/lubina_rob/first_pass.rst`) had the top's first whole `signoff` run; the second pass's whole run was under way when this README was written (see below). The bench, coverage and mutant figures come from the RTL of the freeze (commit 96cf565) in `signoff --only lock,design,bench,coverage,mutants` runs and CI; the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since); the top's from the runs of `runs/lubina_rob/second_pass.rst` (flow of commit 0d68f8f; the commits after it to this one add the top's own router thread count and the repair probe outside the chain, and change no stage that ran) and, where it says so, of `runs/lubina_rob/first_pass.rst`.
 
