@@ -47,6 +47,7 @@ Closed:
 - The partition: `route_third` gives SIGNOFF PASS (26 checks, among them gate-level simulation from all starts, mutants, setup and hold in both modes at both corners, routing, DRC, LVS and IR drop). Its clock trees, Gray buses, scan chains and flat timing pass the project's checks.
 - The top's placement through make meets its target (-5.4 ps, `place_rebuild`), and its global routing has no overflow (`global_route_rebuild`).
 - The four-state reset simulation runs in CI and passes.
+- The routed top's layout matches its netlist in the second pass's `signoff` LVS check (`route_rebuild`; the first pass had 258 shorts).
 - The RTL fixes of the freeze hold on the routed top: in the second pass's whole `signoff` run the structure check passes, and the rtl and crossing checks find nothing under their pending rows (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy), so those rows are gone.
 - The top's scan chains shift a random pattern through every chain of both levels' final netlists (`checks/scan_shift.py`, 7,674 cycles), and the four-state reset simulation passes on the RTL.
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The top's bench (31 runs), coverage and mutants pass on it (`signoff --only lock,design,bench,coverage,mutants`); the partition's RTL is unchanged since commit c043ccf. Review finding V5 stays open across the freeze (below).
