@@ -258,3 +258,26 @@ Later in the same run::
 - lvs: the layout matches the netlist; the one failing item is again that nothing fails under
   the first pass's pending row (258 shorts there), which is taken out. The memories are taken
   as their LEF pins and the partition as its pins.
+
+Then::
+
+    PASS  macros       15 of 15 items passed, 3292 s
+    PASS  parasitics   3 of 3 items passed, 4037 s
+    OPEN  electrical   6 of 13 items passed, 4038 s
+    OPEN  slack        28 of 36 items passed, 4039 s
+    PASS  corners      11 of 11 items passed, 4039 s
+
+(OPEN: every failing item stands under a pending row.)
+
+- electrical: 1,892 pins over the slew limit at SS, 210 at TT and 113 at FF, in both modes.
+  The worst are the partitions' ``scan_mode`` pins, 3.79 ns at SS against 0.32 ns:
+  ``scan_mode`` is held by case analysis in both modes, and the flow's port buffering and slew
+  repair leave such nets alone, so one port drives all eight partitions across the die.
+  ``scan_in[33]`` and ``scan_in[34]`` meet logic with no port buffer. The first pass's worst
+  (the partitions' ``ret_hdr`` pins on one tie cell) is gone with the RTL of the freeze.
+- slack: setup -378.7 ps at SS in func (1,555 of 35,060 endpoints, the arbiter's
+  ``pairs[1].last_reg`` into ``u_fabric.ring[655]_reg``), output setup -74.9 ps (18
+  ``scan_out`` endpoints in func), hold in func -131.7 ps at FF (2,047 endpoints), -95.3 ps
+  at TT and -46.0 ps at SS (``u_xbar.ret_valid[4]_reg`` into ``u_port4/ret_valid``), hold in
+  shift -137.8 ps at FF (``scan_in[16]`` into ``u_port4``'s chain). The sign-off times the
+  partitions by their Liberty views, not flat.
