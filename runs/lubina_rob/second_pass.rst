@@ -281,3 +281,13 @@ Then::
   at TT and -46.0 ps at SS (``u_xbar.ret_valid[4]_reg`` into ``u_port4/ret_valid``), hold in
   shift -137.8 ps at FF (``scan_in[16]`` into ``u_port4``'s chain). The sign-off times the
   partitions by their Liberty views, not flat.
+
+Then::
+
+    FAIL  drc          3 of 4 items passed, 4742 s
+    PASS  power        20 of 20 items passed, 5530 s
+
+- drc: no marker in the 505 of the die's 2,525 windows that the deck ran on (the first pass
+  had 113 there); the one failing item is that nothing fails under the first pass's pending
+  row, which is taken out. The two router violations at ``u_port5``'s edge lie outside the
+  windows drawn, so they are neither judged nor cleared by this run.
