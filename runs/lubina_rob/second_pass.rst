@@ -289,5 +289,5 @@ Then::
 
 - drc: no marker in the 505 of the die's 2,525 windows that the deck ran on (the first pass
   had 113 there); the one failing item is that nothing fails under the first pass's pending
-  row, which is taken out. The two router violations at ``u_port5``'s edge lie outside the
-  windows drawn, so they are neither judged nor cleared by this run.
+  row, which is taken out. Whether the windows drawn cover the two router violations at
+  ``u_port5``'s edge (spacing against the partition's abstract) was not checked.
