@@ -291,3 +291,15 @@ Then::
   had 113 there); the one failing item is that nothing fails under the first pass's pending
   row, which is taken out. Whether the windows drawn cover the two router violations at
   ``u_port5``'s edge (spacing against the partition's abstract) was not checked.
+
+Then::
+
+    PASS  exceptions   3 of 3 items passed, 7093 s
+    OPEN  clocks       10 of 13 items passed, 7093 s
+    PASS  constrained  19 of 19 items passed, 7094 s
+    PASS  sdc          38 of 38 items passed, 7097 s
+
+- clocks: port skew of core_clk 62.6 ps at SS against 62.5 ps (one of 638 port registers,
+  ``u_retire.streams[8].u_window.places[1].place_posted_reg``), and 32 of 14,942 clock pins
+  over the 60 ps slew limit at TT in both modes, worst 213.8 ps at
+  ``u_apb_regs.near_tx_count[52]_reg/CLK``; the cause was not traced.
