@@ -303,3 +303,9 @@ Then::
   ``u_retire.streams[8].u_window.places[1].place_posted_reg``), and 32 of 14,942 clock pins
   over the 60 ps slew limit at TT in both modes, worst 213.8 ps at
   ``u_apb_regs.near_tx_count[52]_reg/CLK``; the cause was not traced.
+
+Then::
+
+    PASS  ir           2 of 2 items passed, 8313 s
+
+(static, with ideal supplies at the 93 M9 pin shapes of each rail, as in the first pass).
