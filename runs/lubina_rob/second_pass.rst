@@ -309,3 +309,23 @@ Then::
     PASS  ir           2 of 2 items passed, 8313 s
 
 (static, with ideal supplies at the 93 M9 pin shapes of each rail, as in the first pass).
+
+And last::
+
+    FAIL  routing      5 of 6 items passed, 10346 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lubina_rob (not signed off): 19 passed; failed: rtl, crossings, routing, drc, lvs, levels; open: size, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- routing: the router's two leftovers, M2 spacing between ``u_port5``'s abstract and
+  ``net1446`` and ``rx_cause[15]`` (pending).
+- levels: the partition's GDS is the one of this machine's rebuild, which no sign-off run of
+  the partition had judged (``no run of its own has judged this GDS``); the partition's whole
+  run was started again on it after this run.
+- rtl, crossings, drc and lvs fail only on their first-pass pending rows, now removed, so a
+  new run reads them as passes.
+
+The whole run took 10,346 s (2.9 hours) at ``-j 8``; its figures are in ``runs/signoff.csv``
+(``--record``).
