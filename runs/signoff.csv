@@ -26,7 +26,7 @@ rob_port,exceptions,26
 rob_port,hold_slack_ns,0.006933
 rob_port,max_delays_ns,2.8497
 rob_port,period_ns,1.25
-rob_port,power_mw,4.4129
+rob_port,power_mw,4.41295
 rob_port,setup_slack_ns,0.005466
 rob_port,synth_cells,36186
 rob_port,timed_endpoints,49922

@@ -19,7 +19,10 @@ new machine (flow of commit 0d68f8f, same RTL, four threads a stage and eight in
 routing). It repeated these figures again: the router's violations after each round, 43,374
 cells, +5.5 ps setup at SS and +6.9 ps hold at FF on the extracted parasitics. The whole
 handoff took 70 minutes of stage time, 50 of them in detailed routing (2,975 s, 16.1 GB
-peak). Its whole sign-off run was not repeated.
+peak). Its whole sign-off run was repeated on the rebuilt database and GDS (``-j 12
+--record``)::
+
+    SIGNOFF PASS rob_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Sign-off
 --------

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`, and a rebuild from synthesis on a new machine (flow of commit 0d68f8f) repeated its figures. The top meets its placement target through make (-5.4 ps on the RTL of the freeze, `place_rebuild` and `place_second_pass`). Its second pass (`runs/lubina_rob/second_pass.rst`, RTL of the freeze, flow of commit 0d68f8f) is routed to the router's own end with 2 violations left (`route_rebuild`) and streamed to GDS, but it is not clean: the core_clk tree reads 822.7 ps of insertion and 278.6 ps of skew flat on the extracted parasitics, and the top misses setup by 378.7 ps and hold by 121.8 ps at FF there, with no repair after routing in the chain. A repair on the extracted routes (`eco_probe`) reached hold +5.0 ps and setup -194.4 ps (24 endpoints), but its way back to routed wires does not work yet. The first pass (`runs/lubina_rob/first_pass.rst`) had the top's first whole `signoff` run; the second pass's whole run ends in SIGNOFF FAIL with every miss listed (see below). The bench, coverage and mutant figures come from the RTL of the freeze (commit 96cf565) in `signoff --only lock,design,bench,coverage,mutants` runs and CI; the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since); the top's from the runs of `runs/lubina_rob/second_pass.rst` (flow of commit 0d68f8f; the commits after it to this one add the top's own router thread count and the repair probe outside the chain, and change no stage that ran) and, where it says so, of `runs/lubina_rob/first_pass.rst`.
+**Status: not signed off.** The partition is rebuilt and signed off: `route_third` (flow of commit a7f5611; later commits change the top's stages, a first-pass option of the routing stage that the partition does not use, and a renaming in the final stage of nets that bear an instance's name, of which the partition's netlist has none, since the sign-off's Verilog reader takes it) gives SIGNOFF PASS in a whole `signoff` run (26 checks), with its figures in `runs/signoff.csv`, and a rebuild from synthesis on a new machine (flow of commit 0d68f8f) repeated its figures and its SIGNOFF PASS. The top meets its placement target through make (-5.4 ps on the RTL of the freeze, `place_rebuild` and `place_second_pass`). Its second pass (`runs/lubina_rob/second_pass.rst`, RTL of the freeze, flow of commit 0d68f8f) is routed to the router's own end with 2 violations left (`route_rebuild`) and streamed to GDS, but it is not clean: the core_clk tree reads 822.7 ps of insertion and 278.6 ps of skew flat on the extracted parasitics, and the top misses setup by 378.7 ps and hold by 121.8 ps at FF there, with no repair after routing in the chain. A repair on the extracted routes (`eco_probe`) reached hold +5.0 ps and setup -194.4 ps (24 endpoints), but its way back to routed wires does not work yet. The first pass (`runs/lubina_rob/first_pass.rst`) had the top's first whole `signoff` run; the second pass's whole run ends in SIGNOFF FAIL with every miss listed (see below). The bench, coverage and mutant figures come from the RTL of the freeze (commit 96cf565) in `signoff --only lock,design,bench,coverage,mutants` runs and CI; the partition's layout figures from `route_third` (RTL of commit c043ccf, unchanged since); the top's from the runs of `runs/lubina_rob/second_pass.rst` (flow of commit 0d68f8f; the commits after it to this one add the top's own router thread count and the repair probe outside the chain, and change no stage that ran) and, where it says so, of `runs/lubina_rob/first_pass.rst`.
 
 ## Targets
 
@@ -57,7 +57,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the router offers no layer range for the trunk's nets alone.
 - Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
 - `scan_out[4N+3]` in func passes at placement against half the receive period but misses by 4.1 to 60.3 ps flat on the second pass's parasitics (`scan_out[4N+2]` passes there; the first pass missed both by 41.3 to 124.2 ps).
-- The top's whole `signoff` run on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`) ends in SIGNOFF FAIL: 19 checks pass (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals); LVS, DRC (505 windows), rtl and crossings fail only on their first-pass pending rows, now removed, since the RTL fixes of the freeze and the full route cleared them; routing fails on the router's two leftovers; levels fails because no sign-off run of the partition had yet judged its rebuilt GDS; size (64,773 cells), electrical (1,892 pins over the slew limit at SS, worst the partitions' `scan_mode` pins at 3.79 ns, since nets held by case analysis get no buffer), slack (setup -378.7 ps, hold -131.7 ps at FF, shift hold -137.8 ps) and clocks (port skew 62.6 ps against 62.5, 32 clock pins over the slew limit at TT) stand open under their pending rows. A first start of the run was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone.
+- The top's whole `signoff` run on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`) ends in SIGNOFF FAIL: 19 checks pass (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals); LVS, DRC (505 windows), rtl and crossings fail only on their first-pass pending rows, now removed, since the RTL fixes of the freeze and the full route cleared them; routing fails on the router's two leftovers; levels fails because no sign-off run of the partition had yet judged its rebuilt GDS (the partition's run has since passed on it); size (64,773 cells), electrical (1,892 pins over the slew limit at SS, worst the partitions' `scan_mode` pins at 3.79 ns, since nets held by case analysis get no buffer), slack (setup -378.7 ps, hold -131.7 ps at FF, shift hold -137.8 ps) and clocks (port skew 62.6 ps against 62.5, 32 clock pins over the slew limit at TT) stand open under their pending rows. A first start of the run was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone.
 - The top's floorplan check fails 58 items: keep-outs kept by the tap cells' halo of rows rather than instance halos or blockages, chains traced only through the top's netlist, 12 memories where the check wants 16, and one memory whose pins face logic placed beyond it.
 - Review finding V5 (a marked flit from a previous link session can overflow an ingress queue) needs a session bit in the flit format and is not fixed.
 - The cell counts are over the statement of work's estimates at both levels (64,773 top cells in the size check against at most 51,000, `route_rebuild`). Nothing was padded or cut to reach a count.
