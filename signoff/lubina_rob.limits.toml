@@ -1,7 +1,8 @@
 # Lubina-ROB top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+# planned size at 48 entries per port: 65,000 cells, doubled as the ceiling
+cells = 130000
 
 [limits]
 ir_drop_pct = 2.0
@@ -77,3 +78,8 @@ min = 1.0
 [[goal]]
 figure = "bench_completion_latency"
 max = 14
+
+# outline at the RTL freeze: the partition row at 58% utilization and the memory band
+[[goal]]
+figure = "die_area_um2"
+max = 248000

@@ -34,3 +34,8 @@ modes = ["func"]
 input_ns = [0.1, 0.45]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
+
+# outline at the RTL freeze: 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12100
