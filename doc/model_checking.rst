@@ -4,10 +4,12 @@ Lubina-ROB model checking
 The fabric contract and the retire unit that enforces it are checked with two
 small Murphi models in ``model/murphi``. The message model follows the
 messages between one die, the proxy, two unordered homes and a consumer. The
-pipeline model follows the retire unit cycle by cycle with its tables. Both are
-set at the smallest size at which requests collide. Rumur translates each model
-into a C verifier, which is compiled with ``gcc -O2 -mcx16`` and then visits
-every reachable state.
+pipeline model follows the retire unit cycle by cycle with its tables. A third
+model follows the link between one die and its port across resets, with the
+session field and the credit initialization. All three are set at the smallest
+size at which requests collide. Rumur translates each model into a C verifier,
+which is compiled with ``gcc -O2 -mcx16`` and then visits every reachable
+state.
 
 Each model also runs in the variants that the contract replaced, or that an
 implementation could easily fall into. Every such variant must fail with a
@@ -18,14 +20,14 @@ Running the models
 ------------------
 
 ``make model`` at the top level, or ``make -C model/murphi``, builds and runs
-thirteen verifiers in ``build/murphi``. The make fails when a contract run finds
+sixteen verifiers in ``build/murphi``. The make fails when a contract run finds
 an error or misses a cover property, when a variant run does not end with its
 expected error, when Rumur or gcc is missing, or when a run takes more than
 300 s. Each run writes its report and trace to ``build/murphi/RUN.log``.
-Variants are produced from the two model files by changing constants, and a
+Variants are produced from the model files by changing constants, and a
 constant that is not found stops the build. The fields of free slots, empty
-channel cells and unused window positions are kept undefined, so that idle
-state does not multiply the state count.
+channel cells, unused window positions and a training die are kept undefined,
+so that idle state does not multiply the state count.
 
 The contract runs and ``no_reserve`` use four verifier threads. The other
 variants use one thread, which gives a shorter trace. Rumur's own deadlock
@@ -201,11 +203,114 @@ acknowledgements awaiting confirmation, a read retiring while a posted write is
 unconfirmed, and reads holding every slot outside the reserve while credit is
 withheld.
 
+Link session model
+------------------
+
+The model (``link_session.m``) holds the link layer of one die and the receive
+side of its port with one ingress queue. The hazard that it checks involves no
+part of the fabric, and the message model's states would be multiplied by
+those of the link, so the link has a model of its own.
+
+Each direction of the link is a channel that keeps its flits in order. A
+receive flit is the header flit of a one-flit transaction and carries its
+session and start marker. A transmit flit is either a credit initialization
+flit with its count and session, or a flit that returns credits. The port
+keeps its session, whether the lane deskew has seen a marked flit, whether it
+waits for its marker, the queue fill, the credits freed since its last transmit
+flit, and its initialization flit until that is sent. The die keeps its
+credits, the session of the last initialization flit it took, and whether its
+next flit is marked. Any enabled step may come next:
+
+* The die takes the oldest transmit flit. An initialization flit replaces its
+  credits with the flit's count, sets its session and marks its next flit. A
+  credit flit adds its count.
+* The die sends a transaction when it holds a credit and the link has room. The
+  flit carries the die's session and is marked when it is the first since the
+  initialization flit.
+* The port takes the oldest receive flit. After a reset the lane deskew drops
+  every flit ahead of the first marked one, whatever its session. While the
+  port then waits for its marker, it drops a flit of another session and
+  accepts a marked flit of its own, which ends the wait. An unmarked flit of
+  its own session is an error there. After the wait every flit of its session
+  is accepted, and a flit of another session is an error.
+* The queue hands its head to ``ing`` and frees a credit.
+* The port sends its initialization flit when one is formed, and otherwise the
+  credits freed since its last flit.
+* A core reset advances the session by one modulo 4, empties the queue, drops
+  the freed credits and forms an initialization flit that grants the whole
+  depth. The flits on the link are kept, and the die learns of the reset only
+  from the new initialization flit.
+* A receive reset advances the session in the same way, empties both channels,
+  and sends the die back to training, in which it waits for an initialization
+  flit. The queue keeps its transactions, and the initialization flit grants
+  its free entries.
+* A power-on reset (core and receive resets together) clears the session and
+  otherwise acts as a receive reset of an empty queue.
+
+A reset is one step from assertion to release. A flit that reaches the port
+while a core reset is asserted is therefore taken as arriving just after the
+release, where it is dropped for its session. The run starts after power-on,
+with the first initialization flit formed and the die training.
+
+.. list-table:: Sizes of the link session model
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Model
+     - Design
+   * - Ingress queues
+     - 1
+     - 2 (P/C and NP)
+   * - Queue depth
+     - 2
+     - 8
+   * - Flits in flight in each direction
+     - 3
+     - No limit
+   * - Reset episodes
+     - 3
+     - No limit
+
+.. list-table:: Properties of the link session model
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Check
+   * - Overflow
+     - No transaction arrives at a full ingress queue.
+   * - Session
+     - The port accepts no flit that the die sent on an initialization flit
+       from before the port's last reset. Each flit carries the number of the
+       reset episode whose initialization flit the die last took, for this
+       check only, so that the check does not rest on the two-bit field.
+   * - Credits
+     - Within the current reset episode, the queued transactions, the credits
+       freed and not yet sent, the counts of the initialization and credit
+       flits not yet taken, the die's credits and the die's flits of that
+       episode on the link add up to the queue depth. The die never holds more
+       credits than the depth.
+   * - Protocol
+     - No credit flit reaches a training die. No unmarked flit of the port's
+       session arrives while the port waits for its marker, and no flit of
+       another session follows the marker.
+   * - Deadlock
+     - From every reachable state, a state can be reached in which both
+       channels and the queue are empty, the port has taken its marker and the
+       die holds the whole depth in the port's session.
+
+Cover properties show a flit of an earlier session waiting at the port after
+its reset, the lane deskew aligned on such a flit, the die sending in the new
+session while an older flit is still on the link, an initialization flit that
+grants less than the depth, a full queue, and a session value used again after
+a power-on.
+
 Results
 -------
 
 The times are wall-clock times of the verifier alone. The whole set, compilation
-included, takes 222 s. No model had to be cut down to stay within 300 s.
+included, takes 272 s. No model had to be cut down to stay within 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +345,12 @@ included, takes 222 s. No model had to be cut down to stay within 300 s.
      - 48,898
      - 763,150
      - 20 s
+     - No error
+   * - ``link_session``
+     - Queue depth 2, three flits in flight each way, three resets
+     - 1,530
+     - 4,504
+     - < 1 s
      - No error
    * - ``plan_flag_data``
      - Acknowledgement retired on sending, hazard by line, fresh tags
@@ -295,6 +406,18 @@ included, takes 222 s. No model had to be cut down to stay within 300 s.
      - 34
      - < 1 s
      - Entry lost
+   * - ``no_session``
+     - The port ignores the session field
+     - 1,027
+     - 2,631
+     - < 1 s
+     - Ingress overflow
+   * - ``session_reset_by_core``
+     - A core reset alone clears the session
+     - 984
+     - 2,539
+     - < 1 s
+     - Ingress overflow
 
 The plan's data failures are shown with fresh tags (a slot is never allocated
 twice), so that the tag-reuse failure of the same plan, which is shorter, does
@@ -368,6 +491,19 @@ these choices, and the specification must state them.
      - ``no_reserve`` and ``reads_in_window`` deadlock with credit withheld.
    * - The free list may hand out any free slot.
      - Free slots are alike, and the checks hold for every choice.
+   * - While a port waits for its marker, a flit of another session is dropped
+       without an error and takes no credit. After the marker such a flit is
+       malformed.
+     - The die learns of a core reset only from the next initialization flit,
+       and its flits of the old session may still be on the link
+       (``no_session``). The die's flits stay in order, so none of an older
+       session can follow the marker.
+   * - The session advances at every reset episode of the port, and only a
+       power-on clears it.
+     - A core reset that clears the session gives the new episode the value
+       of the one before whenever that value is zero
+       (``session_reset_by_core``). A power-on retrains the link and empties
+       it.
    * - In the models a read waits as long as its stream has unconfirmed P/C
        entries, younger ones issued ahead of it included. The design holds a
        read only for the older P/C entries of its stream, and the partition
@@ -392,6 +528,27 @@ queue shared by both streams (``ing_np_hold``), the result store and its write
 queues (a response is one event that makes its entry done, and
 ``fab_rsp_ready`` is not modelled), the input register on ``fab_ack_ready``,
 and resets.
+
+The link session model leaves out the NP queue, the two lane groups with
+their elastic buffers and skew, the CRC, transactions of three flits, and
+result flits on the transmit side. A flit is marked or not as a whole, so no
+marker mismatch arises. A receive flit stands for a whole transaction, so a
+receive reset never cuts one. A receive reset of
+either group is taken as a retrain that empties both directions of the link.
+Each reset is one step, so a reset that arrives while another is asserted is
+not covered. The channels hold three flits, and the die or the port waits while
+its channel is full. The die keeps the rules of the Lubina-ROB interface
+(section Die-side rules).
+
+The link session model stops at three reset episodes, so the two-bit session
+never wraps between power-ons. The field tells apart the flits of four
+consecutive episodes only. After a fourth episode, a flit that still carries
+the session of the first is taken as the marker, which ends in a receive
+error. The flit may have stayed on the link, or the die may have held
+``tx_ready`` low across the resets and sent it on old credits. With
+``RESETS`` set to 4 the model finds this in eight steps. The session therefore
+protects the port only while no die flit is sent, or still on the link, four
+reset episodes after the initialization flit whose session it carries.
 
 Counterexamples and bench cases
 -------------------------------
@@ -487,3 +644,27 @@ Fabric interface) requires, for these cases to be seen.
        entry in the list when the head advances in the cycle of an allocation.
        Check that every P/C entry is acknowledged exactly once and in the order
        the rules allow.
+   * - ``no_session``
+     - The die takes the power-on initialization flit with two credits and
+       sends a marked flit F1 and a flit F2. A core reset follows, F1 and F2
+       reach the port after the release, F1 is taken as the marker, and the two
+       fill the queue. The die takes the new initialization flit with two
+       credits, and its first flit finds the queue full.
+     - The testbench run ``+test=session``. After a receive reset of port N and
+       its initialization flit, the die sends a marked header flit F1, which the
+       die model keeps on the link. ``core_rst_n`` is asserted for its minimum
+       width, and F1 reaches the pins after the release, before the die takes
+       the new initialization flit. The die then sends P/C transactions on all
+       the new credits. Check that F1 is dropped without a receive error and
+       without a credit, that the new initialization flit carries the next
+       session, that the first transaction accepted is the die's marked flit
+       of that session, and that every transaction sent on the new credits is
+       taken on ``ing`` while ``sts_rx_error`` stays low.
+   * - ``session_reset_by_core``
+     - As in ``no_session``. The core reset returns the session to zero, which
+       F1 and F2 already carry.
+     - The same run repeats the case after a core reset in place of the
+       receive reset. A session cleared by every core reset would give F1 the
+       session of the next episode. Check the same results, and that the
+       initialization flit of each core reset carries the session after that
+       of the one before.

@@ -4,9 +4,10 @@ CC := gcc
 CFLAGS := -O2 -mcx16
 LIMIT := 300
 
-checks := messages messages_four retire_pipeline retire_pipeline_credit
+checks := messages messages_four retire_pipeline retire_pipeline_credit link_session
 counterexamples := plan_flag_data plan_read_data plan_tag_reuse address_hazard \
-  reset_without_sync no_reserve reads_in_window free_at_confirm append_from_register
+  reset_without_sync no_reserve reads_in_window free_at_confirm append_from_register \
+  no_session session_reset_by_core
 
 # contract runs, which must find no error
 messages.model := messages
@@ -15,6 +16,7 @@ messages_four.settings := TRANSACTIONS=4
 retire_pipeline.model := retire_pipeline
 retire_pipeline_credit.model := retire_pipeline
 retire_pipeline_credit.settings := CREDIT_STOPS=false
+link_session.model := link_session
 
 # earlier plans and rejected choices, which must fail with their counterexample
 plan := ACK_RETIRES_ON_SEND=true HAZARD_BY_ADDRESS=true CORE_RESET=false
@@ -62,6 +64,16 @@ append_from_register.model := retire_pipeline
 append_from_register.settings := APPEND_FROM_REGISTER=true
 append_from_register.expect := invariant "every ordered entry sits once in the window or the list" failed
 append_from_register.threads := 1
+
+no_session.model := link_session
+no_session.settings := SESSION_CHECK=false CHECK_EPISODE=false CHECK_CREDITS=false
+no_session.expect := transaction arrived at a full ingress queue
+no_session.threads := 1
+
+session_reset_by_core.model := link_session
+session_reset_by_core.settings := CORE_RESET_CLEARS_SESSION=true CHECK_EPISODE=false CHECK_CREDITS=false
+session_reset_by_core.expect := transaction arrived at a full ingress queue
+session_reset_by_core.threads := 1
 
 # each verifier already runs four threads
 .NOTPARALLEL:
