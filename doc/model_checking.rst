@@ -20,9 +20,9 @@ Running the models
 ------------------
 
 ``make model`` at the top level, or ``make -C model/murphi``, builds and runs
-sixteen verifiers in ``build/murphi``. The make fails when a contract run finds
-an error or misses a cover property, when a variant run does not end with its
-expected error, when Rumur or gcc is missing, or when a run takes more than
+seventeen verifiers in ``build/murphi``. The make fails when a contract run
+finds an error or misses a cover property, when a variant run does not end with
+its expected error, when Rumur or gcc is missing, or when a run takes more than
 300 s. Each run writes its report and trace to ``build/murphi/RUN.log``.
 Variants are produced from the model files by changing constants, and a
 constant that is not found stops the build. The fields of free slots, empty
@@ -217,9 +217,10 @@ session and start marker. A transmit flit is either a credit initialization
 flit with its count and session, or a flit that returns credits. The port
 keeps its session, whether the lane deskew has seen a marked flit, whether it
 waits for its marker, the queue fill, the credits freed since its last transmit
-flit, and its initialization flit until that is sent. The die keeps its
-credits, the session of the last initialization flit it took, and whether its
-next flit is marked. Any enabled step may come next:
+flit, and its initialization flit until that is sent, so it knows whether
+that flit is still waiting. The die keeps its credits, the session of the last
+initialization flit it took, and whether its next flit is marked. Any enabled
+step may come next:
 
 * The die takes the oldest transmit flit. An initialization flit replaces its
   credits with the flit's count, sets its session and marks its next flit. A
@@ -236,11 +237,12 @@ next flit is marked. Any enabled step may come next:
 * The queue hands its head to ``ing`` and frees a credit.
 * The port sends its initialization flit when one is formed, and otherwise the
   credits freed since its last flit.
-* A core reset advances the session by one modulo 4, empties the queue, drops
-  the freed credits and forms an initialization flit that grants the whole
-  depth. The flits on the link are kept, and the die learns of the reset only
-  from the new initialization flit.
-* A receive reset advances the session in the same way, empties both channels,
+* A core reset empties the queue, drops the freed credits and forms an
+  initialization flit that grants the whole depth. It advances the session by
+  one modulo 4 when the previous initialization flit has been sent, and keeps
+  the session when that flit is still waiting. The flits on the link are kept,
+  and the die learns of the reset only from the new initialization flit.
+* A receive reset changes the session in the same way, empties both channels,
   and sends the die back to training, in which it waits for an initialization
   flit. The queue keeps its transactions, and the initialization flit grants
   its free entries.
@@ -251,6 +253,18 @@ A reset is one step from assertion to release. A flit that reaches the port
 while a core reset is asserted is therefore taken as arriving just after the
 release, where it is dropped for its session. The run starts after power-on,
 with the first initialization flit formed and the die training.
+
+The port's step that sends its initialization flit may wait behind any number
+of other steps, which stands for the die holding ``tx_ready`` low. A flit on
+either channel is in flight, and the flight is bounded by the initialization
+flits sent meanwhile. A die flit's round trip begins with the sending of the
+flit, or earlier if an initialization flit was then on its way to the die, in
+which case it begins when the oldest such flit left the port. It ends when the
+die flit reaches the port. The port sends an initialization flit only while
+every round trip under way, including that of a flit the die could send next,
+holds fewer than two (``FLIGHT_INITS``), and it waits otherwise. The channel
+size cannot serve as this bound, because a flit may stay on a channel for any
+number of steps.
 
 .. list-table:: Sizes of the link session model
    :header-rows: 1
@@ -269,8 +283,11 @@ with the first initialization flit formed and the die training.
      - 3
      - No limit
    * - Reset episodes
-     - 3
+     - 8
      - No limit
+   * - Initialization flits sent within one round trip
+     - 2
+     - Set by the spacing of resets
 
 .. list-table:: Properties of the link session model
    :header-rows: 1
@@ -303,14 +320,16 @@ with the first initialization flit formed and the die training.
 Cover properties show a flit of an earlier session waiting at the port after
 its reset, the lane deskew aligned on such a flit, the die sending in the new
 session while an older flit is still on the link, an initialization flit that
-grants less than the depth, a full queue, and a session value used again after
-a power-on.
+grants less than the depth, a full queue, a session value used again after a
+power-on, a die that keeps the power-on session across four resets, a flit from
+four resets back reaching the port, and a round trip that holds two
+initialization flits.
 
 Results
 -------
 
 The times are wall-clock times of the verifier alone. The whole set, compilation
-included, takes 272 s. No model had to be cut down to stay within 300 s.
+included, takes 252 s. No model had to be cut down to stay within 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +366,10 @@ included, takes 272 s. No model had to be cut down to stay within 300 s.
      - 20 s
      - No error
    * - ``link_session``
-     - Queue depth 2, three flits in flight each way, three resets
-     - 1,530
-     - 4,504
+     - Queue depth 2, three flits in flight each way, two initialization
+       flits per round trip, eight resets
+     - 41,858
+     - 160,239
      - < 1 s
      - No error
    * - ``plan_flag_data``
@@ -408,16 +428,23 @@ included, takes 272 s. No model had to be cut down to stay within 300 s.
      - Entry lost
    * - ``no_session``
      - The port ignores the session field
-     - 1,027
-     - 2,631
+     - 2,033
+     - 5,736
      - < 1 s
      - Ingress overflow
    * - ``session_reset_by_core``
      - A core reset alone clears the session
-     - 984
-     - 2,539
+     - 2,068
+     - 5,818
      - < 1 s
      - Ingress overflow
+   * - ``session_every_reset``
+     - The session advances at every reset, even with the initialization
+       flit unsent
+     - 505
+     - 1,246
+     - < 1 s
+     - Old flit taken as the marker
 
 The plan's data failures are shown with fresh tags (a slot is never allocated
 twice), so that the tag-reuse failure of the same plan, which is shorter, does
@@ -498,12 +525,15 @@ these choices, and the specification must state them.
        and its flits of the old session may still be on the link
        (``no_session``). The die's flits stay in order, so none of an older
        session can follow the marker.
-   * - The session advances at every reset episode of the port, and only a
-       power-on clears it.
-     - A core reset that clears the session gives the new episode the value
-       of the one before whenever that value is zero
-       (``session_reset_by_core``). A power-on retrains the link and empties
+   * - A reset episode of the port advances the session only when the
+       previous initialization flit has been sent, and only a power-on clears
        it.
+     - A die that holds ``tx_ready`` low keeps sending in the session of the
+       last initialization flit it took. Advancing at every reset brings that
+       session back after four resets (``session_every_reset``). A core reset
+       that clears the session gives the new episode the value of the one
+       before whenever that value is zero (``session_reset_by_core``). A
+       power-on retrains the link and empties it.
    * - In the models a read waits as long as its stream has unconfirmed P/C
        entries, younger ones issued ahead of it included. The design holds a
        read only for the older P/C entries of its stream, and the partition
@@ -540,15 +570,24 @@ not covered. The channels hold three flits, and the die or the port waits while
 its channel is full. The die keeps the rules of the Lubina-ROB interface
 (section Die-side rules).
 
-The link session model stops at three reset episodes, so the two-bit session
-never wraps between power-ons. The field tells apart the flits of four
-consecutive episodes only. After a fourth episode, a flit that still carries
-the session of the first is taken as the marker, which ends in a receive
-error. The flit may have stayed on the link, or the die may have held
-``tx_ready`` low across the resets and sent it on old credits. With
-``RESETS`` set to 4 the model finds this in eight steps. The session therefore
-protects the port only while no die flit is sent, or still on the link, four
-reset episodes after the initialization flit whose session it carries.
+The link session model allows eight reset episodes, so the two-bit session can
+go twice around between power-ons. With the session advanced at every reset,
+the die takes an initialization flit, sends a marked flit and then holds
+``tx_ready`` low through four core resets, after which that flit is taken as
+the marker (``session_every_reset``, eight steps). With the rule of the design,
+resets during which the initialization flit waits keep the session, and the
+contract run finds no error.
+
+The rule still leaves a fast run of resets whose initialization flits are all
+sent. A flit in flight is taken as the marker when the initialization flits of
+the next three sessions are sent within its round trip and a fourth reset
+follows. Counting the flit that opened the old session, four initialization
+flits have then been sent. The contract run bounds the link so that this
+cannot arise, by allowing two initialization flits per round trip. With
+``FLIGHT_INITS`` set to 3 the model finds the case in eleven steps, and it
+finds it with one flit per channel as well. The design keeps it out only by
+the spacing of the port's resets (Lubina-ROB specification, section Link
+session).
 
 Counterexamples and bench cases
 -------------------------------
@@ -668,3 +707,17 @@ Fabric interface) requires, for these cases to be seen.
        session of the next episode. Check the same results, and that the
        initialization flit of each core reset carries the session after that
        of the one before.
+   * - ``session_every_reset``
+     - The die takes the power-on initialization flit and sends a marked flit
+       F1. Four core resets follow while the port's initialization flit waits
+       unsent, the session comes back to that of F1, and F1 is taken as the
+       marker.
+     - The same run, with the die holding ``tx_ready`` low. After an
+       initialization flit of port N the die sends a marked header flit F1,
+       which the die model keeps on the link. ``core_rst_n`` is asserted four
+       times for its minimum width, F1 reaches the pins after the last
+       release, and ``tx_ready`` then rises. Check that F1 is dropped without
+       a receive error and without a credit, that the initialization flit
+       carries the session after that of F1, and that every transaction sent
+       on the new credits is taken on ``ing`` while ``sts_rx_error`` stays
+       low.

@@ -7,7 +7,7 @@ LIMIT := 300
 checks := messages messages_four retire_pipeline retire_pipeline_credit link_session
 counterexamples := plan_flag_data plan_read_data plan_tag_reuse address_hazard \
   reset_without_sync no_reserve reads_in_window free_at_confirm append_from_register \
-  no_session session_reset_by_core
+  no_session session_reset_by_core session_every_reset
 
 # contract runs, which must find no error
 messages.model := messages
@@ -74,6 +74,11 @@ session_reset_by_core.model := link_session
 session_reset_by_core.settings := CORE_RESET_CLEARS_SESSION=true CHECK_EPISODE=false CHECK_CREDITS=false
 session_reset_by_core.expect := transaction arrived at a full ingress queue
 session_reset_by_core.threads := 1
+
+session_every_reset.model := link_session
+session_every_reset.settings := ADVANCE_WITH_INIT_UNSENT=true
+session_every_reset.expect := port accepted a flit sent before its last reset
+session_every_reset.threads := 1
 
 # each verifier already runs four threads
 .NOTPARALLEL:

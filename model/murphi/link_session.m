@@ -1,10 +1,12 @@
 const
   DEPTH : 2;
   LINK : 3;
-  RESETS : 3;
+  RESETS : 8;
+  FLIGHT_INITS : 2;
 
   SESSION_CHECK : true;
   CORE_RESET_CLEARS_SESSION : false;
+  ADVANCE_WITH_INIT_UNSENT : false;
 
   CHECK_EPISODE : true;
   CHECK_CREDITS : true;
@@ -16,6 +18,7 @@ type
   Total : 0..(LINK + 5) * DEPTH + LINK;
   Session : 0..3;
   Episode : 0..RESETS;
+  Age : 0..FLIGHT_INITS;
   Cell : 0..LINK - 1;
   Fill : 0..LINK;
 
@@ -23,10 +26,12 @@ type
   TransmitKind : enum { INIT, CREDIT };
 
   -- episode numbers the port's resets and is read only by the checks
+  -- age counts the initialization flits sent during the flit's round trip
   ReceiveFlit : record
     session : Session;
     marked : boolean;
     episode : Episode;
+    age : Age;
   end;
 
   TransmitFlit : record
@@ -34,6 +39,7 @@ type
     count : Count;
     session : Session;
     episode : Episode;
+    age : Age;
   end;
 
 var
@@ -104,6 +110,49 @@ begin
   undefine transmit_link[LINK - 1];
 end;
 
+-- flight bound
+
+-- a die flit's round trip starts at the oldest initialization flit still on its way to the die
+function window_age() : Age;
+begin
+  for c : Cell do
+    if !isundefined(transmit_link[c].kind) then
+      if transmit_link[c].kind = INIT then
+        return transmit_link[c].age;
+      endif;
+    endif;
+  end;
+  return 0;
+end;
+
+function oldest_age() : Age;
+var n : Age;
+begin
+  n := window_age();
+  for c : Cell do
+    if !isundefined(receive_link[c].marked) then
+      if receive_link[c].age > n then
+        n := receive_link[c].age;
+      endif;
+    endif;
+  end;
+  return n;
+end;
+
+procedure age_flights();
+begin
+  for c : Cell do
+    if !isundefined(receive_link[c].marked) then
+      receive_link[c].age := receive_link[c].age + 1;
+    endif;
+    if !isundefined(transmit_link[c].kind) then
+      if transmit_link[c].kind = INIT then
+        transmit_link[c].age := transmit_link[c].age + 1;
+      endif;
+    endif;
+  end;
+end;
+
 -- port state
 
 function current(flit : ReceiveFlit) : boolean;
@@ -137,6 +186,14 @@ begin
     endif;
   endif;
   return n;
+end;
+
+-- the die cannot have taken an initialization flit that was never sent
+procedure advance_session();
+begin
+  if ADVANCE_WITH_INIT_UNSENT | isundefined(init_count) then
+    session := (session + 1) % 4;
+  endif;
 end;
 
 procedure retrain();
@@ -199,6 +256,7 @@ begin
   receive_link[cell].session := die_session;
   receive_link[cell].marked := die_marker;
   receive_link[cell].episode := die_episode;
+  receive_link[cell].age := window_age();
   die_credits := die_credits - 1;
   die_marker := false;
 end;
@@ -247,15 +305,17 @@ begin
 end;
 
 rule "port sends the initialization flit"
-  !isundefined(init_count) & transmit_fill() < LINK
+  !isundefined(init_count) & transmit_fill() < LINK & oldest_age() < FLIGHT_INITS
 ==>
 var cell : Cell;
 begin
+  age_flights();
   cell := transmit_fill();
   transmit_link[cell].kind := INIT;
   transmit_link[cell].count := init_count;
   transmit_link[cell].session := session;
   transmit_link[cell].episode := episode;
+  transmit_link[cell].age := 1;
   undefine init_count;
 end;
 
@@ -281,7 +341,7 @@ begin
   if CORE_RESET_CLEARS_SESSION then
     session := 0;
   else
-    session := (session + 1) % 4;
+    advance_session();
   endif;
   aligned := false;
   phase := MARKER;
@@ -295,7 +355,7 @@ rule "receive reset"
 ==>
 begin
   episode := episode + 1;
-  session := (session + 1) % 4;
+  advance_session();
   aligned := false;
   phase := MARKER;
   freed := 0;
@@ -346,3 +406,12 @@ cover "ingress queue full"
 
 cover "session value used again after power-on"
   phase = OPEN & episode > session;
+
+cover "die keeps the power-on session across four resets"
+  !die_training & die_episode = 0 & episode >= 4;
+
+cover "flit from four resets back reaches the port"
+  receive_fill() > 0 & receive_link[0].episode + 4 <= episode;
+
+cover "round trip holds the most initialization flits allowed"
+  oldest_age() = FLIGHT_INITS;
