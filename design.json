@@ -222,7 +222,8 @@
       "+test=rx_errors",
       "+test=resets",
       "+test=apb",
-      "+test=ppm"
+      "+test=ppm",
+      "+test=session"
     ]
   },
   "spec": "doc/specification.rst",

@@ -412,9 +412,10 @@ Both directions carry 256-bit flits.
      - Kind. 0x01 header flit (a transaction starts), 0x02 data continuation,
        0x03 control only (transmit only).
    * - ``[231:208]``
-     - Control. Zero on receive, and ignored. On transmit, ``[231:229]`` port
-       number, ``[228]`` credit initialization, ``[227:224]`` P/C credits,
-       ``[223:220]`` NP credits, ``[219:208]`` zero.
+     - Control. On transmit, ``[231:229]`` port number, ``[228]`` credit
+       initialization, ``[227:224]`` P/C credits, ``[223:220]`` NP credits,
+       ``[219:210]`` zero. On receive, ``[231:210]`` zero, and ignored. In
+       both directions ``[209:208]`` is the session (Link session).
    * - ``[207:0]``
      - Payload
 
@@ -435,6 +436,9 @@ that order, which is CRC-16/CCITT-FALSE over bytes ``[239:232]`` first.
      - 0x414F
    * - The same for port 7 (bits 239 to 208 equal to 0x03F88000)
      - 0xECB0
+   * - Credit initialization of port 0 with counts 8 and 8 and session 1
+       (bits 239 to 208 equal to 0x03188001)
+     - 0x5429
 
 Transaction header
 ~~~~~~~~~~~~~~~~~~
@@ -502,11 +506,24 @@ The start bit is 1 with the first word of each group's entry of a marked flit
 and 0 on every other word. A word with the start bit always begins a new entry,
 and a first word that its group holds at that moment is dropped. After any
 reset of the port, each group discards all words before its first word with the
-start bit. The first marked flit is then the first flit accepted, and it must
-be a header flit. A start-marker mismatch is a flit whose entry from one group
-is marked and whose entry from the other is not. A correctly marked header flit
-that arrives while the port is not waiting for a marker is accepted as an
-ordinary flit.
+start bit, and the port then waits for the marker of its session. A
+start-marker mismatch is a flit whose entry from one group is marked and whose
+entry from the other is not.
+
+While the port waits, a flit with a good CRC whose session field differs from
+the port's session is discarded without an error, whether it is marked or not.
+The wait ends with a header flit that has the start marker on both groups, a
+good CRC and the port's session, and this flit is the first accepted. Any other
+flit of the port's session is malformed while the port waits. After the wait, a
+flit whose session field differs from the port's session is malformed, and a
+correctly marked header flit of the port's session is accepted as an ordinary
+flit. A CRC error and a start-marker mismatch are errors whether the port waits
+or not.
+
+A discarded flit takes no credit and no ingress queue entry, and a transaction
+discarded with it is never performed. The die can tell such a transaction,
+because it was sent before the initialization flit that opened the port's
+session.
 
 Transmit flits and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,14 +536,35 @@ flits of a result are sent in order with no other flit between them, although
 ``tx_valid`` may fall between them.
 
 After each reset of the port (core, ``rx_a`` or ``rx_b``) the port sends a
-credit initialization flit. It is a control-only flit with bit 228 set. Its two
-counts equal the free entries of each queue at the moment it is formed, which
-is only once the receive path is empty. Credits pending at that moment are
-dropped, because the counts include them. After a core reset both counts equal
-the queue depths. The initialization flit precedes any flit of a later result.
-A result whose flits were already being sent when an ``rx`` reset arrived is
-finished first. A core reset can cut a result after one or two of its flits,
-and the initialization flit that follows cancels it at the die.
+credit initialization flit. It is a control-only flit with bit 228 set, and it
+carries the session that it opens (Link session). Its two counts equal the free
+entries of each queue at the moment it is formed, which is only once the
+receive path is empty. Credits pending at that moment are dropped, because the
+counts include them. After a core reset both counts equal the queue depths. The
+initialization flit precedes any flit of a later result. A result whose flits
+were already being sent when an ``rx`` reset arrived is finished first. A core
+reset can cut a result after one or two of its flits, and the initialization
+flit that follows cancels it at the die.
+
+Link session
+~~~~~~~~~~~~
+
+The session field numbers the link sessions of a port modulo 4, so that a flit
+sent before a reset of the port can be told from one sent after it. The port
+holds its session in the core domain. Each reset of the port (core, ``rx_a`` or
+``rx_b``) advances it by one, and from the release of that reset the port
+expects the new value, which the reset's initialization flit carries. A reset
+that begins while the previous initialization flit has not yet been sent keeps
+the session, and so do resets that overlap in the core domain with one already
+counted. A core reset alone does not clear
+it, because the die's flits in flight still carry the old session. It returns
+to 0 only while ``core_rst_n`` and a receive reset of the same port are both
+asserted, as at power-on.
+
+Every transmit flit other than an initialization flit carries the session of
+the last initialization flit sent. The die puts into every receive flit the
+session of the last initialization flit that it received, and it must take the
+value from that flit rather than count resets.
 
 Die-side rules
 --------------
@@ -537,8 +575,8 @@ specified outcome unless the table of receive errors names it.
 * After link training, and after every credit initialization flit, the die
   sends nothing until it has received that initialization flit. It then drops
   all older credits and any result whose flits it has only partly received,
-  takes the flit's counts as its credits, and sends its first flit with the
-  start marker on both groups.
+  takes the flit's counts as its credits and its session as the link's session,
+  and sends its first flit with the start marker on both groups.
 * The die sends a P/C transaction only with a P/C credit and a read only with an
   NP credit, one credit per transaction. It adds the credits carried by all
   later transmit flits.
@@ -547,7 +585,9 @@ specified outcome unless the table of receive errors names it.
   at the pins.
 * The start bit is set only on the first word of each group's entry of a marked
   flit.
-* Receive flits use only kinds 0x01 and 0x02, and their control field is zero.
+* Receive flits use only kinds 0x01 and 0x02. Their control field is zero
+  except the session field, which carries the session of the last credit
+  initialization flit that the die received.
 * The three flits of a transaction are sent in order, with no other flit
   between them.
 * The die takes transmit flits at any rate, and ``tx_ready`` may be low for any
@@ -580,7 +620,9 @@ Receive errors
      - Malformed
      - A kind other than 0x01 or 0x02, type 3, a data-follows bit against its
        type, a continuation flit with no transaction open, or a header flit
-       while a transaction is open.
+       while a transaction is open. While the port waits for its marker, a
+       flit of the port's session other than a marked header flit. After the
+       wait, a flit of another session.
 
 On the first error the port enters its receive error state. It drops the flit
 in error, all later flits and the transaction that was being assembled.
@@ -589,7 +631,7 @@ issued, outstanding entries retire, and results and credits are still sent.
 The first cause is kept, and of causes found in the same cycle the lowest code.
 The error state is visible on ``sts_rx_error`` and ``sts_rx_cause`` and in
 ``PORT_STATUS``. An ``rx_a`` or ``rx_b`` reset of the port clears it, and so
-does a core reset, which clears every core register.
+does a core reset.
 
 Ingress interface
 -----------------
@@ -853,7 +895,8 @@ is taken or discarded on the edge that samples it.
    * - ``pN_rx_*``
      - Words are discarded. The write side of each buffer stays at zero for as
        long as it sees the core reset.
-     - Words are discarded until a marked word on each group.
+     - Words are discarded until a marked word on each group, and flits of
+       other sessions until the marker of the port's session.
    * - ``pN_tx_*``
      - ``tx_valid`` is low. A result being sent is cut.
      - The first flit is the credit initialization flit of each port.
@@ -883,11 +926,11 @@ confirmation arrived before the reset has taken effect. One that was
 acknowledged but not confirmed may or may not take effect, and one that was not
 acknowledged never does. Reads outstanding at the reset return no result.
 
-A marked flit that the die sent before a core reset, and that reaches the port
-after the release, is taken as the marker. The die's flits on the credits of
-the next initialization flit can then overfill an ingress queue by one, which
-ends in a receive error with cause 3 (an open finding of the Lubina-ROB design
-review).
+A flit that the die sent before a core reset, and that reaches the port after
+the release, carries the session from before the reset. The port discards it
+while it waits for the marker of its new session, even when it is marked, so
+the flits that the die sends on the full credits of the next initialization
+flit fit in the queues.
 
 .. list-table:: Receive group reset of port N (``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``)
    :header-rows: 1
@@ -899,7 +942,8 @@ review).
    * - ``pN_rx_*``, both groups
      - Words of both groups are discarded. The reset buffer is held at zero on
        both sides and the other buffer is flushed.
-     - Words are discarded until a marked word on each group.
+     - Words are discarded until a marked word on each group, and flits of
+       other sessions until the marker of the port's session.
    * - ``pN_tx_*``
      - Results and credits continue.
      - The credit initialization flit follows any result already being sent.

@@ -46,15 +46,18 @@ class IngressQueues:
 
 
 class DieCredits:
-    """The die side. It sends nothing before an init flit and never holds more than a queue's depth."""
+    """The die side. It sends nothing before an init flit and never holds more than a queue's depth. Every flit it
+    sends carries the session of the last init flit."""
 
     def __init__(self):
         self.available = None
+        self.session = None
 
-    def initialise(self, posted, read):
+    def initialise(self, posted, read, session=0):
         if posted > QUEUE_DEPTH or read > QUEUE_DEPTH:
             raise CreditError("init flit grants more than a queue holds")
         self.available = {POSTED: posted, READ: read}
+        self.session = session
 
     def returned(self, posted, read):
         if self.available is None:

@@ -24,6 +24,8 @@ CAUSE_MARKER = 2
 CAUSE_OVERFLOW = 3
 CAUSE_MALFORMED = 4
 
+SESSIONS = 4
+
 LINE_BITS = 46
 DATA_BITS = 512
 BEAT_BITS = 256
@@ -73,8 +75,17 @@ class Header:
         return Header(TYPE_COMPLETION, self.stream, 1, self.die_tag, status, self.line)
 
 
-def control_field(port=0, init=0, posted_credits=0, read_credits=0):
-    return (port & 7) << 21 | (init & 1) << 20 | (posted_credits & 0xF) << 16 | (read_credits & 0xF) << 12
+def control_field(port=0, init=0, posted_credits=0, read_credits=0, session=0):
+    return (port & 7) << 21 | (init & 1) << 20 | (posted_credits & 0xF) << 16 | (read_credits & 0xF) << 12 | session & 3
+
+
+def next_session(session, core=False, receive=False, init_sent=True):
+    """The port's session after one reset. It restarts only when the core and the link are reset together, because
+    the die's flits in flight after a core reset alone still carry the old session. A reset that comes before the
+    last init flit was sent keeps it, since the die cannot have taken that flit."""
+    if core and receive:
+        return 0
+    return (session + 1) % SESSIONS if init_sent else session
 
 
 def make_flit(kind, payload, control=0, crc_error=False):
@@ -113,6 +124,10 @@ class Flit:
     def read_credits(self):
         return (self.control >> 12) & 0xF
 
+    @property
+    def session(self):
+        return self.control & 3
+
 
 def transaction_flits(header, data=0, controls=(0, 0, 0)):
     """One flit for a header alone, three for a header with 64 bytes."""
@@ -124,14 +139,19 @@ def transaction_flits(header, data=0, controls=(0, 0, 0)):
             make_flit(KIND_DATA, (data >> 352) & mask(160), controls[2])]
 
 
-def result_flits(read_header, status, data, port, credits=((0, 0), (0, 0), (0, 0))):
+def result_flits(read_header, status, data, port, credits=((0, 0), (0, 0), (0, 0)), session=0):
     """The three flits that carry a read's result back to its die."""
-    controls = [control_field(port, 0, posted, read) for posted, read in credits]
+    controls = [control_field(port, 0, posted, read, session) for posted, read in credits]
     return transaction_flits(read_header.as_result(status), data, controls)
 
 
-def control_flit(port, init=0, posted_credits=0, read_credits=0):
-    return make_flit(KIND_CONTROL, 0, control_field(port, init, posted_credits, read_credits))
+def control_flit(port, init=0, posted_credits=0, read_credits=0, session=0):
+    return make_flit(KIND_CONTROL, 0, control_field(port, init, posted_credits, read_credits, session))
+
+
+def die_flits(header, data=0, session=0):
+    """A transaction as the die sends it, with the session of the last init flit it received."""
+    return transaction_flits(header, data, (session,) * 3)
 
 
 def group_words(flit):
@@ -162,22 +182,40 @@ class EntryPairing:
 
 
 def pair_entries(group_a, group_b):
-    """Flits popped from both buffers together, each with whether its start marks disagree."""
-    return [(entry_b << 128 | entry_a, marked_a != marked_b)
-            for (entry_a, marked_a), (entry_b, marked_b) in zip(group_a.entries, group_b.entries)]
+    """Flits as the deskew forms them after a reset. Each group's entries before its first marked one are dropped, and
+    the rest are popped in pairs. A flit comes with whether its start marks disagree and whether both are set."""
+    groups = []
+    for group in (group_a, group_b):
+        marks = [marked for _, marked in group.entries]
+        groups.append(group.entries[marks.index(1):] if 1 in marks else [])
+    return [(entry_b << 128 | entry_a, marked_a != marked_b, bool(marked_a and marked_b))
+            for (entry_a, marked_a), (entry_b, marked_b) in zip(*groups)]
 
 
 class Receiver:
-    """Unpacks a flit stream into transactions and stops at the first receive error."""
+    """Unpacks a flit stream into transactions and stops at the first receive error. It starts as after power-on,
+    waiting for the marker of session 0."""
 
     def __init__(self):
+        self.session = 0
+        self.waiting = True
         self.cause = CAUSE_NONE
         self.open = None
         self.pieces = []
         self.accepted = []
+        self.discarded = 0
 
-    def take(self, value, marker_mismatch=False):
-        """Causes found on one flit are tried lowest code first, so the lowest is kept."""
+    def reset(self, core=False, receive=False, init_sent=True):
+        """A core reset, a receive reset or both. The error state and an open transaction are cleared, and the port
+        waits for the marker of its next session."""
+        self.session = next_session(self.session, core, receive, init_sent)
+        self.waiting = True
+        self.cause = CAUSE_NONE
+        self.open = None
+
+    def take(self, value, marker_mismatch=False, marked=False):
+        """Causes found on one flit are tried lowest code first, so the lowest is kept. marked is set when the flit's
+        entries carry the start marker on both groups."""
         if self.cause:
             return None
         flit = Flit.split(value)
@@ -185,6 +223,15 @@ class Receiver:
             return self._error(CAUSE_CRC)
         if marker_mismatch:
             return self._error(CAUSE_MARKER)
+        if flit.session != self.session:
+            if self.waiting:
+                self.discarded += 1
+                return None
+            return self._error(CAUSE_MALFORMED)
+        if self.waiting:
+            if not marked or flit.kind != KIND_START:
+                return self._error(CAUSE_MALFORMED)
+            self.waiting = False
         if flit.kind == KIND_START:
             if self.open is not None:
                 return self._error(CAUSE_MALFORMED)

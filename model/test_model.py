@@ -3,9 +3,9 @@ import random
 import pytest
 
 from .credits import POSTED, READ, CreditError, DieCredits, IngressQueues, ReturnCredits
-from .flit import (CAUSE_CRC, CAUSE_MALFORMED, CAUSE_MARKER, KIND_CONTROL, TYPE_COMPLETION, TYPE_POSTED, TYPE_READ,
-                   EntryPairing, Flit, Header, Receiver, control_flit, crc16, group_words, make_flit, pair_entries,
-                   result_flits, transaction_flits)
+from .flit import (CAUSE_CRC, CAUSE_MALFORMED, CAUSE_MARKER, KIND_CONTROL, KIND_DATA, KIND_START, TYPE_COMPLETION,
+                   TYPE_POSTED, TYPE_READ, EntryPairing, Flit, Header, Receiver, control_flit, crc16, die_flits,
+                   group_words, make_flit, next_session, pair_entries, result_flits, transaction_flits)
 from .ordering import (ENTRIES, POSTED_RESERVE, OrderChecker, OrderError, ReferenceRob, StreamWindow, Transaction,
                        bucket, random_transactions)
 
@@ -58,8 +58,8 @@ def test_receiver_rebuilds_transactions():
         sent.append((header, data))
         stream += transaction_flits(header, data)
     receiver = Receiver()
-    for flit in stream:
-        receiver.take(flit)
+    for number, flit in enumerate(stream):
+        receiver.take(flit, marked=number == 0)
     assert receiver.accepted == sent
 
 
@@ -69,15 +69,15 @@ def test_receiver_stops_at_bad_crc_mid_transaction():
     flits[2] ^= 1 << 250
     flits += transaction_flits(Header(TYPE_READ, die_tag=2, line=6))
     receiver = Receiver()
-    for flit in flits:
-        receiver.take(flit)
+    for number, flit in enumerate(flits):
+        receiver.take(flit, marked=number == 0)
     assert receiver.cause == CAUSE_CRC
     assert [header.die_tag for header, _ in receiver.accepted] == [0]
 
 
 def test_receiver_rejects_read_with_data():
     receiver = Receiver()
-    receiver.take(make_flit(0x01, Header(TYPE_READ, has_data=1).pack()))
+    receiver.take(make_flit(0x01, Header(TYPE_READ, has_data=1).pack()), marked=True)
     assert receiver.cause == CAUSE_MALFORMED
 
 
@@ -94,8 +94,15 @@ def test_result_flits_carry_completion_header_and_credits():
 
 
 def test_init_flit_fields():
-    flit = Flit.split(control_flit(3, 1, 8, 8))
+    flit = Flit.split(control_flit(3, 1, 8, 8, 2))
     assert (flit.kind, flit.port, flit.init, flit.posted_credits, flit.read_credits, flit.payload) == (3, 3, 1, 8, 8, 0)
+    assert flit.session == 2
+    assert control_flit(3, 1, 8, 8, 2) >> 208 & 0xFFFFFF == 0x788002
+
+
+def test_crc_check_values_of_init_flits():
+    values = [(0, 0), (7, 0), (0, 1), (7, 3)]
+    assert [control_flit(port, 1, 8, 8, session) >> 240 for port, session in values] == [0x414F, 0xECB0, 0x5429, 0xD31A]
 
 
 # start markers
@@ -115,8 +122,8 @@ def link_words(flits, marks=None, second_word_marks=()):
 def received(flits, **marks):
     pairing = link_words(flits, **marks)
     receiver = Receiver()
-    for flit, mismatch in pair_entries(*pairing):
-        receiver.take(flit, mismatch)
+    for flit, mismatch, marked in pair_entries(*pairing):
+        receiver.take(flit, mismatch, marked)
     return receiver
 
 
@@ -131,16 +138,16 @@ def test_marked_flit_on_both_groups_is_accepted():
 
 
 def test_marker_on_one_group_is_a_mismatch():
-    receiver = received(reads(4), marks={2: (0,)})
+    receiver = received(reads(4), marks={0: (0, 1), 2: (0,)})
     assert receiver.cause == CAUSE_MARKER
     assert len(receiver.accepted) == 2
 
 
 def test_marker_on_a_second_word_realigns_its_group_and_the_next_flit_fails_crc_first():
-    pairing = link_words(reads(4), second_word_marks={1})
+    pairing = link_words(reads(4), marks={0: (0, 1)}, second_word_marks={1})
     assert len(pairing[0].entries) == 3
     assert pair_entries(*pairing)[1][1]
-    receiver = received(reads(4), second_word_marks={1})
+    receiver = received(reads(4), marks={0: (0, 1)}, second_word_marks={1})
     assert receiver.cause == CAUSE_CRC
     assert len(receiver.accepted) == 1
 
@@ -154,10 +161,123 @@ def test_marked_word_after_a_half_entry_begins_a_new_entry():
             pairing[index].take(words[0], number == 0)
             pairing[index].take(words[1])
     receiver = Receiver()
-    for flit, mismatch in pair_entries(*pairing):
-        receiver.take(flit, mismatch)
+    for flit, mismatch, marked in pair_entries(*pairing):
+        receiver.take(flit, mismatch, marked)
     assert receiver.cause == 0
     assert [header.die_tag for header, _ in receiver.accepted] == [0, 1, 2]
+
+
+def test_words_before_the_first_marker_are_dropped():
+    receiver = received(reads(5), marks={2: (0, 1)})
+    assert receiver.cause == 0
+    assert [header.die_tag for header, _ in receiver.accepted] == [2, 3, 4]
+
+
+# sessions
+
+def session_reads(session, first, count):
+    return [flit for index in range(first, first + count)
+            for flit in die_flits(Header(TYPE_READ, die_tag=index, line=index), session=session)]
+
+
+def test_session_moves_on_at_every_reset_and_restarts_only_with_core_and_link():
+    session = next_session(3, core=True, receive=True)
+    assert session == 0
+    for expected in (1, 2, 3, 0, 1):
+        session = next_session(session, receive=True) if expected % 2 else next_session(session, core=True)
+        assert session == expected
+
+
+def test_session_holds_through_resets_before_the_init_flit_is_sent():
+    session = next_session(1, core=True)
+    assert session == 2
+    for _ in range(5):
+        session = next_session(session, core=True, init_sent=False)
+    assert session == 2
+    assert next_session(session, receive=True) == 3
+
+
+def test_old_session_is_dropped_while_waiting_marked_or_not():
+    receiver = Receiver()
+    receiver.reset(receive=True)
+    old = session_reads(0, 0, 3)
+    new = session_reads(1, 3, 2)
+    receiver.take(old[0], marked=True)
+    receiver.take(old[1])
+    receiver.take(old[2], marked=True)
+    receiver.take(new[0], marked=True)
+    receiver.take(new[1])
+    assert receiver.cause == 0
+    assert receiver.discarded == 3
+    assert [header.die_tag for header, _ in receiver.accepted] == [3, 4]
+
+
+def test_own_session_must_open_with_a_marked_header_flit():
+    unmarked = Receiver()
+    unmarked.take(session_reads(0, 0, 1)[0])
+    assert unmarked.cause == CAUSE_MALFORMED
+    continuation = Receiver()
+    continuation.take(make_flit(KIND_DATA, 0), marked=True)
+    assert continuation.cause == CAUSE_MALFORMED
+    assert not unmarked.accepted and not continuation.accepted
+
+
+def test_old_session_after_the_wait_is_malformed():
+    receiver = Receiver()
+    receiver.reset(core=True)
+    receiver.take(session_reads(1, 0, 1)[0], marked=True)
+    receiver.take(session_reads(0, 1, 1)[0])
+    assert receiver.cause == CAUSE_MALFORMED
+    assert len(receiver.accepted) == 1
+
+
+def test_crc_and_marker_errors_count_while_waiting():
+    crc = Receiver()
+    crc.take(session_reads(3, 0, 1)[0] ^ 1 << 9, marked=True)
+    assert crc.cause == CAUSE_CRC
+    marker = Receiver()
+    marker.take(session_reads(3, 0, 1)[0], marker_mismatch=True)
+    assert marker.cause == CAUSE_MARKER
+
+
+def test_stale_marked_flit_after_a_core_reset_v5():
+    # a receive reset, its init flit, and the die's first flit F1 still on the link at a core reset
+    port, queues, die = Receiver(), IngressQueues(), DieCredits()
+    die.initialise(*queues.initialisation(), session=port.session)
+    port.reset(receive=True)
+    init = Flit.split(control_flit(4, 1, *queues.initialisation(), session=port.session))
+    die.initialise(init.posted_credits, init.read_credits, init.session)
+    die.send(READ)
+    first = die_flits(Header(TYPE_READ, die_tag=1, line=0x40), session=die.session)
+    port.reset(core=True)
+    queues.core_reset()
+
+    # F1 arrives after the release, then the die fills both queues on the next init flit's credits
+    init = Flit.split(control_flit(4, 1, *queues.initialisation(), session=port.session))
+    assert (init.posted_credits, init.read_credits, init.session) == (8, 8, 2)
+    die.initialise(init.posted_credits, init.read_credits, init.session)
+    flits = list(first)
+    for index in range(8):
+        die.send(POSTED)
+        flits += die_flits(Header(TYPE_POSTED, has_data=1, die_tag=16 + index, line=index), index, die.session)
+        die.send(READ)
+        flits += die_flits(Header(TYPE_READ, die_tag=32 + index, line=index), session=die.session)
+    pairing = link_words(flits, marks={0: (0, 1), 1: (0, 1)})
+    for flit, mismatch, marked in pair_entries(*pairing):
+        taken = port.take(flit, mismatch, marked)
+        if taken:
+            queues.receive(READ if taken[0].type == TYPE_READ else POSTED)
+    assert port.cause == 0
+    assert port.discarded == 1
+    assert queues.used == {POSTED: 8, READ: 8}
+    assert 1 not in [header.die_tag for header, _ in port.accepted]
+
+    # taken as the marker, as it was without the session field, F1 leaves one read too many
+    queues.core_reset()
+    for _ in range(8):
+        queues.receive(READ)
+    with pytest.raises(CreditError):
+        queues.receive(READ)
 
 
 # credits

@@ -43,11 +43,19 @@ module die_model
   int read_credits = 0;
   bit need_marker = 0;
 
+  // session of the last credit init flit, sent back in every receive flit
+  logic [1:0] session = 2'b00;
+  bit session_seen = 0;
+
   // words before the trailing group's delay
   logic [63:0] word_out [2];
   bit valid_out [2];
   bit start_out [2];
   logic [65:0] delay_line [2][TRAIL_WORDS];
+
+  // words in flight on the link, with the times at which they reach the pins
+  logic [65:0] link_words [2][$];
+  realtime link_due [2][$];
 
   longint pin_words [2] = '{0, 0};
 
@@ -193,14 +201,29 @@ module die_model
     return word;
   endfunction
 
+  // a link delay keeps the words in order and lets out at most one a cycle, so words sent after the delay is lowered
+  // still wait behind the held ones
+  function automatic logic [65:0] link_word(int group, logic [65:0] word);
+    if (link_delay_ns[PORT] == 0.0 && link_words[group].size() == 0) return word;
+    if (word[65]) begin
+      link_words[group].push_back(word);
+      link_due[group].push_back($realtime + link_delay_ns[PORT]);
+    end
+    if (link_words[group].size() > 0 && link_due[group][0] <= $realtime) begin
+      void'(link_due[group].pop_front());
+      return link_words[group].pop_front();
+    end
+    return {2'b00, word[63:0]};
+  endfunction
+
   always @(negedge rx_a_clk) begin
     step_group(0);
-    {rx_a_valid, rx_a_start, rx_a_data} = pin_word(0);
+    {rx_a_valid, rx_a_start, rx_a_data} = link_word(0, pin_word(0));
   end
 
   always @(negedge rx_b_clk) begin
     step_group(1);
-    {rx_b_valid, rx_b_start, rx_b_data} = pin_word(1);
+    {rx_b_valid, rx_b_start, rx_b_data} = link_word(1, pin_word(1));
   end
 
   // packing
@@ -270,8 +293,8 @@ module die_model
       txn[id].fate = FATE_NEVER;
     end
     for (int number = 0; number < flits; number++) begin
-      flit = transaction_flit(txn[id].header, txn[id].data, number, 24'h0);
-      if (fault == FAULT_KIND && number == 0) flit = make_flit(8'h07, 24'h0, flit[207:0]);
+      flit = transaction_flit(txn[id].header, txn[id].data, number, {22'h0, session});
+      if (fault == FAULT_KIND && number == 0) flit = make_flit(8'h07, {22'h0, session}, flit[207:0]);
       if (fault == FAULT_CRC && number == flits / 2) flit[240] = ~flit[240];
       put_flit(flit, id, number == 0, number == flits - 1,
                number == 0 && fault != FAULT_CRC && fault != FAULT_KIND && fault != FAULT_OVERRUN ? fault : FAULT_NONE);
@@ -281,7 +304,8 @@ module die_model
   // flits on credits the port has already dropped, so that the link never falls idle across a reset
   function automatic void pack_ghost();
     logic [45:0] line = {3'(PORT), 3'b111, 8'h00, random32()};
-    put_flit(make_flit(KIND_START, 24'h0, {144'h0, make_header(TYPE_READ, 0, 1'b0, random_range(0, 255), 4'h0, line)}),
+    put_flit(make_flit(KIND_START, {22'h0, session},
+                       {144'h0, make_header(TYPE_READ, 0, 1'b0, random_range(0, 255), 4'h0, line)}),
              -1, 1'b1, 1'b1, FAULT_NONE);
   endfunction
 
@@ -295,7 +319,7 @@ module die_model
       if (tail - front >= LOOKAHEAD || tail - oldest_flit() >= RING - 4) return;
       id = linked[PORT] ? choose() : -1;
       if (id >= 0) pack_txn(id);
-      else if ((cut_active[PORT] || stalled) && tail - front < 2) pack_ghost();
+      else if ((cut_active[PORT] || stalled) && ghost_flits[PORT] && tail - front < 2) pack_ghost();
       else return;
     end
   endfunction
@@ -385,7 +409,7 @@ module die_model
       fail($sformatf("port %0d: transmit flit with bad crc %h", PORT, flit));
       return;
     end
-    if (int'(control[23:21]) != PORT || control[11:0] != 12'h000)
+    if (int'(control[23:21]) != PORT || control[11:2] != 10'h000)
       fail($sformatf("port %0d: transmit control field %h", PORT, control));
 
     if (init_strict[PORT] && !control[20])
@@ -399,11 +423,18 @@ module die_model
         fail($sformatf("port %0d: credit init after core reset grants %0d and %0d", PORT, posted, reads));
       if (posted > QUEUE_DEPTH || reads > QUEUE_DEPTH)
         fail($sformatf("port %0d: credit init grants %0d and %0d", PORT, posted, reads));
+      if (session_seen && control[1:0] == session)
+        fail($sformatf("port %0d: credit init opens session %0d again", PORT, control[1:0]));
+      session = control[1:0];
+      session_seen = 1;
       init_expected[PORT] = 0;
       init_strict[PORT] = 0;
       init_deadline[PORT] = 0;
       restart(posted, reads);
     end else begin
+      if (session_seen && control[1:0] != session)
+        fail($sformatf("port %0d: transmit flit of session %0d after the credit init of session %0d", PORT, control[1:0],
+                       session));
       posted_credits += posted;
       read_credits += reads;
       if (linked[PORT] && (posted_credits > QUEUE_DEPTH || read_credits > QUEUE_DEPTH))

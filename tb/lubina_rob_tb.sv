@@ -1655,6 +1655,130 @@ module lubina_rob_tb;
     if (worst_skew_words != 4) fail($sformatf("the groups were up to %0d words apart, not four", worst_skew_words));
   endtask
 
+  // A marked flit sent after a credit init flit is held in the link across a core reset and reaches the port after the
+  // release, ahead of the die's transactions on the full credits of the next init flit (V5). The first round follows
+  // a receive reset and the second a core reset, so the session must also move on across a core reset alone.
+  task automatic stale_marker_round(input int port, input int round);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int stale;
+    int stale_read;
+    int posted [$];
+    int reads [$];
+    int waited;
+    int left;
+    bit seen;
+    realtime released;
+    realtime arrived;
+
+    // the reset whose init flit opens the old session
+    if (round == 0) rx_reset(port, 1, 1, RX_RESET_MIN, 0);
+    else core_reset(CORE_RESET_MIN);
+    wait_link(600);
+    set_port_enable(~(8'd1 << port));
+
+    // the old session's flits, with lines that mark them as flits the port must drop
+    link_delay_ns[port] = 80.0;
+    stale = send(port, 0, TYPE_COMPLETION, 0, {3'(port), 3'b111, 8'h00, 32'(6000 + round)});
+    stale_read = send(port, 1, TYPE_READ, 0, {3'(port), 3'b111, 8'h00, 32'(6010 + round)});
+    for (waited = 0; !txn[stale_read].last_sent && waited < 200; waited++) @(negedge core_clk);
+    if (!txn[stale].last_sent || !txn[stale_read].last_sent)
+      fail("session: the die did not send the old session's flits before the core reset");
+
+    // core reset with the flits in the link, and a status read in the first cycle after the release
+    fabricate_stale = 1;
+    fork
+      begin
+        core_reset(CORE_RESET_MIN);
+        released = $realtime;
+        link_delay_ns[port] = 0.0;
+        seen = 0;
+        for (waited = 0; !seen && waited < 400; waited++) begin
+          @(posedge rx_clk[2*port]);
+          seen = rx_valid[2*port] && rx_start[2*port];
+        end
+        arrived = $realtime;
+        if (!seen || rx_data[2*port] != txn[stale].header || arrived < released + 8.0)
+          fail($sformatf("session: the old session's marked flit did not reach port %0d after the release, %s", port,
+                         "so the case did not arise"));
+      end
+      begin
+        @(posedge core_rst_n);
+        @(negedge apb_clk);
+        apb_access(0, REG_PORT_STATUS + 12'(16 * port), '0, 1, data, error, waits);
+        if (waits < 0 || waits > 64 || !error && data != 0)
+          fail($sformatf("status read in the first cycle after core reset gave %h error %0d after %0d waits", data, error,
+                         waits));
+      end
+    join
+    fabricate_stale = 0;
+
+    // the new session's full credits, 8 p/c and 8 np, into queues that the disabled port cannot drain
+    for (waited = 0; init_expected[port] && waited < 400; waited++) @(negedge core_clk);
+    for (int index = 0; index < QUEUE_DEPTH; index++)
+      posted.push_back(send(port, index % 2, index % 3 == 2 ? TYPE_COMPLETION : TYPE_POSTED, index % 3 != 2,
+                            line_for(port, index, index % 4, 6100 + 40 * round + index)));
+    for (int index = 0; index < QUEUE_DEPTH; index++)
+      reads.push_back(send(port, index % 2, TYPE_READ, 0,
+                           line_for(port, 8 + index, index % 4, 6120 + 40 * round + index)));
+    for (waited = 0; waited < 800; waited += 8) begin
+      left = 0;
+      foreach (posted[index]) left += !txn[posted[index]].last_sent;
+      foreach (reads[index]) left += !txn[reads[index]].last_sent;
+      if (left == 0) break;
+      wait_cycles(8);
+    end
+    wait_cycles(60);
+    if (left > 0 || credits_seen[port][0] != 0 || credits_seen[port][1] != 0)
+      fail($sformatf("session: the die kept %0d and %0d credits and %0d transactions, so the queues did not fill",
+                     credits_seen[port][0], credits_seen[port][1], left));
+    apb_read(REG_PORT_STATUS + 12'(16 * port), data, error);
+    if (error || data[3:0] != 4'h0)
+      fail($sformatf("session: round %0d, port %0d is in its receive error state with cause %0d after %s", round, port,
+                     data[3:1], "the old session's marked flit and the new session's full credits"));
+    expect_read(REG_PORT_RX_COUNT + 12'(16 * port), 32'(2 * QUEUE_DEPTH), 32'hFFFF, 0);
+
+    // each queue issues in its own order, and every credit comes back
+    set_port_enable(8'hFF);
+    for (waited = 0; waited < 3000; waited += 8) begin
+      left = 0;
+      foreach (posted[index]) left += !complete(posted[index]);
+      foreach (reads[index]) left += !complete(reads[index]);
+      if (left == 0) break;
+      wait_cycles(8);
+    end
+    if (left > 0)
+      fail($sformatf("session: round %0d, %0d of the new session's %0d transactions were not performed", round, left,
+                     2 * QUEUE_DEPTH));
+    for (int index = 1; index < QUEUE_DEPTH; index++) begin
+      if (txn[posted[index]].issued && txn[posted[index]].issue_cycle <= txn[posted[index-1]].issue_cycle)
+        fail($sformatf("session: %s issued ahead of an older p/c transaction", describe(posted[index])));
+      if (txn[reads[index]].issued && txn[reads[index]].issue_cycle <= txn[reads[index-1]].issue_cycle)
+        fail($sformatf("session: %s issued ahead of an older read", describe(reads[index])));
+    end
+    for (waited = 0; waited < 300; waited++) begin
+      if (credits_seen[port][0] == QUEUE_DEPTH && credits_seen[port][1] == QUEUE_DEPTH) break;
+      @(negedge core_clk);
+    end
+    if (credits_seen[port][0] != QUEUE_DEPTH || credits_seen[port][1] != QUEUE_DEPTH)
+      fail($sformatf("session: round %0d, the die has %0d and %0d credits back, not %0d and %0d", round,
+                     credits_seen[port][0], credits_seen[port][1], QUEUE_DEPTH, QUEUE_DEPTH));
+    $display("session: round %0d, the old session's marked flit reached port %0d %0.1f ns after the core reset's release",
+             round, port, arrived - released);
+  endtask
+
+  // a flit of the old session across a core reset (V5), while the other ports stay idle
+  task automatic run_session();
+    start(0, 0);
+
+    // the die sends nothing across a reset beyond the flits held in its link
+    ghost_flits[2] = 0;
+    for (int round = 0; round < 2; round++) stale_marker_round(2, round);
+    drain(2000);
+    check_counters();
+  endtask
+
   initial begin
     crc_setup();
     store_setup();
@@ -1674,6 +1798,7 @@ module lubina_rob_tb;
       "resets": run_resets();
       "apb": run_apb();
       "ppm": run_ppm();
+      "session": run_session();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -129,6 +129,8 @@ package lubina_tb_pkg;
   int halt_group [PORTS];
   int halt_state [PORTS];
   int credits_seen [PORTS][2];
+  realtime link_delay_ns [PORTS];
+  bit ghost_flits [PORTS];
 
   // fabric knobs
   int request_ready_mode = 0;
@@ -312,6 +314,8 @@ package lubina_tb_pkg;
       fault_request[port] = FAULT_NONE;
       halt_group[port] = 0;
       halt_state[port] = 0;
+      link_delay_ns[port] = 0.0;
+      ghost_flits[port] = 1;
       hold_response[port] = 0;
       hold_done[port] = 0;
       cut_active[port] = 0;

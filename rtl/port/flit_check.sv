@@ -6,12 +6,16 @@ module flit_check (
   input  logic         in_valid,
   input  logic [255:0] in_flit,
   input  logic         in_mismatch,
+  input  logic         in_marked,
+  input  logic [1:0]   session,
 
   output logic         out_valid,
   output logic [7:0]   out_kind,
   output logic [207:0] out_payload,
   output logic         out_crc_error,
-  output logic         out_mismatch
+  output logic         out_mismatch,
+  output logic         out_marked,
+  output logic         out_stale
 );
 
   logic [15:0] crc;
@@ -45,10 +49,12 @@ module flit_check (
     .clk_gated (body_clock)
   );
 
-  // the control field is not checked on receive
+  // apart from the session, the control field is not checked on receive
   always_ff @(posedge body_clock) begin
     out_kind <= in_flit[239:232];
     out_payload <= in_flit[207:0];
+    out_marked <= in_marked;
+    out_stale <= in_flit[209:208] != session;
   end
 
 endmodule

@@ -14,7 +14,8 @@ module lane_deskew (
 
   output logic         flit_valid,
   output logic [255:0] flit,
-  output logic         flit_mismatch
+  output logic         flit_mismatch,
+  output logic         flit_marked
 );
 
   logic aligned;
@@ -56,6 +57,7 @@ module lane_deskew (
 
   always_ff @(posedge flit_clock) begin
     flit <= {b_data, a_data};
+    flit_marked <= a_start & b_start;
   end
 
 endmodule

@@ -73,12 +73,15 @@ module rob_port (
   logic         deskew_valid;
   logic [255:0] deskew_flit;
   logic         deskew_mismatch;
+  logic         deskew_marked;
 
   logic         check_valid;
   logic [7:0]   check_kind;
   logic [207:0] check_payload;
   logic         check_crc_error;
   logic         check_mismatch;
+  logic         check_marked;
+  logic         check_stale;
   logic         unpack_idle;
   logic         receive_idle;
 
@@ -96,6 +99,7 @@ module rob_port (
   logic [3:0]   pc_free_count;
   logic [3:0]   np_free_count;
 
+  logic [1:0]   session;
   logic         pack_valid;
   logic [239:0] pack_body;
   logic         advance;
@@ -224,7 +228,8 @@ module rob_port (
     .b_pop         (b_pop),
     .flit_valid    (deskew_valid),
     .flit          (deskew_flit),
-    .flit_mismatch (deskew_mismatch)
+    .flit_mismatch (deskew_mismatch),
+    .flit_marked   (deskew_marked)
   );
 
   flit_check u_check (
@@ -234,11 +239,15 @@ module rob_port (
     .in_valid      (deskew_valid),
     .in_flit       (deskew_flit),
     .in_mismatch   (deskew_mismatch),
+    .in_marked     (deskew_marked),
+    .session       (session),
     .out_valid     (check_valid),
     .out_kind      (check_kind),
     .out_payload   (check_payload),
     .out_crc_error (check_crc_error),
-    .out_mismatch  (check_mismatch)
+    .out_mismatch  (check_mismatch),
+    .out_marked    (check_marked),
+    .out_stale     (check_stale)
   );
 
   txn_unpack u_unpack (
@@ -250,6 +259,8 @@ module rob_port (
     .flit_payload   (check_payload),
     .flit_crc_error (check_crc_error),
     .flit_mismatch  (check_mismatch),
+    .flit_marked    (check_marked),
+    .flit_stale     (check_stale),
     .error_state    (error_state),
     .pc_full        (pc_full),
     .np_full        (np_full),
@@ -310,6 +321,7 @@ module rob_port (
     .link_reset    (~(rx_a_reset_core_n & rx_b_reset_core_n)),
     .receive_idle  (receive_idle),
     .port_id       (cfg_port_id),
+    .session       (session),
     .ret_valid     (ret_valid),
     .ret_hdr       (ret_hdr),
     .ret_data      (ret_data),

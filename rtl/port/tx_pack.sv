@@ -7,6 +7,7 @@ module tx_pack
   input  logic         link_reset,
   input  logic         receive_idle,
   input  logic [2:0]   port_id,
+  output logic [1:0]   session,
 
   input  logic         ret_valid,
   input  logic [63:0]  ret_hdr,
@@ -63,6 +64,9 @@ module tx_pack
   logic [23:0]  control;
   logic [207:0] payload;
   logic [2:0]   port_id_q;
+  logic         port_reset;
+  logic         port_reset_q;
+  logic [1:0]   sent_session;
 
   // return buffer, written from the pins
   for (genvar i = 0; i < DEPTH; i++) begin : beats
@@ -133,7 +137,7 @@ module tx_pack
     end
   end
 
-  assign control = send_init ? {port_id_q, 1'b1, pc_free_count, np_free_count, 12'd0} : {port_id_q, 1'b0, pc_pending, np_pending, 12'd0};
+  assign control = send_init ? {port_id_q, 1'b1, pc_free_count, np_free_count, 10'd0, session} : {port_id_q, 1'b0, pc_pending, np_pending, 10'd0, sent_session};
 
   assign payload = send_first ? {head_data[143:0], head_hdr} : send_second ? {head_data[95:0], carry[111:0]} : send_tail ? {48'd0, carry} : '0;
 
@@ -211,6 +215,32 @@ module tx_pack
       end
       pc_pending <= (fire ? 4'd0 : pc_pending) + {3'd0, pc_freed};
       np_pending <= (fire ? 4'd0 : np_pending) + {3'd0, np_freed};
+    end
+  end
+
+  // link session
+  // a core reset alone must not clear the session, because the die's flits in flight still carry the old one and
+  // a cleared count could repeat it. with a receive reset also asserted the link is retrained and nothing old
+  // can follow, so the count restarts there. a reset that comes before the last initialization flit was sent
+  // keeps the session, since the die cannot have taken it, so that a die holding tx_ready low through many
+  // resets never sees the count wrap.
+  assign port_reset = ~reset_n | link_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset_q <= port_reset;
+    if (!reset_n && link_reset) begin
+      session <= 2'd0;
+    end else if (port_reset & ~port_reset_q & ~init_pending) begin
+      session <= session + 2'd1;
+    end
+  end
+
+  // every other flit repeats the session of the last initialization flit
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_session <= 2'd0;
+    end else if (fire && send_init) begin
+      sent_session <= session;
     end
   end
 
