@@ -2,7 +2,8 @@ Lubina-ROB design review
 ========================
 
 The plan was reviewed three times by reviewers who had no part in it, each time
-against the requirements and the plan as it then stood. Each finding comes with
+against the requirements and the plan as it then stood, and its core_clk budget
+once more after the first full pass. Each finding comes with
 the case that fails, and the plan was changed for each except where the reason
 for no change is given. The specification and the interface document describe
 the design after all three. A bench run is named by its test (test=order is the
@@ -283,11 +284,13 @@ The third review took the plan after the first two, with the fabric channels
        marker, so the die's flits on the next initialization flit's 8 and 8
        credits overfill an ingress queue by one.
      - medium
-     - Open. Telling F1 from a flit of the new session needs a session bit in
-       the flit format, agreed with the die's link layer. Until then the
-       overflow is caught as a receive error with cause 3, and a retrain
-       recovers the port.
-     - None yet
+     - Every flit carries a two-bit link session, which the port advances at
+       each reset and a core reset alone does not clear. After a reset the
+       port discards flits of another session and takes only a marked header
+       flit of its own as the marker (interface document, Link session). This
+       is the one RTL change after the freeze.
+     - test=session, and the link session model with its runs no_session,
+       session_reset_by_core and session_every_reset
    * - V6
      - With eight ports sharing ``fab_req`` each port's P/C queue never
        empties, so its NP head is never offered, and a read is also held by
@@ -370,3 +373,67 @@ The third review took the plan after the first two, with the fabric channels
        twice. The read's order against the completion is free. ``scan_en``
        drives the test enable of every clock gate.
      - test=drain, test=order, and the scan shift simulation
+
+Review of the core_clk budget
+-----------------------------
+
+After the first full pass the plan split the core_clk budget between the
+levels (specification, Clock tree). The fourth review recomputed that split
+across the partition boundary at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - ``p3_tx_ready`` met setup at SS by 6.0 ps only because the partition's
+       transmit registers were clocked 31 ps after the constraints' reference.
+       With the partition tree balanced as planned they clock 20 to 46 ps
+       before it, and the path fails by 37 to 63 ps with the 5% derate, while
+       the top owns only a port buffer and about 10 um of wire.
+     - high
+     - The partition's transmit pins take 585 ps of input and output delay,
+       derived from the top's 500 ps (specification, Transmit budgets), and
+       its tree stage brings every gate's registers to within half a buffer
+       of the mean of all core registers, so the transmit registers are not
+       ahead of the rest.
+     - Flat timing of ``pN_tx_ready`` at SS and FF (checks/flat_timing.py),
+       and the partition's own sign-off run with the derived budgets
+   * - C2
+     - Partition pins at 378 ps and partition registers 172 to 200 ps behind
+       them, with a top register 40 ps above the partitions' mean, give 606 ps
+       of insertion.
+     - medium
+     - The top's registers are bounded by the partitions' latest register
+       rather than by their mean.
+     - checks/clock_tree.py flat at SS and FF
+   * - C3
+     - The 30 ps skew line for the partition was missed by every recorded
+       tree (60.6 ps at SS in the signed-off partition), since its 238
+       transmit registers sat 35 ps early, and the flat budget does not need
+       it.
+     - medium
+     - The partition keeps at most 60 ps with its transmit registers not ahead
+       of the rest, and the top's registers stay inside the partitions'
+       register range, which gives at most 80 ps flat.
+     - checks/clock_tree.py on each level and flat
+   * - C4
+     - With 637 top port registers at the mean plus 30 ps and one retire
+       window register at the mean minus 40 ps, that register lies 69.9 ps
+       from the port registers' own mean, over the 62.5 ps that sign-off's
+       port skew allows (the second pass read 62.6 ps).
+     - low
+     - The top's port registers stay within 55 ps of their own mean.
+     - Sign-off's check 'clocks' on the top
+   * - C5
+     - A trunk 9% slow at 380 ps moves the partitions' registers 34 ps against
+       top registers that branch near the root, which uses up the top's band.
+     - low
+     - The top's leaves are balanced on the trunk's delays from the global
+       routes rather than on the tree stage's estimate.
+     - The top's global-route and extracted clock figures

@@ -162,19 +162,24 @@ Units
    * - ``lane_deskew``
      - ``u_deskew``
      - Discards words up to the start marker after a reset, then pops both
-       buffers together and forms one flit a cycle.
+       buffers together and forms one flit a cycle, with a bit that is set
+       when both entries are marked.
    * - ``flit_check``
      - ``u_check``
-     - Checks the CRC, the kind and the start marker.
+     - Checks the CRC, the kind and the start marker, and compares the
+       session field with the port's session.
    * - ``txn_unpack``
      - ``u_unpack``
-     - Splits flits into transactions and checks their framing.
+     - Splits flits into transactions and checks their framing. After each
+       reset it discards flits of other sessions until the marked header
+       flit of the port's session.
    * - ``ingress_queue``
      - ``u_ingress``
      - P/C and NP queues, link credit count, drives ``ing_*``.
    * - ``tx_pack``
      - ``u_pack``
      - Return buffer, ``ret_credit``, packs results and credits into flits.
+       Holds the port's link session.
    * - ``tx_crc``
      - ``u_crc``
      - Adds the CRC and drives ``tx_*``.
@@ -590,27 +595,78 @@ port shows during and after it, are specified in the interface document
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Voids all outstanding entries and clears every core register, the
-       receive error state of every port included. The fabric stop is reset
-       with the same signal. After release the top runs the fabric
-       synchronization and issues nothing until it and the first configuration
-       copy have completed. Each elastic buffer's write side holds its pointers
-       at zero and discards words while it sees the core reset. Each port then
-       sends a credit initialization flit and waits for a start marker on both
-       groups. Reads outstanding at the reset get no result.
+     - Voids all outstanding entries and clears every core register except
+       the ports' link sessions, the receive error state of every port
+       included. The fabric stop is reset with the same signal. After release
+       the top runs the fabric synchronization and issues nothing until it and
+       the first configuration copy have completed. Each elastic buffer's write
+       side holds its pointers at zero and discards words while it sees the
+       core reset. Each port advances its link session, sends a credit
+       initialization flit that carries it and waits for the marked header
+       flit of that session. Reads outstanding at the reset get no result.
    * - ``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``
      - Link retrain of port N. The pointers of the reset buffer are held at
        zero on both sides. The other buffer is flushed, its read pointer
        stepping one entry per cycle so that its Gray pointer still changes one
        bit at a time. A partly assembled transaction is discarded and the
        receive error state clears. Transactions already in the ingress queues
-       stay, and outstanding entries still retire. The port sends a credit
-       initialization flit once its receive path is empty and waits for a start
-       marker on both groups. The transmit path and other ports are not
-       disturbed.
+       stay, and outstanding entries still retire. The port advances its link
+       session, sends a credit initialization flit once its receive path is
+       empty and waits for the marked header flit of the new session. The
+       transmit path and other ports are not disturbed.
    * - ``apb_rst_n``
      - The APB registers return to their defaults, which are copied to the
        core side. Core traffic is not disturbed.
+
+Link session
+~~~~~~~~~~~~
+
+The session field of the flit format tells a flit of the port's present link
+session from flits sent before the port's last reset (interface document, Link
+session). Each partition holds its port's session as two bits in ``tx_pack``,
+in the core domain. It advances by one, modulo 4, in the first cycle of each
+reset episode of the port, which is a cycle in which the synchronized core
+reset or either receive reset as seen in the core domain is asserted after one
+in which none was. Resets that overlap in the core domain therefore count as
+one episode. An episode that begins while the previous initialization flit is
+still waiting to be sent keeps the session, because the die cannot have taken
+that flit and still sends in the session before it. From the release onward
+the receive path expects the session, and the reset's credit initialization
+flit carries it. Every other transmit flit carries a copy taken when the last
+initialization flit was sent.
+
+The session is the one core register that a core reset alone does not clear.
+The die's flits in flight at a core reset carry the old session, and a register
+cleared by the core reset could give the new session that same value. It is
+cleared to 0 only while the core reset and a receive reset of the same port are
+both asserted in the core domain, which happens at power-on and at a full
+reset. With a receive reset asserted the link is retrained, so no flit of the
+old session can follow.
+
+On the receive path, ``lane_deskew`` passes a bit with each flit that is set
+when both entries carry the start marker, and ``flit_check`` registers it with
+the comparison of the flit's session field against the port's session.
+``txn_unpack`` holds a waiting flag that every reset of the port sets and the
+first accepted flit clears, and applies the rules of the interface document
+(Receive framing). A discarded flit pushes nothing, so it takes no credit.
+
+The field tells the new session from the last three only. Four or more
+initialization flits sent within one round trip of the link could give the port
+a session that an old flit still in flight carries, and that flit would then be
+taken as the marker. The round trip runs from the die's last flit of a session,
+or from the earlier transfer of an initialization flit that was still on its
+way to the die, to that flit's arrival at the port. Each initialization flit
+needs a reset of at least its minimum width and its own transfer on ``tx_*``.
+Time for which the die holds ``tx_ready`` low does not count, since no
+initialization flit is sent then and the session does not advance.
+
+The session does not cover an old flit that the two groups split. The write
+sides of the two buffers leave a reset at their own instants, a few receive
+cycles apart, so one write side can still discard its group's entry of an old
+flit while the other, already released, keeps its own. That entry then pairs with an
+entry of another flit and the pair ends in a receive error, most likely a CRC
+error, as it did before the session field. This needs old flits to arrive
+within the few receive cycles between the two groups' releases.
 
 Floorplan
 ---------
@@ -879,10 +935,10 @@ arrival at the port's registers, so the clock insertion cancels.
      - Input valid 100 to 450 ps after the clock edge at the pin
    * - ``tx_valid``, ``tx_data``
      - ``core_clk``
-     - Output delay 500 ps, hold 0 ps
+     - Output delay 585 ps, hold 0 ps
    * - ``tx_ready``
      - ``core_clk``
-     - Input delay 500 ps, hold 0 ps
+     - Input delay 585 ps, hold 0 ps
    * - ``ing_*`` outputs, ``ret_credit``, ``sts_*``
      - ``core_clk``
      - Output delay 750 ps, hold 0 ps
@@ -897,10 +953,42 @@ A ``core_clk`` path between a partition register and a top register splits
 its 1,250 ps into 500 ps inside the partition, 500 ps on the top's side, 100 ps
 of clock skew, 37.5 ps of setup uncertainty and 112.5 ps of margin.
 
-The transmit ports carry the same 500 ps at the partition pin as at the top's
-pin. The top's port buffer and the wire across the south channel must fit in
-the partition's own slack, so the partition closes ``tx_*`` with at least 40 ps
-of slack. The receive ports have the same window at both pins, because a
+Transmit budgets
+~~~~~~~~~~~~~~~~
+
+The transmit ports pass straight from the top's pins to a partition register
+(``tx_ready``) or from a partition register to the top's pins (``tx_valid``,
+``tx_data``), so the top's 500 ps must also cover its own part of the path. At
+the partition pin the budget is therefore larger by that part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - At SS
+   * - Budget at the top's pin, from the mean arrival at the top's port registers
+     - 500 ps
+   * - The top's port buffer and about 10 um of wire to the partition pin
+     - 35 ps
+   * - 5% derate on the top's part of the path and on the trunk from the
+       common point of the top's and the partition's clocks
+     - 20 ps
+   * - The partition's clock pin against the top's port registers (the trunk's
+       20 ps spread between pins, and 10 ps for the top's port registers within
+       their band)
+     - 30 ps
+   * - Budget at the partition pin, from the mean arrival at the partition's
+       core registers
+     - 585 ps
+
+The figure holds only while the partition's transmit registers are not ahead
+of its other core registers, since the constraints count from the mean of all
+of them. The partition's tree stage brings the registers of every clock gate to
+within half a clock buffer of that mean. Hold keeps 0 ps at both pins, which
+the top's own timing and the flat timing check judge.
+
+The receive ports have the same window at both pins, because a
 group's clock and data pass the same port buffers and equal wires in the south
 channel. The 0 ps hold budgets on both sides leave the clock skew between a
 partition register and a top register to the minimum clock-to-output delay of
@@ -1015,10 +1103,12 @@ first stage feeds one second stage, whose value is then copied once per region.
 At the freeze the placed partition's cells take 6,740.8 um2 (59.4% of its
 core, place stage of run route_third), and the partition's utilization of 58% gives
 a core of 106.92 um and an outline of 109.08 um square, which the top's
-floorplan takes from the partition's abstract. Review finding V5 stays open at
-the freeze: it needs a session bit in the flit format, which is an interface
-change to agree with the die's link layer, and would be an RTL change with
-that review finding as its reason.
+floorplan takes from the partition's abstract.
+
+The one RTL change after the freeze is the session field of the flit format
+(Link session), with review finding V5 as its reason. It adds nine flops to
+each partition: the session, its copy for transmit flits, the reset episode
+flag, the waiting flag, and the marker and session bits of the receive path.
 
 Mutants the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,11 +30,13 @@ set_input_delay -clock rx_a_clk -min 100 [get_ports {rx_a_data[*] rx_a_valid rx_
 set_input_delay -clock rx_b_clk -max 450 [get_ports {rx_b_data[*] rx_b_valid rx_b_start}]
 set_input_delay -clock rx_b_clk -min 100 [get_ports {rx_b_data[*] rx_b_valid rx_b_start}]
 
-# transmit, same budget as the top's pins
+# Transmit. The top's pins have 500 ps, which these pins share with the top's port buffer and
+# wire, the spread of the partitions' clock pins and the derate on the top's part of the path,
+# so the partition takes 585 ps (derived in the specification, Transmit budgets).
 set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 500 [get_ports {tx_valid tx_data[*]}]
+set_output_delay {*}$core -max 585 [get_ports {tx_valid tx_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {tx_valid tx_data[*]}]
-set_input_delay {*}$core -max 500 [get_ports tx_ready]
+set_input_delay {*}$core -max 585 [get_ports tx_ready]
 set_input_delay {*}$core -min 0 [get_ports tx_ready]
 
 # ingress, return, configuration and status: 500 ps inside the partition, registered in the top
