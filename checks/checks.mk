@@ -32,10 +32,12 @@ check-floorplan-rob_port: $(CHECK_PORT)/global_place.odb
 	  --pin-order constraints/pin_order.tcl --chains $(CHECK_PORT_CHAINS) \
 	  $(if $(CHECK_PORT_UNSCANNED),--unscanned $(CHECK_PORT_UNSCANNED)) --work $(CHECKS)
 
+# The top takes its memory count from the RTL's ENTRIES_PER_PORT, and the flops of each
+# partition chain that its chains 0 to 31 pass from the partition's chain list.
 check-floorplan-lubina_rob: $(CHECK_TOP_LAYOUT)
 	$(CHECK_PYTHON) checks/floorplan_targets.py --level lubina_rob --db $< --settings flow/lubina_rob/settings.tcl \
-	  --pin-order constraints/pin_order.tcl --chains $(CHECK_TOP_CHAINS) \
-	  $(if $(CHECK_TOP_UNSCANNED),--unscanned $(CHECK_TOP_UNSCANNED)) --work $(CHECKS)
+	  --pin-order constraints/pin_order.tcl --chains $(CHECK_TOP_CHAINS) --port-chains $(CHECK_PORT_CHAINS) \
+	  --rtl rtl/top/lubina_rob.sv $(if $(CHECK_TOP_UNSCANNED),--unscanned $(CHECK_TOP_UNSCANNED)) --work $(CHECKS)
 
 # channels, SLVT share and partition utilization
 check-channels: $(CHECK_TOP_LAYOUT) $(CHECK_PORT_LAYOUT) $(CHECK_PORT)/global_place.odb

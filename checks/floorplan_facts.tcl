@@ -127,30 +127,59 @@ foreach inst [$block getInsts] {
     lappend cell_boxes [$inst getBBox]
   }
 }
+
+# A partial blockage (a maximum density below 100%) still admits cells, so only full ones
+# count. Routing obstructions keep no cell out.
 set hard {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend hard [$blockage getBBox]
+  set density [$blockage getMaxDensity]
+  if {![$blockage isSoft] && ($density <= 0 || $density >= 100)} {
+    set box [$blockage getBBox]
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 set core [$block getCoreArea]
 
-proc covered {strip halo_side wanted} {
-  global hard core
+# whether the boxes cover the part of the strip inside the core, together
+proc covered {strip boxes} {
+  global core
   lassign $strip x0 y0 x1 y1
   set x0 [expr {max($x0, [$core xMin])}]
   set y0 [expr {max($y0, [$core yMin])}]
   set x1 [expr {min($x1, [$core xMax])}]
   set y1 [expr {min($y1, [$core yMax])}]
-  if {$halo_side >= $wanted || $x0 >= $x1 || $y0 >= $y1} {
+  if {$x0 >= $x1 || $y0 >= $y1} {
     return 1
   }
-  foreach box $hard {
-    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
-      return 1
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  set near {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+      lappend near $box
+      lappend xs [expr {max($x0, $left)}] [expr {min($x1, $right)}]
+      lappend ys [expr {max($y0, $bottom)}] [expr {min($y1, $top)}]
     }
   }
-  return 0
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      set found 0
+      foreach box $near {
+        lassign $box left bottom right top
+        if {$left <= $xa && $xb <= $right && $bottom <= $ya && $yb <= $top} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 foreach inst [$block getInsts] {
@@ -161,15 +190,20 @@ foreach inst [$block getInsts] {
   set outline [$inst getBBox]
   # the flow keeps the same halo of rows around the partitions and the memories
   set wanted [expr {int(round(1000 * $flow::macro_halo))}]
-  set halo [$inst getHalo]
-  set sides [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
   lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] x0 y0 x1 y1
   set strips [list [list [expr {$x0 - $wanted}] $y0 $x0 $y1] [list $x0 [expr {$y0 - $wanted}] $x1 $y0] \
     [list $x1 $y0 [expr {$x1 + $wanted}] $y1] [list $x0 $y1 $x1 [expr {$y1 + $wanted}]]]
-  set keepout {}
-  foreach strip $strips side $sides {
-    lappend keepout [covered $strip $side $wanted]
+
+  # The halo is kept in the master's frame, so a mirrored memory has its west and east sides
+  # swapped. The transformed halo gives the sides as placed. A soft halo only steers global
+  # placement.
+  set boxes $hard
+  if {[$inst getHalo] ne "NULL" && ![[$inst getHalo] isSoft]} {
+    set halo [$inst getTransformedHalo]
+    lappend boxes [list [expr {$x0 - [$halo xMin]}] $y0 $x0 $y1] [list $x0 [expr {$y0 - [$halo yMin]}] $x1 $y0] \
+      [list $x1 $y0 [expr {$x1 + [$halo xMax]}] $y1] [list $x0 $y1 $x1 [expr {$y1 + [$halo yMax]}]]
   }
+  set keepout [lmap strip $strips {covered $strip $boxes}]
   set ring [odb::Rect]
   $ring init [expr {$x0 - $wanted}] [expr {$y0 - $wanted}] [expr {$x1 + $wanted}] [expr {$y1 + $wanted}]
   set inside 0
@@ -239,7 +273,46 @@ proc sequential {inst} {
   return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
-# chains, from each scan_in port to its scan_out port
+# The scan inputs and scan outputs that a net reaches. Port buffers, hold buffers and the
+# repair's buffers sit on the links after placement, so buffers and inverters are passed.
+proc scan_loads {net} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
+        lappend found [list input $iterm]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
+        lappend found [list input $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# chains from each scan_in port to its scan_out port, with a partition's chain as one link
 set on_chain [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
@@ -248,26 +321,29 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set position 0
   set end none
-  while {$net ne "NULL" && $position <= [llength $cell_boxes]} {
-    if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$index\]"] >= 0} {
-      set end "scan_out\[$index\]"
+  set passed [dict create]
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] > 1} {
+      set end fork
       break
     }
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && ($pin eq "SI" || ([string match DLL* [[$inst getMaster] getName]] && $pin eq "D"))} {
-        set next $iterm
-      } elseif {[$iterm isInputSignal] && [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
-        set next $iterm
-      }
+    if {![llength $loads]} {
+      break
     }
-    if {$next eq ""} {
+    lassign [lindex $loads 0] kind next
+    if {$kind eq "port"} {
+      set end [$next getName]
       break
     }
     set inst [$next getInst]
+    if {[dict exists $passed $inst]} {
+      set end loop
+      break
+    }
+    dict set passed $inst 1
     if {[[$inst getMaster] isBlock]} {
+      regexp {^scan_in\[(\d+)\]$} [[$next getMTerm] getName] -> inner
       puts $out "link $index $position [$inst getName]/$inner block"
       set output [$inst findITerm "scan_out\[$inner\]"]
     } else {
@@ -279,8 +355,11 @@ foreach bterm [$block getBTerms] {
         set output [$inst findITerm Q]
       }
     }
-    set net [$output getNet]
     incr position
+    if {$output eq "NULL"} {
+      break
+    }
+    set net [$output getNet]
   }
   puts $out "chain $index $position $end"
 }

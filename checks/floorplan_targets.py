@@ -12,11 +12,11 @@ UTILIZATION_TOLERANCE = 2.0
 
 LEVELS = {
     "rob_port": {
-        "signal_top": 5, "supply_top": 5, "chains": 4, "memories": 0, "partitions": 0,
+        "signal_top": 5, "supply_top": 5, "chains": 4, "partitions": 0,
         "clocks": ["core_clk", "rx_a_clk", "rx_b_clk"],
     },
     "lubina_rob": {
-        "signal_top": 7, "supply_top": 9, "chains": 35, "memories": 16, "partitions": 8,
+        "signal_top": 7, "supply_top": 9, "chains": 35, "partitions": 8,
         "clocks": ["core_clk", "apb_clk"] + [f"p{n}_rx_{g}_clk" for n in range(8) for g in "ab"],
     },
 }
@@ -105,14 +105,30 @@ def sorted_by_group(order, edge, prefix):
     return [prefix + name for group, (side, names) in order.items() if side == edge for name in names]
 
 
-def check_macros(report, facts, level):
+# Each slice of 128 entries, 16 of each port's, has two result banks and two register files.
+def memories_expected(rtl):
+    found = re.search(r"\bparameter\s+int\s+ENTRIES_PER_PORT\s*=\s*(\d+)", Path(rtl).read_text())
+    if not found:
+        fail(f"{rtl}: no ENTRIES_PER_PORT parameter")
+    entries = int(found.group(1))
+    if entries % 16:
+        fail(f"{rtl}: ENTRIES_PER_PORT {entries} is not a whole number of slices")
+    return entries, {"fakeram_256x128": entries // 8, "fakeregfile_128x64": entries // 8}
+
+
+def check_macros(report, facts, level, rtl):
     limits = LEVELS[level]
     macros = facts["macro"]
+    entries, expected = memories_expected(rtl) if level == "lubina_rob" else (0, {})
     memories = [m for m in macros if m[1].startswith("fake")]
+    counts = {master: sum(m[1] == master for m in memories) for master in sorted({m[1] for m in memories} | set(expected))}
     partitions = [m for m in macros if m[1] == "rob_port"]
-    report.judge("macro count", len(memories) == limits["memories"] and len(partitions) == limits["partitions"]
+    found = " and ".join(f"{count} {master}" for master, count in counts.items()) or "no memories"
+    if level == "lubina_rob":
+        found += f" ({entries} entries a port give {' and '.join(map(str, expected.values()))})"
+    report.judge("macro count", counts == expected and len(partitions) == limits["partitions"]
                  and len(macros) == len(memories) + len(partitions),
-                 f"{len(memories)} memories, {len(partitions)} partitions, {len(macros)} blocks in all")
+                 f"{found}, {len(partitions)} partitions, {len(macros)} blocks in all")
     for name, master, orient, status, *rest in macros:
         box = [float(v) for v in rest[0:4]]
         wanted, sides, inside, pin_edge, centre_x, centre_y = rest[4], rest[5:9], rest[9], rest[10], rest[11], rest[12]
@@ -139,7 +155,7 @@ def read_chain_list(path):
     return links
 
 
-def check_scan(report, facts, level, settings, chain_list, unscanned):
+def check_scan(report, facts, level, settings, chain_list, unscanned, port_chain_list):
     limits = LEVELS[level]
     planned = dict(zip(settings.get("scan_chains", [])[0::2], settings.get("scan_chains", [])[1::2]))
     links = {}
@@ -148,17 +164,35 @@ def check_scan(report, facts, level, settings, chain_list, unscanned):
     ends = {int(index): (int(length), end) for index, length, end in facts["chain"]}
     report.judge("chain count", len(ends) == limits["chains"], f"{len(ends)} chains, {limits['chains']} specified")
     listed = read_chain_list(chain_list)
+
+    # The top sees each partition chain as one link, from its scan_in pin to its scan_out pin,
+    # and takes its flops from the partition's chain list.
+    inner_lengths = {}
+    if level == "lubina_rob":
+        inner = read_chain_list(port_chain_list)
+        for chain, _ in inner:
+            inner_lengths[chain] = inner_lengths.get(chain, 0) + 1
+        gaps = [chain for chain, count in inner_lengths.items() if any((chain, p) not in inner for p in range(count))]
+        report.judge("partition chain list", sorted(inner_lengths) == list(range(LEVELS["rob_port"]["chains"])) and not gaps,
+                     f"chains {sorted(inner_lengths)} of {sum(inner_lengths.values())} flops in {port_chain_list}, "
+                     f"positions missing in {gaps}")
+
     for index in sorted(ends):
         length, end = ends[index]
         chain = links.get(index, [])
         names = [name for _, name, _ in chain]
         roots = {roots for _, _, roots in chain}
         problems = []
-        if end != f"scan_out[{index}]" or not chain:
-            problems.append(f"ends at {end} after {length}")
+        route = ""
         if level == "lubina_rob" and index < 32:
-            if names != [f"u_port{index // 4}/{index % 4}"]:
-                problems.append(f"passes {names[:3]}, not u_port{index // 4} chain {index % 4}")
+            port, inner_chain = divmod(index, 4)
+            if names != [f"u_port{port}/{inner_chain}"]:
+                problems.append(f"passes {names[:3]}, not u_port{port} chain {inner_chain}")
+            elif inner_chain not in inner_lengths:
+                problems.append(f"the partition has no chain {inner_chain}")
+            else:
+                length += inner_lengths[inner_chain] - 1
+                route = f" through u_port{port} chain {inner_chain}"
         else:
             clock = planned.get(str(index))
             if len(roots) != 1 or "," in next(iter(roots), ",") or roots != {clock}:
@@ -168,7 +202,9 @@ def check_scan(report, facts, level, settings, chain_list, unscanned):
             own = [listed.get((index, position)) for position in range(len(names))]
             if own != names or (index, len(names)) in listed:
                 problems.append("differs from the flow's chain list")
-        report.judge(f"chain {index}", not problems, f"{length} links; " + ("; ".join(problems) or "as planned"))
+        if end != f"scan_out[{index}]" or not chain:
+            problems.insert(0, f"ends at {end} after {length}")
+        report.judge(f"chain {index}", not problems, f"{length} links{route}; " + ("; ".join(problems) or "as planned"))
     if level == "rob_port" and set(planned) != {str(i) for i in ends}:
         report.judge("planned chains", False, f"settings plan {sorted(planned)}, layout has {sorted(ends)}")
     excused = set(Path(unscanned).read_text().split()) if unscanned else set()
@@ -204,10 +240,15 @@ def body():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--chains", required=True, help="chain list written by the flow")
     parser.add_argument("--unscanned", help="flops that the flow leaves off the chains, one a line")
+    parser.add_argument("--port-chains", help="the partition's chain list, for the top")
+    parser.add_argument("--rtl", help="the top's RTL, whose ENTRIES_PER_PORT sets the memory count")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
-    need_files(args.db, args.settings, args.pin_order, args.chains, *([args.unscanned] if args.unscanned else []))
+    optional = [path for path in (args.unscanned, args.port_chains, args.rtl) if path]
+    if args.level == "lubina_rob" and not (args.port_chains and args.rtl):
+        fail("the top needs --port-chains and --rtl")
+    need_files(args.db, args.settings, args.pin_order, args.chains, *optional)
 
     work = Path(args.work)
     facts_file = work / f"{args.level}_floorplan.facts"
@@ -237,8 +278,8 @@ def body():
         report.note(f"top utilization {figure:.1f}% (no target)")
 
     pins = check_pins(report, facts, args.level, die)
-    check_macros(report, facts, args.level)
-    check_scan(report, facts, args.level, settings, args.chains, args.unscanned)
+    check_macros(report, facts, args.level, args.rtl)
+    check_scan(report, facts, args.level, settings, args.chains, args.unscanned, args.port_chains)
     check_layers(report, facts, args.level, settings, pins)
     return report.finish()
 

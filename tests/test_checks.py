@@ -11,10 +11,12 @@ WORK = Path(os.environ.get("CHECKS_WORK", ROOT / "build" / "checks" / "cases"))
 KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 PLACED = ROOT / "build" / "rob_port" / "global_place.odb"
 PLACED_CHAINS = ROOT / "build" / "rob_port" / "reports" / "scan_chains.txt"
+TOP_PLACED = ROOT / "build" / "lubina_rob" / "place.odb"
+TOP_CHAINS = ROOT / "build" / "lubina_rob" / "reports" / "scan_chains.txt"
 
 sys.path.insert(0, str(ROOT / "checks"))
 from common import CheckError, read_facts  # noqa: E402
-from floorplan_targets import FIELDS  # noqa: E402
+from floorplan_targets import FIELDS, memories_expected  # noqa: E402
 
 
 def check(script, *args, env=None):
@@ -34,6 +36,13 @@ def passed(result):
     code, output = result
     assert code == 0, output
     assert "PASS" in output
+
+
+def reported(result, *words):
+    code, output = result
+    assert code in (0, 1) and "FAIL: " not in output, output
+    for word in words:
+        assert word in output, output
 
 
 # facts files and tools
@@ -195,6 +204,14 @@ def test_four_state_stuck_reset():
 
 # floorplan targets on the placed partition, each edited into a fault
 
+def edit(case, database):
+    edited = WORK / case.replace(".tcl", ".odb")
+    edited.parent.mkdir(parents=True, exist_ok=True)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(CASES / case)], cwd=ROOT, check=True,
+                   capture_output=True, env=dict(os.environ, CASE_IN=str(database), CASE_OUT=str(edited)))
+    return edited
+
+
 @pytest.mark.skipif(not PLACED.is_file(), reason=f"{PLACED} is not built")
 @pytest.mark.parametrize("case, words", [
     ("floorplan_pin_side.tcl", ["FAIL  pin sides", "ing_valid"]),
@@ -202,12 +219,57 @@ def test_four_state_stuck_reset():
     ("floorplan_loose_flop.tcl", ["FAIL  flops on chains", "loose_flop_reg"]),
 ])
 def test_floorplan_fault(case, words):
-    edited = WORK / case.replace(".tcl", ".odb")
-    edited.parent.mkdir(parents=True, exist_ok=True)
-    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(CASES / case)], cwd=ROOT, check=True,
-                   capture_output=True, env=dict(os.environ, CASE_IN=str(PLACED), CASE_OUT=str(edited)))
-    failed(check("floorplan_targets.py", "--level", "rob_port", "--db", edited, "--settings", "flow/rob_port/settings.tcl",
-                 "--pin-order", "constraints/pin_order.tcl", "--chains", PLACED_CHAINS, "--work", WORK / case), *words)
+    failed(check("floorplan_targets.py", "--level", "rob_port", "--db", edit(case, PLACED), "--settings",
+                 "flow/rob_port/settings.tcl", "--pin-order", "constraints/pin_order.tcl", "--chains", PLACED_CHAINS,
+                 "--work", WORK / case), *words)
+
+
+# floorplan targets on the placed top, where each test reads only the items that it concerns
+
+def floorplan_top(database, name, port_chains=PLACED_CHAINS):
+    return check("floorplan_targets.py", "--level", "lubina_rob", "--db", database, "--settings",
+                 "flow/lubina_rob/settings.tcl", "--pin-order", "constraints/pin_order.tcl", "--chains", TOP_CHAINS,
+                 "--port-chains", port_chains, "--rtl", "rtl/top/lubina_rob.sv", "--work", WORK / name)
+
+
+top_built = pytest.mark.skipif(not TOP_PLACED.is_file() or not PLACED_CHAINS.is_file(), reason=f"{TOP_PLACED} is not built")
+
+
+@top_built
+def test_floorplan_top():
+    reported(floorplan_top(TOP_PLACED, "top"), "pass  macro count: ", "pass  chain 0: ", "through u_port0 chain 0",
+             "pass  chain 31: ", "pass  chain 32: ", "pass  chain 34: ", "pass  flops on chains")
+
+
+@top_built
+@pytest.mark.parametrize("case, words", [
+    ("floorplan_top_memory.tcl", ["FAIL  macro count: "]),
+    ("floorplan_top_crossed.tcl", ["FAIL  chain 22", "ends at scan_out[23]", "FAIL  chain 23", "pass  chain 21"]),
+    ("floorplan_top_halo.tcl", ["pass  keep-out u_port0:", "pass  keep-out u_store.slices\\[0\\].u_bank_low.u_macro",
+                                "pass  keep-out u_tracker.slices\\[2\\].u_link.u_macro",
+                                "FAIL  keep-out u_port5:", "open on ['west', 'south', 'east', 'north']",
+                                "FAIL  keep-out u_store.slices\\[0\\].u_bank_high.u_macro: fakeram_256x128 MY",
+                                "open on ['east']"]),
+    ("floorplan_top_blockage.tcl", ["pass  keep-out u_port0:", "pass  keep-out u_port4:", "FAIL  keep-out u_port2:",
+                                    "FAIL  keep-out u_port3:", "pass  keep-out u_store.slices\\[0\\].u_bank_high"]),
+])
+def test_floorplan_top_fault(case, words):
+    failed(floorplan_top(edit(case, TOP_PLACED), case), *words)
+
+
+@top_built
+def test_floorplan_top_port_chain_missing():
+    failed(floorplan_top(TOP_PLACED, "port_chains_gap", CASES / "floorplan_port_chains_gap.txt"),
+           "FAIL  partition chain list", "FAIL  chain 6: ", "the partition has no chain 2", "pass  chain 7: ")
+
+
+def test_memories_follow_entries(tmp_path):
+    rtl = tmp_path / "lubina_rob.sv"
+    rtl.write_text("module lubina_rob #(\n  parameter int ENTRIES_PER_PORT = 64\n) ();\nendmodule\n")
+    assert memories_expected(rtl) == (64, {"fakeram_256x128": 8, "fakeregfile_128x64": 8})
+    rtl.write_text("module lubina_rob ();\nendmodule\n")
+    with pytest.raises(CheckError, match="no ENTRIES_PER_PORT"):
+        memories_expected(rtl)
 
 
 # the Gray-bus report reads the JSON path reports that STA appends to one file
