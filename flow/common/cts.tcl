@@ -59,16 +59,151 @@ foreach name $clock_mux_nets {
 # port's net apart from the logic that the same register drives, as at a scan chain's end.
 buffer_ports -inputs -outputs
 
+# sinks split into compact groups by halving along the wider side
+proc sink_groups {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {$parts / 2}]
+  set cut [expr {round([llength $sorted] * double($first) / $parts)}]
+  return [concat [sink_groups [lrange $sorted 0 $cut-1] $first] \
+    [sink_groups [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# Core clock gates are split so that each drives one cluster of registers without a tree
+# of its own. The gated registers then sit one gate below the leaf level, where a gate with
+# a tree under it put them three buffers deeper, 35 ps behind the free registers.
+set core_net [[$block findBTerm $core_clock_port] getNet]
+set gate_clones 0
+set gate_outputs {}
+foreach iterm [$core_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  $gate swapMaster [[ord::get_db] findMaster $core_clock_gate_master]
+  set output [[$gate findITerm GCLK] getNet]
+  lappend gate_outputs $output
+  set sinks {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend sinks [list $load $x $y]
+    }
+  }
+  set parts [expr {int(ceil([llength $sinks] / double($clock_gate_group)))}]
+  set index 0
+  foreach group [sink_groups $sinks $parts] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_part$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      lappend gate_outputs $net
+      incr gate_clones
+    }
+    incr index
+  }
+}
+puts "cts: [llength $gate_outputs] core clock gates after splitting, $gate_clones new"
+
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the top layer,
 # which has 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# tree
+# The builder skips the core gates' outputs, so that each gate drives its registers without a
+# buffer. Its command has no option for that list.
 repair_clock_inverters
+foreach net $gate_outputs {
+  cts::set_skip_clock_nets $net
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer $clock_leaf_buffer -repair_clock_nets
 detailed_placement
+
+# The builder balances against the gates' clock pins and not the registers behind them, so
+# the gates differ by their own delay and load. Delay buffers in front of a gate, or of the
+# free registers' tree, bring the mean of its registers to within half a buffer of the mean
+# of all core registers at the slow corner.
+proc core_register_groups {} {
+  global gate_outputs core_clock_port
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals ss $core_clock_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] in $gate_outputs} {
+      set group [[[driver_of [$iterm getNet]] getInst] getName]/CLK
+    } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set group free
+    } else {
+      continue
+    }
+    dict lappend groups $group [dict get $arrivals ss $core_clock_port]
+  }
+  return $groups
+}
+
+set ::clock_tree_built 1
+read_flow_constraints
+set free_root [$block findInst clkbuf_regs_0_[$core_net getName]]
+if {$free_root eq "NULL"} {
+  error "cts: no root of the free registers' tree under [$core_net getName]"
+}
+set core_delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set groups [core_register_groups]
+  set all [concat {*}[dict values $groups]]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set added 0
+  dict for {group times} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {int(floor(($mean - $group_mean) / $clock_delay_step + 0.5))}]
+    if {$count <= 0} {
+      continue
+    }
+    set load [expr {$group eq "free" ? "[$free_root getName]/A" : $group}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name core_balance_[incr core_delays]
+      insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $load] -buffer_name $name -net_name $name
+      set net [[sta::sta_to_db_pin [get_pins $load]] getNet]
+      $net setSigType CLOCK
+      set load "[[[driver_of $net] getInst] getName]/A"
+    }
+    incr added $count
+  }
+  puts [format "cts: balance pass %d, core registers %.1f to %.1f ps, mean %.1f at ss, %d delay buffers added" \
+    $pass [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean $added]
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
 
 # Port budgets count from the mean clock arrival at the registers, so the constraints are
 # read again once the tree is built. They pick the register nearest the mean with the

@@ -30,6 +30,14 @@ set scan_clock_port scan_clk
 set clock_cluster_size 30
 set clock_cluster_diameter 15
 set clock_wire_layer M5
+# registers under one core clock gate, which drives them without a tree
+set clock_gate_group 24
+set core_clock_gate_master ICGx5_ASAP7_75t_SL
+set clock_gate_cluster_size 10
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+# about one clock buffer's delay at the slow corner
+set clock_delay_step 16
+set core_clock_port core_clk
 set hold_cells {HB*_ASAP7_75t_R}
 # Hold inside the partition reads a few ps worse in flat timing than alone, and shift-mode
 # hold lost 25 ps from placement estimates to extraction on the first routed database.
