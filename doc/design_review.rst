@@ -3,7 +3,7 @@ Lubina-ROB design review
 
 The plan was reviewed three times by reviewers who had no part in it, each time
 against the requirements and the plan as it then stood, and its core_clk budget
-once more after the first full pass. Each finding comes with
+and the link session field once more after the first full pass. Each finding comes with
 the case that fails, and the plan was changed for each except where the reason
 for no change is given. The specification and the interface document describe
 the design after all three. A bench run is named by its test (test=order is the
@@ -290,7 +290,7 @@ The third review took the plan after the first two, with the fabric channels
        flit of its own as the marker (interface document, Link session). This
        is the one RTL change after the freeze.
      - test=session, and the link session model with its runs no_session,
-       session_reset_by_core and session_every_reset
+       session_reset_by_core, advance_on_load and offered_init_uncounted
    * - V6
      - With eight ports sharing ``fab_req`` each port's P/C queue never
        empties, so its NP head is never offered, and a read is also held by
@@ -437,3 +437,74 @@ across the partition boundary at SS and FF.
      - The top's leaves are balanced on the trunk's delays from the global
        routes rather than on the tree stage's estimate.
      - The top's global-route and extracted clock figures
+
+Review of the link session field
+--------------------------------
+
+The session field that closes V5 changes the flit format, so it was reviewed on
+its own against the requirements and the changed interface and specification.
+Each failing case below was first worked through on the documents and then
+replayed on the partition's RTL in a scratch testbench. The attacks that held
+include V5's own sequence, a core or receive reset alone in mid-traffic, resets
+of the two groups at different times, an initialization flit waiting or
+offered at a reset, the first cycle after each release, the credit counts,
+power-on and shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The die holds ``tx_ready`` low through four core resets. Each reset's
+       initialization flit is loaded but never taken, the session still
+       advances each time and returns to its old value, and the die's old
+       marked flit is taken as the marker, so the queue overflows.
+     - high
+     - A reset advances the session only when an initialization flit of the
+       present session was transferred at the pins, or, at a receive reset,
+       is still offered. A flag that a core reset alone keeps records the
+       transfer.
+     - test=session, and the link session model's runs advance_on_load and
+       offered_init_uncounted
+   * - S2
+     - A core reset with a short receive reset inside it clears the session
+       to 0 while the die's session-0 flits are still on the link.
+     - medium
+     - A receive reset is a retrain of the port's link, in which the die's
+       link layer drops every flit not yet delivered and sends nothing until
+       it has an initialization flit. The interface now states this as a
+       die-side rule, so no old flit follows a receive reset.
+     - Die-side rule, and the link session model, whose receive reset
+       empties both channels
+   * - S3
+     - An old marked flit is split by the core reset's release, since the
+       groups run up to four words apart and release at their own instants.
+       The die's first marked flit of the new session pairs with the old
+       half, and the port ends in a CRC error.
+     - medium
+     - Every receive header carries a copy of the session in bits
+       ``[17:16]``, so both entries of a marked header flit carry it. The
+       marker search drops any entry of another session on either group, and
+       the copy is cleared before the header enters the ingress queue.
+     - test=session, and the link session model's run search_without_session
+   * - S4
+     - Nothing bounded the resets within one round trip of the link, and the
+       two-bit field wraps after four advances.
+     - low
+     - At most two reset episodes may advance the session within one round
+       trip. With core resets of 40 ns and more, a round trip of at most
+       100 ns keeps the rule (interface document, Die-side rules).
+     - Integration rule, and the link session model's flight bound
+   * - S5
+     - During a receive reset the transmit path sends no new result or
+       control flit until the initialization flit has gone, while the
+       documents said that results and credits continue.
+     - low
+     - The documents now describe what the design does.
+     - test=resets
+

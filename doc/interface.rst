@@ -461,7 +461,11 @@ Transaction header
    * - ``[15:12]``
      - Status. Zero from the die. In a read result it is the fabric's status.
    * - ``[17:16]``
-     - Zero
+     - Session copy. From the die, the flit's session field (bits
+       ``[209:208]``), so that both entries of a marked flit carry the session
+       (Receive framing). The port clears these bits before the header enters
+       its ingress queues, so they are zero in every header that it passes on
+       and in a read result.
    * - ``[63:18]``
      - Line address, address bits ``[51:6]``
 
@@ -490,8 +494,8 @@ beat 0 is ``data[255:0]`` and beat 1 is ``data[511:256]``.
      - ``{48'b0, data[511:352]}``
 
 A read result sent to the die is a three-flit transaction. Its header is the
-read's header with type 2, data-follows 1 and the status of the fabric's
-response.
+read's header as the port passed it on, with type 2, data-follows 1 and the
+status of the fabric's response.
 
 Receive framing
 ~~~~~~~~~~~~~~~
@@ -504,24 +508,30 @@ group b.
 
 The start bit is 1 with the first word of each group's entry of a marked flit
 and 0 on every other word. A word with the start bit always begins a new entry,
-and a first word that its group holds at that moment is dropped. After any
-reset of the port, each group discards all words before its first word with the
-start bit, and the port then waits for the marker of its session. A
+and a first word that its group holds at that moment is dropped. A marked flit
+is a header flit, and each of its entries carries the session, group a's in
+header bits ``[17:16]`` and group b's in the session field ``[209:208]``. A
 start-marker mismatch is a flit whose entry from one group is marked and whose
 entry from the other is not.
 
-While the port waits, a flit with a good CRC whose session field differs from
-the port's session is discarded without an error, whether it is marked or not.
-The wait ends with a header flit that has the start marker on both groups, a
-good CRC and the port's session, and this flit is the first accepted. Any other
-flit of the port's session is malformed while the port waits. After the wait, a
-flit whose session field differs from the port's session is malformed, and a
-correctly marked header flit of the port's session is accepted as an ordinary
-flit. A CRC error and a start-marker mismatch are errors whether the port waits
-or not.
+After any reset of the port, each group discards all words before its first
+word with the start bit, and the port then searches for the marker of its
+session. During the search each group drops every unmarked entry, whatever its
+session, and every marked entry whose session differs from the port's session.
+A marked entry of the port's session is held until the other group has one too,
+and the two form the first flit after the reset. From then on the groups are
+taken in pairs. Nothing dropped in the search is checked, so a flit of an older
+session is dropped without an error, whether it is marked or not and whether it
+arrives whole or split between the groups by the release of a reset.
 
-A discarded flit takes no credit and no ingress queue entry, and a transaction
-discarded with it is never performed. The die can tell such a transaction,
+The first flit after the search is checked like any other, so it is accepted
+only if its CRC is good and it is a legal header flit (Receive errors). A flit
+whose session field differs from the port's session is malformed. The session
+copy in header bits ``[17:16]`` is read only in the search, and a header flit
+whose copy differs from its session field is not an error.
+
+A dropped flit takes no credit and no ingress queue entry, and a transaction
+dropped with it is never performed. The die can tell such a transaction,
 because it was sent before the initialization flit that opened the port's
 session.
 
@@ -542,29 +552,45 @@ entries of each queue at the moment it is formed, which is only once the
 receive path is empty. Credits pending at that moment are dropped, because the
 counts include them. After a core reset both counts equal the queue depths. The
 initialization flit precedes any flit of a later result. A result whose flits
-were already being sent when an ``rx`` reset arrived is finished first. A core
-reset can cut a result after one or two of its flits, and the initialization
-flit that follows cancels it at the die.
+were already being sent when an ``rx`` reset arrived is finished first. From the
+start of an ``rx`` reset until its initialization flit has been sent, the port
+starts no other result and sends no control-only flit, and the credits freed
+meanwhile are part of the initialization flit's counts. A core reset can cut a
+result after one or two of its flits, and the initialization flit that follows
+cancels it at the die.
 
 Link session
 ~~~~~~~~~~~~
 
 The session field numbers the link sessions of a port modulo 4, so that a flit
 sent before a reset of the port can be told from one sent after it. The port
-holds its session in the core domain. Each reset of the port (core, ``rx_a`` or
-``rx_b``) advances it by one, and from the release of that reset the port
-expects the new value, which the reset's initialization flit carries. A reset
-that begins while the previous initialization flit has not yet been sent keeps
-the session, and so do resets that overlap in the core domain with one already
-counted. A core reset alone does not clear
-it, because the die's flits in flight still carry the old session. It returns
-to 0 only while ``core_rst_n`` and a receive reset of the same port are both
-asserted, as at power-on.
+holds its session in the core domain. A reset of the port (core, ``rx_a`` or
+``rx_b``), or several that overlap in the core domain, form one reset episode.
+From the release of an episode the port expects its session, which the
+episode's initialization flit carries.
+
+An episode advances the session by one only if the die can hold the present
+session, which is when an initialization flit that carries it has been
+transferred (``tx_valid`` and ``tx_ready`` both 1). At an episode without a core
+reset, such a flit that ``tx_valid`` still offers counts too, because the
+transmit path runs on through an ``rx`` reset and the die may still take it. A
+core reset withdraws an offered initialization flit, so there it counts only if
+it is transferred on the edge that ends the episode's first cycle. An
+initialization flit of an older session does not count. A die that holds
+``tx_ready`` low through any number of resets therefore never sees the session
+wrap.
+
+A core reset alone does not clear the session, because the die's flits in
+flight still carry an older one. The session returns to 0 while ``core_rst_n``
+and a receive reset of the same port are both asserted, as at power-on. This is
+safe because no flit that the die sent before a receive reset reaches the port
+after its release (Die-side rules).
 
 Every transmit flit other than an initialization flit carries the session of
-the last initialization flit sent. The die puts into every receive flit the
-session of the last initialization flit that it received, and it must take the
-value from that flit rather than count resets.
+the last initialization flit sent. The die puts the session of the last
+initialization flit that it received into every receive flit and into header
+bits ``[17:16]`` of every header flit, and it must take the value from that
+flit rather than count resets.
 
 Die-side rules
 --------------
@@ -587,11 +613,25 @@ specified outcome unless the table of receive errors names it.
   flit.
 * Receive flits use only kinds 0x01 and 0x02. Their control field is zero
   except the session field, which carries the session of the last credit
-  initialization flit that the die received.
+  initialization flit that the die received. Every header flit carries the
+  same session in header bits ``[17:16]``.
 * The three flits of a transaction are sent in order, with no other flit
   between them.
 * The die takes transmit flits at any rate, and ``tx_ready`` may be low for any
   time.
+* A receive reset of the port (``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``) marks a
+  retrain of its link. During it the die's link layer drops every flit that it
+  has not yet delivered at the receive pins and sends nothing, and after it the
+  die sends only once it has received an initialization flit. No flit sent
+  before a receive reset reaches the receive pins after its release. A flit
+  that returns credits and reaches the die before that initialization flit is
+  dropped.
+* Within one round trip of the link, at most two reset episodes of the port may
+  advance its session. The round trip runs from the transfer of an
+  initialization flit at the transmit pins, through the die's turnaround, to
+  the arrival at the receive pins of the last flit that the die sent before it
+  took that flit. A round trip of at most 100 ns keeps this rule when every core
+  reset is at least its minimum width (Resets at the ports).
 
 Receive errors
 ~~~~~~~~~~~~~~
@@ -619,10 +659,9 @@ Receive errors
    * - 4
      - Malformed
      - A kind other than 0x01 or 0x02, type 3, a data-follows bit against its
-       type, a continuation flit with no transaction open, or a header flit
-       while a transaction is open. While the port waits for its marker, a
-       flit of the port's session other than a marked header flit. After the
-       wait, a flit of another session.
+       type, a continuation flit with no transaction open (a marked one that
+       ends the marker search included), a header flit while a transaction is
+       open, or a flit whose session field differs from the port's session.
 
 On the first error the port enters its receive error state. It drops the flit
 in error, all later flits and the transaction that was being assembled.
@@ -895,8 +934,8 @@ is taken or discarded on the edge that samples it.
    * - ``pN_rx_*``
      - Words are discarded. The write side of each buffer stays at zero for as
        long as it sees the core reset.
-     - Words are discarded until a marked word on each group, and flits of
-       other sessions until the marker of the port's session.
+     - Words are discarded until a marked word on each group, and entries
+       until the marker of the port's session (Receive framing).
    * - ``pN_tx_*``
      - ``tx_valid`` is low. A result being sent is cut.
      - The first flit is the credit initialization flit of each port.
@@ -927,8 +966,8 @@ acknowledged but not confirmed may or may not take effect, and one that was not
 acknowledged never does. Reads outstanding at the reset return no result.
 
 A flit that the die sent before a core reset, and that reaches the port after
-the release, carries the session from before the reset. The port discards it
-while it waits for the marker of its new session, even when it is marked, so
+the release, carries a session other than the port's. The marker search drops
+it, even when it is marked and when the release split it between the groups, so
 the flits that the die sends on the full credits of the next initialization
 flit fit in the queues.
 
@@ -942,11 +981,15 @@ flit fit in the queues.
    * - ``pN_rx_*``, both groups
      - Words of both groups are discarded. The reset buffer is held at zero on
        both sides and the other buffer is flushed.
-     - Words are discarded until a marked word on each group, and flits of
-       other sessions until the marker of the port's session.
+     - Words are discarded until a marked word on each group, and entries
+       until the marker of the port's session. No flit that the die sent
+       before the reset arrives (Die-side rules).
    * - ``pN_tx_*``
-     - Results and credits continue.
-     - The credit initialization flit follows any result already being sent.
+     - A result already being sent is finished, and an initialization flit
+       already offered stays offered. No other result or control-only flit is
+       started.
+     - The credit initialization flit follows any result already being sent,
+       and results and credits follow it.
    * - ``PORT_STATUS`` of port N
      - Cleared
      - Holds the next error, if any

@@ -20,7 +20,7 @@ Running the models
 ------------------
 
 ``make model`` at the top level, or ``make -C model/murphi``, builds and runs
-seventeen verifiers in ``build/murphi``. The make fails when a contract run
+nineteen verifiers in ``build/murphi``. The make fails when a contract run
 finds an error or misses a cover property, when a variant run does not end with
 its expected error, when Rumur or gcc is missing, or when a run takes more than
 300 s. Each run writes its report and trace to ``build/murphi/RUN.log``.
@@ -206,65 +206,88 @@ withheld.
 Link session model
 ------------------
 
-The model (``link_session.m``) holds the link layer of one die and the receive
-side of its port with one ingress queue. The hazard that it checks involves no
-part of the fabric, and the message model's states would be multiplied by
-those of the link, so the link has a model of its own.
+The model (``link_session.m``) holds the link layer of one die, and the receive
+side and transmit register of its port with one ingress queue. The hazard that
+it checks involves no part of the fabric, and the message model's states would
+be multiplied by those of the link, so the link has a model of its own.
 
 Each direction of the link is a channel that keeps its flits in order. A
 receive flit is the header flit of a one-flit transaction and carries its
 session and start marker. A transmit flit is either a credit initialization
-flit with its count and session, or a flit that returns credits. The port
-keeps its session, whether the lane deskew has seen a marked flit, whether it
-waits for its marker, the queue fill, the credits freed since its last transmit
-flit, and its initialization flit until that is sent, so it knows whether
-that flit is still waiting. The die keeps its credits, the session of the last
-initialization flit it took, and whether its next flit is marked. Any enabled
-step may come next:
+flit with its count and session, or a flit that returns credits. It waits in
+the port's transmit register until the die takes it at the pins, and then
+crosses the transmit channel to the die's link layer. The port keeps its
+session, the flag that records that the initialization flit of that session
+was transferred, whether its marker search has ended, the queue fill, the
+credits freed since its last transmit flit, and whether an initialization flit
+is due. The die keeps its credits, the session of the last initialization flit
+it took, and whether its next flit is marked. Any enabled step may come next:
 
-* The die takes the oldest transmit flit. An initialization flit replaces its
-  credits with the flit's count, sets its session and marks its next flit. A
-  credit flit adds its count.
+* The port loads a due initialization flit into the empty transmit register.
+  Its count is the number of free queue entries at that moment, and the credits
+  freed since the reset are dropped with it. With no initialization flit due,
+  the port loads the credits freed since its last flit.
+* The die takes the flit in the transmit register at the pins whenever the
+  transmit channel has room. An initialization flit that carries the port's
+  session sets the flag.
+* The die's link layer takes the oldest flit on the transmit channel. An
+  initialization flit replaces its credits with the flit's count, sets its
+  session and marks its next flit. A credit flit adds its count, and a die in
+  training drops it.
 * The die sends a transaction when it holds a credit and the link has room. The
   flit carries the die's session and is marked when it is the first since the
   initialization flit.
-* The port takes the oldest receive flit. After a reset the lane deskew drops
-  every flit ahead of the first marked one, whatever its session. While the
-  port then waits for its marker, it drops a flit of another session and
-  accepts a marked flit of its own, which ends the wait. An unmarked flit of
-  its own session is an error there. After the wait every flit of its session
-  is accepted, and a flit of another session is an error.
+* The port takes the oldest receive flit. During the marker search each lane
+  group drops every entry that is unmarked or carries another session, and
+  the first flit whose two entries are kept ends the search and is accepted.
+  After the search every flit of the port's session is accepted, and a flit of
+  another session is an error.
 * The queue hands its head to ``ing`` and frees a credit.
-* The port sends its initialization flit when one is formed, and otherwise the
-  credits freed since its last flit.
-* A core reset empties the queue, drops the freed credits and forms an
-  initialization flit that grants the whole depth. It advances the session by
-  one modulo 4 when the previous initialization flit has been sent, and keeps
-  the session when that flit is still waiting. The flits on the link are kept,
-  and the die learns of the reset only from the new initialization flit.
-* A receive reset changes the session in the same way, empties both channels,
-  and sends the die back to training, in which it waits for an initialization
-  flit. The queue keeps its transactions, and the initialization flit grants
-  its free entries.
+* A core reset empties the queue, drops the freed credits, withdraws the flit
+  in the transmit register and makes an initialization flit due. When the flag
+  is set it clears the flag and advances the session by one modulo 4, and
+  otherwise it keeps the session. The flits on the link are kept, and the die
+  learns of the reset only from the new initialization flit.
+* A receive reset advances the session in the same way, and also when the
+  transmit register offers an initialization flit of the port's session. It
+  empties both channels and sends the die back to training, in which it waits
+  for an initialization flit. The queue keeps its transactions, and the
+  transmit register keeps its flit, which the die may still take.
 * A power-on reset (core and receive resets together) clears the session and
-  otherwise acts as a receive reset of an empty queue.
+  the flag, and otherwise acts as a receive reset of an empty queue with the
+  transmit register emptied.
 
-A reset is one step from assertion to release. A flit that reaches the port
-while a core reset is asserted is therefore taken as arriving just after the
-release, where it is dropped for its session. The run starts after power-on,
-with the first initialization flit formed and the die training.
+A reset is one step from assertion to release. An initialization flit taken on
+the edge that ends a core reset's first cycle is therefore a take just before
+the reset. A flit that reaches the port while a core reset is asserted is taken
+as arriving just after the release, where the search drops it. The run starts
+after power-on, with the first initialization flit due and the die training.
 
-The port's step that sends its initialization flit may wait behind any number
-of other steps, which stands for the die holding ``tx_ready`` low. A flit on
-either channel is in flight, and the flight is bounded by the initialization
-flits sent meanwhile. A die flit's round trip begins with the sending of the
-flit, or earlier if an initialization flit was then on its way to the die, in
-which case it begins when the oldest such flit left the port. It ends when the
-die flit reaches the port. The port sends an initialization flit only while
-every round trip under way, including that of a flit the die could send next,
-holds fewer than two (``FLIGHT_INITS``), and it waits otherwise. The channel
-size cannot serve as this bound, because a flit may stay on a channel for any
-number of steps.
+The two entries of a flit are one item, except at the release of a core reset.
+The write sides of the two buffers leave reset at their own instants, so the
+release may take one group's entry from the first flits on the receive channel,
+the same group's for each of them. The search offers the other group's entry of
+such a flit alone. A group that keeps it holds it until the other group keeps
+an entry too, which then belongs to a later flit, and the model takes that
+pairing as an error because the port would see a bad CRC. An entry that the
+search keeps carries the port's session, so it belongs to a flit that the die
+sent after the last release, which no release has split. The variant
+``search_without_session`` keeps every marked entry, as the search did before
+header flits carried the session, and pairs an old flit's kept entry with the
+die's new marked flit.
+
+The die's take at the pins may wait behind any number of other steps, which
+stands for the die holding ``tx_ready`` low. A flit on either channel is in
+flight, and the Lubina-ROB interface (section Die-side rules) bounds the flight
+by the reset episodes that advance the session meanwhile. A round trip begins
+when an initialization flit is taken at the pins, and ends when the last flit
+that the die sent before taking it reaches the port. A die flit is therefore in
+the round trip of the oldest initialization flit on the transmit channel when
+it is sent, or, with none there, in that of the next one taken at the pins. A
+core reset that would advance the session is held back while a round trip under
+way already holds two advancing episodes (``FLIGHT_ADVANCES``). A receive reset
+ends every round trip and is never held back. The channel size cannot serve as
+this bound, because a flit may stay on a channel for any number of steps.
 
 .. list-table:: Sizes of the link session model
    :header-rows: 1
@@ -282,12 +305,15 @@ number of steps.
    * - Flits in flight in each direction
      - 3
      - No limit
+   * - Transmit register
+     - 1 flit
+     - 1 flit
    * - Reset episodes
      - 8
      - No limit
-   * - Initialization flits sent within one round trip
+   * - Advancing reset episodes within one round trip
      - 2
-     - Set by the spacing of resets
+     - 2
 
 .. list-table:: Properties of the link session model
    :header-rows: 1
@@ -304,32 +330,35 @@ number of steps.
        check only, so that the check does not rest on the two-bit field.
    * - Credits
      - Within the current reset episode, the queued transactions, the credits
-       freed and not yet sent, the counts of the initialization and credit
-       flits not yet taken, the die's credits and the die's flits of that
-       episode on the link add up to the queue depth. The die never holds more
-       credits than the depth.
+       freed and not yet sent, the free entries that a due initialization flit
+       will grant, the counts of the flits in the transmit register and on the
+       transmit channel, the die's credits and the die's flits of that episode
+       on the link add up to the queue depth. The die never holds more credits
+       than the depth.
    * - Protocol
-     - No credit flit reaches a training die. No unmarked flit of the port's
-       session arrives while the port waits for its marker, and no flit of
-       another session follows the marker.
+     - No credit flit of the current episode reaches a training die. No flit of
+       another session follows the marker search, and the search never pairs
+       the entries of two flits.
    * - Deadlock
      - From every reachable state, a state can be reached in which both
-       channels and the queue are empty, the port has taken its marker and the
-       die holds the whole depth in the port's session.
+       channels, the transmit register and the queue are empty, the port has
+       ended its marker search and the die holds the whole depth in the
+       port's session.
 
 Cover properties show a flit of an earlier session waiting at the port after
-its reset, the lane deskew aligned on such a flit, the die sending in the new
-session while an older flit is still on the link, an initialization flit that
-grants less than the depth, a full queue, a session value used again after a
-power-on, a die that keeps the power-on session across four resets, a flit from
-four resets back reaching the port, and a round trip that holds two
-initialization flits.
+its reset, a marked flit of another session and a marked flit split by a
+release reaching the marker search, the die sending in the new session while
+an older flit is still on the link, an initialization flit that grants less
+than the depth, an initialization flit and a credit flit still offered after a
+receive reset, a full queue, a session value used again after a power-on, a die
+that keeps the power-on session across four resets, a flit from four resets
+back reaching the port, and a round trip that holds two advancing episodes.
 
 Results
 -------
 
 The times are wall-clock times of the verifier alone. The whole set, compilation
-included, takes 252 s. No model had to be cut down to stay within 300 s.
+included, takes 213 s. No model had to be cut down to stay within 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +395,11 @@ included, takes 252 s. No model had to be cut down to stay within 300 s.
      - 20 s
      - No error
    * - ``link_session``
-     - Queue depth 2, three flits in flight each way, two initialization
-       flits per round trip, eight resets
-     - 41,858
-     - 160,239
-     - < 1 s
+     - Queue depth 2, three flits in flight each way, two advancing episodes
+       per round trip, eight resets
+     - 285,515
+     - 1,277,505
+     - 2 s
      - No error
    * - ``plan_flag_data``
      - Acknowledgement retired on sending, hazard by line, fresh tags
@@ -427,24 +456,37 @@ included, takes 252 s. No model had to be cut down to stay within 300 s.
      - < 1 s
      - Entry lost
    * - ``no_session``
-     - The port ignores the session field
-     - 2,033
-     - 5,736
+     - The port ignores the session field, whole flits only
+     - 3,952
+     - 11,652
      - < 1 s
      - Ingress overflow
    * - ``session_reset_by_core``
-     - A core reset alone clears the session
-     - 2,068
-     - 5,818
+     - A core reset alone clears the session, whole flits only
+     - 3,786
+     - 10,999
      - < 1 s
-     - Ingress overflow
-   * - ``session_every_reset``
-     - The session advances at every reset, even with the initialization
-       flit unsent
-     - 505
-     - 1,246
+     - Malformed flit after the marker
+   * - ``advance_on_load``
+     - The session advances once its initialization flit is loaded, even
+       when a core reset withdraws it
+     - 3,610
+     - 11,260
      - < 1 s
      - Old flit taken as the marker
+   * - ``offered_init_uncounted``
+     - A receive reset does not count an offered initialization flit
+     - 6,966
+     - 23,167
+     - < 1 s
+     - Ingress overflow
+   * - ``search_without_session``
+     - The marker search keeps every marked entry, and the unpack stage
+       waits for the port's session
+     - 1,796
+     - 5,479
+     - < 1 s
+     - Entries of two flits paired
 
 The plan's data failures are shown with fresh tags (a slot is never allocated
 twice), so that the tag-reuse failure of the same plan, which is shorter, does
@@ -518,22 +560,31 @@ these choices, and the specification must state them.
      - ``no_reserve`` and ``reads_in_window`` deadlock with credit withheld.
    * - The free list may hand out any free slot.
      - Free slots are alike, and the checks hold for every choice.
-   * - While a port waits for its marker, a flit of another session is dropped
-       without an error and takes no credit. After the marker such a flit is
-       malformed.
+   * - During the marker search each lane group drops every entry that is
+       unmarked or carries another session, so a flit of another session is
+       dropped without an error and takes no credit. After the search such a
+       flit is malformed.
      - The die learns of a core reset only from the next initialization flit,
        and its flits of the old session may still be on the link
-       (``no_session``). The die's flits stay in order, so none of an older
-       session can follow the marker.
-   * - A reset episode of the port advances the session only when the
-       previous initialization flit has been sent, and only a power-on clears
-       it.
+       (``no_session``). A release can split an old marked flit between the
+       groups, and a search that keeps it pairs its kept entry with half of the
+       die's new marked flit (``search_without_session``). The die's flits stay
+       in order, so none of an older session can follow the marker.
+   * - A reset episode advances the session only when an initialization flit
+       of the present session has been transferred at the pins or, at an
+       episode without a core reset, is still offered there. A core reset
+       withdraws an offered flit, and only a power-on clears the session.
      - A die that holds ``tx_ready`` low keeps sending in the session of the
-       last initialization flit it took. Advancing at every reset brings that
-       session back after four resets (``session_every_reset``). A core reset
-       that clears the session gives the new episode the value of the one
-       before whenever that value is zero (``session_reset_by_core``). A
-       power-on retrains the link and empties it.
+       last initialization flit it took. Advancing on a flit that a core reset
+       withdrew brings that session back after four core resets
+       (``advance_on_load``). A flit still offered at a receive reset may be
+       taken after it, and a port that does not count it accepts the die's
+       flits on that flit's credits and then grants the same entries again in
+       a second initialization flit of the session
+       (``offered_init_uncounted``). A core reset that clears the session
+       gives the new episode the value of an older one whenever that value is
+       zero (``session_reset_by_core``). A power-on retrains the link and
+       empties it.
    * - In the models a read waits as long as its stream has unconfirmed P/C
        entries, younger ones issued ahead of it included. The design holds a
        read only for the older P/C entries of its stream, and the partition
@@ -559,35 +610,41 @@ queues (a response is one event that makes its entry done, and
 ``fab_rsp_ready`` is not modelled), the input register on ``fab_ack_ready``,
 and resets.
 
-The link session model leaves out the NP queue, the two lane groups with
-their elastic buffers and skew, the CRC, transactions of three flits, and
-result flits on the transmit side. A flit is marked or not as a whole, so no
-marker mismatch arises. A receive flit stands for a whole transaction, so a
-receive reset never cuts one. A receive reset of
-either group is taken as a retrain that empties both directions of the link.
-Each reset is one step, so a reset that arrives while another is asserted is
-not covered. The channels hold three flits, and the die or the port waits while
-its channel is full. The die keeps the rules of the Lubina-ROB interface
-(section Die-side rules).
+The link session model leaves out the NP queue, the elastic buffers and their
+skew, the CRC, transactions of three flits, and result flits on the transmit
+side. A receive flit stands for a whole transaction, so a receive reset never
+cuts one. The two entries of a flit are one item except where a core reset
+release takes one of them, and a marker mismatch within a whole flit does not
+arise. The model stops at the first pairing of two flits' entries, and does not
+follow the two groups apart after it. A receive reset of either group is taken
+as a retrain that empties both directions of the link. Each reset is one step,
+so a reset that arrives while another is asserted is not covered. The channels
+hold three flits, and the die or the port waits while its channel is full. The
+die keeps the rules of the Lubina-ROB interface (section Die-side rules).
+``no_session`` and ``session_reset_by_core`` run with whole flits only,
+because a split old flit would otherwise end them first with the pairing error
+that ``search_without_session`` shows.
 
 The link session model allows eight reset episodes, so the two-bit session can
-go twice around between power-ons. With the session advanced at every reset,
-the die takes an initialization flit, sends a marked flit and then holds
-``tx_ready`` low through four core resets, after which that flit is taken as
-the marker (``session_every_reset``, eight steps). With the rule of the design,
-resets during which the initialization flit waits keep the session, and the
-contract run finds no error.
+go twice around between power-ons. With the session advanced on a loaded
+initialization flit, the die takes an initialization flit, sends a marked flit
+and then holds ``tx_ready`` low through four core resets, each of which
+withdraws the initialization flit loaded since the one before. The marked flit
+is then taken as the marker (``advance_on_load``, twelve steps). With the rule
+of the design, resets behind a withdrawn initialization flit keep the session,
+and the contract run finds no error.
 
 The rule still leaves a fast run of resets whose initialization flits are all
-sent. A flit in flight is taken as the marker when the initialization flits of
-the next three sessions are sent within its round trip and a fourth reset
-follows. Counting the flit that opened the old session, four initialization
-flits have then been sent. The contract run bounds the link so that this
-cannot arise, by allowing two initialization flits per round trip. With
-``FLIGHT_INITS`` set to 3 the model finds the case in eleven steps, and it
-finds it with one flit per channel as well. The design keeps it out only by
-the spacing of the port's resets (Lubina-ROB specification, section Link
-session).
+transferred. The contract run bounds it by the rule of the Lubina-ROB interface
+(section Die-side rules), two advancing episodes per round trip. With
+``FLIGHT_ADVANCES`` set to 3 the model finds a wrap in fifteen steps. The die
+takes the initialization flit of session 0 and sends a marked flit, and a core
+reset advances the port to session 1 before that flit's round trip begins.
+Three more core resets, each after its initialization flit was taken at the
+pins, bring the port back to session 0 before the flit arrives. With one flit
+per channel the model finds the same case in seventeen steps. The design keeps
+the rule only by the spacing of the port's resets and the length of the round
+trip (Lubina-ROB specification, section Link session).
 
 Counterexamples and bench cases
 -------------------------------
@@ -685,10 +742,10 @@ Fabric interface) requires, for these cases to be seen.
        the rules allow.
    * - ``no_session``
      - The die takes the power-on initialization flit with two credits and
-       sends a marked flit F1 and a flit F2. A core reset follows, F1 and F2
-       reach the port after the release, F1 is taken as the marker, and the two
-       fill the queue. The die takes the new initialization flit with two
-       credits, and its first flit finds the queue full.
+       sends a marked flit F1 and a flit F2. A core reset follows, F1 reaches
+       the port after the release and is taken as the marker. The new
+       initialization flit grants the one free entry, and the die sends its
+       marked flit F3 on it. F2 fills the queue, and F3 finds it full.
      - The testbench run ``+test=session``. After a receive reset of port N and
        its initialization flit, the die sends a marked header flit F1, which the
        die model keeps on the link. ``core_rst_n`` is asserted for its minimum
@@ -700,24 +757,59 @@ Fabric interface) requires, for these cases to be seen.
        of that session, and that every transaction sent on the new credits is
        taken on ``ing`` while ``sts_rx_error`` stays low.
    * - ``session_reset_by_core``
-     - As in ``no_session``. The core reset returns the session to zero, which
-       F1 and F2 already carry.
+     - The port offers the power-on initialization flit of session 0, and a
+       receive reset advances the session to 1. The die takes the flit after
+       the release and sends a marked flit F1 in session 0, then takes the
+       initialization flit of session 1 and sends its marked flit F2. A core
+       reset returns the session to 0, F1 ends the search, and F2 follows as a
+       flit of another session.
      - The same run repeats the case after a core reset in place of the
-       receive reset. A session cleared by every core reset would give F1 the
-       session of the next episode. Check the same results, and that the
-       initialization flit of each core reset carries the session after that
-       of the one before.
-   * - ``session_every_reset``
+       receive reset. A session cleared by every core reset would open session
+       0 again while a flit of session 0 can still be on the link. Check the
+       same results, and that the initialization flit of each core reset
+       carries the session after that of the one before.
+   * - ``advance_on_load``
      - The die takes the power-on initialization flit and sends a marked flit
-       F1. Four core resets follow while the port's initialization flit waits
-       unsent, the session comes back to that of F1, and F1 is taken as the
-       marker.
+       F1, and a core reset advances the session. Three more core resets
+       follow, each withdrawing the initialization flit that the port loaded
+       after the one before. The session comes back to that of F1, and F1 is
+       taken as the marker.
      - The same run, with the die holding ``tx_ready`` low. After an
        initialization flit of port N the die sends a marked header flit F1,
        which the die model keeps on the link. ``core_rst_n`` is asserted four
-       times for its minimum width, F1 reaches the pins after the last
+       times for its minimum width, each time after the port has offered its
+       initialization flit on ``tx_valid``. F1 reaches the pins after the last
        release, and ``tx_ready`` then rises. Check that F1 is dropped without
        a receive error and without a credit, that the initialization flit
        carries the session after that of F1, and that every transaction sent
        on the new credits is taken on ``ing`` while ``sts_rx_error`` stays
        low.
+   * - ``offered_init_uncounted``
+     - The port offers the power-on initialization flit (session 0, two
+       credits), and a receive reset follows. The die takes the flit after the
+       release and sends a marked flit F1 and a flit F2. The port keeps session
+       0, takes F1 as the marker, and grants the one free entry again in an
+       initialization flit of session 0. The die sends its marked flit F3 on
+       it, F2 fills the queue, and F3 finds it full.
+     - With ``tx_ready`` low and an initialization flit of port N offered on
+       ``tx_valid``, ``pN_rx_a_rst_n`` is asserted for its minimum width.
+       ``tx_ready`` rises after the release, and the die takes the flit and
+       sends P/C transactions on all its credits. Repeat with ``tx_ready``
+       rising while the reset is asserted. Check that the next initialization
+       flit carries the session after that of the offered one, that the
+       transactions sent on the offered flit's credits are dropped without a
+       receive error and without a credit, and that every transaction sent on
+       the new credits is taken on ``ing`` while ``sts_rx_error`` stays low.
+   * - ``search_without_session``
+     - The die takes the power-on initialization flit and sends a marked flit
+       F1. A core reset follows, and its release drops F1's entry on group b
+       while group a keeps its own. The die takes the next initialization flit
+       and sends its marked flit F2, whose entry on group b is paired with
+       F1's entry on group a.
+     - The die model sends a marked header flit F1 of the old session with
+       group b four words behind group a, timed so that the release of
+       ``core_rst_n`` falls between the two groups' words of F1. Repeat with
+       the release stepped one receive cycle at a time across F1, and with
+       group a behind. Check that F1 takes no credit, that the first flit
+       accepted is the die's marked flit of the new session, and that
+       ``sts_rx_error`` stays low.

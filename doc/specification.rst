@@ -161,18 +161,17 @@ Units
        two-stage synchronizer. Sticky overflow flag.
    * - ``lane_deskew``
      - ``u_deskew``
-     - Discards words up to the start marker after a reset, then pops both
-       buffers together and forms one flit a cycle, with a bit that is set
-       when both entries are marked.
+     - After a reset, drops each group's entries up to a marked entry of the
+       port's session, then pops both buffers together and forms one flit a
+       cycle.
    * - ``flit_check``
      - ``u_check``
      - Checks the CRC, the kind and the start marker, and compares the
        session field with the port's session.
    * - ``txn_unpack``
      - ``u_unpack``
-     - Splits flits into transactions and checks their framing. After each
-       reset it discards flits of other sessions until the marked header
-       flit of the port's session.
+     - Splits flits into transactions and checks their framing and session.
+       Clears header bits ``[17:16]`` before the ingress queues.
    * - ``ingress_queue``
      - ``u_ingress``
      - P/C and NP queues, link credit count, drives ``ing_*``.
@@ -601,9 +600,10 @@ port shows during and after it, are specified in the interface document
        the top runs the fabric synchronization and issues nothing until it and
        the first configuration copy have completed. Each elastic buffer's write
        side holds its pointers at zero and discards words while it sees the
-       core reset. Each port advances its link session, sends a credit
-       initialization flit that carries it and waits for the marked header
-       flit of that session. Reads outstanding at the reset get no result.
+       core reset. Each port advances its link session if the die has taken
+       the initialization flit of the present one (Link session), sends a
+       credit initialization flit that carries the session and searches for
+       its marker. Reads outstanding at the reset get no result.
    * - ``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``
      - Link retrain of port N. The pointers of the reset buffer are held at
        zero on both sides. The other buffer is flushed, its read pointer
@@ -611,9 +611,12 @@ port shows during and after it, are specified in the interface document
        bit at a time. A partly assembled transaction is discarded and the
        receive error state clears. Transactions already in the ingress queues
        stay, and outstanding entries still retire. The port advances its link
-       session, sends a credit initialization flit once its receive path is
-       empty and waits for the marked header flit of the new session. The
-       transmit path and other ports are not disturbed.
+       session as Link session states, sends a credit initialization flit once
+       its receive path is empty and searches for the marker of the session.
+       The transmit path finishes a result already begun and keeps offering
+       an initialization flit already offered, but starts no other result or
+       control-only flit until the reset's initialization flit has been sent.
+       Other ports are not disturbed.
    * - ``apb_rst_n``
      - The APB registers return to their defaults, which are copied to the
        core side. Core traffic is not disturbed.
@@ -624,49 +627,73 @@ Link session
 The session field of the flit format tells a flit of the port's present link
 session from flits sent before the port's last reset (interface document, Link
 session). Each partition holds its port's session as two bits in ``tx_pack``,
-in the core domain. It advances by one, modulo 4, in the first cycle of each
-reset episode of the port, which is a cycle in which the synchronized core
-reset or either receive reset as seen in the core domain is asserted after one
-in which none was. Resets that overlap in the core domain therefore count as
-one episode. An episode that begins while the previous initialization flit is
-still waiting to be sent keeps the session, because the die cannot have taken
-that flit and still sends in the session before it. From the release onward
-the receive path expects the session, and the reset's credit initialization
-flit carries it. Every other transmit flit carries a copy taken when the last
-initialization flit was sent.
+in the core domain, with a flag that records that the initialization flit of
+the present session has been transferred. ``rob_port`` routes ``tx_valid``,
+``tx_ready``, ``tx_data[228]`` (the initialization bit) and
+``tx_data[209:208]`` from the partition's transmit pins into ``tx_pack`` for
+this. The flag is set only by an initialization flit whose session field equals
+the present session, so an older one that the die takes late does not set it.
 
-The session is the one core register that a core reset alone does not clear.
-The die's flits in flight at a core reset carry the old session, and a register
-cleared by the core reset could give the new session that same value. It is
-cleared to 0 only while the core reset and a receive reset of the same port are
-both asserted in the core domain, which happens at power-on and at a full
-reset. With a receive reset asserted the link is retrained, so no flit of the
-old session can follow.
+The session can move on in the first cycle of each reset episode of the port,
+which is a cycle in which the synchronized core reset or either receive reset
+as seen in the core domain is asserted after one in which none was. Resets that
+overlap in the core domain therefore count as one episode. The episode advances
+the session by one, modulo 4, and clears the flag in two cases. Either the flag
+is set, or an initialization flit of the present session is on ``tx_valid`` in
+that cycle while ``tx_ready`` is 1 or the synchronized core reset is not
+asserted. The transmit path runs on through a receive reset, so an offered flit
+may still be transferred then, and were it not counted the port would send a
+second initialization flit of the same session and the die would take its
+credits twice. A core reset clears ``tx_valid`` on the edge that ends its first
+cycle, so only a transfer on that edge counts. An episode that does not advance
+the session keeps it, because the die cannot have taken its initialization flit
+and still sends in an older session. From the release onward the receive path
+expects the session, and the reset's credit initialization flit carries it.
+Every other transmit flit carries a copy taken when the last initialization
+flit was sent.
 
-On the receive path, ``lane_deskew`` passes a bit with each flit that is set
-when both entries carry the start marker, and ``flit_check`` registers it with
-the comparison of the flit's session field against the port's session.
-``txn_unpack`` holds a waiting flag that every reset of the port sets and the
-first accepted flit clears, and applies the rules of the interface document
-(Receive framing). A discarded flit pushes nothing, so it takes no credit.
+The session and the flag are the only core registers that a core reset alone
+does not clear. The die's flits in flight at a core reset carry an older
+session, and a register cleared by the core reset could give the new session
+that same value. Both are cleared only while the core reset and a receive reset
+of the same port are both asserted in the core domain, which happens at
+power-on and at a full reset, so the four-state simulation starts from a
+defined value. The clear is safe because a receive reset marks a retrain of the
+link, during which the die's link layer drops every flit not yet delivered and
+sends nothing, and after which it sends only once it has received an
+initialization flit. No flit sent before a receive reset therefore reaches the
+pins after its release (interface document, Die-side rules).
 
-The field tells the new session from the last three only. Four or more
-initialization flits sent within one round trip of the link could give the port
-a session that an old flit still in flight carries, and that flit would then be
-taken as the marker. The round trip runs from the die's last flit of a session,
-or from the earlier transfer of an initialization flit that was still on its
-way to the die, to that flit's arrival at the port. Each initialization flit
-needs a reset of at least its minimum width and its own transfer on ``tx_*``.
-Time for which the die holds ``tx_ready`` low does not count, since no
-initialization flit is sent then and the session does not advance.
+On the receive path, ``lane_deskew`` compares the session of each marked entry
+during its marker search, header bits ``[17:16]`` on group a and entry bits
+``[81:80]`` (flit bits ``[209:208]``) on group b, and drops a marked entry of
+another session as it drops an unmarked one. A marked flit of an older session
+therefore never pairs, whether it arrives whole or split. The write sides of
+the two buffers leave a core reset at their own instants, a few receive cycles
+apart, and the groups run up to four words apart, so one write side can keep its
+group's entry of an old flit while the other still drops its own. Without the
+session copy that entry would pair with the other half of the die's first
+marked flit of the new session, and the port would stop on a CRC error.
+``flit_check`` registers the comparison of each flit's session field against
+the port's session, and ``txn_unpack`` takes a flit of another session as
+malformed, since the search has dropped every older flit ahead of the marker.
+``txn_unpack`` also clears header bits ``[17:16]`` before the header is pushed,
+so the top sees them zero. A dropped flit pushes nothing, so it takes no credit.
 
-The session does not cover an old flit that the two groups split. The write
-sides of the two buffers leave a reset at their own instants, a few receive
-cycles apart, so one write side can still discard its group's entry of an old
-flit while the other, already released, keeps its own. That entry then pairs with an
-entry of another flit and the pair ends in a receive error, most likely a CRC
-error, as it did before the session field. This needs old flits to arrive
-within the few receive cycles between the two groups' releases.
+The field tells the present session from the last three only, so a flit taken
+for one of the present session could be an old one if the session moved on
+three times while it was in flight. The flight is bounded by the round trip of
+the interface document's die-side rules, which begins at the transfer of the
+initialization flit that ends the flit's session. The port can already have
+advanced once by then, and each further advance needs a reset episode after the
+transfer of the initialization flit of the session that it leaves. A receive
+reset ends every flight, so the three episodes are core resets, each at least
+40 ns wide and so asserted for at least 31 core cycles after synchronization.
+Each but the first can begin one cycle after the previous one's release, with
+its initialization flit transferred on its first edge, and the flit must
+arrive after the last release. Three advances therefore need a flight of at
+least 3 x 31 + 1 = 94 core cycles (117.5 ns), and a round trip of at most
+100 ns holds at most two.
 
 Floorplan
 ---------
@@ -1106,9 +1133,13 @@ a core of 106.92 um and an outline of 109.08 um square, which the top's
 floorplan takes from the partition's abstract.
 
 The one RTL change after the freeze is the session field of the flit format
-(Link session), with review finding V5 as its reason. It adds nine flops to
+(Link session), with review finding V5 as its reason. It adds seven flops to
 each partition: the session, its copy for transmit flits, the reset episode
-flag, the waiting flag, and the marker and session bits of the receive path.
+flag, the flag of a transferred initialization flit and the session bit of the
+receive path. Header bits ``[17:16]`` are now cleared before the ingress
+queues, so synthesis removes the 36 flops that held them in the queues and the
+assembly and output registers, and the partition has 29 flops fewer than at
+the freeze.
 
 Mutants the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ class IngressQueues:
 
 class DieCredits:
     """The die side. It sends nothing before an init flit and never holds more than a queue's depth. Every flit it
-    sends carries the session of the last init flit."""
+    sends carries the session of the last init flit. A new one is made at each power-on."""
 
     def __init__(self):
         self.available = None
@@ -56,6 +56,8 @@ class DieCredits:
     def initialise(self, posted, read, session=0):
         if posted > QUEUE_DEPTH or read > QUEUE_DEPTH:
             raise CreditError("init flit grants more than a queue holds")
+        if session == self.session:
+            raise CreditError(f"second init flit of session {session}")
         self.available = {POSTED: posted, READ: read}
         self.session = session
 

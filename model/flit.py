@@ -79,15 +79,6 @@ def control_field(port=0, init=0, posted_credits=0, read_credits=0, session=0):
     return (port & 7) << 21 | (init & 1) << 20 | (posted_credits & 0xF) << 16 | (read_credits & 0xF) << 12 | session & 3
 
 
-def next_session(session, core=False, receive=False, init_sent=True):
-    """The port's session after one reset. It restarts only when the core and the link are reset together, because
-    the die's flits in flight after a core reset alone still carry the old session. A reset that comes before the
-    last init flit was sent keeps it, since the die cannot have taken that flit."""
-    if core and receive:
-        return 0
-    return (session + 1) % SESSIONS if init_sent else session
-
-
 def make_flit(kind, payload, control=0, crc_error=False):
     body = (kind & 0xFF) << 232 | (control & mask(24)) << 208 | (payload & mask(PAYLOAD_BITS))
     crc = crc16(body) ^ (1 if crc_error else 0)
@@ -129,9 +120,39 @@ class Flit:
         return self.control & 3
 
 
-def transaction_flits(header, data=0, controls=(0, 0, 0)):
-    """One flit for a header alone, three for a header with 64 bytes."""
-    packed = header.pack()
+class LinkSession:
+    """The port's session, and whether the init flit that carries it has been transferred at the transmit pins."""
+
+    def __init__(self):
+        self.value = 0
+        self.init_transferred = False
+
+    def transfer(self, value):
+        """A flit that the die takes. Only an init flit of the present session sets the flag."""
+        flit = Flit.split(value)
+        if flit.init and flit.session == self.value:
+            self.init_transferred = True
+
+    def reset(self, core=False, receive=False, offered=None, taken=False):
+        """One reset episode, with the flit offered on tx_valid in its first cycle and whether the die takes it on the
+        edge that ends that cycle. A core reset withdraws an offered flit that is not taken then. A receive reset
+        leaves it offered, so it counts as if taken. The session moves on only if the die can hold it, and restarts
+        when the core and the link are reset together."""
+        if core and receive:
+            self.value = 0
+            self.init_transferred = False
+            return self.value
+        if offered is not None and (taken or not core):
+            self.transfer(offered)
+        if self.init_transferred:
+            self.value = (self.value + 1) % SESSIONS
+            self.init_transferred = False
+        return self.value
+
+
+def transaction_flits(header, data=0, controls=(0, 0, 0), header_session=0):
+    """One flit for a header alone, three for a header with 64 bytes. header_session goes into header bits [17:16]."""
+    packed = header.pack() | (header_session & 3) << 16
     if not header.has_data:
         return [make_flit(KIND_START, packed, controls[0])]
     return [make_flit(KIND_START, (data & mask(144)) << 64 | packed, controls[0]),
@@ -150,8 +171,9 @@ def control_flit(port, init=0, posted_credits=0, read_credits=0, session=0):
 
 
 def die_flits(header, data=0, session=0):
-    """A transaction as the die sends it, with the session of the last init flit it received."""
-    return transaction_flits(header, data, (session,) * 3)
+    """A transaction as the die sends it, with the session of the last init flit it received in every flit and in
+    header bits [17:16], where group a's marker search finds it."""
+    return transaction_flits(header, data, (session,) * 3, session)
 
 
 def group_words(flit):
@@ -181,41 +203,53 @@ class EntryPairing:
         self.entries.append((word << 64 | first, marked))
 
 
-def pair_entries(group_a, group_b):
-    """Flits as the deskew forms them after a reset. Each group's entries before its first marked one are dropped, and
-    the rest are popped in pairs. A flit comes with whether its start marks disagree and whether both are set."""
+def entry_session(entry, group):
+    """The session in an entry of a marked flit: header bits [17:16] in group a, flit bits [209:208] in group b."""
+    return (entry >> (16 if group == 0 else 80)) & 3
+
+
+def pair_entries(group_a, group_b, session=0):
+    """Flits as the deskew forms them after a reset. The marker search drops each group's entries ahead of its first
+    marked entry of the port's session, and the rest are popped in pairs. A flit comes with whether its start marks
+    disagree."""
     groups = []
-    for group in (group_a, group_b):
-        marks = [marked for _, marked in group.entries]
-        groups.append(group.entries[marks.index(1):] if 1 in marks else [])
-    return [(entry_b << 128 | entry_a, marked_a != marked_b, bool(marked_a and marked_b))
+    for group, pairing in enumerate((group_a, group_b)):
+        first = next((index for index, (entry, marked) in enumerate(pairing.entries)
+                      if marked and entry_session(entry, group) == session), len(pairing.entries))
+        groups.append(pairing.entries[first:])
+    return [(entry_b << 128 | entry_a, marked_a != marked_b)
             for (entry_a, marked_a), (entry_b, marked_b) in zip(*groups)]
 
 
 class Receiver:
-    """Unpacks a flit stream into transactions and stops at the first receive error. It starts as after power-on,
-    waiting for the marker of session 0."""
+    """Unpacks a flit stream into transactions and stops at the first receive error. It starts as after power-on, in
+    session 0. Its flits come from the marker search, so the first one after a reset is marked on both groups."""
 
     def __init__(self):
-        self.session = 0
-        self.waiting = True
+        self.link = LinkSession()
         self.cause = CAUSE_NONE
         self.open = None
         self.pieces = []
         self.accepted = []
-        self.discarded = 0
 
-    def reset(self, core=False, receive=False, init_sent=True):
-        """A core reset, a receive reset or both. The error state and an open transaction are cleared, and the port
-        waits for the marker of its next session."""
-        self.session = next_session(self.session, core, receive, init_sent)
-        self.waiting = True
+    @property
+    def session(self):
+        return self.link.value
+
+    def reset(self, core=False, receive=False, offered=None, taken=False):
+        """A core reset, a receive reset or both. The error state and an open transaction are cleared."""
+        self.link.reset(core, receive, offered, taken)
         self.cause = CAUSE_NONE
         self.open = None
 
-    def take(self, value, marker_mismatch=False, marked=False):
-        """Causes found on one flit are tried lowest code first, so the lowest is kept. marked is set when the flit's
-        entries carry the start marker on both groups."""
+    def receive(self, group_a, group_b):
+        """Both groups' entries since the last reset, through the marker search."""
+        for flit, mismatch in pair_entries(group_a, group_b, self.session):
+            self.take(flit, mismatch)
+
+    def take(self, value, marker_mismatch=False):
+        """Causes found on one flit are tried lowest code first, so the lowest is kept. Header bits [17:16] are not
+        checked here, and the header that is kept has them clear."""
         if self.cause:
             return None
         flit = Flit.split(value)
@@ -224,14 +258,7 @@ class Receiver:
         if marker_mismatch:
             return self._error(CAUSE_MARKER)
         if flit.session != self.session:
-            if self.waiting:
-                self.discarded += 1
-                return None
             return self._error(CAUSE_MALFORMED)
-        if self.waiting:
-            if not marked or flit.kind != KIND_START:
-                return self._error(CAUSE_MALFORMED)
-            self.waiting = False
         if flit.kind == KIND_START:
             if self.open is not None:
                 return self._error(CAUSE_MALFORMED)

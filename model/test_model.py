@@ -3,9 +3,9 @@ import random
 import pytest
 
 from .credits import POSTED, READ, CreditError, DieCredits, IngressQueues, ReturnCredits
-from .flit import (CAUSE_CRC, CAUSE_MALFORMED, CAUSE_MARKER, KIND_CONTROL, KIND_DATA, KIND_START, TYPE_COMPLETION,
-                   TYPE_POSTED, TYPE_READ, EntryPairing, Flit, Header, Receiver, control_flit, crc16, die_flits,
-                   group_words, make_flit, next_session, pair_entries, result_flits, transaction_flits)
+from .flit import (CAUSE_CRC, CAUSE_MALFORMED, CAUSE_MARKER, KIND_CONTROL, KIND_DATA, TYPE_COMPLETION, TYPE_POSTED,
+                   TYPE_READ, EntryPairing, Flit, Header, LinkSession, Receiver, control_flit, crc16, die_flits,
+                   group_words, make_flit, pair_entries, result_flits, transaction_flits)
 from .ordering import (ENTRIES, POSTED_RESERVE, OrderChecker, OrderError, ReferenceRob, StreamWindow, Transaction,
                        bucket, random_transactions)
 
@@ -58,8 +58,8 @@ def test_receiver_rebuilds_transactions():
         sent.append((header, data))
         stream += transaction_flits(header, data)
     receiver = Receiver()
-    for number, flit in enumerate(stream):
-        receiver.take(flit, marked=number == 0)
+    for flit in stream:
+        receiver.take(flit)
     assert receiver.accepted == sent
 
 
@@ -69,15 +69,15 @@ def test_receiver_stops_at_bad_crc_mid_transaction():
     flits[2] ^= 1 << 250
     flits += transaction_flits(Header(TYPE_READ, die_tag=2, line=6))
     receiver = Receiver()
-    for number, flit in enumerate(flits):
-        receiver.take(flit, marked=number == 0)
+    for flit in flits:
+        receiver.take(flit)
     assert receiver.cause == CAUSE_CRC
     assert [header.die_tag for header, _ in receiver.accepted] == [0]
 
 
 def test_receiver_rejects_read_with_data():
     receiver = Receiver()
-    receiver.take(make_flit(0x01, Header(TYPE_READ, has_data=1).pack()), marked=True)
+    receiver.take(make_flit(0x01, Header(TYPE_READ, has_data=1).pack()))
     assert receiver.cause == CAUSE_MALFORMED
 
 
@@ -122,8 +122,7 @@ def link_words(flits, marks=None, second_word_marks=()):
 def received(flits, **marks):
     pairing = link_words(flits, **marks)
     receiver = Receiver()
-    for flit, mismatch, marked in pair_entries(*pairing):
-        receiver.take(flit, mismatch, marked)
+    receiver.receive(*pairing)
     return receiver
 
 
@@ -161,8 +160,7 @@ def test_marked_word_after_a_half_entry_begins_a_new_entry():
             pairing[index].take(words[0], number == 0)
             pairing[index].take(words[1])
     receiver = Receiver()
-    for flit, mismatch, marked in pair_entries(*pairing):
-        receiver.take(flit, mismatch, marked)
+    receiver.receive(*pairing)
     assert receiver.cause == 0
     assert [header.die_tag for header, _ in receiver.accepted] == [0, 1, 2]
 
@@ -180,72 +178,205 @@ def session_reads(session, first, count):
             for flit in die_flits(Header(TYPE_READ, die_tag=index, line=index), session=session)]
 
 
-def test_session_moves_on_at_every_reset_and_restarts_only_with_core_and_link():
-    session = next_session(3, core=True, receive=True)
-    assert session == 0
-    for expected in (1, 2, 3, 0, 1):
-        session = next_session(session, receive=True) if expected % 2 else next_session(session, core=True)
-        assert session == expected
+def init_flit(session, posted=8, reads=8):
+    return control_flit(4, 1, posted, reads, session)
 
 
-def test_session_holds_through_resets_before_the_init_flit_is_sent():
-    session = next_session(1, core=True)
-    assert session == 2
-    for _ in range(5):
-        session = next_session(session, core=True, init_sent=False)
-    assert session == 2
-    assert next_session(session, receive=True) == 3
+def port_in_session(session):
+    """A port after power-on and enough receive resets, each after the die took its init flit."""
+    port = Receiver()
+    while port.session != session:
+        port.link.transfer(init_flit(port.session))
+        port.reset(receive=True)
+    return port
 
 
-def test_old_session_is_dropped_while_waiting_marked_or_not():
-    receiver = Receiver()
-    receiver.reset(receive=True)
-    old = session_reads(0, 0, 3)
-    new = session_reads(1, 3, 2)
-    receiver.take(old[0], marked=True)
-    receiver.take(old[1])
-    receiver.take(old[2], marked=True)
-    receiver.take(new[0], marked=True)
-    receiver.take(new[1])
-    assert receiver.cause == 0
-    assert receiver.discarded == 3
-    assert [header.die_tag for header, _ in receiver.accepted] == [3, 4]
+def deliver(port, queues, flits, marks):
+    """Flits on both groups since the port's last reset, with the transactions it accepts put into the queues."""
+    for flit, mismatch in pair_entries(*link_words(flits, marks=marks), port.session):
+        taken = port.take(flit, mismatch)
+        if taken:
+            queues.receive(READ if taken[0].type == TYPE_READ else POSTED)
 
 
-def test_own_session_must_open_with_a_marked_header_flit():
-    unmarked = Receiver()
-    unmarked.take(session_reads(0, 0, 1)[0])
-    assert unmarked.cause == CAUSE_MALFORMED
-    continuation = Receiver()
-    continuation.take(make_flit(KIND_DATA, 0), marked=True)
-    assert continuation.cause == CAUSE_MALFORMED
-    assert not unmarked.accepted and not continuation.accepted
+def fill_both_queues(die):
+    """The die's transactions on the full credits of the init flit it took last."""
+    flits = []
+    for index in range(8):
+        die.send(POSTED)
+        flits += die_flits(Header(TYPE_POSTED, has_data=1, die_tag=16 + index, line=index), index, die.session)
+        die.send(READ)
+        flits += die_flits(Header(TYPE_READ, die_tag=32 + index, line=index), session=die.session)
+    return flits
 
 
-def test_old_session_after_the_wait_is_malformed():
-    receiver = Receiver()
-    receiver.reset(core=True)
-    receiver.take(session_reads(1, 0, 1)[0], marked=True)
-    receiver.take(session_reads(0, 1, 1)[0])
+def test_session_moves_on_at_each_reset_after_its_init_flit_is_transferred():
+    link = LinkSession()
+    for expected, core in ((1, False), (2, True), (3, False), (0, True), (1, True)):
+        link.transfer(init_flit(link.value))
+        assert link.reset(core=core, receive=not core) == expected
+    assert link.reset(core=True) == 1
+    assert link.reset(receive=True) == 1
+    link.transfer(init_flit(1))
+    assert link.reset(core=True, receive=True) == 0
+    assert not link.init_transferred
+
+
+def test_only_an_init_flit_of_the_present_session_sets_the_flag():
+    link = LinkSession()
+    link.transfer(control_flit(4, 0, 2, 1, 0))
+    link.transfer(init_flit(3))
+    assert not link.init_transferred
+    link.transfer(init_flit(0))
+    assert link.init_transferred
+
+
+def test_core_reset_withdraws_an_offered_init_flit_unless_taken_on_its_first_edge():
+    link = LinkSession()
+    assert link.reset(core=True, offered=init_flit(0)) == 0
+    assert not link.init_transferred
+    assert link.reset(core=True, offered=init_flit(0), taken=True) == 1
+    assert not link.init_transferred
+
+
+def test_init_flit_offered_at_a_receive_reset_counts():
+    # the die takes the init flit of session 1 after the receive reset has begun
+    port, die = port_in_session(1), DieCredits()
+    port.reset(receive=True, offered=init_flit(1))
+    assert port.session == 2
+    port.link.transfer(init_flit(1))
+    die.initialise(8, 8, 1)
+    assert not port.link.init_transferred
+    die.initialise(8, 8, port.session)
+
+    # left out, it would have kept session 1 and opened it twice
+    port, die = port_in_session(1), DieCredits()
+    port.reset(receive=True)
+    port.link.transfer(init_flit(1))
+    die.initialise(8, 8, 1)
+    with pytest.raises(CreditError, match="second init flit"):
+        die.initialise(8, 8, port.session)
+
+
+def test_four_core_resets_behind_an_untaken_init_flit_keep_the_session():
+    # the die takes the init flit of session 1 and sends a marked read, which the link holds through four core
+    # resets while the die holds tx_ready low. the init flit of session 2 is offered after each release.
+    port, queues, die = port_in_session(1), IngressQueues(), DieCredits()
+    port.link.transfer(init_flit(1))
+    die.initialise(8, 8, 1)
+    die.send(READ)
+    old = die_flits(Header(TYPE_READ, die_tag=1, line=0x40), session=die.session)
+    offered = None
+    for _ in range(4):
+        port.reset(core=True, offered=offered)
+        queues.core_reset()
+        offered = init_flit(port.session)
+    assert port.session == 2
+
+    # the old read arrives after the last release, ahead of the die's transactions on the new credits
+    port.link.transfer(offered)
+    die.initialise(8, 8, Flit.split(offered).session)
+    deliver(port, queues, old + fill_both_queues(die), {0: (0, 1), 1: (0, 1)})
+    assert port.cause == 0
+    assert queues.used == {POSTED: 8, READ: 8}
+    assert 1 not in [header.die_tag for header, _ in port.accepted]
+
+    # counted when it was loaded, each init flit would have moved the session on, back to 1 at the fourth reset
+    port, queues, die = port_in_session(1), IngressQueues(), DieCredits()
+    port.link.transfer(init_flit(1))
+    die.initialise(8, 8, 1)
+    die.send(READ)
+    for _ in range(4):
+        port.reset(core=True)
+        queues.core_reset()
+        port.link.transfer(init_flit(port.session))
+    assert port.session == 1
+    with pytest.raises(CreditError, match="second init flit"):
+        die.initialise(8, 8, port.session)
+    die = DieCredits()
+    die.initialise(8, 8, port.session)
+    with pytest.raises(CreditError, match="read queue overrun"):
+        deliver(port, queues, old + fill_both_queues(die), {0: (0, 1), 1: (0, 1)})
+
+
+@pytest.mark.parametrize("kept", (0, 1))
+def test_old_marked_flit_split_by_a_core_release_pairs_with_nothing(kept):
+    # one group's write side leaves the core reset first and keeps its entry of a marked flit of session 1, while
+    # the other still drops its own. the die's first flits of session 2 follow.
+    old = session_reads(1, 0, 1)[0]
+    pairing = [EntryPairing(), EntryPairing()]
+    first, second = group_words(old)[kept]
+    pairing[kept].take(first, 1)
+    pairing[kept].take(second)
+    for number, flit in enumerate(session_reads(2, 1, 3)):
+        for group, words in enumerate(group_words(flit)):
+            pairing[group].take(words[0], number == 0)
+            pairing[group].take(words[1])
+    port = port_in_session(2)
+    port.receive(*pairing)
+    assert port.cause == 0
+    assert [header.die_tag for header, _ in port.accepted] == [1, 2, 3]
+
+    # a search by the marker alone pairs the old entry with the new marker, and the crc fails
+    ahead = [next(entry for entry, marked in group.entries if marked) for group in pairing]
+    assert not Flit.split(ahead[1] << 128 | ahead[0]).crc_good()
+
+
+def test_marker_search_drops_unmarked_flits_and_marked_flits_of_other_sessions():
+    flits = session_reads(0, 0, 1) + session_reads(1, 1, 1) + session_reads(1, 2, 2) + session_reads(3, 4, 1)
+    port = port_in_session(1)
+    port.receive(*link_words(flits, marks={0: (0, 1), 2: (0, 1), 4: (0, 1)}))
+    assert [header.die_tag for header, _ in port.accepted] == [2, 3]
+    assert port.cause == CAUSE_MALFORMED
+
+
+def test_header_copy_of_the_session_is_cleared_and_not_checked_after_the_search():
+    header = Header(TYPE_POSTED, has_data=1, die_tag=5, line=77)
+    flit = Flit.split(die_flits(header, 3, session=3)[0])
+    assert (flit.payload >> 16 & 3, flit.session) == (3, 3)
+    port = port_in_session(3)
+    port.receive(*link_words(die_flits(header, 3, session=3), marks={0: (0, 1)}))
+    for value in transaction_flits(header, 4, (3, 3, 3), header_session=1):
+        port.take(value)
+    assert port.cause == 0
+    assert [(header.pack() >> 16 & 3, data) for header, data in port.accepted] == [(0, 3), (0, 4)]
+
+
+def test_own_marked_continuation_flit_ends_the_search_as_malformed():
+    port = Receiver()
+    port.receive(*link_words([make_flit(KIND_DATA, 0)] + session_reads(0, 0, 1), marks={0: (0, 1), 1: (0, 1)}))
+    assert port.cause == CAUSE_MALFORMED
+    assert not port.accepted
+
+
+def test_old_session_after_the_marker_is_malformed():
+    receiver = port_in_session(2)
+    receiver.take(session_reads(2, 0, 1)[0])
+    receiver.take(session_reads(1, 1, 1)[0])
     assert receiver.cause == CAUSE_MALFORMED
     assert len(receiver.accepted) == 1
 
 
-def test_crc_and_marker_errors_count_while_waiting():
+def test_crc_error_counts_on_the_marker_and_not_on_flits_the_search_drops():
     crc = Receiver()
-    crc.take(session_reads(3, 0, 1)[0] ^ 1 << 9, marked=True)
+    crc.receive(*link_words([session_reads(0, 0, 1)[0] ^ 1 << 9], marks={0: (0, 1)}))
     assert crc.cause == CAUSE_CRC
-    marker = Receiver()
-    marker.take(session_reads(3, 0, 1)[0], marker_mismatch=True)
-    assert marker.cause == CAUSE_MARKER
+    dropped = port_in_session(1)
+    flits = [session_reads(0, 0, 1)[0] ^ 1 << 9] + session_reads(1, 1, 1)
+    dropped.receive(*link_words(flits, marks={0: (0, 1), 1: (0, 1)}))
+    assert dropped.cause == 0
+    assert [header.die_tag for header, _ in dropped.accepted] == [1]
 
 
 def test_stale_marked_flit_after_a_core_reset_v5():
     # a receive reset, its init flit, and the die's first flit F1 still on the link at a core reset
     port, queues, die = Receiver(), IngressQueues(), DieCredits()
-    die.initialise(*queues.initialisation(), session=port.session)
+    port.link.transfer(init_flit(0))
+    die.initialise(8, 8, 0)
     port.reset(receive=True)
-    init = Flit.split(control_flit(4, 1, *queues.initialisation(), session=port.session))
+    init = control_flit(4, 1, *queues.initialisation(), session=port.session)
+    port.link.transfer(init)
+    init = Flit.split(init)
     die.initialise(init.posted_credits, init.read_credits, init.session)
     die.send(READ)
     first = die_flits(Header(TYPE_READ, die_tag=1, line=0x40), session=die.session)
@@ -256,19 +387,8 @@ def test_stale_marked_flit_after_a_core_reset_v5():
     init = Flit.split(control_flit(4, 1, *queues.initialisation(), session=port.session))
     assert (init.posted_credits, init.read_credits, init.session) == (8, 8, 2)
     die.initialise(init.posted_credits, init.read_credits, init.session)
-    flits = list(first)
-    for index in range(8):
-        die.send(POSTED)
-        flits += die_flits(Header(TYPE_POSTED, has_data=1, die_tag=16 + index, line=index), index, die.session)
-        die.send(READ)
-        flits += die_flits(Header(TYPE_READ, die_tag=32 + index, line=index), session=die.session)
-    pairing = link_words(flits, marks={0: (0, 1), 1: (0, 1)})
-    for flit, mismatch, marked in pair_entries(*pairing):
-        taken = port.take(flit, mismatch, marked)
-        if taken:
-            queues.receive(READ if taken[0].type == TYPE_READ else POSTED)
+    deliver(port, queues, first + fill_both_queues(die), {0: (0, 1), 1: (0, 1)})
     assert port.cause == 0
-    assert port.discarded == 1
     assert queues.used == {POSTED: 8, READ: 8}
     assert 1 not in [header.die_tag for header, _ in port.accepted]
 

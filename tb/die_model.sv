@@ -274,11 +274,22 @@ module die_model
   function automatic void pack_txn(int id);
     int flits = txn[id].has_data ? 3 : 1;
     int fault = fault_request[PORT];
+    int link_fault;
+    logic [23:0] control;
     logic [255:0] flit;
     if (fault == FAULT_OVERRUN && (txn[id].kind == TYPE_READ ? read_credits : posted_credits) > 0) fault = FAULT_NONE;
+
+    // a marked data flit is held for the first transaction after a credit init, a session fault for a later one
+    if (fault == FAULT_MARKED_DATA && !need_marker) fault = FAULT_NONE;
+    if (fault == FAULT_SESSION && need_marker) fault = FAULT_NONE;
+    link_fault = FAULT_NONE;
+    if (fault inside {FAULT_MARKER_A, FAULT_MARKER_B, FAULT_MARKER_WORD, FAULT_STALL_A, FAULT_STALL_B}) link_fault = fault;
+    control = {22'h0, fault == FAULT_SESSION ? 2'(session + 2'd1) : session};
+
     txn[id].framed = 1;
     txn[id].framed_cycle = cycle;
     txn[id].seq = link_seq[PORT]++;
+    txn[id].session = control[1:0];
     if (poisoned[PORT]) txn[id].fate = FATE_NEVER;
     if (txn[id].kind == TYPE_READ) begin
       read_waiting[PORT].push_back(id);
@@ -293,20 +304,20 @@ module die_model
       txn[id].fate = FATE_NEVER;
     end
     for (int number = 0; number < flits; number++) begin
-      flit = transaction_flit(txn[id].header, txn[id].data, number, {22'h0, session});
-      if (fault == FAULT_KIND && number == 0) flit = make_flit(8'h07, {22'h0, session}, flit[207:0]);
+      flit = transaction_flit(sent_header(id), txn[id].data, number, control);
+      if (fault == FAULT_KIND && number == 0) flit = make_flit(8'h07, control, flit[207:0]);
+      if (fault == FAULT_MARKED_DATA && number == 0) flit = make_flit(KIND_DATA, control, flit[207:0]);
       if (fault == FAULT_CRC && number == flits / 2) flit[240] = ~flit[240];
-      put_flit(flit, id, number == 0, number == flits - 1,
-               number == 0 && fault != FAULT_CRC && fault != FAULT_KIND && fault != FAULT_OVERRUN ? fault : FAULT_NONE);
+      put_flit(flit, id, number == 0, number == flits - 1, number == 0 ? link_fault : FAULT_NONE);
     end
   endfunction
 
   // flits on credits the port has already dropped, so that the link never falls idle across a reset
   function automatic void pack_ghost();
     logic [45:0] line = {3'(PORT), 3'b111, 8'h00, random32()};
-    put_flit(make_flit(KIND_START, {22'h0, session},
-                       {144'h0, make_header(TYPE_READ, 0, 1'b0, random_range(0, 255), 4'h0, line)}),
-             -1, 1'b1, 1'b1, FAULT_NONE);
+    logic [63:0] header = make_header(TYPE_READ, 0, 1'b0, random_range(0, 255), 4'h0, line);
+    header[17:16] = session;
+    put_flit(make_flit(KIND_START, {22'h0, session}, {144'h0, header}), -1, 1'b1, 1'b1, FAULT_NONE);
   endfunction
 
   function automatic void pack();
@@ -427,6 +438,7 @@ module die_model
         fail($sformatf("port %0d: credit init opens session %0d again", PORT, control[1:0]));
       session = control[1:0];
       session_seen = 1;
+      init_session[PORT] = control[1:0];
       init_expected[PORT] = 0;
       init_strict[PORT] = 0;
       init_deadline[PORT] = 0;

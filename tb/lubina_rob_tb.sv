@@ -1325,9 +1325,82 @@ module lubina_rob_tb;
       foreach (extra[index])
         if (txn[extra[index]].issued) fail($sformatf("%s was issued after it overran its queue", describe(extra[index])));
     end
+    session_faults();
     traffic(35, 45, 256);
     wait_cycles(300);
     drain(4000);
+  endtask
+
+  // Malformed flits of the session rules on two quiet ports: on port 3 a marked continuation flit of its session ends
+  // the marker search after a retrain, and on port 5 a header flit of another session follows the marker. Each port
+  // must stop at cause 4 with nothing accepted, and recover on a retrain.
+  task automatic session_faults();
+    int ports [2] = '{3, 5};
+    int faults [2] = '{FAULT_MARKED_DATA, FAULT_SESSION};
+    string names [2] = '{"a marked continuation flit of its session that ended the marker search",
+                         "a header flit of another session after the marker"};
+    logic [31:0] counts [2];
+    logic [31:0] status [2];
+    bit error;
+    int ids [2];
+    int waited;
+
+    foreach (ports[index]) wait_port_quiet(ports[index], 3000);
+
+    // port 5 ends its search with a good marked header flit
+    ids[1] = send(5, 0, TYPE_COMPLETION, 0, line_for(5, 1, 1, 5100));
+    wait_complete(ids[1], 600, "the marked flit ahead of a flit of another session");
+    foreach (ports[index]) begin
+      apb_read(REG_PORT_RX_COUNT + 12'(16 * ports[index]), counts[index], error);
+      if (error) fail($sformatf("rx_errors: the read of port %0d's receive count ended with an error", ports[index]));
+    end
+
+    fork
+      begin
+        fault_request[3] = FAULT_MARKED_DATA;
+        rx_reset(3, 1, 1, RX_RESET_MIN, 0);
+        for (int step = 0; init_expected[3] && step < 400; step++) @(negedge core_clk);
+        ids[0] = send(3, 0, TYPE_POSTED, 1, line_for(3, 3, 3, 5102));
+      end
+      begin
+        fault_request[5] = FAULT_SESSION;
+        ids[1] = send(5, 1, TYPE_POSTED, 1, line_for(5, 4, 0, 5103));
+      end
+    join
+    for (waited = 0; waited < 400 && !(txn[ids[0]].last_sent && txn[ids[1]].last_sent); waited++) @(negedge core_clk);
+    wait_cycles(60);
+    foreach (ports[index]) begin
+      if (fault_request[ports[index]] != FAULT_NONE || !txn[ids[index]].last_sent)
+        fail($sformatf("rx_errors: the die of port %0d did not send %s, so the case did not arise", ports[index],
+                       names[index]));
+      if ((txn[ids[index]].session != init_session[ports[index]]) != (faults[index] == FAULT_SESSION))
+        fail($sformatf("rx_errors: port %0d is in session %0d and the die sent session %0d, so the case did not arise",
+                       ports[index], init_session[ports[index]], txn[ids[index]].session));
+    end
+
+    // cause 4 and nothing accepted, the other ports untouched
+    foreach (ports[index]) begin
+      apb_read(REG_PORT_STATUS + 12'(16 * ports[index]), status[index], error);
+      if (error || status[index][3:0] != 4'h9)
+        fail($sformatf("rx_errors: port %0d reads PORT_STATUS %h after %s, expected receive error cause 4", ports[index],
+                       status[index], names[index]));
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (port != 3 && port != 5) expect_read(REG_PORT_STATUS + 12'(16 * port), 32'h0, 32'hF, 0);
+    foreach (ports[index]) expect_read(REG_PORT_RX_COUNT + 12'(16 * ports[index]), counts[index], 32'hFFFF, 0);
+    foreach (ports[index])
+      $display("rx_errors: port %0d reads PORT_STATUS %h after %s", ports[index], status[index], names[index]);
+
+    // a retrain of either group clears the error state and the port takes transactions again
+    fork
+      rx_reset(3, 1, 0, RX_RESET_MIN, 0);
+      rx_reset(5, 0, 1, RX_RESET_MIN, 0);
+    join
+    wait_link(600);
+    foreach (ports[index]) expect_read(REG_PORT_STATUS + 12'(16 * ports[index]), 32'h0, 32'hF, 0);
+    foreach (ports[index])
+      ids[index] = send(ports[index], index, TYPE_POSTED, 1, line_for(ports[index], 5, index, 5110 + index));
+    foreach (ports[index]) wait_complete(ids[index], 600, "the first transaction after a retrain from cause 4");
   endtask
 
   // a retrain of one group while the die has left the other group half way through an entry (V2)
@@ -1655,64 +1728,13 @@ module lubina_rob_tb;
     if (worst_skew_words != 4) fail($sformatf("the groups were up to %0d words apart, not four", worst_skew_words));
   endtask
 
-  // A marked flit sent after a credit init flit is held in the link across a core reset and reaches the port after the
-  // release, ahead of the die's transactions on the full credits of the next init flit (V5). The first round follows
-  // a receive reset and the second a core reset, so the session must also move on across a core reset alone.
-  task automatic stale_marker_round(input int port, input int round);
+  task automatic fill_new_session(input int port, input int round);
     logic [31:0] data;
     bit error;
-    int waits;
-    int stale;
-    int stale_read;
     int posted [$];
     int reads [$];
     int waited;
     int left;
-    bit seen;
-    realtime released;
-    realtime arrived;
-
-    // the reset whose init flit opens the old session
-    if (round == 0) rx_reset(port, 1, 1, RX_RESET_MIN, 0);
-    else core_reset(CORE_RESET_MIN);
-    wait_link(600);
-    set_port_enable(~(8'd1 << port));
-
-    // the old session's flits, with lines that mark them as flits the port must drop
-    link_delay_ns[port] = 80.0;
-    stale = send(port, 0, TYPE_COMPLETION, 0, {3'(port), 3'b111, 8'h00, 32'(6000 + round)});
-    stale_read = send(port, 1, TYPE_READ, 0, {3'(port), 3'b111, 8'h00, 32'(6010 + round)});
-    for (waited = 0; !txn[stale_read].last_sent && waited < 200; waited++) @(negedge core_clk);
-    if (!txn[stale].last_sent || !txn[stale_read].last_sent)
-      fail("session: the die did not send the old session's flits before the core reset");
-
-    // core reset with the flits in the link, and a status read in the first cycle after the release
-    fabricate_stale = 1;
-    fork
-      begin
-        core_reset(CORE_RESET_MIN);
-        released = $realtime;
-        link_delay_ns[port] = 0.0;
-        seen = 0;
-        for (waited = 0; !seen && waited < 400; waited++) begin
-          @(posedge rx_clk[2*port]);
-          seen = rx_valid[2*port] && rx_start[2*port];
-        end
-        arrived = $realtime;
-        if (!seen || rx_data[2*port] != txn[stale].header || arrived < released + 8.0)
-          fail($sformatf("session: the old session's marked flit did not reach port %0d after the release, %s", port,
-                         "so the case did not arise"));
-      end
-      begin
-        @(posedge core_rst_n);
-        @(negedge apb_clk);
-        apb_access(0, REG_PORT_STATUS + 12'(16 * port), '0, 1, data, error, waits);
-        if (waits < 0 || waits > 64 || !error && data != 0)
-          fail($sformatf("status read in the first cycle after core reset gave %h error %0d after %0d waits", data, error,
-                         waits));
-      end
-    join
-    fabricate_stale = 0;
 
     // the new session's full credits, 8 p/c and 8 np, into queues that the disabled port cannot drain
     for (waited = 0; init_expected[port] && waited < 400; waited++) @(negedge core_clk);
@@ -1764,8 +1786,150 @@ module lubina_rob_tb;
     if (credits_seen[port][0] != QUEUE_DEPTH || credits_seen[port][1] != QUEUE_DEPTH)
       fail($sformatf("session: round %0d, the die has %0d and %0d credits back, not %0d and %0d", round,
                      credits_seen[port][0], credits_seen[port][1], QUEUE_DEPTH, QUEUE_DEPTH));
+  endtask
+
+  // A marked flit sent after a credit init flit is held in the link across a core reset and reaches the port after the
+  // release, ahead of the die's transactions on the full credits of the next init flit (V5). The first round follows
+  // a receive reset and the second a core reset, so the session must also move on across a core reset alone.
+  task automatic stale_marker_round(input int port, input int round);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int stale;
+    int stale_read;
+    int waited;
+    bit seen;
+    realtime released;
+    realtime arrived;
+
+    // the reset whose init flit opens the old session
+    if (round == 0) rx_reset(port, 1, 1, RX_RESET_MIN, 0);
+    else core_reset(CORE_RESET_MIN);
+    wait_link(600);
+    set_port_enable(~(8'd1 << port));
+
+    // the old session's flits, with lines that mark them as flits the port must drop
+    link_delay_ns[port] = 80.0;
+    stale = send(port, 0, TYPE_COMPLETION, 0, {3'(port), 3'b111, 8'h00, 32'(6000 + round)});
+    stale_read = send(port, 1, TYPE_READ, 0, {3'(port), 3'b111, 8'h00, 32'(6010 + round)});
+    for (waited = 0; !txn[stale_read].last_sent && waited < 200; waited++) @(negedge core_clk);
+    if (!txn[stale].last_sent || !txn[stale_read].last_sent)
+      fail("session: the die did not send the old session's flits before the core reset");
+
+    // core reset with the flits in the link, and a status read in the first cycle after the release
+    fabricate_stale = 1;
+    fork
+      begin
+        core_reset(CORE_RESET_MIN);
+        released = $realtime;
+        link_delay_ns[port] = 0.0;
+        seen = 0;
+        for (waited = 0; !seen && waited < 400; waited++) begin
+          @(posedge rx_clk[2*port]);
+          seen = rx_valid[2*port] && rx_start[2*port];
+        end
+        arrived = $realtime;
+        if (!seen || rx_data[2*port] != sent_header(stale) || arrived < released + 8.0)
+          fail($sformatf("session: the old session's marked flit did not reach port %0d after the release, %s", port,
+                         "so the case did not arise"));
+      end
+      begin
+        @(posedge core_rst_n);
+        @(negedge apb_clk);
+        apb_access(0, REG_PORT_STATUS + 12'(16 * port), '0, 1, data, error, waits);
+        if (waits < 0 || waits > 64 || !error && data != 0)
+          fail($sformatf("status read in the first cycle after core reset gave %h error %0d after %0d waits", data, error,
+                         waits));
+      end
+    join
+    fabricate_stale = 0;
+
+    fill_new_session(port, round);
     $display("session: round %0d, the old session's marked flit reached port %0d %0.1f ns after the core reset's release",
              round, port, arrived - released);
+  endtask
+
+  // The die holds tx_ready low through four core resets, so the init flit of the first stays unsent and the other
+  // three keep its session. A marked flit of the session before them reaches the port after the last release. Had
+  // every reset moved the session on, it would have wrapped to the old flit's value and the flit would open it.
+  task automatic unsent_init_round(input int port);
+    logic [31:0] data;
+    bit error;
+    logic [1:0] old_session;
+    logic [1:0] new_session;
+    int stale;
+    int stale_read;
+    int waited;
+    bit seen;
+    realtime released;
+    realtime arrived;
+
+    // the receive reset whose init flit opens the old session
+    rx_reset(port, 1, 1, RX_RESET_MIN, 0);
+    wait_link(600);
+    set_port_enable(~(8'd1 << port));
+    old_session = init_session[port];
+
+    // the old session's flits, held in the link until after the last release
+    link_delay_ns[port] = 400.0;
+    stale = send(port, 0, TYPE_COMPLETION, 0, {3'(port), 3'b111, 8'h00, 32'(6002)});
+    stale_read = send(port, 1, TYPE_READ, 0, {3'(port), 3'b111, 8'h00, 32'(6012)});
+    for (waited = 0; !txn[stale_read].last_sent && waited < 200; waited++) @(negedge core_clk);
+    if (!txn[stale].last_sent || !txn[stale_read].last_sent)
+      fail("session: the die did not send the old session's flits before the core resets");
+    if (txn[stale].session != old_session)
+      fail($sformatf("session: the old flit carries session %0d, not the %0d of the last init flit", txn[stale].session,
+                     old_session));
+
+    // four core resets of the shortest width, each but the first while the port offers its init flit
+    tx_ready_mode[port] = 1;
+    for (int reset = 0; reset < 4; reset++) begin
+      if (reset > 0) begin
+        wait_cycles(40);
+        if (!tx_valid[port] || !tx_data[port][228])
+          fail($sformatf("session: port %0d offers no init flit 40 cycles after core reset %0d, so the case did not arise",
+                         port, reset));
+      end
+      core_reset(CORE_RESET_MIN);
+    end
+    released = $realtime;
+    link_delay_ns[port] = 0.0;
+    seen = 0;
+    for (waited = 0; !seen && waited < 400; waited++) begin
+      @(posedge rx_clk[2*port]);
+      seen = rx_valid[2*port] && rx_start[2*port];
+    end
+    arrived = $realtime;
+    if (!seen || rx_data[2*port] != sent_header(stale) || arrived < released + 8.0)
+      fail($sformatf("session: the old session's marked flit did not reach port %0d after the last release, %s", port,
+                     "so the case did not arise"));
+
+    // the old flits are discarded without an error while the init flit waits
+    wait_cycles(40);
+    apb_read(REG_PORT_STATUS + 12'(16 * port), data, error);
+    if (error || data[3:0] != 4'h0)
+      fail($sformatf("session: port %0d is in its receive error state with cause %0d after the old session's flits %s",
+                     port, data[3:1], "reached it behind an unsent init flit"));
+    apb_read(REG_PORT_RX_COUNT + 12'(16 * port), data, error);
+    if (error || data[15:0] != 16'h0)
+      fail($sformatf("session: port %0d accepted %0d of the old session's transactions behind an unsent init flit", port,
+                     data[15:0]));
+
+    // the init flit opens the session after the old one
+    tx_ready_mode[port] = 0;
+    for (waited = 0; init_expected[port] && waited < 400; waited++) @(negedge core_clk);
+    new_session = init_session[port];
+    if (init_expected[port]) fail($sformatf("session: port %0d sent no init flit after tx_ready rose", port));
+    else if (new_session == txn[stale].session)
+      fail($sformatf("session: port %0d opened session %0d again after four core resets behind an unsent init flit",
+                     port, new_session));
+    else if (new_session != 2'(old_session + 2'd1))
+      fail($sformatf("session: port %0d opened session %0d after four core resets behind an unsent init flit, not %0d",
+                     port, new_session, 2'(old_session + 2'd1)));
+
+    fill_new_session(port, 2);
+    $display("session: round 2, port %0d opened session %0d after session %0d and four core resets, %s %0.1f ns %s", port,
+             new_session, old_session, "the old marked flit arriving", arrived - released, "after the last release");
   endtask
 
   // a flit of the old session across a core reset (V5), while the other ports stay idle
@@ -1775,6 +1939,7 @@ module lubina_rob_tb;
     // the die sends nothing across a reset beyond the flits held in its link
     ghost_flits[2] = 0;
     for (int round = 0; round < 2; round++) stale_marker_round(2, round);
+    unsent_init_round(2);
     drain(2000);
     check_counters();
   endtask

@@ -39,6 +39,8 @@ package lubina_tb_pkg;
   localparam int FAULT_STALL_B = 6;
   localparam int FAULT_OVERRUN = 7;
   localparam int FAULT_STALL_A = 8;
+  localparam int FAULT_MARKED_DATA = 9;
+  localparam int FAULT_SESSION = 10;
 
   // a transaction that may be lost in a reset sits in a window around the cut
   localparam realtime MARGIN_BEFORE_NS = 40.0;
@@ -67,6 +69,7 @@ package lubina_tb_pkg;
     bit framed;
     longint framed_cycle;
     longint seq;
+    logic [1:0] session;
     bit first_sent;
     bit last_sent;
     realtime first_time;
@@ -129,6 +132,7 @@ package lubina_tb_pkg;
   int halt_group [PORTS];
   int halt_state [PORTS];
   int credits_seen [PORTS][2];
+  logic [1:0] init_session [PORTS];
   realtime link_delay_ns [PORTS];
   bit ghost_flits [PORTS];
 
@@ -249,6 +253,13 @@ package lubina_tb_pkg;
     return {line, 2'b00, status, die_tag[7:0], has_data, stream[0], kind[1:0]};
   endfunction
 
+  // a die copies the session into bits 17:16 of every header it sends, and the port clears them again
+  function automatic logic [63:0] sent_header(int id);
+    logic [63:0] header = txn[id].header;
+    header[17:16] = txn[id].session;
+    return header;
+  endfunction
+
   function automatic logic [63:0] result_header(int id, logic [3:0] status);
     return make_header(TYPE_COMPLETION, txn[id].stream, 1'b1, txn[id].die_tag, status, txn[id].line);
   endfunction
@@ -314,6 +325,7 @@ package lubina_tb_pkg;
       fault_request[port] = FAULT_NONE;
       halt_group[port] = 0;
       halt_state[port] = 0;
+      init_session[port] = 2'b00;
       link_delay_ns[port] = 0.0;
       ghost_flits[port] = 1;
       hold_response[port] = 0;
@@ -370,6 +382,7 @@ package lubina_tb_pkg;
     txn[id].framed = 0;
     txn[id].framed_cycle = 0;
     txn[id].seq = -1;
+    txn[id].session = 2'b00;
     txn[id].first_sent = 0;
     txn[id].last_sent = 0;
     txn[id].first_time = 0.0;

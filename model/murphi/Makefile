@@ -7,7 +7,7 @@ LIMIT := 300
 checks := messages messages_four retire_pipeline retire_pipeline_credit link_session
 counterexamples := plan_flag_data plan_read_data plan_tag_reuse address_hazard \
   reset_without_sync no_reserve reads_in_window free_at_confirm append_from_register \
-  no_session session_reset_by_core session_every_reset
+  no_session session_reset_by_core advance_on_load offered_init_uncounted search_without_session
 
 # contract runs, which must find no error
 messages.model := messages
@@ -66,19 +66,29 @@ append_from_register.expect := invariant "every ordered entry sits once in the w
 append_from_register.threads := 1
 
 no_session.model := link_session
-no_session.settings := SESSION_CHECK=false CHECK_EPISODE=false CHECK_CREDITS=false
+no_session.settings := SESSION_CHECK=false SPLIT_AT_RELEASE=false CHECK_EPISODE=false CHECK_CREDITS=false
 no_session.expect := transaction arrived at a full ingress queue
 no_session.threads := 1
 
 session_reset_by_core.model := link_session
-session_reset_by_core.settings := CORE_RESET_CLEARS_SESSION=true CHECK_EPISODE=false CHECK_CREDITS=false
-session_reset_by_core.expect := transaction arrived at a full ingress queue
+session_reset_by_core.settings := CORE_RESET_CLEARS_SESSION=true SPLIT_AT_RELEASE=false CHECK_EPISODE=false CHECK_CREDITS=false
+session_reset_by_core.expect := flit of another session after the marker search
 session_reset_by_core.threads := 1
 
-session_every_reset.model := link_session
-session_every_reset.settings := ADVANCE_WITH_INIT_UNSENT=true
-session_every_reset.expect := port accepted a flit sent before its last reset
-session_every_reset.threads := 1
+advance_on_load.model := link_session
+advance_on_load.settings := ADVANCE_ON_LOAD=true
+advance_on_load.expect := port accepted a flit sent before its last reset
+advance_on_load.threads := 1
+
+offered_init_uncounted.model := link_session
+offered_init_uncounted.settings := RECEIVE_RESET_COUNTS_OFFERED=false CHECK_EPISODE=false CHECK_CREDITS=false
+offered_init_uncounted.expect := transaction arrived at a full ingress queue
+offered_init_uncounted.threads := 1
+
+search_without_session.model := link_session
+search_without_session.settings := SEARCH_BY_SESSION=false
+search_without_session.expect := lane groups paired the entries of two flits
+search_without_session.threads := 1
 
 # each verifier already runs four threads
 .NOTPARALLEL:

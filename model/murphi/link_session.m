@@ -2,11 +2,14 @@ const
   DEPTH : 2;
   LINK : 3;
   RESETS : 8;
-  FLIGHT_INITS : 2;
+  FLIGHT_ADVANCES : 2;
 
   SESSION_CHECK : true;
   CORE_RESET_CLEARS_SESSION : false;
-  ADVANCE_WITH_INIT_UNSENT : false;
+  ADVANCE_ON_LOAD : false;
+  RECEIVE_RESET_COUNTS_OFFERED : true;
+  SEARCH_BY_SESSION : true;
+  SPLIT_AT_RELEASE : true;
 
   CHECK_EPISODE : true;
   CHECK_CREDITS : true;
@@ -18,18 +21,18 @@ type
   Total : 0..(LINK + 5) * DEPTH + LINK;
   Session : 0..3;
   Episode : 0..RESETS;
-  Age : 0..FLIGHT_INITS;
+  Age : 0..FLIGHT_ADVANCES;
   Cell : 0..LINK - 1;
   Fill : 0..LINK;
 
-  Phase : enum { MARKER, OPEN };
   TransmitKind : enum { INIT, CREDIT };
 
   -- episode numbers the port's resets and is read only by the checks
-  -- age counts the initialization flits sent during the flit's round trip
+  -- age counts advancing episodes and is undefined until the round trip begins
   ReceiveFlit : record
     session : Session;
     marked : boolean;
+    split : boolean;
     episode : Episode;
     age : Age;
   end;
@@ -45,13 +48,17 @@ type
 var
   -- port
   session : Session;
+  taken : boolean;
   aligned : boolean;
-  phase : Phase;
+  half_held : boolean;
+  waiting : boolean;
   queue : Count;
   freed : Count;
-  -- undefined once the initialization flit is sent
-  init_count : Count;
+  init_pending : boolean;
   episode : Episode;
+
+  -- transmit register at the pins, undefined when empty
+  offered : TransmitFlit;
 
   -- link, oldest flit in cell 0
   receive_link : array [Cell] of ReceiveFlit;
@@ -112,43 +119,56 @@ end;
 
 -- flight bound
 
--- a die flit's round trip starts at the oldest initialization flit still on its way to the die
-function window_age() : Age;
+-- a round trip begins when an initialization flit crosses the transmit pins and covers every die flit sent before
+-- the die takes it, so a die flit's round trip begins at the oldest initialization flit still on its way to the die
+function init_on_way() : boolean;
 begin
   for c : Cell do
     if !isundefined(transmit_link[c].kind) then
       if transmit_link[c].kind = INIT then
-        return transmit_link[c].age;
+        return true;
       endif;
     endif;
   end;
-  return 0;
+  return false;
 end;
 
 function oldest_age() : Age;
 var n : Age;
 begin
-  n := window_age();
+  n := 0;
   for c : Cell do
-    if !isundefined(receive_link[c].marked) then
+    if !isundefined(receive_link[c].age) then
       if receive_link[c].age > n then
         n := receive_link[c].age;
+      endif;
+    endif;
+    if !isundefined(transmit_link[c].age) then
+      if transmit_link[c].age > n then
+        n := transmit_link[c].age;
       endif;
     endif;
   end;
   return n;
 end;
 
+procedure open_round_trips();
+begin
+  for c : Cell do
+    if !isundefined(receive_link[c].marked) & isundefined(receive_link[c].age) then
+      receive_link[c].age := 0;
+    endif;
+  end;
+end;
+
 procedure age_flights();
 begin
   for c : Cell do
-    if !isundefined(receive_link[c].marked) then
+    if !isundefined(receive_link[c].age) then
       receive_link[c].age := receive_link[c].age + 1;
     endif;
-    if !isundefined(transmit_link[c].kind) then
-      if transmit_link[c].kind = INIT then
-        transmit_link[c].age := transmit_link[c].age + 1;
-      endif;
+    if !isundefined(transmit_link[c].age) then
+      transmit_link[c].age := transmit_link[c].age + 1;
     endif;
   end;
 end;
@@ -160,13 +180,37 @@ begin
   return !SESSION_CHECK | flit.session = session;
 end;
 
+function init_offered() : boolean;
+begin
+  if isundefined(offered.kind) then
+    return false;
+  endif;
+  return offered.kind = INIT & offered.session = session;
+end;
+
+-- session advance
+function core_advances() : boolean;
+begin
+  return !CORE_RESET_CLEARS_SESSION & taken;
+end;
+
+function receive_advances() : boolean;
+begin
+  return taken | (RECEIVE_RESET_COUNTS_OFFERED & init_offered());
+end;
+
 -- credits that the current episode has granted and not yet taken back
 function granted() : Total;
 var n : Total;
 begin
   n := queue + freed;
-  if !isundefined(init_count) then
-    n := n + init_count;
+  if init_pending then
+    n := n + DEPTH - queue;
+  endif;
+  if !isundefined(offered.kind) then
+    if offered.episode = episode then
+      n := n + offered.count;
+    endif;
   endif;
   for c : Cell do
     if !isundefined(transmit_link[c].kind) then
@@ -188,12 +232,11 @@ begin
   return n;
 end;
 
--- the die cannot have taken an initialization flit that was never sent
-procedure advance_session();
+procedure restart_search();
 begin
-  if ADVANCE_WITH_INIT_UNSENT | isundefined(init_count) then
-    session := (session + 1) % 4;
-  endif;
+  aligned := false;
+  half_held := false;
+  waiting := false;
 end;
 
 procedure retrain();
@@ -212,18 +255,36 @@ end;
 startstate
 begin
   session := 0;
-  aligned := false;
-  phase := MARKER;
+  taken := false;
+  restart_search();
   queue := 0;
   freed := 0;
-  init_count := DEPTH;
+  init_pending := true;
   episode := 0;
+  undefine offered;
   retrain();
 end;
 
 -- die
 
-rule "die takes a transmit flit"
+rule "die takes the offered flit at the pins"
+  !isundefined(offered.kind) & transmit_fill() < LINK
+==>
+var cell : Cell;
+begin
+  cell := transmit_fill();
+  transmit_link[cell] := offered;
+  if offered.kind = INIT then
+    transmit_link[cell].age := 0;
+    open_round_trips();
+    if offered.session = session then
+      taken := true;
+    endif;
+  endif;
+  undefine offered;
+end;
+
+rule "die link layer takes a transmit flit"
   transmit_fill() > 0
 ==>
 var flit : TransmitFlit;
@@ -236,10 +297,12 @@ begin
     die_session := flit.session;
     die_marker := true;
     die_episode := flit.episode;
-  else
-    if die_training then
+  elsif die_training then
+    -- credit flit held across a receive reset
+    if flit.episode = episode then
       error "credit flit ahead of the initialization flit";
     endif;
+  else
     if CHECK_CREDITS & die_credits + flit.count > DEPTH then
       error "die holds more credits than the queue has entries";
     endif;
@@ -255,8 +318,11 @@ begin
   cell := receive_fill();
   receive_link[cell].session := die_session;
   receive_link[cell].marked := die_marker;
+  receive_link[cell].split := false;
   receive_link[cell].episode := die_episode;
-  receive_link[cell].age := window_age();
+  if init_on_way() then
+    receive_link[cell].age := oldest_age();
+  endif;
   die_credits := die_credits - 1;
   die_marker := false;
 end;
@@ -266,25 +332,42 @@ end;
 rule "port takes a receive flit"
   receive_fill() > 0
 ==>
-var flit : ReceiveFlit;
+var
+  flit : ReceiveFlit;
+  accept : boolean;
 begin
   flit := receive_link[0];
   pop_receive();
 
-  -- lane deskew drops every flit ahead of the first marked one
-  if flit.marked then
-    aligned := true;
+  -- marker search on both lane groups
+  -- a group keeps a marked entry until the other group has one too. once one group holds the entry of a split
+  -- flit, the other group's next marked entry belongs to another flit.
+  accept := aligned;
+  if !aligned & flit.marked & (!SEARCH_BY_SESSION | current(flit)) then
+    if flit.split then
+      half_held := true;
+    elsif half_held then
+      error "lane groups paired the entries of two flits";
+    else
+      aligned := true;
+      waiting := !SEARCH_BY_SESSION;
+      accept := true;
+    endif;
   endif;
 
-  if aligned & phase = OPEN & !current(flit) then
-    error "flit of another session after the marker";
-  endif;
-  if aligned & phase = MARKER & current(flit) & !flit.marked then
-    error "flit of the port's session ahead of its marker";
+  -- unpack wait of the earlier design
+  if accept & waiting then
+    if current(flit) then
+      waiting := false;
+    else
+      accept := false;
+    endif;
   endif;
 
-  -- a waiting port drops a flit of another session, which takes no credit
-  if aligned & (phase = OPEN | current(flit)) then
+  if accept then
+    if !current(flit) then
+      error "flit of another session after the marker search";
+    endif;
     if CHECK_EPISODE & flit.episode != episode then
       error "port accepted a flit sent before its last reset";
     endif;
@@ -292,7 +375,6 @@ begin
       error "transaction arrived at a full ingress queue";
     endif;
     queue := queue + 1;
-    phase := OPEN;
   endif;
 end;
 
@@ -301,65 +383,80 @@ rule "ing takes the queue head"
 ==>
 begin
   queue := queue - 1;
-  freed := freed + 1;
+  if !init_pending then
+    freed := freed + 1;
+  endif;
 end;
 
-rule "port sends the initialization flit"
-  !isundefined(init_count) & transmit_fill() < LINK & oldest_age() < FLIGHT_INITS
+-- counts formed at the load
+rule "port loads the initialization flit"
+  init_pending & isundefined(offered.kind)
 ==>
-var cell : Cell;
 begin
-  age_flights();
-  cell := transmit_fill();
-  transmit_link[cell].kind := INIT;
-  transmit_link[cell].count := init_count;
-  transmit_link[cell].session := session;
-  transmit_link[cell].episode := episode;
-  transmit_link[cell].age := 1;
-  undefine init_count;
+  offered.kind := INIT;
+  offered.count := DEPTH - queue;
+  offered.session := session;
+  offered.episode := episode;
+  init_pending := false;
+  if ADVANCE_ON_LOAD then
+    taken := true;
+  endif;
 end;
 
-rule "port sends credits"
-  isundefined(init_count) & freed > 0 & transmit_fill() < LINK
+rule "port loads a credit flit"
+  !init_pending & freed > 0 & isundefined(offered.kind)
 ==>
-var cell : Cell;
 begin
-  cell := transmit_fill();
-  transmit_link[cell].kind := CREDIT;
-  transmit_link[cell].count := freed;
-  transmit_link[cell].episode := episode;
+  offered.kind := CREDIT;
+  offered.count := freed;
+  offered.episode := episode;
   freed := 0;
 end;
 
 -- resets, each taken as one step from assertion to release
 
-rule "core reset"
-  episode < RESETS
-==>
-begin
-  episode := episode + 1;
-  if CORE_RESET_CLEARS_SESSION then
-    session := 0;
-  else
-    advance_session();
-  endif;
-  aligned := false;
-  phase := MARKER;
-  queue := 0;
-  freed := 0;
-  init_count := DEPTH;
+-- the release may keep one group's entries of the first flits while the other group still drops them
+ruleset split : Fill do
+  rule "core reset"
+    episode < RESETS & split <= receive_fill() & (SPLIT_AT_RELEASE | split = 0)
+    & (!core_advances() | oldest_age() < FLIGHT_ADVANCES)
+  ==>
+  begin
+    episode := episode + 1;
+    if CORE_RESET_CLEARS_SESSION then
+      session := 0;
+      taken := false;
+    elsif core_advances() then
+      session := (session + 1) % 4;
+      taken := false;
+      age_flights();
+    endif;
+    restart_search();
+    queue := 0;
+    freed := 0;
+    init_pending := true;
+    undefine offered;
+    for c : Cell do
+      if c < split then
+        receive_link[c].split := true;
+      endif;
+    end;
+  end;
 end;
 
+-- a receive reset ends every round trip, so the flight bound does not hold it back
 rule "receive reset"
   episode < RESETS
 ==>
 begin
   episode := episode + 1;
-  advance_session();
-  aligned := false;
-  phase := MARKER;
+  if receive_advances() then
+    session := (session + 1) % 4;
+    taken := false;
+  endif;
+  restart_search();
   freed := 0;
-  init_count := DEPTH - queue;
+  init_pending := true;
   retrain();
 end;
 
@@ -369,11 +466,12 @@ rule "power-on reset"
 begin
   episode := episode + 1;
   session := 0;
-  aligned := false;
-  phase := MARKER;
+  taken := false;
+  restart_search();
   queue := 0;
   freed := 0;
-  init_count := DEPTH;
+  init_pending := true;
+  undefine offered;
   retrain();
 end;
 
@@ -383,29 +481,37 @@ invariant "credits and queued entries add up to the depth"
   !CHECK_CREDITS | granted() = DEPTH;
 
 liveness "link returns to full credit with the port open"
-  receive_fill() = 0 & transmit_fill() = 0
-  & queue = 0 & freed = 0 & isundefined(init_count) & phase = OPEN
+  receive_fill() = 0 & transmit_fill() = 0 & isundefined(offered.kind)
+  & queue = 0 & freed = 0 & !init_pending & aligned
   & !die_training & die_credits = DEPTH & die_episode = episode;
 
 cover "flit of an earlier session waits behind the port's reset"
-  phase = MARKER & receive_fill() > 0 & receive_link[0].episode != episode;
+  !aligned & receive_fill() > 0 & receive_link[0].episode != episode;
 
-cover "lane deskew aligned on a flit of an earlier session"
-  aligned & phase = MARKER;
+cover "marked flit of another session reaches the marker search"
+  !aligned & receive_fill() > 0 & receive_link[0].marked & receive_link[0].session != session;
+
+cover "marked flit split by a core reset release reaches the marker search"
+  !aligned & receive_fill() > 0 & receive_link[0].marked & receive_link[0].split;
 
 cover "die sends in the new session with an older flit still in flight"
   !die_training & die_episode = episode & receive_fill() >= 2
   & receive_link[0].episode != episode & receive_link[1].episode = episode;
 
 cover "initialization flit grants less than the depth"
-  transmit_fill() > 0
-  & transmit_link[0].kind = INIT & transmit_link[0].count < DEPTH;
+  !isundefined(offered.kind) & offered.kind = INIT & offered.count < DEPTH;
+
+cover "initialization flit still offered after a receive reset"
+  !isundefined(offered.kind) & offered.kind = INIT & offered.episode != episode;
+
+cover "credit flit still offered after a receive reset"
+  !isundefined(offered.kind) & offered.kind = CREDIT & offered.episode != episode;
 
 cover "ingress queue full"
   queue = DEPTH;
 
 cover "session value used again after power-on"
-  phase = OPEN & episode > session;
+  aligned & episode > session;
 
 cover "die keeps the power-on session across four resets"
   !die_training & die_episode = 0 & episode >= 4;
@@ -413,5 +519,5 @@ cover "die keeps the power-on session across four resets"
 cover "flit from four resets back reaches the port"
   receive_fill() > 0 & receive_link[0].episode + 4 <= episode;
 
-cover "round trip holds the most initialization flits allowed"
-  oldest_age() = FLIGHT_INITS;
+cover "round trip holds the most advancing episodes allowed"
+  oldest_age() = FLIGHT_ADVANCES;

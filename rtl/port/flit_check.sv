@@ -6,7 +6,6 @@ module flit_check (
   input  logic         in_valid,
   input  logic [255:0] in_flit,
   input  logic         in_mismatch,
-  input  logic         in_marked,
   input  logic [1:0]   session,
 
   output logic         out_valid,
@@ -14,7 +13,6 @@ module flit_check (
   output logic [207:0] out_payload,
   output logic         out_crc_error,
   output logic         out_mismatch,
-  output logic         out_marked,
   output logic         out_stale
 );
 
@@ -53,7 +51,6 @@ module flit_check (
   always_ff @(posedge body_clock) begin
     out_kind <= in_flit[239:232];
     out_payload <= in_flit[207:0];
-    out_marked <= in_marked;
     out_stale <= in_flit[209:208] != session;
   end
 

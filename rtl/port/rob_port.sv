@@ -73,14 +73,12 @@ module rob_port (
   logic         deskew_valid;
   logic [255:0] deskew_flit;
   logic         deskew_mismatch;
-  logic         deskew_marked;
 
   logic         check_valid;
   logic [7:0]   check_kind;
   logic [207:0] check_payload;
   logic         check_crc_error;
   logic         check_mismatch;
-  logic         check_marked;
   logic         check_stale;
   logic         unpack_idle;
   logic         receive_idle;
@@ -226,10 +224,10 @@ module rob_port (
     .b_data        (b_data),
     .b_start       (b_start),
     .b_pop         (b_pop),
+    .session       (session),
     .flit_valid    (deskew_valid),
     .flit          (deskew_flit),
-    .flit_mismatch (deskew_mismatch),
-    .flit_marked   (deskew_marked)
+    .flit_mismatch (deskew_mismatch)
   );
 
   flit_check u_check (
@@ -239,14 +237,12 @@ module rob_port (
     .in_valid      (deskew_valid),
     .in_flit       (deskew_flit),
     .in_mismatch   (deskew_mismatch),
-    .in_marked     (deskew_marked),
     .session       (session),
     .out_valid     (check_valid),
     .out_kind      (check_kind),
     .out_payload   (check_payload),
     .out_crc_error (check_crc_error),
     .out_mismatch  (check_mismatch),
-    .out_marked    (check_marked),
     .out_stale     (check_stale)
   );
 
@@ -259,7 +255,6 @@ module rob_port (
     .flit_payload   (check_payload),
     .flit_crc_error (check_crc_error),
     .flit_mismatch  (check_mismatch),
-    .flit_marked    (check_marked),
     .flit_stale     (check_stale),
     .error_state    (error_state),
     .pc_full        (pc_full),
@@ -333,7 +328,11 @@ module rob_port (
     .np_free_count (np_free_count),
     .advance       (advance),
     .flit_valid    (pack_valid),
-    .flit_body     (pack_body)
+    .flit_body     (pack_body),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .tx_init       (tx_data[228]),
+    .tx_session    (tx_data[209:208])
   );
 
   tx_crc u_crc (

@@ -22,7 +22,12 @@ module tx_pack
 
   input  logic         advance,
   output logic         flit_valid,
-  output logic [239:0] flit_body
+  output logic [239:0] flit_body,
+
+  input  logic         tx_valid,
+  input  logic         tx_ready,
+  input  logic         tx_init,
+  input  logic [1:0]   tx_session
 );
 
   localparam int DEPTH = RETURN_CREDITS;
@@ -66,6 +71,10 @@ module tx_pack
   logic [2:0]   port_id_q;
   logic         port_reset;
   logic         port_reset_q;
+  logic         episode_start;
+  logic         init_offered;
+  logic         init_transferred;
+  logic         session_taken;
   logic [1:0]   sent_session;
 
   // return buffer, written from the pins
@@ -219,19 +228,27 @@ module tx_pack
   end
 
   // link session
-  // a core reset alone must not clear the session, because the die's flits in flight still carry the old one and
-  // a cleared count could repeat it. with a receive reset also asserted the link is retrained and nothing old
-  // can follow, so the count restarts there. a reset that comes before the last initialization flit was sent
-  // keeps the session, since the die cannot have taken it, so that a die holding tx_ready low through many
-  // resets never sees the count wrap.
+  // the session moves on at a reset only once the die can hold it. that is when its initialization flit has crossed
+  // the pins, or at a receive reset also while it is still offered, since the transmit path runs on and the die may
+  // still take it. a die that holds tx_ready low through any number of resets then never sees the count wrap.
   assign port_reset = ~reset_n | link_reset;
+  assign episode_start = port_reset & ~port_reset_q;
+  assign init_offered = tx_valid & tx_init & (tx_session == session);
+  assign session_taken = init_transferred | (init_offered & (tx_ready | reset_n));
 
+  // a core reset alone must not clear the session or the flag, because the die's flits in flight still carry the
+  // old session and a cleared count could repeat it. with a receive reset also asserted the link is retrained and
+  // nothing old can follow, so the count restarts there.
   always_ff @(posedge clk) begin
     port_reset_q <= port_reset;
     if (!reset_n && link_reset) begin
       session <= 2'd0;
-    end else if (port_reset & ~port_reset_q & ~init_pending) begin
+      init_transferred <= 1'b0;
+    end else if (episode_start && session_taken) begin
       session <= session + 2'd1;
+      init_transferred <= 1'b0;
+    end else if (init_offered && tx_ready) begin
+      init_transferred <= 1'b1;
     end
   end
 

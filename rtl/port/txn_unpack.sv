@@ -10,7 +10,6 @@ module txn_unpack
   input  logic [207:0] flit_payload,
   input  logic         flit_crc_error,
   input  logic         flit_mismatch,
-  input  logic         flit_marked,
   input  logic         flit_stale,
 
   input  logic         error_state,
@@ -39,9 +38,6 @@ module txn_unpack
   logic        is_start;
   logic        is_data;
   logic        header_bad;
-  logic        waiting;
-  logic        discard;
-  logic        session_bad;
   logic        malformed;
   logic        active;
   logic        good;
@@ -57,30 +53,28 @@ module txn_unpack
   logic        middle_clock;
 
   // decode
-  assign header = flit_payload[63:0];
+  // header bits [17:16] carry the die's copy of the session for the marker search, and are cleared here because
+  // the top expects them zero
+  assign header = {flit_payload[63:18], 2'b00, flit_payload[15:0]};
   assign header_type = header[1:0];
   assign has_data = header[3];
   assign is_start = flit_kind == KIND_START;
   assign is_data = flit_kind == KIND_DATA;
   assign header_bad = (header_type == 2'd3) | ((header_type == TYPE_READ) & has_data) | ((header_type == TYPE_POSTED) & ~has_data);
 
-  // session wait
-  // flits of an older session can still arrive after a reset, so they are dropped without an error until the
-  // marked header flit that opens the port's session. a crc or marker error still counts.
-  assign discard = waiting & flit_stale;
-  assign session_bad = waiting ? ~(flit_marked & is_start) : flit_stale;
-
   // malformed flits
-  assign malformed = ~discard & ((~is_start & ~is_data) | (is_start & (open_state != IDLE)) | (is_start & header_bad) | (is_data & (open_state == IDLE)) | session_bad);
+  // the marker search has dropped every flit of an older session ahead of the port's marker, so one seen here is
+  // an error
+  assign malformed = (~is_start & ~is_data) | (is_start & (open_state != IDLE)) | (is_start & header_bad) | (is_data & (open_state == IDLE)) | flit_stale;
 
   assign complete = (is_start & ~has_data) | (is_data & (open_state == SECOND));
   assign read_request = (open_state == IDLE) & (header_type == TYPE_READ);
-  assign queue_overflow = complete & ~discard & ~malformed & (read_request ? np_full : pc_full);
+  assign queue_overflow = complete & ~malformed & (read_request ? np_full : pc_full);
 
   // no push while a link reset is seen here, so a receive reset keeps exactly the
   // transactions completed before it reached the core side
   assign active = reset_n & flit_valid & ~error_state;
-  assign good = active & ~flit_crc_error & ~flit_mismatch & ~discard & ~malformed & ~queue_overflow;
+  assign good = active & ~flit_crc_error & ~flit_mismatch & ~malformed & ~queue_overflow;
   assign pc_push = good & complete & ~read_request;
   assign np_push = good & complete & read_request;
 
@@ -102,14 +96,6 @@ module txn_unpack
   // transaction state
   assign open_first = good & is_start & has_data;
   assign open_second = good & is_data & (open_state == FIRST);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      waiting <= 1'b1;
-    end else if (good) begin
-      waiting <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
