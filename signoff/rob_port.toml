@@ -61,8 +61,8 @@ reason = "scan flops are swapped in and their chains stitched by the flow after 
 # structure
 [[allow]]
 what = "constant_output"
-names = ["tx_data[208]", "tx_data[209]", "tx_data[210]", "tx_data[211]", "tx_data[212]", "tx_data[213]", "tx_data[214]", "tx_data[215]", "tx_data[216]", "tx_data[217]", "tx_data[218]", "tx_data[219]", "tx_data[234]", "tx_data[235]", "tx_data[236]", "tx_data[237]", "tx_data[238]", "tx_data[239]"]
-reason = "bits 219 to 208 of the control field and the upper six bits of the kind are zero in every transmit flit, whose kinds are 0x01 to 0x03"
+names = ["tx_data[210]", "tx_data[211]", "tx_data[212]", "tx_data[213]", "tx_data[214]", "tx_data[215]", "tx_data[216]", "tx_data[217]", "tx_data[218]", "tx_data[219]", "tx_data[234]", "tx_data[235]", "tx_data[236]", "tx_data[237]", "tx_data[238]", "tx_data[239]"]
+reason = "bits 219 to 210 of the control field and the upper six bits of the kind are zero in every transmit flit, whose kinds are 0x01 to 0x03 (bits 209 and 208 carry the link session)"
 
 # crossings
 [[crossing]]

@@ -59,6 +59,22 @@ foreach name $clock_mux_nets {
 # port's net apart from the logic that the same register drives, as at a scan chain's end.
 buffer_ports -inputs -outputs
 
+# groups of at most size sinks within span (half the perimeter of their box), by halving
+proc compact_groups {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [sink_groups $sinks 2] {
+    lappend groups {*}[compact_groups $half $size $span]
+  }
+  return $groups
+}
+
 # sinks split into compact groups by halving along the wider side
 proc sink_groups {sinks parts} {
   if {$parts <= 1} {
@@ -76,9 +92,11 @@ proc sink_groups {sinks parts} {
 }
 
 # Core clock gates are split so that each drives one cluster of registers without a tree
-# of its own. The gated registers then sit one gate below the leaf level, where a gate with
+# of its own. A cluster spreads over at most clock_gate_span, since the ingress entries' wide
+# groups left 17 clock pins over 60 ps of slew at TT at 24 registers alone. The gated registers then sit one gate below the leaf level, where a gate with
 # a tree under it put them three buffers deeper, 35 ps behind the free registers.
 set core_net [[$block findBTerm $core_clock_port] getNet]
+set units [$block getDbUnitsPerMicron]
 set gate_clones 0
 set gate_outputs {}
 foreach iterm [$core_net getITerms] {
@@ -97,8 +115,12 @@ foreach iterm [$core_net getITerms] {
     }
   }
   set parts [expr {int(ceil([llength $sinks] / double($clock_gate_group)))}]
-  set index 0
+  set groups {}
   foreach group [sink_groups $sinks $parts] {
+    lappend groups {*}[compact_groups $group $clock_gate_group [expr {$clock_gate_span * $units}]]
+  }
+  set index 0
+  foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$index == 0} {
