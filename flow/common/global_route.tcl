@@ -23,6 +23,12 @@ read_flow_constraints
 pin_access
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt
 
+# the top's trunk and the balance of its leaves on the routes
+if {[info exists global_route_clock_script]} {
+  source flow/$design/clock_balance.tcl
+  source $global_route_clock_script
+}
+
 # Repair with the parasitics of the routes. On the top the incremental router checks every
 # edge of the grid again for each buffer that a repair adds, and a slew repair there had not
 # finished after 50 minutes, so the top is repaired at the clock tree stage and after routing.

@@ -68,7 +68,7 @@ source flow/$design/macros.tcl
 source flow/$design/pins.tcl
 
 # every port drives or is driven by a buffer of its own, placed at the pin
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Synthesis maps every constant to a single tie cell (hilomap -singleton). At the top that one
 # cell drove the partitions' constant completion header pins across the die, 40 ns of slew in
@@ -76,6 +76,45 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
+# Keep-outs: a ring of hard placement blockages around each macro. One blockage over the
+# macro and its halo made the global placer diverge at its first iteration (GPL-0304).
+proc ring_boxes {box width} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  return [list \
+    [list [expr {$x0 - $width}] [expr {$y0 - $width}] $x0 [expr {$y1 + $width}]] \
+    [list $x1 [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]] \
+    [list $x0 [expr {$y0 - $width}] $x1 $y0] \
+    [list $x0 $y1 $x1 [expr {$y1 + $width}]]]
+}
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach ring [ring_boxes [$inst getBBox] $halo] {
+      odb::dbBlockage_create $block {*}$ring
+    }
+  }
+}
+
+# The partitions' abstracts block M1 to M5 up to their edges, and their edge pins are on M4
+# and M5. A via that the router dropped right beside such a pin left its M2 end within
+# spacing of the obstruction, two violations that stayed through 41 rounds of the second
+# pass. A thin ring of routing blockage on M1 to M3 outside each partition keeps those vias
+# off its edge, so the pins are reached on their own layer.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  set width [expr {round($partition_via_keepout * [$block getDbUnitsPerMicron])}]
+  foreach layer $partition_via_keepout_layers {
+    foreach ring [ring_boxes [$inst getBBox] $width] {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$ring
+    }
+  }
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -row_min_width $row_min_width \

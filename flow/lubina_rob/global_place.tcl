@@ -33,6 +33,28 @@ odb::dbRegion_destroy $field
 # chains follow the placement
 stitch_scan_chains $scan_chains $scan_band $reports/scan_chains.txt
 
+# The floorplan's port buffering finds no load on the scan inputs of the top's own chains,
+# which the stitcher then joins straight to their first flop, so those ports get their
+# buffer here, at the pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set name port_buffer_[$bterm getId]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $name -net_name $name \
+    -location [list $x $y]
+  puts "global_place: port buffer for [$bterm getName]"
+}
+
 # Groups of nearby loads: columns along the strip, each cut into groups of at most size.
 proc location_groups {iterms size} {
   set keyed [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]

@@ -23,12 +23,14 @@ TOP_GLOBAL_PLACE_IN := $(TOP)/floorplan.odb $(TOP_OPEN) flow/lubina_rob/global_p
   flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_PLACE_IN := $(TOP)/global_place.odb $(TOP_OPEN) flow/lubina_rob/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
-  constraints/lubina_rob/func.sdc
+TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/lubina_rob/clock_balance.tcl \
+  flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/shift.sdc
-TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/common/global_route.tcl flow/common/checks.tcl \
-  flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_TRUNK_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/lubina_rob/trunk_route.tcl constraints/lubina_rob/func.sdc
+TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP)/trunk_route.segments $(TOP_OPEN) flow/common/global_route.tcl \
+  flow/lubina_rob/trunk_balance.tcl flow/lubina_rob/clock_balance.tcl flow/common/checks.tcl flow/common/reports.tcl \
+  constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ECO_IN := $(TOP)/route.odb $(TOP_OPEN) flow/lubina_rob/eco.tcl flow/common/checks.tcl \
@@ -117,6 +119,13 @@ $(TOP)/shift_hold.stamp: $(TOP_SHIFT_HOLD_IN) FORCE
 
 $(TOP)/shift_hold.odb: $(TOP)/shift_hold.stamp
 	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/shift_hold.tcl $(LOG)
+
+# the trunk alone on its layers, ahead of the other nets
+$(TOP)/trunk_route.stamp: $(TOP_TRUNK_ROUTE_IN) FORCE
+	@$(STAMP) $@ $(TOP_TRUNK_ROUTE_IN)
+
+$(TOP)/trunk_route.segments: $(TOP)/trunk_route.stamp
+	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/lubina_rob/trunk_route.tcl $(LOG)
 
 $(TOP)/global_route.stamp: $(TOP_GLOBAL_ROUTE_IN) FORCE
 	@$(STAMP) $@ $(TOP_GLOBAL_ROUTE_IN)

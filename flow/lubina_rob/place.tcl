@@ -11,8 +11,13 @@ set_flow_dont_use
 
 # Setup is repaired at every failing endpoint, with ideal clocks. On the reworked RTL that is
 # some 60 endpoints and five minutes (place_rtl_rework_4); on the RTL before it, most of an hour.
+# A net held by case analysis gets no repair, yet scan_mode crosses the die to all eight
+# partitions and the root muxes (3.79 ns of slew at the partitions' pins in the second
+# pass), so its case analysis is lifted while the design is repaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup
 detailed_placement
 optimize_mirroring

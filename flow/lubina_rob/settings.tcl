@@ -43,6 +43,7 @@ proc liberty_files {corner vts} {
 }
 
 # floorplan, in um
+set port_buffer BUFx4_ASAP7_75t_R
 set core_margin 1.08
 set channel_edge 8.64
 set channel_between 8.64
@@ -57,6 +58,8 @@ set fabric_pin_slot 0.096
 set macro_gap 6.48
 set logic_column 38.88
 set macro_halo 1.08
+set partition_via_keepout 0.144
+set partition_via_keepout_layers {M1 M2 M3}
 set x_grid 0.432
 set y_grid 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -89,6 +92,8 @@ set clock_root_split_buffer BUFx16f_ASAP7_75t_SL
 set trunk_repeater INVx11_ASAP7_75t_SL
 set trunk_polarity_buffer BUFx16f_ASAP7_75t_SL
 set trunk_distance 70
+set trunk_spacing {M6 0.064 M7 0.064}
+set trunk_layers M6-M7
 # The balance aims 20 ps inside the specification's skew, for the legalization and the
 # repairs that follow it.
 set clock_delay_buffer BUFx2_ASAP7_75t_L
@@ -101,6 +106,7 @@ set hold_cells {HB*_ASAP7_75t_R}
 # No repair at global routing (see the stage). The supplies are checked on the final database,
 # since a check takes eight minutes here.
 set route_repairs 0
+set global_route_clock_script flow/lubina_rob/trunk_balance.tcl
 set route_supply_check 0
 set signal_layers M2-M7
 set clock_layers M4-M7
