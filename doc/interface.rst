@@ -623,9 +623,9 @@ specified outcome unless the table of receive errors names it.
   retrain of its link. During it the die's link layer drops every flit that it
   has not yet delivered at the receive pins and sends nothing, and after it the
   die sends only once it has received an initialization flit. No flit sent
-  before a receive reset reaches the receive pins after its release. A flit
-  that returns credits and reaches the die before that initialization flit is
-  dropped.
+  before a receive reset reaches the receive pins after its release. The
+  credits of a transmit flit that reaches the die before that initialization
+  flit are dropped, while a result that it carries is still taken.
 * Within one round trip of the link, at most two reset episodes of the port may
   advance its session. The round trip runs from the transfer of an
   initialization flit at the transmit pins, through the die's turnaround, to

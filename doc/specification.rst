@@ -759,50 +759,53 @@ Clocking
 --------
 
 ``core_clk`` enters at the middle of the top's north edge and passes
-``u_core_clock_mux``. One trunk runs along the band as a balanced binary tree
-with a tap at each partition's ``core_clk`` pin, so that the eight taps arrive
-together by construction. The top's own leaves (band logic, fabric field and
-macro clock pins) are built from the same trunk and balanced to the arrival at
-the partitions' registers.
+``u_core_clock_mux``. One trunk runs down to the band above the partition row
+and along it as a balanced binary tree, with a tap at each partition's
+``core_clk`` pin, so that the eight taps arrive together by construction. The
+top's own leaves (band logic, fabric field and macro clock pins) hang on a
+second root beside the mux and are balanced to the arrival at the partitions'
+registers.
 
-.. list-table:: ``core_clk`` budget (estimate)
+.. list-table:: ``core_clk`` budget
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 44 18 38
 
-   * - Segment
-     - Insertion
-     - Skew
-   * - Pin, root mux and trunk root
-     - 50 ps
-     -
-   * - Trunk to the partition clock pins
-     - 250 ps
-     - 20 ps
-   * - Partition tree
-     - 250 ps
-     - 40 ps
-   * - Top leaves, matched to the partition registers
-     -
-     - 40 ps
-   * - Total, over all ``core_clk`` sinks of all levels
-     - 550 ps (limit 600)
-     - 100 ps (limit 100)
-
-Because the eight partitions are copies of one hardened block, their trees are
-identical and the skew between them is the trunk's tap mismatch. The top's
-tree takes each partition's clock pin as a sink with the internal insertion
-given by the partition's timing view.
+   * - Part
+     - Insertion at SS
+     - Skew or spread, at SS and FF
+   * - Pin, root mux and trunk to the eight partition pins
+     - at most 380 ps
+     - at most 20 ps between the pins, on extracted routes
+   * - Partition, ``core_clk`` pin to its registers
+     - at most 200 ps
+     - at most 60 ps, transmit registers not ahead of the rest
+   * - Top registers
+     - inside the partitions' register range
+     - the top's port registers within 55 ps of their own mean
+   * - Total, over all ``core_clk`` sinks of both levels
+     - at most 580 ps (limit 600)
+     - at most 80 ps (limit 100)
 
 The trunk is built from SLVT inverters every 70 um, with an even count on every
-path, and the mux drives only the trunk's root and the root of the top's
-register trees. The register trees have a buffer every 100 um at most and
-clusters of 15 sinks within 10 um. One balance then brings every sink into a
-window that ends at the latest, with delay buffers ahead of the highest clock
-cell whose whole subtree is early. On the stage's own estimate (clock wires as
-M5) every ``core_clk`` sink of both levels lies between 505.7 and 598.3 ps at
-SS (run ``cts_rework``). On the parasitics of the global routes the same tree
-reads 527.6 to 825.4 ps (run ``global_route_cts_rework``), so the budget above
-is not yet met.
+path. Its wires must scale with the cells from corner to corner, so its nets
+carry a non-default rule and are routed on M6 and M7 only. The rule doubles the
+spacing, while the width stays at the minimum, since the kit's deck forbids a
+width of an even multiple of the minimum on these layers (M6.W.3). The global
+router has one layer range for every clock net that drives no register, which
+the register trees' upper nets share, so the trunk is routed alone in a stage
+of its own (``trunk_route``) and the global routing stage reads those routes
+back after routing the rest. The top's register trees have a buffer every
+100 um at most and clusters of 15 sinks within 10 um. One balance at the tree
+stage, on its estimate, and one at global routing, on the routes, bring every
+sink into a window that ends at the latest, with delay buffers ahead of the
+highest clock cell whose whole subtree is early.
+
+Inside the partition every core clock gate is split into copies that each
+drive one group of at most 24 registers within 30 um, with no buffer below the
+gate, and the tree builder skips the gates' outputs. Delay buffers in front of a
+gate, or at the root of the free registers' tree, then bring each group's mean
+to within half a clock buffer of the mean of all core registers, so that no
+group, the transmit registers' included, runs ahead.
 
 Each receive clock stays inside its partition. Its tree starts at the clock
 pin, passes the partition's clock mux and drives only the write side of its

@@ -21,6 +21,13 @@ module die_model
   localparam int LOOKAHEAD = 6;
   localparam int TRAIL_WORDS = 3;
 
+  typedef struct packed {
+    int id;
+    logic valid;
+    logic start;
+    logic [63:0] data;
+  } lane_word_t;
+
   // flits handed to the link, in order
   logic [255:0] ring_flit [RING];
   int ring_txn [RING];
@@ -47,15 +54,21 @@ module die_model
   logic [1:0] session = 2'b00;
   bit session_seen = 0;
 
-  // words before the trailing group's delay
+  // from a receive reset until the next credit init flit
+  bit retraining = 0;
+  bit retrain_seen = 0;
+
+  // words before the trailing group's delay, each with its transaction
   logic [63:0] word_out [2];
   bit valid_out [2];
   bit start_out [2];
-  logic [65:0] delay_line [2][TRAIL_WORDS];
+  int id_out [2];
+  lane_word_t delay_line [2][TRAIL_WORDS];
 
   // words in flight on the link, with the times at which they reach the pins
-  logic [65:0] link_words [2][$];
+  lane_word_t link_words [2][$];
   realtime link_due [2][$];
+  lane_word_t pin_out [2];
 
   longint pin_words [2] = '{0, 0};
 
@@ -73,7 +86,8 @@ module die_model
       valid_out[group] = 0;
       start_out[group] = 0;
       word_out[group] = '0;
-      for (int stage = 0; stage < TRAIL_WORDS; stage++) delay_line[group][stage] = '0;
+      id_out[group] = -1;
+      for (int stage = 0; stage < TRAIL_WORDS; stage++) delay_line[group][stage] = idle_word();
     end
     for (int slot = 0; slot < RING; slot++) begin
       ring_txn[slot] = -1;
@@ -90,6 +104,10 @@ module die_model
   end
 
   // sending
+
+  function automatic lane_word_t idle_word();
+    return '{-1, 1'b0, 1'b0, 64'h0};
+  endfunction
 
   function automatic longint oldest_flit();
     longint oldest = second_word[0] ? current_flit[0] : next_flit[0];
@@ -140,13 +158,46 @@ module die_model
     return 1;
   endfunction
 
+  function automatic void drop_transaction(int id);
+    if (id >= 0 && (txn[id].fate == FATE_LIVE || txn[id].fate == FATE_MAYBE)) txn[id].fate = FATE_NEVER;
+  endfunction
+
+  // a receive reset retrains the link, so every word not yet at the pins is dropped with its transaction, and the die
+  // sends nothing until the next credit init flit
+  function automatic void follow_retrain();
+    longint first;
+    longint last;
+    if (rx_reset_active[PORT] && !retrain_seen) begin
+      retraining = 1;
+      first = next_flit[0] < next_flit[1] ? next_flit[0] : next_flit[1];
+      last = next_flit[0] < next_flit[1] ? next_flit[1] : next_flit[0];
+      if (first < restart_at) first = restart_at;
+      for (longint number = first; number < last; number++) drop_transaction(ring_txn[int'(number % RING)]);
+      for (int group = 0; group < 2; group++) begin
+        if (second_word[group]) drop_transaction(ring_txn[int'(current_flit[group] % RING)]);
+        second_word[group] = 0;
+        for (int stage = 0; stage < TRAIL_WORDS; stage++) begin
+          if (delay_line[group][stage].valid) drop_transaction(delay_line[group][stage].id);
+          delay_line[group][stage] = idle_word();
+        end
+        foreach (link_words[group][index]) drop_transaction(link_words[group][index].id);
+        link_words[group].delete();
+        link_due[group].delete();
+        pin_words[group] = 0;
+      end
+    end
+    retrain_seen = rx_reset_active[PORT];
+  endfunction
+
   function automatic void step_group(int group);
     int slot;
     longint number;
+    follow_retrain();
     valid_out[group] = 0;
     start_out[group] = 0;
+    id_out[group] = -1;
     word_out[group] = {random32(), random32()};
-    if (halted(group)) return;
+    if (retraining || halted(group)) return;
 
     // with skewed groups the leader idles rather than run more than four words ahead at the pins
     if (group_lag[PORT] != 0 && pin_words[group] >= pin_words[1 - group] + 4) return;
@@ -155,6 +206,7 @@ module die_model
       slot = int'(current_flit[group] % RING);
       word_out[group] = ring_flit[slot][group*128+64 +: 64];
       valid_out[group] = 1;
+      id_out[group] = ring_txn[slot];
       start_out[group] = group == 0 && ring_fault[slot] == FAULT_MARKER_WORD;
       second_word[group] = 0;
       note_word(group, current_flit[group], 1);
@@ -174,6 +226,7 @@ module die_model
 
     word_out[group] = ring_flit[slot][group*128 +: 64];
     valid_out[group] = 1;
+    id_out[group] = ring_txn[slot];
     start_out[group] = ring_marker[slot] || (group == 0 && ring_fault[slot] == FAULT_MARKER_A)
                        || (group == 1 && ring_fault[slot] == FAULT_MARKER_B);
     second_word[group] = 1;
@@ -187,15 +240,15 @@ module die_model
   endfunction
 
   // the trailing group reaches the pins three of its cycles late, so the groups stay three to four words apart
-  function automatic logic [65:0] pin_word(int group);
-    logic [65:0] word = {valid_out[group], start_out[group], word_out[group]};
+  function automatic lane_word_t pin_word(int group);
+    lane_word_t word = '{id_out[group], valid_out[group], start_out[group], word_out[group]};
     longint skew;
     if (group_lag[PORT] != 0 && group != (group_lag[PORT] > 0 ? 0 : 1)) begin
       word = delay_line[group][TRAIL_WORDS-1];
       for (int stage = TRAIL_WORDS - 1; stage > 0; stage--) delay_line[group][stage] = delay_line[group][stage-1];
-      delay_line[group][0] = {valid_out[group], start_out[group], word_out[group]};
+      delay_line[group][0] = '{id_out[group], valid_out[group], start_out[group], word_out[group]};
     end
-    if (word[65]) pin_words[group]++;
+    if (word.valid) pin_words[group]++;
     skew = pin_words[0] > pin_words[1] ? pin_words[0] - pin_words[1] : pin_words[1] - pin_words[0];
     if (skew > worst_skew_words) worst_skew_words = skew;
     return word;
@@ -203,9 +256,9 @@ module die_model
 
   // a link delay keeps the words in order and lets out at most one a cycle, so words sent after the delay is lowered
   // still wait behind the held ones
-  function automatic logic [65:0] link_word(int group, logic [65:0] word);
+  function automatic lane_word_t link_word(int group, lane_word_t word);
     if (link_delay_ns[PORT] == 0.0 && link_words[group].size() == 0) return word;
-    if (word[65]) begin
+    if (word.valid) begin
       link_words[group].push_back(word);
       link_due[group].push_back($realtime + link_delay_ns[PORT]);
     end
@@ -213,17 +266,25 @@ module die_model
       void'(link_due[group].pop_front());
       return link_words[group].pop_front();
     end
-    return {2'b00, word[63:0]};
+    word.valid = 0;
+    word.start = 0;
+    return word;
   endfunction
 
   always @(negedge rx_a_clk) begin
     step_group(0);
-    {rx_a_valid, rx_a_start, rx_a_data} = link_word(0, pin_word(0));
+    pin_out[0] = link_word(0, pin_word(0));
+    rx_a_valid = pin_out[0].valid;
+    rx_a_start = pin_out[0].start;
+    rx_a_data = pin_out[0].data;
   end
 
   always @(negedge rx_b_clk) begin
     step_group(1);
-    {rx_b_valid, rx_b_start, rx_b_data} = link_word(1, pin_word(1));
+    pin_out[1] = link_word(1, pin_word(1));
+    rx_b_valid = pin_out[1].valid;
+    rx_b_start = pin_out[1].start;
+    rx_b_data = pin_out[1].data;
   end
 
   // packing
@@ -324,6 +385,7 @@ module die_model
     int id;
     longint front;
     if (generate_on[PORT]) top_up();
+    if (retraining) return;
     for (int count = 0; count < 2; count++) begin
       front = next_flit[0] > next_flit[1] ? next_flit[0] : next_flit[1];
       if (front < restart_at) front = restart_at;
@@ -341,6 +403,7 @@ module die_model
       1: tx_ready = 0;
       default: tx_ready = links_open && chance(70);
     endcase
+    follow_retrain();
     pack();
     credits_seen[PORT] = '{posted_credits, read_credits};
   end
@@ -357,6 +420,7 @@ module die_model
       if (id >= 0 && !txn[id].last_sent && txn[id].fate != FATE_VOID) txn[id].fate = FATE_NEVER;
     end
     restart_at = tail;
+    if (!rx_reset_active[PORT]) retraining = 0;
     if (halt_state[PORT] != 0) begin
       second_word[0] = 0;
       second_word[1] = 0;
@@ -447,8 +511,12 @@ module die_model
       if (session_seen && control[1:0] != session)
         fail($sformatf("port %0d: transmit flit of session %0d after the credit init of session %0d", PORT, control[1:0],
                        session));
-      posted_credits += posted;
-      read_credits += reads;
+
+      // credits that reach a retraining die are counted again by the init flit
+      if (!retraining) begin
+        posted_credits += posted;
+        read_credits += reads;
+      end
       if (linked[PORT] && (posted_credits > QUEUE_DEPTH || read_credits > QUEUE_DEPTH))
         fail($sformatf("port %0d: credits overrun the ingress queues (%0d, %0d)", PORT, posted_credits, read_credits));
     end

@@ -1932,14 +1932,126 @@ module lubina_rob_tb;
              new_session, old_session, "the old marked flit arriving", arrived - released, "after the last release");
   endtask
 
-  // a flit of the old session across a core reset (V5), while the other ports stay idle
+  // rising edges of one group's clock, up to the one that samples the given start word
+  realtime watched_edges [2][$];
+  bit start_word_seen [2];
+
+  task automatic watch_start_word(input int port, input int group, input logic [63:0] word);
+    watched_edges[group].delete();
+    start_word_seen[group] = 0;
+    for (int count = 0; count < 400 && !start_word_seen[group]; count++) begin
+      @(posedge rx_clk[2*port+group]);
+      watched_edges[group].push_back($realtime);
+      start_word_seen[group] = rx_valid[2*port+group] && rx_start[2*port+group] && rx_data[2*port+group] == word;
+    end
+  endtask
+
+  function automatic int edges_within(int group, realtime start_time, realtime end_time);
+    int count = 0;
+    foreach (watched_edges[group][index])
+      if (watched_edges[group][index] > start_time && watched_edges[group][index] <= end_time) count++;
+    return count;
+  endfunction
+
+  // One group runs three to four words ahead of the other, and the old session's marked flit is held in the link
+  // until the core reset's release, which is placed between the arrivals of the flit's two entries (S3). Each write
+  // side leaves the reset on the second rising edge of its own clock after the release, so the leading entry is
+  // discarded and the trailing one kept, and the marker search must drop the kept half. The release is moved over
+  // three core cycles, and the split is counted only when it holds with the release a quarter cycle earlier or later.
+  task automatic split_marker_round(input int port, input int leader, input int offset, input int round,
+                                    output bit split);
+    logic [255:0] flit;
+    logic [63:0] start_words [2];
+    realtime target;
+    realtime released;
+    realtime margin;
+    realtime sampled [2];
+    int trailer = 1 - leader;
+    int stale;
+    int stale_read;
+    int waited;
+    int cycles;
+    int leading_edges;
+    int trailing_edges;
+    string outcome;
+    split = 0;
+
+    // a retrain opens the old session, so that its first flit carries the marker
+    rx_reset(port, 1, 1, RX_RESET_MIN, 0);
+    wait_link(600);
+    set_port_enable(~(8'd1 << port));
+    group_lag[port] = leader == 0 ? 2 : -2;
+
+    // the old session's marked flit and an unmarked one behind it, held in the link
+    link_delay_ns[port] = 80.0;
+    stale = send(port, 0, TYPE_COMPLETION, 0, {3'(port), 3'b111, 8'h00, 32'(6000 + round)});
+    stale_read = send(port, 1, TYPE_READ, 0, {3'(port), 3'b111, 8'h00, 32'(6010 + round)});
+    for (waited = 0; !txn[stale_read].last_sent && waited < 200; waited++) @(negedge core_clk);
+    if (!txn[stale].last_sent || !txn[stale_read].last_sent)
+      fail("session: the die did not send the old session's flits before the core reset");
+    flit = transaction_flit(sent_header(stale), txn[stale].data, 0, {22'h0, txn[stale].session});
+    start_words = '{flit[63:0], flit[191:128]};
+
+    // released half a receive cycle after the leading entry is due out of the link, then moved by whole core cycles
+    @(negedge core_clk);
+    target = txn[stale].first_time + link_delay_ns[port] + rx_half[2*port+leader];
+    cycles = int'((target - $realtime) / period_ns) - 1 + offset;
+    fork
+      begin
+        core_reset(cycles);
+        released = $realtime;
+        link_delay_ns[port] = 0.0;
+      end
+      watch_start_word(port, 0, start_words[0]);
+      watch_start_word(port, 1, start_words[1]);
+    join
+
+    // rising edges of each group's clock between the release and the old start word
+    if (!start_word_seen[0] || !start_word_seen[1]) begin
+      fail($sformatf("session: round %0d, the old session's marked flit did not reach port %0d on both groups, %s",
+                     round, port, "so the case did not arise"));
+    end else begin
+      margin = rx_half[2*port+leader] / 2.0;
+      sampled = '{watched_edges[0][$], watched_edges[1][$]};
+      leading_edges = edges_within(leader, released - margin, sampled[leader]);
+      trailing_edges = edges_within(trailer, released + margin, sampled[trailer]);
+      split = leading_edges <= 2 && trailing_edges >= 3;
+      outcome = "not split";
+      if (split) outcome = "split";
+      $display("session: round %0d, group %s %0.1f ns ahead, release moved %0d cycles, %s %0.2f and %0.2f ns %s, %s",
+               round, leader == 0 ? "a" : "b", sampled[trailer] - sampled[leader], offset,
+               "old start words sampled on groups a and b", sampled[0] - released, sampled[1] - released, "after it",
+               outcome);
+    end
+
+    fill_new_session(port, round);
+  endtask
+
+  // a flit of the old session across a core reset, whole (V5) and split between the groups (S3), while the other
+  // ports stay idle
   task automatic run_session();
+    bit split;
+    int splits;
     start(0, 0);
 
     // the die sends nothing across a reset beyond the flits held in its link
     ghost_flits[2] = 0;
     for (int round = 0; round < 2; round++) stale_marker_round(2, round);
     unsent_init_round(2);
+
+    // group a leading, then group b
+    for (int leader = 0; leader < 2; leader++) begin
+      splits = 0;
+      for (int offset = -1; offset <= 1; offset++) begin
+        split_marker_round(2, leader, offset, 4 + 3 * leader + offset, split);
+        splits += split;
+      end
+      if (splits == 0)
+        fail($sformatf("session: no core reset release split the old marked flit with group %s leading, %s",
+                       leader == 0 ? "a" : "b", "so the case did not arise"));
+    end
+    group_lag[2] = 0;
+
     drain(2000);
     check_counters();
   endtask
