@@ -92,9 +92,10 @@ proc sink_groups {sinks parts} {
 }
 
 # Core clock gates are split so that each drives one cluster of registers without a tree
-# of its own. A cluster spreads over at most clock_gate_span, since the ingress entries' wide
-# groups left 17 clock pins over 60 ps of slew at TT at 24 registers alone. The gated registers then sit one gate below the leaf level, where a gate with
-# a tree under it put them three buffers deeper, 35 ps behind the free registers.
+# of its own. The gated registers then sit one gate below the leaf level, where a gate with
+# a tree under it put them three buffers deeper, 35 ps behind the free registers. A cluster
+# also spreads over at most clock_gate_span, since the ingress entries' wide groups left 17
+# clock pins over 60 ps of slew at TT when cut by count alone.
 set core_net [[$block findBTerm $core_clock_port] getNet]
 set units [$block getDbUnitsPerMicron]
 set gate_clones 0
@@ -165,9 +166,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 detailed_placement
 
 # The builder balances against the gates' clock pins and not the registers behind them, so
-# the gates differ by their own delay and load. Delay buffers in front of a gate, or of the
-# free registers' tree, bring the mean of its registers to within half a buffer of the mean
-# of all core registers at the slow corner.
+# the gates differ by their own delay and load. Delay buffers in front of a gate, of a leaf
+# buffer of the free registers' tree, or of a free register on an upper net of that tree,
+# bring the mean of its registers to within half a buffer of the mean of all core registers
+# at the slow corner. Balanced as one tree, the free
+# registers spread 30 ps about that mean (ing_data at 32 ps early in route_v5).
 proc core_register_groups {} {
   global gate_outputs core_clock_port
   estimate_parasitics -placement
@@ -182,7 +185,13 @@ proc core_register_groups {} {
     if {[$iterm getNet] in $gate_outputs} {
       set group [[[driver_of [$iterm getNet]] getInst] getName]/CLK
     } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set group free
+      set group [[[driver_of [$iterm getNet]] getInst] getName]/A
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set group [get_full_name $pin]
+          break
+        }
+      }
     } else {
       continue
     }
@@ -193,10 +202,6 @@ proc core_register_groups {} {
 
 set ::clock_tree_built 1
 read_flow_constraints
-set free_root [$block findInst clkbuf_regs_0_[$core_net getName]]
-if {$free_root eq "NULL"} {
-  error "cts: no root of the free registers' tree under [$core_net getName]"
-}
 set core_delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set groups [core_register_groups]
@@ -209,7 +214,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$count <= 0} {
       continue
     }
-    set load [expr {$group eq "free" ? "[$free_root getName]/A" : $group}]
+    set load $group
     for {set i 0} {$i < $count} {incr i} {
       set name core_balance_[incr core_delays]
       insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $load] -buffer_name $name -net_name $name

@@ -6,10 +6,6 @@ foreach name $partitions x $partition_x {
 # Memories sit in the band above the fabric field. The register files take the columns next to
 # the middle and the banks the columns outside them, so that every pin edge faces the retire and
 # issue logic in the middle column: the west half is mirrored (MY) to put its pins on the east.
-# A slice's two banks stand at the same distance from the middle, its high bank west and its
-# low bank east, so that the slice's write queue and read logic lie between them. With banks
-# halved by name instead, the middle slice had one bank at each end and its logic beyond the
-# inner one.
 set center [expr {$field_x + $field_width / 2}]
 proc instances_of {master} {
   set found [lmap inst [[ord::get_db_block] getInsts] {
@@ -18,8 +14,7 @@ proc instances_of {master} {
 }
 set banks [instances_of fakeram_256x128]
 set files [instances_of fakeregfile_128x64]
-if {[llength $banks] % 2 || [llength $files] % 2 || ![llength $banks]
-    || [llength [lsearch -all [lmap bank $banks {$bank getName}] *high*]] != [llength $banks] / 2} {
+if {[llength $banks] % 2 || [llength $files] % 2 || ![llength $banks]} {
   error "macros: [llength $banks] result banks and [llength $files] register files, not two of each per slice"
 }
 lassign [master_size fakeram_256x128] bank_width bank_height
@@ -30,9 +25,9 @@ set file_gap [expr {$bank_height - 2 * $file_height}]
 # west
 set placed 0
 foreach side {west east} {
+  set bank_half [expr {[llength $banks] / 2}]
   set file_half [expr {[llength $files] / 2}]
-  set side_banks [lmap bank $banks {expr {[string match [expr {$side eq "west" ? "*high*" : "*low*"}] \
-    [$bank getName]] ? $bank : [continue]}}]
+  set side_banks [expr {$side eq "west" ? [lrange $banks 0 $bank_half-1] : [lrange $banks $bank_half end]}]
   set side_files [expr {$side eq "west" ? [lrange $files 0 $file_half-1] : [lrange $files $file_half end]}]
   set orientation [expr {$side eq "west" ? "MY" : "R0"}]
   set edge [expr {$side eq "west" ? $center - $logic_column / 2 : $center + $logic_column / 2}]

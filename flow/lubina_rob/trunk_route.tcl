@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 
 read_physical
+read_corners {ss}
 read_stage shift_hold
 
 # The trunk is routed alone, on the upper layers under its rule, before any other net. The
