@@ -801,7 +801,7 @@ sink into a window that ends at the latest, with delay buffers ahead of the
 highest clock cell whose whole subtree is early.
 
 Inside the partition every core clock gate is split into copies that each
-drive one group of at most 24 registers within 30 um, with no buffer below the
+drive one group of at most 20 registers within 30 um, with no buffer below the
 gate, and the tree builder skips the gates' outputs. Delay buffers in front of a
 gate, or at the root of the free registers' tree, then bring each group's mean
 to within half a clock buffer of the mean of all core registers, so that no

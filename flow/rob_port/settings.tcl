@@ -31,7 +31,7 @@ set clock_cluster_size 30
 set clock_cluster_diameter 15
 set clock_wire_layer M5
 # registers under one core clock gate, which drives them without a tree
-set clock_gate_group 24
+set clock_gate_group 20
 set clock_gate_span 30
 set core_clock_gate_master ICGx5_ASAP7_75t_SL
 set clock_gate_cluster_size 10

@@ -43,3 +43,6 @@ global_route_trunk_35_probe,global_route,-290.7,,-137.4,0,,,,"the tree stage wit
 global_route_repair_probe,global_route,-151.8,,-113.1,,,,,"repair on global_route_rebuild's routes' parasitics outside incremental routing: hold repair 6 minutes, 2,808 buffers, worst unchanged at p3_tx_ready (RSZ-0064); setup repair 2.3 minutes from -276.1 to -151.8 ps"
 route_rebuild,route,-378.7,-204895.6,-121.8,0,2 (router); LVS passes,119651.7,93591,"global_route_rebuild through detailed routing at twelve threads to the router's end: 34,079, 3,587, 1,803, 56, 5 then 2 violations in each of the last 41 rounds (M2 spacing against u_port5's abstract); 117.4 minutes, 33.8 GB; timing from the final stage on the extracted parasitics, no repair after routing"
 eco_probe,eco,-194.4,-2751.0,5.0,,"193,974 (router, 10% of its first round)",,,"route_rebuild repaired on its extracted parasitics: hold -119.7 to +5.0 ps (595 buffers), setup -376.0 to -194.4 ps with 24 endpoints left (the ports into the partitions; buffer removal crashed the first try and is skipped); the whole design routed globally again, after which the detailed router faced a near-full reroute at 39 GB and was stopped"
+place_trunk,place,-7.0,-18.7,10.0,,,118366.6,81977,"RTL of the freeze with the partition views of route_gates; keep-out rings around every macro, M1-M3 ring at the partitions' edges, scan_mode repaired with its case analysis lifted and the top's own scan inputs buffered (flow of commit abd57d0)"
+cts_trunk_ndr,cts,-144.8,-2149.4,-16.1,,,119719.9,92552,"trunk nets on a double-spacing rule; partition pins 423.2 to 425.7 ps and every sink 512.8 to 605.8 ps at SS on the tree stage's estimate"
+global_route_trunk,global_route,,,,0,,,94000,"trunk routed alone on M6-M7 and read back: partition pins 381.6 to 382.7 ps at SS and 263.6 to 264.9 ps at FF in the stage; on the saved guides in a session of its own pins 391.3 to 392.4 ps and the top's registers 502.8 to 727.4 ps at SS, unbalanced (the balance took the wrong root); the stage's own timing after reading the trunk's routes back is not counted; 2,346,634 um"

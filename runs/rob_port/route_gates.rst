@@ -102,3 +102,79 @@ entries' registers spread over the block, and a gate copy that drives 24 of them
 buffer left 17 clock pins over the slew limit at TT. The groups are now also cut to a span of
 30 um (half their box's perimeter), which gives 483 gate copies on the same placement, and
 the next run rebuilds on the RTL of the session field's review.
+
+Second and third runs
+---------------------
+
+Run ``route_span`` rebuilt the partition on the RTL of the session field's review (commit
+40e735f, flow of commit 25a4fd5) with groups also cut to the 30 um span: 477 gate copies,
+0 router violations, core_clk 147.5 to 199.1 ps at SS (skew 51.6 ps) and 93.5 to 127.3 ps
+at FF (skew 33.8 ps). Its whole sign-off run passed 26 checks, the clocks check among them
+(no clock pin over 60 ps at TT), and failed slack::
+
+    FAIL  slack        29 of 30 items passed
+    figures: setup_slack_ns=-0.005741 hold_slack_ns=0.006185 synth_cells=36346
+    SIGNOFF FAIL rob_port (not signed off): 26 passed; failed: slack
+
+The failing path ran from ``ing_np_hold[1]`` (750 ps of input delay) into
+``u_ingress.ing_data[36]_reg``, whose clock came at 155.8 ps against the constraints'
+reference at the mean of 188.2 ps. The free registers were balanced as one tree, whose mean
+met the core mean while its own leaves spread about 30 ps either side.
+
+Run ``route_leaves`` (same RTL, flow of commit d8525bd) balances each leaf buffer of the free
+registers' tree as a group of its own, and a free register on an upper net of that tree
+alone, as it does the gate copies::
+
+    cts: balance pass 1, core registers 157.8 to 210.9 ps, mean 200.1 at ss, 143 delay buffers added
+    cts: balance pass 2, core registers 191.1 to 210.9 ps, mean 203.0 at ss, 35 delay buffers added
+    cts: balance pass 3, core registers 193.8 to 210.9 ps, mean 203.7 at ss, 16 delay buffers added
+    route: 0 violations left
+    final: setup_wns_ss_ps 19.1
+    final: hold_wns_ff_ps 4.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure, extracted, partition alone
+     - ``route_third``
+     - ``route_span``
+     - ``route_leaves``
+   * - core_clk at SS
+     - 176.8 to 233.3 ps, skew 56.4
+     - 147.5 to 199.1 ps, skew 51.6
+     - 177.3 to 199.2 ps, skew 21.9
+   * - core_clk at FF
+     - 113.2 to 153.2 ps, skew 40.0
+     - 93.5 to 127.3 ps, skew 33.8
+     - 110.4 to 127.4 ps, skew 17.1
+   * - Receive trees at SS, skew
+     - 13.0 and 13.3 ps
+     - 17.9 and 23.2 ps
+     - 18.7 and 23.1 ps
+   * - Setup at SS, hold at FF
+     - +5.5, +6.9 ps
+     - -6.1, +6.5 ps
+     - +19.1, +4.7 ps
+   * - Cells
+     - 43,374
+     - 41,334
+     - 41,434
+
+The receive trees are built by the same commands as before, yet their skew rose from 13 to
+about 23 ps, since their placement moved with the core's new cells; both stay far inside 80
+ps. The driving cell's 25 ps is counted in the insertion above; from the pin the latest
+register is about 175 ps.
+
+The transmit registers' mean is 186.4 ps at SS against 188.2 ps for all core registers
+(118.0 against 118.8 ps at FF). The whole sign-off run on this database::
+
+    PASS  slack        30 of 30 items passed, 110 s
+    FAIL  clocks
+      slew/func/TT: 62.443 ps (at most 60), u_pack.beat_out[2243]_reg/CLK; 8 of 12130 pins over
+    figures: setup_slack_ns=0.018983 hold_slack_ns=0.003757 synth_cells=36346 cell_area_um2=7389.3
+    SIGNOFF FAIL rob_port (not signed off): 26 passed; failed: clocks
+
+A gate copy that drives 24 registers directly reaches the TT slew limit when its group
+spreads over its 30 um, as eight of ``u_pack``'s did here after the leaves' balance moved
+their placement. The next run takes groups of at most 20 registers.

@@ -71,9 +71,45 @@ sign-off deck's result.
      - 43,374
      - 7,550
      - 66.4
+   * - `route_gates`_
+     - ea71392
+     - GDS, whole sign-off (FAIL: structure, clock slew at TT)
+     - +4.2
+     - 0
+     - +6.6
+     - 0
+     - 0, deck passes
+     - 41,462
+     - 7,351
+     - 64.7
+   * - `route_span`_
+     - 40e735f
+     - GDS, whole sign-off (FAIL: slack)
+     - -6.1
+     - -11.2
+     - +6.5
+     - 0
+     - 0, deck passes
+     - 41,334
+     - 7,372
+     - 64.9
+   * - `route_leaves`_
+     - 40e735f
+     - GDS, whole sign-off (FAIL: clock slew at TT, 8 pins)
+     - +19.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 41,434
+     - 7,389
+     - 65.0
 
 .. _place_first: place_first.rst
 .. _route_first: route_first.rst
 .. _route_second: route_second.rst
 .. _route_third: route_third.rst
+.. _route_gates: route_gates.rst
+.. _route_span: route_gates.rst
+.. _route_leaves: route_gates.rst
 .. _route_probe: route_probe.rst
