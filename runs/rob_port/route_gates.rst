@@ -178,3 +178,17 @@ The transmit registers' mean is 186.4 ps at SS against 188.2 ps for all core reg
 A gate copy that drives 24 registers directly reaches the TT slew limit when its group
 spreads over its 30 um, as eight of ``u_pack``'s did here after the leaves' balance moved
 their placement. The next run takes groups of at most 20 registers.
+
+Run ``route_groups`` (same RTL, flow of commit fecd5af, groups of at most 20 registers):
+core_clk 173.2 to 200.6 ps at SS with 27.4 ps of skew and 107.5 to 131.2 ps at FF with
+23.6 ps, setup +17.1 ps, hold +6.2 ps, 41,557 cells, 0 router violations. Its whole sign-off
+run (``-j 12 --record``)::
+
+    FAIL  clocks       16 of 17 items passed, 810 s
+      fail pending/slew/*/TT: nothing fails under the pending row rob_port:clocks:slew/*/TT: remove the row
+    figures: setup_slack_ns=0.016084 hold_slack_ns=0.006212 cell_area_um2=7405.4 power_mw=6.8155
+    SIGNOFF FAIL rob_port (not signed off): 26 passed; failed: clocks
+
+Every item of every check passed. The one failing item is the pending row written for
+``route_leaves``, which nothing fails under any more, and the row has been removed; the run
+was not repeated without it before this record.

@@ -104,6 +104,17 @@ sign-off deck's result.
      - 41,434
      - 7,389
      - 65.0
+   * - `route_groups`_
+     - 40e735f
+     - GDS, whole sign-off (every item passes; the stale pending row fails)
+     - +17.1
+     - 0
+     - +6.2
+     - 0
+     - 0, deck passes
+     - 41,557
+     - 7,405
+     - 65.2
 
 .. _place_first: place_first.rst
 .. _route_first: route_first.rst
@@ -112,4 +123,5 @@ sign-off deck's result.
 .. _route_gates: route_gates.rst
 .. _route_span: route_gates.rst
 .. _route_leaves: route_gates.rst
+.. _route_groups: route_gates.rst
 .. _route_probe: route_probe.rst
