@@ -190,5 +190,6 @@ run (``-j 12 --record``)::
     SIGNOFF FAIL rob_port (not signed off): 26 passed; failed: clocks
 
 Every item of every check passed. The one failing item is the pending row written for
-``route_leaves``, which nothing fails under any more, and the row has been removed; the run
-was not repeated without it before this record.
+``route_leaves``, which nothing fails under any more, and the row has been removed. The run repeated without it::
+
+    SIGNOFF PASS rob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

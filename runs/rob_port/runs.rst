@@ -106,7 +106,7 @@ sign-off deck's result.
      - 65.0
    * - `route_groups`_
      - 40e735f
-     - GDS, whole sign-off (every item passes; the stale pending row fails)
+     - GDS, whole sign-off (SIGNOFF PASS, 27 checks)
      - +17.1
      - 0
      - +6.2

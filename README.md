@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition was rebuilt on the RTL with the link session field (commit 40e735f, the one RTL change after the freeze, closing review finding V5) and a new clock tree (run `route_leaves`, flow of commit d8525bd, whose gate groups held 24 registers; they hold 20 since): its whole `signoff` run passed 26 checks and failed the clock pins' slew at TT (8 of 12,130 pins at up to 62.4 ps against 60 ps); with gate groups of 20 registers (`route_groups`, flow of commit fecd5af) every item of every check passes (core_clk 173.2 to 200.6 ps, skew 27.4 ps at SS, setup +17.1 ps, hold +6.2 ps), and the run's only failure is the pending row left from `route_leaves`, now removed, so SIGNOFF PASS awaits a repeat of the run, core_clk reads 177.3 to 199.2 ps with 21.9 ps of skew at SS and 17.1 ps at FF, setup +19.1 ps and hold +4.7 ps on the extracted parasitics, and the router leaves no violation (`runs/rob_port/route_gates.rst`). The top was rebuilt to global routing with a new trunk (`runs/lubina_rob/trunk_rebuild.rst`): routed alone on M6 and M7, the trunk brings the eight partition pins within 1.1 ps of each other at 381.6 to 382.7 ps at SS on the global routes, but the top's own leaves are not yet balanced on those routes (502.8 to 727.4 ps), and it has not been routed in detail since the second pass. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of this commit (11 runs at each level, `signoff --only bench` on both levels).
+**Status: not signed off.** The partition was rebuilt on the RTL with the link session field (commit 40e735f, the one RTL change after the freeze, closing review finding V5) and a new clock tree (run `route_leaves`, flow of commit d8525bd, whose gate groups held 24 registers; they hold 20 since): its whole `signoff` run passed 26 checks and failed the clock pins' slew at TT (8 of 12,130 pins at up to 62.4 ps against 60 ps); with gate groups of 20 registers (`route_groups`, flow of commit fecd5af) every item of every check passes (core_clk 173.2 to 200.6 ps, skew 27.4 ps at SS, setup +17.1 ps, hold +6.2 ps), and its whole `signoff` run gives SIGNOFF PASS (27 checks), core_clk reads 177.3 to 199.2 ps with 21.9 ps of skew at SS and 17.1 ps at FF, setup +19.1 ps and hold +4.7 ps on the extracted parasitics, and the router leaves no violation (`runs/rob_port/route_gates.rst`). The top was rebuilt to global routing with a new trunk (`runs/lubina_rob/trunk_rebuild.rst`): routed alone on M6 and M7, the trunk brings the eight partition pins within 1.1 ps of each other at 381.6 to 382.7 ps at SS on the global routes, but the top's own leaves are not yet balanced on those routes (502.8 to 727.4 ps), and it has not been routed in detail since the second pass. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of this commit (11 runs at each level, `signoff --only bench` on both levels).
 
 ## Targets
 
@@ -47,7 +47,7 @@ Closed:
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
 - The RTL of both levels and the self-checking testbench: all 11 runs pass at both levels (`signoff --only bench`), including test=session, which fails on the RTL before the session field; coverage and the top's mutants reached their bars on the RTL of the freeze and run in CI.
 - Review finding V5: every flit carries a two-bit link session, and after a reset the port discards flits of other sessions (interface document, Link session). The field's own review found five faults (S1 to S5), all fixed or covered by a die-side rule.
-- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` passes every item of every check, its verdict failing only on that run's stale pending row; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before.
+- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before.
 - The top's placement meets its target (-7.0 ps, `place_trunk`), and its global routing has no overflow with the trunk on M6 and M7 (`global_route_trunk`).
 - The top's cell count passes the size check under its ceiling of 130,000 (67,030).
 - The four-state reset simulation runs in CI and passes.
