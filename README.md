@@ -20,23 +20,23 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.4% placed at the freeze's outline; 65.0% routed (taps, gate copies, tree and repair buffers) | run `route_leaves` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +19.1 ps routed, extracted; `signoff` slack passes | run `route_leaves` |
-| Partition hold, FF | 0 at sign-off | +4.7 ps; `signoff` slack passes | run `route_leaves` |
-| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_leaves` |
-| Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 191.7 ps, skew 18.7 and 23.1 ps at SS | final stage of `route_leaves` |
+| Partition utilization | 58% | 59.4% placed at the freeze's outline; 65.2% routed (taps, gate copies, tree and repair buffers) | run `route_groups` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.1 ps routed, extracted; SIGNOFF PASS | run `route_groups` |
+| Partition hold, FF | 0 at sign-off | +6.2 ps; SIGNOFF PASS | run `route_groups` |
+| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_groups` |
+| Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 190.2 ps, skew 17.2 and 23.3 ps at SS | final stage of `route_groups` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` on `route_rebuild` (the same on `route_first_pass`) |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -378.7 ps (TNS -204,895.6 ps), hold -121.8 ps at FF, no repair after routing in the chain (open); a repair probe on the extracted routes reached hold +5.0 ps and setup -194.4 ps (24 endpoints), not yet routed back | run `route_rebuild`, final stage; `eco_probe` |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics; 573.2 to 675.7 ps on the tree stage's estimate (open, missed by the attempts listed under Open) | `checks/clock_tree.py` on `route_rebuild`; run `cts_rebuild` |
-| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 177.3 to 199.2 ps (driving cell counted), skew 21.9 ps at SS and 17.1 ps at FF; transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stage of `route_leaves` |
+| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes (not yet extracted) | run `global_route_trunk` |
 | Top global routing | no overflow | 0 overflow, 2,264,028 um | run `global_route_rebuild` |
 | Top detailed routing and GDS | clean | the router's own end: 2 violations left (M2 spacing at `u_port5`'s edge); GDS written (open) | run `route_rebuild` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
-| Cells, partition | 24,000 estimated, 44,000 planned | 41,434 routed | run `route_leaves` |
+| Cells, partition | 24,000 estimated, 44,000 planned | 41,557 routed | run `route_groups` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
 | Static IR drop | 0.5% partition, 2.0% top | both pass in `signoff` (the top's with ideal supplies at its 93 M9 pin shapes of each rail, on the first pass) | `signoff` on `route_third` and `route_first_pass` |
 
