@@ -240,7 +240,6 @@ ci-place: rob_port-checks
 ## flow: lubina_rob top level
 
 include flow/lubina_rob/level.mk
-include flow/handoff.mk
 
 ## project checks
 

@@ -115,11 +115,6 @@ set clock_layers M4-M7
 set route_adjustments {M2-M5 0.25 M6-M7 0.05}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-# repair on the routed top
-set eco_hold_margin 5
-set eco_repair_tns 100
-set eco_route_iterations 8
-set eco_route_bands 5
 
 # pins
 set pin_layer(horizontal) M4
