@@ -240,10 +240,12 @@ ci-place: rob_port-checks
 ## flow: lubina_rob top level
 
 include flow/lubina_rob/level.mk
+include flow/handoff.mk
 
 ## project checks
 
 include checks/checks.mk
+include tb/netlist.mk
 
 ## protocol models (outside continuous integration)
 

@@ -449,8 +449,72 @@ bus at the 600 ps limit.
    * - Total, of 8
      - 7.1
 
-This leaves 0.9 entries of margin. The ppm run (test=ppm) holds the groups
-300 ppm off in each direction with four words of skew.
+This leaves 0.9 entries of margin.
+
+The ppm run (test=ppm) checks the buffers and the deskew at the ends of the
+receive clock tolerance. In each of its four cases one receive clock of a port
+runs at +300 ppm (999.70 ps) and the other at -300 ppm (1000.30 ps) against a
+1.25 ns ``core_clk``, and one group leads the other by four words at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Case
+     - ``rx_a_clk``
+     - ``rx_b_clk``
+     - Leading group
+   * - 0
+     - +300 ppm
+     - -300 ppm
+     - a
+   * - 1
+     - +300 ppm
+     - -300 ppm
+     - b
+   * - 2
+     - -300 ppm
+     - +300 ppm
+     - a
+   * - 3
+     - -300 ppm
+     - +300 ppm
+     - b
+
+Every port runs all four cases in turn, port N taking case (N + r) mod 4 in
+round r, so each case runs on two ports at a time. A round carries traffic
+for 3,000 core cycles (3.75 us) and then drains, and the leading group changes
+only while the link is quiet. Opposite offsets are the extreme case for a
+port. Each buffer sees its own clock at one end of the range against
+``core_clk``, and the two groups drift 600 ppm apart, so their relative phase
+sweeps through every value that equal offsets would hold fixed.
+
+A slip is counted each time a receive clock's phase against a nominal 1.0 GHz
+receive clock passes a whole word (1 ns). The nominal clock has exactly five
+edges to four of ``core_clk``. The testbench takes the phase at every rising
+edge of the clock that it drives, as the edges counted since the round began
+less the time since then in nominal periods. It is ahead for a fast clock and
+behind for a slow one. A slip means that the group has written one word more,
+or one fewer, than a nominal group in the same time. Its edges, which a
+nominal clock places on a 0.25 ns grid against the ``core_clk`` edges, have
+then each moved through four steps of that grid, so the write pointer has
+crossed to the core side at every phase. Because the reader is 1.6 times
+faster, a slip does not change the buffer's fill, and the design has no status
+that counts it. In a round the fast clock gains 1.125 words and the slow one
+loses as much, so each port reaches one slip in each direction and two
+between its groups.
+
+A flit is checked when the fabric model has compared the header and data of
+its transaction on ``fab_req``. It is lost when its transaction was sent on
+the link but had not reached ``fab_req`` when the round drained, and it is
+reordered when its transaction reached ``fab_req`` after a younger one of the
+same ingress queue. The run prints these counts with the slips for every port
+and round, and totals for each case. It fails on any lost or reordered flit,
+on fewer than one slip in either direction for any port and round, and on a
+leading group whose lead at the pins did not reach exactly four words or a
+trailing group that ever led. The same run is made on the final netlists of
+both levels by ``make ppm-netlist``, with the kit's cell models and the
+memory models of the repository.
 
 Credits and queue depths
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1269,7 +1333,10 @@ carries the same figures with the commit behind each run.
      - At most 14
      - test=latency
      - 13 (bench)
-   * - Receive clocks 300 ppm apart with four words of skew
-     - No lost or reordered flit
+   * - Receive clocks at +300 and -300 ppm with four words of skew
+     - No lost or reordered flit, at least one slip each way per case
      - test=ppm
-     - None lost or reordered over 1,497 transactions (bench)
+     - None lost or reordered in 8,255 transactions (17,739 flits checked),
+       one slip ahead and one behind on every port in every case (the
+       sign-off tool's bench check on the RTL of commit 40e735f, with the
+       bench that states these cases)

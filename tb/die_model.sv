@@ -72,6 +72,10 @@ module die_model
 
   longint pin_words [2] = '{0, 0};
 
+  // +lose_flit=N keeps the first one-flit transaction from link sequence N on off port 0's link, to show that a
+  // lost flit fails the run
+  int lose_from = -1;
+
   // result being received
   bit result_open = 0;
   int result_flits = 0;
@@ -94,6 +98,7 @@ module die_model
       ring_fault[slot] = FAULT_NONE;
       ring_sent[slot] = 2'b00;
     end
+    if (PORT == 0) void'($value$plusargs("lose_flit=%d", lose_from));
     rx_a_data = '0;
     rx_a_valid = 0;
     rx_a_start = 0;
@@ -242,15 +247,15 @@ module die_model
   // the trailing group reaches the pins three of its cycles late, so the groups stay three to four words apart
   function automatic lane_word_t pin_word(int group);
     lane_word_t word = '{id_out[group], valid_out[group], start_out[group], word_out[group]};
-    longint skew;
+    longint lead;
     if (group_lag[PORT] != 0 && group != (group_lag[PORT] > 0 ? 0 : 1)) begin
       word = delay_line[group][TRAIL_WORDS-1];
       for (int stage = TRAIL_WORDS - 1; stage > 0; stage--) delay_line[group][stage] = delay_line[group][stage-1];
       delay_line[group][0] = '{id_out[group], valid_out[group], start_out[group], word_out[group]};
     end
     if (word.valid) pin_words[group]++;
-    skew = pin_words[0] > pin_words[1] ? pin_words[0] - pin_words[1] : pin_words[1] - pin_words[0];
-    if (skew > worst_skew_words) worst_skew_words = skew;
+    lead = pin_words[group] - pin_words[1 - group];
+    if (lead > group_lead_words[PORT][group]) group_lead_words[PORT][group] = lead;
     return word;
   endfunction
 
@@ -363,6 +368,10 @@ module die_model
       fault_request[PORT] = FAULT_NONE;
       poisoned[PORT] = 1;
       txn[id].fate = FATE_NEVER;
+    end
+    if (lose_from >= 0 && flits == 1 && txn[id].seq >= lose_from) begin
+      lose_from = -1;
+      return;
     end
     for (int number = 0; number < flits; number++) begin
       flit = transaction_flit(sent_header(id), txn[id].data, number, control);

@@ -180,6 +180,11 @@ module fabric_model
     pass_queue(id);
     if (!ordered(id)) check_read_issue(id);
     if (txn[id].fate == FATE_MAYBE) txn[id].fate = FATE_LIVE;
+
+    // taken after a younger transaction of its own ingress queue
+    if (txn[id].seq < newest_issued[port][ordered(id)]) txn[id].reordered = 1;
+    else newest_issued[port][ordered(id)] = txn[id].seq;
+
     if (!port_enabled[port] && cycle - enable_changed[port] > 100)
       fail($sformatf("port %0d issued %s while disabled in PORT_ENABLE", port, describe(id)));
     txn[id].issued = 1;

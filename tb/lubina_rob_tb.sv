@@ -43,6 +43,16 @@ module lubina_rob_tb;
   realtime rx_phase [2*PORTS];
   int rx_reset_hold [2*PORTS];
   bit clocks_on = 0;
+
+  // Each receive clock's phase against a nominal 1.0 GHz clock, in words, is taken at its rising edges from
+  // the first one after phase_origin is cleared. A slip is the phase passing a whole word.
+  localparam realtime NOMINAL_WORD_NS = 1.0;
+  localparam realtime FAST_HALF_NS = 0.49985;
+  localparam realtime SLOW_HALF_NS = 0.50015;
+  bit phase_origin [2*PORTS];
+  realtime origin_time [2*PORTS];
+  longint edges_since [2*PORTS];
+  real phase_words [2*PORTS];
   bit x_check_on = 0;
 
   // die links
@@ -213,7 +223,10 @@ module lubina_rob_tb;
     initial begin
       wait (clocks_on);
       #(rx_phase[group]);
-      forever #(rx_half[group]) clock = ~clock;
+      forever begin
+        #(rx_half[group]) clock = ~clock;
+        if (clock) note_edge(group);
+      end
     end
 
     always @(negedge clock) begin
@@ -227,6 +240,17 @@ module lubina_rob_tb;
   end
 
   always @(negedge core_clk) cycle++;
+
+  function automatic void note_edge(int group);
+    if (!phase_origin[group]) begin
+      phase_origin[group] = 1;
+      origin_time[group] = $realtime;
+      edges_since[group] = 0;
+    end else begin
+      edges_since[group]++;
+    end
+    phase_words[group] = real'(edges_since[group]) - ($realtime - origin_time[group]) / NOMINAL_WORD_NS;
+  endfunction
 
   // the apb port takes no transfer while its logic is in reset
   int apb_reset_cycles = 0;
@@ -590,21 +614,10 @@ module lubina_rob_tb;
   endtask
 
   task automatic start(input bit ppm, input bit scan);
-    realtime fast = 0.49985;
-    realtime slow = 0.50015;
     for (int group = 0; group < 2 * PORTS; group++) begin
-      rx_half[group] = fast;
-      rx_phase[group] = 0.3;
+      rx_half[group] = FAST_HALF_NS;
+      rx_phase[group] = ppm ? 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0 : 0.3;
       rx_reset_hold[group] = scan ? 120 : 12;
-    end
-    if (ppm) begin
-      for (int port = 0; port < PORTS; port++) begin
-        rx_half[2*port] = port % 2 == 1 ? slow : fast;
-        rx_half[2*port+1] = port % 4 < 2 ? slow : fast;
-        rx_phase[2*port] = 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0;
-        rx_phase[2*port+1] = 0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0;
-        group_lag[port] = port % 2 == 0 ? 2 : -2;
-      end
     end
     clocks_on = 1;
     if (scan) scan_shift();
@@ -1716,16 +1729,120 @@ module lubina_rob_tb;
     check_counters();
   endtask
 
-  // receive clocks 300 ppm either way, one group trailing the other by up to four words
+  // ppm cases, which every port runs in turn
+  localparam int PPM_CASES = 4;
+
+  function automatic string ppm_case_name(int number);
+    return $sformatf("a %s ppm, b %s ppm, %s leads", number < 2 ? "+300" : "-300", number < 2 ? "-300" : "+300",
+                     number % 2 == 0 ? "a" : "b");
+  endfunction
+
+  // words passed in one direction
+  function automatic int whole_words(real phase);
+    return phase < 1.0 ? 0 : int'($floor(phase));
+  endfunction
+
   task automatic run_ppm();
+    int case_cycles = 3000;
+    int number;
+    int leader;
+    longint case_start;
+    real phase_end [2*PORTS];
+    int transactions;
+    int checked;
+    int lost;
+    int reordered;
+    int flits;
+    int ahead;
+    int behind;
+    int between;
+    real apart;
+    int case_transactions [PPM_CASES];
+    int case_checked [PPM_CASES];
+    int case_lost [PPM_CASES];
+    int case_reordered [PPM_CASES];
+    int case_ahead [PPM_CASES];
+    int case_behind [PPM_CASES];
+    int case_between [PPM_CASES];
+    void'($value$plusargs("case_cycles=%d", case_cycles));
+    for (int index = 0; index < PPM_CASES; index++) begin
+      case_transactions[index] = 0;
+      case_checked[index] = 0;
+      case_lost[index] = 0;
+      case_reordered[index] = 0;
+      case_ahead[index] = 1 << 30;
+      case_behind[index] = 1 << 30;
+      case_between[index] = 1 << 30;
+    end
     start(1, 0);
-    traffic(35, 45, 256);
-    wait_cycles(2400);
-    drain(4000);
+
+    for (int round = 0; round < PPM_CASES; round++) begin
+
+      // the link is quiet here, so the leading group can change
+      for (int port = 0; port < PORTS; port++) begin
+        number = (port + round) % PPM_CASES;
+        rx_half[2*port] = number < 2 ? FAST_HALF_NS : SLOW_HALF_NS;
+        rx_half[2*port+1] = number < 2 ? SLOW_HALF_NS : FAST_HALF_NS;
+        group_lag[port] = number % 2 == 0 ? 2 : -2;
+        group_lead_words[port] = '{0, 0};
+        phase_origin[2*port] = 0;
+        phase_origin[2*port+1] = 0;
+      end
+      case_start = cycle;
+      traffic(35, 45, 256);
+      wait_cycles(case_cycles);
+      foreach (phase_end[group]) phase_end[group] = phase_words[group];
+      drain(4000);
+
+      // every transaction framed in this round, by port
+      for (int port = 0; port < PORTS; port++) begin
+        number = (port + round) % PPM_CASES;
+        leader = number % 2;
+        transactions = 0;
+        checked = 0;
+        lost = 0;
+        reordered = 0;
+        for (int id = 0; id < txn_count; id++) begin
+          if (txn[id].port != port || !txn[id].framed || txn[id].framed_cycle < case_start) continue;
+          flits = txn[id].has_data ? 3 : 1;
+          transactions++;
+          if (!txn[id].issued) lost += flits;
+          else checked += flits;
+          if (txn[id].reordered) reordered += flits;
+        end
+        ahead = whole_words(phase_end[2*port]) + whole_words(phase_end[2*port+1]);
+        behind = whole_words(-phase_end[2*port]) + whole_words(-phase_end[2*port+1]);
+        apart = phase_end[2*port] - phase_end[2*port+1];
+        between = whole_words(apart < 0.0 ? -apart : apart);
+        $display("ppm port %0d case %0d (%s): %0d transactions, %0d flits checked, %0d lost, %0d reordered,", port,
+                 number, ppm_case_name(number), transactions, checked, lost, reordered,
+                 " slips %0d ahead, %0d behind, %0d between the groups, lead %0d words", ahead, behind, between,
+                 group_lead_words[port][leader]);
+        if (ahead < 1 || behind < 1)
+          fail($sformatf("ppm port %0d case %0d: %0d slips ahead and %0d behind, at least one of each needed", port,
+                         number, ahead, behind));
+        if (lost > 0 || reordered > 0)
+          fail($sformatf("ppm port %0d case %0d: %0d flits lost and %0d reordered", port, number, lost, reordered));
+        if (group_lead_words[port][leader] != 4 || group_lead_words[port][1 - leader] != 0)
+          fail($sformatf("ppm port %0d case %0d: group %s led by up to %0d words and the other by %0d,", port,
+                         number, leader == 0 ? "a" : "b", group_lead_words[port][leader],
+                         group_lead_words[port][1 - leader], " not four and none"));
+        case_transactions[number] += transactions;
+        case_checked[number] += checked;
+        case_lost[number] += lost;
+        case_reordered[number] += reordered;
+        if (ahead < case_ahead[number]) case_ahead[number] = ahead;
+        if (behind < case_behind[number]) case_behind[number] = behind;
+        if (between < case_between[number]) case_between[number] = between;
+      end
+    end
     check_counters();
-    $display("ppm: %0d transactions through receive clocks 300 ppm either way, groups up to %0d words apart", txn_count,
-             worst_skew_words);
-    if (worst_skew_words != 4) fail($sformatf("the groups were up to %0d words apart, not four", worst_skew_words));
+
+    for (int index = 0; index < PPM_CASES; index++)
+      $display("ppm case %0d (%s), all ports: %0d transactions, %0d flits checked, %0d lost, %0d reordered,", index,
+               ppm_case_name(index), case_transactions[index], case_checked[index], case_lost[index],
+               case_reordered[index], " slips per port at least %0d ahead, %0d behind, %0d between the groups",
+               case_ahead[index], case_behind[index], case_between[index]);
   endtask
 
   task automatic fill_new_session(input int port, input int round);

@@ -15,7 +15,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Request issue rate, sustained workload | at least 1.0 beat per cycle | 1.000 | bench run test=workload |
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
-| Receive clocks 300 ppm apart, four words of group skew | no lost or reordered flit | none lost or reordered, 1,497 transactions | bench run test=ppm |
+| Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | none lost or reordered in 8,255 transactions (17,739 flits); one slip ahead and one behind on every port in every case | bench run test=ppm (sign-off bench check, RTL of 40e735f); on the final netlists by `make ppm-netlist`: not run yet |
 | Bench mutants, all modules | 26 of 30 caught | 27 of 30 (26 caught, 1 hung); the three survivors are listed in the specification with the reason no output changes | `signoff --only lock,design,bench,coverage,mutants` at the top on the RTL of the freeze and the bench of this commit |
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
