@@ -377,7 +377,7 @@ M6 and M7, and the plan places one pin per two tracks.
      - 62.5 um
      - 108.5 um
    * - Partition west and east (status, ``cfg_port_id``, scan)
-     - 29, 21
+     - 28, 21
      - M4, 96 nm
      - 2.8 um
      - 108.5 um

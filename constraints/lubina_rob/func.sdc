@@ -38,11 +38,12 @@ set_case_analysis 0 [get_ports scan_in]
 set_clock_groups -asynchronous -allow_paths -name functional \
   -group core_clk -group apb_clk {*}[concat {*}[lmap clock $rx_clocks {list -group $clock}]]
 
-# func: each partition drives the zero control field and the upper bits of the flit kind,
-# tx_data[219:208] and tx_data[239:234], from tie cells, which its timing model leaves out
+# func: each partition drives the zero part of the control field and the upper bits of the flit
+# kind, tx_data[219:210] and tx_data[239:234], from tie cells, which its timing model leaves out.
+# tx_data[209:208] carry the link session from registers and are timed.
 set constant_tx_bits {}
 foreach port $ports {
-  foreach bit {208 209 210 211 212 213 214 215 216 217 218 219 234 235 236 237 238 239} {
+  foreach bit {210 211 212 213 214 215 216 217 218 219 234 235 236 237 238 239} {
     lappend constant_tx_bits "u_port$port/tx_data\[$bit\]"
   }
 }

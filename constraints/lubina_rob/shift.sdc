@@ -17,11 +17,12 @@ set_case_analysis 1 [get_ports scan_en]
 set stopped_clocks [concat core_clk apb_clk {*}[lmap port $ports {list p${port}_rx_a_clk p${port}_rx_b_clk}]]
 set_case_analysis 0 [get_ports $stopped_clocks]
 
-# shift: each partition drives the zero control field and the upper bits of the flit kind,
-# tx_data[219:208] and tx_data[239:234], from tie cells, which its timing model leaves out
+# shift: each partition drives the zero part of the control field and the upper bits of the flit
+# kind, tx_data[219:210] and tx_data[239:234], from tie cells, which its timing model leaves out.
+# tx_data[209:208] carry the link session from registers and are timed.
 set constant_tx_bits {}
 foreach port $ports {
-  foreach bit {208 209 210 211 212 213 214 215 216 217 218 219 234 235 236 237 238 239} {
+  foreach bit {210 211 212 213 214 215 216 217 218 219 234 235 236 237 238 239} {
     lappend constant_tx_bits "u_port$port/tx_data\[$bit\]"
   }
 }
