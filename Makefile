@@ -241,6 +241,7 @@ ci-place: rob_port-checks
 
 include flow/lubina_rob/level.mk
 include flow/handoff.mk
+include flow/reports.mk
 
 ## project checks
 

@@ -1,0 +1,56 @@
+level,run,rtl,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,cells,area_um2,utilization_pct,record,note
+rob_port,place_first,5e10f06,placement,+34.4,0,-0.6,"461,084 (route_probe)",n/a,"36,784","6,749",60.0,rob_port/place_first.rst,
+rob_port,route_first,29df415,"GDS, ECO",+17.7,0,-0.1,0,"0 (4 after the ECO), deck passes","40,631","7,292",64.8,rob_port/route_first.rst,
+rob_port,route_second,c043ccf,"GDS, whole sign-off",+5.5,0,+6.9,0,"0, deck passes","43,374","7,550",66.4,rob_port/route_second.rst,
+rob_port,route_third,c043ccf,"GDS, whole sign-off",+5.5,0,+6.9,0,"0, deck passes","43,374","7,550",66.4,rob_port/route_third.rst,
+rob_port,route_gates,ea71392,"GDS, whole sign-off (FAIL: structure, clock slew at TT)",+4.2,0,+6.6,0,"0, deck passes","41,462","7,351",64.7,rob_port/route_gates.rst,
+rob_port,route_span,40e735f,"GDS, whole sign-off (FAIL: slack)",-6.1,-11.2,+6.5,0,"0, deck passes","41,334","7,372",64.9,rob_port/route_gates.rst,
+rob_port,route_leaves,40e735f,"GDS, whole sign-off (FAIL: clock slew at TT, 8 pins)",+19.1,0,+4.7,0,0,"41,434","7,389",65.0,rob_port/route_gates.rst,
+rob_port,route_groups,40e735f,"GDS, whole sign-off (SIGNOFF PASS, 27 checks)",+17.1,0,+6.2,0,"0, deck passes","41,557","7,405",65.2,rob_port/route_gates.rst,
+lubina_rob,floorplan_m7_rails,,floorplan,,,,,,,,,lubina_rob/floorplan.rst,PDN-0179: VSS rails under M6 straps not connected
+lubina_rob,global_place_timing_driven,,global_place,,,,,,,,,lubina_rob/global_place.rst,stopped after 30 min in virtual repair (memories' Liberty units read first)
+lubina_rob,place_5um_channels,,place,-1193.9,-1296663.0,,0.10,,,,,lubina_rob/floorplan.rst,DPL-0036: 308 repeaters in channels without rows (slack from repair_timing before legalization)
+lubina_rob,place_inclusive_field,,place,-1643.5,-1872790.4,,0.10,,,,,lubina_rob/floorplan.rst,DPL-0036: 333 cells outside the field's members inside the inclusive field region (slack from repair_timing before legalization)
+lubina_rob,place_suggested_field,,detailed_place_probe,,,,0.10,,,,,lubina_rob/floorplan.rst,DPL-0036: 154 cells outside the field's members inside the suggested field region
+lubina_rob,place_field_guide,,place,-1946.7,-3046566.0,11.8,0.10 (global route probe: 251318),,79279,12387.1,,lubina_rob/place.rst,placed and legal; setup misses the -62 ps target in the retire and arbiter logic
+lubina_rob,place_pipelined_48,,place,-331.4,-135233.5,-92.8,0.10,,72165,11227.9,,lubina_rob/place.rst,placed and legal; return bus to the far partitions left at a 4 ns slew (no slew limit on the partition pins)
+lubina_rob,place_max_transition,,place,-211.8,-75687.0,-83.3,56467 (global route probe of the global placement),,74055,11972.1,,lubina_rob/place.rst,placed and legal; the probe overflows on M2 M4 and M6 over the memory block
+lubina_rob,place_band_38,,place,-749.0,-594856.5,0.5,1927 (probe of the global placement; 622 with M6 and M7 at 5%),,70894,11205.9,,lubina_rob/place.rst,38.88 um band under the memories; the placement stage repairs slew and capacitance only
+lubina_rob,cts_trunk,,cts,-838.1,-870003.8,3.3,,,79824,12373.7,,lubina_rob/clock_tree.rst,core_clk trunk to the partitions; insertion 466.6 to 684.3 ps and skew 217.7 ps at SS against 600 and 100
+lubina_rob,global_route_cts_trunk,,global_route,,,,662 (probe of the clock tree database after five rounds),,,,,lubina_rob/route_probe.rst,global routing stage stopped by hand in round 17 of 50 after 57 min; overflow left at the foot of the fabric field
+lubina_rob,place_rtl_rework_1,,place,-443.1,-108038.0,-88.6,,,81211,,,lubina_rob/place_rtl_rework.rst,"first rework of the retire, arbiter, free-list, store, return and APB paths; floorplan of place_pipelined_48 (12.96 um band); apb configured into the arbiter grants now worst"
+lubina_rob,place_rtl_rework_2,,place,-173.4,-3179.0,-83.3,,,82422,,,lubina_rob/place_rtl_rework.rst,"second rework (arbiter enables, acknowledgement halves, registered read done, reset copies); floorplan of place_pipelined_48; APB status pick, refill grant and arbiter merge steering remain"
+lubina_rob,place_field_61,,place,-643.1,-16731.1,0.6,5 (probe of the global placement),,79016,116875.0,,lubina_rob/route_probe.rst,"fabric field 60.9 um with pins on M5 and M7 in turn; die 1,000.9 x 243.0 um; reworked RTL, partition views of route_first; the placement repairs slew and capacitance only, no setup"
+lubina_rob,cts_balance,,cts,-235.2,-3549.6,-13.9,,,90451,118331.3,,lubina_rob/clock_tree.rst,"place_field_61 through the clock tree with level balancing and a setup repair of 10% of the failing endpoints; core_clk 463.9 to 708.9 ps, skew 245.0 ps at SS; 8,957 hold buffers"
+lubina_rob,cts_columns,,cts,,,,,,,,,lubina_rob/clock_tree.rst,"stopped after the tree: column roots on the trunk's leaves; trunk 437 ps to the partition pins, columns' latest registers 481.9 to 855.3 ps"
+lubina_rob,cts_rework,,cts,-235.2,-5605.9,-14.6,,,89368,118188.5,,lubina_rob/clock_tree_rework.rst,"place_field_61 through the reworked clock tree stage (inverter trunk every 70 um, split root, builder buffers every 100 um, clusters of 15 in 10 um, one 80 ps window at SS); all core_clk sinks 505.7 to 598.3 ps, skew 92.6 ps at SS (estimate), 105.6 ps at FF; core_clk setup -96.4 ps"
+lubina_rob,global_route_cts_balance,,global_route,,,,0 (router; repairs stalled),,,,,lubina_rob/global_route.rst,router converged in 14 rounds (21:56); the slew repair rerouted incrementally for every buffer and was stopped after 50 min
+lubina_rob,global_route_cts_rework,,global_route,-547.2,-126241.6,-184.1,0,,90295,118256.1,,lubina_rob/global_route.rst,"no repairs at this stage; core_clk 527.6 to 825.4 ps at SS on the routes' parasitics, against 400.5 to 598.3 on the tree's estimate"
+lubina_rob,place_rtl_rework_3,,place,-905.8,-40570.5,-76.1,,,83277,,,lubina_rob/place_rtl_rework.rst,"third rework (per-port APB pick copies, link write row per stream, request ring without bypass, hazard reads on per-port resets); floorplan of place_band_38, no setup repair in the placement stage; the arbiter grant loop (-905.8) and the window spread in the retire unit remain"
+lubina_rob,place_rtl_rework_4,,place,-227.3,-3945.3,-76.1,,,83542,117806.7,,lubina_rob/place_rtl_rework.rst,"fourth rework (grant logic on its own copy of the readies, read_ok without read_seen); floorplan of place_band_38, no setup repair in the placement stage; the offered read's bucket select in the hazard filter (view_bucket to read_ok) now worst"
+lubina_rob,route_cts_rework,,route,,,,,406 (at 10% of the first pass),,,,lubina_rob/global_route.rst,stopped after about 30 min on a shared machine; no routed database
+lubina_rob,place_rework_make,,place,-124.5,-2374.6,11.5,,,80316,117136.3,,lubina_rob/place_rtl_rework.rst,RTL of 970a3a7 through make with the routed partition views; the setup repair ended at -42.8 ps and legalization left -124.5 ps on the link register file read into list_head_done
+lubina_rob,cts_rtl4,,cts,-228.7,-4506.8,-6.5,,,90395,,,lubina_rob/clock_tree_rework.rst,"place_rework_make through the reworked tree; the balance passes moved every sink from 477.0-600.8 to 511.6-618.3 ps (each pass later at the top end); 6,524 hold buffers"
+lubina_rob,global_route_rtl4,,global_route,-350.6,-152746.7,-153.2,0,,91416,118496.7,,lubina_rob/global_route.rst,"cts_rtl4 through global routing with the clock nets found (2,702); core_clk 523.0 to 815.8 ps at SS on the routes parasitics, against 511.6 to 618.3 on the trees estimate"
+lubina_rob,route_rtl4,,route,,,,,"35,828 (router, end of its first pass)",,,,,"global_route_rtl4 through detailed routing at 8 threads: pin access 6.5 min, first pass 1:38:48 with a peak of 30.4 GB, 35,828 violations left; the run ended in its second pass when its machine was shut down, so there is no routed database"
+lubina_rob,place_rtl5,,place,-172.1,-12922.7,11.6,,,80923,,,,"RTL of 5f8dca7 through make with the routed partition views of route_second; repair_design added 9,351 buffers, repair_timing took -282.7 to -25.6 ps, and legalization lost 146.5 ps on the fabric done tag into a retire window's list_head_done across half the die"
+lubina_rob,cts_rtl5,,cts,-233.7,-3456.2,-25.0,,,90629,,,,"place_rtl5 through the clock tree; every core_clk sink 540.5 to 633.0 ps at SS on the tree's estimate (the partitions' pins about 436 ps, plus 135 to 196 ps inside the routed partition), so insertion is over 600 ps; the shift-mode hold stage was stopped for memory"
+lubina_rob,place_rtl6,,place,,,,,,,,,lubina_rob/first_pass.rst,"RTL of 1bc1289 through make with the views of route_second: repair_design added 10,357 buffers and repair_timing began at -909.9 ps on the read retirement's select_row register; the run ended with its machine before the repair finished"
+lubina_rob,place_tree_views_1,,place,-72.4,-898.8,6.4,,,81994,118429.9,,lubina_rob/first_pass.rst,RTL of 1bc1289 through make with the partition's views from its shift-mode database (route_third's chain); core_clk -11.3 ps after the two setup repairs (the read retirement's select began at -909.9 ps); every endpoint past -62 ps was a receive chain's scan_out in func against the 625 ps then in the SDC
+lubina_rob,place_tree_views_2,,place,-24.6,-164.9,6.4,,,82007,118431.4,,lubina_rob/first_pass.rst,"place_tree_views_1 with each receive chain's scan_out at half its clock's period (61c5307); worst path the tracker's read_done into the read retirement's select_row, the receive chains' scan_out pass with 10.0 ps or more"
+lubina_rob,cts_tree_views,,cts,-158.8,-2084.7,-27.6,,,93502,119918.8,,lubina_rob/first_pass.rst,"place_tree_views_2 through the clock tree: every core_clk sink 580.0 to 671.8 ps at SS on the stage's M5 estimate (partition pins 468.2 to 471.7 ps behind four balance buffers at the trunk's root; latest sinks the result store's gated registers); core_clk setup -16.8 ps, the rest the receive chains' scan_out in func; 7,270 hold buffers"
+lubina_rob,global_route_tree_views,,global_route,-293.3,-114363.9,-104.0,0,,94690,120005.4,,lubina_rob/first_pass.rst,"cts_tree_views and 1,188 shift-mode hold buffers through global routing, 2,508,158 um; core_clk 538.4 to 799.6 ps over the top's registers on the routes' parasitics; no repair at this stage"
+lubina_rob,place_second_pass,,place,-5.4,-30.1,1.4,,,81288,118165.8,,lubina_rob/second_pass.rst,"RTL of 96cf565 (no register holds a constant, one core reset second stage) through make with a tie cell for each load (250 low, 220 high) and the routed partition views of route_third; repair_design added 9,194 buffers, two setup repairs"
+lubina_rob,cts_second_pass,,cts,-108.4,-2014.7,-17.0,,,92080,119532.1,,,"place_second_pass through the clock tree: every core_clk sink 547.0 to 639.7 ps at SS on the stage's M5 estimate after four balance passes (326 delay buffers), partition pins 426.2 to 430.4 ps; core_clk -70.3 ps (the arbiter's view_bucket into ing_ready), the rest the receive chains' scan_out in func"
+lubina_rob,global_route_balance_second_pass,,global_route,,,,,,,,,,"cts_second_pass with the tree stage's 327 delay buffers taken out and core_clk balanced again on global-route parasitics, the whole design routed again for each update: every sink 363.1 to 814.7 ps before, then 548.6-757.9, 616.9-775.8, 619.2-843.7 and 712.2-903.5 ps after passes of 319, 160, 62 and 63 delay buffers. Each new global route moved the latest sinks by up to 60 to 90 ps without any delay on them, so the balance chased the routes' noise and did not converge; stopped in its hold repair and taken out of the flow (the first try of it, inside an incremental routing session, had stopped on EST-0104)"
+lubina_rob,place_rebuild,,place,-5.4,-30.1,1.4,,,81276,118167.3,,lubina_rob/second_pass.rst,"the RTL of the freeze rebuilt from synthesis on a new machine through make, with the partition's shift-mode views (lubina_rob-partition-views) as in the first pass; the figures of place_second_pass"
+lubina_rob,cts_rebuild,,cts,-146.0,-2470.3,-19.3,,,92308,119558.1,,lubina_rob/second_pass.rst,place_rebuild through the clock tree: every core_clk sink 573.2 to 675.7 ps at SS on the stage's M5 estimate after four balance passes (321 delay buffers); partition pins 449.0 to 453.5 ps at SS and 317.7 to 320.1 ps at FF
+lubina_rob,global_route_rebuild,,global_route,-276.1,-114914.7,-113.1,0,,93591,119651.7,,lubina_rob/second_pass.rst,"cts_rebuild and the shift-mode hold repair through global routing, 2,264,028 um; on the routes' parasitics the partition pins read 544.1 to 613.1 ps at SS and 401.6 to 471.3 ps at FF, 95 to 164 ps later than the tree's estimate at SS and 84 to 153 ps at FF: the trunk's routes carry 1.48 times the estimated wire and its hops are led by their wires, so the trunk is about as slow at FF as at SS; worst hold p3_tx_ready into u_port3 (+6.0 ps of setup on the same path)"
+lubina_rob,global_route_clock_upper_probe,,global_route,,,,overflow left after 15 extra iterations,,,,,lubina_rob/second_pass.rst,global_route_rebuild's input with every clock net on M6 and M7: the leaf nets' via stacks do not fit; stopped after 20 minutes
+lubina_rob,global_route_trunk_35_probe,,global_route,-290.7,,-137.4,0,,,,,lubina_rob/second_pass.rst,"the tree stage with a trunk repeater every 35 um (54 cells) and global routing straight after it, no shift-mode repair: partition pins 413.8 to 418.8 ps at SS on the estimate, 498.6 to 578.2 ps at SS and 371.7 to 450.3 ps at FF on the routes, 35 to 45 ps earlier than with 70 um hops, the same spread of about 80 ps; not kept"
+lubina_rob,global_route_repair_probe,,global_route,-151.8,,-113.1,,,,,,lubina_rob/second_pass.rst,"repair on global_route_rebuild's routes' parasitics outside incremental routing: hold repair 6 minutes, 2,808 buffers, worst unchanged at p3_tx_ready (RSZ-0064); setup repair 2.3 minutes from -276.1 to -151.8 ps"
+lubina_rob,route_rebuild,,route,-378.7,-204895.6,-121.8,0,2 (router); LVS passes,93591,119651.7,,lubina_rob/second_pass.rst,"global_route_rebuild through detailed routing at twelve threads to the router's end: 34,079, 3,587, 1,803, 56, 5 then 2 violations in each of the last 41 rounds (M2 spacing against u_port5's abstract); 117.4 minutes, 33.8 GB; timing from the final stage on the extracted parasitics, no repair after routing"
+lubina_rob,eco_probe,,eco,-194.4,-2751.0,5.0,,"193,974 (router, 10% of its first round)",,,,lubina_rob/second_pass.rst,"route_rebuild repaired on its extracted parasitics: hold -119.7 to +5.0 ps (595 buffers), setup -376.0 to -194.4 ps with 24 endpoints left (the ports into the partitions; buffer removal crashed the first try and is skipped); the whole design routed globally again, after which the detailed router faced a near-full reroute at 39 GB and was stopped"
+lubina_rob,place_trunk,,place,-7.0,-18.7,10.0,,,81977,118366.6,,lubina_rob/trunk_rebuild.rst,"RTL of the freeze with the partition views of route_gates; keep-out rings around every macro, M1-M3 ring at the partitions' edges, scan_mode repaired with its case analysis lifted and the top's own scan inputs buffered (flow of commit abd57d0)"
+lubina_rob,cts_trunk_ndr,,cts,-144.8,-2149.4,-16.1,,,92552,119719.9,,lubina_rob/trunk_rebuild.rst,trunk nets on a double-spacing rule; partition pins 423.2 to 425.7 ps and every sink 512.8 to 605.8 ps at SS on the tree stage's estimate
+lubina_rob,global_route_trunk,,global_route,,,,0,,94000,,,lubina_rob/trunk_rebuild.rst,"trunk routed alone on M6-M7 and read back: partition pins 381.6 to 382.7 ps at SS and 263.6 to 264.9 ps at FF in the stage; on the saved guides in a session of its own pins 391.3 to 392.4 ps and the top's registers 502.8 to 727.4 ps at SS, unbalanced (the balance took the wrong root); the stage's own timing after reading the trunk's routes back is not counted; 2,346,634 um"

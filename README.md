@@ -78,7 +78,7 @@ Open (each stands in `signoff/pending` with its figure):
 | `checks/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes, model checking |
-| `runs/` | run tables, records, report excerpts and layout pictures |
+| `runs/` | the run table of both levels (`runs/runs.rst`), records, report excerpts and layout pictures |
 
 ## Tools
 
