@@ -54,3 +54,6 @@ lubina_rob,eco_probe,,eco,-194.4,-2751.0,5.0,,"193,974 (router, 10% of its first
 lubina_rob,place_trunk,,place,-7.0,-18.7,10.0,,,81977,118366.6,,lubina_rob/trunk_rebuild.rst,"RTL of the freeze with the partition views of route_gates; keep-out rings around every macro, M1-M3 ring at the partitions' edges, scan_mode repaired with its case analysis lifted and the top's own scan inputs buffered (flow of commit abd57d0)"
 lubina_rob,cts_trunk_ndr,,cts,-144.8,-2149.4,-16.1,,,92552,119719.9,,lubina_rob/trunk_rebuild.rst,trunk nets on a double-spacing rule; partition pins 423.2 to 425.7 ps and every sink 512.8 to 605.8 ps at SS on the tree stage's estimate
 lubina_rob,global_route_trunk,,global_route,,,,0,,94000,,,lubina_rob/trunk_rebuild.rst,"trunk routed alone on M6-M7 and read back: partition pins 381.6 to 382.7 ps at SS and 263.6 to 264.9 ps at FF in the stage; on the saved guides in a session of its own pins 391.3 to 392.4 ps and the top's registers 502.8 to 727.4 ps at SS, unbalanced (the balance took the wrong root); the stage's own timing after reading the trunk's routes back is not counted; 2,346,634 um"
+lubina_rob,place_session_bits,40e735f,place,-10.0,-141.5,6.5,,,81455,118248.5,49.2,lubina_rob/local_roots.rst,"partition views of route_groups rebuilt on an empty build folder; tx_data[209:208] of each partition timed (link session bits), the rest of the control field still held at 0"
+lubina_rob,cts_local_roots,40e735f,cts,-110.6,-1501.4,-28.6,,,86889,119133.6,49.6,lubina_rob/local_roots.rst,"trunk first with a local root beside each partition tap for the top's sinks; core gates split to 20 registers within 30 um (971 gates); every sink 583.8 to 676.3 ps at SS on the stage's estimate"
+lubina_rob,global_route_local_roots,40e735f,global_route,-225.1,-16703.5,-24.9,0,,88327,119238.4,49.6,lubina_rob/local_roots.rst,"every net's routes read back with the trunk's; tree stage's delay buffers taken out and the leaves balanced on the routes: every sink 541.7 to 635.2 ps at SS, partition pins 423.5 to 452.0 ps; 2,291,209 um"

@@ -4,8 +4,7 @@ source flow/common/reports.tcl
 
 read_physical
 read_corners {ss ff}
-# the partition's slew swaps come from its ECO stage; the top has none and ends at routing
-read_stage [dict get {rob_port eco lubina_rob route} $design]
+read_stage eco
 set_flow_layers
 
 # fill every gap in the rows

@@ -56,6 +56,22 @@ proc end_clock_changes {} {
   }
 }
 
+# A buffer taken out of a clock net: its loads move to its input's net, and it and its output's
+# net are destroyed. Inside an incremental pass of the global router, the router routes the
+# input's net again.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc clock_cell_output {inst} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {

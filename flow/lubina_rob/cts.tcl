@@ -95,117 +95,76 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $partition_pins] partition clock pins and [llength $memory_pins] memory clock pins taken off"
 
-# register trees
-set_wire_rc -clock -layer $clock_wire_layer
+# before the trunk, whose inverters each drive two nets by design
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  {*}$clock_tree_options -repair_clock_nets
 
-# nets of a tree below a net, with the buffers that drive them
-proc tree_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {[$output getNet] ne "NULL"} {
-      lappend found {*}[tree_nets [$output getNet]]
+# Core clock gates are split as in the partition, so that each copy drives one compact group of
+# registers without a tree of its own, placed at the group's centre. A gate with a tree under
+# it put its registers three buffers deeper, and the placer had left gates up to 125 um from
+# their registers (u_store's entry gates).
+source flow/common/clock_groups.tcl
+set core_clock_gate_master ICGx5_ASAP7_75t_SL
+set clock_gate_group 20
+set clock_gate_span 30
+set gate_clones 0
+set gate_outputs {}
+foreach iterm [$core_root getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  $gate swapMaster [[ord::get_db] findMaster $core_clock_gate_master]
+  set output [[$gate findITerm GCLK] getNet]
+  lappend gate_outputs $output
+  set sinks {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend sinks [list $load $x $y]
     }
   }
-  return $found
-}
-
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
+  set parts [expr {int(ceil([llength $sinks] / double($clock_gate_group)))}]
+  set groups {}
+  foreach group [sink_groups $sinks $parts] {
+    lappend groups {*}[compact_groups $group $clock_gate_group [expr {$clock_gate_span * $units}]]
   }
-  return 0
-}
-
-# Each memory gets a buffer of its own, a twin of the nearest leaf buffer of its former
-# net's tree, on the same input, so that it is clocked with the registers around it.
-set memory_buffers 0
-foreach entry $memory_pins {
-  lassign $entry iterm net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set distance 0
-  foreach leaf [tree_nets $net] {
-    if {![drives_registers $leaf] || [set driver [driver_of $leaf]] eq ""} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] leaf_x leaf_y
-    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $length < $distance} {
-      set best $inst
-      set distance $length
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf buffer under [$net getName] for [[$iterm getInst] getName]"
-  }
-  set memory [$iterm getInst]
-  set name "memory_clock_[$memory getId]_[[$iterm getMTerm] getName]"
-  set buffer [new_buffer [[$best getMaster] getName] $name [expr {$x / $units}] [expr {$y / $units}]]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set branch [new_net $name]
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  incr memory_buffers
-}
-puts "cts: $memory_buffers memory clock pins on the register tree"
-
-# The builder balances its trees against each other by its own delay model, with chains of
-# up to eight delay buffers at the root of the free registers' tree. They are taken out, since
-# the balance below works from the timing of the finished tree.
-set removed 0
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_*_core_clk [$inst getName]]} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set name "[$gate getName]_part$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      lappend gate_outputs $net
+      incr gate_clones
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
+    incr index
   }
 }
-puts "cts: $removed delay buffers of the builder taken out"
+puts "cts: [llength $gate_outputs] core clock gates after splitting, $gate_clones new"
 
-# The root mux is an AO21x2, the strongest of its kind, and it drove the builder's roots and
-# the trunk over 95 um of wire (75 ps). It now drives two buffers beside it: the trunk's root
-# and a root for the builder's trees.
+
+# The trunk is built first. It carries the core clock from the root mux to every partition
+# pin and to a local root beside each of them, and the top's registers hang on the local root
+# nearest them, so that they share the trunk with the partitions' registers at every corner.
 set mux [[driver_of $core_root] getInst]
 lassign [$mux getLocation] root_x root_y
 set root_x [expr {$root_x / $units}]
 set root_y [expr {$root_y / $units}]
-set tree_root [new_buffer $clock_root_split_buffer core_tree_root $root_x $root_y]
-set tree_net [new_net core_tree_root]
-foreach iterm [$core_root getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $tree_net
-  }
-}
-[$tree_root findITerm A] connect $core_root
-[$tree_root findITerm Y] connect $tree_net
 
 # Trunk along the band, just above the partition row, as a binary tree over the partitions'
 # clock pins: every path from the root to a pin has the same length and the same cells.
@@ -292,6 +251,150 @@ foreach entry $pins {
 set trunk_cells [llength [lmap inst [$block getInsts] {expr {[string match core_t* [$inst getName]] ? $inst : [continue]}}]]
 puts "cts: trunk of $trunk_cells cells at y = $trunk_y, [llength $odd] odd paths mended"
 detailed_placement
+
+# A local root is a twin of the tap that drives a partition pin, on the same input net, and
+# so of the same polarity. Every core sink left on the root mux's net (registers, gate copies'
+# clock pins) moves to the local root nearest it along the band, and so will each memory.
+set local_roots {}
+foreach entry $pins {
+  lassign $entry iterm x y
+  set tap [[driver_of [$iterm getNet]] getInst]
+  lassign [$tap getLocation] tap_x tap_y
+  set name "core_local_[[$iterm getInst] getName]"
+  set twin [new_buffer [[$tap getMaster] getName] $name [expr {$tap_x / $units}] [expr {$tap_y / $units}]]
+  [$twin findITerm A] connect [[$tap findITerm A] getNet]
+  set net [new_net $name]
+  [$twin findITerm Y] connect $net
+  lappend local_roots [list $net $x]
+}
+proc nearest_local_root {x} {
+  global local_roots
+  set best ""
+  foreach entry $local_roots {
+    lassign $entry net root_x
+    if {$best eq "" || abs($root_x - $x) < $distance} {
+      set best $net
+      set distance [expr {abs($root_x - $x)}]
+    }
+  }
+  return $best
+}
+set moved 0
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "core_trunk_root"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect [nearest_local_root [expr {$x / double($units)}]]
+  incr moved
+}
+set memory_pins [lmap entry $memory_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found x y
+  list $iterm [expr {$net eq $core_root ? [nearest_local_root [expr {$x / double($units)}]] : $net}]
+}]
+puts "cts: [llength $local_roots] local roots, $moved core sinks moved onto them"
+foreach entry $local_roots {
+  lassign $entry net x
+  puts [format "cts: %s at x = %.1f, %d sinks" [$net getName] $x [expr {[llength [$net getITerms]] - 1}]]
+}
+
+# register trees
+# The builder is given the local roots and the APB clock's root with its gates' outputs. The
+# core gate copies drive their registers without a tree, and the trunk keeps its cells.
+set apb_root [[[$block findInst u_apb_reset_sync.stage1_reg] findITerm CLK] getNet]
+set tree_roots [concat [lmap entry $local_roots {lindex $entry 0}] [list $apb_root]]
+foreach iterm [$apb_root getITerms] {
+  if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tree_roots [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+puts "cts: trees under [join [lmap net $tree_roots {$net getName}] {, }]"
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$clock_tree_options -repair_clock_nets -clk_nets [join [lmap net $tree_roots {$net getName}] " "]
+detailed_placement
+
+# nets of a tree below a net, with the buffers that drive them
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend found {*}[tree_nets [$output getNet]]
+    }
+  }
+  return $found
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each memory gets a buffer of its own, a twin of the nearest leaf buffer of its former
+# net's tree, on the same input, so that it is clocked with the registers around it.
+set memory_buffers 0
+foreach entry $memory_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set distance 0
+  foreach leaf [tree_nets $net] {
+    if {![drives_registers $leaf] || [set driver [driver_of $leaf]] eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $length < $distance} {
+      set best $inst
+      set distance $length
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer under [$net getName] for [[$iterm getInst] getName]"
+  }
+  set memory [$iterm getInst]
+  set name "memory_clock_[$memory getId]_[[$iterm getMTerm] getName]"
+  set buffer [new_buffer [[$best getMaster] getName] $name [expr {$x / $units}] [expr {$y / $units}]]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set branch [new_net $name]
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  incr memory_buffers
+}
+puts "cts: $memory_buffers memory clock pins on the register tree"
+
+# The builder balances its trees against each other by its own delay model, with chains of
+# up to eight delay buffers at the root of the free registers' tree. They are taken out, since
+# the balance below works from the timing of the finished tree.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_core_clk [$inst getName]]} {
+    bypass_buffer $inst
+    incr removed
+  }
+}
+puts "cts: $removed delay buffers of the builder taken out"
+
 
 # The trunk's nets take twice the default spacing on M6 and M7, which the global routing
 # stage routes them on ahead of the other nets. The kit's deck forbids a width of an even

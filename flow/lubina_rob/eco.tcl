@@ -1,7 +1,3 @@
-# Repair on the routed top (a probe, outside the make chain: the final stage reads the routed
-# database). The repair half works; routing the whole design globally again after it moved the
-# kept nets' guides, and the detailed router then faced a near-full reroute (see the second
-# pass's record), so the way back to routed wires is still open.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -11,6 +7,11 @@ read_corners {ss ff}
 read_stage route
 set_flow_layers
 set_flow_dont_use
+
+# The incremental passes of the global router need every net's routes in the session, and a
+# routed database gives it none (an incremental pass then crashed in removeNet). The global
+# routing stage wrote them all.
+read_global_route_segments $build/global_route.segments
 
 # extracted parasitics of the routes, read before and after the constraints as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -33,18 +34,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Hold first, since the tree's skew makes most of it, then setup on what hold left. The
-# router's wires are kept, so new and resized cells take parasitics from placement estimates
-# until they are routed (EST-0027). The repair runs outside an incremental routing session,
-# where every buffer it added rerouted the grid and its first iteration had not ended after
-# 26 minutes on the first pass, so the global routes are made again once it is legal.
+# Slew and capacitance first, then hold, then setup on what hold left. New and resized cells
+# take parasitics from placement estimates until they are routed (EST-0027). Taking buffers
+# out crashed the setup repair on the extracted parasitics (signal 11 in the estimate of
+# slews after a removal), so it only sizes, swaps and adds.
 set eco_hold_margin 5
 set eco_repair_tns 100
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use [get_lib_cells $hold_cells]
-# Taking buffers out crashed the setup repair here on the extracted parasitics (signal 11 in
-# the estimate of slews after a removal), so it only sizes, swaps and adds.
 repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
 
 # Only new and resized cells move in legalization: the rest are locked around it.
@@ -65,7 +65,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# every net on a new, resized or moved cell is routed again
+# Every net on a new, resized or moved cell loses its wires and is routed again. The rest keep
+# their wires and their global routes.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
@@ -87,7 +88,7 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set file [open $reports/eco_drc.rpt]

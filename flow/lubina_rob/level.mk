@@ -24,7 +24,7 @@ TOP_GLOBAL_PLACE_IN := $(TOP)/floorplan.odb $(TOP_OPEN) flow/lubina_rob/global_p
 TOP_PLACE_IN := $(TOP)/global_place.odb $(TOP_OPEN) flow/lubina_rob/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_CTS_IN := $(TOP)/place.odb $(TOP_OPEN) flow/lubina_rob/cts.tcl flow/lubina_rob/clock_balance.tcl \
-  flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
+  flow/common/clock_groups.tcl flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_SHIFT_HOLD_IN := $(TOP)/cts.odb $(TOP_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/shift.sdc
 TOP_TRUNK_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP_OPEN) flow/lubina_rob/trunk_route.tcl constraints/lubina_rob/func.sdc
@@ -33,9 +33,9 @@ TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP)/trunk_route.segments $(TOP_O
   constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_ECO_IN := $(TOP)/route.odb $(TOP_OPEN) flow/lubina_rob/eco.tcl flow/common/checks.tcl \
+TOP_ECO_IN := $(TOP)/route.odb $(TOP)/global_route.segments $(TOP_OPEN) flow/lubina_rob/eco.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_FINAL_IN := $(TOP)/route.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
+TOP_FINAL_IN := $(TOP)/eco.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_GDS_IN := $(TOP)/final.def $(CELL_LEFS) $(CELL_GDS) $(TOP_MEMORY_LEFS) $(PARTITION_VIEWS)/rob_port.lef \
@@ -133,6 +133,8 @@ $(TOP)/global_route.stamp: $(TOP_GLOBAL_ROUTE_IN) FORCE
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(TOP_ENV) $(TIMED) $(OPENROAD) flow/common/global_route.tcl $(LOG)
 
+$(TOP)/global_route.segments: $(TOP)/global_route.odb
+
 # ROUTE_ITERATIONS, if given, stops the router early for a first pass (see the stage)
 ROUTE_ITERATIONS ?=
 $(TOP)/route.stamp: $(TOP_ROUTE_IN) FORCE
@@ -142,7 +144,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_TOP_ROUTE) \
 	  flow/common/route.tcl $(LOG)
 
-# A probe of repair on the routed top, outside the chain (see flow/lubina_rob/eco.tcl)
+# repair on the extracted routes, which routes the changed nets again and keeps every other wire
 $(TOP)/eco.stamp: $(TOP_ECO_IN) FORCE
 	@$(STAMP) $@ --text "$(TOP_ROUTE_THREADS)" $(TOP_ECO_IN)
 

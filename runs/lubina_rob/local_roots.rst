@@ -1,0 +1,102 @@
+Top register trees on the trunk
+===============================
+
+The top was rebuilt from placement on the partition's final views (``route_groups``) with
+three changes to the clock tree and global routing stages. The runs are ``place_session_bits``
+(placement with the corrected case analysis on the partitions' ``tx_data[209:208]``),
+``cts_local_roots`` and ``global_route_local_roots``, all on the RTL of commit 40e735f.
+
+Cause
+-----
+
+A probe of the tree stage's database before the change (``cts_trunk_ndr`` flow) traced the
+latest register, ``u_store.slices[1].entries[2].word[34]_reg`` at 680.6 ps at SS on the
+stage's estimate. Its clock left the root mux, took seven delay buffers of the tree stage's
+balance (about 140 ps), ran 110 um east and back west through the builder's upper levels, and
+reached the entry's clock gate at (500.8, 200.1) um, which the placer had left 125 um from its
+registers. Below the gate the builder built three more levels (about 180 ps):
+
+.. code-block:: text
+
+    clkbuf_leaf_32_u_store...entry_clock  BUFx8   (624.1 183.9)  fanout 12
+    clkbuf_2_2__f_u_store...entry_clock   BUFx12f (548.7 203.8)  fanout 11
+    clkbuf_0_u_store...entry_clock        BUFx12f (545.9 204.4)  fanout 5
+    u_store...u_entry_gate.u_icg          ICGx3   (500.8 200.1)  arrival 501.3
+    core_balance_713811 .. 1313817        7 x BUFx2, 205.7 to 325.3
+
+On the global routes, without the tree stage's delay buffers, the top's registers spread from
+341.7 to 767.5 ps at SS with that tree, so no balance could bring them under 600 ps.
+
+Changes
+-------
+
+* The trunk is built before the register trees. Beside each partition pin's tap a local root,
+  a twin of the tap on the same net, takes the top's core sinks nearest it along the band, and
+  the tree builder builds only below the local roots and the APB clock (``-clk_nets``). The
+  top's registers then share the trunk with the partitions' registers at every corner.
+* The core clock gates are split as in the partition: each copy (ICGx5) drives at most 20
+  registers within 30 um without a tree, at their centre. 209 gates became 971.
+* Global routing writes every net's segments, replaces the trunk's with the trunk stage's, and
+  reads the merged file back (``trunk_segments.rst``), then takes out the tree stage's delay
+  buffers before the balance on the routes. Taken out after the first parasitic estimate, the
+  next estimate stopped with ``EST-0104`` (inconsistent parasitics state), so they now go
+  before it.
+* ``repair_clock_inverters`` runs before the trunk is built, since it split the trunk's
+  inverters, which drive two nets each, and the builder then found none of its root nets
+  (``CTS-0056``).
+
+Results
+-------
+
+From the stage logs (``build/lubina_rob/logs``)::
+
+    cts: 971 core clock gates after splitting, 762 new
+    cts: 8 local roots, 5588 core sinks moved onto them
+    cts: every core_clk sink 399.6 to 669.2 ps before the balance
+    trunk_balance: 95065 routed nets read back, 55 of them the trunk's
+    trunk_balance: 83 delay buffers of the tree stage taken out
+    global_route: every core_clk sink 377.9 to 631.4 ps before the balance
+    global_route: balance pass 3, 3 delay buffers at 3 cells, every sink 541.7 to 635.2 ps
+
+.. list-table:: core_clk at SS on the global routes (``estimate_parasitics -global_routing``), ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``global_route_trunk`` flow (old tree)
+     - ``global_route_local_roots``
+   * - Every sink, before the balance
+     - 341.7 to 767.5
+     - 377.9 to 631.4
+   * - Every sink, after the balance
+     - 632.3 to 725.1
+     - 541.7 to 635.2
+   * - Partition pins
+     - 507.7 to 509.9
+     - 423.5 to 452.0
+   * - Setup WNS, TNS at SS
+     - -196.4, not recorded
+     - -225.1, -16,703.5
+   * - Hold WNS at FF
+     - -30.8
+     - -24.9
+
+The old tree's column comes from the same global routing stage run on the previous tree stage
+in this session (the partition views and constraints as here), which stopped at the first
+balance pass with ``EST-0104`` once and was run again with the delay buffers taken out first.
+Global routing has no overflow (2,291,209 um, 95,065 nets). The partition pins are 28.5 ps
+apart at SS and 20.4 ps at FF, against 20 ps: the balance delays the taps of the earlier pins.
+
+The worst setup path at SS (-225.1 ps) runs from ``u_arbiter.pairs[1].merge_ready[0]_reg``
+to ``u_fabric.ring[1035]_reg`` through ten wire repeaters. Its launch clock arrives at
+602.6 ps and its capture clock at 476.3 ps early, with 25.6 ps of common path credit, since
+the two registers hang on different local roots and their clock paths part at the trunk's
+root, so the 5% derates act on almost the whole tree.
+
+Open
+----
+
+The latest sinks (635.2 ps) are still over the 600 ps budget, and the window is 93.5 ps wide
+against the 80 ps goal. The top's own trees below the local roots were not yet traced on the
+routes. The top has no repair at global routing, so setup and hold go to the detailed route
+and the ECO stage as they are.
