@@ -4,7 +4,8 @@ Top register trees on the trunk
 The top was rebuilt from placement on the partition's final views (``route_groups``) with
 three changes to the clock tree and global routing stages. The runs are ``place_session_bits``
 (placement with the corrected case analysis on the partitions' ``tx_data[209:208]``),
-``cts_local_roots`` and ``global_route_local_roots``, all on the RTL of commit 40e735f.
+``cts_local_roots`` and ``global_route_local_roots``, all on the RTL of commit 40e735f and the
+flow of commit f1f10b9.
 
 Cause
 -----

@@ -5,7 +5,7 @@ Final reports of the partition
 ``build/rob_port/reports/final/`` and the flat clock tree report under ``build/reports/``. The
 figures below come from that target on the partition's final database of ``route_groups``,
 rebuilt on an empty build folder from the RTL of commit 40e735f and the partition flow of
-commit c132b50. The rebuild reproduced ``route_groups`` exactly (final stage: setup +17.1 ps at
+commit f1f10b9. The rebuild reproduced ``route_groups`` exactly (final stage: setup +17.1 ps at
 SS, hold +6.2 ps at FF, 0 router violations), and its whole ``signoff`` run on the same database
 gave SIGNOFF PASS with 28 checks passed (about 30 minutes at ``-j 4``).
 

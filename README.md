@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition was rebuilt on the RTL with the link session field (commit 40e735f, the one RTL change after the freeze, closing review finding V5) and a new clock tree (run `route_leaves`, flow of commit d8525bd, whose gate groups held 24 registers; they hold 20 since): its whole `signoff` run passed 26 checks and failed the clock pins' slew at TT (8 of 12,130 pins at up to 62.4 ps against 60 ps); with gate groups of 20 registers (`route_groups`, flow of commit fecd5af) every item of every check passes (core_clk 173.2 to 200.6 ps, skew 27.4 ps at SS, setup +17.1 ps, hold +6.2 ps), and its whole `signoff` run gives SIGNOFF PASS (27 checks), core_clk reads 177.3 to 199.2 ps with 21.9 ps of skew at SS and 17.1 ps at FF, setup +19.1 ps and hold +4.7 ps on the extracted parasitics, and the router leaves no violation (`runs/rob_port/route_gates.rst`). The top was rebuilt to global routing with a new trunk (`runs/lubina_rob/trunk_rebuild.rst`): routed alone on M6 and M7, the trunk brings the eight partition pins within 1.1 ps of each other at 381.6 to 382.7 ps at SS on the global routes, but the top's own leaves are not yet balanced on those routes (502.8 to 727.4 ps), and it has not been routed in detail since the second pass. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of this commit (11 runs at each level, `signoff --only bench` on both levels).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route on that database is running. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -21,7 +21,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
 | Partition utilization | 58% | 59.4% placed at the freeze's outline; 65.2% routed (taps, gate copies, tree and repair buffers) | run `route_groups` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.1 ps routed, extracted; SIGNOFF PASS | run `route_groups` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.1 ps routed, extracted; SIGNOFF PASS (28 checks on the rebuild of the flow of f1f10b9) | run `route_groups` |
 | Partition hold, FF | 0 at sign-off | +6.2 ps; SIGNOFF PASS | run `route_groups` |
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_groups` |
 | Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 190.2 ps, skew 17.2 and 23.3 ps at SS | final stage of `route_groups` |
@@ -29,10 +29,10 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -378.7 ps (TNS -204,895.6 ps), hold -121.8 ps at FF, no repair after routing in the chain (open); a repair probe on the extracted routes reached hold +5.0 ps and setup -194.4 ps (24 endpoints), not yet routed back | run `route_rebuild`, final stage; `eco_probe` |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics; 573.2 to 675.7 ps on the tree stage's estimate (open, missed by the attempts listed under Open) | `checks/clock_tree.py` on `route_rebuild`; run `cts_rebuild` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics (`route_rebuild`); every sink 541.7 to 635.2 ps at SS on the global routes with the new tree (open) | `checks/clock_tree.py` on `route_rebuild`; run `global_route_local_roots` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
-| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes (not yet extracted) | run `global_route_trunk` |
-| Top global routing | no overflow | 0 overflow, 2,264,028 um | run `global_route_rebuild` |
+| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 423.5 to 452.0 ps at SS (28.5 ps apart) and 294.9 to 315.3 ps at FF after the balance delays the taps to the top's registers (`global_route_local_roots`, not yet extracted) | runs `global_route_trunk`, `global_route_local_roots` |
+| Top global routing | no overflow | 0 overflow, 2,291,209 um | run `global_route_local_roots` |
 | Top detailed routing and GDS | clean | the router's own end: 2 violations left (M2 spacing at `u_port5`'s edge); GDS written (open) | run `route_rebuild` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
@@ -43,6 +43,11 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 ## What is closed and what is open
 
 Closed:
+- Hand-off views by make (`make handoff`): for each level the GDS, abstract, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF, stand-alone SDC per mode written by the timer and checked by `checks/handoff_sdc.py` (six cases), the exception register and a generated manifest. Tried on the partition and, as a trial, on an earlier top database; not yet written from a final top.
+- Final reports by make (`make reports`): timing summary and worst paths per level, mode and corner, power and IR drop, and the flat clock tree report, each failing on a missing section or parasitics; the partition's are in `runs/rob_port/final_reports.rst`. Its IR figure rests on a set activity and reads 2.99% at 48.8 mW, seven times the workload's power that `signoff` reads (0.32% at 6.8 mW); the difference in power was not traced.
+- One run table for both levels (`runs/runs.rst`).
+- The receive clock offset run (test=ppm) states its four cases per port and counts slips: none lost or reordered, one slip each way on every port in every case; a lost flit (`+lose_flit`) fails it.
+- The top's constraints time the partitions' `tx_data[209:208]` again: they carry the link session from registers, and the case analysis that held the whole control field at 0 came from before the session field.
 - The specification, the interface, the review table (three reviews of the plan, one of the revised core_clk budget, one of the link session field) and the integration notes in `doc/`.
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
 - The RTL of both levels and the self-checking testbench: all 11 runs pass at both levels (`signoff --only bench`), including test=session, which fails on the RTL before the session field; coverage and the top's mutants reached their bars on the RTL of the freeze and run in CI.
@@ -58,7 +63,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Top routing: the second pass's router ran to its own end and left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), so the top's GDS is not yet clean. Their cause was vias dropped within 27 nm of the partition's edge beside its M4 pins; the floorplan now rings each partition with a routing blockage on M1 to M3, not yet proven by a detailed route.
-- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree now meets its share alone (`route_leaves`), and the trunk routed alone on M6 and M7 puts the eight partition pins at 381.6 to 382.7 ps on the global routes (`global_route_trunk`); the top's leaves are not yet balanced on the routes (502.8 to 727.4 ps), since the tree stage's estimate put delay buffers on branches that the routes make slow. The global routing stage's own timing of those leaves was wrong because reading the trunk's segments back replaces every other net's routes in that session; reading all nets' segments back restores them (`runs/lubina_rob/trunk_segments.rst`, probes on the flow of commit 3cb6c5a), and that change to the stage is next.
+- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree meets its share alone (`route_leaves`, `route_groups`), global routing reads every net's routes back with the trunk's (`runs/lubina_rob/trunk_segments.rst`), and the top's registers now hang on local roots beside the trunk's taps with the core gates split (`runs/lubina_rob/local_roots.rst`): every sink 541.7 to 635.2 ps at SS on the global routes, 35 ps over the budget, and the partition pins 28.5 ps apart after the balance. Setup at SS pays the 5% derates on clock paths that part at the trunk's root (-225.1 ps on a path with 126 ps of launch-to-capture difference).
 - Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
 - `scan_out[4N+3]` in func passes at placement against half the receive period but misses by 4.1 to 60.3 ps flat on the second pass's parasitics (`scan_out[4N+2]` passes there; the first pass missed both by 41.3 to 124.2 ps).
 - The top's whole `signoff` run on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`) ends in SIGNOFF FAIL: 19 checks pass (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals); LVS, DRC (505 windows), rtl and crossings fail only on their first-pass pending rows, now removed, since the RTL fixes of the freeze and the full route cleared them; routing fails on the router's two leftovers; levels fails because no sign-off run of the partition had yet judged its rebuilt GDS (the partition's run has since passed on it); size (64,773 cells), electrical (1,892 pins over the slew limit at SS, worst the partitions' `scan_mode` pins at 3.79 ns, since nets held by case analysis get no buffer), slack (setup -378.7 ps, hold -131.7 ps at FF, shift hold -137.8 ps) and clocks (port skew 62.6 ps against 62.5, 32 clock pins over the slew limit at TT) stand open under their pending rows. A first start of the run was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone.
