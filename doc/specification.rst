@@ -825,10 +825,11 @@ Clocking
 ``core_clk`` enters at the middle of the top's north edge and passes
 ``u_core_clock_mux``. One trunk runs down to the band above the partition row
 and along it as a balanced binary tree, with a tap at each partition's
-``core_clk`` pin, so that the eight taps arrive together by construction. The
-top's own leaves (band logic, fabric field and macro clock pins) hang on a
-second root beside the mux and are balanced to the arrival at the partitions'
-registers.
+``core_clk`` pin, so that the eight taps arrive together by construction.
+Beside each tap a local root, a twin of the tap on the same net, drives the
+top's own leaves nearest it along the band (band logic, fabric field and macro
+clock pins). The top's registers then share the trunk with the partitions'
+registers, and both move together from corner to corner.
 
 .. list-table:: ``core_clk`` budget
    :header-rows: 1
@@ -858,11 +859,14 @@ width of an even multiple of the minimum on these layers (M6.W.3). The global
 router has one layer range for every clock net that drives no register, which
 the register trees' upper nets share, so the trunk is routed alone in a stage
 of its own (``trunk_route``) and the global routing stage reads those routes
-back after routing the rest. The top's register trees have a buffer every
-100 um at most and clusters of 15 sinks within 10 um. One balance at the tree
-stage, on its estimate, and one at global routing, on the routes, bring every
-sink into a window that ends at the latest, with delay buffers ahead of the
-highest clock cell whose whole subtree is early.
+back after routing the rest. The top's core clock gates are split as the
+partition's are (below), and the top's register trees below each local root
+have a buffer every 100 um at most and clusters of 15 sinks within 10 um. One
+balance at the tree stage, on its estimate, and one at global routing, on the
+routes, bring every sink into a window that ends at the latest, with delay
+buffers ahead of the highest clock cell whose whole subtree is early. The
+global routing stage takes the tree stage's delay buffers out before its own
+balance.
 
 Inside the partition every core clock gate is split into copies that each
 drive one group of at most 20 registers within 30 um, with no buffer below the
