@@ -57,3 +57,5 @@ lubina_rob,global_route_trunk,,global_route,,,,0,,94000,,,lubina_rob/trunk_rebui
 lubina_rob,place_session_bits,40e735f,place,-10.0,-141.5,6.5,,,81455,118248.5,49.2,lubina_rob/local_roots.rst,"partition views of route_groups rebuilt on an empty build folder; tx_data[209:208] of each partition timed (link session bits), the rest of the control field still held at 0"
 lubina_rob,cts_local_roots,40e735f,cts,-110.6,-1501.4,-28.6,,,86889,119133.6,49.6,lubina_rob/local_roots.rst,"trunk first with a local root beside each partition tap for the top's sinks; core gates split to 20 registers within 30 um (971 gates); every sink 583.8 to 676.3 ps at SS on the stage's estimate"
 lubina_rob,global_route_local_roots,40e735f,global_route,-225.1,-16703.5,-24.9,0,,88327,119238.4,49.6,lubina_rob/local_roots.rst,"every net's routes read back with the trunk's; tree stage's delay buffers taken out and the leaves balanced on the routes: every sink 541.7 to 635.2 ps at SS, partition pins 423.5 to 452.0 ps; 2,291,209 um"
+lubina_rob,route_local_roots,40e735f,route,,,,,0,,,,lubina_rob/local_roots.rst,"global_route_local_roots routed in detail: 0 violations after 8 rounds (12 threads, 69 min, 32 GB); 2,075,509 um, 1,118,159 vias"
+lubina_rob,global_route_clusters_probe,40e735f,global_route,-145.3,-17012.6,-32.7,,,,,,lubina_rob/local_roots.rst,"probe outside the chain: the partition's clustering below the local roots (30 sinks within 15 um, gates as macros of 10); every sink 526.7 to 619.6 ps at SS after the balance"

@@ -94,6 +94,57 @@ to ``u_fabric.ring[1035]_reg`` through ten wire repeaters. Its launch clock arri
 the two registers hang on different local roots and their clock paths part at the trunk's
 root, so the 5% derates act on almost the whole tree.
 
+Detailed routing
+----------------
+
+``route_local_roots`` routed ``global_route_local_roots`` in detail at twelve threads in 69
+minutes and 32 GB, and ended with no violation, so the two M2 spacing leftovers at
+``u_port5``'s edge of the second pass (``route_rebuild``) are gone with the M1 to M3 blockage
+ring that the floorplan puts round each partition::
+
+    [INFO DRT-0199]   Number of violations = 31515.   (0th optimization iteration)
+    [INFO DRT-0199]   Number of violations = 47.      (3rd)
+    [INFO DRT-0199]   Number of violations = 7.       (6th, guides tiles)
+    [INFO DRT-0199]   Number of violations = 0.       (7th, stubborn tiles)
+    route: 0 violations left
+
+The routed wire is 2,075,509 um with 1,118,159 vias.
+
+Probe: the partition's clustering below the local roots
+-------------------------------------------------------
+
+A probe outside the chain ran the tree stage with the partition's clustering below the local
+roots (``-sink_clustering_size 30 -sink_clustering_max_diameter 15 -macro_clustering_size 10
+-macro_clustering_max_diameter 15 -sink_clustering_buffer BUFx12f_ASAP7_75t_SL``, against 15
+sinks within 10 um), on a copy of ``place_session_bits`` and the chain's own scripts for the
+stages after it (``cts_clusters_probe`` and ``global_route_clusters_probe``). The probe's tree
+script is not in the repository.
+
+.. list-table:: core_clk at SS on the global routes, ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``global_route_local_roots``
+     - ``global_route_clusters_probe``
+   * - Every sink, before the balance
+     - 377.9 to 631.4
+     - 377.8 to 623.8
+   * - Every sink, after the balance
+     - 541.7 to 635.2
+     - 526.7 to 619.6
+   * - Setup WNS, TNS at SS
+     - -225.1, -16,703.5
+     - -145.3, -17,012.6
+   * - Hold WNS at FF
+     - -24.9
+     - -32.7
+
+The probe's latest sink is 15.6 ps earlier and its window 93.0 ps wide. At the tree stage the
+balance pushed its latest sink from 624.0 to 657.6 ps on the estimate over four passes,
+although a pass should only add delay below the window's end: the legalization and the new
+buffers' loads move sinks after the plan is made.
+
 Open
 ----
 

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route on that database is running. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route on that database ends with 0 violations (`route_local_roots`), and a probe with the partition's clustering below the local roots reads every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -33,7 +33,7 @@ The picture shows one `rob_port` partition after detailed routing (run `route_th
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 423.5 to 452.0 ps at SS (28.5 ps apart) and 294.9 to 315.3 ps at FF after the balance delays the taps to the top's registers (`global_route_local_roots`, not yet extracted) | runs `global_route_trunk`, `global_route_local_roots` |
 | Top global routing | no overflow | 0 overflow, 2,291,209 um | run `global_route_local_roots` |
-| Top detailed routing and GDS | clean | the router's own end: 2 violations left (M2 spacing at `u_port5`'s edge); GDS written (open) | run `route_rebuild` |
+| Top detailed routing and GDS | clean | 0 router violations after 8 rounds (69 min at 12 threads); sign-off's routing, DRC and LVS not yet run on it, GDS not yet written (open); `route_rebuild` left 2 | run `route_local_roots` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated, 44,000 planned | 41,557 routed | run `route_groups` |
@@ -62,7 +62,7 @@ Closed:
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The one change since is the link session field in the partition (review findings V5 and S1 to S5).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top routing: the second pass's router ran to its own end and left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), so the top's GDS is not yet clean. Their cause was vias dropped within 27 nm of the partition's edge beside its M4 pins; the floorplan now rings each partition with a routing blockage on M1 to M3, not yet proven by a detailed route.
+- Top routing: the second pass's router left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), caused by vias dropped within 27 nm of the partition's edge beside its M4 pins. With the floorplan's routing blockage ring on M1 to M3 round each partition, the router ends with 0 violations (`route_local_roots`, `runs/lubina_rob/local_roots.rst`). Sign-off's routing, DRC, LVS and antenna checks have not yet run on that database, so the item stays open until they pass.
 - Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree meets its share alone (`route_leaves`, `route_groups`), global routing reads every net's routes back with the trunk's (`runs/lubina_rob/trunk_segments.rst`), and the top's registers now hang on local roots beside the trunk's taps with the core gates split (`runs/lubina_rob/local_roots.rst`): every sink 541.7 to 635.2 ps at SS on the global routes, 35 ps over the budget, and the partition pins 28.5 ps apart after the balance. Setup at SS pays the 5% derates on clock paths that part at the trunk's root (-225.1 ps on a path with 126 ps of launch-to-capture difference).
 - Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
 - `scan_out[4N+3]` in func passes at placement against half the receive period but misses by 4.1 to 60.3 ps flat on the second pass's parasitics (`scan_out[4N+2]` passes there; the first pass missed both by 41.3 to 124.2 ps).
