@@ -2,9 +2,9 @@
 
 Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on the I/O die of a server processor. Each compute die sends posted writes, reads and completions over its own port. The proxy issues them out of order to unordered fabric homes and retires the results in PCIe order, so that nothing takes effect ahead of an older posted write in its stream. The block is built in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as one top level, `lubina_rob`, holding eight copies of the hardened partition `rob_port` and twelve SRAMs (48 entries per port).
 
-![rob_port after routing](runs/rob_port/route_layout.png)
+![lubina_rob after detailed routing](runs/lubina_rob/route_local_roots_layout.png)
 
-The picture shows one `rob_port` partition after detailed routing (run `route_third`). The top after placement (run `place_tree_views_2`) is in `runs/lubina_rob/place_layout.png`, after its first routing pass in `runs/lubina_rob/route_layout.png`, and after the second pass's full route (run `route_rebuild`, drawn from its routed database by `flow/lubina_rob/picture.tcl`) in `runs/lubina_rob/route_rebuild_layout.png`.
+The picture shows the top after detailed routing (run `route_local_roots`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
 **Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route on that database ends with 0 violations (`route_local_roots`), and a probe with the partition's clustering below the local roots reads every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
