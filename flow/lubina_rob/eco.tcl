@@ -90,6 +90,18 @@ dict for {name net} $nets {
 puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# With the other nets' wires kept, the detailed router's first round on the top stood at
+# 2,237,965 violations at 30% and 41 GB, so every wire is routed again from the guides,
+# which the incremental pass left unchanged for the nets that kept their places.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets taken out, to be routed again from their guides"
+
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set file [open $reports/eco_drc.rpt]
 set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]

@@ -110,6 +110,29 @@ ring that the floorplan puts round each partition::
 
 The routed wire is 2,075,509 um with 1,118,159 vias.
 
+ECO stage
+---------
+
+The ECO stage (``flow/lubina_rob/eco.tcl``) extracts the routed database, reads every net's
+global routes back, repairs slew, hold and setup at SS and FF inside an incremental pass of
+the global router, legalizes only the new and resized cells and routes the changed nets again.
+On ``route_local_roots`` it read::
+
+    eco_input: setup_wns_ss_ps -243.7
+    eco_input: setup_tns_ss_ps -24719.9
+    eco_input: hold_wns_ff_ps -23.5
+    [INFO RSZ-0034] Found 1089 slew violations.
+    [INFO RSZ-0038] Inserted 1007 buffers in 994 nets.
+    [INFO RSZ-0032] Inserted 176 hold buffers.          (hold +5.0 ps)
+        final |  0 | 125 | 1 | 0 | 5 | +0.0% | -93.139 | -1936.0 | -610.1 | 15 | scan_out[3]
+    eco: 1806 cells new, resized or moved, 3793 nets to route again
+
+With every other net's wires kept, the detailed router's first round stood at 2,237,965
+violations at 30% of the die and 41 GB, and the run was stopped. The stage now takes every
+signal wire out after the incremental pass and routes the whole top again from the guides,
+which the pass left as they were for the nets that kept their places. Why the kept wires gave
+the router so many violations was not found.
+
 Probe: the partition's clustering below the local roots
 -------------------------------------------------------
 
