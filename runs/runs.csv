@@ -59,3 +59,5 @@ lubina_rob,cts_local_roots,40e735f,cts,-110.6,-1501.4,-28.6,,,86889,119133.6,49.
 lubina_rob,global_route_local_roots,40e735f,global_route,-225.1,-16703.5,-24.9,0,,88327,119238.4,49.6,lubina_rob/local_roots.rst,"every net's routes read back with the trunk's; tree stage's delay buffers taken out and the leaves balanced on the routes: every sink 541.7 to 635.2 ps at SS, partition pins 423.5 to 452.0 ps; 2,291,209 um"
 lubina_rob,route_local_roots,40e735f,route,,,,,0,,,,lubina_rob/local_roots.rst,"global_route_local_roots routed in detail: 0 violations after 8 rounds (12 threads, 69 min, 32 GB); 2,075,509 um, 1,118,159 vias"
 lubina_rob,global_route_clusters_probe,40e735f,global_route,-145.3,-17012.6,-32.7,,,,,,lubina_rob/local_roots.rst,"probe outside the chain: the partition's clustering below the local roots (30 sinks within 15 um, gates as macros of 10); every sink 526.7 to 619.6 ps at SS after the balance"
+lubina_rob,eco_local_roots,40e735f,eco,,,,,0,,,,lubina_rob/local_roots.rst,"repair on the extracted routes (1,007 slew buffers, 176 hold buffers, 125 resized), every signal wire routed again from the guides: 0 violations (75 min, 39 GB peak)"
+lubina_rob,final_local_roots,40e735f,final,-146.0,-6271.1,-26.1,,0,89511,119339.3,49.7,lubina_rob/local_roots.rst,"extracted; core_clk registers up to 614.2 ps at SS (456.6 at FF); 176 pins over the slew limit at SS; GDS written; no sign-off run yet"

@@ -133,6 +133,59 @@ signal wire out after the incremental pass and routes the whole top again from t
 which the pass left as they were for the nets that kept their places. Why the kept wires gave
 the router so many violations was not found.
 
+The second run (``eco_local_roots``) made the same repairs, took the wires of 92,413 nets
+out after the incremental pass and routed the top again in 75 minutes at twelve threads and
+39 GB at its peak. The router ended with no violation::
+
+    [INFO DRT-0199]   Number of violations = 34546.   (0th optimization iteration)
+    [INFO DRT-0199]   Number of violations = 3692.    (1st)
+    [INFO DRT-0199]   Number of violations = 0.       (last)
+    eco: 0 violations left
+
+The final stage (``final_local_roots``: fill, extraction, SS and FF loaded together) and the
+GDS followed::
+
+    final: setup_wns_ss_ps -146.0
+    final: setup_tns_ss_ps -6271.1
+    final: hold_wns_ff_ps -26.1
+    final: core_clk ss registers 14856 insertion 425.2 to 614.2 mean 571.0 skew 189.0
+    final: core_clk ff registers 14856 insertion 300.2 to 456.6 mean 409.5 skew 156.4
+
+The clock figures count the eight partition pins among the registers, so their lower ends are
+the pins, not registers. The worst setup path at SS is again an arbiter-to-fabric-ring path
+(``u_arbiter.pairs[0].merge_ready[0]_reg`` to ``u_fabric.ring[582]_reg``), the worst hold
+path at FF a store word register to a memory's write data (-26.1 ps), and ``scan_out[2]``
+misses setup on its receive clock by 79.3 ps. The final stage's slew report lists 176 pins
+over their limit at SS, worst ``hold19298/Y`` at 704.3 ps against 320 ps, with fanout trees
+behind the memories' write data among them. The routes changed in the full reroute, so the
+repair's estimate (hold +5.0 ps, setup -93.1 ps) did not hold on the extracted parasitics.
+
+.. list-table:: Top after routing, extracted parasitics, final stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``route_rebuild`` (second pass)
+     - ``final_local_roots``
+   * - Setup WNS at SS, ps
+     - -378.7
+     - -146.0
+   * - Setup TNS at SS, ps
+     - -204,895.6
+     - -6,271.1
+   * - Hold WNS at FF, ps
+     - -121.8
+     - -26.1
+   * - Latest core_clk register at SS, ps
+     - 822.7 (flat)
+     - 614.2 (stage report)
+   * - Router violations
+     - 2
+     - 0
+
+Neither the flat clock tree check, the sign-off run nor the hand-off views have been run on
+this database yet.
+
 Probe: the partition's clustering below the local roots
 -------------------------------------------------------
 
