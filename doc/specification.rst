@@ -861,7 +861,7 @@ the register trees' upper nets share, so the trunk is routed alone in a stage
 of its own (``trunk_route``) and the global routing stage reads those routes
 back after routing the rest. The top's core clock gates are split as the
 partition's are (below), and the top's register trees below each local root
-have a buffer every 100 um at most and clusters of 15 sinks within 10 um. One
+have a buffer every 100 um at most and clusters of 30 sinks within 15 um. One
 balance at the tree stage, on its estimate, and one at global routing, on the
 routes, bring every sink into a window that ends at the latest, with delay
 buffers ahead of the highest clock cell whose whole subtree is early. The

@@ -312,8 +312,13 @@ foreach iterm [$apb_root getITerms] {
 }
 puts "cts: trees under [join [lmap net $tree_roots {$net getName}] {, }]"
 set_wire_rc -clock -layer $clock_wire_layer
+# The partition's clustering, 30 sinks within 15 um with the gate copies clustered as macros,
+# put every sink 15.6 ps earlier on the global routes than 15 within 10 um, and setup 80 ps
+# better (global_route_clusters_probe).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size 10 -macro_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer $clock_root_buffer \
   {*}$clock_tree_options -repair_clock_nets -clk_nets [join [lmap net $tree_roots {$net getName}] " "]
 detailed_placement
 

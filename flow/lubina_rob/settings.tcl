@@ -84,8 +84,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx3_ASAP7_75t_SL
 set clock_mux_vt SL
-set clock_cluster_size 15
-set clock_cluster_diameter 10
+set clock_cluster_size 30
+set clock_cluster_diameter 15
 set clock_tree_options {-distance_between_buffers 100}
 set clock_wire_layer M5
 set clock_root_split_buffer BUFx16f_ASAP7_75t_SL

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_local_roots`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route ends with 0 violations (`route_local_roots`), and the ECO stage now in the chain repairs on the extracted routes and routes the top again from the guides, again with 0 violations; its final stage reads setup -146.0 ps at SS, hold -26.1 ps at FF and the latest core_clk register at 614.2 ps at SS (`final_local_roots`, flow of commit c378bd8, GDS written, no sign-off run yet). A probe with the partition's clustering below the local roots reads every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route ends with 0 violations (`route_local_roots`), and the ECO stage now in the chain repairs on the extracted routes and routes the top again from the guides, again with 0 violations; its final stage reads setup -146.0 ps at SS, hold -26.1 ps at FF and the latest core_clk register at 614.2 ps at SS (`final_local_roots`, flow of commit c378bd8, GDS written, no sign-off run yet). A probe with the partition's clustering below the local roots read every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing; the tree stage takes that clustering from the commit after 2f30427 on, and the top has not been rebuilt with it, so the figures above come from the flow of c378bd8. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
