@@ -183,8 +183,17 @@ repair's estimate (hold +5.0 ps, setup -93.1 ps) did not hold on the extracted p
      - 2
      - 0
 
-Neither the flat clock tree check, the sign-off run nor the hand-off views have been run on
-this database yet.
+The flat clock tree check (``checks/clock_tree.py --level lubina_rob --final`` on both final
+netlists and parasitics, run by hand since the chain's stamps had moved on) reads::
+
+    FAIL  ss core_clk: 92946 sinks, insertion 614.2 ps (at most 600), skew 90.9 ps (at most 100),
+          earliest u_retire.u_read_select.select_row[0]_reg/CLK, latest u_xbar.ret_data[518]_reg/CLK
+    pass  ff core_clk: 92946 sinks, insertion 456.6 ps (at most 600), skew 96.4 ps (at most 100)
+    clock_tree lubina_rob: FAIL (1 items)
+
+Against 822.7 ps and 278.6 ps at SS in the second pass, the skew now passes at both corners
+and the insertion misses by 14.2 ps at SS. Every receive clock passes. The sign-off run and the
+hand-off views have not been run on this database yet.
 
 Probe: the partition's clustering below the local roots
 -------------------------------------------------------

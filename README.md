@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_local_roots`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route ends with 0 violations (`route_local_roots`), and the ECO stage now in the chain repairs on the extracted routes and routes the top again from the guides, again with 0 violations; its final stage reads setup -146.0 ps at SS, hold -26.1 ps at FF and the latest core_clk register at 614.2 ps at SS (`final_local_roots`, flow of commit c378bd8, GDS written, no sign-off run yet). A probe with the partition's clustering below the local roots read every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing; the tree stage takes that clustering from the commit after 2f30427 on, and the top has not been rebuilt with it, so the figures above come from the flow of c378bd8. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route ends with 0 violations (`route_local_roots`), and the ECO stage now in the chain repairs on the extracted routes and routes the top again from the guides, again with 0 violations; its final stage reads setup -146.0 ps at SS, hold -26.1 ps at FF and the latest core_clk register at 614.2 ps at SS (`final_local_roots`, flow of commit c378bd8, GDS written, no sign-off run yet); flat, core_clk reads 614.2 ps of insertion and 90.9 ps of skew at SS and 456.6 and 96.4 ps at FF. A probe with the partition's clustering below the local roots read every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing; the tree stage takes that clustering from the commit after 2f30427 on, and the top has not been rebuilt with it, so the figures above come from the flow of c378bd8. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -29,7 +29,7 @@ The picture shows the top after detailed routing (run `route_local_roots`, drawn
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -146.0 ps (TNS -6,271.1 ps), hold -26.1 ps at FF after the ECO stage and a full reroute; 176 pins over the slew limit at SS (open); `route_rebuild` read -378.7 ps and -121.8 ps | run `final_local_roots`, final stage |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 822.7 ps and 278.6 ps at SS, 617.5 ps and 277.6 ps at FF, flat on the extracted parasitics (`route_rebuild`); every sink 541.7 to 635.2 ps at SS on the global routes with the new tree (open) | `checks/clock_tree.py` on `route_rebuild`; run `global_route_local_roots` |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 614.2 ps and 90.9 ps at SS, 456.6 ps and 96.4 ps at FF, flat on the extracted parasitics: skew passes, insertion misses by 14.2 ps at SS (open); `route_rebuild` read 822.7 and 278.6 ps | `checks/clock_tree.py` on `final_local_roots` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 423.5 to 452.0 ps at SS (28.5 ps apart) and 294.9 to 315.3 ps at FF after the balance delays the taps to the top's registers (`global_route_local_roots`, not yet extracted) | runs `global_route_trunk`, `global_route_local_roots` |
 | Top global routing | no overflow | 0 overflow, 2,291,209 um | run `global_route_local_roots` |
