@@ -63,7 +63,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Top routing: the second pass's router left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), caused by vias dropped within 27 nm of the partition's edge beside its M4 pins. With the floorplan's routing blockage ring on M1 to M3 round each partition, the router ends with 0 violations (`route_local_roots`, `runs/lubina_rob/local_roots.rst`). Sign-off's routing, DRC, LVS and antenna checks have not yet run on that database, so the item stays open until they pass.
-- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree meets its share alone (`route_leaves`, `route_groups`), global routing reads every net's routes back with the trunk's (`runs/lubina_rob/trunk_segments.rst`), and the top's registers now hang on local roots beside the trunk's taps with the core gates split (`runs/lubina_rob/local_roots.rst`): every sink 541.7 to 635.2 ps at SS on the global routes, 35 ps over the budget, and the partition pins 28.5 ps apart after the balance. Setup at SS pays the 5% derates on clock paths that part at the trunk's root (-225.1 ps on a path with 126 ps of launch-to-capture difference).
+- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree meets its share alone (`route_leaves`, `route_groups`), global routing reads every net's routes back with the trunk's (`runs/lubina_rob/trunk_segments.rst`), and the top's registers now hang on local roots beside the trunk's taps with the core gates split (`runs/lubina_rob/local_roots.rst`): every sink 541.7 to 635.2 ps at SS on the global routes and, after the ECO stage, 614.2 ps of insertion with 90.9 ps of skew flat at SS (`final_local_roots`), 14.2 ps over the budget, with the partition pins 28.5 ps apart after the balance. Setup at SS pays the 5% derates on clock paths that part at the trunk's root (-225.1 ps on a path with 126 ps of launch-to-capture difference).
 - Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
 - `scan_out[4N+3]` in func passes at placement against half the receive period but misses by 4.1 to 60.3 ps flat on the second pass's parasitics (`scan_out[4N+2]` passes there; the first pass missed both by 41.3 to 124.2 ps).
 - The top's whole `signoff` run on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`) ends in SIGNOFF FAIL: 19 checks pass (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals); LVS, DRC (505 windows), rtl and crossings fail only on their first-pass pending rows, now removed, since the RTL fixes of the freeze and the full route cleared them; routing fails on the router's two leftovers; levels fails because no sign-off run of the partition had yet judged its rebuilt GDS (the partition's run has since passed on it); size (64,773 cells), electrical (1,892 pins over the slew limit at SS, worst the partitions' `scan_mode` pins at 3.79 ns, since nets held by case analysis get no buffer), slack (setup -378.7 ps, hold -131.7 ps at FF, shift hold -137.8 ps) and clocks (port skew 62.6 ps against 62.5, 32 clock pins over the slew limit at TT) stand open under their pending rows. A first start of the run was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone.
