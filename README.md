@@ -25,7 +25,7 @@ The picture shows the top after detailed routing (run `route_local_roots`, drawn
 | Partition hold, FF | 0 at sign-off | +6.2 ps; SIGNOFF PASS | run `route_groups` |
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_groups` |
 | Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 190.2 ps, skew 17.2 and 23.3 ps at SS | final stage of `route_groups` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | 152.0 ps worst bit, 15.3 ps spread over all 32 buses of the eight instances, flat | `checks/gray_bus_report.py` on `route_rebuild` (the same on `route_first_pass`) |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | 188.2 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics (`runs/lubina_rob/gray_bus_report.txt`; the report's RST form for `runs/` is open) | `checks/gray_bus_report.py` on `final_local_roots` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -146.0 ps (TNS -6,271.1 ps), hold -26.1 ps at FF after the ECO stage and a full reroute; 176 pins over the slew limit at SS (open); `route_rebuild` read -378.7 ps and -121.8 ps | run `final_local_roots`, final stage |
