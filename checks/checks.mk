@@ -51,8 +51,13 @@ check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port: $(
 check-clock-tree:
 	$(CHECK_PYTHON) checks/clock_tree.py --level lubina_rob $(CHECK_FLAT)
 
+# The report is also written as runs/gray_bus_report.rst, naming the commit and CHECK_RUN, the
+# run that built the netlists read.
+CHECK_RUN ?= the build folder's latest stages
+CHECK_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 check-gray-bus:
-	$(CHECK_PYTHON) checks/gray_bus_report.py --level lubina_rob $(CHECK_FLAT)
+	$(CHECK_PYTHON) checks/gray_bus_report.py --level lubina_rob $(CHECK_FLAT) --rst runs/gray_bus_report.rst \
+	  --source "$(CHECK_RUN), checkout at commit $(CHECK_COMMIT)"
 
 check-flat-timing:
 	$(CHECK_PYTHON) checks/flat_timing.py --level lubina_rob $(CHECK_FLAT)

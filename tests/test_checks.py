@@ -128,6 +128,37 @@ def test_timing_slow(script, words):
     failed(timing(script, "timing_slow.v"), *words)
 
 
+# the Gray report's document carries the table and the verdict, and a failing run says FAIL in it
+
+def test_gray_document(tmp_path):
+    document = tmp_path / "good.rst"
+    passed(check("gray_bus_report.py", "--level", "rob_port", "--port-netlist", CASES / "timing_good.v",
+                 "--constraints", CASES / "constraints", "--work", WORK / "gray_document_good",
+                 "--rst", document, "--source", "case timing_good"))
+    text = document.read_text()
+    assert "Verdict: PASS." in text and "Read: case timing_good." in text
+    assert text.count("     - pass") == 8 and "FAIL" not in text
+
+
+def test_gray_document_slow(tmp_path):
+    document = tmp_path / "slow.rst"
+    failed(check("gray_bus_report.py", "--level", "rob_port", "--port-netlist", CASES / "timing_slow.v",
+                 "--constraints", CASES / "constraints", "--work", WORK / "gray_document_slow",
+                 "--rst", document), "FAIL  ss u_buffer_a.write_gray")
+    text = document.read_text()
+    assert "Verdict: FAIL" in text and "- ss u_buffer_a.write_gray" in text and "     - FAIL" in text
+
+
+def test_gray_document_crash(tmp_path):
+    document = tmp_path / "crash.rst"
+    document.write_text("Verdict: PASS.\n")
+    code, output = check("gray_bus_report.py", "--level", "rob_port", "--port-netlist", tmp_path / "missing.v",
+                         "--constraints", CASES / "constraints", "--work", WORK / "gray_document_crash",
+                         "--rst", document)
+    assert code == 1 and "FAIL" in output, output
+    assert "did not finish: FAIL" in document.read_text()
+
+
 # endpoints that only a set_max_delay bounds, a missing budget and a clock gate tied on
 
 def ports(netlist, constraints):

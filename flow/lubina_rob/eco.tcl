@@ -13,6 +13,23 @@ set_flow_dont_use
 # routing stage wrote them all.
 read_global_route_segments $build/global_route.segments
 
+# A net that bears an instance's name (the trunk's repeaters and the fanout trees name both
+# alike) takes that instance's pins for its nodes when the parasitics are read back
+# (STA-1652). On route_local_roots that were 53 clock nets (the trunk, the local roots and taps,
+# the memories' clock nets) and 720 fanout-tree nets: a fabric-ring path read its launching
+# clock at 361.2 ps against 594.4 ps with the nets renamed, so hold at the memories was
+# repaired against a wrong clock, and the fanout trees stayed over the slew limit. Such nets are renamed as the final
+# stage renames them, after the routes are read by name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 # extracted parasitics of the routes, read before and after the constraints as in the final stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -28,7 +45,6 @@ foreach corner {ss ff} {
 report_stage eco_input
 
 # cells before the repair, by name, with their masters and places
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
