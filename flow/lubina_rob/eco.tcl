@@ -63,6 +63,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
 
+# A hold buffer can land on a long net: on final_local_roots hold19298 drove 30.1 fF at 704 ps
+# against 23.0 fF and 320 ps. Slew and capacitance are repaired once more, and hold after it.
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_dont_use [get_lib_cells $hold_cells]
+
 # Only new and resized cells move in legalization: the rest are locked around it.
 set changed {}
 foreach inst [$block getInsts] {
