@@ -75,7 +75,7 @@ Open (each stands in `signoff/pending` with its figure):
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common` (package and wrappers), `port` (the partition), `top`, `mem` (SRAM wrappers) |
-| `sim/macros/` | simulation models of the two kit memories |
+| `sim/macros/`, `sim/cells/` | simulation models of the two kit memories, and of the kit's clock gates for the netlist simulations |
 | `tb/`, `model/` | the testbench and the Python reference model; `model/murphi/` holds the protocol models |
 | `tests/` | unit tests of the reference model and of the project's own checks, with their inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode, the exception registers, the pin-order file |
