@@ -85,6 +85,13 @@ The column ``record`` names the record of each run that has one. The records are
      - ``place_trunk``, ``cts_trunk_ndr``, ``global_route_trunk``
    * - `Trunk routes read back at global routing <lubina_rob/trunk_segments.rst>`__
      - probes of the global routing stage of ``global_route_trunk``
+   * - `Top register trees on the trunk <lubina_rob/local_roots.rst>`__
+     - ``place_session_bits``, ``cts_local_roots``, ``global_route_local_roots``,
+       ``global_route_clusters_probe``, ``route_local_roots``, ``eco_local_roots``,
+       ``final_local_roots``
+   * - `Top ECO on misread parasitics <lubina_rob/eco_parasitics.rst>`__
+     - sign-off on ``final_local_roots``, ``cts_clusters``, ``global_route_clusters``,
+       ``route_clusters``, ``eco_clusters``, ``final_clusters``
 
 The runs ``route_rtl4``, ``place_rtl5``, ``cts_rtl5``, ``cts_second_pass`` and
 ``global_route_balance_second_pass`` have no record of their own.

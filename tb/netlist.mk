@@ -4,6 +4,8 @@ PPM_PORT_NETLIST ?= build/rob_port/final.v
 PPM_TOP_NETLIST ?= build/lubina_rob/final.v
 PPM_WORK ?= build/ppm_netlist
 PPM_SEED ?= 1
+# more plusargs for the run, such as +lose_flit to see the run fail
+PPM_ARGS ?=
 # Cell functions come from the kit's typical Liberty views of the regular threshold cells; the
 # low and super-low threshold cells have the same functions, so the netlists name those.
 PPM_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
@@ -48,7 +50,7 @@ ppm-netlist:
 
 # registers and memories start from random values, so that only the resets bring them up
 	/usr/bin/time -o $(PPM_WORK)/ppm.time -f "%e s %M kB" $(PPM_WORK)/obj/Vlubina_rob_tb +verilator+rand+reset+2 \
-	  +verilator+seed+$(PPM_SEED) +test=ppm +period_ns=1.25 > $(PPM_WORK)/ppm.log 2>&1 || true
+	  +verilator+seed+$(PPM_SEED) +test=ppm +period_ns=1.25 $(PPM_ARGS) > $(PPM_WORK)/ppm.log 2>&1 || true
 	grep '^ppm case' $(PPM_WORK)/ppm.log || true
 	@grep -qx 'BENCH PASS' $(PPM_WORK)/ppm.log && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '^%Error' $(PPM_WORK)/ppm.log \
 	  || { tail -20 $(PPM_WORK)/ppm.log; echo "ppm-netlist: the ppm run failed on the netlists"; exit 1; }

@@ -2,11 +2,11 @@
 
 Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on the I/O die of a server processor. Each compute die sends posted writes, reads and completions over its own port. The proxy issues them out of order to unordered fabric homes and retires the results in PCIe order, so that nothing takes effect ahead of an older posted write in its stream. The block is built in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as one top level, `lubina_rob`, holding eight copies of the hardened partition `rob_port` and twelve SRAMs (48 entries per port).
 
-![lubina_rob after detailed routing](runs/lubina_rob/route_local_roots_layout.png)
+![lubina_rob after detailed routing](runs/lubina_rob/route_clusters_layout.png)
 
-The picture shows the top after detailed routing (run `route_local_roots`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
+The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) was rebuilt on an empty build folder with the flow of commit f1f10b9 and reproduced its figures exactly; its whole `signoff` run on that database gives SIGNOFF PASS with 28 checks (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt on the partition's routed views to global routing with a new clock tree (`runs/lubina_rob/local_roots.rst`): the trunk is built first, the top's registers hang on local roots beside the partitions' taps, and global routing balances every core_clk sink on the routes, which brings every sink to 541.7 to 635.2 ps at SS (632.3 to 725.1 ps with the previous tree), with no overflow; setup reads -225.1 ps at SS and hold -24.9 ps at FF there, before any repair. Its detailed route ends with 0 violations (`route_local_roots`), and the ECO stage now in the chain repairs on the extracted routes and routes the top again from the guides, again with 0 violations; its final stage reads setup -146.0 ps at SS, hold -26.1 ps at FF and the latest core_clk register at 614.2 ps at SS (`final_local_roots`, flow of commit c378bd8, GDS written, no sign-off run yet); flat, core_clk reads 614.2 ps of insertion and 90.9 ps of skew at SS and 456.6 and 96.4 ps at FF. A probe with the partition's clustering below the local roots read every sink at 526.7 to 619.6 ps and setup -145.3 ps at global routing; the tree stage takes that clustering from the commit after 2f30427 on, and the top has not been rebuilt with it, so the figures above come from the flow of c378bd8. The top's routed figures below therefore still come from the second pass (`route_rebuild`, RTL of the freeze, flow of commit 0d68f8f, `runs/lubina_rob/second_pass.rst`), which is not clean: core_clk 822.7 ps of insertion and 278.6 ps of skew flat, setup -378.7 ps and hold -121.8 ps at FF, two router violations, SIGNOFF FAIL with every miss in `signoff/pending`. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) gives SIGNOFF PASS with 28 checks on its whole `signoff` run (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt from synthesis on the partition's routed views with the flow of commit 950e01e (runs `*_clusters`, `runs/lubina_rob/eco_parasitics.rst`): the trunk first, the top's registers on local roots beside the partitions' taps with the partition's clustering below them, the leaves balanced on the global routes (every sink 526.7 to 619.6 ps at SS, no overflow), a detailed route with 0 violations, and the ECO stage on the extracted routes with its reroute, again with 0 violations. The ECO stage now renames the nets that bear an instance's name before it extracts: before, 773 such nets (the trunk, the memories' clock nets, fanout trees) lost their parasitics on read-back, and the ECO of `final_local_roots` repaired against a clock that read 233 ps early. The final stage of `final_clusters` reads setup -122.6 ps at SS and hold -17.6 ps at FF with 118 pins over the slew limit (`final_local_roots`: -146.0 ps, -26.1 ps, 176 pins), and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. The largest remaining cause is clock skew between local roots after the routes: the worst setup path launches 128 ps after it captures, the worst hold path captures 100 ps after it launches. A partial `signoff` run on `final_local_roots` matched the final stage's figures (`runs/lubina_rob/eco_parasitics.rst`); the top's whole `signoff` run has not been repeated since the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, SIGNOFF FAIL with every miss in `signoff/pending`). The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -25,15 +25,15 @@ The picture shows the top after detailed routing (run `route_local_roots`, drawn
 | Partition hold, FF | 0 at sign-off | +6.2 ps; SIGNOFF PASS | run `route_groups` |
 | Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_groups` |
 | Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 190.2 ps, skew 17.2 and 23.3 ps at SS | final stage of `route_groups` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | 188.2 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics (`runs/lubina_rob/gray_bus_report.txt`; the report's RST form for `runs/` is open) | `checks/gray_bus_report.py` on `final_local_roots` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | 188.3 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics of both levels: PASS (`runs/gray_bus_report.rst`, written by `make check-gray-bus`) | `checks/gray_bus_report.py` on `final_clusters` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
-| Top setup and hold after the clock tree | 0 at sign-off | setup -146.0 ps (TNS -2,470.3 ps), hold -19.3 ps at FF on the stage's estimate (open) | run `cts_rebuild` |
-| Top timing on the routes' parasitics | 0 at sign-off | setup -146.0 ps (TNS -6,271.1 ps), hold -26.1 ps at FF after the ECO stage and a full reroute; 176 pins over the slew limit at SS (open); `route_rebuild` read -378.7 ps and -121.8 ps | run `final_local_roots`, final stage |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 614.2 ps and 90.9 ps at SS, 456.6 ps and 96.4 ps at FF, flat on the extracted parasitics: skew passes, insertion misses by 14.2 ps at SS (open); `route_rebuild` read 822.7 and 278.6 ps | `checks/clock_tree.py` on `final_local_roots` |
+| Top setup and hold after the clock tree | 0 at sign-off | setup -110.6 ps (TNS -4,281.6 ps), hold -27.5 ps at FF on the stage's estimate (open) | run `cts_clusters` |
+| Top timing on the routes' parasitics | 0 at sign-off | setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
-| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 423.5 to 452.0 ps at SS (28.5 ps apart) and 294.9 to 315.3 ps at FF after the balance delays the taps to the top's registers (`global_route_local_roots`, not yet extracted) | runs `global_route_trunk`, `global_route_local_roots` |
-| Top global routing | no overflow | 0 overflow, 2,291,209 um | run `global_route_local_roots` |
-| Top detailed routing and GDS | clean | 0 router violations after routing and after the ECO stage's reroute; GDS written; sign-off's routing, DRC and LVS not yet run on it (open); `route_rebuild` left 2 | runs `route_local_roots`, `eco_local_roots` |
+| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 403.2 to 429.6 ps at SS (26.4 ps apart, open) and 282.3 to 301.7 ps at FF (19.4 ps apart) after the balance delays the taps to the top's registers (`global_route_clusters`, not yet extracted) | runs `global_route_trunk`, `global_route_clusters` |
+| Top global routing | no overflow | 0 overflow, 2,276,406 um | run `global_route_clusters` |
+| Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); GDS written; sign-off's DRC and LVS not yet run on it (open); `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated, 44,000 planned | 41,557 routed | run `route_groups` |
@@ -62,13 +62,13 @@ Closed:
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The one change since is the link session field in the partition (review findings V5 and S1 to S5).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top routing: the second pass's router left 2 violations, M2 spacing at `u_port5`'s edge (`route_rebuild`), caused by vias dropped within 27 nm of the partition's edge beside its M4 pins. With the floorplan's routing blockage ring on M1 to M3 round each partition, the router ends with 0 violations (`route_local_roots`, `runs/lubina_rob/local_roots.rst`). Sign-off's routing, DRC, LVS and antenna checks have not yet run on that database, so the item stays open until they pass.
-- Top clock tree: flat on the extracted parasitics core_clk reads 822.7 ps of insertion and 278.6 ps of skew at SS, against 600 and 100 ps (`route_rebuild`; 815.0 and 276.0 ps in the first pass). The tree stage balances on an estimate with M5's resistance (every sink 573.2 to 675.7 ps); on the global routes the trunk's nets carry 1.48 times that wire, its hops are led by their wires, and the partitions' pins come 95 to 164 ps later at SS and 84 to 153 ps later at FF than estimated, 70 ps apart between the eight. The target has been missed by the tree stage's builds `cts_trunk`, `cts_balance`, `cts_rework`, `cts_rtl4`, `cts_tree_views`, `cts_second_pass` and `cts_rebuild`, by a balance on global-route parasitics, by clock nets on M6 and M7 (overflow) and by 35 um trunk hops (35 to 45 ps earlier, same spread). What limits it: the partition's own tree puts its registers 135 to 233 ps behind its pin, which leaves under 400 ps for a trunk across 500 um of the band, and the trunk's nets shared one layer range with the register trees' upper nets. The third attempt, on the revised budget, is under way: the partition's tree meets its share alone (`route_leaves`, `route_groups`), global routing reads every net's routes back with the trunk's (`runs/lubina_rob/trunk_segments.rst`), and the top's registers now hang on local roots beside the trunk's taps with the core gates split (`runs/lubina_rob/local_roots.rst`): every sink 541.7 to 635.2 ps at SS on the global routes and, after the ECO stage, 614.2 ps of insertion with 90.9 ps of skew flat at SS (`final_local_roots`), 14.2 ps over the budget, with the partition pins 28.5 ps apart after the balance. Setup at SS pays the 5% derates on clock paths that part at the trunk's root (-225.1 ps on a path with 126 ps of launch-to-capture difference).
-- Top timing on the extracted parasitics: setup -378.7 ps (TNS -204,895.6 ps) and hold -121.8 ps at FF in the final stage; flat, func hold -136.7 ps and shift hold -313.9 ps (`route_rebuild`). The chain has no repair after routing. A repair on the extracted routes (`eco_probe`, `flow/lubina_rob/eco.tcl`, outside the chain) took hold to +5.0 ps and setup to -194.4 ps with 24 endpoints left, the ports that feed a partition straight from a top input: there the partition's clock pin moves from 105 ps before to 128 ps after the top's registers between SS and FF, since the trunk does not scale with the cells, so no delay meets both setup and hold. Its way back to routed wires (a new global route of the whole design) left the detailed router a near-full reroute and was stopped.
-- `scan_out[4N+3]` in func passes at placement against half the receive period but misses by 4.1 to 60.3 ps flat on the second pass's parasitics (`scan_out[4N+2]` passes there; the first pass missed both by 41.3 to 124.2 ps).
-- The top's whole `signoff` run on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`) ends in SIGNOFF FAIL: 19 checks pass (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals); LVS, DRC (505 windows), rtl and crossings fail only on their first-pass pending rows, now removed, since the RTL fixes of the freeze and the full route cleared them; routing fails on the router's two leftovers; levels fails because no sign-off run of the partition had yet judged its rebuilt GDS (the partition's run has since passed on it); size (64,773 cells), electrical (1,892 pins over the slew limit at SS, worst the partitions' `scan_mode` pins at 3.79 ns, since nets held by case analysis get no buffer), slack (setup -378.7 ps, hold -131.7 ps at FF, shift hold -137.8 ps) and clocks (port skew 62.6 ps against 62.5, 32 clock pins over the slew limit at TT) stand open under their pending rows. A first start of the run was ended by the machine's memory (the operating system stopped the sign-off process while a repair probe's router held 39 GB) and it was started again alone.
-- The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan now sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still face away from its logic (`u_store.slices[1].u_bank_low` in the second pass).
+- Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the reroute moves the clock arrivals, which is where the remaining misses come from. Next: keep the clock nets' wires through the ECO's reroute and repair once more on the rerouted database.
+- Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
+- `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -79.7 ps in `final_clusters`' final stage. The partition's own path from its clock pin to the pin takes about 352 ps at SS, which leaves about 76 ps for the top's port buffer and the wire to the north edge, where the plan puts the scan pins.
+- Top sign-off: the partial run on `final_local_roots` (`runs/lubina_rob/eco_parasitics.rst`) passed placement, grid, parasitics and corners and failed electrical and slack as above; routing, LVS, DRC, clocks, constraints and levels were not reached. The whole run was last made on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`): SIGNOFF FAIL, with 19 checks passing (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals). Its routing leftovers (2 M2 spacing markers at `u_port5`'s edge) are gone from the router's own count since the floorplan's blockage ring (`route_local_roots`, `route_clusters`, `eco_clusters`: 0), but sign-off's routing, DRC and LVS have not yet judged a database with the ring. The levels check needs the top's run on the partition's signed-off GDS (the partition's run has passed on it).
+- The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
+- `make signoff` from a clean checkout has not been run, so neither level has a sign-off verdict from one make run, and release 1.0 is not made.
 
 ## Layout of the repository
 
