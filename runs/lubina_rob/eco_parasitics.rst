@@ -163,3 +163,30 @@ at 576.8 ps and captures at 448.7 ps, the hold path launches at 324.4 ps and cap
 424.2 ps. The ECO routes every wire again from the guides, the clock nets too, so the clock
 arrivals that it repaired against move. The next change is to keep the clock nets' wires
 through that reroute and to repair once more on the rerouted database.
+
+Sign-off on final_clusters
+--------------------------
+
+``signoff run signoff/lubina_rob.toml --only parasitics,corners,slack,electrical,clocks,routing,
+sdc,constrained,exceptions`` at ``-j 6`` (folder ``build/signoff/lubina_rob_clusters``), no
+sign-off verdict by design. Its timing agrees with the final stage::
+
+    OPEN  electrical   7 of 13 items passed, 2474 s
+          fail slew/func/SS: 118 pins over; worst _104155_/A2 0.5423 ns (at most 0.32)
+          fail slew/func/TT: 41 pins over; worst _104155_/A2 0.4831 ns (at most 0.32)
+          fail slew/func/FF: 37 pins over; worst _105487_/A 0.4573 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2474 s
+    OPEN  slack        28 of 36 items passed, 2476 s
+          fail setup/func/SS: -0.12259 ns (at least 0), u_arbiter.stage_valid[0]_reg/QN to
+               u_fabric.ring[582]_reg/D; 101 of 35822 endpoints miss, by 2.802 ns in all
+          fail output_setup/func/SS: -0.084768 ns (at least 0), u_port3/scan_out[3] to
+               scan_out[15]; 16 of 2342 endpoints miss, by 0.7519 ns in all
+          fail hold/func/FF: -0.01759 ns (at least 0), u_apb_regs.response[5]_reg/QN to
+               u_retire.streams[0].u_window.bucket[19]_reg/SI; 13 of 35794 endpoints miss,
+               by 0.05602 ns in all
+    PASS  corners      11 of 11 items passed, 2476 s
+
+Shift mode reads the same slew and hold figures. Hold misses at TT by 11.3 ps (2 endpoints) and
+at SS by 0.03 ps (1 endpoint). Against ``final_local_roots`` the hold misses fell from 112 to 13
+endpoints at FF and from 113 to 13 in shift mode, capacitance now passes, and the setup misses
+fell from 125 endpoints (5.611 ns in all) to 101 (2.802 ns).
