@@ -15,7 +15,7 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Request issue rate, sustained workload | at least 1.0 beat per cycle | 1.000 | bench run test=workload |
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
-| Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | none lost or reordered in 8,255 transactions (17,739 flits); one slip ahead and one behind on every port in every case | bench run test=ppm (sign-off bench check, RTL of 40e735f); on the final netlists by `make ppm-netlist`: not run yet |
+| Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | RTL: none lost or reordered in 8,255 transactions (17,739 flits); final netlists of both levels: none lost or reordered in 8,256 transactions (17,772 flits); one slip ahead and one behind on every port in every case at both | bench run test=ppm (sign-off bench check, RTL of 40e735f); `make ppm-netlist` on the final netlists of `final_clusters` and `route_groups`, flattened with the cells' Liberty functions (a lost flit, `+lose_flit=200`, fails it) |
 | Bench mutants, all modules | 26 of 30 caught | 27 of 30 (26 caught, 1 hung); the three survivors are listed in the specification with the reason no output changes | `signoff --only lock,design,bench,coverage,mutants` at the top on the RTL of the freeze and the bench of this commit |
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
@@ -49,7 +49,7 @@ Closed:
 - The Gray pointer bus report is written by `make check-gray-bus` as `runs/gray_bus_report.rst` (every bus of the eight instances at SS and FF, the run and commit it read, FAIL written in on a failing or unfinished run): PASS on `final_clusters`.
 - The top's ECO stage reads the clock tree's parasitics: nets that bear an instance's name are renamed before its extraction, so the 53 clock nets and 720 fanout-tree nets among them keep their parasitics (`runs/lubina_rob/eco_parasitics.rst`).
 - The project's checks test for the flow's outputs instead of making them, so a check called without the flow's `PARTITION_VIEWS` no longer starts the flow again.
-- The receive clock offset run (test=ppm) states its four cases per port and counts slips: none lost or reordered, one slip each way on every port in every case; a lost flit (`+lose_flit`) fails it.
+- The receive clock offset run (test=ppm) states its four cases per port and counts slips: none lost or reordered, one slip each way on every port in every case; a lost flit (`+lose_flit`) fails it. It passes on the final netlists of both levels too (`make ppm-netlist`, `final_clusters`). Its first netlist runs, with the kit's Verilog models and the partition built as a hierarchical block, failed from reset (no credit init on any port) even on the partition's netlist under the top's RTL, which the sign-off gate-level simulation passes; flattened from the cells' Liberty functions with the project's clock gate models, both netlists pass.
 - The top's constraints time the partitions' `tx_data[209:208]` again: they carry the link session from registers, and the case analysis that held the whole control field at 0 came from before the session field.
 - The specification, the interface, the review table (three reviews of the plan, one of the revised core_clk budget, one of the link session field) and the integration notes in `doc/`.
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
@@ -100,6 +100,6 @@ The test command, which continuous integration runs:
 
 It runs `signoff` on both levels for the lock, design, bench and coverage checks (with mutants at the top), the four-state reset simulation, takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
 
-`make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration).
+`make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration). `make ppm-netlist` runs the receive clock offset test on the final netlists of both levels (about 55 minutes and 5 GB: Yosys flattens each netlist, Verilator builds it, one simulation), and `make check-gray-bus CHECK_FINAL=1` writes `runs/gray_bus_report.rst` from the final netlists and parasitics.
 
 `make lubina_rob-gds` takes the top to GDS. `TOP`, `PARTITION_VIEWS` and `PARTITION_GDS` put the top in another build folder and read the partition from a copy; `lubina_rob-partition-views` writes the partition's views with its clock tree from its shift-mode database, which the top's clock tree needs before the partition is routed. `ROUTE_ITERATIONS=N` stops the top's detailed router after its first rounds, for a first pass to GDS that is never signed off; `ROUTE_THREADS` sets the router's threads and `TOP_ROUTE_THREADS` the top's alone (by default the same); since the routing stages rerun when their thread count changes, give the top its own count rather than changing `ROUTE_THREADS` for both. The runs of `runs/lubina_rob/first_pass.rst` used `ROUTE_THREADS=12 ROUTE_ITERATIONS=1`, those of `runs/lubina_rob/second_pass.rst` twelve threads for the top's router.
