@@ -190,3 +190,21 @@ Shift mode reads the same slew and hold figures. Hold misses at TT by 11.3 ps (2
 at SS by 0.03 ps (1 endpoint). Against ``final_local_roots`` the hold misses fell from 112 to 13
 endpoints at FF and from 113 to 13 in shift mode, capacitance now passes, and the setup misses
 fell from 125 endpoints (5.611 ns in all) to 101 (2.802 ns).
+
+The routing, clock, constraint and exception checks had not ended when the run was stopped at
+the end of the working session. The routing check's first strip (x up to 130.5 um) and its
+recheck listed spacing and end-of-line markers on three nets that the detailed router's own
+count of 0 did not show::
+
+    violation type: Metal Spacing
+        srcs: net:_010928_
+        bbox = (120.0110, 97.9560) - (120.0190, 97.9740) on Layer M2
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:_009436_
+        bbox = (210.8450, 122.9760) - (210.8770, 123.0000) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:_010837_
+        bbox = (242.6270, 97.9560) - (242.6350, 97.9740) on Layer M2
+
+The two M2 markers lie at the same height in the channels east of ``u_port0`` and west of
+``u_port2``; their cause is not yet traced.

@@ -68,7 +68,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the reroute moves the clock arrivals, which is where the remaining misses come from. Next: keep the clock nets' wires through the ECO's reroute and repair once more on the rerouted database.
 - Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -79.7 ps in `final_clusters`' final stage. The partition's own path from its clock pin to the pin takes about 352 ps at SS, which leaves about 76 ps for the top's port buffer and the wire to the north edge, where the plan puts the scan pins.
-- Top sign-off: partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). Routing, LVS, DRC, clocks, constraints and levels have not ended on either database. The whole run was last made on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`): SIGNOFF FAIL, with 19 checks passing (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals). Its routing leftovers (2 M2 spacing markers at `u_port5`'s edge) are gone from the router's own count since the floorplan's blockage ring (`route_local_roots`, `route_clusters`, `eco_clusters`: 0), but sign-off's routing, DRC and LVS have not yet judged a database with the ring. The levels check needs the top's run on the partition's signed-off GDS (the partition's run has passed on it).
+- Top sign-off: partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). Routing, LVS, DRC, clocks, constraints and levels have not ended on either database; on `final_clusters` the routing check's first strip listed spacing and end-of-line markers on three nets (M2 at y = 97.96 um in the channels beside `u_port0` and `u_port2`, M4 at (210.85, 123.0) um) that the router's own count did not show, not yet traced. The whole run was last made on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`): SIGNOFF FAIL, with 19 checks passing (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals). Its routing leftovers (2 M2 spacing markers at `u_port5`'s edge) are gone from the router's own count since the floorplan's blockage ring (`route_local_roots`, `route_clusters`, `eco_clusters`: 0), but sign-off's routing, DRC and LVS have not yet judged a database with the ring. The levels check needs the top's run on the partition's signed-off GDS (the partition's run has passed on it).
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
 - `make signoff` from a clean checkout has not been run, so neither level has a sign-off verdict from one make run, and release 1.0 is not made.
