@@ -65,4 +65,4 @@ lubina_rob,cts_clusters,40e735f,cts,-110.6,-4281.6,-27.5,,,86661,119210.3,49.6,l
 lubina_rob,global_route_clusters,40e735f,global_route,-145.3,-17012.6,-32.7,0,,88134,119317.7,49.7,lubina_rob/eco_parasitics.rst,"equal to the probe global_route_clusters_probe: every sink 526.7 to 619.6 ps at SS after the balance, partition pins 403.2 to 429.6 ps at SS (26.4 apart) and 282.3 to 301.7 ps at FF (19.4 apart); 2,276,406 um"
 lubina_rob,route_clusters,40e735f,route,,,,,0,,,,lubina_rob/eco_parasitics.rst,"0 violations after 5 rounds (12 threads, 69 min, 32.1 GB); 2,068,814 um, 1,105,854 vias"
 lubina_rob,eco_clusters,40e735f,eco,,,,,0,,,,lubina_rob/eco_parasitics.rst,"nets named as instances renamed before the extraction: repair from setup -241.6 ps (TNS -36,454.6 ps) and hold -38.2 ps on the extracted routes (972 slew buffers, 582 and 55 hold buffers, 210 resized; the repair's own estimate setup -84.2 ps at 16 scan_out endpoints, hold +5.0 ps), every wire routed again from the guides: 0 violations after 4 rounds (75 min, 39.9 GB); 2,079,934 um, 1,138,925 vias"
-lubina_rob,final_clusters,40e735f,final,-122.6,-3552.7,-17.6,,0,89743,119464.4,49.7,lubina_rob/eco_parasitics.rst,"extracted; flat core_clk 607.0 ps and 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF; 118 pins over the slew limit at SS; GDS written"
+lubina_rob,final_clusters,40e735f,final,-122.6,-3552.7,-17.6,,0; sign-off DRC passes,89743,119464.4,49.7,lubina_rob/signoff_clusters.rst,"whole sign-off run: SIGNOFF FAIL, routing, DRC, LVS and levels pass, IR drop VSS 2.02%; extracted; flat core_clk 607.0 ps and 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF; 118 pins over the slew limit at SS; GDS written"

@@ -92,6 +92,9 @@ The column ``record`` names the record of each run that has one. The records are
    * - `Top ECO on misread parasitics <lubina_rob/eco_parasitics.rst>`__
      - sign-off on ``final_local_roots``, ``cts_clusters``, ``global_route_clusters``,
        ``route_clusters``, ``eco_clusters``, ``final_clusters``
+   * - `Top sign-off on final_clusters and the ECO's second round <lubina_rob/signoff_clusters.rst>`__
+     - the whole sign-off run on ``final_clusters``, ``eco_second_clusters``,
+       ``final_second_clusters``
 
 The runs ``route_rtl4``, ``place_rtl5``, ``cts_rtl5``, ``cts_second_pass`` and
 ``global_route_balance_second_pass`` have no record of their own.

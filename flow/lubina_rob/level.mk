@@ -33,8 +33,10 @@ TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP)/trunk_route.segments $(TOP_O
   constraints/lubina_rob/func.sdc
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
-TOP_ECO_IN := $(TOP)/route.odb $(TOP)/global_route.segments $(TOP_OPEN) flow/lubina_rob/eco.tcl flow/common/checks.tcl \
-  flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_ECO_FIRST_IN := $(TOP)/route.odb $(TOP)/global_route.segments $(TOP_OPEN) flow/lubina_rob/eco_first.tcl \
+  flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
+TOP_ECO_IN := $(TOP)/eco_first.odb $(TOP_OPEN) flow/lubina_rob/eco_second.tcl flow/lubina_rob/eco_procs.tcl \
+  flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_FINAL_IN := $(TOP)/eco.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -144,12 +146,19 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD_TOP_ROUTE) \
 	  flow/common/route.tcl $(LOG)
 
-# repair on the extracted routes, which routes the changed nets again and keeps every other wire
+# ECO in two rounds: repair on the extracted routes and route every net again from the guides,
+# then repair on the extraction of that and route only the nets that the second repair changed
+$(TOP)/eco_first.stamp: $(TOP_ECO_FIRST_IN) FORCE
+	@$(STAMP) $@ --text "$(TOP_ROUTE_THREADS)" $(TOP_ECO_FIRST_IN)
+
+$(TOP)/eco_first.odb: $(TOP)/eco_first.stamp
+	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(TIMED) $(OPENROAD_TOP_ROUTE) flow/lubina_rob/eco_first.tcl $(LOG)
+
 $(TOP)/eco.stamp: $(TOP_ECO_IN) FORCE
 	@$(STAMP) $@ --text "$(TOP_ROUTE_THREADS)" $(TOP_ECO_IN)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(TIMED) $(OPENROAD_TOP_ROUTE) flow/lubina_rob/eco.tcl $(LOG)
+	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(TIMED) $(OPENROAD_TOP_ROUTE) flow/lubina_rob/eco_second.tcl $(LOG)
 
 # fill, final database, netlist, DEF for streaming and parasitics
 $(TOP)/final.stamp: $(TOP_FINAL_IN) FORCE

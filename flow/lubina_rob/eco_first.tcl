@@ -134,4 +134,4 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 global_connect
-save_stage eco
+save_stage eco_first

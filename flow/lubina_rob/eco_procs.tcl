@@ -1,0 +1,154 @@
+# procedures of the top's ECO rounds
+
+# A net that bears an instance's name takes that instance's pins for its nodes when the
+# parasitics are read back (STA-1652), so such nets are renamed before an extraction, as the
+# final stage renames them. Returns the number renamed.
+proc rename_nets_apart {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# Nets whose wires cross placed cells, for an ECO that routes only what it changed.
+#
+# eco_nets_over_cells returns the nets, other than those keyed in skip (a dict by name), with a
+# wire segment on one of the layers or a via whose bottom layer is one of them (M1 for V1, and so
+# on) within margin_dbu of one of the cells' outlines. The cells' boxes are sorted into bins of
+# bin_um first, and only a net whose pins' box, widened by reach_um for its detours, meets a bin
+# with a cell is read shape by shape.
+proc eco_nets_over_cells {block insts skip layers margin_dbu {bin_um 5} {reach_um 5}} {
+  set unit [$block getDbUnitsPerMicron]
+  set bin [expr {int($bin_um * $unit)}]
+  set reach [expr {int($reach_um * $unit)}]
+  set bottoms {}
+  set metals {}
+  foreach layer $layers {
+    if {[regexp {^V(\d+)$} $layer -> index]} {
+      lappend bottoms "M$index"
+    } else {
+      lappend metals $layer
+    }
+  }
+
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin_dbu}]
+    set y0 [expr {[$box yMin] - $margin_dbu}]
+    set x1 [expr {[$box xMax] + $margin_dbu}]
+    set y1 [expr {[$box yMax] + $margin_dbu}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx $by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  set found {}
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set shapes [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set terms [$net getTermBBox]
+    set near 0
+    for {set bx [expr {([$terms xMin] - $reach) / $bin}]} {!$near && $bx <= ([$terms xMax] + $reach) / $bin} {incr bx} {
+      for {set by [expr {([$terms yMin] - $reach) / $bin}]} {$by <= ([$terms yMax] + $reach) / $bin} {incr by} {
+        if {[dict exists $boxes "$bx $by"]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    $shapes begin $wire
+    set hit 0
+    while {!$hit && [$shapes getNextPath $path]} {
+      while {!$hit && [$shapes getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $bottoms} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ni $metals} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+            if {![dict exists $boxes "$bx $by"]} {
+              continue
+            }
+            foreach box [dict get $boxes "$bx $by"] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Register clock pins whose edge is slower than limit_ps at the loaded corners, by clock net.
+# Each net's slow pins get a clock buffer of their own at their centroid, with a net marked as a
+# clock net; returns the new buffers' instances.
+proc buffer_slow_clock_pins {block limit_ps small_cell large_cell} {
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set unit [$block getDbUnitsPerMicron]
+  set made {}
+  set index 0
+  dict for {name pins} $slow {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set x [expr {$x + [lindex [$inst getLocation] 0]}]
+      set y [expr {$y + [lindex [$inst getLocation] 1]}]
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count / $unit}] [expr {$y / $count / $unit}]]
+    set cell [expr {$count <= 4 ? $small_cell : $large_cell}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    puts "clock slew: $name, $count register clock pins up to [format %.1f $worst] ps, buffered by $cell at $location"
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins -location $location \
+      -buffer_name clock_slew_${index}_ -net_name clock_slew_net_${index}_
+    incr index
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_slew_* [$inst getName]] && [$inst getName] ni [lmap i $made {$i getName}]} {
+      lappend made $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  return $made
+}

@@ -1,0 +1,140 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/lubina_rob/eco_procs.tcl
+
+# The second ECO round. The first round (eco_first) repairs on the extracted routes, but every
+# net that it makes or changes has no parasitics until it is routed, and the timer takes such a
+# net as a bare pin load (EST-0027). On eco_clusters the repair read setup -84.2 ps at SS and
+# hold +5.0 ps at FF, and the same database read -122.6 and -17.6 ps once extracted: the worst
+# path ran through a repeater that the repair had put on an unrouted net, 56.8 ps as estimated
+# and 119.7 ps with its routed load, and its new net's 48.4 ps of wire delay had been 0. The
+# clock arrivals at the 14,856 registers moved by at most 5.6 ps between the two readings.
+# This round extracts the routed first round, repairs again, and routes only what the repair
+# changed, so the nets that it leaves alone keep their extracted wires.
+read_physical
+read_corners {ss ff}
+read_stage eco_first
+set_flow_layers
+set_flow_dont_use
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_flow_constraints
+
+# global routes of every net, for the incremental passes of the router during the repair (as in
+# the first round, which read the global routing stage's) and the guides of the nets routed
+# again; the clock nets come from the timing graph, so the constraints come first
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -allow_congestion -congestion_report_file $reports/eco_second_congestion.rpt
+
+# extracted parasitics of the first round's routes
+puts "eco_second: [rename_nets_apart $block] nets renamed apart from instances"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco_second_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_second_input.spef
+}
+report_stage eco_second_input
+
+# cells before the repair, by name, with their masters, places and placement status; the clock
+# tree's cells stay
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [set driver [driver_of $net]] ne ""} {
+    [$driver getInst] setPlacementStatus FIRM
+  }
+}
+
+# The clocks check holds every register clock pin to 60 ps of slew at TT. final_clusters had 15
+# over, worst u_free.reserve_ok[4]_reg/CLK at 151.95 ps: three registers hung on
+# clknet_2_1__leaf_core_local_u_port4_regs, a net of the tree's second level that runs some 80 um
+# each way from its BUFx12f to ten leaf buffers. Registers whose clock edge is slower than 70 ps
+# at SS get a clock buffer of their own beside them, before the timing repair sees their new
+# arrivals, inside the router's incremental pass so that their nets get routes.
+global_route -start_incremental
+set clock_slew_buffers [buffer_slow_clock_pins $block 70 BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+puts "eco_second: [llength $clock_slew_buffers] clock buffers for slow register clock pins"
+
+# the first round's repair sequence, on extracted parasitics
+set eco_hold_margin 5
+set eco_repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_dont_use [get_lib_cells $hold_cells]
+
+# Only new and resized cells move in legalization: the rest are locked around it.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+  }
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set changed [lsort -unique $changed]
+
+# Nets routed again: every net on a new, resized or moved cell, and every net with a wire on M1
+# or M2 or a via up from them over such a cell, since it was drawn over a place that was empty
+# or held another cell and may block the cell's pins.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set pinned [dict size $nets]
+set crossed [eco_nets_over_cells $block $changed $nets {M1 M2 V1 V2} 10]
+foreach net $crossed {
+  dict set nets [$net getName] $net
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_second: [llength $changed] cells new, resized or moved, $pinned nets on them and\
+  [llength $crossed] nets over them to route again"
+
+global_route -end_incremental -congestion_report_file $reports/eco_second_repair_congestion.rpt
+
+detailed_route -output_drc $reports/eco_second_drc.rpt -drc_report_iter_step 5 -verbose 1
+set file [open $reports/eco_second_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+close $file
+puts "eco_second: $markers violations left"
+if {![design_is_routed]} {
+  error "eco_second: nets are left unrouted"
+}
+global_connect
+save_stage eco

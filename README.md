@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) gives SIGNOFF PASS with 28 checks on its whole `signoff` run (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt from synthesis on the partition's routed views with the flow of commit 950e01e (runs `*_clusters`, `runs/lubina_rob/eco_parasitics.rst`): the trunk first, the top's registers on local roots beside the partitions' taps with the partition's clustering below them, the leaves balanced on the global routes (every sink 526.7 to 619.6 ps at SS, no overflow), a detailed route with 0 violations, and the ECO stage on the extracted routes with its reroute, again with 0 violations. The ECO stage now renames the nets that bear an instance's name before it extracts: before, 773 such nets (the trunk, the memories' clock nets, fanout trees) lost their parasitics on read-back, and the ECO of `final_local_roots` repaired against a clock that read 233 ps early. The final stage of `final_clusters` reads setup -122.6 ps at SS and hold -17.6 ps at FF with 118 pins over the slew limit (`final_local_roots`: -146.0 ps, -26.1 ps, 176 pins), and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. The largest remaining cause is clock skew between local roots after the routes: the worst setup path launches 128 ps after it captures, the worst hold path captures 100 ps after it launches. A partial `signoff` run on `final_local_roots` matched the final stage's figures (`runs/lubina_rob/eco_parasitics.rst`); the top's whole `signoff` run has not been repeated since the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, SIGNOFF FAIL with every miss in `signoff/pending`). The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) gives SIGNOFF PASS with 28 checks on its whole `signoff` run (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt from synthesis on the partition's routed views with the flow of commit 950e01e (runs `*_clusters`, `runs/lubina_rob/eco_parasitics.rst`): the trunk first, the top's registers on local roots beside the partitions' taps with the partition's clustering below them, the leaves balanced on the global routes (every sink 526.7 to 619.6 ps at SS, no overflow), a detailed route with 0 violations, and the ECO stage on the extracted routes with its reroute, again with 0 violations. The ECO stage now renames the nets that bear an instance's name before it extracts: before, 773 such nets (the trunk, the memories' clock nets, fanout trees) lost their parasitics on read-back, and the ECO of `final_local_roots` repaired against a clock that read 233 ps early. The final stage of `final_clusters` reads setup -122.6 ps at SS and hold -17.6 ps at FF with 118 pins over the slew limit (`final_local_roots`: -146.0 ps, -26.1 ps, 176 pins), and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. The top's whole `signoff` run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gives SIGNOFF FAIL with 23 checks passing: routing, DRC, LVS, levels and the core_clk port skew (37.2 ps) now pass; IR drop fails on one VSS rail (2.02% against 2%), and slack, clocks (15 register clock pins over the slew limit at TT) and electrical stay open. A probe found that the ECO's loss from its estimate (-84.2 ps) to the final -122.6 ps lies in the nets that the ECO makes, which carry no parasitics until routed; the clock arrivals moved by at most 5.6 ps. The ECO therefore gains a second round that repairs on the extraction of the first and routes only what it changes (flow of this commit, run in progress). The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -33,12 +33,12 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 403.2 to 429.6 ps at SS (26.4 ps apart, open) and 282.3 to 301.7 ps at FF (19.4 ps apart) after the balance delays the taps to the top's registers (`global_route_clusters`, not yet extracted) | runs `global_route_trunk`, `global_route_clusters` |
 | Top global routing | no overflow | 0 overflow, 2,276,406 um | run `global_route_clusters` |
-| Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); GDS written; sign-off's DRC and LVS not yet run on it (open); `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters` |
+| Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); sign-off's routing, DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters`; whole `signoff` run on `final_clusters` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated, 44,000 planned | 41,557 routed | run `route_groups` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
-| Static IR drop | 0.5% partition, 2.0% top | both pass in `signoff` (the top's with ideal supplies at its 93 M9 pin shapes of each rail, on the first pass) | `signoff` on `route_third` and `route_first_pass` |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes; top VDD 0.85%, VSS 2.02% on one rail (open; the first pass passed) | `signoff` on `route_third`; whole `signoff` run on `final_clusters` |
 
 ## What is closed and what is open
 
@@ -47,6 +47,7 @@ Closed:
 - Final reports by make (`make reports`): timing summary and worst paths per level, mode and corner, power and IR drop, and the flat clock tree report, each failing on a missing section or parasitics; the partition's are in `runs/rob_port/final_reports.rst`. Its IR figure rests on a set activity and reads 2.99% at 48.8 mW, seven times the workload's power that `signoff` reads (0.32% at 6.8 mW); the difference in power was not traced.
 - One run table for both levels (`runs/runs.rst`).
 - The Gray pointer bus report is written by `make check-gray-bus` as `runs/gray_bus_report.rst` (every bus of the eight instances at SS and FF, the run and commit it read, FAIL written in on a failing or unfinished run): PASS on `final_clusters`.
+- The routed top passes sign-off's routing, DRC, LVS and levels checks, and the core_clk port skew item of its clocks check (37.2 ps at SS against 62.5 ps), in the whole `signoff` run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`), reading the partition's GDS and views that the partition's own run signed off.
 - The top's ECO stage reads the clock tree's parasitics: nets that bear an instance's name are renamed before its extraction, so the 53 clock nets and 720 fanout-tree nets among them keep their parasitics (`runs/lubina_rob/eco_parasitics.rst`).
 - The project's checks test for the flow's outputs instead of making them, so a check called without the flow's `PARTITION_VIEWS` no longer starts the flow again.
 - The receive clock offset run (test=ppm) states its four cases per port and counts slips: none lost or reordered, one slip each way on every port in every case; a lost flit (`+lose_flit`) fails it. It passes on the final netlists of both levels too (`make ppm-netlist`, `final_clusters`). Its first netlist runs, with the kit's Verilog models and the partition built as a hierarchical block, failed from reset (no credit init on any port) even on the partition's netlist under the top's RTL, which the sign-off gate-level simulation passes; flattened from the cells' Liberty functions with the project's clock gate models, both netlists pass.
@@ -65,10 +66,10 @@ Closed:
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The one change since is the link session field in the partition (review findings V5 and S1 to S5).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the reroute moves the clock arrivals, which is where the remaining misses come from. Next: keep the clock nets' wires through the ECO's reroute and repair once more on the rerouted database.
+- Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
 - Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -79.7 ps in `final_clusters`' final stage. The partition's own path from its clock pin to the pin takes about 352 ps at SS, which leaves about 76 ps for the top's port buffer and the wire to the north edge, where the plan puts the scan pins.
-- Top sign-off: partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). Routing, LVS, DRC, clocks, constraints and levels have not ended on either database; on `final_clusters` the routing check's first strip listed spacing and end-of-line markers on three nets (M2 at y = 97.96 um in the channels beside `u_port0` and `u_port2`, M4 at (210.85, 123.0) um) that the router's own count did not show, not yet traced. The whole run was last made on the second pass (`route_rebuild`, `runs/lubina_rob/second_pass.rst`, 2.9 hours at `-j 8`): SIGNOFF FAIL, with 19 checks passing (among them structure, equivalence, bench, coverage, gate-level simulation, mutants, placement, grid, power, drop, parasitics, corners, macros, sdc, constrained, exceptions and goals). Its routing leftovers (2 M2 spacing markers at `u_port5`'s edge) are gone from the router's own count since the floorplan's blockage ring (`route_local_roots`, `route_clusters`, `eco_clusters`: 0), but sign-off's routing, DRC and LVS have not yet judged a database with the ring. The levels check needs the top's run on the partition's signed-off GDS (the partition's run has passed on it).
+- Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on one row's rail at y = 152.28 um between x = 540 and 595 um under the memories' row (not yet traced to the grid's vias); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
 - `make signoff` from a clean checkout has not been run, so neither level has a sign-off verdict from one make run, and release 1.0 is not made.
