@@ -52,8 +52,15 @@ What it found:
 - Static IR drop: VDD 0.85% (5.92 mV), VSS 2.02% (14.1 mV) against 2%, at 160.96 mW. The VSS
   drop sits on one row's rail: at y = 152.28 um it rises from 2.1 mV at x = 540 um to 14.1 mV
   at x = 570 to 575 um and falls to 1.9 mV at x = 595 um, while the rows below read under
-  2.3 mV. That rail runs under the memories' row, so its joins to the grid in that span are
-  the likely cause; the grid's vias there were not yet read.
+  2.3 mV. A probe read the supply wires of ``final.odb`` there: the rail
+  is the row edge right under the memories' keep-out blockages (from y = 152.28 um up). The
+  core grid's M3 straps stop below those blockages; every VDD strap (5.4 um apart) ends on the
+  VDD rail at y = 152.0 um with its VIA23, but the VSS rail at 152.28 um is reached only by the
+  three VSS straps that pass between the memories, at x = 531.6, 547.8 and 596.4 um, so its
+  48.6 um span between 547.8 and 596.4 um, under ``u_store.slices[1].u_bank_low`` and
+  ``u_store.slices[2].u_bank_high``, is fed from its ends. The fix belongs to the power grid of
+  the floorplan stage (the straps carried onto that rail, or the memories' row moved off it),
+  which rebuilds the top.
 - Slack and electrical read as in the partial run on the same database
   (``runs/lubina_rob/eco_parasitics.rst``): setup -122.6 ps at SS (101 endpoints),
   ``scan_out`` -84.8 ps (16), hold -17.6 ps at FF (13), 118 slew pins at SS.

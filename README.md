@@ -69,7 +69,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
 - Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -79.7 ps in `final_clusters`' final stage. The partition's own path from its clock pin to the pin takes about 352 ps at SS, which leaves about 76 ps for the top's port buffer and the wire to the north edge, where the plan puts the scan pins.
-- Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on one row's rail at y = 152.28 um between x = 540 and 595 um under the memories' row (not yet traced to the grid's vias); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
+- Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on the VSS rail at y = 152.28 um under the memories' keep-out, which the core grid's M3 straps reach only at three points 16 to 49 um apart since they stop below the blockage (the fix is in the floorplan's power grid); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
 - `make signoff` from a clean checkout has not been run, so neither level has a sign-off verdict from one make run, and release 1.0 is not made.
