@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/lubina_rob/eco_procs.tcl
 
 read_physical
 read_corners {ss ff}
@@ -18,17 +19,10 @@ read_global_route_segments $build/global_route.segments
 # (STA-1652). On route_local_roots that were 53 clock nets (the trunk, the local roots and taps,
 # the memories' clock nets) and 720 fanout-tree nets: a fabric-ring path read its launching
 # clock at 361.2 ps against 594.4 ps with the nets renamed, so hold at the memories was
-# repaired against a wrong clock, and the fanout trees stayed over the slew limit. Such nets are renamed as the final
-# stage renames them, after the routes are read by name.
+# repaired against a wrong clock, and the fanout trees stayed over the slew limit. Such nets are
+# renamed as the final stage renames them, after the routes are read by name.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from instances"
+puts "eco: [rename_nets_apart $block] nets renamed apart from instances"
 
 # extracted parasitics of the routes, read before and after the constraints as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -44,73 +38,22 @@ foreach corner {ss ff} {
 }
 report_stage eco_input
 
-# cells before the repair, by name, with their masters and places
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [eco_cells_before $block]
 
-# Slew and capacitance first, then hold, then setup on what hold left. New and resized cells
-# take parasitics from placement estimates until they are routed (EST-0027). Taking buffers
-# out crashed the setup repair on the extracted parasitics (signal 11 in the estimate of
-# slews after a removal), so it only sizes, swaps and adds.
-set eco_hold_margin 5
-set eco_repair_tns 100
+# the repair sequence of eco_procs.tcl, with 5 ps of hold margin
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
-repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
-
-# A hold buffer can land on a long net: on final_local_roots hold19298 drove 30.1 fF at 704 ps
-# against 23.0 fF and 320 ps. Slew and capacitance are repaired once more, and hold after it.
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
-
-# Only new and resized cells move in legalization: the rest are locked around it.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+eco_repair $hold_cells 5 100
 
 # Every net on a new, resized or moved cell loses its wires and is routed again. The rest keep
 # their wires and their global routes.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set nets {}
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+set changed [eco_legalize $block $before]
+set nets [eco_nets_on_cells $changed]
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, [dict size $nets] nets to route again"
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # With the other nets' wires kept, the detailed router's first round on the top stood at

@@ -152,3 +152,74 @@ proc buffer_slow_clock_pins {block limit_ps small_cell large_cell} {
   }
   return $made
 }
+
+# Cells by name, with their masters, places and placement status, before an ECO's repair.
+proc eco_cells_before {block} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getPlacementStatus]]
+  }
+  return $before
+}
+
+# The repair sequence of both rounds, on the parasitics in the session. Slew and capacitance
+# first, then hold, then setup on what hold left. New and resized cells take parasitics from
+# placement estimates until they are routed (EST-0027). Taking buffers out crashed the setup
+# repair on the extracted parasitics (signal 11 in the estimate of slews after a removal), so it
+# only sizes, swaps and adds. A hold buffer can land on a long net: on final_local_roots
+# hold19298 drove 30.1 fF at 704 ps against 23.0 fF and 320 ps, so slew and capacitance are
+# repaired once more, and hold after it.
+proc eco_repair {hold_cells hold_margin repair_tns} {
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells $hold_cells]
+  repair_timing -setup -repair_tns $repair_tns -skip_buffer_removal -verbose
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Legalizes only new and resized cells: the rest are locked around the detailed placement and
+# get their status back after it. Returns the cells that are new, resized or moved.
+proc eco_legalize {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+    }
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  return [lsort -unique $changed]
+}
+
+# Signal nets on the cells, keyed by name.
+proc eco_nets_on_cells {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}

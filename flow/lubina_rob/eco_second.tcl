@@ -29,7 +29,9 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
-global_route -allow_congestion -congestion_report_file $reports/eco_second_congestion.rpt
+# no congestion report file here: with -allow_congestion this call wrote it under a garbled
+# name in the working folder
+global_route -allow_congestion
 
 # extracted parasitics of the first round's routes
 puts "eco_second: [rename_nets_apart $block] nets renamed apart from instances"
@@ -41,12 +43,8 @@ foreach corner {ss ff} {
 }
 report_stage eco_second_input
 
-# cells before the repair, by name, with their masters, places and placement status; the clock
-# tree's cells stay
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
+# cells before the repair; the clock tree's cells stay
+set before [eco_cells_before $block]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [set driver [driver_of $net]] ne ""} {
     [$driver getInst] setPlacementStatus FIRM
@@ -64,55 +62,13 @@ set clock_slew_buffers [buffer_slow_clock_pins $block 70 BUFx4f_ASAP7_75t_SL BUF
 puts "eco_second: [llength $clock_slew_buffers] clock buffers for slow register clock pins"
 
 # the first round's repair sequence, on extracted parasitics
-set eco_hold_margin 5
-set eco_repair_tns 100
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
-repair_timing -setup -repair_tns $eco_repair_tns -skip_buffer_removal -verbose
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
-
-# Only new and resized cells move in legalization: the rest are locked around it.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
-  }
-}
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-set changed [lsort -unique $changed]
+eco_repair $hold_cells 5 100
+set changed [eco_legalize $block $before]
 
 # Nets routed again: every net on a new, resized or moved cell, and every net with a wire on M1
 # or M2 or a via up from them over such a cell, since it was drawn over a place that was empty
 # or held another cell and may block the cell's pins.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+set nets [eco_nets_on_cells $changed]
 set pinned [dict size $nets]
 set crossed [eco_nets_over_cells $block $changed $nets {M1 M2 V1 V2} 10]
 foreach net $crossed {

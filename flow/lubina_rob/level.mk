@@ -34,7 +34,7 @@ TOP_GLOBAL_ROUTE_IN := $(TOP)/shift_hold.odb $(TOP)/trunk_route.segments $(TOP_O
 TOP_ROUTE_IN := $(TOP)/global_route.odb $(TOP_OPEN) flow/common/route.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ECO_FIRST_IN := $(TOP)/route.odb $(TOP)/global_route.segments $(TOP_OPEN) flow/lubina_rob/eco_first.tcl \
-  flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
+  flow/lubina_rob/eco_procs.tcl flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_ECO_IN := $(TOP)/eco_first.odb $(TOP_OPEN) flow/lubina_rob/eco_second.tcl flow/lubina_rob/eco_procs.tcl \
   flow/common/checks.tcl flow/common/reports.tcl constraints/lubina_rob/func.sdc
 TOP_FINAL_IN := $(TOP)/eco.odb $(TOP_OPEN) flow/common/final.tcl flow/common/checks.tcl \

@@ -32,9 +32,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories: M5 straps across their M4 supply pins, joined to the M6 straps
+# memories: M5 straps across their M4 supply pins, joined to the M6 straps. The core grid keeps
+# out of each memory's keep-out ring, but at its lower and upper edges one row less: the ring
+# ends on a row edge, and a strap cut there stops short of the rail on that edge, which then
+# meets straps only where no memory lies above it (final_clusters: the VSS rail at y = 152.28 um
+# fed at x = 531.6, 547.8 and 596.4 um only, 2.02% of static drop). Halo values are left,
+# bottom, right and top.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+set strap_halo [expr {$macro_halo - $row_height}]
 define_pdn_grid -name memories -macro -cells $memories -voltage_domains Core \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [list $macro_halo $strap_halo $macro_halo $strap_halo]
 straps memories M5 $m5_macro_strap
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
