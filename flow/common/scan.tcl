@@ -157,12 +157,34 @@ proc serpentine {flops band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# A chain never ends on a synchronizer's first stage, whose output would then leave the
-# partition as well as feed its second stage. Trailing first stages move to the head.
-proc end_off_first_stage {order} {
-  set index [llength $order]
-  while {[incr index -1] > 0 && [string match *stage1* [[lindex $order $index] getName]]} {}
-  return [concat [lrange $order [expr {$index + 1}] end] [lrange $order 0 $index]]
+# A chain ends on its flop nearest its scan output pin, so that the path from the chain's last
+# register to the pin, timed in every mode, is short; in route_groups the serpentine's own ends
+# lay 65 and 97 um from the receive chains' pins, and those paths bound the top's scan outputs.
+# The order is turned round at that flop, which costs one long link between the serpentine's
+# two ends, timed only as a scan link. A chain never ends on a synchronizer's first stage,
+# whose output would then leave the partition as well as feed its second stage.
+proc end_near_pin {order bterm} {
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set nearest 0
+  set index 0
+  foreach flop $order {
+    if {![string match *stage1* [$flop getName]]} {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best < 0 || $distance < $nearest} {
+        set best $index
+        set nearest $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop of the chain for [$bterm getName] may end it"
+  }
+  return [concat [lrange $order [expr {$best + 1}] end] [lrange $order 0 $best]]
 }
 
 proc link_pin {flop pin net} {
@@ -195,7 +217,8 @@ proc stitch_scan_chains {chains band report} {
     set owners [lmap chain $chains {expr {[lindex $chain 1] eq $root ? [lindex $chain 0] : [continue]}}]
     set size [expr {int(ceil(double([llength $order]) / [llength $owners]))}]
     foreach index $owners {
-      set flops [end_off_first_stage [lrange $order 0 [expr {$size - 1}]]]
+      set output [$block findBTerm "scan_out\[$index\]"]
+      set flops [end_near_pin [lrange $order 0 [expr {$size - 1}]] $output]
       set order [lrange $order $size end]
       link_pin [lindex $flops 0] SI [[$block findBTerm "scan_in\[$index\]"] getNet]
       for {set i 1} {$i < [llength $flops]} {incr i} {
@@ -213,7 +236,6 @@ proc stitch_scan_chains {chains band report} {
         set net [odb::dbNet_create $block "scan_link_${index}_end"]
         [$last findITerm QN] connect $net
       }
-      set output [$block findBTerm "scan_out\[$index\]"]
       $output disconnect
       $output connect $net
       remove_dead_drivers
