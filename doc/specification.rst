@@ -1093,12 +1093,21 @@ partition register and a top register to the minimum clock-to-output delay of
 the launching register. The top's timing and the flat timing check judge both.
 
 In ``func`` the scan outputs carry no data, but they stay timed so that no
-endpoint is left without a constraint. Each ``scan_out`` has an output delay of
-half the period of its chain's clock at both levels: 625 ps on ``core_clk`` and
-499.85 ps on a receive clock and 5 ns on ``apb_clk`` (the top's chain 34). A
-receive chain's last register and the partition's output buffer take about
-320 ps to the partition pin, so the wire from the partition to the top's north
-edge has the rest of the 470 ps.
+endpoint is left without a constraint. Each of the top's ``scan_out`` ports has
+an output delay of half the period of its chain's clock: 625 ps on
+``core_clk``, 499.85 ps on a receive clock and 5 ns on ``apb_clk`` (the top's
+chain 34). The partition's core chains take the same half period at its pins.
+Its receive chains' outputs take a budget derived from the top's, since the
+top's receive scan paths run from the receive clock port through the partition
+to the north edge, where the plan puts the scan pins. The top's own share of
+such a path, from its receive clock port to the partition's clock pin and from
+the partition's ``scan_out`` pin to its port, read 164 ps at SS in
+``final_clusters``, which missed by 84.8 ps with 391 ps in the partition. The
+partition's output delay on ``scan_out[2]`` and ``scan_out[3]`` is therefore
+499.85 + 164 ps, plus the 183 ps by which its receive registers' mean clock
+arrival, from which its port budgets count, trails its clock pin at SS: 847 ps.
+That leaves the partition's path about 306 ps from its clock pin, and the scan
+chains end on their flop nearest the pin so that the path is short.
 
 At the top, ``fab_req_ready`` and ``fab_ack_ready`` are used in the cycle in
 which they arrive (interface document, Fabric interface), so their logic must

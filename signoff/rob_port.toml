@@ -35,10 +35,16 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
-name = ["scan_in[2]", "scan_in[3]", "scan_out[2]", "scan_out[3]"]
+name = ["scan_in[2]", "scan_in[3]"]
 modes = ["func"]
 input_ns = [0.0, 0.49985]
-output_ns = [0.0, 0.49985]
+
+# the receive chains' outputs: half the receive period at the top's port, plus the top's share
+# and this partition's mean receive clock arrival (func.sdc)
+[[timing.port]]
+name = ["scan_out[2]", "scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 0.847]
 
 [[timing.port]]
 name = ["*"]

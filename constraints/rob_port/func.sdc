@@ -45,7 +45,14 @@ set_output_delay {*}$core -min 0 [get_ports {ing_valid ing_hdr[*] ing_data[*] in
 set_input_delay {*}$core -max 750 [get_ports {ing_ready ing_np_hold[*] ret_valid ret_hdr[*] ret_data[*] ret_last cfg_port_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {ing_ready ing_np_hold[*] ret_valid ret_hdr[*] ret_data[*] ret_last cfg_port_id[*]}]
 
-# scan ports, half the period of the clock of their chain; they carry no data in this mode
+# scan ports, half the period of the clock of their chain; they carry no data in this mode. The
+# receive chains' outputs take a budget derived from the top's: the top gives its scan output
+# port half the receive period (499.85 ps) from the edge at its receive clock port, and of that
+# the top's own share, from the clock port to this partition's clock pin and from this
+# partition's scan_out pin to the top's port, read 164 ps at SS in final_clusters (the miss of
+# -84.8 ps on a 391 ps path in this partition). Counted from the mean arrival at this
+# partition's receive registers, about 183 ps behind the pin at SS, that is
+# 499.85 + 164 + 183 = 847 ps, which leaves the path about 306 ps from the clock pin.
 set_input_delay {*}$core -max 625 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$core -max 625 [get_ports {scan_out[0] scan_out[1]}]
@@ -53,12 +60,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
 set rx_a [at_mean_arrival rx_a_clk]
 set_input_delay {*}$rx_a -max 499.85 [get_ports {scan_in[2]}]
 set_input_delay {*}$rx_a -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$rx_a -max 499.85 [get_ports {scan_out[2]}]
+set_output_delay {*}$rx_a -max 847 [get_ports {scan_out[2]}]
 set_output_delay {*}$rx_a -min 0 [get_ports {scan_out[2]}]
 set rx_b [at_mean_arrival rx_b_clk]
 set_input_delay {*}$rx_b -max 499.85 [get_ports {scan_in[3]}]
 set_input_delay {*}$rx_b -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$rx_b -max 499.85 [get_ports {scan_out[3]}]
+set_output_delay {*}$rx_b -max 847 [get_ports {scan_out[3]}]
 set_output_delay {*}$rx_b -min 0 [get_ports {scan_out[3]}]
 
 # func: Gray pointers rx_a to core and back, 600 ps on each bit; no hold check across
