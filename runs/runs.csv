@@ -7,6 +7,7 @@ rob_port,route_gates,ea71392,"GDS, whole sign-off (FAIL: structure, clock slew a
 rob_port,route_span,40e735f,"GDS, whole sign-off (FAIL: slack)",-6.1,-11.2,+6.5,0,"0, deck passes","41,334","7,372",64.9,rob_port/route_gates.rst,
 rob_port,route_leaves,40e735f,"GDS, whole sign-off (FAIL: clock slew at TT, 8 pins)",+19.1,0,+4.7,0,0,"41,434","7,389",65.0,rob_port/route_gates.rst,
 rob_port,route_groups,40e735f,"GDS, whole sign-off (SIGNOFF PASS, 27 checks)",+17.1,0,+6.2,0,"0, deck passes","41,557","7,405",65.2,rob_port/route_gates.rst,
+rob_port,route_chain_ends,40e735f,"GDS, whole sign-off (SIGNOFF PASS, 27 checks)",+6.7,0,+5.8,0,"0, deck passes","41,452","7,393",65.1,rob_port/route_chain_ends.rst,
 lubina_rob,floorplan_m7_rails,,floorplan,,,,,,,,,lubina_rob/floorplan.rst,PDN-0179: VSS rails under M6 straps not connected
 lubina_rob,global_place_timing_driven,,global_place,,,,,,,,,lubina_rob/global_place.rst,stopped after 30 min in virtual repair (memories' Liberty units read first)
 lubina_rob,place_5um_channels,,place,-1193.9,-1296663.0,,0.10,,,,,lubina_rob/floorplan.rst,DPL-0036: 308 repeaters in channels without rows (slack from repair_timing before legalization)
@@ -66,3 +67,4 @@ lubina_rob,global_route_clusters,40e735f,global_route,-145.3,-17012.6,-32.7,0,,8
 lubina_rob,route_clusters,40e735f,route,,,,,0,,,,lubina_rob/eco_parasitics.rst,"0 violations after 5 rounds (12 threads, 69 min, 32.1 GB); 2,068,814 um, 1,105,854 vias"
 lubina_rob,eco_clusters,40e735f,eco,,,,,0,,,,lubina_rob/eco_parasitics.rst,"nets named as instances renamed before the extraction: repair from setup -241.6 ps (TNS -36,454.6 ps) and hold -38.2 ps on the extracted routes (972 slew buffers, 582 and 55 hold buffers, 210 resized; the repair's own estimate setup -84.2 ps at 16 scan_out endpoints, hold +5.0 ps), every wire routed again from the guides: 0 violations after 4 rounds (75 min, 39.9 GB); 2,079,934 um, 1,138,925 vias"
 lubina_rob,final_clusters,40e735f,final,-122.6,-3552.7,-17.6,,0; sign-off DRC passes,89743,119464.4,49.7,lubina_rob/signoff_clusters.rst,"whole sign-off run: SIGNOFF FAIL, routing, DRC, LVS and levels pass, IR drop VSS 2.02%; extracted; flat core_clk 607.0 ps and 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF; 118 pins over the slew limit at SS; GDS written"
+lubina_rob,place_third_pass,40e735f,place,-72.5,-556.0,2.4,,,82606,118531.0,49.3,lubina_rob/third_pass.rst,"rebuilt from synthesis on an empty build folder with the partition views of route_chain_ends and the flow of commit 78cda76 (power grid across the keep-out edges, chain ends at the scan pins, partition pins aligned at global routing); worst path u_issue.append_valid_reg into u_retire.streams[2].u_window.bucket[16]_reg across the die, ideal clocks"

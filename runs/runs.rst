@@ -93,8 +93,12 @@ The column ``record`` names the record of each run that has one. The records are
      - sign-off on ``final_local_roots``, ``cts_clusters``, ``global_route_clusters``,
        ``route_clusters``, ``eco_clusters``, ``final_clusters``
    * - `Top sign-off on final_clusters and the ECO's second round <lubina_rob/signoff_clusters.rst>`__
-     - the whole sign-off run on ``final_clusters``, ``eco_second_clusters``,
-       ``final_second_clusters``
+     - the whole sign-off run on ``final_clusters``, the stopped second ECO round on
+       ``eco_clusters``
+   * - `Partition with chain ends at the scan pins <rob_port/route_chain_ends.rst>`__
+     - ``route_chain_ends``
+   * - `Third pass of the top <lubina_rob/third_pass.rst>`__
+     - ``place_third_pass`` and the later stages of the pass
 
 The runs ``route_rtl4``, ``place_rtl5``, ``cts_rtl5``, ``cts_second_pass`` and
 ``global_route_balance_second_pass`` have no record of their own.

@@ -153,4 +153,22 @@ Probes on the partition's routed database (``route_groups``, four threads, a hol
   the sign-off run beside it went on); the partition's full route had 15,009 after its first
   round.
 
-The top's run of the second round is entered below when it ends.
+The top's run of the second round (``make PARTITION_VIEWS=build/rob_port/final_views
+TOP_ROUTE_THREADS=12 lubina_rob-gds`` on ``eco_clusters`` as the first round) was stopped when
+its machine was shut down, before it saved a database, and the build folder was lost with it.
+What its log had shown by then:
+
+- On the first round's extraction it read the final stage's figures (setup -122.6 ps, TNS
+  -3,592.1 ps, hold -17.6 ps), as the final stage had.
+- Six register clock nets had pins over 70 ps at SS (worst
+  ``clknet_3_0__leaf_core_local_u_port3_regs``, 122.6 ps) and got a clock buffer each.
+- The repair: 151 slew violations and 103 buffers, 57 hold buffers, 62 cells resized for
+  setup (the repair's estimate -84.8 ps at ``scan_out[15]``, 18 endpoints), 4 more hold
+  buffers; 246 cells new, resized or moved, 507 nets on them and 540 nets over them routed
+  again.
+- The detailed router at twelve threads (about 34 GB): 8,194 violations after its first round,
+  4 by the seventh, then 1 through the 43rd round, where it was stopped.
+
+The run names ``eco_second_clusters`` and ``final_second_clusters`` therefore have no
+figures. The second round runs again in the top's third pass (``runs/lubina_rob/third_pass.rst``),
+rebuilt from synthesis with the power grid fix and the partition of ``route_chain_ends``.

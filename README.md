@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![lubina_rob after detailed routing](runs/lubina_rob/route_clusters_layout.png)
 
-The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_third`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
+The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_chain_ends`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition (`route_groups`, RTL of commit 40e735f) gives SIGNOFF PASS with 28 checks on its whole `signoff` run (setup +16.1 ps at SS, hold +6.2 ps at FF, core_clk 200.6 ps with 27.4 ps of skew, `runs/rob_port/final_reports.rst`). The top was rebuilt from synthesis on the partition's routed views with the flow of commit 950e01e (runs `*_clusters`, `runs/lubina_rob/eco_parasitics.rst`): the trunk first, the top's registers on local roots beside the partitions' taps with the partition's clustering below them, the leaves balanced on the global routes (every sink 526.7 to 619.6 ps at SS, no overflow), a detailed route with 0 violations, and the ECO stage on the extracted routes with its reroute, again with 0 violations. The ECO stage now renames the nets that bear an instance's name before it extracts: before, 773 such nets (the trunk, the memories' clock nets, fanout trees) lost their parasitics on read-back, and the ECO of `final_local_roots` repaired against a clock that read 233 ps early. The final stage of `final_clusters` reads setup -122.6 ps at SS and hold -17.6 ps at FF with 118 pins over the slew limit (`final_local_roots`: -146.0 ps, -26.1 ps, 176 pins), and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. The top's whole `signoff` run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gives SIGNOFF FAIL with 23 checks passing: routing, DRC, LVS, levels and the core_clk port skew (37.2 ps) now pass; IR drop fails on one VSS rail (2.02% against 2%), and slack, clocks (15 register clock pins over the slew limit at TT) and electrical stay open. A probe found that the ECO's loss from its estimate (-84.2 ps) to the final -122.6 ps lies in the nets that the ECO makes, which carry no parasitics until routed; the clock arrivals moved by at most 5.6 ps. The ECO therefore gains a second round that repairs on the extraction of the first and routes only what it changes (flow of this commit, run in progress). The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** Figures below come from the checkout at commit 78cda76 and its build, unless a row names another run. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), the partition clock pins aligned after the balance on the routes, and the ECO in two rounds; it has reached the clock tree stage. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -20,25 +20,25 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.4% placed at the freeze's outline; 65.2% routed (taps, gate copies, tree and repair buffers) | run `route_groups` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +17.1 ps routed, extracted; SIGNOFF PASS (28 checks on the rebuild of the flow of f1f10b9) | run `route_groups` |
-| Partition hold, FF | 0 at sign-off | +6.2 ps; SIGNOFF PASS | run `route_groups` |
-| Partition routing and GDS | clean | 0 router violations; routing, DRC and LVS pass in `signoff` | run `route_groups` |
-| Receive clock trees, partition | 350 ps and 80 ps | 175.5 and 190.2 ps, skew 17.2 and 23.3 ps at SS | final stage of `route_groups` |
+| Partition utilization | 58% | 59.0% placed at the freeze's outline (floorplan check); 65.1% routed (taps, gate copies, tree and repair buffers) | run `route_chain_ends` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +6.5 ps in `signoff` (+6.7 ps in the final stage, at `scan_out[3]` under its budget derived from the top's); SIGNOFF PASS with 27 checks; `route_groups` read +17.1 ps with the old budget | run `route_chain_ends` |
+| Partition hold, FF | 0 at sign-off | +5.8 ps in func, +0.2 ps in shift (a Gray pointer into its synchronizer, both on `scan_clk` through two trees); SIGNOFF PASS | run `route_chain_ends` |
+| Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC and LVS pass in `signoff` | run `route_chain_ends` |
+| Receive clock trees, partition | 350 ps and 80 ps | 173.8 and 186.5 ps, skew 14.8 and 18.5 ps at SS (`checks/clock_tree.py`) | run `route_chain_ends` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | 188.3 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics of both levels: PASS (`runs/gray_bus_report.rst`, written by `make check-gray-bus`) | `checks/gray_bus_report.py` on `final_clusters` |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -5.4 ps, TNS -30.1 ps, hold +1.4 ps, ideal clocks, through make (RTL of the freeze); -24.6 ps on the RTL before it | runs `place_rebuild`, `place_second_pass`, `place_tree_views_2` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -72.5 ps, TNS -556.0 ps, hold +2.4 ps, ideal clocks (third pass, open: a repeater chain across the band into `u_retire`); -5.4 ps in `place_rebuild` | runs `place_third_pass`, `place_rebuild` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -110.6 ps (TNS -4,281.6 ps), hold -27.5 ps at FF on the stage's estimate (open) | run `cts_clusters` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
-| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 173.2 to 200.6 ps (the port's driving cell of about 25 ps counted), skew 27.4 ps at SS and 23.6 ps at FF (`route_groups`); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS | final stages of `route_groups` and `route_leaves` |
+| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.6 to 201.4 ps with the port's driving cell of about 25 ps counted, skew 26.8 ps at SS and 23.5 ps at FF (`route_chain_ends`, 1.4 ps over with the driver counted; `route_groups` read 200.6 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on `route_chain_ends` | final stages of `route_chain_ends` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 403.2 to 429.6 ps at SS (26.4 ps apart, open) and 282.3 to 301.7 ps at FF (19.4 ps apart) after the balance delays the taps to the top's registers (`global_route_clusters`, not yet extracted) | runs `global_route_trunk`, `global_route_clusters` |
 | Top global routing | no overflow | 0 overflow, 2,276,406 um | run `global_route_clusters` |
 | Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); sign-off's routing, DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters`; whole `signoff` run on `final_clusters` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
-| Cells, partition | 24,000 estimated, 44,000 planned | 41,557 routed | run `route_groups` |
+| Cells, partition | 24,000 estimated, 44,000 planned | 41,452 routed | run `route_chain_ends` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes; top VDD 0.85%, VSS 2.02% on one rail (open; the first pass passed) | `signoff` on `route_third`; whole `signoff` run on `final_clusters` |
+| Static IR drop | 0.5% partition, 2.0% top | partition passes (`route_chain_ends`); top VDD 0.85%, VSS 2.02% on one rail in `final_clusters` (open); the power grid fix of commit 378acef feeds that rail within the strap pitch at the floorplan, not yet judged by `signoff` | `signoff` on `route_chain_ends` and `final_clusters`; floorplan probe of the third pass |
 
 ## What is closed and what is open
 
@@ -56,7 +56,7 @@ Closed:
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
 - The RTL of both levels and the self-checking testbench: all 11 runs pass at both levels (`signoff --only bench`), including test=session, which fails on the RTL before the session field; coverage and the top's mutants reached their bars on the RTL of the freeze and run in CI.
 - Review finding V5: every flit carries a two-bit link session, and after a reset the port discards flits of other sessions (interface document, Link session). The field's own review found five faults (S1 to S5), all fixed or covered by a die-side rule.
-- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before.
+- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before. Rebuilt from synthesis on an empty build folder with its chains ending at their pins and the receive scan outputs on the top's derived budget, `route_chain_ends` gives SIGNOFF PASS with 27 checks, and the partition's project checks (scan shift, floorplan, clock tree, Gray buses, flat timing) pass on it.
 - The top's placement meets its target (-7.0 ps, `place_trunk`), and its global routing has no overflow with the trunk on M6 and M7 (`global_route_trunk`).
 - The top's cell count passes the size check under its ceiling of 130,000 (67,030).
 - The four-state reset simulation runs in CI and passes.
@@ -68,7 +68,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
 - Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
-- `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -79.7 ps in `final_clusters`' final stage. The partition's own path from its clock pin to the pin takes about 352 ps at SS, which leaves about 76 ps for the top's port buffer and the wire to the north edge, where the plan puts the scan pins.
+- `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -84.8 ps in `final_clusters`' sign-off run. The partition's path from its clock pin to the pin took about 391 ps, and the top's own share (its receive clock port to the partition pin, the partition pin to the north edge, where the plan puts the scan pins) 164 ps. The partition now ends its chains at their pins and times its receive scan outputs on a budget derived from the top's, which brings that path to 278.1 and 294.9 ps (`route_chain_ends`); the top's figure waits for the third pass.
 - Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on the VSS rail at y = 152.28 um under the memories' keep-out, which the core grid's M3 straps reach only at three points 16 to 49 um apart since they stop below the blockage (the fix is in the floorplan's power grid); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
