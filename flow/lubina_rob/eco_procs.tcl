@@ -18,10 +18,21 @@ proc rename_nets_apart {block} {
 #
 # eco_nets_over_cells returns the nets, other than those keyed in skip (a dict by name), with a
 # wire segment on one of the layers or a via whose bottom layer is one of them (M1 for V1, and so
-# on) within margin_dbu of one of the cells' outlines. The cells' boxes are sorted into bins of
-# bin_um first, and only a net whose pins' box, widened by reach_um for its detours, meets a bin
-# with a cell is read shape by shape.
+# on) within margin_dbu of one of the cells' outlines.
 proc eco_nets_over_cells {block insts skip layers margin_dbu {bin_um 5} {reach_um 5}} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin_dbu}] [expr {[$box yMin] - $margin_dbu}] \
+      [expr {[$box xMax] + $margin_dbu}] [expr {[$box yMax] + $margin_dbu}]]
+  }
+  return [eco_nets_over_boxes $block $boxes $skip $layers $bin_um $reach_um]
+}
+
+# The same for boxes in database units. The boxes are sorted into bins of bin_um first, and only
+# a net whose pins' box, widened by reach_um for its detours, meets a bin with a box is read
+# shape by shape.
+proc eco_nets_over_boxes {block boxes skip layers {bin_um 5} {reach_um 5}} {
   set unit [$block getDbUnitsPerMicron]
   set bin [expr {int($bin_um * $unit)}]
   set reach [expr {int($reach_um * $unit)}]
@@ -35,19 +46,16 @@ proc eco_nets_over_cells {block insts skip layers margin_dbu {bin_um 5} {reach_u
     }
   }
 
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin_dbu}]
-    set y0 [expr {[$box yMin] - $margin_dbu}]
-    set x1 [expr {[$box xMax] + $margin_dbu}]
-    set y1 [expr {[$box yMax] + $margin_dbu}]
+  set binned {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
     for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
       for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend boxes "$bx $by" [list $x0 $y0 $x1 $y1]
+        dict lappend binned "$bx $by" $box
       }
     }
   }
+  set boxes $binned
 
   set found {}
   set path [odb::dbWirePath]
@@ -222,4 +230,75 @@ proc eco_nets_on_cells {insts} {
     }
   }
   return $nets
+}
+
+# Markers of a detailed router's report: one {nets box layer} a marker, the nets by name and
+# the box in microns. A line that is none of the report's three kinds stops the stage.
+proc drc_markers {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set markers {}
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^violation type:} $line] || [string trim $line] eq ""} {
+      continue
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source $sources {expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]}}]
+    } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $nets [list $x0 $y0 $x1 $y1] $layer]
+      set nets {}
+    } elseif {![regexp {^\s*comment:} $line]} {
+      error "drc_markers: $path: a line of no known kind: $line"
+    }
+  }
+  return $markers
+}
+
+# Detailed routing that stops after end_iter rounds. Where markers are left, the signal nets
+# that they name and every net with a shape within reach_um of a marker lose their wires, and
+# the router runs again from their guides, at most retries times. The second ECO round's first
+# run on eco_clusters stood at one violation from its 8th to its 43rd round. Returns the markers
+# left.
+proc eco_detailed_route {block report end_iter retries reach_um} {
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend layers [regsub {^VIA} [$layer getName] V]
+    }
+  }
+  set unit [$block getDbUnitsPerMicron]
+  set reach [expr {int($reach_um * $unit)}]
+  for {set run 0} {1} {incr run} {
+    set path [expr {$run ? "$report-retry$run" : $report}]
+    detailed_route -output_drc $path -drc_report_iter_step 5 -droute_end_iter $end_iter -verbose 1
+    set markers [drc_markers $path]
+    puts "eco: detailed routing run [expr {$run + 1}], [llength $markers] violations left"
+    if {![llength $markers] || $run == $retries} {
+      return [llength $markers]
+    }
+    set nets {}
+    set boxes {}
+    foreach marker $markers {
+      lassign $marker names box
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {round($x0 * $unit) - $reach}] [expr {round($y0 * $unit) - $reach}] \
+        [expr {round($x1 * $unit) + $reach}] [expr {round($y1 * $unit) + $reach}]]
+    }
+    foreach net [eco_nets_over_boxes $block $boxes $nets $layers] {
+      dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [dict size $nets] nets at the markers taken out, to be routed again"
+  }
 }

@@ -84,10 +84,7 @@ puts "eco_second: [llength $changed] cells new, resized or moved, $pinned nets o
 
 global_route -end_incremental -congestion_report_file $reports/eco_second_repair_congestion.rpt
 
-detailed_route -output_drc $reports/eco_second_drc.rpt -drc_report_iter_step 5 -verbose 1
-set file [open $reports/eco_second_drc.rpt]
-set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
-close $file
+set markers [eco_detailed_route $block $reports/eco_second_drc.rpt 20 2 1.0]
 puts "eco_second: $markers violations left"
 if {![design_is_routed]} {
   error "eco_second: nets are left unrouted"
