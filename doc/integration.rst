@@ -214,43 +214,43 @@ block's internal registers, whose arrival behind the pin is the latency below.
      - ``max_clock_tree_path``
    * - ``core_clk``
      - SS
-     - 128.9, 130.4
-     - 166.6, 169.6
+     - 130.5, 131.3
+     - 167.1, 169.8
    * -
      - TT
-     - 101.5, 102.6
-     - 132.5, 136.3
+     - 102.3, 103.6
+     - 133.1, 137.3
    * -
      - FF
-     - 86.9, 88.2
-     - 115.3, 119.8
+     - 87.7, 89.2
+     - 116.2, 121.0
    * - ``rx_a_clk``
      - SS
-     - 128.1, 132.9
-     - 156.8, 164.1
+     - 127.0, 131.9
+     - 152.9, 161.0
    * -
      - TT
-     - 98.1, 100.4
-     - 122.8, 129.2
+     - 96.6, 99.2
+     - 118.5, 123.8
    * -
      - FF
-     - 81.8, 83.1
-     - 106.3, 112.0
+     - 80.4, 81.9
+     - 101.4, 106.0
    * - ``rx_b_clk``
      - SS
-     - 130.5, 135.3
-     - 164.7, 172.6
+     - 130.9, 135.7
+     - 160.3, 166.5
    * -
      - TT
-     - 99.3, 102.2
-     - 130.1, 137.1
+     - 99.7, 102.4
+     - 125.0, 130.6
    * -
      - FF
-     - 82.7, 84.5
-     - 113.1, 119.7
+     - 82.9, 84.7
+     - 107.5, 112.6
 
-These are the partition's final views of the ``route_groups`` flow on commit
-c132b50 (``rob_port_ss.lib``, ``rob_port_tt.lib`` and ``rob_port_ff.lib``),
+These are the partition's final views of run ``route_chain_ends`` (flow of commit
+78cda76; ``rob_port_ss.lib``, ``rob_port_tt.lib`` and ``rob_port_ff.lib``),
 which the hand-off copies unchanged. The models are written without a driving
 cell on the clock pin, while the clock tree figures in the partition's run
 records count the port's driver (about 25 ps at SS), so the two must not be
@@ -439,10 +439,10 @@ each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64``.
      - Power
      - Static drop
    * - ``rob_port``, each
-     - 6.8 mW (run ``route_groups``, sign-off's figure with the bench's
+     - 6.8 mW (run ``route_chain_ends``, sign-off's figure with the bench's
        activity)
-     - Passes the 0.5% share in the sign-off run of ``route_groups``. The
-       worst figure is not kept in its run record.
+     - Passes the 0.5% share in the sign-off run of ``route_chain_ends``:
+       VDD 0.313% (2.19 mV), VSS 0.223% (1.56 mV).
    * - ``lubina_rob``
      - No signed-off figure. Planned: 36 mW in the twelve macros
        (specification, Macros) beside the top's logic and eight partitions.

@@ -113,6 +113,7 @@ database and GDS, beside the top's placement::
       timed_endpoints=50825 exceptions=26 excepted_endpoints=926 max_delays_ns=2.8497
     SIGNOFF PASS rob_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+Static drop: VDD 0.313% (2.19 mV at ``hold3235``), VSS 0.223% (1.56 mV), against 0.5%.
 The hold figure of +0.19 ps is in shift mode at FF, from ``u_buffer_a.read_gray[2]_reg`` to
 its synchronizer's first stage, both on ``scan_clk`` but through the core and the ``rx_a``
 trees (``build/signoff/rob_port/timing/shift/FF/hold.rpt``); in func the worst hold is
