@@ -235,37 +235,3 @@ proc balance_core_sinks {stage prefix} {
       $stage $pass $added [dict size $plan] $low $high]
   }
 }
-
-# The balance delays each partition's tap by what its own range allows, so the eight pins end
-# apart (global_route_clusters: 403.2 to 429.6 ps at SS, against 20 ps apart in the plan). The
-# pins are then brought to the latest of them, a delay buffer a pass in front of each pin that
-# is more than goal ps earlier. No pin passes the latest, whose registers are already inside
-# the window, so the window's end stays.
-proc align_partition_pins {stage prefix goal passes} {
-  global partition
-  set block [ord::get_db_block]
-  set pins [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $partition ? "[$inst getName]/core_clk" : [continue]}}]
-  for {set pass 0} {$pass <= $passes} {incr pass} {
-    set arrival {}
-    foreach pin $pins {
-      set arrivals [clock_arrivals [get_pins $pin]]
-      if {![dict exists $arrivals ss core_clk]} {
-        error "$stage: no core_clk arrival at $pin"
-      }
-      dict set arrival $pin [dict get $arrivals ss core_clk]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
-    puts [format "%s: partition pins %.1f to %.1f ps at SS after %d alignment passes" $stage $earliest $latest $pass]
-    set early [dict keys [dict filter $arrival script {pin time} {expr {$latest - $time > $goal}}]]
-    if {![llength $early] || $pass == $passes} {
-      break
-    }
-    begin_clock_changes
-    foreach pin $early {
-      delay_chain $pin 1 $prefix
-    }
-    end_clock_changes
-    update_clock_timing
-  }
-}

@@ -100,9 +100,6 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step_max 40
 set clock_skew_goal 80
 set clock_balance_passes 4
-# the partitions' core_clk pins after the balance on the routes: half the plan's 20 ps, since
-# the detailed routes move them
-set clock_pin_spread_goal 10
 set hold_cells {HB*_ASAP7_75t_R}
 
 # routing

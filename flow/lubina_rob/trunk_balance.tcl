@@ -118,7 +118,6 @@ foreach inst [$block getInsts] {
 }
 close $file
 balance_core_sinks global_route route_balance
-align_partition_pins global_route route_balance $clock_pin_spread_goal $clock_balance_passes
 
 set file [open $reports/global_route_partition_clocks.txt w]
 foreach inst [$block getInsts] {
