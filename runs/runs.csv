@@ -68,3 +68,5 @@ lubina_rob,route_clusters,40e735f,route,,,,,0,,,,lubina_rob/eco_parasitics.rst,"
 lubina_rob,eco_clusters,40e735f,eco,,,,,0,,,,lubina_rob/eco_parasitics.rst,"nets named as instances renamed before the extraction: repair from setup -241.6 ps (TNS -36,454.6 ps) and hold -38.2 ps on the extracted routes (972 slew buffers, 582 and 55 hold buffers, 210 resized; the repair's own estimate setup -84.2 ps at 16 scan_out endpoints, hold +5.0 ps), every wire routed again from the guides: 0 violations after 4 rounds (75 min, 39.9 GB); 2,079,934 um, 1,138,925 vias"
 lubina_rob,final_clusters,40e735f,final,-122.6,-3552.7,-17.6,,0; sign-off DRC passes,89743,119464.4,49.7,lubina_rob/signoff_clusters.rst,"whole sign-off run: SIGNOFF FAIL, routing, DRC, LVS and levels pass, IR drop VSS 2.02%; extracted; flat core_clk 607.0 ps and 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF; 118 pins over the slew limit at SS; GDS written"
 lubina_rob,place_third_pass,40e735f,place,-72.5,-556.0,2.4,,,82606,118531.0,49.3,lubina_rob/third_pass.rst,"rebuilt from synthesis on an empty build folder with the partition views of route_chain_ends and the flow of commit 78cda76 (power grid across the keep-out edges, chain ends at the scan pins, partition pins aligned at global routing); worst path u_issue.append_valid_reg into u_retire.streams[2].u_window.bucket[16]_reg across the die, ideal clocks"
+lubina_rob,cts_third_pass,40e735f,cts,-159.8,-4335.7,-23.7,,,89643,119788.9,49.9,lubina_rob/third_pass.rst,"place_third_pass through the clock tree: every core_clk sink 597.1 to 689.4 ps at SS on the stage's estimate, partition pins 466.9 to 517.2 ps; scan_out[2] +5.1 ps"
+lubina_rob,global_route_aligned,40e735f,global_route,-375.2,-123616.0,-33.5,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with the partition pins aligned after the balance (flow of commit 78cda76): pins 572.9 to 590.2 ps at SS, every pin 60 ps later over four passes, partition registers up to 757.3 ps against the top's latest sink at 704.6 ps; 2,470,283 um; the detailed route stopped at its start and the alignment reverted"

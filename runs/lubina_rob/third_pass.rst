@@ -83,4 +83,66 @@ stage's M5 estimate, partition pins 466.9 to 517.2 ps, against 564.3 to 657.6 ps
 ``cts_clusters``. The partition's registers sit 130.5 to 167.1 ps behind its pin at SS in the
 views of ``route_chain_ends``.
 
+The stage's setup and hold repair ends at setup -159.8 ps at SS (TNS -4,335.7 ps) and hold
+-23.7 ps at FF, 89,643 cells (``cts_clusters``: -110.6 ps and -27.5 ps). The worst path is the
+placement's, ``u_issue.append_stream[3]_reg`` into ``u_retire.streams[2].u_window.bucket[17]_reg``,
+launched at 674.6 ps and captured at 530.5 ps with the 5% early derate, through the same
+repeaters with 113 and 124 ps of wire at their inputs. The receive scan outputs, which missed
+by 79 to 85 ps in the earlier passes, pass at this stage: ``scan_out[2]`` +5.1 ps, with
+275.5 ps through ``u_port0`` against about 391 ps before. The shift-mode hold stage ends at
+hold +3.8 ps at FF with 91,118 cells.
+
+Partition pins aligned at global routing: stopped
+-------------------------------------------------
+
+Global routing ran without overflow (2,470,283 um, against 2,276,406 um in
+``global_route_clusters``). The balance on the routes then took out the tree stage's 85 delay
+buffers and put back 134 in four passes; the window's end moved with each incremental routing
+pass even where no delay went in front of the latest sinks::
+
+    global_route: every core_clk sink 380.5 to 686.4 ps before the balance
+    global_route: balance pass 1, 96 delay buffers at 42 cells, every sink 552.2 to 686.0 ps
+    global_route: balance pass 2, 16 delay buffers at 16 cells, every sink 590.0 to 696.2 ps
+    global_route: balance pass 3, 12 delay buffers at 12 cells, every sink 602.3 to 705.1 ps
+    global_route: balance pass 4, 9 delay buffers at 9 cells, every sink 610.4 to 704.6 ps
+
+The new alignment of the partition pins (commit 78cda76) drifted the same way, and further,
+since each of its passes put a delay buffer in front of most pins:
+
+.. list-table:: Partition core_clk pins at SS, global routing stage
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - After
+     - Earliest pin, ps
+     - Latest pin, ps
+   * - the balance
+     - 486.0
+     - 529.8
+   * - alignment pass 1
+     - 527.4
+     - 553.0
+   * - pass 2
+     - 546.4
+     - 571.1
+   * - pass 3
+     - 562.3
+     - 581.3
+   * - pass 4
+     - 572.9
+     - 590.2
+
+A pass puts a delay buffer only in front of pins more than 10 ps behind the latest, yet the
+latest pin moved 60.4 ps later over the four passes (which pins got buffers in each pass was not
+logged), so the alignment closed the spread (43.8 to 17.3 ps) only by making every pin later. The
+partitions' registers then sat at up to 757.3 ps, beyond the top's latest sink of 704.6 ps,
+and the stage read setup -375.2 ps at SS (TNS -123,616.0 ps) and hold -33.5 ps at FF, with skew
+131.7 ps over the top's registers at SS and 164.1 ps at FF. The worst path,
+``u_arbiter.pairs[1].merge_ready[0]_reg`` into ``u_fabric.ring[1036]_reg``, has 1,298.6 ps of
+data path through an SDFHx1 driving three loads (183.2 ps) and BUFx2 cells at fanout 10
+(130.5 ps), launched at 644.9 ps and captured at 550.0 ps. The detailed route was stopped at
+its start, the alignment reverted (commit fc9e55e), and the global routing stage run again on
+the same clock tree stage. What moves the latest sinks in an incremental pass was not traced
+in this session; it is the cause to find before the pins are aligned again.
+
 The later stages are entered below as they end.

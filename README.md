@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_chain_ends`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** Figures below come from the checkout at commit 78cda76 and its build, unless a row names another run. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), the partition clock pins aligned after the balance on the routes, and the ECO in two rounds; it has reached the clock tree stage. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** Figures below come from the checkout at commit 78cda76 and its build, unless a row names another run. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), and the ECO in two rounds. Its clock tree stage reads setup -159.8 ps at SS and hold -23.7 ps at FF on the stage's estimate, with the receive scan outputs now passing (`scan_out[2]` +5.1 ps). A new step that aligned the partition clock pins after the balance on the routes made every pin about 60 ps later instead (pins 17.3 ps apart at 572.9 to 590.2 ps, setup -375.2 ps at global routing), so it was reverted and the global routing stage runs again; the top has no routed database of this pass yet. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -67,7 +67,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
-- Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
+- Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass: the pins came 17.3 ps apart but every pin drifted 60 ps later over its passes, and it was reverted), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -84.8 ps in `final_clusters`' sign-off run. The partition's path from its clock pin to the pin took about 391 ps, and the top's own share (its receive clock port to the partition pin, the partition pin to the north edge, where the plan puts the scan pins) 164 ps. The partition now ends its chains at their pins and times its receive scan outputs on a budget derived from the top's, which brings that path to 278.1 and 294.9 ps (`route_chain_ends`); the top's figure waits for the third pass.
 - Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on the VSS rail at y = 152.28 um under the memories' keep-out, which the core grid's M3 straps reach only at three points 16 to 49 um apart since they stop below the blockage (the fix is in the floorplan's power grid); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
