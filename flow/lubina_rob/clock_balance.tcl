@@ -147,11 +147,23 @@ proc delay_chain {load count name} {
   }
 }
 
+# On the routes, a delay buffer on a net of the trunk makes the net new to the incremental global
+# router, which routes it again below the trunk's layers, and every sink under it comes later:
+# in the third pass the trunk nets that drive a tap lost their M6 and M7 routes and the window's
+# end moved 18 ps over the balance. At the global routing stage the balance therefore puts no
+# delay on a trunk net, and delays the cells below it instead.
+proc delay_allowed {net} {
+  global clock_parasitics
+  set rule [$net getNonDefaultRule]
+  return [expr {$clock_parasitics ne "global_routing" || $rule eq "NULL" || [$rule getName] ne "trunk_rule"}]
+}
+
 # Delay buffers in front of each clock cell whose subtree can move later by a whole step or
 # more without passing the window's end. A cell's delay is counted down to its subtree. A
 # register that hangs on an upper net of the tree gets a chain of its own.
 proc plan_delays {net added} {
   global ranges window_low window_high delay_step plan
+  set allowed [delay_allowed $net]
   foreach iterm [$net getITerms] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {![$iterm isInputSignal] || ![dict exists $ranges $name]} {
@@ -163,6 +175,9 @@ proc plan_delays {net added} {
     set room [expr {min($window_low - $low, $window_high - $high)}]
     set count [expr {$room > 0 ? int(floor($room / $delay_step + 0.5)) : 0}]
     set count [expr {min($count, int(floor(($window_high - $high) / $delay_step + 0.25)))}]
+    if {!$allowed} {
+      set count 0
+    }
     if {$count > 0} {
       dict set plan $name $count
     }
@@ -195,7 +210,8 @@ proc balance_core_sinks {stage prefix} {
   set earliest ""
   set most 0.0
   dict for {name range} $ranges {
-    if {[clock_cell_output [$block findInst [file dirname $name]]] eq ""} {
+    if {[clock_cell_output [$block findInst [file dirname $name]]] eq ""
+        || ![delay_allowed [[$block findITerm $name] getNet]]} {
       continue
     }
     lassign $range first last

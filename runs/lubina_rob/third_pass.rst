@@ -142,7 +142,15 @@ and the stage read setup -375.2 ps at SS (TNS -123,616.0 ps) and hold -33.5 ps a
 data path through an SDFHx1 driving three loads (183.2 ps) and BUFx2 cells at fanout 10
 (130.5 ps), launched at 644.9 ps and captured at 550.0 ps. The detailed route was stopped at
 its start, the alignment reverted (commit fc9e55e), and the global routing stage run again on
-the same clock tree stage. What moves the latest sinks in an incremental pass was not traced
-in this session; it is the cause to find before the pins are aligned again.
+the same clock tree stage. A probe read the global routes that the stopped database keeps for the 60 trunk nets and
+compared them with the trunk's own routes (``trunk_route.segments``, M6 and M7 over the band).
+The seven trunk nets that drive a tap as well as the next hop (``core_trunk_1`` to
+``core_trunk_7``, three to five pins each) had guides on M1 to M5 only, against 4 to 19
+segments each on M6 and M7 in the trunk's own routes; the two-pin hops between them kept M6
+and M7. A delay buffer that the balance puts in front of a cell on such a net makes the net
+new to the incremental global router, which routes it again on its own layers, and every sink
+below it, the latest ones among them, comes later. That fits the window's end moving in the
+balance passes and every pin moving in the alignment passes; which pass first moved each net
+was not logged.
 
 The later stages are entered below as they end.
