@@ -151,11 +151,26 @@ proc delay_chain {load count name} {
 # router, which routes it again below the trunk's layers, and every sink under it comes later:
 # in the third pass the trunk nets that drive a tap lost their M6 and M7 routes and the window's
 # end moved 18 ps over the balance. At the global routing stage the balance therefore puts no
-# delay on a trunk net, and delays the cells below it instead.
+# delay on a trunk net other than the last: one that feeds a single cell whose own output is
+# off the trunk, a tap into a partition pin or a local root. Such a delay moves only that cell's
+# sinks; with no delay on the trunk at all the partitions' registers stayed 180 ps ahead of the
+# top's (every sink 489.0 to 668.8 ps).
+proc on_trunk {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "trunk_rule"}]
+}
+
 proc delay_allowed {net} {
   global clock_parasitics
-  set rule [$net getNonDefaultRule]
-  return [expr {$clock_parasitics ne "global_routing" || $rule eq "NULL" || [$rule getName] ne "trunk_rule"}]
+  if {$clock_parasitics ne "global_routing" || ![on_trunk $net]} {
+    return 1
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set output [clock_cell_output [[lindex $loads 0] getInst]]
+  return [expr {$output eq "" || [$output getNet] eq "NULL" || ![on_trunk [$output getNet]]}]
 }
 
 # Delay buffers in front of each clock cell whose subtree can move later by a whole step or

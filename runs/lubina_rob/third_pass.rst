@@ -153,4 +153,21 @@ below it, the latest ones among them, comes later. That fits the window's end mo
 balance passes and every pin moving in the alignment passes; which pass first moved each net
 was not logged.
 
+The balance on the routes then put no delay buffer on any net of the trunk's rule (commit
+563cf23), so that the cells below such a net were delayed instead. The window's end no longer
+moved, but without delays on the taps the partitions stayed where the trunk puts them, ahead
+of the top's registers on their local roots::
+
+    global_route: every core_clk sink 380.5 to 686.4 ps before the balance
+    global_route: balance pass 1, 116 delay buffers at 41 cells, every sink 489.0 to 668.8 ps
+    global_route: balance pass 2, 9 delay buffers at 8 cells, every sink 489.0 to 668.8 ps
+
+That stage was stopped in its third pass. The rule now (commit 0a1e4f7 and later) leaves out
+only the trunk nets whose delay would move other sinks: a trunk net with one load whose own
+output is off the trunk (a tap into a partition pin, a local root) may take a delay, and the
+trunk's hops and the nets that feed several cells may not. The tree stage's balance on the
+placement's estimate, where the trunk has no routes yet, is unchanged by either rule, so the
+tree stage's database stands (its stamp was computed anew on the changed file), and the global
+routing stage runs again on it.
+
 The later stages are entered below as they end.
