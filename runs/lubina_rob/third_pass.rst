@@ -162,7 +162,10 @@ of the top's registers on their local roots::
     global_route: balance pass 1, 116 delay buffers at 41 cells, every sink 489.0 to 668.8 ps
     global_route: balance pass 2, 9 delay buffers at 8 cells, every sink 489.0 to 668.8 ps
 
-That stage was stopped in its third pass. The rule now (commit 0a1e4f7 and later) leaves out
+The balance found nothing more to plan after its second pass, and the stage ended at setup
+-374.3 ps at SS (TNS -142,402.9 ps) and hold -53.1 ps at FF, with the top's own registers 358.5
+to 668.8 ps at SS (310.3 ps of skew): below the trunk nets that feed several cells, the early
+branches had no cell left on which a delay was allowed. The rule now (commit ba55e16) leaves out
 only the trunk nets whose delay would move other sinks: a trunk net with one load whose own
 output is off the trunk (a tap into a partition pin, a local root) may take a delay, and the
 trunk's hops and the nets that feed several cells may not. The tree stage's balance on the
