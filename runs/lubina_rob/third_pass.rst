@@ -164,8 +164,8 @@ of the top's registers on their local roots::
 
 The balance found nothing more to plan after its second pass, and the stage ended at setup
 -374.3 ps at SS (TNS -142,402.9 ps) and hold -53.1 ps at FF, with the top's own registers 358.5
-to 668.8 ps at SS (310.3 ps of skew): below the trunk nets that feed several cells, the early
-branches had no cell left on which a delay was allowed. The rule now (commit ba55e16) leaves out
+to 668.8 ps at SS (310.3 ps of skew); which early sinks were left without an allowed place for a delay was
+not traced. The rule now (commit ba55e16) leaves out
 only the trunk nets whose delay would move other sinks: a trunk net with one load whose own
 output is off the trunk (a tap into a partition pin, a local root) may take a delay, and the
 trunk's hops and the nets that feed several cells may not. The tree stage's balance on the
