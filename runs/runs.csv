@@ -70,3 +70,5 @@ lubina_rob,final_clusters,40e735f,final,-122.6,-3552.7,-17.6,,0; sign-off DRC pa
 lubina_rob,place_third_pass,40e735f,place,-72.5,-556.0,2.4,,,82606,118531.0,49.3,lubina_rob/third_pass.rst,"rebuilt from synthesis on an empty build folder with the partition views of route_chain_ends and the flow of commit 78cda76 (power grid across the keep-out edges, chain ends at the scan pins, partition pins aligned at global routing); worst path u_issue.append_valid_reg into u_retire.streams[2].u_window.bucket[16]_reg across the die, ideal clocks"
 lubina_rob,cts_third_pass,40e735f,cts,-159.8,-4335.7,-23.7,,,89643,119788.9,49.9,lubina_rob/third_pass.rst,"place_third_pass through the clock tree: every core_clk sink 597.1 to 689.4 ps at SS on the stage's estimate, partition pins 466.9 to 517.2 ps; scan_out[2] +5.1 ps"
 lubina_rob,global_route_aligned,40e735f,global_route,-375.2,-123616.0,-33.5,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with the partition pins aligned after the balance (flow of commit 78cda76): pins 572.9 to 590.2 ps at SS, every pin 60 ps later over four passes, partition registers up to 757.3 ps against the top's latest sink at 704.6 ps; 2,470,283 um; the detailed route stopped at its start and the alignment reverted"
+lubina_rob,global_route_no_trunk_delay,40e735f,global_route,-374.3,-142402.9,-53.1,0,,,,,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on any trunk net (flow of commit 563cf23): the window's end held at 668.8 ps but the top's registers read 358.5 to 668.8 ps at SS (310.3 ps of skew); superseded"
+lubina_rob,global_route_third_pass,40e735f,global_route,-374.2,-141691.5,-31.9,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on a shared trunk net (flow of commit ba55e16): every sink 577.0 to 668.8 ps at SS, partition pins 459.8 to 480.5 ps (20.7 apart) at SS and 316.2 to 337.0 ps at FF; worst path u_arbiter.pairs[1].last_reg into u_fabric.ring[1036]_reg through BUFx2 cells at fanout 10, no repair at this stage; 2,470,283 um"

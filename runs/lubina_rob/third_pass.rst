@@ -173,4 +173,59 @@ placement's estimate, where the trunk has no routes yet, is unchanged by either 
 tree stage's database stands (its stamp was computed anew on the changed file), and the global
 routing stage runs again on it.
 
+Global routing with the balance's new rule
+------------------------------------------
+
+The stage's own lines::
+
+    global_route: every core_clk sink 380.5 to 686.4 ps before the balance
+    global_route: balance pass 1, 148 delay buffers at 49 cells, every sink 542.9 to 668.8 ps
+    global_route: balance pass 2, 9 delay buffers at 8 cells, every sink 577.0 to 668.8 ps
+    global_route: setup_wns_ss_ps -374.2
+    global_route: setup_tns_ss_ps -141691.5
+    global_route: hold_wns_ff_ps -31.9
+
+.. list-table:: core_clk on the global routes' parasitics after the balance
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``global_route_clusters``
+     - ``global_route_third_pass``
+   * - Every sink at SS
+     - 526.7 to 619.6 ps
+     - 577.0 to 668.8 ps (91.8 ps)
+   * - Partition pins at SS
+     - 403.2 to 429.6 ps (26.4 apart)
+     - 459.8 to 480.5 ps (20.7 apart)
+   * - Partition pins at FF
+     - 282.3 to 301.7 ps (19.4 apart)
+     - 316.2 to 337.0 ps (20.8 apart)
+   * - Partition registers at SS
+     -
+     - 590.3 to 647.6 ps
+   * - Setup at SS, hold at FF
+     - -145.3 ps, -32.7 ps
+     - -374.2 ps, -31.9 ps
+   * - Wire, overflow
+     - 2,276,406 um, 0
+     - 2,470,283 um, 0
+
+The window's end no longer moves after the first pass, and the pins close to within 0.7 ps of
+the plan's 20 ps at SS, but the whole tree sits 49 ps later than in ``global_route_clusters``
+(668.8 ps against the 600 ps limit of insertion), since the tree stage's trunk and local trees
+were already later (every sink 597.1 to 689.4 ps on the estimate, against 564.3 to 657.6 ps).
+
+The worst setup path is not the clock's: ``u_arbiter.pairs[1].last_reg`` into
+``u_fabric.ring[1036]_reg`` has 1,453.5 ps of data path, through the synthesis buffers
+``_101433_`` and ``_105508_`` (BUFx2 in LVT at a fanout of ten, 130.5 and 91.7 ps) and nine
+BUFx4f repeaters across the band, launched at 640.6 ps and captured at 518.0 ps with the 5%
+early derate. The stage has no timing repair on the top, whose repairs come at the tree stage
+and in the ECO rounds on the extracted routes; the tree stage's repair saw this path on the
+placement's estimate, where it was not among the worst. In ``eco_clusters`` the first ECO round
+took the routed top from -241.6 ps to an estimate of -84.2 ps.
+
+Detailed routing was started on this database (twelve threads) with about 80 minutes of the
+session left, so that a later session can go on from its database if the build folder stays.
+
 The later stages are entered below as they end.
