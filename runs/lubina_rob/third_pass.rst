@@ -228,4 +228,7 @@ took the routed top from -241.6 ps to an estimate of -84.2 ps.
 Detailed routing was started on this database (twelve threads) with about 80 minutes of the
 session left, so that a later session can go on from its database if the build folder stays.
 
-The later stages are entered below as they end.
+At the session's last reading the detailed router had ended its first round with 31,596
+violations after 45 minutes (peak 30.7 GB; ``route_clusters``: 0 violations after 5 rounds in
+69 minutes) and started its second round. The route, both ECO rounds, the final stage and the
+top's sign-off of this pass are still to run.

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_chain_ends`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition's figures come from its build on the flow of commit 853e150, which no later commit changes for the partition; the top's third-pass figures come from the build of this checkout's flow, each stage on the commit that its run record names; other rows name their runs. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), and the ECO in two rounds. Its clock tree stage reads setup -159.8 ps at SS and hold -23.7 ps at FF on the stage's estimate, with the receive scan outputs now passing (`scan_out[2]` +5.1 ps). A new step that aligned the partition clock pins after the balance on the routes made every pin about 60 ps later instead (pins 17.3 ps apart at 572.9 to 590.2 ps, setup -375.2 ps at global routing), so it was reverted. A probe found the cause: a delay buffer on a trunk net that feeds several cells made the incremental global router route that net again below M6 and M7, which moved every sink under it later, in the balance too. The balance on the routes now keeps delays off such nets (allowing them only on a tap into a partition pin or a local root), and on that rule the global routing stage puts the eight partition pins 20.7 ps apart at SS (459.8 to 480.5 ps; 20.8 ps at FF) with every sink 577.0 to 668.8 ps, 49 ps later than `global_route_clusters` since the tree stage's trunk was later. That stage reads setup -374.2 ps at SS before any repair (a data path through weak synthesis buffers across the band) and hold -31.9 ps; the ECO rounds repair on the extracted routes. Detailed routing of this pass was started at the end of the session; no routed database of it is recorded. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The partition's figures come from its build on the flow of commit 853e150, which no later commit changes for the partition; the top's third-pass figures come from the build of this checkout's flow, each stage on the commit that its run record names; other rows name their runs. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), and the ECO in two rounds. Its clock tree stage reads setup -159.8 ps at SS and hold -23.7 ps at FF on the stage's estimate, with the receive scan outputs now passing (`scan_out[2]` +5.1 ps). A new step that aligned the partition clock pins after the balance on the routes made every pin about 60 ps later instead (pins 17.3 ps apart at 572.9 to 590.2 ps, setup -375.2 ps at global routing), so it was reverted. A probe found the cause: a delay buffer on a trunk net that feeds several cells made the incremental global router route that net again below M6 and M7, which moved every sink under it later, in the balance too. The balance on the routes now keeps delays off such nets (allowing them only on a tap into a partition pin or a local root), and on that rule the global routing stage puts the eight partition pins 20.7 ps apart at SS (459.8 to 480.5 ps; 20.8 ps at FF) with every sink 577.0 to 668.8 ps, 49 ps later than `global_route_clusters` since the tree stage's trunk was later. That stage reads setup -374.2 ps at SS before any repair (a data path through weak synthesis buffers across the band) and hold -31.9 ps; the ECO rounds repair on the extracted routes. Detailed routing of this pass was started at the end of the session (31,596 violations after its first round); no routed database of it is recorded. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
 
 ## Targets
 
