@@ -355,8 +355,8 @@ interface document. For integration the main ones are:
   initialization flit at the transmit pins to the arrival at the receive pins
   of the last flit that the die sent before it took that flit.
 * ``tx_ready`` may be low for any time. A stalled die stops receiving credits,
-  and its link stops once they are spent, while the other ports keep their
-  rates.
+  and its link stops once they are spent, while no other port's share of
+  issue and retirement falls.
 
 A port alone reaches its full read rate only if the die turns a credit into a
 read within 13 core cycles (specification, Credits and queue depths). Link

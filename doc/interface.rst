@@ -152,7 +152,7 @@ Top-level ports
    * - ``fab_req_tag``
      - out
      - 10
-     - ``{0, port, slot}``
+     - ``{port, slot}``, zero-extended
    * - ``fab_req_data``
      - out
      - 256
@@ -541,9 +541,10 @@ Transmit flits and credits
 Each transmit flit carries the port number and the credits freed in each
 ingress queue since the previous flit. A credit is freed when the last beat of a
 transaction is taken on ``ing``. When credits are pending and no result flit is
-ready, the port sends a control-only flit (kind 0x03, payload zero). The three
-flits of a result are sent in order with no other flit between them, although
-``tx_valid`` may fall between them.
+ready, the port sends a control-only flit (kind 0x03, payload zero). Apart from
+an initialization flit it sends one only then, so every control-only flit
+carries at least one credit. The three flits of a result are sent in order with
+no other flit between them, although ``tx_valid`` may fall between them.
 
 After each reset of the port (core, ``rx_a`` or ``rx_b``) the port sends a
 credit initialization flit. It is a control-only flit with bit 228 set, and it
@@ -610,7 +611,7 @@ specified outcome unless the table of receive errors names it.
   valid low, so that neither group runs more than four words ahead of the other
   at the pins.
 * The start bit is set only on the first word of each group's entry of a marked
-  flit.
+  flit. The die may mark any header flit.
 * Receive flits use only kinds 0x01 and 0x02. Their control field is zero
   except the session field, which carries the session of the last credit
   initialization flit that the die received. Every header flit carries the
@@ -622,7 +623,10 @@ specified outcome unless the table of receive errors names it.
 * A receive reset of the port (``pN_rx_a_rst_n`` or ``pN_rx_b_rst_n``) marks a
   retrain of its link. During it the die's link layer drops every flit that it
   has not yet delivered at the receive pins and sends nothing, and after it the
-  die sends only once it has received an initialization flit. No flit sent
+  die sends only once it has received an initialization flit. One that it takes
+  while the reset is asserted counts too, but it carries an older session than
+  the port expects after the reset, so the flits that the die sends on it are
+  dropped, and the reset's own initialization flit follows it. No flit sent
   before a receive reset reaches the receive pins after its release. The
   credits of a transmit flit that reaches the die before that initialization
   flit are dropped, while a result that it carries is still taken.
@@ -653,9 +657,9 @@ Receive errors
      - Overflow
      - A valid word arrives while the group's buffer is full, or a transaction
        arrives while its ingress queue is full (the die broke its credits). A
-       buffer's flag is sticky on the write side until that group's own reset,
-       and only its rise at the core side counts, so that a reset of the other
-       group alone still clears the error state.
+       buffer's flag is sticky on the write side until that group's own reset
+       or a core reset, and only its rise at the core side counts, so that a
+       reset of the other group alone still clears the error state.
    * - 4
      - Malformed
      - A kind other than 0x01 or 0x02, type 3, a data-follows bit against its
@@ -726,8 +730,11 @@ registered ready could not sustain one beat per cycle without a skid buffer.
   ``fab_rsp_last``, taken in consecutive transfers of ``fab_rsp``. A P/C
   response is one beat with ``fab_rsp_last``. Its data and status are ignored,
   and it is not written to the result store.
-* ``fab_rsp_ready`` is low only during a core reset and while a result store
-  write queue needed by a waiting beat is full.
+* ``fab_rsp_ready`` is low only during a core reset and within 3 cycles after
+  the transfer of a read beat that finds its result store write queue full.
+  Each cycle in which the head of that queue is a read's last beat while the
+  attributes of a newly granted transaction of the same slice are written adds
+  one cycle, because both write the slice's attribute register file.
 * Each P/C entry is acknowledged once on ``fab_ack``, at most one
   acknowledgement per cycle.
 * ``fab_done_valid`` is always taken, at most one confirmation per cycle.
@@ -789,8 +796,8 @@ may be low for wait states, and ``apb_pslverr`` is valid with it.
   reset, and a copy open when the core enters reset is abandoned and sent again
   after the release. The held data stays stable while a copy is open, and a
   write to ``PORT_ENABLE`` during an open copy waits with ``apb_pready`` low.
-  With the core out of reset, the core side uses a new value within 40 ns of
-  the end of the write.
+  With the core out of reset, no transaction is taken on ``ing`` against the
+  old value in a cycle that begins 40 ns or more after the end of the write.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -1015,10 +1022,12 @@ the kept ones.
    * - APB
      - ``apb_pready`` is low. An access in progress is abandoned and must be
        started again after release.
-     - Registers hold their reset values. The defaults are copied to the core
-       side, which then enables all ports. ``apb_rst_n`` does not reset the
-       APB side's view of the core reset, which keeps following
-       ``core_rst_n``.
+     - Registers hold their reset values. The defaults, which enable all
+       ports, are copied to the core side. With the core out of reset, no
+       transaction is taken on ``ing`` against the old value in a cycle that
+       begins 50 ns or more after the rise of ``apb_rst_n``. ``apb_rst_n``
+       does not reset the APB side's view of the core reset, which keeps
+       following ``core_rst_n``.
    * - Other ports
      - Not disturbed
      - Not disturbed
@@ -1076,8 +1085,8 @@ accept either outcome.
    * - A stalled port (``tx_ready`` low)
      - Its reads stop retiring once its return credits fall below two beats.
        Its P/C entries are still acknowledged and retired. Its die receives no
-       credits, and its link stops once they are spent. The other ports
-       keep their issue and retire rates.
+       credits, and its link stops once they are spent. No other port's share
+       of issue and retirement falls.
    * - Link credits at zero
      - The die sends nothing of that class. The other class continues.
    * - Return credits below two beats

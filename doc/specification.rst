@@ -86,10 +86,11 @@ logic lies along the strip.
 A granted beat is registered in its pair's stage beside the partitions and then
 in the request ring of the fabric registers, which it never bypasses, so a beat
 taken on ``ing`` in cycle t is offered on ``fab_req`` from cycle t+3. The ring
-and the ``fab_req`` output register hold five beats. Each beat takes one of
-five request credits when it is granted and returns it when ``fab_req`` takes
-it. That loop is five cycles long, so the five credits sustain one beat per
-cycle.
+is first in, first out, and ``fab_req`` carries beats in the order of their
+grants. The ring and the ``fab_req`` output register hold five beats. Each beat
+takes one of five request credits when it is granted and returns it when
+``fab_req`` takes it. That loop is five cycles long, so the five credits
+sustain one beat per cycle.
 
 Retirement
 ~~~~~~~~~~
@@ -239,8 +240,8 @@ Sizes
    * - Slot
      - 6 bits (7 bits at 80 and 96 entries)
    * - Tag
-     - ``{port, slot}``, 9 bits, carried in 10-bit fabric tag fields with the
-       upper bit zero
+     - ``{port, slot}``, 9 bits (10 bits at 80 and 96 entries), zero-extended in
+       the 10-bit fabric tag fields
    * - Slice of entry (port, slot)
      - ``(slot + port) mod P``
    * - Result store row
@@ -561,11 +562,11 @@ Acknowledgement loop
 The posted writes of one stream are acknowledged one at a time, each after the
 previous one's confirmation. A stream therefore sustains one posted write per
 acknowledgement loop (the ``fab_ack`` register, the fabric, the ``fab_done``
-register, the window update and the registered choice of stream, about 5
+register, the window update and the registered choice of stream, about 7
 cycles plus the fabric's own delay). The issue rate of 1.0 with 64-byte posted
-writes needs 0.5 writes per cycle over 16 streams, so the fabric's delay from
-``fab_ack`` to ``fab_done`` must average at most about 27 cycles in the
-workload. Completions do not wait for
+writes needs 0.5 writes per cycle over 16 streams, a loop of 32 cycles, so the
+fabric's delay from ``fab_ack`` to ``fab_done`` must average at most about 25
+cycles in the workload. Completions do not wait for
 each other and are not limited by this loop.
 
 Clocks and modes
@@ -956,7 +957,8 @@ so a drain must spread over at least two ports.
      - test=drain
      - Retirements per core cycle while a backlog of done entries drains. A
        P/C entry counts at the transfer of its acknowledgement on ``fab_ack``,
-       and a 64-byte read counts twice.
+       and a read counts twice when the last flit of its result is taken on
+       ``tx``.
      - at least 1.0
    * - ``completion_latency``
      - test=latency
