@@ -247,6 +247,7 @@ include flow/reports.mk
 
 include checks/checks.mk
 include tb/netlist.mk
+include tb/internal.mk
 
 ## protocol models (outside continuous integration)
 
@@ -301,7 +302,7 @@ signoff: rob_port-handoff
 # three lanes: the top's function checks, the partition's with the checks' own tests, and the partition's
 # flow with the checks that read it
 ci:
-	python3 .ci/steps.py signoff-function-lubina_rob : signoff-function-rob_port check-four-state unit-tests : \
+	python3 .ci/steps.py signoff-function-lubina_rob : signoff-function-rob_port check-four-state bench-internal unit-tests : \
 	  ci-place check-floorplan-rob_port signoff-early-rob_port unit-tests-placed lubina_rob-synth signoff-early-lubina_rob
 .PHONY: ci
 

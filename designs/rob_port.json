@@ -73,6 +73,7 @@
       "+test=rx_errors",
       "+test=resets",
       "+test=apb",
+      "+test=grants",
       "+test=ppm",
       "+test=session"
     ]

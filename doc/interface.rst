@@ -692,8 +692,8 @@ The partition drives ``ing_*`` to the top and the top answers with
 * A transaction without data is one beat with ``ing_last``. A 64-byte
   transaction is beat 0 and then beat 1 with ``ing_last``, with the same header
   on both. Beat 1 is offered in the cycle after beat 0 is taken and held until
-  taken. ``ing_valid`` is low in the cycle after each transfer with
-  ``ing_last``.
+  taken. After a transfer with ``ing_last`` the next transaction is offered in
+  the following cycle, where the queues hold one.
 * The top raises ``ing_np_hold`` for a stream whenever it could not take a read
   of that stream, and takes an offered read only when its issue rules allow it
   (specification, Issue).
@@ -795,7 +795,8 @@ may be low for wait states, and ``apb_pslverr`` is valid with it.
   domain leaves reset. No copy is opened while the APB side sees the core in
   reset, and a copy open when the core enters reset is abandoned and sent again
   after the release. The held data stays stable while a copy is open, and a
-  write to ``PORT_ENABLE`` during an open copy waits with ``apb_pready`` low.
+  write to ``PORT_ENABLE`` waits with ``apb_pready`` low while a copy is open or
+  due to open.
   With the core out of reset, no transaction is taken on ``ing`` against the
   old value in a cycle that begins 40 ns or more after the end of the write.
 

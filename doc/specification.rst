@@ -74,7 +74,9 @@ transactions of its port. The hold is decided one cycle before it reaches the
 partition, because it passes a second register placed beside the partition. A
 read is taken only when the holds that its partition saw in that cycle and in
 the cycle before were low. A port is granted a new transaction at most once in
-three cycles, and one slot is allocated per cycle.
+three cycles, and one slot is allocated per cycle. A grant keeps the other port
+of its pair out for one cycle, and the round-robin pointer then stops on that
+port rather than passing it.
 
 The grant logic reads its own register copy of the readies. The ``ing_ready``
 registers drive the partitions, the pair stages and the hazard filter, and are
@@ -1214,7 +1216,7 @@ core, place stage of run route_third), and the partition's utilization of 58% gi
 a core of 106.92 um and an outline of 109.08 um square, which the top's
 floorplan takes from the partition's abstract.
 
-The one RTL change after the freeze is the session field of the flit format
+The first RTL change after the freeze is the session field of the flit format
 (Link session), with review finding V5 as its reason. It adds seven flops to
 each partition: the session, its copy for transmit flits, the reset episode
 flag, the flag of a transferred initialization flit and the session bit of the
@@ -1222,6 +1224,11 @@ receive path. Header bits ``[17:16]`` are now cleared before the ingress
 queues, so synthesis removes the 36 flops that held them in the queues and the
 assembly and output registers, and the partition has 29 flops fewer than at
 the freeze.
+
+Four faults at the ports changed the RTL next, each with a bench run that
+failed before the change (test=grants, test=apb): the arbiter's round-robin
+pointer, the ingress queue's offer after a last beat with the free list's
+refill, the copy of ``PORT_ENABLE`` and the APB address decode.
 
 Mutants the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

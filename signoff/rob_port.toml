@@ -81,7 +81,7 @@ reason = "Gray pointers of the elastic buffers, one bit changes per write or rea
 scheme = "synchroniser"
 from = ["u_buffer_a.overflow_reg", "u_buffer_b.overflow_reg"]
 modes = ["func"]
-reason = "sticky overflow flag, a level held until the group's reset"
+reason = "sticky overflow flag, a level held until the group's receive reset or a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -94,11 +94,13 @@ module lubina_rob_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  // scan is raised only at the start of the latency run
+  // scan_mode and scan_en are raised only inside a scan window: the shift ahead of the first reset in the latency
+  // run, and the resets in scan mode of the resets run
   logic scan_mode = 0;
   logic scan_en = 0;
   logic [34:0] scan_in = '0;
   logic [34:0] scan_out;
+  bit scan_window = 0;
 
   logic [255:0] vectors [VECTORS*VECTOR_WORDS];
 
@@ -270,7 +272,211 @@ module lubina_rob_tb;
     end
   end
 
+  // scan pins low outside the scan windows
+  longint functional_cycles = 0;
+
+  always @(scan_mode or scan_window) begin : scan_mode_low
+    if (scan_mode !== 1'b0 && !scan_window) fail("scan_mode_low: scan_mode is not 0 outside a scan window");
+  end
+
+  always @(scan_en or scan_window) begin : scan_en_low
+    if (scan_en !== 1'b0 && !scan_window) fail("scan_en_low: scan_en is not 0 outside a scan window");
+  end
+
+  always @(posedge core_clk) begin
+    if (!scan_window) functional_cycles++;
+  end
+
+  // +stray_scan_mode=C or +stray_scan_en=C raises that pin for one core cycle after cycle C, outside the scan windows,
+  // so that its check can be seen to fail
+  task automatic stray_scan(input bit mode);
+    int after;
+    bit asked;
+    if (mode) asked = $value$plusargs("stray_scan_mode=%d", after);
+    else asked = $value$plusargs("stray_scan_en=%d", after);
+    if (!asked) return;
+    while (cycle < after || scan_window) @(negedge core_clk);
+    if (mode) scan_mode = 1;
+    else scan_en = 1;
+    @(negedge core_clk);
+    if (mode) scan_mode = 0;
+    else scan_en = 0;
+  endtask
+
+  initial stray_scan(1);
+  initial stray_scan(0);
+
+  // latest first beat of each port taken on fab_req
+  realtime first_beat_time [PORTS] = '{PORTS{0.0}};
+  bit second_beat_due = 0;
+
+  always @(posedge core_clk) begin
+    if (core_quiet) begin
+      second_beat_due = 0;
+    end else if (fab_req_valid && fab_req_ready) begin
+      if (!second_beat_due) first_beat_time[fab_req_tag[8:6]] = $realtime;
+      second_beat_due = !fab_req_last;
+    end
+  end
+
+`ifdef LUBINA_TB_INTERNAL
+  // Checks on the elastic buffers' own state. They name signals inside the design, which sign-off's bench does not
+  // allow and a netlist does not keep, so they are built only with LUBINA_TB_INTERNAL defined and on the RTL.
+  // Buffer 2N is group a of port N and buffer 2N+1 group b.
+  logic buffer_write_clock [2*PORTS];
+  logic buffer_write_active [2*PORTS];
+  logic buffer_read_hold_n [2*PORTS];
+  logic [3:0] buffer_write_gray [2*PORTS];
+  logic [3:0] buffer_read_gray [2*PORTS];
+  logic buffer_overflow [2*PORTS];
+  logic [128:0] buffer_entry [2*PORTS][8];
+
+`define LUBINA_TB_BUFFER(N, G, X) \
+  assign buffer_write_clock[2*N+G] = dut.u_port``N.u_buffer_``X.write_clk; \
+  assign buffer_write_active[2*N+G] = dut.u_port``N.u_buffer_``X.write_active; \
+  assign buffer_read_hold_n[2*N+G] = dut.u_port``N.u_buffer_``X.read_hold_n; \
+  assign buffer_write_gray[2*N+G] = dut.u_port``N.u_buffer_``X.write_gray; \
+  assign buffer_read_gray[2*N+G] = dut.u_port``N.u_buffer_``X.read_gray; \
+  assign buffer_overflow[2*N+G] = dut.u_port``N.u_buffer_``X.overflow; \
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry_``N``X \
+    assign buffer_entry[2*N+G][entry] = dut.u_port``N.u_buffer_``X.entries[entry].data; \
+  end
+
+  `LUBINA_TB_BUFFER(0, 0, a)
+  `LUBINA_TB_BUFFER(0, 1, b)
+  `LUBINA_TB_BUFFER(1, 0, a)
+  `LUBINA_TB_BUFFER(1, 1, b)
+  `LUBINA_TB_BUFFER(2, 0, a)
+  `LUBINA_TB_BUFFER(2, 1, b)
+  `LUBINA_TB_BUFFER(3, 0, a)
+  `LUBINA_TB_BUFFER(3, 1, b)
+  `LUBINA_TB_BUFFER(4, 0, a)
+  `LUBINA_TB_BUFFER(4, 1, b)
+  `LUBINA_TB_BUFFER(5, 0, a)
+  `LUBINA_TB_BUFFER(5, 1, b)
+  `LUBINA_TB_BUFFER(6, 0, a)
+  `LUBINA_TB_BUFFER(6, 1, b)
+  `LUBINA_TB_BUFFER(7, 0, a)
+  `LUBINA_TB_BUFFER(7, 1, b)
+
+  longint entries_held = 0;
+  longint overflow_sets = 0;
+  longint overflow_clears = 0;
+
+  function automatic logic [3:0] gray_to_binary(logic [3:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+  endfunction
+
+  // An entry is held from the change of the write pointer that takes it in to the change of the read pointer that
+  // passes it, while both sides are out of reset and outside the scan windows. The checks start once the write side
+  // has been seen in reset, because the pointers start from random values.
+  for (genvar buffer = 0; buffer < 2 * PORTS; buffer++) begin : g_buffer_check
+    logic [128:0] held [8];
+    bit covered [8];
+    bit armed = 0;
+    bit reset_seen = 0;
+
+    always @(negedge buffer_write_clock[buffer]) begin
+      if (!scan_window && buffer_write_active[buffer] === 1'b0) armed = 1;
+    end
+
+    always @(buffer_write_gray[buffer] or buffer_read_gray[buffer] or buffer_write_active[buffer]
+             or buffer_read_hold_n[buffer] or scan_window or armed) begin
+      logic [3:0] first;
+      logic [3:0] count;
+      bit live;
+      bit now [8];
+      first = gray_to_binary(buffer_read_gray[buffer]);
+      count = gray_to_binary(buffer_write_gray[buffer]) - first;
+      live = armed && !scan_window && buffer_write_active[buffer] === 1'b1 && buffer_read_hold_n[buffer] === 1'b1;
+      for (int entry = 0; entry < 8; entry++) now[entry] = 0;
+      if (live && count <= 4'd8)
+        for (int step = 0; step < int'(count); step++) now[(int'(first) + step) % 8] = 1;
+      for (int entry = 0; entry < 8; entry++) begin
+        if (now[entry] && !covered[entry]) held[entry] = buffer_entry[buffer][entry];
+        if (covered[entry] && !now[entry] && live) entries_held++;
+        covered[entry] = now[entry];
+      end
+    end
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      always @(buffer_entry[buffer][entry]) begin : entry_unchanged
+        if (covered[entry] && buffer_entry[buffer][entry] !== held[entry])
+          fail($sformatf("entry_unchanged: entry %0d of port %0d group %s changed between its write and its read",
+                         entry, buffer / 2, buffer % 2 == 0 ? "a" : "b"));
+      end
+    end
+
+    // the write side clears the overflow flag only while it is held in reset
+    always @(buffer_write_active[buffer]) begin
+      if (buffer_write_active[buffer] === 1'b0) reset_seen = 1;
+    end
+
+    always @(buffer_overflow[buffer]) begin : overflow_sticky
+      if (armed && !scan_window) begin
+        if (buffer_overflow[buffer] === 1'b1) begin
+          overflow_sets++;
+          reset_seen = 0;
+        end else if (!reset_seen) begin
+          fail($sformatf("overflow_sticky: the overflow flag of port %0d group %s fell without a reset of its %s",
+                         buffer / 2, buffer % 2 == 0 ? "a" : "b", "write side"));
+        end else begin
+          overflow_clears++;
+        end
+      end
+    end
+  end
+
+  // +early_write_pointer=C moves the write pointer of port 0's group a onto the entry being filled, once after core
+  // cycle C and a word before the entry is written, so that entry_unchanged can be seen to fail
+  initial begin
+    int after;
+    logic [3:0] position;
+    if ($value$plusargs("early_write_pointer=%d", after)) begin
+      while (cycle < after) @(negedge core_clk);
+      forever begin
+        @(negedge dut.u_port0.u_buffer_a.write_clk);
+        if (dut.u_port0.u_buffer_a.write_active && dut.u_port0.u_buffer_a.second_word && !dut.u_port0.u_buffer_a.full
+            && dut.u_port0.u_buffer_a.write_index != 3'd7 && !scan_window) begin
+          position = {dut.u_port0.u_buffer_a.write_gray[3], dut.u_port0.u_buffer_a.write_index} + 4'd1;
+          force dut.u_port0.u_buffer_a.write_gray = position ^ (position >> 1);
+          release dut.u_port0.u_buffer_a.write_gray;
+          break;
+        end
+      end
+    end
+  end
+
+  // +clear_overflow clears the overflow flag of port 4's group a four receive cycles after it is first set, so that
+  // overflow_sticky can be seen to fail
+  initial begin
+    if ($test$plusargs("clear_overflow")) begin
+      @(posedge dut.u_port4.u_buffer_a.overflow);
+      repeat (4) @(negedge dut.u_port4.u_buffer_a.write_clk);
+      if (!dut.u_port4.u_buffer_a.write_active || !dut.u_port4.u_buffer_a.overflow) begin
+        fail("clear_overflow: the flag of port 4 group a was cleared by a reset first, so the case did not arise");
+      end else begin
+        force dut.u_port4.u_buffer_a.overflow = 1'b0;
+        release dut.u_port4.u_buffer_a.overflow;
+      end
+    end
+  end
+
+  function automatic void report_internal_checks();
+    $display("entry_unchanged: %0d buffer entries checked from their write to their read", entries_held);
+    $display("overflow_sticky: %0d overflow flags set, %0d cleared in a reset of their write side", overflow_sets,
+             overflow_clears);
+    if ($test$plusargs("internal_checks") && entries_held == 0) fail("entry_unchanged: no entry was checked");
+  endfunction
+`else
+  function automatic void report_internal_checks();
+    if ($test$plusargs("internal_checks") || $test$plusargs("early_write_pointer") || $test$plusargs("clear_overflow"))
+      fail("entry_unchanged and overflow_sticky need the bench built with LUBINA_TB_INTERNAL defined");
+  endfunction
+`endif
+
   // apb master, driving on the falling edge and sampling just ahead of the rising edge
+  realtime apb_access_end = 0.0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value, input bit at_once,
                             output logic [31:0] data, output bit error, output int waits);
@@ -294,6 +500,8 @@ module lubina_rob_tb;
       if (apb_pready) begin
         data = apb_prdata;
         error = apb_pslverr;
+        @(posedge apb_clk);
+        apb_access_end = $realtime;
         break;
       end
       waits++;
@@ -335,12 +543,16 @@ module lubina_rob_tb;
       fail($sformatf("apb write of %h to %h gave error %0d, expected %0d", value, address, error, error_expected));
   endtask
 
-  task automatic set_port_enable(input logic [7:0] value);
-    expect_write(REG_PORT_ENABLE, {24'h0, value}, 0);
+  function automatic void note_port_enable(logic [7:0] value);
     for (int port = 0; port < PORTS; port++) begin
       if (port_enabled[port] != value[port]) enable_changed[port] = cycle;
       port_enabled[port] = value[port];
     end
+  endfunction
+
+  task automatic set_port_enable(input logic [7:0] value);
+    expect_write(REG_PORT_ENABLE, {24'h0, value}, 0);
+    note_port_enable(value);
   endtask
 
   // resets, each asserted and released on its own clock's falling edge
@@ -403,6 +615,7 @@ module lubina_rob_tb;
   task automatic scan_resets();
     @(negedge core_clk);
     #0.1;
+    scan_window = 1;
     scan_mode = 1;
     repeat (2) begin
       #5.0 scan_clk = 1;
@@ -424,6 +637,7 @@ module lubina_rob_tb;
     @(negedge core_clk);
     #0.1;
     scan_mode = 0;
+    scan_window = 0;
   endtask
 
   // waiting
@@ -551,6 +765,8 @@ module lubina_rob_tb;
       $display("port %0d: %0d issued, %0d results, %0d transmit flits", port, issued_count[port], result_count[port],
                tx_flit_count[port]);
     $display("%0d transactions, %0d acknowledgements, %0d cycles", txn_count, ack_count, cycle);
+    $display("scan_mode_low, scan_en_low: %0d functional core cycles checked", functional_cycles);
+    report_internal_checks();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -603,6 +819,7 @@ module lubina_rob_tb;
 
   // every register runs a few scan_clk cycles with scan_en high, and the resets then act once scan_mode falls
   task automatic scan_shift();
+    scan_window = 1;
     scan_mode = 1;
     scan_en = 1;
     repeat (8) begin
@@ -611,6 +828,7 @@ module lubina_rob_tb;
     end
     scan_en = 0;
     #5.0 scan_mode = 0;
+    scan_window = 0;
   endtask
 
   task automatic start(input bit ppm, input bit scan);
@@ -1169,6 +1387,101 @@ module lubina_rob_tb;
     check_counters();
   endtask
 
+  // sets of busy ports, by the load of their dies
+  localparam int COMPLETION_SETS = 4;
+  localparam logic [7:0] completion_sets [COMPLETION_SETS] = '{8'b0101_0111, 8'b1010_1101, 8'b1011_0101, 8'b1101_0101};
+  localparam int WRITE_SETS = 6;
+  localparam logic [7:0] write_sets [WRITE_SETS] = '{8'b0001_0111, 8'b0011_1010, 8'b0111_1010, 8'b1010_1100,
+                                                      8'b1101_0100, 8'b1110_0010};
+
+  // A set of busy ports, each die keeping its p/c queue full of one kind, and every enabled one due a fair share of
+  // the request beats
+  task automatic busy_set(input logic [7:0] busy, input logic [7:0] enable, input bit writes);
+    logic [7:0] due = busy & enable;
+    longint mean;
+    string beats = "";
+    string load = "completions";
+    mix_read = 0;
+    mix_posted = writes ? 100 : 0;
+    completion_data = 0;
+    line_span = 4096;
+    set_port_enable(enable);
+    for (int port = 0; port < PORTS; port++) generate_on[port] = busy[port];
+    wait_cycles(150);
+    measure(400);
+    mean = window_beats / $countones(due);
+    for (int port = 0; port < PORTS; port++) beats = {beats, $sformatf(" %0d", window_port_beats[port])};
+    if (writes) load = "64-byte writes";
+    $display("grants: %s on ports %b, PORT_ENABLE %h: request beats of ports 0 to 7:%s", load, busy, enable, beats);
+    for (int port = 0; port < PORTS; port++)
+      if (due[port] && window_port_beats[port] * 2 < mean)
+        fail($sformatf("grants: busy port %0d issued %0d of %0d request beats in 400 cycles, under half its share",
+                       port, window_port_beats[port], window_beats));
+    for (int port = 0; port < PORTS; port++) generate_on[port] = 0;
+    set_port_enable(8'hFF);
+    for (int port = 0; port < PORTS; port++) wait_port_quiet(port, 2000);
+  endtask
+
+  // a full ingress queue of one port, issued alone once the port is enabled
+  task automatic grant_burst(input int port, input int kind, input int spacing);
+    int ids [$];
+    int waited;
+    int gap;
+    int widest = 0;
+    bit sent = 0;
+    string load = "completions";
+    if (kind == TYPE_READ) load = "reads";
+    if (kind == TYPE_POSTED) load = "64-byte posted writes";
+    set_port_enable(~(8'd1 << port));
+    for (int index = 0; index < QUEUE_DEPTH; index++)
+      ids.push_back(send(port, index % 2, kind, kind == TYPE_POSTED,
+                         line_for(port, index, index % 4, 7000 + 10 * kind + index)));
+    for (waited = 0; waited < 400 && !sent; waited++) begin
+      @(negedge core_clk);
+      sent = 1;
+      foreach (ids[index]) if (!txn[ids[index]].last_sent) sent = 0;
+    end
+    if (!sent)
+      fail($sformatf("grants: the die of port %0d did not send a full queue, so the case did not arise", port));
+    wait_cycles(40);
+    set_port_enable(8'hFF);
+    foreach (ids[index]) wait_complete(ids[index], 600, "a full queue of one port");
+    for (int index = 1; index < ids.size(); index++) begin
+      gap = int'(txn[ids[index]].issue_cycle - txn[ids[index-1]].issue_cycle);
+      if (gap > widest) widest = gap;
+    end
+    $display("grants: a full queue of %s on port %0d alone, granted at most %0d cycles apart", load, port, widest);
+    if (widest > spacing)
+      fail($sformatf("grants: port %0d alone was granted %0d cycles apart with its queue full, not every %0d", port,
+                     widest, spacing));
+  endtask
+
+  // the round robin's share for every port of a busy set, then one port's grants in a row
+  task automatic run_grants();
+    start(0, 0);
+    write_latency_min = 1;
+    write_latency_max = 1;
+    done_min = 1;
+    done_max = 1;
+    for (int index = 0; index < COMPLETION_SETS; index++) busy_set(completion_sets[index], 8'hFF, 0);
+    for (int index = 0; index < WRITE_SETS; index++) busy_set(write_sets[index], 8'hFF, 1);
+
+    // every die busy and PORT_ENABLE choosing the set
+    busy_set(8'hFF, 8'b1010_1011, 0);
+    busy_set(8'hFF, 8'b0010_1101, 1);
+
+    read_latency_min = 1;
+    read_latency_max = 2;
+    write_latency_max = 2;
+    done_max = 2;
+    grant_burst(5, TYPE_READ, 3);
+    grant_burst(2, TYPE_COMPLETION, 3);
+    grant_burst(7, TYPE_POSTED, 4);
+    completion_data = 50;
+    drain(2000);
+    check_counters();
+  endtask
+
   // one die holds tx_ready low (R5, S2), then reads that cannot retire fill a port (no_reserve, reads_in_window)
   task automatic run_stall();
     int reads [$];
@@ -1626,6 +1939,80 @@ module lubina_rob_tb;
     check_counters();
   endtask
 
+  // A write that clears the bit of a backlogged port must be in use within 40 ns of its end. With fab_req_ready high,
+  // a first beat taken on fab_req at an edge was taken on ing three edges earlier, in a cycle that began four periods
+  // before that edge.
+  task automatic expect_disabled(input int port, input realtime write_end, input bit granted_before, input string what);
+    realtime began;
+    wait_cycles(60);
+    began = first_beat_time[port] - 4.0 * period_ns;
+    $display("apb: %s, port %0d last taken on ing in a cycle that began %0.2f ns after the write's end", what, port,
+             began - write_end);
+    if (began >= write_end + 40.0)
+      fail($sformatf("apb: %s, port %0d was still taken on ing in a cycle that began %0.2f ns after the write's end",
+                     what, port, began - write_end));
+    if (granted_before && began < write_end - 40.0)
+      fail($sformatf("apb: %s, port %0d was not issuing before the write, so the case did not arise", what, port));
+  endtask
+
+  // writes of PORT_ENABLE that clear the bit of one busy port next to an open copy
+  task automatic enable_timing(input int port);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    logic [7:0] others = ~(8'd1 << port);
+    string what;
+    mix_read = 0;
+    mix_posted = 0;
+    completion_data = 0;
+    generate_on[port] = 1;
+    wait_cycles(100);
+
+    // the setup phase right after the access phase of the write before, so that its copy is open
+    apb_access(1, REG_PORT_ENABLE, 32'hFF, 0, data, error, waits);
+    apb_access(1, REG_PORT_ENABLE, {24'h0, others}, 1, data, error, waits);
+    note_port_enable(others);
+    if (error || waits == 0)
+      fail($sformatf("apb: a PORT_ENABLE write right after another ended after %0d wait states with error %0d, %s",
+                     waits, error, "while the first one's copy was open"));
+    expect_disabled(port, apb_access_end, 1, "a write right after another");
+    set_port_enable(8'hFF);
+    wait_cycles(40);
+
+    // setup phase in the first or second apb cycle after apb_rst_n rises
+    for (int delay = 0; delay < 2; delay++) begin
+      apb_reset(APB_RESET_MIN);
+      if (delay > 0) @(negedge apb_clk);
+      apb_access(1, REG_PORT_ENABLE, {24'h0, others}, 1, data, error, waits);
+      note_port_enable(others);
+      if (error) fail("apb: a PORT_ENABLE write just after the apb reset ended with an error");
+      what = $sformatf("a write in apb cycle %0d after apb_rst_n rose", delay + 1);
+      expect_disabled(port, apb_access_end, 1, what);
+      set_port_enable(8'hFF);
+      wait_cycles(40);
+    end
+
+    // The access phase ends near the edge at which the copy after a core reset opens. The release is moved through
+    // an apb period in steps of two core cycles and the write through the first apb cycles after it.
+    for (int shift = 0; shift < 8; shift += 2) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        core_reset(CORE_RESET_MIN + shift);
+        repeat (offset) @(negedge apb_clk);
+        apb_access(1, REG_PORT_ENABLE, {24'h0, others}, 0, data, error, waits);
+        note_port_enable(others);
+        if (error) fail("apb: a PORT_ENABLE write just after a core reset ended with an error");
+        what = $sformatf("a write %0d apb cycles after a core reset %0d cycles long", offset + 1,
+                         CORE_RESET_MIN + shift);
+        expect_disabled(port, apb_access_end, 0, what);
+        wait_link(400);
+        set_port_enable(8'hFF);
+      end
+    end
+    generate_on[port] = 0;
+    wait_port_quiet(port, 2000);
+    completion_data = 50;
+  endtask
+
   // register map and configuration across resets (R10)
   task automatic run_apb();
     logic [31:0] data;
@@ -1646,6 +2033,17 @@ module lubina_rob_tb;
     expect_write(REG_PORT_STATUS, 32'h1, 1);
     expect_read(12'h040, 32'h0, 32'hFFFF_FFFF, 1);
     expect_write(12'h0F0, 32'h1, 1);
+
+    // address bits 1 and 0 are ignored
+    expect_read(12'h001, ID_VALUE, 32'hFFFF_FFFF, 0);
+    expect_write(12'h005, 32'h3C5A_96F0, 0);
+    expect_read(REG_SCRATCH, 32'h3C5A_96F0, 32'hFFFF_FFFF, 0);
+    expect_read(12'h00A, 32'hFF, 32'hFFFF_FFFF, 0);
+    expect_read(12'h00F, 32'h1, 32'h1, 0);
+    expect_read(12'h10A, 32'(tx_flit_count[0]), 32'hFFFF, 0);
+    expect_read(12'h10E, 32'h0, 32'hFFFF_FFFF, 1);
+
+    enable_timing(5);
     traffic(35, 45, 256);
 
     // a disabled port stays disabled across a core reset
@@ -2191,6 +2589,7 @@ module lubina_rob_tb;
       "rx_errors": run_rx_errors();
       "resets": run_resets();
       "apb": run_apb();
+      "grants": run_grants();
       "ppm": run_ppm();
       "session": run_session();
       default: fail($sformatf("unknown test %s", test));

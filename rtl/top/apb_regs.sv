@@ -42,11 +42,11 @@ module apb_regs (
   logic is_local;
   logic is_core;
 
-  assign is_id = paddr == 12'h000;
-  assign is_scratch = paddr == 12'h004;
-  assign is_enable = paddr == 12'h008;
-  assign is_core_status = paddr == 12'h00C;
-  assign is_port = (paddr[11:7] == 5'b00010) & (paddr[3:2] != 2'b11) & (paddr[1:0] == 2'b00);
+  assign is_id = paddr[11:2] == 10'h000;
+  assign is_scratch = paddr[11:2] == 10'h001;
+  assign is_enable = paddr[11:2] == 10'h002;
+  assign is_core_status = paddr[11:2] == 10'h003;
+  assign is_port = (paddr[11:7] == 5'b00010) & (paddr[3:2] != 2'b11);
   assign is_local = is_id | is_scratch | is_enable;
   assign is_core = is_core_status | is_port;
 
@@ -65,9 +65,13 @@ module apb_regs (
   logic [31:0] response;
   logic [31:0] local_data;
   logic        copy_wait;
+  logic        enable_store;
 
-  // a write to PORT_ENABLE waits while a copy is open, so that its own copy follows at once
-  assign copy_wait = is_enable & pwrite & (request | acknowledge_seen);
+  // A write to PORT_ENABLE waits while a copy is open or due to open, and no copy opens on
+  // the edge that stores it. Otherwise a copy of the older value can open first and hold the
+  // new one back for a whole handshake.
+  assign copy_wait = is_enable & pwrite & (request | acknowledge_seen | (config_dirty & core_up));
+  assign enable_store = (state == APB_RESPOND) & psel & penable & pwrite & ~pslverr & is_enable;
 
   always_comb begin
     local_data = '0;
@@ -97,7 +101,7 @@ module apb_regs (
       if (!core_up) begin
         request <= 1'b0;
         config_dirty <= 1'b1;
-      end else if (!request && !acknowledge_seen && (read_pending || config_dirty)) begin
+      end else if (!request && !acknowledge_seen && !enable_store && (read_pending || config_dirty)) begin
         request <= 1'b1;
         request_read <= read_pending;
         request_index <= read_index;
@@ -132,7 +136,7 @@ module apb_regs (
             if (pwrite && !pslverr && is_scratch) begin
               scratch <= pwdata;
             end
-            if (pwrite && !pslverr && is_enable) begin
+            if (enable_store) begin
               enable_value <= pwdata[7:0];
               config_dirty <= 1'b1;
             end
@@ -289,5 +293,20 @@ module apb_regs (
     .async_in (acknowledge),
     .sync_out (acknowledge_seen)
   );
+
+  // checks wait for two edges in reset, because a random start can show apb_rst_n high
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_edges = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      reset_edges <= {reset_edges[0], 1'b1};
+    end
+  end
+
+  // held data stays stable while a copy is open, and a stored enable is the next value copied
+  copy_held : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) !(request && $past(request)) || $stable({config_hold, request_read, request_index}));
+  enable_copied_next : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) enable_store |=> !request);
 
 endmodule

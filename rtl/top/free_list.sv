@@ -7,6 +7,7 @@ module free_list #(
   input  logic                   rst_n,
 
   // allocation
+  input  logic [7:0]             slot_claim,
   input  logic [7:0]             slot_take,
   output logic [7:0]             slot_valid,
   output logic [7:0][SLOT_W-1:0] next_slot,
@@ -96,7 +97,11 @@ module free_list #(
       end
     end
 
-    assign refill_need[p] = (~slot_valid[p] | slot_take[p]) & (free_map[p] != '0) & ~(load_valid & (load_port == 3'(p)));
+    // A refill starts in the cycle of the grant, so that the next slot is back before the
+    // port's next grant two cycles later. A grant whose offer fell takes no slot, and the
+    // load that it started is then dropped with the slot left free.
+    assign refill_need[p] = (~slot_valid[p] | slot_take[p] | slot_claim[p]) & (free_map[p] != '0)
+      & ~(load_valid & (load_port == 3'(p)));
   end
 
   // next-slot loader, shared by the ports since at most one slot is taken per cycle:
@@ -139,7 +144,7 @@ module free_list #(
 
     // the reserve flag is registered from the next count, so it equals the present count's test
     assign count_next = free_count[p] + COUNT_W'(returned_count[p]) - COUNT_W'(slot_take[p]);
-    assign load = load_valid & (load_port == 3'(p));
+    assign load = load_valid & (load_port == 3'(p)) & (~slot_valid[p] | slot_take[p]);
     assign lowest_bit = free_map[p] & (~free_map[p] + 1'b1);
 
     first_set #(

@@ -627,6 +627,7 @@ module lubina_rob #(
   logic [7:0]             slot_valid;
   logic [7:0][SLOT_W-1:0] next_slot;
   logic [7:0]             reserve_ok;
+  logic [7:0]             slot_claim;
   logic [7:0]             slot_take;
   logic [7:0]             read_ok;
   logic [7:0]             hazard_full;
@@ -684,6 +685,7 @@ module lubina_rob #(
     .credits       (credits),
     .credit_take   (credit_take),
     .credit_refund (credit_refund),
+    .slot_claim    (slot_claim),
     .slot_take     (slot_take),
     .beat_valid    (beat_valid),
     .beat_port     (beat_port),
@@ -779,6 +781,7 @@ module lubina_rob #(
   ) u_free (
     .clk               (core_clock),
     .rst_n             (core_reset_n[4]),
+    .slot_claim        (slot_claim),
     .slot_take         (slot_take),
     .slot_valid        (slot_valid),
     .next_slot         (next_slot),

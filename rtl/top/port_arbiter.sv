@@ -36,6 +36,7 @@ module port_arbiter #(
   input  logic [CREDIT_W-1:0]         credits,
   output logic                        credit_take,
   output logic                        credit_refund,
+  output logic [7:0]                  slot_claim,
   output logic [7:0]                  slot_take,
 
   // merged beat
@@ -113,6 +114,7 @@ module port_arbiter #(
   logic [7:0] pair_busy;
   logic [7:0] fresh;
   logic [7:0] type_ok;
+  logic [7:0] candidate;
   logic [7:0] eligible;
   logic [7:0] owed;
   logic       any_ready;
@@ -136,7 +138,8 @@ module port_arbiter #(
       endcase
     end
 
-    assign eligible[p] = view_valid[p] & fresh[p] & ~middle[p] & ~pair_busy[p] & admit[p] & slot_valid[p] & type_ok[p];
+    assign candidate[p] = view_valid[p] & fresh[p] & ~middle[p] & admit[p] & slot_valid[p] & type_ok[p];
+    assign eligible[p] = candidate[p] & ~pair_busy[p];
     assign owed[p] = middle[p] & ~granted[p];
     assign read_seen[p] = view_valid[p] & fresh[p] & ~middle[p] & is_read;
     assign read_taken[p] = ing_ready[p] & granted_read[p];
@@ -164,10 +167,18 @@ module port_arbiter #(
   // round robin in the order 0 2 4 6 1 3 5 7. A grant keeps the other port of its pair
   // out for a cycle, and in port order that port would always be the next one due.
   logic [7:0] visit_request;
+  logic [7:0] visit_candidate;
   logic [2:0] visit_index;
+  logic [2:0] turn_index;
+  logic       turn_held;
+  logic [2:0] resume_index;
+  logic       resuming;
+  logic [2:0] round_robin_next;
+  logic       pointer_moves;
 
   for (genvar i = 0; i < 8; i++) begin : visits
     assign visit_request[i] = eligible[(i % 4) * 2 + i / 4];
+    assign visit_candidate[i] = candidate[(i % 4) * 2 + i / 4];
   end
 
   round_robin #(
@@ -179,7 +190,45 @@ module port_arbiter #(
     .index   (visit_index)
   );
 
+  // The pair rule hides a port in the cycle after its partner's grant. A second search
+  // without that rule finds such a port ahead of the grant, and the pointer stops on it
+  // rather than passing it, or a fixed set of busy ports can skip it every round. Once it
+  // is granted, the pointer resumes behind the grant that passed it.
+  // verilator lint_off PINCONNECTEMPTY
+  round_robin #(
+    .WIDTH (8)
+  ) u_pair_turn (
+    .request (visit_candidate),
+    .first   (round_robin),
+    .found   (),
+    .index   (turn_index)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  assign turn_held = turn_index != visit_index;
+
+  always_comb begin
+    if (turn_held) begin
+      round_robin_next = turn_index;
+    end else if (resuming && visit_index == round_robin) begin
+      round_robin_next = resume_index;
+    end else begin
+      round_robin_next = 3'(visit_index + 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pointer_moves && turn_held) begin
+      resume_index <= 3'(visit_index + 3'd1);
+    end
+  end
+
   assign new_port = {visit_index[1:0], visit_index[2]};
+
+  // the pointer stops on a port ahead of the grant that only the pair rule holds back
+  for (genvar i = 0; i < 8; i++) begin : turn_checks
+    pair_turn_kept : assert property (@(posedge clk) disable iff (!rst_n || !reset_edges[1]) !(pointer_moves && visit_candidate[i] && !visit_request[i] && 3'(i - round_robin) < 3'(visit_index - round_robin)) || round_robin_next == 3'(i));
+  end
 
   always_comb begin
     owed_found = 1'b0;
@@ -216,6 +265,10 @@ module port_arbiter #(
   end
 
   assign ready_next = new_grant | owed_grant | (extend & {8{has_credit}});
+
+  // the free list starts its refill from the grant of a first beat, a cycle before the transfer
+  assign slot_claim = granted & ~middle;
+  assign pointer_moves = new_found & ~any_extend & ~any_owed & has_credit;
   assign credit_take = any_granted;
 
   // The grant logic reads its own copy of the readies. ing_ready drives the partition pins,
@@ -236,6 +289,7 @@ module port_arbiter #(
       extend <= '0;
       middle <= '0;
       round_robin <= '0;
+      resuming <= 1'b0;
       granted_read <= '0;
       slot_take <= '0;
       credit_refund <= 1'b0;
@@ -248,8 +302,9 @@ module port_arbiter #(
           middle[p] <= ~ing_last[p];
         end
       end
-      if (new_found && !any_extend && !any_owed && has_credit) begin
-        round_robin <= 3'(visit_index + 3'd1);
+      if (pointer_moves) begin
+        round_robin <= round_robin_next;
+        resuming <= turn_held;
       end
       // the view of a port under grant still shows the granted header, so its type
       // needs no copy of the grant
