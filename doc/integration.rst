@@ -398,8 +398,9 @@ Scan
    * - ``scan_en``
      - 1 while shifting. It also drives the test enable of every clock gate.
    * - ``scan_clk``
-     - Shift clock, at most 100 MHz. The top passes it to each partition on
-       ``core_clk`` in shift mode.
+     - Shift clock, at most 100 MHz. The top passes it through its core clock
+       mux and trunk to each partition's ``core_clk`` and ``scan_clk`` pins in
+       shift mode.
    * - ``scan_in[34:0]``, ``scan_out[34:0]``
      - 35 chains. Bits ``4N`` and ``4N+1`` are core chains of ``u_portN``,
        ``4N+2`` its ``rx_a`` chain and ``4N+3`` its ``rx_b`` chain. Bits 32

@@ -629,7 +629,9 @@ other, including the two receive clocks of one port.
      - All registers are clocked by ``scan_clk`` through their domain's mux,
        every clock gate is forced open by ``scan_en`` on its test enable, and
        all resets are held inactive. The top delivers the scan clock to each
-       partition on ``core_clk``.
+       partition on ``core_clk`` and on ``scan_clk`` alike: both pins hang on
+       the partition's tap of the core trunk, and the ``scan_clk`` pin lies
+       further along the same wire.
 
 Scan chains never cross a clock domain. Each partition has four chains (two
 core, one ``rx_a``, one ``rx_b``) and the top has three (two core, one APB).
@@ -1187,6 +1189,20 @@ Timing exceptions of lubina_rob). The crossings and their bounds are these:
 In shift mode only ``scan_clk`` exists, and functional inputs reach no
 register because each scan flop selects its scan input.
 
+In shift the partition's receive registers take the clock from its ``scan_clk``
+pin and its core registers from its ``core_clk`` pin, and the Gray pointers,
+the buffer entries, the overflow flags and the ends of the receive chains cross
+between them. The ``scan_clk`` pin switches 0 to 50 ps after the ``core_clk``
+pin. The top's clock tree stage read 28.6 to 31.9 ps between the two pins of
+every partition at SS and FF on its estimate of the wires (run
+``cts_scan_tap_probe``), and the window leaves the rest for
+the routes and the 5% derates. The partition's shift constraints time the
+crossings over the window as source latency of its ``scan_clk`` pin, which the
+paths within one pin's domains share. The partitions' timing models are written
+from their func constraints and carry no arcs from ``scan_clk``, so the top's
+own shift timing cannot see these paths. Flat timing of both levels
+(``make check-flat-timing``), part of ``make signoff``, checks them.
+
 Protocol models
 ---------------
 
@@ -1228,7 +1244,9 @@ the freeze.
 Four faults at the ports changed the RTL next, each with a bench run that
 failed before the change (test=grants, test=apb): the arbiter's round-robin
 pointer, the ingress queue's offer after a last beat with the free list's
-refill, the copy of ``PORT_ENABLE`` and the APB address decode.
+refill, the copy of ``PORT_ENABLE`` and the APB address decode. The
+partition's ``scan_clk`` pin then took the muxed core clock at the top (Clocks
+and modes).
 
 Mutants the bench does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

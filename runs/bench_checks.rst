@@ -87,7 +87,7 @@ it, which held for all 4,727 transfers of port 5 in test=apb on this RTL.
    * - Check
      - Run
      - RTL of 1070084
-     - Working tree with the fixes
+     - RTL of 4f7e367 with the partitions' scan_clk pins on the muxed core clock
    * - Share of every busy port, 12 sets (10 of the plain sets, 2 chosen by
        ``PORT_ENABLE``)
      - test=grants
@@ -129,9 +129,9 @@ Not checked
 The internal checks run in no sign-off step. ``make bench-internal`` builds the
 bench with them and makes every run of the bench list with ``+internal_checks``,
 in continuous integration; on the RTL of 1070084 it fails on test=apb and
-test=grants, and on the working tree with the fixes all twelve runs pass
+test=grants, and on the RTL of the "after" column all twelve runs pass
 (the "after" column). Sign-off's bench at the top, ``--only lock,design,bench``
-on the same working tree, passes 33 of 33 items with issue rate 1.000, retire
+on the same RTL, passes 33 of 33 items with issue rate 1.000, retire
 rate 1.083 and latency 13.
 Only test=resets and test=rx_errors set an overflow flag, so
 ``overflow_sticky`` judges 18 flags in all. The fairness run covers 12 of the

@@ -72,3 +72,4 @@ lubina_rob,cts_third_pass,40e735f,cts,-159.8,-4335.7,-23.7,,,89643,119788.9,49.9
 lubina_rob,global_route_aligned,40e735f,global_route,-375.2,-123616.0,-33.5,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with the partition pins aligned after the balance (flow of commit 78cda76): pins 572.9 to 590.2 ps at SS, every pin 60 ps later over four passes, partition registers up to 757.3 ps against the top's latest sink at 704.6 ps; 2,470,283 um; the detailed route stopped at its start and the alignment reverted"
 lubina_rob,global_route_no_trunk_delay,40e735f,global_route,-374.3,-142402.9,-53.1,0,,,,,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on any trunk net (flow of commit 563cf23): the window's end held at 668.8 ps but the top's registers read 358.5 to 668.8 ps at SS (310.3 ps of skew); superseded"
 lubina_rob,global_route_third_pass,40e735f,global_route,-374.2,-141691.5,-31.9,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on a shared trunk net (flow of commit ba55e16): every sink 577.0 to 668.8 ps at SS, partition pins 459.8 to 480.5 ps (20.7 apart) at SS and 316.2 to 337.0 ps at FF; worst path u_arbiter.pairs[1].last_reg into u_fabric.ring[1036]_reg through BUFx2 cells at fanout 10, no repair at this stage; 2,470,283 um"
+lubina_rob,cts_scan_tap_probe,1070084,cts,,,,,,,,,lubina_rob/scan_tap.rst,"the top of 1070084 with each partition's scan_clk pin on the muxed core clock, through the tree stage on views with the partition's 50 ps shift window: the balance diverged (every sink 717.4 to 888.7 ps at SS after four passes) on a delay chain that took a register's escaped name; with that fixed, the same placement balanced to 582.6 to 672.5 ps in two passes; scan_clk pins 28.6 to 31.9 ps after their core_clk pins at SS and FF; stage figures not kept"

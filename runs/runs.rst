@@ -99,6 +99,10 @@ The column ``record`` names the record of each run that has one. The records are
      - ``route_chain_ends``
    * - `Third pass of the top <lubina_rob/third_pass.rst>`__
      - ``place_third_pass`` and the later stages of the pass
+   * - `Scan clock on the core trunk's taps <lubina_rob/scan_tap.rst>`__
+     - ``cts_scan_tap_probe``
+   * - `Bench checks of the arbiter, the APB registers and the buffer exceptions <bench_checks.rst>`__
+     - bench runs on the RTL before and after the fixes of the faults at the ports
 
 The runs ``route_rtl4``, ``place_rtl5``, ``cts_rtl5``, ``cts_second_pass`` and
 ``global_route_balance_second_pass`` have no record of their own.

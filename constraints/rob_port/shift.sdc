@@ -7,6 +7,13 @@ create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# The top drives the scan_clk pin from the core_clk pin's own tap, further along the same wire,
+# so in shift it switches 0 to 50 ps after core_clk. The crossings between the receive domains
+# and the core are timed over that window; paths within one pin's domains keep the whole window
+# as common latency.
+set_clock_latency -source -early -clock scan_clk 0 [get_ports scan_clk]
+set_clock_latency -source -late -clock scan_clk 50 [get_ports scan_clk]
+
 # shift: scan_mode high selects scan_clk at the receive clock muxes and holds every reset inactive
 set_case_analysis 1 [get_ports scan_mode]
 # shift: scan_en high selects the SI input of every scan flop and opens every clock gate

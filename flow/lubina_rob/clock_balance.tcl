@@ -106,6 +106,9 @@ proc subtree_ranges {net} {
       dict set ranges "[$inst getName]/[[$iterm getMTerm] getName]" $range
       lassign $range first last
     } else {
+      if {[scan_pin_of_partition $iterm]} {
+        continue
+      }
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       set arrivals [clock_arrivals $pin]
       if {![dict exists $arrivals ss core_clk]} {
@@ -132,18 +135,30 @@ proc subtree_ranges {net} {
   return [list $low $high]
 }
 
+# A partition's scan_clk pin shares its core_clk pin's net and rides along on every delay
+# in front of it.
+proc scan_pin_of_partition {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq $::partition && [[$iterm getMTerm] getName] eq "scan_clk"}]
+}
+
 proc delay_chain {load count name} {
   global delay_count clock_delay_buffer
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  set partner {}
+  set inst [[$block findITerm $load] getInst]
+  if {[[$inst getMaster] getName] eq $::partition} {
+    set partner [get_pins [$inst getName]/scan_clk]
+  }
   for {set i 0} {$i < $count} {incr i} {
     set label "${name}_[incr delay_count]"
     lassign [[$block findITerm $load] getAvgXY] found x y
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $load] -buffer_name $label -net_name $label \
-      -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [concat [get_pins $load] $partner] -buffer_name $label \
+      -net_name $label -location [list [expr {$x / $units}] [expr {$y / $units}]]
     set output [driver_of [[$block findITerm $load] getNet]]
     [$output getNet] setSigType CLOCK
     set load "[[$output getInst] getName]/A"
+    set partner {}
   }
 }
 
@@ -165,7 +180,7 @@ proc delay_allowed {net} {
   if {$clock_parasitics ne "global_routing" || ![on_trunk $net]} {
     return 1
   }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![scan_pin_of_partition $iterm] ? $iterm : [continue]}}]
   if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
     return 0
   }

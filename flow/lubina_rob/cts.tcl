@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm core_clk]
     lappend partition_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
+    [$inst findITerm scan_clk] disconnect
   } elseif {$master in $memories} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
@@ -247,6 +248,13 @@ foreach entry $pins {
   if {[trunk_inversions [lindex $entry 0]] % 2} {
     error "cts: the trunk inverts the clock at [[[lindex $entry 0] getInst] getName]"
   }
+}
+
+# Each partition's scan_clk pin hangs on its core_clk pin's tap, so that in shift the two pins
+# switch within the partition's window of 0 to 50 ps. The balance moves the pair together.
+foreach entry $pins {
+  set iterm [lindex $entry 0]
+  [[$iterm getInst] findITerm scan_clk] connect [$iterm getNet]
 }
 set trunk_cells [llength [lmap inst [$block getInsts] {expr {[string match core_t* [$inst getName]] ? $inst : [continue]}}]]
 puts "cts: trunk of $trunk_cells cells at y = $trunk_y, [llength $odd] odd paths mended"
@@ -465,9 +473,10 @@ foreach entry $partition_pins {
   set name [[[lindex $entry 0] getInst] getName]
   foreach scene {ss ff} {
     set latency [dict get [clock_arrivals [get_pins $name/core_clk]] $scene core_clk]
+    set scan [dict get [clock_arrivals [get_pins $name/scan_clk]] $scene core_clk]
     lassign $inside_range($scene) low high
-    puts $file [format "%s %s pin %.1f registers %.1f to %.1f" $name $scene $latency [expr {$latency + $low}] \
-      [expr {$latency + $high}]]
+    puts $file [format "%s %s pin %.1f registers %.1f to %.1f scan_clk pin %+.1f" $name $scene $latency \
+      [expr {$latency + $low}] [expr {$latency + $high}] [expr {$scan - $latency}]]
   }
 }
 close $file

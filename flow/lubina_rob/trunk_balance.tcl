@@ -126,9 +126,10 @@ foreach inst [$block getInsts] {
   }
   foreach scene {ss ff} {
     set latency [dict get [clock_arrivals [get_pins [$inst getName]/core_clk]] $scene core_clk]
+    set scan [dict get [clock_arrivals [get_pins [$inst getName]/scan_clk]] $scene core_clk]
     lassign $inside_range($scene) low high
-    puts $file [format "%s %s pin %.1f registers %.1f to %.1f" [$inst getName] $scene $latency \
-      [expr {$latency + $low}] [expr {$latency + $high}]]
+    puts $file [format "%s %s pin %.1f registers %.1f to %.1f scan_clk pin %+.1f" [$inst getName] $scene $latency \
+      [expr {$latency + $low}] [expr {$latency + $high}] [expr {$scan - $latency}]]
   }
 }
 close $file

@@ -1,0 +1,62 @@
+Scan clock on the core trunk's taps
+===================================
+
+In shift each partition clocks its receive registers from its ``scan_clk`` pin and its core
+registers from its ``core_clk`` pin, and the Gray pointers, the buffer entries, the overflow
+flags and the ends of the receive chains cross between the two. The partition's shift
+constraints had one ideal clock on both pins, and its shift hold of +0.19 ps
+(``route_chain_ends``, ``u_buffer_a.read_gray[2]_reg`` into its synchronizer) held only if
+the pins switched together. At the top the ``scan_clk`` pins took the scan clock straight
+from the port while the ``core_clk`` pins took it through the core mux and trunk, and the
+last flat run of both levels (``route_rebuild``) read shift hold -313.9 ps at SS and
+-309.9 ps at FF. The top's own shift timing reads the partitions' timing models, which are
+written from their func constraints and have no arcs from ``scan_clk``, so it could not see
+these paths.
+
+Change
+------
+
+The top now connects each partition's ``scan_clk`` pin to the muxed core clock, and the
+clock tree stage hangs it on the tap of the partition's ``core_clk`` pin. Every balance delay
+in front of a ``core_clk`` pin takes the ``scan_clk`` pin along, and the balance counts only
+the ``core_clk`` pin as a sink. The partition's shift constraints give its ``scan_clk`` port
+a source latency of 0 ps early and 50 ps late, so the crossings between the two pins are
+timed over that window while paths within one pin's domains share it.
+
+Runs
+----
+
+``cts_scan_tap_probe`` took the top of commit 1070084 with the new wiring (build folder
+``build/lubina_rob_probe``, views from the partition's shift-mode database with the window)
+through placement and the tree stage. Its first tree stage diverged::
+
+    cts: every core_clk sink 401.4 to 668.0 ps before the balance
+    cts: balance pass 1, 59 delay buffers at 28 cells, every sink 543.4 to 714.8 ps
+    cts: balance pass 2, 29 delay buffers at 13 cells, every sink 600.7 to 772.0 ps
+    cts: balance pass 3, 36 delay buffers at 14 cells, every sink 659.2 to 830.6 ps
+    cts: balance pass 4, 41 delay buffers at 17 cells, every sink 717.4 to 888.7 ps
+
+The latest register, ``u_retire.link_write_data[5]_reg``, sat behind 12 delay buffers in
+front of ``clkbuf_2_3__f_core_local_u_port4_regs``, a cell that the planner never chose (its
+range ended at the window's end in every pass, read by a probe of the planner). The delay
+chain of this change had built its load list with ``list``, which escapes the brackets of a
+register's name before ``get_pins`` reads it. With the list made of the pins that ``get_pins``
+finds for the load, and the partition's ``scan_clk`` pin added, the same placement gives::
+
+    cts: balance pass 1, 59 delay buffers at 28 cells, every sink 557.1 to 671.4 ps
+    cts: balance pass 2, 2 delay buffers at 2 cells, every sink 582.6 to 672.5 ps
+
+The offset of each ``scan_clk`` pin from its ``core_clk`` pin on the stage's estimate of the
+wires (``cts_partition_clocks.txt``, first stage run)::
+
+    u_port0 ss pin 636.1 registers 775.6 to 804.3 scan_clk pin +31.2
+    u_port3 ff pin 395.1 registers 488.9 to 509.7 scan_clk pin +28.9
+    u_port6 ss pin 622.0 registers 761.4 to 790.1 scan_clk pin +31.9
+
+Over all eight partitions the offset is +28.6 to +31.9 ps at SS and FF, inside the window.
+
+The window costs the partition hold buffers on its receive inputs, whose capture clock it
+makes later. On the same clock tree database the shift hold stage inserted 601 buffers with
+the old constraints and 1,444 with a window of 60 ps, and the worst func setup slack from a
+receive data pin fell from 350.8 to 105.7 ps at SS. The window was set to 50 ps on that
+reading. No flat run of both levels has been made on a database with the change yet.
