@@ -536,9 +536,12 @@ What was run
    * - Hand-off views (``make handoff``)
      - Not run on either level
      -
-   * - Testbench, 11 runs at each level, ppm run
-     - Sign-off bench check on the RTL of commit 40e735f
-     - Passes. ``make ppm-netlist`` on the final netlists not run.
+   * - Testbench, 12 runs at each level, ppm run
+     - Sign-off bench check on the RTL of commit 7d8f8b2, and
+       ``make bench-internal`` with the checks inside the elastic buffers
+     - Passes. ``make ppm-netlist`` passed on the final netlists of
+       ``final_clusters`` and ``route_groups`` (RTL of commit 40e735f), and
+       has not been run on a later layout.
    * - Top IR drop with bumps at the planned pitch
      - Not run
      -

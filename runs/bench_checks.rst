@@ -129,8 +129,7 @@ Not checked
 The internal checks run in no sign-off step. ``make bench-internal`` builds the
 bench with them and makes every run of the bench list with ``+internal_checks``,
 in continuous integration; on the RTL of 1070084 it fails on test=apb and
-test=grants, and on the RTL of the "after" column all twelve runs pass
-(the "after" column). Sign-off's bench at the top, ``--only lock,design,bench``
+test=grants, and on the RTL of the "after" column all twelve runs pass. Sign-off's bench at the top, ``--only lock,design,bench``
 on the same RTL, passes 33 of 33 items with issue rate 1.000, retire
 rate 1.083 and latency 13.
 Only test=resets and test=rx_errors set an overflow flag, so

@@ -15,6 +15,9 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Request issue rate, sustained workload | at least 1.0 beat per cycle | 1.000 | bench run test=workload |
 | Retire rate, drain of done entries | at least 1.0 per cycle | 1.083 | bench run test=drain |
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
+| One port alone, grant spacing from a full queue | one grant in three cycles, a 64-byte one in four | 3 and 4 cycles (4 and 5 on the RTL of 1070084) | bench run test=grants on the RTL of 7d8f8b2 |
+| Share of grants among busy ports | about 1/n each | equal shares in all 12 sets of the run (one port with 0 of 400 beats in each on the RTL of 1070084); see Open for sets with 64-byte writes outside the run | bench run test=grants |
+| `PORT_ENABLE` write in use at the ports | within 40 ns of its end | at most 13.8 ns (50.0 to 60.0 ns on the RTL of 1070084) | bench run test=apb |
 | Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | RTL: none lost or reordered in 8,255 transactions (17,739 flits); final netlists of both levels: none lost or reordered in 8,256 transactions (17,772 flits); one slip ahead and one behind on every port in every case at both | bench run test=ppm (sign-off bench check, RTL of 40e735f); `make ppm-netlist` on the final netlists of `final_clusters` and `route_groups`, flattened with the cells' Liberty functions (a lost flit, `+lose_flit=200`, fails it) |
 | Bench mutants, all modules | 26 of 30 caught | 27 of 30 (26 caught, 1 hung); the three survivors are listed in the specification with the reason no output changes | `signoff --only lock,design,bench,coverage,mutants` at the top on the RTL of the freeze and the bench of this commit |
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
@@ -29,6 +32,7 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -72.5 ps, TNS -556.0 ps, hold +2.4 ps, ideal clocks (third pass, open: a repeater chain across the band into `u_retire`); -5.4 ps in `place_rebuild` | runs `place_third_pass`, `place_rebuild` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -110.6 ps (TNS -4,281.6 ps), hold -27.5 ps at FF on the stage's estimate (open) | run `cts_clusters` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
+| Top hold in shift mode, flat across both levels | 0 at sign-off | -313.9 ps at SS and -309.9 ps at FF on `route_rebuild` (flat run recorded at commit 8abedfb), before each partition's `scan_clk` pin moved to its `core_clk` pin's tap (open); no flat run since. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.6 to 201.4 ps with the port's driving cell of about 25 ps counted, skew 26.8 ps at SS and 23.5 ps at FF (`route_chain_ends`, 1.4 ps over with the driver counted; `route_groups` read 200.6 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on `route_chain_ends` | final stages of `route_chain_ends` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 403.2 to 429.6 ps at SS (26.4 ps apart, open) and 282.3 to 301.7 ps at FF (19.4 ps apart) after the balance delays the taps to the top's registers (`global_route_clusters`, not yet extracted) ; third pass: 459.8 to 480.5 ps at SS (20.7 ps apart, open by 0.7 ps) and 316.2 to 337.0 ps at FF (20.8 ps apart) after the balance, which now keeps delays off the trunk's shared nets (`global_route_third_pass`) | runs `global_route_trunk`, `global_route_clusters`, `global_route_third_pass` |
@@ -54,7 +58,7 @@ Closed:
 - The top's constraints time the partitions' `tx_data[209:208]` again: they carry the link session from registers, and the case analysis that held the whole control field at 0 came from before the session field.
 - The specification, the interface, the review table (three reviews of the plan, one of the revised core_clk budget, one of the link session field) and the integration notes in `doc/`.
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
-- The RTL of both levels and the self-checking testbench: all 11 runs pass at both levels (`signoff --only bench`), including test=session, which fails on the RTL before the session field; coverage and the top's mutants reached their bars on the RTL of the freeze and run in CI.
+- The RTL of both levels and the self-checking testbench: all 12 runs pass at both levels (`signoff --only bench` on the RTL of commit 7d8f8b2), including test=session, which fails on the RTL before the session field, and test=grants and the extended test=apb, which fail on the RTL before the fixes of the four faults at the ports (a busy port starved by the arbiter's pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded; `runs/bench_checks.rst`). Coverage (top 99.8% of lines and 99.4% of branches, partition 100% and 100%) and the top's mutants pass their bars and run in CI. `make bench-internal`, in CI, adds the checks inside the elastic buffers that the partition's exception register cites (`entry_unchanged`, `overflow_sticky`); each of its checks and `scan_mode_low` and `scan_en_low` fails on a broken input that the bench makes on request.
 - Review finding V5: every flit carries a two-bit link session, and after a reset the port discards flits of other sessions (interface document, Link session). The field's own review found five faults (S1 to S5), all fixed or covered by a die-side rule.
 - The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before. Rebuilt from synthesis on an empty build folder with its chains ending at their pins and the receive scan outputs on the top's derived budget, `route_chain_ends` gives SIGNOFF PASS with 27 checks, and the partition's project checks (scan shift, floorplan, clock tree, Gray buses, flat timing) pass on it.
 - The top's placement meets its target (-7.0 ps, `place_trunk`), and its global routing has no overflow with the trunk on M6 and M7 (`global_route_trunk`).
@@ -63,9 +67,12 @@ Closed:
 - The routed top's layout matches its netlist in the second pass's `signoff` LVS check (`route_rebuild`; the first pass had 258 shorts).
 - The RTL fixes of the freeze hold on the routed top: in the second pass's whole `signoff` run the structure check passes, and the rtl and crossing checks find nothing under their pending rows (registers that only loaded constants, and the core reset synchronizer's first stage feeding every region copy), so those rows are gone.
 - The top's scan chains shift a random pattern through every chain of both levels' final netlists (`checks/scan_shift.py`, 7,674 cycles), and the four-state reset simulation passes on the RTL.
-- RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The one change since is the link session field in the partition (review findings V5 and S1 to S5).
+- RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The changes since are the link session field in the partition (review findings V5 and S1 to S5), the four faults at the ports (commit 4f7e367, failing bench runs) and the partitions' `scan_clk` pins on the muxed core clock (commit 7d8f8b2, the flat shift hold below).
 
 Open (each stands in `signoff/pending` with its figure):
+- Top shift timing between each partition's `scan_clk` and `core_clk` pins: the last flat run of both levels (`route_rebuild`, recorded at commit 8abedfb) read shift hold -313.9 ps at SS and -309.9 ps at FF, when the `scan_clk` pins took the scan clock straight from the port. Each `scan_clk` pin now hangs on its `core_clk` pin's tap, 28.6 to 31.9 ps behind it on the tree stage's estimate (`runs/lubina_rob/scan_tap.rst`), and the partition times its crossings over a window of 0 to 50 ps. The flat timing check (`make check-flat-timing`, part of `make signoff`) is the only check that sees these paths, and has not been run on a layout with the change.
+- Both levels are being laid out again for the RTL of commit 7d8f8b2 (one layout run for the four faults at the ports and the shift clocking); the figures of the top below come from earlier RTL.
+- Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
 - Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass: the pins came 17.3 ps apart but every pin drifted 60 ps later over its passes, and it was reverted), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
 - `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -84.8 ps in `final_clusters`' sign-off run. The partition's path from its clock pin to the pin took about 391 ps, and the top's own share (its receive clock port to the partition pin, the partition pin to the north edge, where the plan puts the scan pins) 164 ps. The partition now ends its chains at their pins and times its receive scan outputs on a budget derived from the top's, which brings that path to 278.1 and 294.9 ps (`route_chain_ends`); the top's figure waits for the third pass.
