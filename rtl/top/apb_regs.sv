@@ -306,7 +306,7 @@ module apb_regs (
   end
 
   // held data stays stable while a copy is open, and a stored enable is the next value copied
-  copy_held : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) !(request && $past(request)) || $stable({config_hold, request_read, request_index}));
-  enable_copied_next : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) enable_store |=> !request);
+  copy_held : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) !(request && $past(request)) || {config_hold, request_read, request_index} == $past({config_hold, request_read, request_index}));
+  enable_copied_next : assert property (@(posedge apb_clk) disable iff (!apb_rst_n || !reset_edges[1]) !$past(enable_store) || !request);
 
 endmodule
