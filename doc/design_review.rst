@@ -2,8 +2,9 @@ Lubina-ROB design review
 ========================
 
 The plan was reviewed three times by reviewers who had no part in it, each time
-against the requirements and the plan as it then stood, and its core_clk budget
-and the link session field once more after the first full pass. Each finding comes with
+against the requirements and the plan as it then stood, and its core_clk budget,
+the link session field and the partitions' shift clocking once more after the
+first full pass. Each finding comes with
 the case that fails, and the plan was changed for each except where the reason
 for no change is given. The specification and the interface document describe
 the design after all three. A bench run is named by its test (test=order is the
@@ -508,3 +509,63 @@ power-on and shift mode.
      - The documents now describe what the design does.
      - test=resets
 
+Review of the shift clocking
+----------------------------
+
+Each partition's ``scan_clk`` pin was moved onto the tap of its ``core_clk``
+pin, with a window of 0 to 50 ps between the pins in the partition's shift
+constraints, so that its crossings between the receive domains and the core are
+timed in shift. The review worked the change through both modes, the layout
+flow and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 33 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The window was a source latency on the ``scan_clk`` port, which
+       sign-off refuses: an early sign-off of the partition's placement
+       failed its sdc check (22 of 23 items) in shift.
+     - high
+     - Each pin has its own clock in shift, ``scan_clk`` on ``core_clk`` and
+       ``scan_clk_rx`` on ``scan_clk``, and the window is the source latency
+       of ``scan_clk_rx``.
+     - Sign-off's sdc check on the partition
+   * - K2
+     - Both clock ports are driven through their own BUFx4 cell in the
+       constraints, which makes the heavily loaded ``core_clk`` port about
+       12 ps later than ``scan_clk`` at FF, while the top drives both from
+       one net. A weak delay buffer in front of a pair also raised the
+       offset to 34 to 38 ps at global routing in a probe, leaving 3 to 5 ps
+       of the window.
+     - medium
+     - The documents state the window as about 38 ps of offset at the pins,
+       and the balance drives a pair with a stronger buffer (K3).
+     - Clock tree and global routing stage reports of each offset; flat
+       shift timing
+   * - K3
+     - The branch to the ``scan_clk`` pin adds some 20 fF to each tap net.
+       With a plain delay buffer in front of the pair, a probe read 87 ps of
+       added delay and a 218 ps edge at the ``core_clk`` pin at SS.
+     - medium
+     - The delay buffer next to the two pins is a BUFx4f cell.
+     - Global routing stage of the top
+   * - K4
+     - The ECO's second round buffers a register clock pin over 70 ps of
+       slew and could have split the pair by buffering the ``core_clk`` pin
+       alone.
+     - low
+     - That buffer takes the partition's ``scan_clk`` pin along.
+     - ECO stage of the top
+   * - K5
+     - The clocks table still called the partition's ``scan_clk`` pin a shift
+       clock only, and the integration notes gave no rule for it.
+     - low
+     - The specification and the integration notes state what the pin carries
+       and the window that it must keep.
+     - Documents

@@ -400,7 +400,10 @@ Scan
    * - ``scan_clk``
      - Shift clock, at most 100 MHz. The top passes it through its core clock
        mux and trunk to each partition's ``core_clk`` and ``scan_clk`` pins in
-       shift mode.
+       shift mode. Both pins of a partition share one net of the trunk, and the
+       ``scan_clk`` pin, on the partition's west edge, must switch 0 to 50 ps
+       after the ``core_clk`` pin in shift, which the partition's shift
+       constraints assume.
    * - ``scan_in[34:0]``, ``scan_out[34:0]``
      - 35 chains. Bits ``4N`` and ``4N+1`` are core chains of ``u_portN``,
        ``4N+2`` its ``rx_a`` chain and ``4N+3`` its ``rx_b`` chain. Bits 32

@@ -605,7 +605,10 @@ Clocks and modes
    * - ``scan_clk``
      - both
      - 10 ns
-     - Pin. Shift mode only.
+     - Pin of the top, shift mode only. In shift it reaches each partition on
+       both clock pins (table of modes below). The partition's ``scan_clk`` pin carries the
+       muxed core clock in every mode and clocks nothing in func, and the
+       partition's shift constraints name its clock ``scan_clk_rx``.
 
 The receive period is the fastest that the 300 ppm tolerance allows, and timing
 at it covers the whole range. All functional clocks are asynchronous to each
@@ -1193,15 +1196,20 @@ In shift the partition's receive registers take the clock from its ``scan_clk``
 pin and its core registers from its ``core_clk`` pin, and the Gray pointers,
 the buffer entries, the overflow flags and the ends of the receive chains cross
 between them. The ``scan_clk`` pin switches 0 to 50 ps after the ``core_clk``
-pin. The top's clock tree stage read 28.6 to 31.9 ps between the two pins of
-every partition at SS and FF on its estimate of the wires (run
-``cts_scan_tap_probe``), and the window leaves the rest for
-the routes and the 5% derates. The partition's shift constraints time the
-crossings over the window as source latency of its ``scan_clk`` pin, which the
-paths within one pin's domains share. The partitions' timing models are written
-from their func constraints and carry no arcs from ``scan_clk``, so the top's
-own shift timing cannot see these paths. Flat timing of both levels
-(``make check-flat-timing``), part of ``make signoff``, checks them.
+pin. The partition's shift constraints time the crossings over that window as
+the source latency of ``scan_clk_rx``, which paths within the receive domains
+share. The window is not all margin: the constraints drive each clock port
+through its own BUFx4 cell, which makes the heavily loaded ``core_clk`` port
+about 12 ps later than the ``scan_clk`` port at FF, where the top drives both
+pins from one tap, so the window covers an offset of about 38 ps at the pins.
+The top's clock tree stage read 29.5 to 32.2 ps at SS and FF between the two
+pins of every partition on its estimate of the wires (``cts_port_faults``), and
+the clock tree and global routing stages report the offset of each partition.
+A balance delay in front of a partition is a stronger cell where it drives
+both pins. The partitions' timing models are written from their func
+constraints and carry no arcs from ``scan_clk``, so the top's own shift timing
+cannot see these paths. Flat timing of both levels (``make check-flat-timing``),
+part of ``make signoff``, checks them.
 
 Protocol models
 ---------------

@@ -1,18 +1,20 @@
 source /opt/signoff/sdc.tcl
 
 # scan_clk
-# shift: the top delivers the scan clock on core_clk as well, so the one clock has both
-# ports as sources and the receive domains reach it through their clock muxes
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# shift: the top delivers the scan clock on both clock pins, core_clk for the core registers
+# and scan_clk for the receive domains through their clock muxes. Each pin has a clock of its
+# own, since the two are timed apart by the window below.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+create_clock -name scan_clk_rx -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_rx}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_rx}]
 
 # The top drives the scan_clk pin from the core_clk pin's own tap, further along the same wire,
 # so in shift it switches 0 to 50 ps after core_clk. The crossings between the receive domains
-# and the core are timed over that window; paths within one pin's domains keep the whole window
-# as common latency.
-set_clock_latency -source -early -clock scan_clk 0 [get_ports scan_clk]
-set_clock_latency -source -late -clock scan_clk 50 [get_ports scan_clk]
+# and the core are timed over that window, and paths within the receive domains take it as
+# common latency.
+set_clock_latency -source -early 0 [get_clocks scan_clk_rx]
+set_clock_latency -source -late 50 [get_clocks scan_clk_rx]
 
 # shift: scan_mode high selects scan_clk at the receive clock muxes and holds every reset inactive
 set_case_analysis 1 [get_ports scan_mode]

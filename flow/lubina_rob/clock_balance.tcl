@@ -136,13 +136,16 @@ proc subtree_ranges {net} {
 }
 
 # A partition's scan_clk pin shares its core_clk pin's net and rides along on every delay
-# in front of it.
+# in front of it. The delay cell next to the two pins drives some 20 fF more wire to the
+# scan_clk pin on the west edge, on which the plain delay cell added 87 ps with a 218 ps edge
+# at SS in a probe, so that one is a stronger buffer.
+set clock_pair_buffer BUFx4f_ASAP7_75t_SL
 proc scan_pin_of_partition {iterm} {
   return [expr {[[[$iterm getInst] getMaster] getName] eq $::partition && [[$iterm getMTerm] getName] eq "scan_clk"}]
 }
 
 proc delay_chain {load count name} {
-  global delay_count clock_delay_buffer
+  global delay_count clock_delay_buffer clock_pair_buffer
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set partner {}
@@ -153,7 +156,8 @@ proc delay_chain {load count name} {
   for {set i 0} {$i < $count} {incr i} {
     set label "${name}_[incr delay_count]"
     lassign [[$block findITerm $load] getAvgXY] found x y
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [concat [get_pins $load] $partner] -buffer_name $label \
+    set cell [expr {[llength $partner] ? $clock_pair_buffer : $clock_delay_buffer}]
+    insert_buffer -buffer_cell $cell -load_pins [concat [get_pins $load] $partner] -buffer_name $label \
       -net_name $label -location [list [expr {$x / $units}] [expr {$y / $units}]]
     set output [driver_of [[$block findITerm $load] getNet]]
     [$output getNet] setSigType CLOCK

@@ -134,17 +134,23 @@ proc buffer_slow_clock_pins {block limit_ps small_cell large_cell} {
   dict for {name pins} $slow {
     set x 0.0
     set y 0.0
+    set loads $pins
     foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      # a partition's scan_clk pin stays on its core_clk pin's net
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set x [expr {$x + [lindex [$inst getLocation] 0]}]
-      set y [expr {$y + [lindex [$inst getLocation] 1]}]
+      if {[[$inst getMaster] getName] eq $::partition} {
+        lappend loads [get_pins [$inst getName]/scan_clk]
+      }
     }
     set count [llength $pins]
     set location [list [expr {$x / $count / $unit}] [expr {$y / $count / $unit}]]
     set cell [expr {$count <= 4 ? $small_cell : $large_cell}]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     puts "clock slew: $name, $count register clock pins up to [format %.1f $worst] ps, buffered by $cell at $location"
-    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $loads -location $location \
       -buffer_name clock_slew_${index}_ -net_name clock_slew_net_${index}_
     incr index
   }

@@ -60,3 +60,24 @@ makes later. On the same clock tree database the shift hold stage inserted 601 b
 the old constraints and 1,444 with a window of 60 ps, and the worst func setup slack from a
 receive data pin fell from 350.8 to 105.7 ps at SS. The window was set to 50 ps on that
 reading. No flat run of both levels has been made on a database with the change yet.
+
+Review
+------
+
+A review of the change (doc/design_review.rst, Review of the shift clocking) found that
+sign-off refuses a source latency on a port: an early sign-off of the partition's placement
+failed its sdc check in shift (22 of 23 items), and passed with the constraints of the commit
+before. The shift constraints now give each pin a clock of its own, ``scan_clk`` on
+``core_clk`` and ``scan_clk_rx`` on ``scan_clk``, with the window as the source latency of
+``scan_clk_rx``; a three-flop probe of the review kept the 50 ps on the crossings and
+-50.4 ps of reconvergence credit within ``scan_clk_rx``. The partition of this pass
+(``route_port_faults``) was laid out with the first form and judged by sign-off with the
+second, which times the same window.
+
+The review also measured, on the probe's database, that a plain delay buffer of the balance
+in front of a partition drives some 20 fF more wire to the ``scan_clk`` pin, adding 87 ps
+with a 218 ps edge at SS, and that it raises the offset to 34 to 38 ps; and that the
+constraints' BUFx4 driving cells make the ``core_clk`` port about 12 ps later than
+``scan_clk`` at FF, where the top drives both from one net, so the window covers about 38 ps
+of offset at the pins. The balance now drives a pair with a BUFx4f cell, and the ECO's clock
+slew buffer takes a partition's ``scan_clk`` pin along with its ``core_clk`` pin.
