@@ -73,3 +73,7 @@ lubina_rob,global_route_aligned,40e735f,global_route,-375.2,-123616.0,-33.5,0,,9
 lubina_rob,global_route_no_trunk_delay,40e735f,global_route,-374.3,-142402.9,-53.1,0,,,,,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on any trunk net (flow of commit 563cf23): the window's end held at 668.8 ps but the top's registers read 358.5 to 668.8 ps at SS (310.3 ps of skew); superseded"
 lubina_rob,global_route_third_pass,40e735f,global_route,-374.2,-141691.5,-31.9,0,,91191,119901.8,49.9,lubina_rob/third_pass.rst,"cts_third_pass with no balance delay on a shared trunk net (flow of commit ba55e16): every sink 577.0 to 668.8 ps at SS, partition pins 459.8 to 480.5 ps (20.7 apart) at SS and 316.2 to 337.0 ps at FF; worst path u_arbiter.pairs[1].last_reg into u_fabric.ring[1036]_reg through BUFx2 cells at fanout 10, no repair at this stage; 2,470,283 um"
 lubina_rob,cts_scan_tap_probe,1070084,cts,,,,,,,,,lubina_rob/scan_tap.rst,"the top of 1070084 with each partition's scan_clk pin on the muxed core clock, through the tree stage on views with the partition's 50 ps shift window: the balance diverged (every sink 717.4 to 888.7 ps at SS after four passes) on a delay chain that took a register's escaped name; with that fixed, the same placement balanced to 582.6 to 672.5 ps in two passes; scan_clk pins 28.6 to 31.9 ps after their core_clk pins at SS and FF; stage figures not kept"
+rob_port,route_port_faults_1,7d8f8b2,final,+9.6,0,+5.1,,0,41590,7404.7,65.2,rob_port/route_port_faults.rst,"ingress queue offering its next transaction after a last beat; shift window of 0 to 50 ps as a source latency on the scan_clk port, which sign-off refuses (review K1); 0 router violations; core_clk 175.5 to 201.7 ps at SS (skew 26.2), read Gray pointers 266.9 to 291.7 ps with at most 20.2 ps of spread; superseded by route_port_faults"
+lubina_rob,place_port_faults_1,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_rob/scan_tap.rst,"RTL with the four faults at the ports fixed and the partitions' scan_clk pins on the muxed core clock, on the tree views of route_port_faults_1"
+lubina_rob,cts_port_faults_1,7d8f8b2,cts,-30.8,-260.1,-7.9,,,86735,,,lubina_rob/scan_tap.rst,"every core_clk sink 567.3 to 659.3 ps at SS after three balance passes; partition pins 426.2 to 467.3 ps at SS; scan_clk pins 29.5 to 32.2 ps after their core_clk pins at SS and FF"
+lubina_rob,global_route_port_faults_1,7d8f8b2,global_route,-215.0,-31297.0,-35.9,0,,88358,119263.8,49.6,lubina_rob/scan_tap.rst,"every sink 565.9 to 658.5 ps at SS, partition pins 424.9 to 437.5 ps at SS (12.6 apart) and 300.7 to 313.3 ps at FF; scan_clk pins 12.4 to 16.2 ps after their core_clk pins; worst path u_arbiter.pairs[0].last_reg into u_fabric.ring[150]_reg through BUFx2 synthesis buffers, launched at 599.3 ps and captured at 490.7 ps; 2,279,799 um; detailed routing stopped at its start (flow and constraints changed after the review)"

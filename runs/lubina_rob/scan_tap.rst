@@ -81,3 +81,21 @@ constraints' BUFx4 driving cells make the ``core_clk`` port about 12 ps later th
 ``scan_clk`` at FF, where the top drives both from one net, so the window covers about 38 ps
 of offset at the pins. The balance now drives a pair with a BUFx4f cell, and the ECO's clock
 slew buffer takes a partition's ``scan_clk`` pin along with its ``core_clk`` pin.
+
+First pass of the layout run
+----------------------------
+
+The partition (``route_port_faults_1``) and the top (``place_port_faults_1`` to
+``global_route_port_faults_1``) were laid out on the RTL of commit 7d8f8b2 with the first form
+of the window, before the review. The top's tree stage read the pins 29.5 to 32.2 ps apart at
+SS and FF, and its global routing stage, on the routes, 12.4 to 16.2 ps
+(``global_route_partition_clocks.txt``)::
+
+    u_port0 ss pin 435.0 registers 576.4 to 610.4 scan_clk pin +15.9
+    u_port3 ff pin 312.0 registers 405.8 to 432.3 scan_clk pin +12.4
+    u_port4 ss pin 428.4 registers 569.7 to 603.8 scan_clk pin +16.2
+
+The partition pins came 12.6 ps apart at SS (424.9 to 437.5 ps) and every sink within 565.9
+to 658.5 ps. Its detailed routing was stopped at its start, since the review changed the
+constraints and the balance, and both levels were started again (``route_port_faults`` and
+the runs ``*_port_faults`` of the top).

@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_chain_ends`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The partition's figures come from its build on the flow of commit 853e150, which no later commit changes for the partition; the top's third-pass figures come from the build of this checkout's flow, each stage on the commit that its run record names; other rows name their runs. The partition (`route_chain_ends`, RTL of commit 40e735f, rebuilt from synthesis on an empty build folder) gives SIGNOFF PASS with 27 checks on its whole `signoff` run: setup +6.5 ps at SS, hold +0.2 ps (shift mode at FF; func +5.8 ps), core_clk 201.4 ps with 26.8 ps of skew at SS counted with the port's driving cell (`runs/rob_port/route_chain_ends.rst`). Its scan chains now end on the flop nearest each scan pin, and its receive scan outputs take a budget derived from the top's, so its path from `rx_b_clk` to `scan_out[3]` is 294.9 ps at SS against about 391 ps before. The top is being rebuilt on those views (third pass, `runs/lubina_rob/third_pass.rst`) with the fix of its power grid at the memories' keep-out edges (a floorplan probe shows every rail fed within the strap pitch where one VSS rail had a 48.6 um unfed span and 2.02% of static drop), and the ECO in two rounds. Its clock tree stage reads setup -159.8 ps at SS and hold -23.7 ps at FF on the stage's estimate, with the receive scan outputs now passing (`scan_out[2]` +5.1 ps). A new step that aligned the partition clock pins after the balance on the routes made every pin about 60 ps later instead (pins 17.3 ps apart at 572.9 to 590.2 ps, setup -375.2 ps at global routing), so it was reverted. A probe found the cause: a delay buffer on a trunk net that feeds several cells made the incremental global router route that net again below M6 and M7, which moved every sink under it later, in the balance too. The balance on the routes now keeps delays off such nets (allowing them only on a tap into a partition pin or a local root), and on that rule the global routing stage puts the eight partition pins 20.7 ps apart at SS (459.8 to 480.5 ps; 20.8 ps at FF) with every sink 577.0 to 668.8 ps, 49 ps later than `global_route_clusters` since the tree stage's trunk was later. That stage reads setup -374.2 ps at SS before any repair (a data path through weak synthesis buffers across the band) and hold -31.9 ps; the ECO rounds repair on the extracted routes. Detailed routing of this pass was started at the end of the session (31,596 violations after its first round); no routed database of it is recorded. The last complete top is `final_clusters` (flow of commit 950e01e): its whole `signoff` run (`runs/lubina_rob/signoff_clusters.rst`, 2.6 hours at `-j 8`) gave SIGNOFF FAIL with 23 checks passing (routing, DRC, LVS, levels and the core_clk port skew of 37.2 ps pass; IR drop failed on that VSS rail, and slack, clocks and electrical stayed open), with setup -122.6 ps at SS, hold -17.6 ps at FF, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS, 451.9 and 114.3 ps at FF. Its build folder was lost with the machine during the second ECO round, whose detailed router had come down to 1 violation. The bench figures come from the RTL and bench of commit c132b50 (11 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run. PARTITION_STATUS The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. TOP_STATUS The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL and bench of commit 7d8f8b2 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -29,14 +29,14 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC and LVS pass in `signoff` | run `route_chain_ends` |
 | Receive clock trees, partition | 350 ps and 80 ps | 173.8 and 186.5 ps, skew 14.8 and 18.5 ps at SS (`checks/clock_tree.py`) | run `route_chain_ends` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | 188.3 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics of both levels: PASS (`runs/gray_bus_report.rst`, written by `make check-gray-bus`) | `checks/gray_bus_report.py` on `final_clusters` |
-| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -72.5 ps, TNS -556.0 ps, hold +2.4 ps, ideal clocks (third pass, open: a repeater chain across the band into `u_retire`); -5.4 ps in `place_rebuild` | runs `place_third_pass`, `place_rebuild` |
-| Top setup and hold after the clock tree | 0 at sign-off | setup -110.6 ps (TNS -4,281.6 ps), hold -27.5 ps at FF on the stage's estimate (open) | run `cts_clusters` |
+| Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
+| Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
 | Top hold in shift mode, flat across both levels | 0 at sign-off | -313.9 ps at SS and -309.9 ps at FF on `route_rebuild` (flat run recorded at commit 8abedfb), before each partition's `scan_clk` pin moved to its `core_clk` pin's tap (open); no flat run since. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.6 to 201.4 ps with the port's driving cell of about 25 ps counted, skew 26.8 ps at SS and 23.5 ps at FF (`route_chain_ends`, 1.4 ps over with the driver counted; `route_groups` read 200.6 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on `route_chain_ends` | final stages of `route_chain_ends` and `route_leaves` |
-| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 381.6 to 382.7 ps at SS, 263.6 to 264.9 ps at FF on the global routes before the balance (`global_route_trunk`); 403.2 to 429.6 ps at SS (26.4 ps apart, open) and 282.3 to 301.7 ps at FF (19.4 ps apart) after the balance delays the taps to the top's registers (`global_route_clusters`, not yet extracted) ; third pass: 459.8 to 480.5 ps at SS (20.7 ps apart, open by 0.7 ps) and 316.2 to 337.0 ps at FF (20.8 ps apart) after the balance, which now keeps delays off the trunk's shared nets (`global_route_third_pass`) | runs `global_route_trunk`, `global_route_clusters`, `global_route_third_pass` |
-| Top global routing | no overflow | 0 overflow, 2,276,406 um | run `global_route_clusters` |
+| core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 424.9 to 437.5 ps at SS (12.6 ps apart) and 300.7 to 313.3 ps at FF on the global routes after the balance (`global_route_port_faults_1`; insertion open); the trunk alone reached 381.6 to 382.7 ps at SS before any balance (`global_route_trunk`) | runs `global_route_port_faults_1`, `global_route_trunk` |
+| Top global routing | no overflow | 0 overflow, 2,279,799 um | run `global_route_port_faults_1` |
 | Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); sign-off's routing, DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters`; whole `signoff` run on `final_clusters` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
