@@ -339,6 +339,7 @@ module fabric_model
     for (int index = 0; index < answers.size(); index++) begin
       id = answers[index];
       if (txn[id].respond_at > cycle || hold_response[txn[id].port] || txn[id].hold_answer) continue;
+      if (answer_slice >= 0 && (ordered(id) || slice_of(txn[id].tag) != answer_slice)) continue;
       count++;
       if (response_policy == 0 && random_range(1, count) == 1
           || response_policy == 1 && (chosen < 0 || txn[id].issue_cycle >= txn[chosen].issue_cycle)
@@ -516,6 +517,68 @@ module fabric_model
       fail("fab_sync_req rose again while fab_sync_ack was high");
   endfunction
 
+  // fab_rsp_ready against the rule for a full result store write queue
+
+  bit ready_before = 0;
+  longint read_beat_cycle [4] = '{-100, -100, -100, -100};
+  int read_beat_slice [4];
+  longint core_low_cycle = 0;
+  bit request_stalled = 0;
+  bit stretch_open = 0;
+  bit stretch_timed = 0;
+  longint stretch_start = 0;
+  bit [SLICES-1:0] stretch_slices = '0;
+  int stretch_writes = 0;
+  int first_write_slice = -1;
+
+  function automatic bit first_request_beat();
+    return fab_req_valid && fab_req_ready && !request_open;
+  endfunction
+
+  function automatic void check_rsp_ready(bit read_beat);
+    bit [SLICES-1:0] recent = '0;
+    int length;
+    if (!core_rst_n) begin
+      core_low_cycle = cycle;
+      request_stalled = 0;
+      stretch_open = 0;
+    end
+    if (fab_req_valid && !fab_req_ready) request_stalled = 1;
+
+    // a fall needs a read beat taken in one of the three cycles before
+    for (int index = 0; index < 4; index++)
+      if (read_beat_cycle[index] >= cycle - 3) recent[read_beat_slice[index]] = 1;
+    if (ready_before && !fab_rsp_ready && cycle > core_low_cycle + 4) begin
+      if (recent == '0) fail("fab_rsp_ready fell with no read beat taken in the three cycles before");
+      stretch_open = 1;
+      stretch_timed = !request_stalled;
+      stretch_start = cycle;
+      stretch_slices = recent;
+      stretch_writes = first_write_slice >= 0 && recent[first_write_slice] ? 1 : 0;
+    end
+
+    // With fab_req_ready high, the attributes of a new transaction are written one cycle before its first beat
+    // shows on fab_req, so each attribute write that can hold a stalled beat's queue is counted from there.
+    if (stretch_open && first_request_beat() && stretch_slices[slice_of(int'(fab_req_tag))]) stretch_writes++;
+    if (stretch_open && fab_rsp_ready) begin
+      stretch_open = 0;
+      length = int'(cycle - stretch_start);
+      if (stretch_timed && !request_stalled) begin
+        if (window_on) window_ready_stretches++;
+        if (length > 3 + stretch_writes)
+          fail($sformatf("fab_rsp_ready low for %0d cycles after a read beat, with %0d attribute writes to its slice",
+                         length, stretch_writes));
+      end
+    end
+
+    first_write_slice = first_request_beat() ? slice_of(int'(fab_req_tag)) : -1;
+    if (read_beat) begin
+      read_beat_cycle[cycle % 4] = cycle;
+      read_beat_slice[cycle % 4] = slice_of(int'(answer_tag));
+    end
+    ready_before = fab_rsp_ready;
+  endfunction
+
   function automatic logic ready_in(int mode);
     case (mode)
       0: return 1'b1;
@@ -530,6 +593,7 @@ module fabric_model
     if (core_quiet && (fab_req_valid || fab_ack_valid || fab_rsp_ready))
       fail($sformatf("fabric handshake active while the core is in reset (req %0d ack %0d rsp_ready %0d)", fab_req_valid,
                      fab_ack_valid, fab_rsp_ready));
+    check_rsp_ready(fab_rsp_valid && fab_rsp_ready && answer_busy && !answer_stale && answer_beats == 2);
     if (fab_req_valid && fab_req_ready) take_request();
     if (fab_ack_valid && fab_ack_ready) take_ack();
     if (fab_rsp_valid && fab_rsp_ready) answer_taken();

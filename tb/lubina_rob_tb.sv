@@ -1043,7 +1043,49 @@ module lubina_rob_tb;
     drain(400);
   endtask
 
-  // 64-byte reads on every port from reset (R1), then slots reused under late confirmations
+  // Reads of every port wait at their homes until completions of every port are being issued. The homes then answer
+  // only the reads whose entries sit in one slice, back to back, so that the slice's write queue fills while the new
+  // entries write their attributes. Every beat that the full queue held back must still reach its die intact.
+  task automatic slice_fill(input int slice);
+    int reads [$];
+    int completions [$];
+    int waited = 0;
+    int left;
+    for (int port = 0; port < PORTS; port++) hold_response[port] = 1;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 15; index++)
+        reads.push_back(send(port, index % 2, TYPE_READ, 0,
+                             line_for(port, index % 12, index % 4, 3000 + 20 * slice + index)));
+    foreach (reads[index]) wait_issued(reads[index], 1500, "slice fill");
+
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 15; index++)
+        completions.push_back(send(port, index % 2, TYPE_COMPLETION, 0,
+                                   line_for(port, 12 + index % 4, index % 4, 3100 + 20 * slice + index)));
+    wait_issued(completions[0], 300, "slice fill");
+
+    window_rsp_stalled = 0;
+    window_ready_stretches = 0;
+    window_on = 1;
+    answer_slice = slice;
+    for (int port = 0; port < PORTS; port++) hold_response[port] = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      left = 0;
+      foreach (reads[index]) if (slice_of(txn[reads[index]].tag) == slice && !complete(reads[index])) left++;
+    end while (left > 0 && waited < 1500);
+    window_on = 0;
+    answer_slice = -1;
+    $display("fill: slice %0d, %0d response beats stalled by its write queue, %0d fab_rsp_ready stretches timed", slice,
+             window_rsp_stalled, window_ready_stretches);
+    if (left > 0) fail($sformatf("slice fill: %0d reads of slice %0d not delivered in %0d cycles", left, slice, waited));
+    if (window_rsp_stalled == 0 || window_ready_stretches == 0)
+      fail($sformatf("slice fill: the write queue of slice %0d never held a beat back", slice));
+    drain(3000);
+  endtask
+
+  // 64-byte reads on every port from reset (R1), slots reused under late confirmations, and full write queues
   task automatic run_fill();
     int id;
     real rate;
@@ -1071,6 +1113,9 @@ module lubina_rob_tb;
     end
     drain(12000);
     ack_ready_mode = 0;
+
+    // each slice's write queue full under a stream of its own read beats
+    for (int slice = 0; slice < SLICES; slice++) slice_fill(slice);
   endtask
 
   // ordering cases (R2, R3, S1, S6), the slot reserve and the counterexamples of the protocol models

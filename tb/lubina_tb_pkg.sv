@@ -4,6 +4,7 @@ package lubina_tb_pkg;
   localparam int PORTS = 8;
   localparam int STREAMS = 16;
   localparam int ENTRIES = 48;
+  localparam int SLICES = ENTRIES / 16;
   localparam int POSTED_RESERVE = 8;
   localparam int READ_LIMIT = ENTRIES - POSTED_RESERVE;
   localparam int QUEUE_DEPTH = 8;
@@ -148,6 +149,7 @@ package lubina_tb_pkg;
   int home_extra [HOMES];
   bit hold_response [PORTS];
   int response_policy = 0;
+  int answer_slice = -1;
   int done_min = 2;
   int done_max = 16;
   bit hold_done [PORTS];
@@ -184,6 +186,7 @@ package lubina_tb_pkg;
   longint window_results = 0;
   longint window_ready_low = 0;
   longint window_rsp_stalled = 0;
+  longint window_ready_stretches = 0;
   longint issued_count [PORTS];
   longint posted_issued_count [PORTS];
   longint result_count [PORTS];
@@ -286,6 +289,11 @@ package lubina_tb_pkg;
 
   function automatic bit ghost_line(logic [45:0] line);
     return line[42:40] == 3'b111;
+  endfunction
+
+  // the entry of tag {port, slot} sits in slice (slot + port) mod 3 of the result store
+  function automatic int slice_of(int tag);
+    return (tag % 64 + tag / 64) % SLICES;
   endfunction
 
   function automatic int home_of(logic [45:0] line);
