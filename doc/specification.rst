@@ -1202,10 +1202,10 @@ share. The window is not all margin: the constraints drive each clock port
 through its own BUFx4 cell, which makes the heavily loaded ``core_clk`` port
 about 12 ps later than the ``scan_clk`` port at FF, where the top drives both
 pins from one tap, so the window covers an offset of about 38 ps at the pins.
-The top's clock tree stage read 29.5 to 32.2 ps at SS and FF between the two
-pins of every partition on its estimate of the wires (``cts_port_faults_1``),
-and its global routing stage 12.4 to 16.2 ps on the routes
-(``global_route_port_faults_1``). Both stages report the offset of each
+The top's clock tree stage read 29.1 to 32.2 ps at SS and FF between the two
+pins of every partition on its estimate of the wires (``cts_port_faults``),
+and its global routing stage 12.8 to 16.2 ps on the routes
+(``global_route_port_faults``). Both stages report the offset of each
 partition.
 A balance delay in front of a partition is a stronger cell where it drives
 both pins. The partitions' timing models are written from their func

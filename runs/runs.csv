@@ -77,3 +77,7 @@ rob_port,route_port_faults_1,7d8f8b2,final,+9.6,0,+5.1,,0,41590,7404.7,65.2,rob_
 lubina_rob,place_port_faults_1,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_rob/scan_tap.rst,"RTL with the four faults at the ports fixed and the partitions' scan_clk pins on the muxed core clock, on the tree views of route_port_faults_1"
 lubina_rob,cts_port_faults_1,7d8f8b2,cts,-30.8,-260.1,-7.9,,,86735,,,lubina_rob/scan_tap.rst,"every core_clk sink 567.3 to 659.3 ps at SS after three balance passes; partition pins 426.2 to 467.3 ps at SS; scan_clk pins 29.5 to 32.2 ps after their core_clk pins at SS and FF"
 lubina_rob,global_route_port_faults_1,7d8f8b2,global_route,-215.0,-31297.0,-35.9,0,,88358,119263.8,49.6,lubina_rob/scan_tap.rst,"every sink 565.9 to 658.5 ps at SS, partition pins 424.9 to 437.5 ps at SS (12.6 apart) and 300.7 to 313.3 ps at FF; scan_clk pins 12.4 to 16.2 ps after their core_clk pins; worst path u_arbiter.pairs[0].last_reg into u_fabric.ring[150]_reg through BUFx2 synthesis buffers, launched at 599.3 ps and captured at 490.7 ps; 2,279,799 um; detailed routing stopped at its start (flow and constraints changed after the review)"
+rob_port,route_port_faults,7d8f8b2,final,+7.6,0,+7.3,,0,41897,7427.1,65.4,rob_port/route_port_faults.rst,"shift constraints of a8480eb (one clock on each clock pin, window on scan_clk_rx): 1,468 shift hold buffers, worst receive data pin +128.5 ps at SS; 0 router violations after 7 rounds (43 min); core_clk 174.7 to 201.8 ps at SS (skew 27.1), read Gray pointers 269.6 to 289.4 ps (spread at most 17.0)"
+lubina_rob,place_port_faults,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_rob/scan_tap.rst,"tree views of route_port_faults; the same as place_port_faults_1"
+lubina_rob,cts_port_faults,7d8f8b2,cts,-32.3,-367.5,+0.6,,,86738,,,lubina_rob/scan_tap.rst,"flow of a8480eb; every core_clk sink 567.0 to 659.3 ps at SS after three balance passes"
+lubina_rob,global_route_port_faults,7d8f8b2,global_route,-184.7,-27093.1,-28.4,0,,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"every sink 564.1 to 655.8 ps at SS; partition pins 422.9 to 436.3 ps at SS (13.4 apart) and 300.6 to 310.6 ps at FF (10.0 apart); scan_clk pins 12.8 to 16.2 ps after their core_clk pins at SS and FF; 2,273,320 um; not yet routed in detail"

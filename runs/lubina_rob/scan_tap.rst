@@ -99,3 +99,20 @@ The partition pins came 12.6 ps apart at SS (424.9 to 437.5 ps) and every sink w
 to 658.5 ps. Its detailed routing was stopped at its start, since the review changed the
 constraints and the balance, and both levels were started again (``route_port_faults`` and
 the runs ``*_port_faults`` of the top).
+
+Second pass
+-----------
+
+With the constraints and balance of commit a8480eb the partition was laid out again
+(``route_port_faults``) and the top built from synthesis on its tree views, in the build folder
+``build/lubina_rob_next`` (``place_port_faults`` to ``global_route_port_faults``). Placement
+read the same -6.5 ps, the tree stage -32.3 ps with hold +0.6 ps, and global routing, with no
+overflow, every sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS
+(422.9 to 436.3 ps) and 10.0 ps at FF, and setup -184.7 ps at SS before the ECO's repair. Each
+``scan_clk`` pin is 12.8 to 16.2 ps behind its ``core_clk`` pin on the routes::
+
+    u_port2 ff pin 310.6 registers 404.4 to 430.9 scan_clk pin +12.8
+    u_port3 ss pin 423.2 registers 564.6 to 598.6 scan_clk pin +16.2
+
+Detailed routing, the ECO rounds, the final stage and the flat shift timing of both levels
+were not run on this pass.

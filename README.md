@@ -4,9 +4,9 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![lubina_rob after detailed routing](runs/lubina_rob/route_clusters_layout.png)
 
-The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_chain_ends`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
+The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_port_faults`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run. PARTITION_STATUS The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. TOP_STATUS The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL and bench of commit 7d8f8b2 (12 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation (`runs/rob_port/route_port_faults.rst`). Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair; its detailed routing, ECO rounds, final stage, the flat shift timing and the top's sign-off have not been run. The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL and bench of commit 7d8f8b2 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -19,28 +19,28 @@ The picture shows the top after detailed routing (run `route_clusters`, drawn fr
 | Share of grants among busy ports | about 1/n each | equal shares in all 12 sets of the run (one port with 0 of 400 beats in each on the RTL of 1070084); see Open for sets with 64-byte writes outside the run | bench run test=grants |
 | `PORT_ENABLE` write in use at the ports | within 40 ns of its end | at most 13.8 ns (50.0 to 60.0 ns on the RTL of 1070084) | bench run test=apb |
 | Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | RTL: none lost or reordered in 8,255 transactions (17,739 flits); final netlists of both levels: none lost or reordered in 8,256 transactions (17,772 flits); one slip ahead and one behind on every port in every case at both | bench run test=ppm (sign-off bench check, RTL of 40e735f); `make ppm-netlist` on the final netlists of `final_clusters` and `route_groups`, flattened with the cells' Liberty functions (a lost flit, `+lose_flit=200`, fails it) |
-| Bench mutants, all modules | 26 of 30 caught | 27 of 30 (26 caught, 1 hung); the three survivors are listed in the specification with the reason no output changes | `signoff --only lock,design,bench,coverage,mutants` at the top on the RTL of the freeze and the bench of this commit |
-| Bench mutants, control logic | 14 of 20 caught | 18 of 20 (14 caught, 4 hung); two survivors listed likewise | as above |
+| Bench mutants, all modules | 26 of 30 caught | 27 of 30 caught; the three survivors are listed in the specification with the reason no output changes | `signoff --only mutants` at the top on the RTL of 7d8f8b2 and the bench of d524d99 |
+| Bench mutants, control logic | 14 of 20 caught | 18 of 20 caught; two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.0% placed at the freeze's outline (floorplan check); 65.1% routed (taps, gate copies, tree and repair buffers) | run `route_chain_ends` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +6.5 ps in `signoff` (+6.7 ps in the final stage, at `scan_out[3]` under its budget derived from the top's); SIGNOFF PASS with 27 checks; `route_groups` read +17.1 ps with the old budget | run `route_chain_ends` |
-| Partition hold, FF | 0 at sign-off | +5.8 ps in func, +0.2 ps in shift (a Gray pointer into its synchronizer, both on `scan_clk` through two trees); SIGNOFF PASS | run `route_chain_ends` |
-| Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC and LVS pass in `signoff` | run `route_chain_ends` |
-| Receive clock trees, partition | 350 ps and 80 ps | 173.8 and 186.5 ps, skew 14.8 and 18.5 ps at SS (`checks/clock_tree.py`) | run `route_chain_ends` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | 188.3 ps worst bit, 14.9 ps widest spread over all 32 buses of the eight instances at SS and FF, flat on the final netlists and parasitics of both levels: PASS (`runs/gray_bus_report.rst`, written by `make check-gray-bus`) | `checks/gray_bus_report.py` on `final_clusters` |
+| Partition utilization | 58% | 59.0% placed at the freeze's outline (floorplan check); 65.4% routed (taps, gate copies, tree and repair buffers) | run `route_port_faults` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +7.6 ps in `signoff` and in the final stage; `route_chain_ends` read +6.5 ps | run `route_port_faults` |
+| Partition hold, FF | 0 at sign-off | +7.3 ps in func and in shift in `signoff`, the shift crossings between the two clock pins timed over the window of 0 to 50 ps | run `route_port_faults` |
+| Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC and LVS pass in `signoff` | run `route_port_faults` |
+| Receive clock trees, partition | 350 ps and 80 ps | 177.0 and 187.2 ps, skew 13.3 and 25.1 ps at SS (`checks/clock_tree.py`) | run `route_port_faults` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | one partition alone on `route_port_faults`: 289.3 ps worst bit (the read pointers, which cross into the receive domains and carry the shift window's hold buffers), 16.9 ps widest spread at SS (`make check-gray-bus-rob_port`); over all 32 buses of the eight instances, flat on `final_clusters`: 188.3 ps and 14.9 ps, PASS (`runs/gray_bus_report.rst`) | `checks/gray_bus_report.py` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
 | Top timing on the routes' parasitics | 0 at sign-off | setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
 | Top hold in shift mode, flat across both levels | 0 at sign-off | -313.9 ps at SS and -309.9 ps at FF on `route_rebuild` (flat run recorded at commit 8abedfb), before each partition's `scan_clk` pin moved to its `core_clk` pin's tap (open); no flat run since. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
-| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.6 to 201.4 ps with the port's driving cell of about 25 ps counted, skew 26.8 ps at SS and 23.5 ps at FF (`route_chain_ends`, 1.4 ps over with the driver counted; `route_groups` read 200.6 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on `route_chain_ends` | final stages of `route_chain_ends` and `route_leaves` |
+| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.7 to 201.8 ps with the port's driving cell of about 25 ps counted, skew 27.1 ps at SS and 25.5 ps at FF (`route_port_faults`, 1.8 ps over with the driver counted; `route_chain_ends` read 201.4 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on the later runs | final stages of `route_port_faults` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 424.9 to 437.5 ps at SS (12.6 ps apart) and 300.7 to 313.3 ps at FF on the global routes after the balance (`global_route_port_faults_1`; insertion open); the trunk alone reached 381.6 to 382.7 ps at SS before any balance (`global_route_trunk`) | runs `global_route_port_faults_1`, `global_route_trunk` |
 | Top global routing | no overflow | 0 overflow, 2,279,799 um | run `global_route_port_faults_1` |
 | Top detailed routing and GDS | clean | 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); sign-off's routing, DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters`; whole `signoff` run on `final_clusters` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
-| Cells, partition | 24,000 estimated, 44,000 planned | 41,452 routed | run `route_chain_ends` |
+| Cells, partition | 24,000 estimated, 44,000 planned | 41,897 routed | run `route_port_faults` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
 | Static IR drop | 0.5% partition, 2.0% top | partition passes (`route_chain_ends`); top VDD 0.85%, VSS 2.02% on one rail in `final_clusters` (open); the power grid fix of commit 378acef feeds that rail within the strap pitch at the floorplan, not yet judged by `signoff` | `signoff` on `route_chain_ends` and `final_clusters`; floorplan probe of the third pass |
 
@@ -60,7 +60,7 @@ Closed:
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
 - The RTL of both levels and the self-checking testbench: all 12 runs pass at both levels (`signoff --only bench` on the RTL of commit 7d8f8b2), including test=session, which fails on the RTL before the session field, and test=grants and the extended test=apb, which fail on the RTL before the fixes of the four faults at the ports (a busy port starved by the arbiter's pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded; `runs/bench_checks.rst`). Coverage (top 99.8% of lines and 99.4% of branches, partition 100% and 100%) and the top's mutants pass their bars and run in CI. `make bench-internal`, in CI, adds the checks inside the elastic buffers that the partition's exception register cites (`entry_unchanged`, `overflow_sticky`); each of its checks and `scan_mode_low` and `scan_en_low` fails on a broken input that the bench makes on request.
 - Review finding V5: every flit carries a two-bit link session, and after a reset the port discards flits of other sessions (interface document, Link session). The field's own review found five faults (S1 to S5), all fixed or covered by a die-side rule.
-- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before. Rebuilt from synthesis on an empty build folder with its chains ending at their pins and the receive scan outputs on the top's derived budget, `route_chain_ends` gives SIGNOFF PASS with 27 checks, and the partition's project checks (scan shift, floorplan, clock tree, Gray buses, flat timing) pass on it.
+- The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before. Rebuilt from synthesis on an empty build folder with its chains ending at their pins and the receive scan outputs on the top's derived budget, `route_chain_ends` gives SIGNOFF PASS with 27 checks, and the partition's project checks (scan shift, floorplan, clock tree, Gray buses, flat timing) pass on it. On the RTL of commit 7d8f8b2, `route_port_faults` passes the same project checks.
 - The top's placement meets its target (-7.0 ps, `place_trunk`), and its global routing has no overflow with the trunk on M6 and M7 (`global_route_trunk`).
 - The top's cell count passes the size check under its ceiling of 130,000 (67,030).
 - The four-state reset simulation runs in CI and passes.
@@ -71,6 +71,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Top shift timing between each partition's `scan_clk` and `core_clk` pins: the last flat run of both levels (`route_rebuild`, recorded at commit 8abedfb) read shift hold -313.9 ps at SS and -309.9 ps at FF, when the `scan_clk` pins took the scan clock straight from the port. Each `scan_clk` pin now hangs on its `core_clk` pin's tap, 28.6 to 31.9 ps behind it on the tree stage's estimate (`runs/lubina_rob/scan_tap.rst`), and the partition times its crossings over a window of 0 to 50 ps. The flat timing check (`make check-flat-timing`, part of `make signoff`) is the only check that sees these paths, and has not been run on a layout with the change.
+- Partition power and IR drop on `route_port_faults`: sign-off's power check refuses the workload ("the workload test=workload runs scan_clk at 1.25 ns, and the mode func signs it off at 10 ns"), because the top now drives the partition's `scan_clk` pin with the muxed core clock, which toggles at 800 MHz in func where the partition's func constraints name no clock; the IR check needs that power and did not run. The partition's func constraints or the pin's delivery must give the pin its func clock.
 - Both levels are being laid out again for the RTL of commit 7d8f8b2 (one layout run for the four faults at the ports and the shift clocking); the figures of the top below come from earlier RTL.
 - Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
 - Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
