@@ -89,7 +89,8 @@ Sign-off
 structure, design, lvs, grid, crossings, equiv, rtl, electrical, parasitics, slack (setup
 +7.6 ps at SS in func, hold +7.3 ps at FF in func and in shift), corners, routing, bench,
 constrained, clocks, exceptions, sdc (23 of 23 with the two clocks of the shift constraints),
-coverage, drc and gatesim pass. The power check refuses the workload::
+coverage, drc and gatesim pass, 25 checks in all, and the verdict is SIGNOFF FAIL on power and
+ir. The power check refuses the workload::
 
     FAIL  power        5 of 6 items passed, 1285 s
             fail period/scan_clk: the workload test=workload runs scan_clk at 1.25 ns, and the

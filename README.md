@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after detailed routing (run `route_clusters`, drawn from its routed database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_port_faults`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation (`runs/rob_port/route_port_faults.rst`). Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair; its detailed routing, ECO rounds, final stage, the flat shift timing and the top's sign-off have not been run. The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL and bench of commit 7d8f8b2 (12 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation, 25 checks in all (`runs/rob_port/route_port_faults.rst`); its verdict is SIGNOFF FAIL on power and ir. Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair; its detailed routing, ECO rounds, final stage, the flat shift timing and the top's sign-off have not been run. The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -107,7 +107,7 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs `signoff` on both levels for the lock, design, bench and coverage checks (with mutants at the top), the four-state reset simulation, takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
+It runs `signoff` on both levels for the lock, design, bench and coverage checks (with mutants at the top), the four-state reset simulation, the bench's runs with its checks inside the elastic buffers (`make bench-internal`), takes the partition through global placement with the flow's own checks, holds the placed partition to its floorplan and scan targets, runs early sign-off on both levels and the unit tests, and ends with a count of passed and failed steps.
 
 `make rob_port` builds the partition through placement and its views, `make rob_port-handoff` takes it to GDS and final views, and `make lubina_rob` builds the top through placement. `make signoff` builds every level from a clean checkout to GDS and runs the whole `signoff` on each level and the project's own checks (`make checks`); it takes hours and runs outside continuous integration. `make model` runs the protocol models (about seven minutes, outside continuous integration). `make ppm-netlist` runs the receive clock offset test on the final netlists of both levels (about 55 minutes and 5 GB: Yosys flattens each netlist, Verilator builds it, one simulation), and `make check-gray-bus CHECK_FINAL=1` writes `runs/gray_bus_report.rst` from the final netlists and parasitics.
 
