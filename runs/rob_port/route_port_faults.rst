@@ -101,5 +101,22 @@ Since commit 7d8f8b2 the top drives the partition's ``scan_clk`` pin with the mu
 clock, which toggles at 800 MHz in func, and the partition's func constraints name no clock on
 that pin. A run with ``--only design,power`` and the pin's period in the design file set to
 1.25 ns read the same failure, so the design file keeps 10 ns. The IR check needs the
-workload's power and did not run. Both stand in ``signoff/pending``; the fix, a func clock on
-that pin in the partition's constraints or another delivery of the pin, is open.
+workload's power and did not run. Both stand in ``signoff/pending``.
+
+Probe of the fix, outside the build (a scratch checkout of commit 879988e whose func
+constraints start core_clk from both clock ports, ``create_clock -name core_clk -period 1250
+[get_ports {core_clk scan_clk}]``, read against this database):
+
+- ``--only sdc,timing,clocks``: sdc 23 of 23, clocks 19 of 19, slack 30 of 30 (setup +7.6 ps,
+  hold +7.3 ps), constrained, exceptions, electrical, corners and parasitics pass. In func the
+  clock stops at the receive clock muxes' scan inputs, which ``scan_mode`` low deselects.
+- ``--only power,ir``: power passes (6.845 mW at TT, ``period/scan_clk`` 1.25 ns against
+  1.25 ns), IR passes (VDD 0.357%, 2.5 mV; VSS 0.252%, 1.77 mV; at most 0.5%). Both checks
+  then fail only on their pending rows, which would go.
+- The partition's stages with that file, in a scratch build folder: synthesis, floorplan and
+  global placement came out the same as this run's (same cells and locations), but the tree
+  stage then builds on the scan leg (``Net "scan_clk" found for clock "core_clk"``, a clock
+  net of 2 sinks behind the port's input buffer) and its placement differs from this run's.
+
+So the change moves the partition's layout and its timing model, and with them the top's
+inputs. It was not made in this layout run and goes with the next layout of both levels.
