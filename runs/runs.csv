@@ -81,3 +81,5 @@ rob_port,route_port_faults,7d8f8b2,final,+7.6,0,+7.3,,0,41897,7427.1,65.4,rob_po
 lubina_rob,place_port_faults,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_rob/scan_tap.rst,"tree views of route_port_faults; the same as place_port_faults_1"
 lubina_rob,cts_port_faults,7d8f8b2,cts,-32.3,-367.5,+0.6,,,86738,,,lubina_rob/scan_tap.rst,"flow of a8480eb; every core_clk sink 567.0 to 659.3 ps at SS after three balance passes"
 lubina_rob,global_route_port_faults,7d8f8b2,global_route,-184.7,-27093.1,-28.4,0,,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"every sink 564.1 to 655.8 ps at SS; partition pins 422.9 to 436.3 ps at SS (13.4 apart) and 300.6 to 310.6 ps at FF (10.0 apart); scan_clk pins 12.8 to 16.2 ps after their core_clk pins at SS and FF; 2,273,320 um; not yet routed in detail"
+lubina_rob,route_port_faults,7d8f8b2,route,-276.8,-79050.8,-23.9,,0,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"extracted routes before the ECO's repair; 0 router violations after 8 rounds (75 min, 33.9 GB at 12 threads), 2,058,249 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[150]_reg, launched at 622.6 ps and captured at 483.9 ps"
+lubina_rob,eco_first_port_faults,7d8f8b2,eco,-290.1,-14069.9,-16.3,,0,89700,119384.3,49.7,lubina_rob/scan_tap.rst,"first ECO round, read on its extraction at the start of the second: 987 slew buffers, 364 hold buffers, 200 resized; its estimate -61.1 ps; 92,451 nets routed again from their guides, 0 violations (91 min, 40.0 GB); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg through two BUFx2 repeaters of the round on about 130 ps of wire each"

@@ -114,5 +114,42 @@ overflow, every sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps 
     u_port2 ff pin 310.6 registers 404.4 to 430.9 scan_clk pin +12.8
     u_port3 ss pin 423.2 registers 564.6 to 598.6 scan_clk pin +16.2
 
-Detailed routing, the ECO rounds, the final stage and the flat shift timing of both levels
-were not run on this pass.
+Routing and ECO rounds of the second pass
+-----------------------------------------
+
+``make TOP=build/lubina_rob_next PARTITION_VIEWS=build/lubina_rob_next/partition_views
+TOP_ROUTE_THREADS=12 lubina_rob-gds`` went on from ``global_route_port_faults``:
+
+- ``route_port_faults``: the detailed router at twelve threads ended with 0 violations after
+  its 0th to 3rd rounds (32,956, 3,781, 2,033, 48 violations, then 4, 3, 3, 0 in the rounds
+  that follow), in 75 minutes and 33.9 GB; 2,058,249 um of wire. On the extracted routes,
+  before the ECO's repair (``eco_input.txt``): setup -276.8 ps at SS (TNS -79,050.8 ps), hold
+  -23.9 ps at FF, 88,349 cells. The worst path runs from ``u_arbiter.stage_valid[0]_reg``,
+  clocked at 622.6 ps, through three BUFx2 synthesis buffers and six wire repeaters to
+  ``u_fabric.ring[150]_reg``, clocked at 483.9 ps: the path of the global routing stage's
+  worst, 138.7 ps of clock skew and about 350 ps of wire.
+- ``eco_first_port_faults``: 987 slew buffers, 364 hold buffers and 200 resized cells; the
+  repair's own estimate ended at setup -61.1 ps (``u_port3/tx_ready``, 8 endpoints), hold
+  +5.0 ps. 1,967 cells new, resized or moved; the wires of 92,451 nets were routed again from
+  their guides, 0 violations after 7 rounds, in 91 minutes and 40.0 GB.
+- ``eco_port_faults`` (second round), on the first round's extraction
+  (``eco_second_input.txt``): setup -290.1 ps at SS (TNS -14,069.9 ps, against -79,050.8 ps
+  before the first round), hold -16.3 ps at FF, 89,700 cells. The worst path,
+  ``u_free.slot_valid[5]_reg`` into ``u_arbiter.ing_ready[6]_reg``, crosses two BUFx2
+  repeaters that the first round added, each driving about 130 ps of routed wire, which that
+  round had judged as bare pin loads. The round gave 18 register clock pins over 70 ps at SS
+  a clock buffer each (eight of them the partition pin pairs, the ``scan_clk`` pin taken
+  along), 106 slew buffers, 67 hold buffers and 115 resized cells (its estimate: setup
+  -58.4 ps at ``u_port3/tx_ready``, hold +5.1 ps), and routed 628 nets on 281 cells and 697
+  nets over them again. Its first detailed routing run stood at one violation from its 7th to
+  its 19th round (51 minutes); the stage took the wires of the 14 nets at the marker out and
+  routed again.
+  Its second run ended at one violation too, at the same place: an M2 spacing marker between
+  ``net20083`` and the obstruction of ``u_store.slices[2].u_bank_high.u_macro`` at (592.14,
+  233.39) um (``eco_second_drc.rpt-retry1``). The third run had not ended when this record
+  was written.
+
+Not run on this pass: the end of the second ECO round's routing, the final stage, the GDS,
+the flat timing of both levels (and with it the shift hold between each partition's two clock
+pins) and the top's sign-off.
+
