@@ -18,11 +18,13 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/s
 
 # Parasitics of each level and corner, once routed. Without them the timing checks say so and
 # judge the netlists alone.
-check_spef = $(foreach corner,ss ff,$(foreach level,$(1),\
-  $(subst @, ,$(firstword $(foreach spef,$(wildcard build/$(level)/final_$(corner).spef build/$(level)/final.spef),\
-  --spef@$(corner):$(level):$(spef))))))
+# Each level is read from its own build folder (CHECK_PORT, CHECK_TOP), given as level:folder.
+check_spef = $(foreach corner,ss ff,$(foreach pair,$(1),$(foreach level,$(word 1,$(subst :, ,$(pair))),\
+  $(foreach folder,$(word 2,$(subst :, ,$(pair))),\
+  $(subst @, ,$(firstword $(foreach spef,$(wildcard $(folder)/final_$(corner).spef $(folder)/final.spef),\
+  --spef@$(corner):$(level):$(spef))))))))
 CHECK_FLAT = --port-netlist $(CHECK_PORT_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-  $(call check_spef,rob_port lubina_rob) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
+  $(call check_spef,rob_port:$(CHECK_PORT) lubina_rob:$(CHECK_TOP)) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
 
 # scan chains as the flow writes them, and flops it leaves off them
 CHECK_PORT_CHAINS ?= $(CHECK_PORT)/reports/scan_chains.txt
@@ -73,7 +75,7 @@ check_script = checks/$(patsubst gray_bus,gray_bus_report,$(subst -,_,$(1))).py
 check-clock-tree-rob_port check-gray-bus-rob_port check-flat-timing-rob_port: check-%-rob_port:
 	$(call need_files,$(CHECK_PORT_NETLIST))
 	$(CHECK_PYTHON) $(call check_script,$*) --level rob_port --port-netlist $(CHECK_PORT_NETLIST) \
-	  $(call check_spef,rob_port) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
+	  $(call check_spef,rob_port:$(CHECK_PORT)) $(if $(CHECK_FINAL),--final) --work $(CHECKS)
 
 # control outputs known after reset, in Icarus
 check-four-state:

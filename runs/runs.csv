@@ -83,3 +83,4 @@ lubina_rob,cts_port_faults,7d8f8b2,cts,-32.3,-367.5,+0.6,,,86738,,,lubina_rob/sc
 lubina_rob,global_route_port_faults,7d8f8b2,global_route,-184.7,-27093.1,-28.4,0,,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"every sink 564.1 to 655.8 ps at SS; partition pins 422.9 to 436.3 ps at SS (13.4 apart) and 300.6 to 310.6 ps at FF (10.0 apart); scan_clk pins 12.8 to 16.2 ps after their core_clk pins at SS and FF; 2,273,320 um; not yet routed in detail"
 lubina_rob,route_port_faults,7d8f8b2,route,-276.8,-79050.8,-23.9,,0,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"extracted routes before the ECO's repair; 0 router violations after 8 rounds (75 min, 33.9 GB at 12 threads), 2,058,249 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[150]_reg, launched at 622.6 ps and captured at 483.9 ps"
 lubina_rob,eco_first_port_faults,7d8f8b2,eco,-290.1,-14069.9,-16.3,,0,89700,119384.3,49.7,lubina_rob/scan_tap.rst,"first ECO round, read on its extraction at the start of the second: 987 slew buffers, 364 hold buffers, 200 resized; its estimate -61.1 ps; 92,451 nets routed again from their guides, 0 violations (91 min, 40.0 GB); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg through two BUFx2 repeaters of the round on about 130 ps of wire each"
+lubina_rob,final_port_faults,7d8f8b2,final,-150.1,-927.3,+1.2,,1,89892,119402.6,49.7,lubina_rob/scan_tap.rst,"second ECO round: 18 clock buffers, 106 slew buffers, 67 hold buffers, 115 resized; one M2 spacing marker left at u_store.slices[2].u_bank_high (net20083 of repeater wire20086) after three routing runs (8,607 s); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg, launched at 605.9 ps and captured at 471.0 ps; 74 pins over the slew limit at SS in the stage report"

@@ -146,10 +146,24 @@ TOP_ROUTE_THREADS=12 lubina_rob-gds`` went on from ``global_route_port_faults``:
   routed again.
   Its second run ended at one violation too, at the same place: an M2 spacing marker between
   ``net20083`` and the obstruction of ``u_store.slices[2].u_bank_high.u_macro`` at (592.14,
-  233.39) um (``eco_second_drc.rpt-retry1``). The third run had not ended when this record
-  was written.
+  233.39) um (``eco_second_drc.rpt-retry1``), and so did its third, after which the stage
+  saved its database with that marker (8,607 s in all, 38.7 GB). The marker stays open: the
+  stage's retries take only the nets at a marker out, and this one lies against the memory's
+  obstruction. ``net20083`` is the output of ``wire20086``, a BUFx3 repeater that the second
+  round's slew repair placed at (581.96, 238.95) um, beside ``u_bank_high``, to drive
+  ``wd_in[89]`` of ``u_store.slices[2].u_bank_low.u_macro``; its wire passes the upper
+  memory's obstruction on M2 on the way down (read from ``eco.odb``).
 
-Not run on this pass: the end of the second ECO round's routing, the final stage, the GDS,
-the flat timing of both levels (and with it the shift hold between each partition's two clock
-pins) and the top's sign-off.
+- ``final_port_faults``, the final stage on the extracted routes (``final.txt``): setup
+  -150.1 ps at SS (TNS -927.3 ps), hold +1.2 ps at FF, 89,892 cells, 119,402.6 um2, 49.7%
+  utilization, 2.9% SLVT. The worst path is the second round's input worst,
+  ``u_free.slot_valid[5]_reg`` into ``u_arbiter.ing_ready[6]_reg``, launched at 605.9 ps and
+  captured at 471.0 ps. The stage's slew report lists 74 pins over the limit at SS, worst
+  ``_114367_/SE`` at 534.1 ps against 320 ps (``final_electrical.txt``). Against the last
+  complete top (``final_clusters``: -122.6 ps, TNS -3,552.7 ps, hold -17.6 ps, 118 slew
+  pins), setup is 27.5 ps worse at its worst and TNS a quarter, and hold passes.
+
+Not run on this pass by this record: the GDS (started after the final stage), the flat timing
+of both levels (and with it the shift hold between each partition's two clock pins) and the
+top's sign-off.
 
