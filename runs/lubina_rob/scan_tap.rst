@@ -163,7 +163,10 @@ TOP_ROUTE_THREADS=12 lubina_rob-gds`` went on from ``global_route_port_faults``:
   complete top (``final_clusters``: -122.6 ps, TNS -3,552.7 ps, hold -17.6 ps, 118 slew
   pins), setup is 27.5 ps worse at its worst and TNS a quarter, and hold passes.
 
-Not run on this pass by this record: the GDS (started after the final stage), the flat timing
-of both levels (and with it the shift hold between each partition's two clock pins) and the
+- The GDS was streamed from the final DEF with the partition's GDS merged (46 s, no orphan
+  cells; the memories' cells empty, as the kit has no layout for them). The layout picture
+  ``final_port_faults_layout.png`` was drawn from the final database.
+
+Not run on this pass by this record: the flat timing of both levels (and with it the shift hold between each partition's two clock pins) and the
 top's sign-off.
 
