@@ -6,7 +6,7 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_port_faults`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run, on the RTL, constraints and flow of commit a8480eb, which are unchanged up to this commit. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation, 25 checks in all (`runs/rob_port/route_port_faults.rst`); its verdict is SIGNOFF FAIL on power and ir. Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. A probe outside the build with core_clk started from both clock ports in the func constraints passes power and IR on the same database, but moves the tree stage's placement, so the change waits for the next layout of both levels. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair. Its detailed routing (`route_port_faults`) ended with 0 violations, and its extracted routes read setup -276.8 ps at SS and hold -23.9 ps at FF before the ECO; after the first ECO round (`eco_first_port_faults`, 0 violations) they read -290.1 ps and -16.3 ps, the worst paths crossing repeaters that the round had judged without their wires. The second ECO round's routing left one violation after its three runs (an M2 spacing marker where a repair buffer's wire passes a memory's obstruction), and the final stage (`final_port_faults`) reads setup -150.1 ps at SS (TNS -927.3 ps), hold +1.2 ps at FF and 74 pins over the slew limit in its own report, and its GDS is written; the flat shift timing and the top's sign-off have not been run (`runs/lubina_rob/scan_tap.rst`). The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run, on the RTL, constraints and flow of commit a8480eb, which are unchanged up to this commit. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation, 25 checks in all (`runs/rob_port/route_port_faults.rst`); its verdict is SIGNOFF FAIL on power and ir. Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. A probe outside the build with core_clk started from both clock ports in the func constraints passes power and IR on the same database, but moves the tree stage's placement, so the change waits for the next layout of both levels. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair. Its detailed routing (`route_port_faults`) ended with 0 violations, and its extracted routes read setup -276.8 ps at SS and hold -23.9 ps at FF before the ECO; after the first ECO round (`eco_first_port_faults`, 0 violations) they read -290.1 ps and -16.3 ps, the worst paths crossing repeaters that the round had judged without their wires. The second ECO round's routing left one violation after its three runs (an M2 spacing marker where a repair buffer's wire passes a memory's obstruction), and the final stage (`final_port_faults`) reads setup -150.1 ps at SS (TNS -927.3 ps), hold +1.2 ps at FF and 74 pins over the slew limit in its own report, and its GDS is written; the flat timing reads shift hold +17.1 ps at SS and -34.7 ps at FF, and the top's sign-off has not been run (`runs/lubina_rob/scan_tap.rst`). The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -32,7 +32,7 @@ The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (ru
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
 | Top timing on the routes' parasitics | 0 at sign-off | on the RTL of 7d8f8b2: setup -276.8 ps (TNS -79,050.8 ps) and hold -23.9 ps at FF before the ECO, -290.1 ps (TNS -14,069.9 ps) and -16.3 ps after its first round, and after the second round setup -150.1 ps (TNS -927.3 ps) and hold +1.2 ps at the final stage, not yet judged by `signoff` (runs `route_port_faults`, `eco_first_port_faults`, `final_port_faults`). Previous final stage: setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
-| Top hold in shift mode, flat across both levels | 0 at sign-off | -313.9 ps at SS and -309.9 ps at FF on `route_rebuild` (flat run recorded at commit 8abedfb), before each partition's `scan_clk` pin moved to its `core_clk` pin's tap (open); no flat run since. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
+| Top hold in shift mode, flat across both levels | 0 at sign-off | +17.1 ps at SS and -34.7 ps at FF on `final_port_faults` with `route_port_faults` (`make check-flat-timing CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 095fdcf; worst FF path from the input `apb_paddr[11]` into the clock gating check of `_114322_`, func FF hold the same -34.7 ps, func SS setup -150.1 ps; open); before the `scan_clk` pins moved to the taps, `route_rebuild` read -313.9 ps and -309.9 ps. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.7 to 201.8 ps with the port's driving cell of about 25 ps counted, skew 27.1 ps at SS and 25.5 ps at FF (`route_port_faults`, 1.8 ps over with the driver counted; `route_chain_ends` read 201.4 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on the later runs | final stages of `route_port_faults` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 424.9 to 437.5 ps at SS (12.6 ps apart) and 300.7 to 313.3 ps at FF on the global routes after the balance (`global_route_port_faults_1`; insertion open); the trunk alone reached 381.6 to 382.7 ps at SS before any balance (`global_route_trunk`) | runs `global_route_port_faults_1`, `global_route_trunk` |
@@ -70,7 +70,7 @@ Closed:
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The changes since are the link session field in the partition (review findings V5 and S1 to S5), the four faults at the ports (commit 4f7e367, failing bench runs) and the partitions' `scan_clk` pins on the muxed core clock (commit 7d8f8b2, the flat shift hold below).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top shift timing between each partition's `scan_clk` and `core_clk` pins: the last flat run of both levels (`route_rebuild`, recorded at commit 8abedfb) read shift hold -313.9 ps at SS and -309.9 ps at FF, when the `scan_clk` pins took the scan clock straight from the port. Each `scan_clk` pin now hangs on its `core_clk` pin's tap, 28.6 to 31.9 ps behind it on the tree stage's estimate (`runs/lubina_rob/scan_tap.rst`), and the partition times its crossings over a window of 0 to 50 ps. The flat timing check (`make check-flat-timing`, part of `make signoff`) is the only check that sees these paths, and has not been run on a layout with the change.
+- Top shift timing between each partition's `scan_clk` and `core_clk` pins: the last flat run of both levels (`route_rebuild`, recorded at commit 8abedfb) read shift hold -313.9 ps at SS and -309.9 ps at FF, when the `scan_clk` pins took the scan clock straight from the port. Each `scan_clk` pin now hangs on its `core_clk` pin's tap, 28.6 to 31.9 ps behind it on the tree stage's estimate (`runs/lubina_rob/scan_tap.rst`), and the partition times its crossings over a window of 0 to 50 ps. The flat timing check (`make check-flat-timing`, part of `make signoff`) is the only check that sees these paths: on `final_port_faults` it reads shift hold +17.1 ps at SS and -34.7 ps at FF, the worst FF path from the input `apb_paddr[11]` into a clock gating check (the top's own hold, not a crossing between the two pins; its paths were not read further).
 - Partition power and IR drop on `route_port_faults`: sign-off's power check refuses the workload ("the workload test=workload runs scan_clk at 1.25 ns, and the mode func signs it off at 10 ns"), because the top now drives the partition's `scan_clk` pin with the muxed core clock, which toggles at 800 MHz in func where the partition's func constraints name no clock; the IR check needs that power and did not run. A probe outside the build, with `create_clock -name core_clk -period 1250 [get_ports {core_clk scan_clk}]` in the func constraints, passed power (6.845 mW, 1.25 ns against 1.25 ns), IR (0.357% and 0.252%) and the sdc, clocks and slack checks on the same database; run through the partition's stages, the same file makes the tree stage build on the scan leg and moves its placement, so it changes the partition's layout and timing model and waits for the next layout of both levels (`runs/rob_port/route_port_faults.rst`).
 - Both levels are being laid out again for the RTL of commit 7d8f8b2 (one layout run for the four faults at the ports and the shift clocking): the partition is routed and through its sign-off, the top through its final stage, and its GDS, with one router marker left by the second ECO round and the flat timing and sign-off not run; the top's final figures below come from earlier RTL.
 - Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
