@@ -797,8 +797,9 @@ may be low for wait states, and ``apb_pslverr`` is valid with it.
   after the release. The held data stays stable while a copy is open, and a
   write to ``PORT_ENABLE`` waits with ``apb_pready`` low while a copy is open or
   due to open.
-  With the core out of reset, no transaction is taken on ``ing`` against the
-  old value in a cycle that begins 40 ns or more after the end of the write.
+  With the core out of reset, the core side uses the new value in every cycle
+  that begins 40 ns or more after the end of the write: no transaction is taken
+  on ``ing`` against it, and the old value holds none back.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -1024,9 +1025,9 @@ the kept ones.
      - ``apb_pready`` is low. An access in progress is abandoned and must be
        started again after release.
      - Registers hold their reset values. The defaults, which enable all
-       ports, are copied to the core side. With the core out of reset, no
-       transaction is taken on ``ing`` against the old value in a cycle that
-       begins 50 ns or more after the rise of ``apb_rst_n``. ``apb_rst_n``
+       ports, are copied to the core side. With the core out of reset, the
+       core side uses the defaults in every cycle that begins 50 ns or more
+       after the rise of ``apb_rst_n``. ``apb_rst_n``
        does not reset the APB side's view of the core reset, which keeps
        following ``core_rst_n``.
    * - Other ports

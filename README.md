@@ -17,7 +17,7 @@ The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (ru
 | Read completion latency, response pins to transmit pins | at most 14 cycles | 13 | bench run test=latency |
 | One port alone, grant spacing from a full queue | one grant in three cycles, a 64-byte one in four | 3 and 4 cycles (4 and 5 on the RTL of 1070084) | bench run test=grants on the RTL of 7d8f8b2 |
 | Share of grants among busy ports | about 1/n each | equal shares in all 12 sets of the run (one port with 0 of 400 beats in each on the RTL of 1070084); see Open for sets with 64-byte writes outside the run | bench run test=grants |
-| `PORT_ENABLE` write in use at the ports | within 40 ns of its end | at most 13.8 ns (50.0 to 60.0 ns on the RTL of 1070084) | bench run test=apb |
+| `PORT_ENABLE` write in use at the ports | in every cycle that begins 40 ns or more after its end | at most 13.8 ns (50.0 to 60.0 ns on the RTL of 1070084) | bench run test=apb |
 | Receive clocks at +300 and -300 ppm, four words of group skew, four cases per port | no lost or reordered flit, at least one slip each way | RTL: none lost or reordered in 8,255 transactions (17,739 flits); final netlists of both levels: none lost or reordered in 8,256 transactions (17,772 flits); one slip ahead and one behind on every port in every case at both | bench run test=ppm (sign-off bench check, RTL of 40e735f); `make ppm-netlist` on the final netlists of `final_clusters` and `route_groups`, flattened with the cells' Liberty functions (a lost flit, `+lose_flit=200`, fails it) |
 | Bench mutants, all modules | 26 of 30 caught | 27 of 30 caught; the three survivors are listed in the specification with the reason no output changes | `signoff --only mutants` at the top on the RTL of 7d8f8b2 and the bench of d524d99 |
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 caught; two survivors listed likewise | as above |
