@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
-# core_clk
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# core_clk, on both clock pins: the top drives the scan_clk pin from the core_clk pin's own tap,
+# so in func it carries the core clock up to the scan inputs of the receive clock muxes, which
+# scan_mode low keeps from every register
+create_clock -name core_clk -period 1250 [get_ports {core_clk scan_clk}]
 set_clock_uncertainty -setup 37.5 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
