@@ -92,3 +92,9 @@ reason = "fixed in each mode"
 what = "unread_input"
 names = ["fab_done_tag[9]", "fab_rsp_tag[9]"]
 reason = "bit 9 of a returned tag is 0 at 48 entries per port; the ten bits serve up to 96 entries"
+
+# The interface makes apb_paddr a byte address whose bits 1 and 0 are ignored (APB ports).
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address to word registers, and the interface ignores its bits 1 and 0"
