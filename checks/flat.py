@@ -1,6 +1,7 @@
 import re
 from pathlib import Path
 
+import spef_stitch
 from common import KIT, ROOT, fail, need_files, run_tool
 
 LIBRARY = KIT / "lib" / "NLDM"
@@ -96,10 +97,10 @@ def run(args, name, script, mode, corner):
         fail(f"parasitics for {sorted(spef)} only at {corner}, both levels or neither")
     need_files(*spef.values())
     pairs = []
-    if spef:
-        pairs = [(place or ".", spef["rob_port"]) for place in places]
-        if args.level == "lubina_rob":
-            pairs.append((".", spef["lubina_rob"]))
+    if spef and args.level == "lubina_rob":
+        pairs = [(".", str(stitched(work, spef["lubina_rob"], spef["rob_port"], places)))]
+    elif spef:
+        pairs = [(".", spef["rob_port"])]
 
     facts = work / f"{name}_{mode}_{corner}.facts"
     log = work / f"{name}_{mode}_{corner}.log"
@@ -117,13 +118,50 @@ def run(args, name, script, mode, corner):
         "CHECK_FREE": str(facts.with_suffix(".free")),
         "CHECK_BOUND": str(facts.with_suffix(".bound")),
         "CHECK_MODE": mode,
+        "CHECK_ANNOTATION": str(facts.with_suffix(".annotation")),
     }
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", str(Path(__file__).parent / script)],
                     log, args.timeout, env)
     missed = re.findall(r"^Warning.*(?:not found|matches nothing|no valid).*$", text, re.M)
     if missed:
         fail(f"a constraint matches nothing, see {log}: {missed[0]}")
+    if spef:
+        annotation(facts.with_suffix(".annotation"))
     return facts, bool(spef)
+
+
+STITCHED = {}
+
+
+def stitched(work, top_spef, port_spef, places):
+    # one SPEF of both levels, written once for each pair of files in a run of the check
+    key = (str(top_spef), str(port_spef))
+    if key not in STITCHED:
+        path = Path(work) / f"stitched_{len(STITCHED)}.spef"
+        spef_stitch.stitch(top_spef, port_spef, places, path)
+        STITCHED[key] = path
+    return STITCHED[key]
+
+
+def annotation(path):
+    # the session's list of drivers without parasitics; any such driver fails the check, since
+    # its net's wires and loads would be left out of every figure
+    need_files(path)
+    counts = {}
+    missing = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        word, _, rest = line.partition(" ")
+        if word in ("unannotated", "partial") and rest.isdigit():
+            counts[word] = int(rest)
+        elif word in ("missing", "partial_driver") and rest:
+            missing.append(rest)
+        else:
+            fail(f"{path}:{number}: unparsed line: {line}")
+    if set(counts) != {"unannotated", "partial"}:
+        fail(f"{path}: the parasitic annotation report has no count of {sorted({'unannotated', 'partial'} - set(counts))}")
+    if counts["partial"] or missing:
+        fail(f"{path}: {counts['partial']} drivers reach loads without parasitics and {len(missing)} in all lack "
+             f"them, such as {missing[:4]}")
 
 
 def scope(report, args, with_parasitics):

@@ -24,6 +24,47 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Every driver whose net reaches another pin or port has parasitics. The tree builder's dummy
+# loads drive no net, and an unused input port reaches nothing. The list is judged by flat.py.
+if {$::clock_tree_built} {
+  report_parasitic_annotation -report_unannotated > $::env(CHECK_ANNOTATION).raw
+  set raw [open $::env(CHECK_ANNOTATION).raw]
+  set lines [split [read $raw] "\n"]
+  close $raw
+  set annotation [open $::env(CHECK_ANNOTATION) w]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+      set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+      puts $annotation "$section $count"
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {$section eq "unannotated"} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        puts $annotation "unknown $name"
+        continue
+      }
+      if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        puts $annotation "missing $name"
+      }
+    } elseif {$section eq "partial" && ![string match "  *" $line]} {
+      puts $annotation "partial_driver $name"
+    } elseif {$section eq ""} {
+      puts $annotation "unparsed $line"
+    }
+  }
+  close $annotation
+}
+
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which leaves every
 # register behind a gate unclocked in shift. The scan flops take the enable on their own pins
 # instead. The gates' SE inputs are left free and are named, since they hold no timing check.

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -318,3 +319,195 @@ def test_gray_reports_unparsed(tmp_path):
     path.write_text('{"checks": []}\nError: no such pin\n')
     with pytest.raises(CheckError, match="unparsed report"):
         reports(path)
+
+
+# one SPEF of both levels: a net across a partition pin joins the top's and the partition's parts
+SPEF_HEAD = """*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 {cap_unit}
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+"""
+TOP_SPEF = """*NAME_MAP
+*1 a
+*2 u_port0
+*3 u_port1
+*4 drv
+*5 b
+*6 sink
+
+*PORTS
+x I
+
+*D_NET *1 0.003
+*CONN
+*I *4:Y O *D BUFx2_ASAP7_75t_R
+*I *2:din I *D rob_port
+*I *3:din I *D rob_port
+*CAP
+1 *4:Y 0.001
+2 *1:1 0.001
+3 *2:din 0.0005
+4 *3:din 0.0005
+5 *1:1 *5:2 0.0001
+*RES
+1 *4:Y *1:1 10
+2 *1:1 *2:din 20
+3 *1:1 *3:din 20
+*END
+
+*D_NET *5 0.002
+*CONN
+*I *2:dout I *D rob_port
+*I *6:A I *D INVx1_ASAP7_75t_R
+*CAP
+1 *2:dout 0.001
+2 *5:2 0.001
+*RES
+1 *2:dout *5:2 5
+2 *5:2 *6:A 5
+*END
+"""
+PORT_SPEF = """*NAME_MAP
+*1 din
+*2 dout
+*3 inner
+*4 load
+*5 flop
+
+*PORTS
+din I
+dout O
+
+*D_NET *1 0.001
+*CONN
+*P din I
+*I *4:A I *D INVx1_ASAP7_75t_R
+*CAP
+1 din 0.0002
+2 *1:3 0.0008
+3 *1:3 *3:1 0.0001
+*RES
+1 din *1:3 7
+2 *1:3 *4:A 7
+*END
+
+*D_NET *2 0.0005
+*CONN
+*P dout O
+*I *5:QN O *D SDFHx1_ASAP7_75t_R
+*CAP
+1 dout 0.0005
+*RES
+1 *5:QN dout 3
+*END
+
+*D_NET *3 0.0004
+*CONN
+*I *4:Y O *D INVx1_ASAP7_75t_R
+*I *5:D I *D SDFHx1_ASAP7_75t_R
+*CAP
+1 *3:1 0.0004
+*RES
+1 *4:Y *3:1 2
+2 *3:1 *5:D 2
+*END
+"""
+
+
+def spef_pair(tmp_path, top=TOP_SPEF, port=PORT_SPEF, port_unit="PF"):
+    top_path, port_path = tmp_path / "top.spef", tmp_path / "port.spef"
+    top_path.write_text(SPEF_HEAD.format(design="lubina_rob", cap_unit="PF") + top)
+    port_path.write_text(SPEF_HEAD.format(design="rob_port", cap_unit=port_unit) + port)
+    return top_path, port_path
+
+
+def spef_nets(path):
+    nets, name = {}, None
+    for line in path.read_text().splitlines():
+        if line.startswith("*D_NET"):
+            name = line.split()[1]
+            nets[name] = {"cap": float(line.split()[2]), "lines": []}
+        elif name and line not in ("*CONN", "*CAP", "*RES", "*END", ""):
+            nets[name]["lines"].append(line)
+    return nets
+
+
+def test_spef_stitch_joins(tmp_path):
+    from spef_stitch import SPAN, stitch
+    top, port = spef_pair(tmp_path)
+    out = tmp_path / "flat.spef"
+    counts = stitch(top, port, ["u_port0", "u_port1"], out)
+    assert counts == {"joined_pins": 3, "top_nets": 2, "partition_nets": 3, "unreached_ports": 1}
+    nets = spef_nets(out)
+    assert sorted(nets) == ["a", "b", "u_port0/inner", "u_port1/dout", "u_port1/inner"]
+    a = nets["a"]
+    assert a["cap"] == pytest.approx(0.005)
+    text = "\n".join(a["lines"])
+    # the top's pin nodes on the instances become joints, and each instance's part hangs on them
+    assert "u_port0:din" not in text and "*P din" not in text
+    assert "*I u_port0/load:A I *D INVx1_ASAP7_75t_R" in text
+    assert "*I u_port1/load:A I *D INVx1_ASAP7_75t_R" in text
+    joints = sorted({int(number) for number in re.findall(r"\ba:(\d+)", text) if int(number) >= 3 * SPAN})
+    assert joints == [3 * SPAN, 3 * SPAN + 2]
+    assert f"a:1 a:{3 * SPAN} 20" in text and f"a:1 a:{3 * SPAN + 2} 20" in text
+    assert f"a:{3 * SPAN} a:{SPAN + 3} 7" in text and f"a:{SPAN + 3} u_port0/load:A 7" in text
+    assert f"a:{3 * SPAN + 2} a:{2 * SPAN + 3} 7" in text
+    assert f"a:{2 * SPAN + 3} u_port1/load:A 7" in text
+    # coupling from a partition port net's node to another partition net stays on the instance
+    assert f"a:{SPAN + 3} u_port0/inner:1 0.0001" in text
+    # the top's coupling to net b keeps b's node, and b takes u_port0's driver only
+    assert "a:1 b:2 0.0001" in text
+    assert "*I u_port0/flop:QN O *D SDFHx1_ASAP7_75t_R" in "\n".join(nets["b"]["lines"])
+    # u_port1's dout reaches no top net, so its part stays a net of the instance with its port as a node
+    dout = "\n".join(nets["u_port1/dout"]["lines"])
+    assert "*I u_port1/flop:QN O" in dout and f"u_port1/flop:QN u_port1/dout:{3 * SPAN} 3" in dout
+    assert "*I u_port0/load:Y O *D INVx1_ASAP7_75t_R" in "\n".join(nets["u_port0/inner"]["lines"])
+
+
+@pytest.mark.parametrize("change, words", [
+    ({"port_unit": "FF"}, ["*C_UNIT differs"]),
+    ({"port": PORT_SPEF.replace("*I *5:QN O", "*P din I\n*I *5:QN O")}, ["joins the ports"]),
+    ({"top": TOP_SPEF.replace("*3:din I *D", "*3:dx I *D")}, ["u_port1:dx is no port"]),
+    ({"top": TOP_SPEF.replace("*RES\n1 *4:Y", "*RES\n1 *4:Y *1:1\n1 *4:Y")}, ["unparsed res line"]),
+    ({"top": TOP_SPEF.replace("*CAP\n1 *4:Y", "*COUPLING\n*CAP\n1 *4:Y")}, ["unparsed connection: *COUPLING"]),
+    ({"top": TOP_SPEF.replace("*2:dout *5:2 5", "*2:dout *9:2 5")}, ["unknown reference *9:2"]),
+    ({"port": PORT_SPEF.replace("*END\n\n*D_NET *3", "\n*D_NET *3")}, ["begins before the last one ended"]),
+])
+def test_spef_stitch_refuses(tmp_path, change, words):
+    from spef_stitch import stitch
+    top, port = spef_pair(tmp_path, **change)
+    with pytest.raises(CheckError) as error:
+        stitch(top, port, ["u_port0", "u_port1"], tmp_path / "flat.spef")
+    for word in words:
+        assert word in str(error.value)
+    assert not (tmp_path / "flat.spef").exists()
+
+
+# the session's list of drivers without parasitics
+@pytest.mark.parametrize("text, words", [
+    ("unannotated 3\npartial 2\npartial_driver _06_/Y\npartial_driver _07_/Y\n", ["2 drivers reach loads"]),
+    ("unannotated 1\npartial 0\nmissing u_port3/_12_/Y\n", ["u_port3/_12_/Y"]),
+    ("unannotated 1\n", ["no count of ['partial']"]),
+    ("unannotated 1\npartial 0\nunknown clk_x\n", ["unparsed line: unknown clk_x"]),
+])
+def test_annotation_refuses(tmp_path, text, words):
+    from flat import annotation
+    path = tmp_path / "facts.annotation"
+    path.write_text(text)
+    with pytest.raises(CheckError) as error:
+        annotation(path)
+    for word in words:
+        assert word in str(error.value)
+
+
+def test_annotation_passes(tmp_path):
+    from flat import annotation
+    path = tmp_path / "facts.annotation"
+    path.write_text("unannotated 3243\npartial 0\n")
+    annotation(path)
