@@ -501,7 +501,12 @@ For the chip's floorplan and routing, the abstract and the GDS are used. For
 block-level timing, the Liberty models stand for the block and the functional
 SDC gives its port budgets and clocks. For flat timing, the top's netlist and
 SPEF are read with the partition's netlist and SPEF from its own hand-off, and
-the memories' models from the kit, derated by 10% as in the top's SDC. Every
+the memories' models from the kit, derated by 10% as in the top's SDC. A net
+that crosses a partition pin has its wires in both SPEF files; read side by
+side, the timer keeps one level's part and leaves the other's loads without
+wires, so the project's flat checks join the two parts of each such net at the
+pin into one SPEF of the flat design (``checks/spef_stitch.py``) and fail on
+any driver left without parasitics. Every
 arc of the top's models that passes a partition or a memory is an estimate,
 because it rests on the partition's abstract and model and on the memories'
 typical-only models, and the first line of each of the top's models says so.

@@ -55,6 +55,33 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   puts "global_place: port buffer for [$bterm getName]"
 }
 
+# The stitcher also joins each of the top's chain outputs to its last flop's output net, which
+# may feed logic as well; final_port_faults' sign-off found scan_out[33] on a flop with two logic
+# loads and no buffer. Each such port gets a buffer of its own at the pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] && [llength [$net getBTerms]] == 1 && $driver ne "" &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set name port_buffer_[$bterm getId]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $port_buffer] $name]
+  set port_net [odb::dbNet_create [ord::get_db_block] $name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "global_place: port buffer for [$bterm getName]"
+}
+
 # Groups of nearby loads: columns along the strip, each cut into groups of at most size.
 proc location_groups {iterms size} {
   set keyed [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]
