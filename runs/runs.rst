@@ -105,6 +105,8 @@ The column ``record`` names the record of each run that has one. The records are
      - ``cts_scan_tap_probe``, ``place_port_faults_1`` to ``global_route_port_faults_1``,
        ``place_port_faults`` to ``global_route_port_faults``, ``route_port_faults`` (top),
        ``eco_first_port_faults``, ``eco_port_faults``, ``final_port_faults``
+   * - `Top sign-off on final_port_faults, and flat timing with joined parasitics <lubina_rob/signoff_port_faults.rst>`__
+     - the whole sign-off run and the flat checks on ``final_port_faults``
    * - `Bench checks of the arbiter, the APB registers and the buffer exceptions <bench_checks.rst>`__
      - bench runs on the RTL before and after the fixes of the faults at the ports
 
