@@ -1315,9 +1315,9 @@ carries the same figures with the commit behind each run.
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 1.25 ns
      - Sign-off timing, both levels
-     - Partition +5.5 ps setup, +6.9 ps hold, extracted (route_third, SIGNOFF
-       PASS). Top -378.7 ps setup, -121.8 ps hold at FF on the second pass's
-       extracted parasitics, with no repair after routing (route_rebuild): open
+     - Partition +7.6 ps setup, +7.3 ps hold at FF, extracted
+       (route_port_faults). Top -150.1 ps setup, -4.0 ps hold at FF in the
+       whole sign-off run (final_port_faults): open
    * - Receive ports
      - Valid 100 to 450 ps after the clock at the pin
      - Sign-off SDC check
@@ -1337,8 +1337,8 @@ carries the same figures with the commit behind each run.
    * - ``core_clk`` tree
      - Insertion at most 600 ps, skew at most 100 ps over all levels
      - Own check, flat
-     - 822.7 ps and 278.6 ps at SS, flat on the second pass's parasitics
-       (route_rebuild; 815.0 ps and 276.0 ps in route_first_pass): open
+     - 643.0 ps and 100.3 ps at SS, 481.8 ps and 113.4 ps at FF, flat
+       (final_port_faults with route_port_faults): open
    * - Receive trees
      - Insertion at most 350 ps, skew at most 80 ps
      - Own check
@@ -1367,14 +1367,16 @@ carries the same figures with the commit behind each run.
    * - Static IR drop
      - 0.5% partition, 2.0% top, 2.5% per rail
      - Sign-off IR check, both levels
-     - Passes at both levels (route_third; route_first_pass with ideal
-       supplies at the top's M9 pin shapes)
+     - Top VDD 1.05%, VSS 0.92% (final_port_faults, ideal supplies at the
+       top's M9 pin shapes). Partition 0.357% and 0.252% in a probe with
+       core_clk on both clock pins (route_port_faults), its sign-off IR check
+       not run: open
    * - Cells as placed
      - About 209,000 in all
      - Sign-off size check (at most 1.5 times 48,000 per partition and
        34,000 top)
-     - 43,374 per partition routed (route_third); 64,773 top cells in the size
-       check, buffers and ties aside (route_rebuild): the top's check fails
+     - 41,897 per partition routed (route_port_faults); 67,165 top cells in
+       the size check, buffers and ties aside (final_port_faults): passes
    * - ``issue_rate``, ``retire_rate``
      - At least 1.0 each
      - test=workload, test=drain

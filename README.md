@@ -6,7 +6,13 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_port_faults`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within a window of 0 to 50 ps that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels are being laid out again for it in one layout run, on the RTL, constraints and flow of commit a8480eb, which are unchanged up to this commit. The partition (`route_port_faults`, rebuilt from synthesis with the shift constraints of commit a8480eb) passes every check of its whole `signoff` run that judges the layout and the timing: setup +7.6 ps at SS, hold +7.3 ps at FF in func and in shift with the window, routing, DRC, LVS, clocks, sdc, exceptions, crossings, equivalence and gate-level simulation, 25 checks in all (`runs/rob_port/route_port_faults.rst`); its verdict is SIGNOFF FAIL on power and ir. Its power check refuses the workload, since the partition's `scan_clk` pin now carries the 800 MHz core clock in func where the partition's func constraints name no clock, and its IR check, which needs that power, did not run; both stand in `signoff/pending`, so the partition is not signed off. A probe outside the build with core_clk started from both clock ports in the func constraints passes power and IR on the same database, but moves the tree stage's placement, so the change waits for the next layout of both levels. The top's first pass of this run (`place_port_faults_1` to `global_route_port_faults_1`) met its placement target (-6.5 ps at SS against -62) and reached global routing with no overflow, every core_clk sink within 565.9 to 658.5 ps at SS, the partition pins 12.6 ps apart and each `scan_clk` pin 12.4 to 16.2 ps behind its `core_clk` pin, and setup -215.0 ps at SS before the ECO's repair; it was stopped before detailed routing when a review of the shift clocking changed the partition's constraints and the balance. The second pass of the top (`place_port_faults` to `global_route_port_faults`, build folder `build/lubina_rob_next`) reached global routing with no overflow, every core_clk sink within 564.1 to 655.8 ps at SS, the partition pins 13.4 ps apart at SS and 10.0 ps at FF, each `scan_clk` pin 12.8 to 16.2 ps behind its `core_clk` pin, and setup -184.7 ps and hold -28.4 ps before the ECO's repair. Its detailed routing (`route_port_faults`) ended with 0 violations, and its extracted routes read setup -276.8 ps at SS and hold -23.9 ps at FF before the ECO; after the first ECO round (`eco_first_port_faults`, 0 violations) they read -290.1 ps and -16.3 ps, the worst paths crossing repeaters that the round had judged without their wires. The second ECO round's routing left one violation after its three runs (an M2 spacing marker where a repair buffer's wire passes a memory's obstruction), and the final stage (`final_port_faults`) reads setup -150.1 ps at SS (TNS -927.3 ps), hold +1.2 ps at FF and 74 pins over the slew limit in its own report, and its GDS is written; the flat timing reads shift hold +17.1 ps at SS and -34.7 ps at FF, and the top's sign-off has not been run (`runs/lubina_rob/scan_tap.rst`). The last complete top is still `final_clusters` (RTL of commit 40e735f, flow of commit 950e01e), whose whole `signoff` run gave SIGNOFF FAIL with 23 checks passing (`runs/lubina_rob/signoff_clusters.rst`): setup -122.6 ps at SS, hold -17.6 ps at FF in func, 118 pins over the slew limit, and flat core_clk 607.0 ps of insertion with 99.4 ps of skew at SS. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+**Status: not signed off.** Figures below come from commit 2e4ea8f and the runs it names. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it once (partition `route_port_faults`, top `final_port_faults`), and each level's whole `signoff` run gives SIGNOFF FAIL:
+
+- Partition (`route_port_faults`, `runs/rob_port/route_port_faults.rst`): 25 checks pass, setup +7.6 ps at SS and hold +7.3 ps at FF among them; power refuses the workload because the partition's func constraints named no clock on the `scan_clk` pin, which the top now drives with the 800 MHz core clock, and IR, which needs that power, did not run.
+- Top (`final_port_faults`, `runs/lubina_rob/signoff_port_faults.rst`): 23 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.05%, VSS 0.92% against 2%); setup -150.1 ps at SS (25 endpoints), hold -4.0 ps at FF (3 endpoints), one register clock pin at 61.9 ps against the 60 ps slew limit at TT, 75 pins over the slew limit at SS and one chain output without a port buffer stay open; structure failed on the two APB address bits that the fix leaves unread (listed since commit 465f413), and levels on the partition's FAIL.
+- Flat timing of both levels, now read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -150.1 ps at SS, hold -9.8 ps at FF in func and in shift, +21.9 ps at SS.
+
+The partition's func constraints now start core_clk at both clock pins (commit c00c225), which a probe showed passes power (6.845 mW) and IR on `route_port_faults` but moves the tree stage, and the top's global placement buffers its chain outputs at their pins (commit 3a253ae). With them both levels are being laid out again: the partition in `build/rob_port_next`, the top after it; neither has a stage figure from this layout yet. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -31,18 +37,18 @@ The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (ru
 | Gray pointer buses | 600 ps per bit, 120 ps spread | one partition alone on `route_port_faults`: 289.3 ps worst bit (the read pointers, which cross into the receive domains and carry the shift window's hold buffers), 16.9 ps widest spread at SS (`make check-gray-bus-rob_port`); over all 32 buses of the eight instances, flat on `final_clusters`: 188.3 ps and 14.9 ps, PASS (`runs/gray_bus_report.rst`) | `checks/gray_bus_report.py` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
-| Top timing on the routes' parasitics | 0 at sign-off | on the RTL of 7d8f8b2: setup -276.8 ps (TNS -79,050.8 ps) and hold -23.9 ps at FF before the ECO, -290.1 ps (TNS -14,069.9 ps) and -16.3 ps after its first round, and after the second round setup -150.1 ps (TNS -927.3 ps) and hold +1.2 ps at the final stage, not yet judged by `signoff` (runs `route_port_faults`, `eco_first_port_faults`, `final_port_faults`). Previous final stage: setup -122.6 ps (TNS -3,552.7 ps), hold -17.6 ps at FF after the ECO stage and a full reroute; 118 pins over the slew limit at SS (open); `final_local_roots` read -146.0 ps, -26.1 ps and 176 pins, `route_rebuild` -378.7 ps and -121.8 ps | run `final_clusters`, final stage |
-| Top hold in shift mode, flat across both levels | 0 at sign-off | +17.1 ps at SS and -34.7 ps at FF on `final_port_faults` with `route_port_faults` (`make check-flat-timing CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 095fdcf; worst FF path from the input `apb_paddr[11]` into the clock gating check of `_114322_`, func FF hold the same -34.7 ps, func SS setup -150.1 ps; open); before the `scan_clk` pins moved to the taps, `route_rebuild` read -313.9 ps and -309.9 ps. The top's own shift figures read the partitions' func timing models, which have no `scan_clk` arcs, and are no shift hold of the top | `checks/flat_timing.py` (`make check-flat-timing`) |
-| core_clk insertion and skew, all levels | 600 ps and 100 ps | 607.0 ps and 99.4 ps at SS, 451.9 ps and 114.3 ps at FF, flat on the extracted parasitics: insertion misses by 7.0 ps at SS and skew by 14.3 ps at FF (open); `final_local_roots` read 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree`) on `final_clusters` |
+| Top timing on the routes' parasitics | 0 at sign-off | `final_port_faults` (RTL of 7d8f8b2) in the whole `signoff` run: setup -150.1 ps at SS (25 endpoints, 0.709 ns in all), hold -4.0 ps at FF (3 endpoints); the scan outputs pass in func (+52.3 ps). The same run read -276.8 ps and -23.9 ps on its routes before the ECO. Earlier final stages: `final_clusters` -122.6 ps and -17.6 ps, `final_local_roots` -146.0 ps and -26.1 ps (open) | whole `signoff` run on `final_port_faults` |
+| Top hold in shift mode, flat across both levels | 0 at sign-off | +21.9 ps at SS and -9.8 ps at FF on `final_port_faults` with `route_port_faults`, each boundary net's parasitics joined at the partition pin (`make check-flat-timing CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 1026720; worst FF path from `u_port3`'s status counters into `u_apb_regs.near_rx_count`, func FF hold the same, func SS setup -150.1 ps; open). Read with each level's parasitics side by side, the same databases gave -34.7 ps with 8,741 drivers partly without wires; before the `scan_clk` pins moved to the taps, `route_rebuild` read -313.9 ps and -309.9 ps | `checks/flat_timing.py` (`make check-flat-timing`) |
+| core_clk insertion and skew, all levels | 600 ps and 100 ps | 643.0 ps and 100.3 ps at SS, 481.8 ps and 113.4 ps at FF, flat on the extracted parasitics of `final_port_faults` with `route_port_faults`, each boundary net joined at the partition pin (open); `final_clusters` read 607.0 and 99.4 ps at SS before the join, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 2e4ea8f) |
 | core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.7 to 201.8 ps with the port's driving cell of about 25 ps counted, skew 27.1 ps at SS and 25.5 ps at FF (`route_port_faults`, 1.8 ps over with the driver counted; `route_chain_ends` read 201.4 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on the later runs | final stages of `route_port_faults` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 424.9 to 437.5 ps at SS (12.6 ps apart) and 300.7 to 313.3 ps at FF on the global routes after the balance (`global_route_port_faults_1`; insertion open); the trunk alone reached 381.6 to 382.7 ps at SS before any balance (`global_route_trunk`) | runs `global_route_port_faults_1`, `global_route_trunk` |
 | Top global routing | no overflow | 0 overflow, 2,279,799 um | run `global_route_port_faults_1` |
-| Top detailed routing and GDS | clean | on the RTL of 7d8f8b2: 0 router violations after routing (8 rounds) and after the first ECO round (7 rounds), one M2 spacing marker left after the second round's three routing runs (open); earlier: 0 router violations after routing (5 rounds) and after the ECO stage's reroute (4 rounds); sign-off's routing, DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; `route_rebuild` left 2 | runs `route_clusters`, `eco_clusters`; whole `signoff` run on `final_clusters` |
+| Top detailed routing and GDS | clean | `final_port_faults`: sign-off's routing (0 opens, shorts and violations over 96,918 nets), DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; the router's own count ended at one M2 spacing marker at a memory's edge after the second ECO round, which sign-off's routing check does not find | whole `signoff` run on `final_port_faults` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
 | Cells, partition | 24,000 estimated, 44,000 planned | 41,897 routed | run `route_port_faults` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
-| Static IR drop | 0.5% partition, 2.0% top | partition passes (`route_chain_ends`); top VDD 0.85%, VSS 2.02% on one rail in `final_clusters` (open); the power grid fix of commit 378acef feeds that rail within the strap pitch at the floorplan, not yet judged by `signoff` | `signoff` on `route_chain_ends` and `final_clusters`; floorplan probe of the third pass |
+| Static IR drop | 0.5% partition, 2.0% top | top VDD 1.05%, VSS 0.92% at 106.3 mW (`final_port_faults`); partition 0.357% and 0.252% in a probe with core_clk on both clock pins (`route_port_faults`), its sign-off IR check not run (open), `route_chain_ends` passed | whole `signoff` runs |
 
 ## What is closed and what is open
 
@@ -51,7 +57,9 @@ Closed:
 - Final reports by make (`make reports`): timing summary and worst paths per level, mode and corner, power and IR drop, and the flat clock tree report, each failing on a missing section or parasitics; the partition's are in `runs/rob_port/final_reports.rst`. Its IR figure rests on a set activity and reads 2.99% at 48.8 mW, seven times the workload's power that `signoff` reads (0.32% at 6.8 mW); the difference in power was not traced.
 - One run table for both levels (`runs/runs.rst`).
 - The Gray pointer bus report is written by `make check-gray-bus` as `runs/gray_bus_report.rst` (every bus of the eight instances at SS and FF, the run and commit it read, FAIL written in on a failing or unfinished run): PASS on `final_clusters`.
-- The routed top passes sign-off's routing, DRC, LVS and levels checks, and the core_clk port skew item of its clocks check (37.2 ps at SS against 62.5 ps), in the whole `signoff` run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`), reading the partition's GDS and views that the partition's own run signed off.
+- The routed top passes sign-off's routing, DRC and LVS checks and the core_clk port skew items of its clocks check (19.1 ps at SS, 12.7 ps at TT, against 62.5 ps) in the whole `signoff` run on `final_port_faults` (`runs/lubina_rob/signoff_port_faults.rst`), reading the partition's GDS and views of `route_port_faults`.
+- The top's static IR drop passes in the whole `signoff` run on `final_port_faults` (VDD 1.05%, VSS 0.92% against 2%, at 106.3 mW), with the floorplan's power grid feeding the rail under the memories' keep-out, and its scan outputs meet their func budget there (+52.3 ps; `final_clusters` missed by 84.8 ps).
+- The project's flat checks of both levels read one SPEF of the flat design in which each net across a partition pin joins the top's part and the partition's (`checks/spef_stitch.py`), and fail on any driver left without parasitics; read side by side, 8,741 drivers had only one level's part (`runs/lubina_rob/signoff_port_faults.rst`).
 - The top's ECO stage reads the clock tree's parasitics: nets that bear an instance's name are renamed before its extraction, so the 53 clock nets and 720 fanout-tree nets among them keep their parasitics (`runs/lubina_rob/eco_parasitics.rst`).
 - The project's checks test for the flow's outputs instead of making them, so a check called without the flow's `PARTITION_VIEWS` no longer starts the flow again.
 - The receive clock offset run (test=ppm) states its four cases per port and counts slips: none lost or reordered, one slip each way on every port in every case; a lost flit (`+lose_flit`) fails it. It passes on the final netlists of both levels too (`make ppm-netlist`, `final_clusters`). Its first netlist runs, with the kit's Verilog models and the partition built as a hierarchical block, failed from reset (no credit init on any port) even on the partition's netlist under the top's RTL, which the sign-off gate-level simulation passes; flattened from the cells' Liberty functions with the project's clock gate models, both netlists pass.
@@ -70,14 +78,13 @@ Closed:
 - RTL freeze is declared at commit 96cf565 (see the specification's RTL freeze section): from then on an RTL change needs a reason from a report, a review finding or a failing test. The changes since are the link session field in the partition (review findings V5 and S1 to S5), the four faults at the ports (commit 4f7e367, failing bench runs) and the partitions' `scan_clk` pins on the muxed core clock (commit 7d8f8b2, the flat shift hold below).
 
 Open (each stands in `signoff/pending` with its figure):
-- Top shift timing between each partition's `scan_clk` and `core_clk` pins: the last flat run of both levels (`route_rebuild`, recorded at commit 8abedfb) read shift hold -313.9 ps at SS and -309.9 ps at FF, when the `scan_clk` pins took the scan clock straight from the port. Each `scan_clk` pin now hangs on its `core_clk` pin's tap, 28.6 to 31.9 ps behind it on the tree stage's estimate (`runs/lubina_rob/scan_tap.rst`), and the partition times its crossings over a window of 0 to 50 ps. The flat timing check (`make check-flat-timing`, part of `make signoff`) is the only check that sees these paths: on `final_port_faults` it reads shift hold +17.1 ps at SS and -34.7 ps at FF, the worst FF path from the input `apb_paddr[11]` into a clock gating check (the top's own hold, not a crossing between the two pins; its paths were not read further).
-- Partition power and IR drop on `route_port_faults`: sign-off's power check refuses the workload ("the workload test=workload runs scan_clk at 1.25 ns, and the mode func signs it off at 10 ns"), because the top now drives the partition's `scan_clk` pin with the muxed core clock, which toggles at 800 MHz in func where the partition's func constraints name no clock; the IR check needs that power and did not run. A probe outside the build, with `create_clock -name core_clk -period 1250 [get_ports {core_clk scan_clk}]` in the func constraints, passed power (6.845 mW, 1.25 ns against 1.25 ns), IR (0.357% and 0.252%) and the sdc, clocks and slack checks on the same database; run through the partition's stages, the same file makes the tree stage build on the scan leg and moves its placement, so it changes the partition's layout and timing model and waits for the next layout of both levels (`runs/rob_port/route_port_faults.rst`).
-- Both levels are being laid out again for the RTL of commit 7d8f8b2 (one layout run for the four faults at the ports and the shift clocking): the partition is routed and through its sign-off, the top through its final stage, and its GDS, with one router marker left by the second ECO round and the flat timing and sign-off not run; the top's final figures below come from earlier RTL.
+- Flat timing of both levels (`make check-flat-timing`, part of `make signoff`, the only check that sees the shift paths between each partition's `scan_clk` and `core_clk` pins): on `final_port_faults` with each boundary net joined at the partition pin it reads shift hold +21.9 ps at SS and -9.8 ps at FF, func hold -9.8 ps at FF and func setup -150.1 ps at SS (`runs/lubina_rob/signoff_port_faults.rst`). The FF hold misses run from `u_port3`'s status counters straight into `u_apb_regs.near_rx_count`, which sign-off reads at -4.0 ps on the partition's timing model.
+- Partition power and IR drop on `route_port_faults`: sign-off's power check refuses the workload ("the workload test=workload runs scan_clk at 1.25 ns, and the mode func signs it off at 10 ns"), since the top drives the partition's `scan_clk` pin with the muxed core clock while the partition's func constraints named no clock there, and the IR check did not run. The func constraints now start core_clk at both clock pins (commit c00c225); a probe with that line passed power (6.845 mW), IR (0.357% and 0.252%) and the sdc, clocks and slack checks on `route_port_faults`, and the partition is being laid out again with it (`runs/rob_port/route_port_faults.rst`).
+- The layout of both levels again, for the partition's func clock and the top's chain output buffers: the partition in `build/rob_port_next`, then the top on its views, then each level's sign-off. Until then `levels` fails at the top on the partition's FAIL.
 - Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
-- Top timing on the extracted parasitics (`final_clusters`, flow of commit 950e01e): setup -122.6 ps at SS (TNS -3,552.7 ps; `u_arbiter.stage_valid[0]_reg` into `u_fabric.ring[582]_reg`, launched at 576.8 ps and captured at 448.7 ps), hold -17.6 ps at FF (`u_apb_regs.response[5]_reg` into a retire window register's scan input, launched at 324.4 ps and captured at 424.2 ps), 118 pins over the slew limit at SS. The ECO stage repairs on the extracted routes (972 slew buffers, 637 hold buffers, 210 resized cells; its own estimate after the repair was setup -84.2 ps, all 16 endpoints left at `scan_out`, and hold +5.0 ps) and then routes every signal and clock wire again from the guides; the repair judged the nets that it made as bare pin loads (EST-0027), and routed they cost up to 82 ps on the worst path, while the clock arrivals moved by at most 5.6 ps (`runs/lubina_rob/signoff_clusters.rst`). The second ECO round (`flow/lubina_rob/eco_second.tcl`) repairs once more on the extraction of the first and routes only the nets that it changes.
-- Top clock tree: flat on the extracted parasitics of `final_clusters` core_clk reads 607.0 ps of insertion and 99.4 ps of skew at SS, 451.9 ps and 114.3 ps at FF, against 600 and 100 ps (`final_local_roots`: 614.2 and 90.9 ps at SS, 456.6 and 96.4 ps at FF; `route_rebuild`: 822.7 and 278.6 ps). The eight partition pins are 26.4 ps apart at SS after the balance on the global routes (19.4 ps at FF), against 20 ps. Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass: the pins came 17.3 ps apart but every pin drifted 60 ps later over its passes, and it was reverted), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 430 ps to the pins, and the local trees below the local roots differ by up to 100 ps once routed.
-- `scan_out[4N+2]` and `scan_out[4N+3]` in func miss against half the receive period: -79.3 ps at SS in `final_local_roots` (16 endpoints in the partial sign-off run), -84.8 ps in `final_clusters`' sign-off run. The partition's path from its clock pin to the pin took about 391 ps, and the top's own share (its receive clock port to the partition pin, the partition pin to the north edge, where the plan puts the scan pins) 164 ps. The partition now ends its chains at their pins and times its receive scan outputs on a budget derived from the top's, which brings that path to 278.1 and 294.9 ps (`route_chain_ends`); the top's figure waits for the third pass.
-- Top sign-off: the whole run on `final_clusters` (`runs/lubina_rob/signoff_clusters.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, levels, exceptions, sdc, constrained, crossings, power and the port skew items of clocks; IR drop fails on VSS, 2.02% (14.1 mV) against 2%, on the VSS rail at y = 152.28 um under the memories' keep-out, which the core grid's M3 straps reach only at three points 16 to 49 um apart since they stop below the blockage (the fix is in the floorplan's power grid); clocks stays open with 15 register clock pins over 60 ps at TT (151.95 ps at `u_free.reserve_ok[4]_reg/CLK`, registers on a second-level net of `u_port4`'s local tree); slack and electrical as below; the record check fails only because the recorded figures are the second pass's. Earlier partial runs (`--only`, `runs/lubina_rob/eco_parasitics.rst`) on `final_local_roots` passed placement, grid, parasitics and corners, and on `final_clusters` parasitics and corners; on `final_clusters` slack fails with setup -122.6 ps at SS (101 endpoints), `scan_out` -84.8 ps (16 endpoints) and hold -17.6 ps at FF (13 endpoints, was 112), and electrical with 118 slew pins at SS, 41 at TT and 37 at FF (capacitance passes). The three markers that the partial run's routing check had listed in its first strip are not in the whole run's result. The second pass's whole run (`route_rebuild`, `runs/lubina_rob/second_pass.rst`) had failed routing on 2 M2 spacing markers at `u_port5`'s edge, which the floorplan's blockage ring removed.
+- Top timing (`final_port_faults`, whole `signoff` run): setup -150.1 ps at SS (25 endpoints; `u_free.slot_valid[5]_reg` into `u_arbiter.ing_ready[6]_reg`), hold -4.0 ps at FF (3 endpoints), 75 pins over the slew limit at SS, 28 at TT and 23 at FF, and `scan_out[33]` joined straight to its chain's last flop, which also feeds two gates (the top's global placement buffers each chain output at its pin from commit 3a253ae). What limits setup: the worst paths cross the band between registers on different local roots, so some 480 ps of each clock path is not common and carries the 5% derates (launch 605.9 ps late, capture 471.0 ps early), over about 1,200 ps of logic and wire. Attempts at the top's timing so far: the ECO stage with a full reroute (`final_clusters`, -122.6 ps), local roots on the trunk (`final_local_roots`, -146.0 ps), and the second ECO round on the extracted first (`final_port_faults`, -150.1 ps); the best figure is `final_clusters`' -122.6 ps.
+- Top clock tree: flat on `final_port_faults` with `route_port_faults`, each boundary net joined at the partition pin, core_clk reads 643.0 ps of insertion and 100.3 ps of skew at SS, 481.8 ps and 113.4 ps at FF, against 600 and 100 ps (`final_clusters`, read before the join: 607.0 and 99.4 ps at SS). Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass, reverted: every pin drifted 60 ps later), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 437 ps to the pins, and the top's registers are balanced to the partitions' registers.
+- Top sign-off: the whole run on `final_port_faults` (`runs/lubina_rob/signoff_port_faults.rst`) gives SIGNOFF FAIL: 23 checks pass, among them routing, DRC, LVS, power, IR, exceptions, sdc, constrained and crossings; slack, clocks (one register clock pin at 61.9 ps against 60 ps at TT) and electrical stay open as above; structure failed on `apb_paddr[1:0]`, which the interface ignores and which are listed as unread inputs since commit 465f413 (`--only structure` then passes); levels fails on the partition's FAIL. The previous whole run, on `final_clusters`, failed IR on one VSS rail (2.02%), which the power grid of commit 378acef feeds; this run reads 0.92%.
 - The top's floorplan check: the check's own faults are fixed (memory count by ENTRIES_PER_PORT, chains traced through the partitions), and the floorplan sets keep-out rings, which pass on `global_route_trunk`'s database. One memory's pins still faced away from its logic in the second pass (`u_store.slices[1].u_bank_low`); not rerun on `final_clusters`.
 - The cell counts are over the statement of work's estimates at both levels (41,434 in the partition, 67,030 in the top's size check); the revised plan takes 44,000 and 65,000 as planned sizes. Nothing was padded or cut to reach a count.
 - `make signoff` from a clean checkout has not been run, so neither level has a sign-off verdict from one make run, and release 1.0 is not made.
