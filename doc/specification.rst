@@ -1315,8 +1315,8 @@ carries the same figures with the commit behind each run.
    * - ``core_clk`` at SS, 0.63 V, 100 C
      - 1.25 ns
      - Sign-off timing, both levels
-     - Partition +7.6 ps setup, +7.3 ps hold at FF, extracted
-       (route_port_faults). Top -150.1 ps setup, -4.0 ps hold at FF in the
+     - Partition +8.6 ps setup, +7.0 ps hold at FF, extracted
+       (route_scan_clock, SIGNOFF PASS). Top -150.1 ps setup, -4.0 ps hold at FF in the
        whole sign-off run (final_port_faults): open
    * - Receive ports
      - Valid 100 to 450 ps after the clock at the pin
@@ -1368,14 +1368,13 @@ carries the same figures with the commit behind each run.
      - 0.5% partition, 2.0% top, 2.5% per rail
      - Sign-off IR check, both levels
      - Top VDD 1.05%, VSS 0.92% (final_port_faults, ideal supplies at the
-       top's M9 pin shapes). Partition 0.357% and 0.252% in a probe with
-       core_clk on both clock pins (route_port_faults), its sign-off IR check
-       not run: open
+       top's M9 pin shapes). Partition VDD 0.330%, VSS 0.216%
+       (route_scan_clock)
    * - Cells as placed
      - About 209,000 in all
      - Sign-off size check (at most 1.5 times 48,000 per partition and
        34,000 top)
-     - 41,897 per partition routed (route_port_faults); 67,165 top cells in
+     - 41,467 per partition routed (route_scan_clock); 67,165 top cells in
        the size check, buffers and ties aside (final_port_faults): passes
    * - ``issue_rate``, ``retire_rate``
      - At least 1.0 each

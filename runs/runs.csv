@@ -78,9 +78,12 @@ lubina_rob,place_port_faults_1,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_r
 lubina_rob,cts_port_faults_1,7d8f8b2,cts,-30.8,-260.1,-7.9,,,86735,,,lubina_rob/scan_tap.rst,"every core_clk sink 567.3 to 659.3 ps at SS after three balance passes; partition pins 426.2 to 467.3 ps at SS; scan_clk pins 29.5 to 32.2 ps after their core_clk pins at SS and FF"
 lubina_rob,global_route_port_faults_1,7d8f8b2,global_route,-215.0,-31297.0,-35.9,0,,88358,119263.8,49.6,lubina_rob/scan_tap.rst,"every sink 565.9 to 658.5 ps at SS, partition pins 424.9 to 437.5 ps at SS (12.6 apart) and 300.7 to 313.3 ps at FF; scan_clk pins 12.4 to 16.2 ps after their core_clk pins; worst path u_arbiter.pairs[0].last_reg into u_fabric.ring[150]_reg through BUFx2 synthesis buffers, launched at 599.3 ps and captured at 490.7 ps; 2,279,799 um; detailed routing stopped at its start (flow and constraints changed after the review)"
 rob_port,route_port_faults,7d8f8b2,final,+7.6,0,+7.3,,0,41897,7427.1,65.4,rob_port/route_port_faults.rst,"shift constraints of a8480eb (one clock on each clock pin, window on scan_clk_rx): 1,468 shift hold buffers, worst receive data pin +128.5 ps at SS; 0 router violations after 7 rounds (43 min); core_clk 174.7 to 201.8 ps at SS (skew 27.1), read Gray pointers 269.6 to 289.4 ps (spread at most 17.0)"
+rob_port,route_scan_clock,7d8f8b2,final,+8.1,0,+7.7,,0,41467,7394.3,65.1,rob_port/route_scan_clock.rst,"func constraints with core_clk on both clock pins (c00c225); 0 router violations after 7 rounds (2,186 s, 16.2 GB); core_clk 175.8 to 201.0 ps at SS (skew 25.1), receive trees 172.2 and 184.1 ps with 64.0 and 66.6 ps of skew; SIGNOFF PASS with 27 checks (setup +8.6 ps, hold +7.0 ps, 6.588 mW, IR 0.330%)"
 lubina_rob,place_port_faults,7d8f8b2,place,-6.5,-58.3,+12.7,,,81520,,,lubina_rob/scan_tap.rst,"tree views of route_port_faults; the same as place_port_faults_1"
 lubina_rob,cts_port_faults,7d8f8b2,cts,-32.3,-367.5,+0.6,,,86738,,,lubina_rob/scan_tap.rst,"flow of a8480eb; every core_clk sink 567.0 to 659.3 ps at SS after three balance passes"
 lubina_rob,global_route_port_faults,7d8f8b2,global_route,-184.7,-27093.1,-28.4,0,,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"every sink 564.1 to 655.8 ps at SS; partition pins 422.9 to 436.3 ps at SS (13.4 apart) and 300.6 to 310.6 ps at FF (10.0 apart); scan_clk pins 12.8 to 16.2 ps after their core_clk pins at SS and FF; 2,273,320 um; not yet routed in detail"
 lubina_rob,route_port_faults,7d8f8b2,route,-276.8,-79050.8,-23.9,,0,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"extracted routes before the ECO's repair; 0 router violations after 8 rounds (75 min, 33.9 GB at 12 threads), 2,058,249 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[150]_reg, launched at 622.6 ps and captured at 483.9 ps"
 lubina_rob,eco_first_port_faults,7d8f8b2,eco,-290.1,-14069.9,-16.3,,0,89700,119384.3,49.7,lubina_rob/scan_tap.rst,"first ECO round, read on its extraction at the start of the second: 987 slew buffers, 364 hold buffers, 200 resized; its estimate -61.1 ps; 92,451 nets routed again from their guides, 0 violations (91 min, 40.0 GB); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg through two BUFx2 repeaters of the round on about 130 ps of wire each"
 lubina_rob,final_port_faults,7d8f8b2,final,-150.1,-927.3,+1.2,,1,89892,119402.6,49.7,lubina_rob/scan_tap.rst,"second ECO round: 18 clock buffers, 106 slew buffers, 67 hold buffers, 115 resized; one M2 spacing marker left at u_store.slices[2].u_bank_high (net20083 of repeater wire20086) after three routing runs (8,607 s); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg, launched at 605.9 ps and captured at 471.0 ps; 74 pins over the slew limit at SS in the stage report"
+lubina_rob,place_scan_clock,7d8f8b2,place,-6.5,-58.3,+12.7,,,81540,,,lubina_rob/signoff_port_faults.rst,"on the final views of route_scan_clock, chain outputs buffered at their pins (3a253ae)"
+lubina_rob,cts_scan_clock,7d8f8b2,cts,-18.9,-69.5,-70.7,,,86519,,,lubina_rob/signoff_port_faults.rst,"every core_clk sink 544.2 to 642.1 ps at SS after four balance passes; hold before the shift hold stage and the later repairs; later stages not yet run"

@@ -101,6 +101,8 @@ The column ``record`` names the record of each run that has one. The records are
      - ``place_third_pass`` and the later stages of the pass
    * - `Partition on the RTL of the faults at the ports <rob_port/route_port_faults.rst>`__
      - ``route_port_faults_1``, ``route_port_faults``
+   * - `Partition with core_clk on both clock pins <rob_port/route_scan_clock.rst>`__
+     - ``route_scan_clock``
    * - `Scan clock on the core trunk's taps <lubina_rob/scan_tap.rst>`__
      - ``cts_scan_tap_probe``, ``place_port_faults_1`` to ``global_route_port_faults_1``,
        ``place_port_faults`` to ``global_route_port_faults``, ``route_port_faults`` (top),

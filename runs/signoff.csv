@@ -18,15 +18,16 @@ lubina_rob,wire_length_um,2.07174e+06
 rob_port,bench_completion_latency,13
 rob_port,bench_issue_rate,1
 rob_port,bench_retire_rate,1.083
-rob_port,cell_area_um2,7427.08
+rob_port,cell_area_um2,7394.33
 rob_port,core_area_um2,11431.9
 rob_port,die_area_um2,11898.4
 rob_port,excepted_endpoints,926
 rob_port,exceptions,26
-rob_port,hold_slack_ns,0.007345
+rob_port,hold_slack_ns,0.006957
 rob_port,max_delays_ns,2.8497
 rob_port,period_ns,1.25
-rob_port,setup_slack_ns,0.007558
+rob_port,power_mw,6.58829
+rob_port,setup_slack_ns,0.008586
 rob_port,synth_cells,36567
 rob_port,timed_endpoints,50847
-rob_port,wire_length_um,261931
+rob_port,wire_length_um,258702

@@ -121,3 +121,22 @@ Changes for the next layout
   the top after it.
 - The top's global placement gives each of its chain output ports a buffer at the pin
   (commit 3a253ae), for the ``port_buffers`` item above.
+
+Next layout of the top
+----------------------
+
+The partition's new layout (``route_scan_clock``, ``runs/rob_port/route_scan_clock.rst``)
+gives SIGNOFF PASS. The top is being laid out on its final views::
+
+    make TOP=build/lubina_rob_v3 PORT=build/rob_port_next \
+      PARTITION_VIEWS=build/rob_port_next/final_views \
+      PARTITION_GDS=build/rob_port_next/final.gds TOP_ROUTE_THREADS=12 lubina_rob-global-route
+
+- ``place_scan_clock``: 81,540 cells, setup -6.5 ps at SS (TNS -58.3 ps), hold +12.7 ps at FF
+  with ideal clocks, the same as ``place_port_faults``; global placement gave ``scan_out[32]``
+  to ``scan_out[34]`` a buffer each at their pins.
+- ``cts_scan_clock``: every core_clk sink 399.5 to 632.1 ps at SS before the balance and
+  544.2 to 642.1 ps after four passes; setup -18.9 ps (TNS -69.5 ps) and hold -70.7 ps at FF
+  on the stage's estimate, before the shift hold stage and the later repairs
+  (``cts_port_faults``: -32.3 ps and +0.6 ps). The stages from the shift hold stage on had not
+  finished when this record was written; the stamps let the same command resume.

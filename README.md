@@ -4,15 +4,15 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 ![lubina_rob after its final stage](runs/lubina_rob/final_port_faults_layout.png)
 
-The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_port_faults`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
+The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_scan_clock`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: not signed off.** Figures below come from commit 2e4ea8f and the runs it names. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it once (partition `route_port_faults`, top `final_port_faults`), and each level's whole `signoff` run gives SIGNOFF FAIL:
+**Status: the partition is signed off, the top is not.** Each figure below names its run, and each run's record names the commit that it ran at; the latest are `route_scan_clock` and `cts_scan_clock`, on the flow of commit 341911c. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it (partition `route_port_faults`, top `final_port_faults`), and the partition once more for its func clock:
 
-- Partition (`route_port_faults`, `runs/rob_port/route_port_faults.rst`): 25 checks pass, setup +7.6 ps at SS and hold +7.3 ps at FF among them; power refuses the workload because the partition's func constraints named no clock on the `scan_clk` pin, which the top now drives with the 800 MHz core clock, and IR, which needs that power, did not run.
-- Top (`final_port_faults`, `runs/lubina_rob/signoff_port_faults.rst`): 23 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.05%, VSS 0.92% against 2%); setup -150.1 ps at SS (25 endpoints), hold -4.0 ps at FF (3 endpoints), one register clock pin at 61.9 ps against the 60 ps slew limit at TT, 75 pins over the slew limit at SS and one chain output without a port buffer stay open; structure failed on the two APB address bits that the fix leaves unread (listed since commit 465f413), and levels on the partition's FAIL.
-- Flat timing of both levels, now read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -150.1 ps at SS, hold -9.8 ps at FF in func and in shift, +21.9 ps at SS.
+- Partition (`route_scan_clock`, `runs/rob_port/route_scan_clock.rst`): **SIGNOFF PASS**, 27 checks, with core_clk started at both clock pins in its func constraints (commit c00c225), since the top drives its `scan_clk` pin with the 800 MHz core clock: setup +8.6 ps at SS, hold +7.7 ps at FF in func and +7.0 ps in shift, 6.588 mW, IR 0.330%. Its previous layout, `route_port_faults`, failed power and IR for want of that clock.
+- Top (`final_port_faults`, on `route_port_faults`, `runs/lubina_rob/signoff_port_faults.rst`): SIGNOFF FAIL, 23 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.05%, VSS 0.92% against 2%); setup -150.1 ps at SS (25 endpoints), hold -4.0 ps at FF (3 endpoints), one register clock pin at 61.9 ps against the 60 ps slew limit at TT, 75 pins over the slew limit at SS and one chain output without a port buffer stay open; structure failed on the two APB address bits that the fix leaves unread (listed since commit 465f413), and levels on the partition's FAIL of that time.
+- Flat timing of both levels on those two, read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -150.1 ps at SS, hold -9.8 ps at FF in func and in shift, +21.9 ps at SS.
 
-The partition's func constraints now start core_clk at both clock pins (commit c00c225), which a probe showed passes power (6.845 mW) and IR on `route_port_faults` but moves the tree stage, and the top's global placement buffers its chain outputs at their pins (commit 3a253ae). With them both levels are being laid out again: the partition in `build/rob_port_next`, the top after it; neither has a stage figure from this layout yet. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+The top is being laid out again on `route_scan_clock`'s views, with its chain outputs buffered at their pins (commit 3a253ae): placed (`place_scan_clock`, -6.5 ps) and through its clock tree stage (`cts_scan_clock`), not yet routed; until it is, the top's figures are those of `final_port_faults`. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -29,26 +29,26 @@ The partition's func constraints now start core_clk at both clock pins (commit c
 | Bench mutants, control logic | 14 of 20 caught | 18 of 20 caught; two survivors listed likewise | as above |
 | Line and branch coverage, top | 90% | 99.8% and 99.4% | `signoff --only coverage`, in CI |
 | Line and branch coverage, partition | 90% | 100% and 100% | `signoff --only coverage`, in CI |
-| Partition utilization | 58% | 59.0% placed at the freeze's outline (floorplan check); 65.4% routed (taps, gate copies, tree and repair buffers) | run `route_port_faults` |
-| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +7.6 ps in `signoff` and in the final stage; `route_chain_ends` read +6.5 ps | run `route_port_faults` |
-| Partition hold, FF | 0 at sign-off | +7.3 ps in func and in shift in `signoff`, the shift crossings between the two clock pins timed over the window of 0 to 50 ps | run `route_port_faults` |
-| Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC and LVS pass in `signoff` | run `route_port_faults` |
-| Receive clock trees, partition | 350 ps and 80 ps | 177.0 and 187.2 ps, skew 13.3 and 25.1 ps at SS (`checks/clock_tree.py`) | run `route_port_faults` |
-| Gray pointer buses | 600 ps per bit, 120 ps spread | one partition alone on `route_port_faults`: 289.3 ps worst bit (the read pointers, which cross into the receive domains and carry the shift window's hold buffers), 16.9 ps widest spread at SS (`make check-gray-bus-rob_port`); over all 32 buses of the eight instances, flat on `final_clusters`: 188.3 ps and 14.9 ps, PASS (`runs/gray_bus_report.rst`) | `checks/gray_bus_report.py` |
+| Partition utilization | 58% | 59.3% placed at the freeze's outline; 65.1% routed (taps, gate copies, tree and repair buffers) | run `route_scan_clock` |
+| Partition setup WNS, SS, 5% OCV | 0 at sign-off | +8.6 ps in `signoff`, +8.1 ps in the final stage; `route_port_faults` read +7.6 ps | run `route_scan_clock` |
+| Partition hold, FF | 0 at sign-off | +7.7 ps in func and +7.0 ps in shift in `signoff`, the shift crossings between the two clock pins timed over the window of 0 to 50 ps | run `route_scan_clock` |
+| Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC (36 of 121 windows, as the tool draws them) and LVS pass in `signoff` | run `route_scan_clock` |
+| Receive clock trees, partition | 350 ps and 80 ps | 172.2 and 184.1 ps, skew 64.0 and 66.6 ps at SS (`checks/clock_tree.py`); `route_port_faults` had 13.3 and 25.1 ps of skew, and why the earliest registers moved ahead was not traced | run `route_scan_clock` |
+| Gray pointer buses | 600 ps per bit, 120 ps spread | one partition alone on `route_scan_clock`: 207.8 ps worst bit, 19.3 ps widest spread at SS (`make check-gray-bus-rob_port`); over all 32 buses of the eight instances, flat on `final_clusters`: 188.3 ps and 14.9 ps, PASS (`runs/gray_bus_report.rst`) | `checks/gray_bus_report.py` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
 | Top timing on the routes' parasitics | 0 at sign-off | `final_port_faults` (RTL of 7d8f8b2) in the whole `signoff` run: setup -150.1 ps at SS (25 endpoints, 0.709 ns in all), hold -4.0 ps at FF (3 endpoints); the scan outputs pass in func (+52.3 ps). The same run read -276.8 ps and -23.9 ps on its routes before the ECO. Earlier final stages: `final_clusters` -122.6 ps and -17.6 ps, `final_local_roots` -146.0 ps and -26.1 ps (open) | whole `signoff` run on `final_port_faults` |
 | Top hold in shift mode, flat across both levels | 0 at sign-off | +21.9 ps at SS and -9.8 ps at FF on `final_port_faults` with `route_port_faults`, each boundary net's parasitics joined at the partition pin (`make check-flat-timing CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 1026720; worst FF path from `u_port3`'s status counters into `u_apb_regs.near_rx_count`, func FF hold the same, func SS setup -150.1 ps; open). Read with each level's parasitics side by side, the same databases gave -34.7 ps with 8,741 drivers partly without wires; before the `scan_clk` pins moved to the taps, `route_rebuild` read -313.9 ps and -309.9 ps | `checks/flat_timing.py` (`make check-flat-timing`) |
 | core_clk insertion and skew, all levels | 600 ps and 100 ps | 643.0 ps and 100.3 ps at SS, 481.8 ps and 113.4 ps at FF, flat on the extracted parasitics of `final_port_faults` with `route_port_faults`, each boundary net joined at the partition pin (open); `final_clusters` read 607.0 and 99.4 ps at SS before the join, `route_rebuild` 822.7 and 278.6 ps | `checks/clock_tree.py` (`make check-clock-tree CHECK_TOP=build/lubina_rob_next CHECK_FINAL=1` at commit 2e4ea8f) |
-| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 174.7 to 201.8 ps with the port's driving cell of about 25 ps counted, skew 27.1 ps at SS and 25.5 ps at FF (`route_port_faults`, 1.8 ps over with the driver counted; `route_chain_ends` read 201.4 ps); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on the later runs | final stages of `route_port_faults` and `route_leaves` |
+| core_clk, partition alone, pin to registers | 200 ps, 60 ps skew, transmit registers not ahead | 175.8 to 201.0 ps with the port's driving cell of about 25 ps counted, skew 25.1 ps at SS and 23.3 ps at FF (`route_scan_clock`, 1.0 ps over with the driver counted); in `route_leaves` 177.3 to 199.2 ps, skew 21.9 ps, transmit registers' mean 186.4 ps against 188.2 ps for all core registers at SS; the transmit registers' mean was not read on the later runs | final stages of `route_scan_clock` and `route_leaves` |
 | core_clk trunk, eight partition pins | 380 ps, 20 ps apart | 424.9 to 437.5 ps at SS (12.6 ps apart) and 300.7 to 313.3 ps at FF on the global routes after the balance (`global_route_port_faults_1`; insertion open); the trunk alone reached 381.6 to 382.7 ps at SS before any balance (`global_route_trunk`) | runs `global_route_port_faults_1`, `global_route_trunk` |
 | Top global routing | no overflow | 0 overflow, 2,279,799 um | run `global_route_port_faults_1` |
 | Top detailed routing and GDS | clean | `final_port_faults`: sign-off's routing (0 opens, shorts and violations over 96,918 nets), DRC (505 of 2,525 windows, as the tool draws them) and LVS pass; the router's own count ended at one M2 spacing marker at a memory's edge after the second ECO round, which sign-off's routing check does not find | whole `signoff` run on `final_port_faults` |
 | Top channels | at most 10 um | 16 channels, widest 8.86 um; the fabric pin field between `u_port3` and `u_port4` (61.13 um) is no channel by the specification | `checks/channels_sizes.py` on `route_rebuild` |
 | SLVT share | at most 25% of cells | 3.9% partition, 3.6% top, 3.8% of the chip | `checks/channels_sizes.py` on `route_rebuild` |
-| Cells, partition | 24,000 estimated, 44,000 planned | 41,897 routed | run `route_port_faults` |
+| Cells, partition | 24,000 estimated, 44,000 planned | 41,467 routed | run `route_scan_clock` |
 | Cells, top (without partitions) | 17,000 estimated, 65,000 planned, 130,000 at most by the size check | 67,030 in the size check (passes); 93,591 after the trees and hold repair in the second pass | `signoff --only size` on this commit's synthesis; `route_rebuild` |
-| Static IR drop | 0.5% partition, 2.0% top | top VDD 1.05%, VSS 0.92% at 106.3 mW (`final_port_faults`); partition 0.357% and 0.252% in a probe with core_clk on both clock pins (`route_port_faults`), its sign-off IR check not run (open), `route_chain_ends` passed | whole `signoff` runs |
+| Static IR drop | 0.5% partition, 2.0% top | partition VDD 0.33%, VSS 0.22% at 6.59 mW (`route_scan_clock`); top VDD 1.05%, VSS 0.92% at 106.3 mW (`final_port_faults`) | whole `signoff` runs |
 
 ## What is closed and what is open
 
@@ -68,6 +68,7 @@ Closed:
 - The message, retirement-pipeline and link session models (`make model`, 19 runs in 213 s): the contract runs pass and every variant of an earlier plan or rule fails as expected.
 - The RTL of both levels and the self-checking testbench: all 12 runs pass at both levels (`signoff --only bench` on the RTL of commit 7d8f8b2), including test=session, which fails on the RTL before the session field, and test=grants and the extended test=apb, which fail on the RTL before the fixes of the four faults at the ports (a busy port starved by the arbiter's pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded; `runs/bench_checks.rst`). Coverage (top 99.8% of lines and 99.4% of branches, partition 100% and 100%) and the top's mutants pass their bars and run in CI. `make bench-internal`, in CI, adds the checks inside the elastic buffers that the partition's exception register cites (`entry_unchanged`, `overflow_sticky`); each of its checks and `scan_mode_low` and `scan_en_low` fails on a broken input that the bench makes on request.
 - Review finding V5: every flit carries a two-bit link session, and after a reset the port discards flits of other sessions (interface document, Link session). The field's own review found five faults (S1 to S5), all fixed or covered by a die-side rule.
+- The partition on the RTL of commit 7d8f8b2 with its func clock on both clock pins: `route_scan_clock` gives SIGNOFF PASS with 27 checks (`runs/rob_port/route_scan_clock.rst`), and its project checks (clock tree, Gray buses, flat timing) pass on it.
 - The partition: `route_leaves` (RTL of commit 40e735f) passes 26 of 27 sign-off checks (clock slew at TT, 8 pins at up to 62.4 ps), and `route_groups` (gate groups of 20) gives SIGNOFF PASS with 27 checks; `route_leaves`' core_clk tree meets the revised budget alone (199.2 ps, 21.9 ps of skew) and its transmit registers sit 1.8 ps under the core mean. `route_third` (RTL of the freeze) gave SIGNOFF PASS before. Rebuilt from synthesis on an empty build folder with its chains ending at their pins and the receive scan outputs on the top's derived budget, `route_chain_ends` gives SIGNOFF PASS with 27 checks, and the partition's project checks (scan shift, floorplan, clock tree, Gray buses, flat timing) pass on it. On the RTL of commit 7d8f8b2, `route_port_faults` passes the same project checks.
 - The top's placement meets its target (-7.0 ps, `place_trunk`), and its global routing has no overflow with the trunk on M6 and M7 (`global_route_trunk`).
 - The top's cell count passes the size check under its ceiling of 130,000 (67,030).
@@ -79,8 +80,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Flat timing of both levels (`make check-flat-timing`, part of `make signoff`, the only check that sees the shift paths between each partition's `scan_clk` and `core_clk` pins): on `final_port_faults` with each boundary net joined at the partition pin it reads shift hold +21.9 ps at SS and -9.8 ps at FF, func hold -9.8 ps at FF and func setup -150.1 ps at SS (`runs/lubina_rob/signoff_port_faults.rst`). The FF hold misses run from `u_port3`'s status counters straight into `u_apb_regs.near_rx_count`, which sign-off reads at -4.0 ps on the partition's timing model.
-- Partition power and IR drop on `route_port_faults`: sign-off's power check refuses the workload ("the workload test=workload runs scan_clk at 1.25 ns, and the mode func signs it off at 10 ns"), since the top drives the partition's `scan_clk` pin with the muxed core clock while the partition's func constraints named no clock there, and the IR check did not run. The func constraints now start core_clk at both clock pins (commit c00c225); a probe with that line passed power (6.845 mW), IR (0.357% and 0.252%) and the sdc, clocks and slack checks on `route_port_faults`, and the partition is being laid out again with it (`runs/rob_port/route_port_faults.rst`).
-- The layout of both levels again, for the partition's func clock and the top's chain output buffers: the partition in `build/rob_port_next`, then the top on its views, then each level's sign-off. Until then `levels` fails at the top on the partition's FAIL.
+- The top's layout on the partition's `route_scan_clock` views (build folder `build/lubina_rob_v3`): placed and through the clock tree stage (`cts_scan_clock`: every core_clk sink 544.2 to 642.1 ps at SS, setup -18.9 ps and hold -70.7 ps at FF before the shift hold stage and the later repairs); routing, the ECO rounds, the top's sign-off and the flat checks on it are still to run. Until then the top's `levels` check reads the partition's current report.
 - Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
 - Top timing (`final_port_faults`, whole `signoff` run): setup -150.1 ps at SS (25 endpoints; `u_free.slot_valid[5]_reg` into `u_arbiter.ing_ready[6]_reg`), hold -4.0 ps at FF (3 endpoints), 75 pins over the slew limit at SS, 28 at TT and 23 at FF, and `scan_out[33]` joined straight to its chain's last flop, which also feeds two gates (the top's global placement buffers each chain output at its pin from commit 3a253ae). What limits setup: the worst paths cross the band between registers on different local roots, so some 480 ps of each clock path is not common and carries the 5% derates (launch 605.9 ps late, capture 471.0 ps early), over about 1,200 ps of logic and wire. Attempts at the top's timing so far: the ECO stage with a full reroute (`final_clusters`, -122.6 ps), local roots on the trunk (`final_local_roots`, -146.0 ps), and the second ECO round on the extracted first (`final_port_faults`, -150.1 ps); the best figure is `final_clusters`' -122.6 ps.
 - Top clock tree: flat on `final_port_faults` with `route_port_faults`, each boundary net joined at the partition pin, core_clk reads 643.0 ps of insertion and 100.3 ps of skew at SS, 481.8 ps and 113.4 ps at FF, against 600 and 100 ps (`final_clusters`, read before the join: 607.0 and 99.4 ps at SS). Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass, reverted: every pin drifted 60 ps later), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 437 ps to the pins, and the top's registers are balanced to the partitions' registers.
