@@ -6,13 +6,13 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_scan_clock`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: the partition is signed off, the top is not.** Each figure below names its run, and each run's record names the commit that it ran at; the latest are `route_scan_clock` and `cts_scan_clock`, on the flow of commit 341911c. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it (partition `route_port_faults`, top `final_port_faults`), and the partition once more for its func clock:
+**Status: the partition is signed off, the top is not.** Each figure below names its run, and each run's record names the commit that it ran at; the latest are `route_scan_clock` and `global_route_scan_clock`, on the flow of commit 341911c. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it (partition `route_port_faults`, top `final_port_faults`), and the partition once more for its func clock:
 
 - Partition (`route_scan_clock`, `runs/rob_port/route_scan_clock.rst`): **SIGNOFF PASS**, 27 checks, with core_clk started at both clock pins in its func constraints (commit c00c225), since the top drives its `scan_clk` pin with the 800 MHz core clock: setup +8.6 ps at SS, hold +7.7 ps at FF in func and +7.0 ps in shift, 6.588 mW, IR 0.330%. Its previous layout, `route_port_faults`, failed power and IR for want of that clock.
 - Top (`final_port_faults`, on `route_port_faults`, `runs/lubina_rob/signoff_port_faults.rst`): SIGNOFF FAIL, 23 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.05%, VSS 0.92% against 2%); setup -150.1 ps at SS (25 endpoints), hold -4.0 ps at FF (3 endpoints), one register clock pin at 61.9 ps against the 60 ps slew limit at TT, 75 pins over the slew limit at SS and one chain output without a port buffer stay open; structure failed on the two APB address bits that the fix leaves unread (listed since commit 465f413), and levels on the partition's FAIL of that time.
 - Flat timing of both levels on those two, read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -150.1 ps at SS, hold -9.8 ps at FF in func and in shift, +21.9 ps at SS.
 
-The top is being laid out again on `route_scan_clock`'s views, with its chain outputs buffered at their pins (commit 3a253ae): placed (`place_scan_clock`, -6.5 ps) and through its clock tree stage (`cts_scan_clock`), not yet routed; until it is, the top's figures are those of `final_port_faults`. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+The top is being laid out again on `route_scan_clock`'s views, with its chain outputs buffered at their pins (commit 3a253ae): placed (`place_scan_clock`, -6.5 ps) and through global routing (`global_route_scan_clock`: no overflow, setup -250.2 ps at SS and hold -37.3 ps at FF before the ECO's repair, against -184.7 ps and -28.4 ps in `global_route_port_faults`), not yet routed in detail; until it is, the top's figures are those of `final_port_faults`. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
@@ -80,7 +80,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Flat timing of both levels (`make check-flat-timing`, part of `make signoff`, the only check that sees the shift paths between each partition's `scan_clk` and `core_clk` pins): on `final_port_faults` with each boundary net joined at the partition pin it reads shift hold +21.9 ps at SS and -9.8 ps at FF, func hold -9.8 ps at FF and func setup -150.1 ps at SS (`runs/lubina_rob/signoff_port_faults.rst`). The FF hold misses run from `u_port3`'s status counters straight into `u_apb_regs.near_rx_count`, which sign-off reads at -4.0 ps on the partition's timing model.
-- The top's layout on the partition's `route_scan_clock` views (build folder `build/lubina_rob_v3`): placed and through the clock tree stage (`cts_scan_clock`: every core_clk sink 544.2 to 642.1 ps at SS, setup -18.9 ps and hold -70.7 ps at FF before the shift hold stage and the later repairs); routing, the ECO rounds, the top's sign-off and the flat checks on it are still to run. Until then the top's `levels` check reads the partition's current report.
+- The top's layout on the partition's `route_scan_clock` views (build folder `build/lubina_rob_v3`): placed and globally routed (`global_route_scan_clock`: no overflow, every core_clk sink 561.8 to 653.0 ps at SS, partition pins 10.7 ps apart, setup -250.2 ps and hold -37.3 ps before the ECO); detailed routing, the ECO rounds, the top's sign-off and the flat checks on it are still to run. Until then the top's `levels` check reads the partition's current report.
 - Fairness with 64-byte writes beyond the bench's sets: in exploratory runs over every set of busy ports (outside the bench, on the arbiter's and the ingress queue's fixes without the free list's), a full pair of ports and one other port, all with 64-byte writes, gave the lone port 417 grants in 2,000 cycles and each port of the pair 264, since a pair's two-beat grants and the pair rule leave it fewer turns; no port starves. test=grants covers 12 of the 40 sets that starved a port before the fix.
 - Top timing (`final_port_faults`, whole `signoff` run): setup -150.1 ps at SS (25 endpoints; `u_free.slot_valid[5]_reg` into `u_arbiter.ing_ready[6]_reg`), hold -4.0 ps at FF (3 endpoints), 75 pins over the slew limit at SS, 28 at TT and 23 at FF, and `scan_out[33]` joined straight to its chain's last flop, which also feeds two gates (the top's global placement buffers each chain output at its pin from commit 3a253ae). What limits setup: the worst paths cross the band between registers on different local roots, so some 480 ps of each clock path is not common and carries the 5% derates (launch 605.9 ps late, capture 471.0 ps early), over about 1,200 ps of logic and wire. Attempts at the top's timing so far: the ECO stage with a full reroute (`final_clusters`, -122.6 ps), local roots on the trunk (`final_local_roots`, -146.0 ps), and the second ECO round on the extracted first (`final_port_faults`, -150.1 ps); the best figure is `final_clusters`' -122.6 ps.
 - Top clock tree: flat on `final_port_faults` with `route_port_faults`, each boundary net joined at the partition pin, core_clk reads 643.0 ps of insertion and 100.3 ps of skew at SS, 481.8 ps and 113.4 ps at FF, against 600 and 100 ps (`final_clusters`, read before the join: 607.0 and 99.4 ps at SS). Attempts: the tree stage's builds through `cts_rebuild`, an alignment of the partition pins after the balance on the routes (third pass, reverted: every pin drifted 60 ps later), a balance on global-route parasitics, clock nets on M6 and M7, 35 um trunk hops, the trunk routed first with local roots for the top's registers (`final_local_roots`) and with the partition's clustering below them (`final_clusters`). What limits it: the partition's registers sit 129 to 167 ps behind its pin at SS, the trunk takes 403 to 437 ps to the pins, and the top's registers are balanced to the partitions' registers.
