@@ -264,8 +264,10 @@ proc drc_markers {path} {
 # Detailed routing that stops after end_iter rounds. Where markers are left, the signal nets
 # that they name and every net with a shape within reach_um of a marker lose their wires, and
 # the router runs again from their guides, at most retries times. The second ECO round's first
-# run on eco_clusters stood at one violation from its 8th to its 43rd round. Returns the markers
-# left.
+# run on eco_clusters stood at one violation from its 8th to its 43rd round. A run that leaves
+# the same markers as the run before it ends the retries: on final_port_faults both retries left
+# the one marker of the first run (M2 spacing to a memory's blockage) and took 41 minutes each.
+# Returns the markers left.
 proc eco_detailed_route {block report end_iter retries reach_um} {
   set layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -275,6 +277,7 @@ proc eco_detailed_route {block report end_iter retries reach_um} {
   }
   set unit [$block getDbUnitsPerMicron]
   set reach [expr {int($reach_um * $unit)}]
+  set previous {}
   for {set run 0} {1} {incr run} {
     set path [expr {$run ? "$report-retry$run" : $report}]
     detailed_route -output_drc $path -drc_report_iter_step 5 -droute_end_iter $end_iter -verbose 1
@@ -283,6 +286,11 @@ proc eco_detailed_route {block report end_iter retries reach_um} {
     if {![llength $markers] || $run == $retries} {
       return [llength $markers]
     }
+    if {$run && [lsort $markers] eq [lsort $previous]} {
+      puts "eco: run [expr {$run + 1}] left the markers of run $run, so no further run"
+      return [llength $markers]
+    }
+    set previous $markers
     set nets {}
     set boxes {}
     foreach marker $markers {
