@@ -61,8 +61,11 @@ global_route -start_incremental
 set clock_slew_buffers [buffer_slow_clock_pins $block 70 BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
 puts "eco_second: [llength $clock_slew_buffers] clock buffers for slow register clock pins"
 
-# the first round's repair sequence, on extracted parasitics
-eco_repair $hold_cells 5 100
+# The first round's repair sequence, on extracted parasitics, with 15 ps of hold margin. On
+# final_port_faults the final stage read hold at +1.2 ps at FF where sign-off read -4.0 ps on the
+# same database, and the flat check, with each boundary net joined, -9.8 ps, on paths from the
+# partitions' status outputs into u_apb_regs; with 5 ps here the margin was gone.
+eco_repair $hold_cells 15 100
 set changed [eco_legalize $block $before]
 
 # Nets routed again: every net on a new, resized or moved cell, and every net with a wire on M1
