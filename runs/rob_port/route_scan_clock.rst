@@ -62,8 +62,14 @@ CHECK_FINAL=1``), all passing:
 - core_clk 175.8 to 201.0 ps at SS with 25.1 ps of skew, 108.3 to 131.6 ps at FF;
 - the receive trees reach 172.2 and 184.1 ps at SS with 64.0 and 66.6 ps of skew, against
   350 and 80 ps. ``route_port_faults`` had 13.3 and 25.1 ps of skew: the earliest sinks are
-  now the ``entry_in`` registers of each buffer (``u_buffer_a.entry_in[111]_reg``). Why the
-  tree builder placed them earlier in this run was not traced;
+  now the ``entry_in`` registers of each buffer (``u_buffer_a.entry_in[111]_reg``). Read at SS
+  on the final parasitics (``report_checks -format full_clock_expanded`` in a session of its
+  own), their clock runs from the clock mux through three BUFx12f levels of the tree for the
+  free registers and arrives at 108.2 ps, while the entry registers take their ICG and two more
+  levels and arrive at up to 172.2 ps (``u_buffer_a.entries[6].data[122]_reg``). The tree
+  builder did not delay the free branch to the gated ones in this run, as it did in
+  ``route_port_faults``; why the two runs differ was not traced, and ``rx_b_clk`` was not
+  read;
 - the Gray pointer buses at most 207.8 ps per bit and 19.3 ps of spread at SS;
 - flat timing of the partition alone: func setup +8.6 ps at SS, hold +7.7 ps at FF in func and
   +7.0 ps in shift.

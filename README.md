@@ -33,7 +33,7 @@ The top is being laid out again on `route_scan_clock`'s views, with its chain ou
 | Partition setup WNS, SS, 5% OCV | 0 at sign-off | +8.6 ps in `signoff`, +8.1 ps in the final stage; `route_port_faults` read +7.6 ps | run `route_scan_clock` |
 | Partition hold, FF | 0 at sign-off | +7.7 ps in func and +7.0 ps in shift in `signoff`, the shift crossings between the two clock pins timed over the window of 0 to 50 ps | run `route_scan_clock` |
 | Partition routing and GDS | clean | 0 router violations after 7 rounds; routing, DRC (36 of 121 windows, as the tool draws them) and LVS pass in `signoff` | run `route_scan_clock` |
-| Receive clock trees, partition | 350 ps and 80 ps | 172.2 and 184.1 ps, skew 64.0 and 66.6 ps at SS (`checks/clock_tree.py`); `route_port_faults` had 13.3 and 25.1 ps of skew, and why the earliest registers moved ahead was not traced | run `route_scan_clock` |
+| Receive clock trees, partition | 350 ps and 80 ps | 172.2 and 184.1 ps, skew 64.0 and 66.6 ps at SS (`checks/clock_tree.py`); `route_port_faults` had 13.3 and 25.1 ps of skew; the earliest sinks, the buffers' `entry_in` registers, hang on a free branch of three BUFx12f levels (108.2 ps) while the entry registers behind their gates arrive up to 172.2 ps, and why the tree builder left the free branch early in this run was not traced | run `route_scan_clock` |
 | Gray pointer buses | 600 ps per bit, 120 ps spread | one partition alone on `route_scan_clock`: 207.8 ps worst bit, 19.3 ps widest spread at SS (`make check-gray-bus-rob_port`); over all 32 buses of the eight instances, flat on `final_clusters`: 188.3 ps and 14.9 ps, PASS (`runs/gray_bus_report.rst`) | `checks/gray_bus_report.py` |
 | Top setup WNS after placement, SS, 5% OCV | no worse than -62 ps | -6.5 ps, TNS -58.3 ps, hold +12.7 ps, ideal clocks, on the RTL of 7d8f8b2; the third pass read -72.5 ps | runs `place_port_faults_1`, `place_third_pass` |
 | Top setup and hold after the clock tree | 0 at sign-off | setup -30.8 ps (TNS -260.1 ps), hold -7.9 ps at FF on the stage's estimate (open) | run `cts_port_faults_1` |
