@@ -85,6 +85,7 @@ lubina_rob,global_route_port_faults,7d8f8b2,global_route,-184.7,-27093.1,-28.4,0
 lubina_rob,route_port_faults,7d8f8b2,route,-276.8,-79050.8,-23.9,,0,88349,119264.1,49.6,lubina_rob/scan_tap.rst,"extracted routes before the ECO's repair; 0 router violations after 8 rounds (75 min, 33.9 GB at 12 threads), 2,058,249 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[150]_reg, launched at 622.6 ps and captured at 483.9 ps"
 lubina_rob,eco_first_port_faults,7d8f8b2,eco,-290.1,-14069.9,-16.3,,0,89700,119384.3,49.7,lubina_rob/scan_tap.rst,"first ECO round, read on its extraction at the start of the second: 987 slew buffers, 364 hold buffers, 200 resized; its estimate -61.1 ps; 92,451 nets routed again from their guides, 0 violations (91 min, 40.0 GB); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg through two BUFx2 repeaters of the round on about 130 ps of wire each"
 lubina_rob,final_port_faults,7d8f8b2,final,-150.1,-927.3,+1.2,,1,89892,119402.6,49.7,lubina_rob/scan_tap.rst,"second ECO round: 18 clock buffers, 106 slew buffers, 67 hold buffers, 115 resized; one M2 spacing marker left at u_store.slices[2].u_bank_high (net20083 of repeater wire20086) after three routing runs (8,607 s); worst path u_free.slot_valid[5]_reg into u_arbiter.ing_ready[6]_reg, launched at 605.9 ps and captured at 471.0 ps; 74 pins over the slew limit at SS in the stage report"
-lubina_rob,place_scan_clock,7d8f8b2,place,-6.5,-58.3,+12.7,,,81540,,,lubina_rob/signoff_port_faults.rst,"on the final views of route_scan_clock, chain outputs buffered at their pins (3a253ae)"
-lubina_rob,cts_scan_clock,7d8f8b2,cts,-18.9,-69.5,-70.7,,,86519,,,lubina_rob/signoff_port_faults.rst,"every core_clk sink 544.2 to 642.1 ps at SS after four balance passes; hold before the shift hold stage and the later repairs; later stages not yet run"
-lubina_rob,global_route_scan_clock,7d8f8b2,global_route,-250.2,-18910.9,-37.3,0,,88095,,,lubina_rob/signoff_port_faults.rst,"every core_clk sink 561.8 to 653.0 ps at SS after three balance passes; partition pins 435.8 to 446.5 ps at SS (10.7 apart), scan_clk pins 24.6 to 31.7 ps after their core_clk pins; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg; 2,280,003 um; not yet routed in detail"
+lubina_rob,place_scan_clock,7d8f8b2,place,-6.5,-58.3,+12.7,,,81540,,,lubina_rob/scan_clock.rst,"on the final views of route_scan_clock, chain outputs buffered at their pins (3a253ae)"
+lubina_rob,cts_scan_clock,7d8f8b2,cts,-18.9,-69.5,-70.7,,,86519,,,lubina_rob/scan_clock.rst,"every core_clk sink 544.2 to 642.1 ps at SS after four balance passes; hold before the shift hold stage and the later repairs; later stages not yet run"
+lubina_rob,global_route_scan_clock,7d8f8b2,global_route,-250.2,-18910.9,-37.3,0,,88095,,,lubina_rob/scan_clock.rst,"every core_clk sink 561.8 to 653.0 ps at SS after three balance passes; partition pins 435.8 to 446.5 ps at SS (10.7 apart), scan_clk pins 24.6 to 31.7 ps after their core_clk pins; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg; 2,280,003 um; not yet routed in detail"
+lubina_rob,route_scan_clock,7d8f8b2,route,-371.7,-57515.5,-30.8,,0,88095,119234.0,49.6,lubina_rob/scan_clock.rst,"extracted routes before the ECO's repair; 0 router violations after 7 rounds (73 min, 32.6 GB at 12 threads), 2,056,261 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg through seven BUFx4f repeaters, launched at 606.5 ps and captured at 470.6 ps"

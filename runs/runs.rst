@@ -109,6 +109,9 @@ The column ``record`` names the record of each run that has one. The records are
        ``eco_first_port_faults``, ``eco_port_faults``, ``final_port_faults``
    * - `Top sign-off on final_port_faults, and flat timing with joined parasitics <lubina_rob/signoff_port_faults.rst>`__
      - the whole sign-off run and the flat checks on ``final_port_faults``
+   * - `Top on the views of route_scan_clock <lubina_rob/scan_clock.rst>`__
+     - ``place_scan_clock``, ``cts_scan_clock``, ``global_route_scan_clock``,
+       ``route_scan_clock`` (top)
    * - `Bench checks of the arbiter, the APB registers and the buffer exceptions <bench_checks.rst>`__
      - bench runs on the RTL before and after the fixes of the faults at the ports
 

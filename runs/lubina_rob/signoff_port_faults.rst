@@ -125,24 +125,5 @@ Changes for the next layout
 Next layout of the top
 ----------------------
 
-The partition's new layout (``route_scan_clock``, ``runs/rob_port/route_scan_clock.rst``)
-gives SIGNOFF PASS. The top is being laid out on its final views::
-
-    make TOP=build/lubina_rob_v3 PORT=build/rob_port_next \
-      PARTITION_VIEWS=build/rob_port_next/final_views \
-      PARTITION_GDS=build/rob_port_next/final.gds TOP_ROUTE_THREADS=12 lubina_rob-global-route
-
-- ``place_scan_clock``: 81,540 cells, setup -6.5 ps at SS (TNS -58.3 ps), hold +12.7 ps at FF
-  with ideal clocks, the same as ``place_port_faults``; global placement gave ``scan_out[32]``
-  to ``scan_out[34]`` a buffer each at their pins.
-- ``cts_scan_clock``: every core_clk sink 399.5 to 632.1 ps at SS before the balance and
-  544.2 to 642.1 ps after four passes; setup -18.9 ps (TNS -69.5 ps) and hold -70.7 ps at FF
-  on the stage's estimate, before the shift hold stage and the later repairs
-  (``cts_port_faults``: -32.3 ps and +0.6 ps).
-- ``global_route_scan_clock``: no overflow, 2,280,003 um; every core_clk sink 561.8 to
-  653.0 ps at SS after three balance passes, the partition pins 435.8 to 446.5 ps (10.7 ps
-  apart), each ``scan_clk`` pin 24.6 to 31.7 ps behind its ``core_clk`` pin; setup -250.2 ps
-  at SS (TNS -18,910.9 ps), worst ``u_arbiter.stage_valid[0]_reg`` into
-  ``u_fabric.ring[90]_reg``, and hold -37.3 ps at FF, before the ECO's repair.
-  ``global_route_port_faults`` read -184.7 ps and -28.4 ps. Detailed routing was not started
-  in this session; ``make ... lubina_rob-gds`` with the variables above resumes from it.
+The top's layout on the views of the partition's ``route_scan_clock`` is recorded in
+``runs/lubina_rob/scan_clock.rst``.

@@ -1,0 +1,42 @@
+Top on the views of route_scan_clock
+====================================
+
+This record covers the top's layout on the final views and GDS of the partition's
+``route_scan_clock`` (``runs/rob_port/route_scan_clock.rst``), build folder
+``build/lubina_rob_v3``, on the RTL of commit 7d8f8b2 with the flow of commit 3a253ae through
+detailed routing and of commit 8ec338f for the ECO rounds. The partition's layout gives SIGNOFF
+PASS. Command, from the project's root::
+
+    make TOP=build/lubina_rob_v3 PORT=build/rob_port_next \
+      PARTITION_VIEWS=build/rob_port_next/final_views \
+      PARTITION_GDS=build/rob_port_next/final.gds TOP_ROUTE_THREADS=12 lubina_rob-gds
+
+- ``place_scan_clock``: 81,540 cells, setup -6.5 ps at SS (TNS -58.3 ps), hold +12.7 ps at FF
+  with ideal clocks, the same as ``place_port_faults``; global placement gave ``scan_out[32]``
+  to ``scan_out[34]`` a buffer each at their pins.
+- ``cts_scan_clock``: every core_clk sink 399.5 to 632.1 ps at SS before the balance and
+  544.2 to 642.1 ps after four passes; setup -18.9 ps (TNS -69.5 ps) and hold -70.7 ps at FF
+  on the stage's estimate, before the shift hold stage and the later repairs
+  (``cts_port_faults``: -32.3 ps and +0.6 ps).
+- ``global_route_scan_clock``: no overflow, 2,280,003 um; every core_clk sink 561.8 to
+  653.0 ps at SS after three balance passes, the partition pins 435.8 to 446.5 ps (10.7 ps
+  apart), each ``scan_clk`` pin 24.6 to 31.7 ps behind its ``core_clk`` pin; setup -250.2 ps
+  at SS (TNS -18,910.9 ps), worst ``u_arbiter.stage_valid[0]_reg`` into
+  ``u_fabric.ring[90]_reg``, and hold -37.3 ps at FF, before the ECO's repair.
+  ``global_route_port_faults`` read -184.7 ps and -28.4 ps.
+- ``route_scan_clock``: 0 router violations after 7 rounds, 73 min and 32.6 GB at 12 threads,
+  2,056,261 um. Read on its extracted routes at the start of the ECO: setup -371.7 ps at SS
+  (TNS -57,515.5 ps) and hold -30.8 ps at FF (``route_port_faults``: -276.8 ps and -23.9 ps).
+  The worst path is the one of global routing, ``u_arbiter.stage_valid[0]_reg`` into
+  ``u_fabric.ring[90]_reg``: launched at 606.5 ps and captured at 470.6 ps, through an OAI22,
+  seven BUFx4f repeaters of about 60 ps each and an AO221 of 141.8 ps.
+
+Changes to the ECO for this layout
+----------------------------------
+
+- The second round repairs hold to 15 ps of margin, not 5 (commit 8ec338f): on
+  ``final_port_faults`` the final stage read +1.2 ps at FF where sign-off read -4.0 ps and the
+  flat check -9.8 ps, on paths from the partitions' status outputs into ``u_apb_regs``.
+- The routing retries of the second round stop once a run leaves the same markers as the run
+  before it (commit 99365a4): on ``final_port_faults`` both retries left the first run's one
+  marker and took 41 minutes each.
