@@ -43,6 +43,21 @@ foreach corner {ss ff} {
 }
 report_stage eco_second_input
 
+# A net that the repair makes or changes loses its extracted parasitics, and with nothing to
+# estimate from, the timer takes it as bare pin loads (EST-0027). On final_port_faults the first
+# round's repair estimated -61.1 ps where the extraction of its routes read -290.1 ps, the last
+# slew repair of each round counted 115 and 128 nets and changed none, and 74 pins were over
+# the slew limit once routed, 46 of their drivers older than the second round. Every
+# net is estimated from placement and the extracted parasitics are then read again: each net
+# that the repair leaves alone keeps its extracted values, and each net that it touches is
+# estimated anew. On the partition's final database a probe read the same slews and arrivals
+# on the untouched nets as with the extracted parasitics alone, and a buffer's new net took
+# 0.060 fF of wire where it took none without the estimate.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_second_input.spef
+}
+
 # cells before the repair; the clock tree's cells stay
 set before [eco_cells_before $block]
 foreach net [$block getNets] {
