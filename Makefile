@@ -45,7 +45,8 @@ PORT_GLOBAL_PLACE_IN := $(PORT)/floorplan.odb $(PORT_OPEN) flow/common/global_pl
   flow/common/checks.tcl flow/common/reports.tcl constraints/rob_port/func.sdc
 PORT_PLACE_IN := $(PORT)/global_place.odb $(PORT_OPEN) flow/common/place.tcl flow/common/checks.tcl \
   flow/common/reports.tcl constraints/rob_port/func.sdc
-PORT_VIEWS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/views.tcl constraints/rob_port/func.sdc
+PORT_VIEWS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/views.tcl flow/common/view_constraints.tcl \
+  constraints/rob_port/func.sdc
 PORT_CTS_IN := $(PORT)/place.odb $(PORT_OPEN) flow/common/cts.tcl flow/common/checks.tcl flow/common/reports.tcl \
   constraints/rob_port/func.sdc
 PORT_SHIFT_HOLD_IN := $(PORT)/cts.odb $(PORT_OPEN) flow/common/shift_hold.tcl flow/common/checks.tcl \
@@ -60,6 +61,7 @@ PORT_FINAL_IN := $(PORT)/eco.odb $(PORT_OPEN) flow/common/final.tcl flow/common/
   flow/common/reports.tcl constraints/rob_port/func.sdc
 PORT_GDS_IN := $(PORT)/final.def $(CELL_LEFS) $(CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 PORT_FINAL_VIEWS_IN := $(PORT)/final.odb $(PORT)/final.spef $(PORT_OPEN) flow/common/final_views.tcl \
+  flow/common/view_constraints.tcl \
   constraints/rob_port/func.sdc
 PORT_CHECK_IN := $(PORT_OPEN) flow/common/check_constraints.tcl flow/common/checks.tcl
 

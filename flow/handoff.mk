@@ -11,6 +11,7 @@ handoff: rob_port-handoff-views
 
 # abstract and timing models of the top, as the partition's, each corner in a session of its own
 TOP_FINAL_VIEWS_IN := $(TOP)/final.odb $(TOP)/final.spef $(TOP_OPEN) flow/common/final_views.tcl \
+  flow/common/view_constraints.tcl \
   constraints/lubina_rob/func.sdc
 
 $(TOP)/final_views.stamp: $(TOP_FINAL_VIEWS_IN) FORCE

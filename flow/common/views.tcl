@@ -7,14 +7,9 @@ read_physical
 read_corners [list $corner]
 read_stage place
 
-# The timing model counts a port's driving cell into every arc, so it is written from the
-# func constraints without set_driving_cell.
-set source [open constraints/$design/func.sdc]
-set lines [lmap line [split [read $source] "\n"] {expr {[string match set_driving_cell* $line] ? [continue] : $line}}]
-close $source
-set stripped [open $views/func_$corner.sdc w]
-puts $stripped [join $lines "\n"]
-close $stripped
+# the func constraints as flow/common/view_constraints.tcl gives them
+source flow/common/view_constraints.tcl
+write_view_constraints $design $views/func_$corner.sdc
 read_constraints func $views/func_$corner.sdc
 set_flow_layers
 estimate_parasitics -placement

@@ -98,6 +98,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 # refuses. Each corner is written in a session of its own.
 PARTITION_TREE_VIEWS := $(TOP)/partition_views
 $(PARTITION_TREE_VIEWS)/rob_port_%.lib: $(PORT)/shift_hold.odb $(PORT_OPEN) flow/lubina_rob/partition_views.tcl \
+  flow/common/view_constraints.tcl \
   constraints/rob_port/func.sdc
 	@mkdir -p $(@D)/logs
 	$(PORT_ENV) FLOW_CORNER=$* VIEWS_OUT=$(@D) $(TIMED) $(OPENROAD) flow/lubina_rob/partition_views.tcl $(LOG)
