@@ -89,3 +89,4 @@ lubina_rob,place_scan_clock,7d8f8b2,place,-6.5,-58.3,+12.7,,,81540,,,lubina_rob/
 lubina_rob,cts_scan_clock,7d8f8b2,cts,-18.9,-69.5,-70.7,,,86519,,,lubina_rob/scan_clock.rst,"every core_clk sink 544.2 to 642.1 ps at SS after four balance passes; hold before the shift hold stage and the later repairs; later stages not yet run"
 lubina_rob,global_route_scan_clock,7d8f8b2,global_route,-250.2,-18910.9,-37.3,0,,88095,,,lubina_rob/scan_clock.rst,"every core_clk sink 561.8 to 653.0 ps at SS after three balance passes; partition pins 435.8 to 446.5 ps at SS (10.7 apart), scan_clk pins 24.6 to 31.7 ps after their core_clk pins; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg; 2,280,003 um; not yet routed in detail"
 lubina_rob,route_scan_clock,7d8f8b2,route,-371.7,-57515.5,-30.8,,0,88095,119234.0,49.6,lubina_rob/scan_clock.rst,"extracted routes before the ECO's repair; 0 router violations after 7 rounds (73 min, 32.6 GB at 12 threads), 2,056,261 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg through seven BUFx4f repeaters, launched at 606.5 ps and captured at 470.6 ps"
+lubina_rob,eco_first_scan_clock,7d8f8b2,eco,-218.3,-18285.3,-16.5,,0,89534,119368.0,49.7,lubina_rob/scan_clock.rst,"first ECO round, read on its extraction at the start of the second: 989 slew buffers, 447 hold buffers, 493 and 347 resized; its estimate -64.1 ps; 92,088 nets routed again from their guides, 0 violations (85 min, 39.6 GB)"

@@ -30,6 +30,19 @@ PASS. Command, from the project's root::
   The worst path is the one of global routing, ``u_arbiter.stage_valid[0]_reg`` into
   ``u_fabric.ring[90]_reg``: launched at 606.5 ps and captured at 470.6 ps, through an OAI22,
   seven BUFx4f repeaters of about 60 ps each and an AO221 of 141.8 ps.
+- ``eco_first_scan_clock``: the slew repair found 1,066 nets and inserted 989 buffers, hold
+  repair 447 buffers at 5 ps of margin, and setup repair went from -190.9 ps to -64.1 ps on its
+  own estimate (347 cells resized), ending at ``u_port6/tx_ready``; 2,092 cells new, resized
+  or moved, and all 92,088 nets routed again from their guides with 0 violations (85 min,
+  39.6 GB). Read on its extraction at the start of the second round: setup -218.3 ps at SS
+  (TNS -18,285.3 ps) and hold -16.5 ps at FF (``eco_first_port_faults``: -290.1 ps and
+  -16.3 ps).
+- Second round, repair: 17 clock buffers for slow register clock pins; the slew repair found
+  209 nets (192 buffers); hold repair at 15 ps of margin found 1,475 endpoints and inserted
+  1,307 buffers, and stopped at -8.4 ps on ``u_port2/tx_ready`` (RSZ-0064); setup repair
+  reached -13.6 ps on its estimate, which now estimates each changed net from placement; the
+  last slew repair found 60 nets. 2,001 cells new, resized or moved, 3,930 nets on them and
+  3,493 nets over them routed again.
 
 Changes to the ECO for this layout
 ----------------------------------
@@ -40,3 +53,23 @@ Changes to the ECO for this layout
 - The routing retries of the second round stop once a run leaves the same markers as the run
   before it (commit 99365a4): on ``final_port_faults`` both retries left the first run's one
   marker and took 41 minutes each.
+
+The partition's views
+---------------------
+
+The partition's func constraints create core_clk on its ``core_clk`` and ``scan_clk`` pins
+(commit c00c225). ``write_timing_model`` ties a clock's arcs to every port at which the clock is
+created, so ``route_scan_clock``'s views hold each of the 1,267 core_clk arcs twice, once on
+``core_clk`` and once on ``scan_clk`` (331 hold, 334 setup and 602 clock-to-output arcs at
+SS). In func, ``scan_mode`` low keeps the ``scan_clk`` pin from every register of the
+partition, so the copies describe no path. The top drives each ``scan_clk`` pin from the tap of
+its ``core_clk`` pin, 24.6 to 31.7 ps later at SS in ``global_route_scan_clock``, and so read
+that much more hold at each partition input and that much later outputs. This layout was made
+on those views: the second round's 1,307 hold buffers and its stop at ``u_port2/tx_ready``
+answer the copied hold arcs.
+
+From commit b34796e the three view writers take their constraints from
+``flow/common/view_constraints.tcl``, which keeps each clock on its first port only. Written
+again from ``route_scan_clock``'s database into a scratch folder, one corner a session, the
+views lost the 1,267 copies; every core_clk arc is unchanged at SS, TT and FF, and the LEF is
+the same file byte for byte.
