@@ -10,8 +10,8 @@ source flow/lubina_rob/eco_procs.tcl
 # path ran through a repeater that the repair had put on an unrouted net, 56.8 ps as estimated
 # and 119.7 ps with its routed load, and its new net's 48.4 ps of wire delay had been 0. The
 # clock arrivals at the 14,856 registers moved by at most 5.6 ps between the two readings.
-# This round extracts the routed first round, repairs again, and routes only what the repair
-# changed, so the nets that it leaves alone keep their extracted wires.
+# This round extracts the routed first round, repairs again with each changed net estimated
+# from placement, and routes every net again from its guides (see below).
 read_physical
 read_corners {ss ff}
 read_stage eco_first
@@ -83,22 +83,22 @@ puts "eco_second: [llength $clock_slew_buffers] clock buffers for slow register 
 eco_repair $hold_cells 15 100
 set changed [eco_legalize $block $before]
 
-# Nets routed again: every net on a new, resized or moved cell, and every net with a wire on M1
-# or M2 or a via up from them over such a cell, since it was drawn over a place that was empty
-# or held another cell and may block the cell's pins.
+# Every net is routed again from its guides, as in the first round. Routing only the nets on
+# new, resized or moved cells and the nets over them served on final_port_faults (281 cells),
+# but on eco_first_scan_clock's repair (2,001 cells, 7,423 nets) the router stopped in its third
+# round with DRT-1231, no access point at the scan input u_free.free_map[211]_reg/SI, after 69
+# minutes, and the first round's full routing has met no such stop. The nets that the repair
+# leaves alone keep their guides but not their extracted wires.
 set nets [eco_nets_on_cells $changed]
-set pinned [dict size $nets]
-set crossed [eco_nets_over_cells $block $changed $nets {M1 M2 V1 V2} 10]
-foreach net $crossed {
-  dict set nets [$net getName] $net
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "eco_second: [llength $changed] cells new, resized or moved, $pinned nets on them and\
-  [llength $crossed] nets over them to route again"
+puts "eco_second: [llength $changed] cells new, resized or moved, [dict size $nets] nets on them;\
+  wires of $destroyed nets taken out, to be routed again from their guides"
 
 global_route -end_incremental -congestion_report_file $reports/eco_second_repair_congestion.rpt
 
