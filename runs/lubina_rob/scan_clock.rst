@@ -43,10 +43,20 @@ PASS. Command, from the project's root::
   reached -13.6 ps on its estimate, which now estimates each changed net from placement; the
   last slew repair found 60 nets. 2,001 cells new, resized or moved, 3,930 nets on them and
   3,493 nets over them routed again.
+- Second round, routing: with the wires of the nets on changed cells and of the nets over them
+  taken out, the detailed router stood at 29,800 violations after its first round and 1,486
+  after its second, and stopped 3 minutes into its third with DRT-1231, no access point at
+  ``u_free.free_map[211]_reg/SI``, 69 minutes into the stage (``logs/eco.log``). No
+  ``eco.odb`` was written, so this layout has no final database yet. From commit 1770039 the
+  second round routes every net again from its guides, as the first round does; the stage has
+  not been run since.
 
 Changes to the ECO for this layout
 ----------------------------------
 
+- The second round estimates each net that its repair makes or changes from placement, and keeps
+  the extracted parasitics on the rest (commit 157d5b7); on ``final_port_faults`` each round's
+  last slew repair counted 115 and 128 nets and changed none.
 - The second round repairs hold to 15 ps of margin, not 5 (commit 8ec338f): on
   ``final_port_faults`` the final stage read +1.2 ps at FF where sign-off read -4.0 ps and the
   flat check -9.8 ps, on paths from the partitions' status outputs into ``u_apb_regs``.
@@ -73,3 +83,13 @@ From commit b34796e the three view writers take their constraints from
 again from ``route_scan_clock``'s database into a scratch folder, one corner a session, the
 views lost the 1,267 copies; every core_clk arc is unchanged at SS, TT and FF, and the LEF is
 the same file byte for byte.
+
+Read on the first round's database and its extraction (``eco_first.odb`` and
+``eco_second_input.spef``), in one session with each set of views, the copies change no worst
+figure of the top (setup -218.3 ps at SS, hold -16.5 ps at FF, both at the top's own
+registers and memories), but they change every path across the partition's edge:
+
+- hold at FF into the partition's inputs: worst ``u_port3/tx_ready`` +32.5 ps with the copies,
+  ``u_port2/tx_ready`` +55.3 ps without (every ``tx_ready`` 20 to 32 ps better);
+- setup at SS through the partition's outputs: worst
+  ``u_arbiter.pairs[0].u_stage_gate.u_icg_part1/ENA`` -2.1 ps with the copies, +23.1 ps without.

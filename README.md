@@ -6,13 +6,13 @@ Lubina-ROB is an eight-port die-to-die ordered-channel proxy for PCIe traffic on
 
 The picture shows the top after its final stage on the RTL of commit 7d8f8b2 (run `final_port_faults`, drawn from its final database by `flow/lubina_rob/picture.tcl`, supply nets hidden): the eight `rob_port` partitions along the south edge with the fabric pin field between `u_port3` and `u_port4`, and the band logic and the twelve memories above them. One partition after routing (run `route_scan_clock`) is in `runs/rob_port/route_layout.png`, and the top's earlier passes in `runs/lubina_rob/route_clusters_layout.png`, `runs/lubina_rob/place_layout.png`, `runs/lubina_rob/route_layout.png` and `runs/lubina_rob/route_rebuild_layout.png`.
 
-**Status: the partition is signed off, the top is not.** Each figure below names its run, and each run's record names the commit that it ran at; the latest are `route_scan_clock` and `global_route_scan_clock`, on the flow of commit 341911c. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it (partition `route_port_faults`, top `final_port_faults`), and the partition once more for its func clock:
+**Status: the partition is signed off, the top is not.** Each figure below names its run, and each run's record names the commit that it ran at; the latest are the partition's `route_scan_clock` and the top's `eco_first_scan_clock`, on the flow of commit 157d5b7. The RTL of commit 7d8f8b2 fixes four faults at the ports (a busy port starved by the arbiter's round-robin pointer, one port granted once in four cycles, a `PORT_ENABLE` write used 50 to 60 ns late, APB address bits 1 and 0 decoded), each with a bench run that fails on the RTL before it (`runs/bench_checks.rst`), and puts each partition's `scan_clk` pin on the tap of its `core_clk` pin, so that in shift the two pins switch within the 0 to 50 ps window that the partition's shift constraints time (`runs/lubina_rob/scan_tap.rst`). Both levels were laid out for it (partition `route_port_faults`, top `final_port_faults`), and the partition once more for its func clock:
 
 - Partition (`route_scan_clock`, `runs/rob_port/route_scan_clock.rst`): **SIGNOFF PASS**, 27 checks, with core_clk started at both clock pins in its func constraints (commit c00c225), since the top drives its `scan_clk` pin with the 800 MHz core clock: setup +8.6 ps at SS, hold +7.7 ps at FF in func and +7.0 ps in shift, 6.588 mW, IR 0.330%. Its previous layout, `route_port_faults`, failed power and IR for want of that clock.
 - Top (`final_port_faults`, on `route_port_faults`, `runs/lubina_rob/signoff_port_faults.rst`): SIGNOFF FAIL, 23 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.05%, VSS 0.92% against 2%); setup -150.1 ps at SS (25 endpoints), hold -4.0 ps at FF (3 endpoints), one register clock pin at 61.9 ps against the 60 ps slew limit at TT, 75 pins over the slew limit at SS and one chain output without a port buffer stay open; structure failed on the two APB address bits that the fix leaves unread (listed since commit 465f413), and levels on the partition's FAIL of that time.
 - Flat timing of both levels on those two, read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -150.1 ps at SS, hold -9.8 ps at FF in func and in shift, +21.9 ps at SS.
 
-The top is being laid out again on `route_scan_clock`'s views, with its chain outputs buffered at their pins (commit 3a253ae): placed (`place_scan_clock`, -6.5 ps) and through global routing (`global_route_scan_clock`: no overflow, setup -250.2 ps at SS and hold -37.3 ps at FF before the ECO's repair, against -184.7 ps and -28.4 ps in `global_route_port_faults`), not yet routed in detail; until it is, the top's figures are those of `final_port_faults`. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+The top is being laid out again on `route_scan_clock`'s views, with its chain outputs buffered at their pins (commit 3a253ae; record `runs/lubina_rob/scan_clock.rst`): through global routing (`global_route_scan_clock`: no overflow, setup -250.2 ps at SS and hold -37.3 ps at FF), routed (`route_scan_clock`: 0 router violations, -371.7 ps and -30.8 ps on its extracted routes before the ECO) and through the ECO's first round (`eco_first_scan_clock`: -218.3 ps and -16.5 ps on its extraction, against -290.1 ps and -16.3 ps in `eco_first_port_faults`). Its second round stopped in detailed routing with DRT-1231 (a pin without an access point), so the top has no final database on these views, and its figures are still those of `final_port_faults`; from commit 1770039 the second round routes every net again from its guides, estimates each net that its repair changes from placement (commit 157d5b7) and repairs hold to 15 ps of margin (commit 8ec338f). These views, and so this layout, hold a copy of each of the partition's 1,267 core_clk arcs on its `scan_clk` pin, which arrives 25 to 32 ps after `core_clk` at the top, so the top read that much more hold at the partition inputs and later partition outputs; from commit b34796e the views are written with each clock on its first port only, which drops the copies and leaves every other arc as it was. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
