@@ -14,24 +14,13 @@ proc rename_nets_apart {block} {
   return $renamed
 }
 
-# Nets whose wires cross placed cells, for an ECO that routes only what it changed.
+# Nets whose wires cross boxes, for the routing retries around markers.
 #
-# eco_nets_over_cells returns the nets, other than those keyed in skip (a dict by name), with a
+# eco_nets_over_boxes returns the nets, other than those keyed in skip (a dict by name), with a
 # wire segment on one of the layers or a via whose bottom layer is one of them (M1 for V1, and so
-# on) within margin_dbu of one of the cells' outlines.
-proc eco_nets_over_cells {block insts skip layers margin_dbu {bin_um 5} {reach_um 5}} {
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin_dbu}] [expr {[$box yMin] - $margin_dbu}] \
-      [expr {[$box xMax] + $margin_dbu}] [expr {[$box yMax] + $margin_dbu}]]
-  }
-  return [eco_nets_over_boxes $block $boxes $skip $layers $bin_um $reach_um]
-}
-
-# The same for boxes in database units. The boxes are sorted into bins of bin_um first, and only
-# a net whose pins' box, widened by reach_um for its detours, meets a bin with a box is read
-# shape by shape.
+# on) within one of the boxes, in database units. The boxes are sorted into bins of bin_um
+# first, and only a net whose pins' box, widened by reach_um for its detours, meets a bin with a
+# box is read shape by shape.
 proc eco_nets_over_boxes {block boxes skip layers {bin_um 5} {reach_um 5}} {
   set unit [$block getDbUnitsPerMicron]
   set bin [expr {int($bin_um * $unit)}]
@@ -121,6 +110,12 @@ proc eco_nets_over_boxes {block boxes skip layers {bin_um 5} {reach_um 5}} {
 # Register clock pins whose edge is slower than limit_ps at the loaded corners, by clock net.
 # Each net's slow pins get a clock buffer of their own at their centroid, with a net marked as a
 # clock net; returns the new buffers' instances.
+#
+# A partition's clock pins count among them, since its timing model makes it a register. Its
+# scan_clk pin shares the core_clk pin's net, so it moves onto the new net too, but it is left
+# out of the centroid, and a partition's pins get the large cell. On final_scan_clock both pins
+# counted in the centroid: each partition's buffer stood some 60 um from its core_clk pin, and
+# that pin's edge went from 92 to 215 ps and its arrival from 436 to 564 ps at SS (u_port1).
 proc buffer_slow_clock_pins {block limit_ps small_cell large_cell} {
   set slow {}
   foreach pin [all_registers -clock_pins] {
@@ -134,20 +129,32 @@ proc buffer_slow_clock_pins {block limit_ps small_cell large_cell} {
   dict for {name pins} $slow {
     set x 0.0
     set y 0.0
-    set loads $pins
+    set placed 0
+    set loads {}
+    set partition_pins 0
     foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set is_partition [expr {[[$inst getMaster] getName] eq $::partition}]
+      if {$is_partition && [get_property $pin lib_pin_name] eq "scan_clk"} {
+        continue
+      }
+      lappend loads $pin
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
+      incr placed
       # a partition's scan_clk pin stays on its core_clk pin's net
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] getName] eq $::partition} {
+      if {$is_partition} {
         lappend loads [get_pins [$inst getName]/scan_clk]
+        incr partition_pins
       }
     }
+    if {$placed == 0} {
+      continue
+    }
     set count [llength $pins]
-    set location [list [expr {$x / $count / $unit}] [expr {$y / $count / $unit}]]
-    set cell [expr {$count <= 4 ? $small_cell : $large_cell}]
+    set location [list [expr {$x / $placed / $unit}] [expr {$y / $placed / $unit}]]
+    set cell [expr {$placed <= 4 && !$partition_pins ? $small_cell : $large_cell}]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     puts "clock slew: $name, $count register clock pins up to [format %.1f $worst] ps, buffered by $cell at $location"
     insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $loads -location $location \
