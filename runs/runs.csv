@@ -90,3 +90,8 @@ lubina_rob,cts_scan_clock,7d8f8b2,cts,-18.9,-69.5,-70.7,,,86519,,,lubina_rob/sca
 lubina_rob,global_route_scan_clock,7d8f8b2,global_route,-250.2,-18910.9,-37.3,0,,88095,,,lubina_rob/scan_clock.rst,"every core_clk sink 561.8 to 653.0 ps at SS after three balance passes; partition pins 435.8 to 446.5 ps at SS (10.7 apart), scan_clk pins 24.6 to 31.7 ps after their core_clk pins; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg; 2,280,003 um; not yet routed in detail"
 lubina_rob,route_scan_clock,7d8f8b2,route,-371.7,-57515.5,-30.8,,0,88095,119234.0,49.6,lubina_rob/scan_clock.rst,"extracted routes before the ECO's repair; 0 router violations after 7 rounds (73 min, 32.6 GB at 12 threads), 2,056,261 um; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg through seven BUFx4f repeaters, launched at 606.5 ps and captured at 470.6 ps"
 lubina_rob,eco_first_scan_clock,7d8f8b2,eco,-218.3,-18285.3,-16.5,,0,89534,119368.0,49.7,lubina_rob/scan_clock.rst,"first ECO round, read on its extraction at the start of the second: 989 slew buffers, 447 hold buffers, 493 and 347 resized; its estimate -64.1 ps; 92,088 nets routed again from their guides, 0 violations (85 min, 39.6 GB)"
+lubina_rob,eco_scan_clock,7d8f8b2,eco,,,,,0,,,,lubina_rob/scan_clock.rst,"second ECO round at commit 541d78d: 17 clock buffers, 192 slew buffers, 1,307 hold buffers (stopped at -8.4 ps on u_port2/tx_ready), setup -13.6 ps on its estimate; 2,001 cells changed and all 96,382 nets routed again from their guides, 0 violations after 8 rounds (5,012 s, 38.7 GB at 12 threads); extracted figures in the final stage's row"
+lubina_rob,final_scan_clock,7d8f8b2,final,-243.2,-21373.9,-44.7,,0; sign-off routing and DRC pass,91493,119578.2,49.8,lubina_rob/scan_clock.rst,"whole sign-off run at commit 541d78d on the views without copied arcs: SIGNOFF FAIL on two stale pending rows only (clocks, levels), slack and electrical open; setup -243.2 ps, hold -44.4 ps at FF in func and -52.6 ps in shift, 123 slew pins at SS; IR VDD 1.09%; flat core_clk 755.0 ps and 218.7 ps of skew at SS, the partitions' clock pins 85 to 128 ps later than after the first round from the second round's clock buffers; GDS written"
+lubina_rob,place_view_fix,7d8f8b2,placement,-6.5,-58.3,+12.7,,,81540,118191.4,49.2,lubina_rob/scan_clock.rst,"build/lubina_rob_v4 on the partition's views with each clock on its first port only; the same figures as place_scan_clock"
+lubina_rob,cts_view_fix,7d8f8b2,cts,-18.9,-69.5,-14.7,,,86497,119116.5,49.6,lubina_rob/scan_clock.rst,"hold before the shift hold stage and the later repairs (cts_scan_clock: -70.7 ps)"
+lubina_rob,global_route_view_fix,7d8f8b2,global_route,-217.7,-12932.1,-41.3,0,,87983,119225.2,49.6,lubina_rob/scan_clock.rst,"2,275,882 um; partition pins 434.5 to 446.5 ps at SS; worst path u_arbiter.stage_valid[0]_reg into u_fabric.ring[90]_reg, launched at 607.6 ps and captured at 488.8 ps; not yet routed in detail"

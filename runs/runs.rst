@@ -111,7 +111,9 @@ The column ``record`` names the record of each run that has one. The records are
      - the whole sign-off run and the flat checks on ``final_port_faults``
    * - `Top on the views of route_scan_clock <lubina_rob/scan_clock.rst>`__
      - ``place_scan_clock``, ``cts_scan_clock``, ``global_route_scan_clock``,
-       ``route_scan_clock`` (top)
+       ``route_scan_clock`` (top), ``eco_first_scan_clock``, ``eco_scan_clock``,
+       ``final_scan_clock`` with its whole sign-off run and the flat checks, and
+       ``place_view_fix`` to ``global_route_view_fix``
    * - `Bench checks of the arbiter, the APB registers and the buffer exceptions <bench_checks.rst>`__
      - bench runs on the RTL before and after the fixes of the faults at the ports
 

@@ -2,19 +2,19 @@ name,figure,value
 lubina_rob,bench_completion_latency,13
 lubina_rob,bench_issue_rate,1
 lubina_rob,bench_retire_rate,1.083
-lubina_rob,cell_area_um2,14102.8
+lubina_rob,cell_area_um2,14278.4
 lubina_rob,core_area_um2,241379
 lubina_rob,die_area_um2,244069
 lubina_rob,excepted_endpoints,159
 lubina_rob,exceptions,22
-lubina_rob,hold_slack_ns,-0.004046
+lubina_rob,hold_slack_ns,-0.052579
 lubina_rob,max_delays_ns,12.2497
 lubina_rob,period_ns,1.25
-lubina_rob,power_mw,106.294
-lubina_rob,setup_slack_ns,-0.150117
+lubina_rob,power_mw,159.15
+lubina_rob,setup_slack_ns,-0.243193
 lubina_rob,synth_cells,67165
 lubina_rob,timed_endpoints,75237
-lubina_rob,wire_length_um,2.07174e+06
+lubina_rob,wire_length_um,2.07729e+06
 rob_port,bench_completion_latency,13
 rob_port,bench_issue_rate,1
 rob_port,bench_retire_rate,1.083
