@@ -149,6 +149,19 @@ stays out of the mean, and a partition's pins get the large cell (BUFx12f). The 
 partition's buffer at its ``core_clk`` pin, at 448.9 to 469.7 ps with an edge of about 27 ps at
 SS. The layout has not been run with it.
 
+A what-if probe on ``final_scan_clock`` (OpenROAD, the final database and its extraction with the
+16 nets into and out of the partitions' eight ``clock_slew`` buffers taken out and estimated from
+placement, func with ``scan_en`` free as the flow times it) read:
+
+- with the buffers where they stand, the pins at 434.8 to 446.3 ps at SS (three partitions
+  read), against 505.9 to 564.0 ps on the routes: the placement estimate of those nets, which
+  the second round's repair timed against, misses some 120 ps of their routed delay;
+- with each buffer moved to its ``core_clk`` pin as a BUFx12f, unlegalized and unrouted, the pins
+  at 422.3 to 433.8 ps with a 23.3 ps edge;
+- in both cases hold at ``u_port5/tx_ready`` +41.1 and +46.9 ps at FF, against -44.7 ps on the
+  routes, the worst hold -2.3 ps at FF (``u_tracker.read_done[85]_reg/SI``) and setup
+  -243.2 ps at SS, unchanged.
+
 Whole sign-off run
 ------------------
 

@@ -12,7 +12,7 @@ The picture shows the top after its final stage on the RTL of commit 7d8f8b2 and
 - Top (`final_scan_clock`, on `route_scan_clock`, `runs/lubina_rob/scan_clock.rst`): SIGNOFF FAIL, 25 checks pass, among them routing, DRC, LVS, power and IR (VDD 1.09%, VSS 0.93% against 2%), and every item of clocks (core_clk port skew 22.9 ps at SS, the 14,946 register clock pins within 51.0 ps at TT); the run failed only on two pending rows under which nothing failed any more (clocks, levels), now removed. Open: setup -243.2 ps at SS (432 endpoints), hold -44.4 ps at FF in func and -52.6 ps in shift at `u_port5`'s pins, 123 pins over the slew limit at SS and one hold buffer 0.2 fF over its capacitance limit. The layout was made on partition views that held a copy of each core_clk arc on the `scan_clk` pin, and signed off on the views that make now writes, without them.
 - Flat timing of both levels on those two, read with each boundary net's parasitics joined at the partition pin (`checks/spef_stitch.py`): setup -243.2 ps at SS, hold -36.2 ps at FF in func and -61.8 ps in shift; core_clk reaches the registers of both levels in 755.0 ps with 218.7 ps of skew at SS.
 
-This layout is worse than `final_port_faults` (-150.1 ps and -4.0 ps in sign-off). Its second ECO round buffered each partition's two clock pins as one group at their mean place, some 60 um from the `core_clk` pin, and a probe read each partition's `core_clk` pin 85 to 128 ps later at SS than after the first round, with edges of 172 to 226 ps where they had about 92 ps (three partitions probed); the hold misses at `u_port5` and the flat skew follow from it, by that reading, which no layout has tried yet. Commit a26151b puts that buffer at the `core_clk` pin as a BUFx12f. The next layout, on the views without copied arcs (build folder `build/lubina_rob_v4`), is through global routing (`global_route_view_fix`: no overflow, setup -217.7 ps at SS and hold -41.3 ps at FF, against -250.2 ps and -37.3 ps in `global_route_scan_clock`); its detailed routing and ECO rounds are still to run. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
+This layout is worse than `final_port_faults` (-150.1 ps and -4.0 ps in sign-off). Its second ECO round buffered each partition's two clock pins as one group at their mean place, some 60 um from the `core_clk` pin, and a probe read each partition's `core_clk` pin 85 to 128 ps later at SS than after the first round, with edges of 172 to 226 ps where they had about 92 ps (three partitions probed); the hold misses at `u_port5` and the flat skew follow from it: with those nets estimated from placement, a what-if probe read hold at `u_port5/tx_ready` +41.1 ps at FF against -44.7 ps on the routes, and setup unchanged at -243.2 ps. No layout has tried the fix yet. Commit a26151b puts that buffer at the `core_clk` pin as a BUFx12f. The next layout, on the views without copied arcs (build folder `build/lubina_rob_v4`), is through global routing (`global_route_view_fix`: no overflow, setup -217.7 ps at SS and hold -41.3 ps at FF, against -250.2 ps and -37.3 ps in `global_route_scan_clock`); its detailed routing and ECO rounds are still to run. The bench figures come from the RTL of commit 7d8f8b2 and the bench of commit d524d99 (12 runs at each level, `signoff --only bench`).
 
 ## Targets
 
