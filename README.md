@@ -98,7 +98,7 @@ Open (each stands in `signoff/pending` with its figure):
 | `tb/`, `model/` | the testbench and the Python reference model; `model/murphi/` holds the protocol models |
 | `tests/` | unit tests of the reference model and of the project's own checks, with their inputs in `tests/cases/` |
 | `constraints/` | SDC by level and mode, the exception registers, the pin-order file |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, in `common/` and per level |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, in `common/` and per level; `flow/lubina_rob/retired/` holds scripts that the layout no longer uses, outside the build and continuous integration: `eco_second_incremental.tcl`, the top's second ECO round that routed only the nets it changed, runs at commit 8ec338f |
 | `checks/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | specification, interface, design review, integration notes, model checking |
